@@ -89,7 +89,7 @@ module cmx_compress_engine
 
   // STEP TAGS
   // Stage 1 has the fetched word, stage 5 selects the step bytes, stage 6
-  // compares and stage 9 runs the match vectors, which look one step ahead.
+  // compares and stage 8 runs the match vectors, which look one step ahead.
   typedef struct packed {
     logic       valid;
     logic       first;
@@ -98,14 +98,14 @@ module cmx_compress_engine
     logic [7:0] index;
   } step_tag_t;
 
-  step_tag_t [9:0] tag;
-  step_tag_t [9:1] tag_q;
+  step_tag_t [8:0] tag;
+  step_tag_t [8:1] tag_q;
 
   assign tag = {tag_q, fetch_active, fetch_index == 8'd0, fetch_index == 8'd255, fetch_slot, fetch_index};
 
   always_ff @(posedge clk) begin
     if (rst) tag_q <= '0;
-    else tag_q <= tag[8:0];
+    else tag_q <= tag[7:0];
   end
 
   // RAW COPY AND STEP GROUPS
@@ -129,7 +129,7 @@ module cmx_compress_engine
 
   // MATCHERS
   logic [3:0][7:0]   compare_byte;
-  logic [2:0][3:0][7:0] delay_byte;
+  logic [1:0][3:0][7:0] delay_byte;
   logic [3:0][7:0]      match_byte;
   logic [3:0][511:0] equal;
 
@@ -144,9 +144,9 @@ module cmx_compress_engine
   );
 
   always_ff @(posedge clk)
-    delay_byte <= {delay_byte[1:0], compare_byte};
+    delay_byte <= {delay_byte[0], compare_byte};
 
-  assign match_byte = delay_byte[2];
+  assign match_byte = delay_byte[1];
 
   logic [3:0]        token_we;
   logic [3:0][6:0]   token_waddr;
@@ -167,9 +167,9 @@ module cmx_compress_engine
       .clk          (clk),
       .rst          (rst),
       .equal_ahead  (equal[s]),
-      .step_valid   (tag[9].valid),
-      .step_last    (tag[9].last),
-      .step_slot    (tag[9].slot),
+      .step_valid   (tag[8].valid),
+      .step_last    (tag[8].last),
+      .step_slot    (tag[8].slot),
       .step_byte    (match_byte[s]),
       .token_we     (token_we[s]),
       .token_addr   (token_waddr[s]),

@@ -30,7 +30,6 @@ module cmx_compress_history (
 
   // VALID STEPS
   // A set bit marks a group of four indices that holds no byte of this sector.
-  // It is kept inverted so that it drives the flip-flop reset directly.
   logic [127:0] empty;
 
   always_ff @(posedge clk) begin
@@ -47,9 +46,12 @@ module cmx_compress_history (
     history <= {history[4063:0], replica[3][0], replica[2][0], replica[1][0], replica[0][0]};
 
   // COMPARATORS
-  // Each comparator is built from four kept two-bit tests and their AND, five
-  // LUT4s, because the mapper of the flattened engine built many of them from
-  // seven or eight.
+  // Each comparator is built from four kept two-bit tests and their AND with
+  // the valid step, because the mapper of the flattened engine built many of
+  // them from seven or eight LUT4s. The valid step is a LUT input and not a
+  // flip-flop reset. Every flip-flop of a logic tile shares one LSR net, and
+  // 128 reset nets of 16 flip-flops each kept the placer from legalising the
+  // engine.
   for (genvar s = 0; s < 4; s++) begin : compare
     logic [511:0] hit;
 
@@ -61,8 +63,7 @@ module cmx_compress_history (
       end
 
       always_ff @(posedge clk)
-        if (empty[i/4]) hit[i] <= 1'b0;
-        else hit[i] <= &pair_equal;
+        hit[i] <= !empty[i/4] && &pair_equal;
     end
 
     assign equal[s] = hit;

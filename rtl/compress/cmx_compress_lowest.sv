@@ -26,18 +26,27 @@ module cmx_compress_lowest (
   end
 
   // GROUP SELECT
-  // Every group but the chosen one is cleared by the synchronous reset of its
-  // flip-flops, so the select is an OR of kept 16-input ORs. The choice is
-  // registered first, because it is too slow to reach the resets in the
-  // cycle that forms it.
-  logic [511:0] chosen;
+  // The word of the chosen group is an AND-OR of the kept vector with the
+  // one-hot choice, registered. The choice is registered first, because it
+  // is too slow to reach the select in the cycle that forms it.
+  logic [31:0]  word;
   logic [3:0]   group_number, group_number_q;
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 16; g++)
-      if (!first_group_q[g]) chosen[32*g +: 32] <= '0;
-      else chosen[32*g +: 32] <= vector_q[32*g +: 32];
+  // Written as a plain OR of ANDs, so that synthesis keeps the select in
+  // logic and does not make a flip-flop set or reset of any term.
+  logic [31:0] word_next;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      logic [15:0] column;
+      for (int g = 0; g < 16; g++)
+        column[g] = vector_q[32*g + b];
+      word_next[b] = |(column & first_group_q);
+    end
   end
+
+  always_ff @(posedge clk)
+    word <= word_next;
 
   always_comb begin
     group_number = '0;
@@ -49,15 +58,11 @@ module cmx_compress_lowest (
     group_number_q <= group_number;
 
   // NIBBLES OF THE WORD
-  (* keep *) logic [31:0] word;
   logic [7:0]      nibble_any, nibble_any_q;
   logic [7:0][1:0] nibble_low, nibble_low_q;
   logic [3:0]      group_number_qq;
 
   always_comb begin
-    word = '0;
-    for (int g = 0; g < 16; g++)
-      word = word | chosen[32*g +: 32];
     for (int n = 0; n < 8; n++) begin
       nibble_any[n] = |word[4*n +: 4];
       nibble_low[n] = '0;

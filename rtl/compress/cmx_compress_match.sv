@@ -2,7 +2,7 @@
 module cmx_compress_match (
   input  logic         clk,
 
-  input  logic [511:0] equal_ahead,  // equality vector two steps on
+  input  logic [511:0] equal_ahead,  // equality vector of the next step
   output logic [511:0] match_ahead,  // match vector ANDed with the equality vector of this step
   output logic [15:0]  match_group,  // OR of each group of the vector
   output logic         match_any     // run goes on at this step
@@ -12,14 +12,14 @@ module cmx_compress_match (
   localparam int COPIES = 8;         // 64 indices each
 
   // EQUALITY VECTORS
-  // The vector from the comparators is registered once more beside the
-  // matcher, because the comparators sit with the shared history.
+  // The comparators' hit registers give the vector of the next step, and one
+  // register beside the matcher keeps the vector of this step.
   logic [511:0] equal_next, equal;
 
-  always_ff @(posedge clk) begin
-    equal_next <= equal_ahead;
-    equal      <= equal_next;
-  end
+  assign equal_next = equal_ahead;
+
+  always_ff @(posedge clk)
+    equal <= equal_next;
 
   // GROUP RESULTS FOR THE NEXT STEP
   // The vector register holds the match vector ANDed with this step's
