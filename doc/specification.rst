@@ -679,6 +679,8 @@ one engine                                                16,800 to 18,900
 
 No separate OR tree over the equality vector is needed. A new run that starts with an empty vector ends at the next step with one pending byte, which is emitted as the same literal in the same order.
 
+The comparator in the RTL has a fifth input, the valid step of its index, and so takes six LUT4s, 2,048 more an engine than the table. The mask had first been the synchronous reset of the hit registers, but that gave each engine 128 reset nets of 16 flip-flops, and because the eight flip-flops of a logic tile share one LSR net the placer could not legalise an engine in its region (``runs/engine-legalisation.md``). For the same reason the lowest-index encoder selects its group with an AND-OR into a 32-bit register and not by clearing the other groups. Synthesis of commit 5e5b4f1 gives 21,053 LUT4s, 132 carry cells and 16,214 flip-flops for engine 0.
+
 =====================================  ==========  ================
 Unit                                   Count       LUT4s
 =====================================  ==========  ================
@@ -692,7 +694,7 @@ registers, flash loader, counters      1           2,000
 total                                              55,600 to 59,800
 =====================================  ==========  ================
 
-That is 66% to 72% of the 83,640 LUTs. The top of the range is above the 58,000 of the plan, because our encoder count is larger. The first full place and route and the out-of-context engine run will give the real figures. Deduplication adds about 8,000. Each engine also holds about 8,500 flip-flops (history, equality and match vectors, replicated input bytes).
+That is 66% to 72% of the 83,640 LUTs. The top of the range is above the 58,000 of the plan, because our encoder count is larger. The first full place and route and the out-of-context engine run will give the real figures. Deduplication adds about 8,000. Each engine also holds about 8,500 flip-flops (history, equality and match vectors, replicated input bytes), before the pipeline registers that timing closure added.
 
 Break-even compression ratio
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

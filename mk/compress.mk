@@ -9,7 +9,7 @@ COMPRESS_SIM   := $(COMPRESS_BUILD)/sim/Vcmx_compress_engine
 TEST_TARGETS += test-compress test-compress-fault
 FULL_TARGETS += compress-ooc
 
-.PHONY: test-compress test-compress-fault compress-ooc
+.PHONY: test-compress test-compress-fault compress-ooc compress-region
 
 # TESTBENCH
 $(COMPRESS_SIM): $(COMPRESS_RTL) tb/compress/tb_compress.cpp $(COMPRESS_MODEL) model/cmx_model.h
@@ -71,3 +71,17 @@ compress-ooc: $(COMPRESS_OOC)/engine.json
 	$(MAKE) --no-print-directory -j4 $(foreach run,$(COMPRESS_RUNS),$(COMPRESS_OOC)/$(run)/pnr.log)
 	grep -E "LUT4|TRELLIS_FF|DP16KD" $(COMPRESS_OOC)/stat.txt
 	python3 tb/compress/ooc_summary.py --target 120 --need 2 $(foreach run,$(COMPRESS_RUNS),$(COMPRESS_OOC)/$(run))
+
+# PLACEMENT IN THE PLANNED REGION
+# The engine alone, with every cell held to the rectangle of one compression engine in
+# the floorplan, placed by HeAP without routing. The target fails if the region has fewer
+# sites than cells or if the placer cannot legalise (runs/engine-legalisation.md).
+COMPRESS_REGION ?= 2,40,63,93
+
+compress-region: $(COMPRESS_OOC)/engine.json
+	@mkdir -p $(COMPRESS_BUILD)/region
+	CMX_REGION=$(COMPRESS_REGION) nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+	  --freq 120 --placer heap --threads 2 --seed 1 --no-route --pre-place flow/engine_region.py \
+	  --json $< -l $(COMPRESS_BUILD)/region/pnr.log > $(COMPRESS_BUILD)/region/pnr.out 2>&1 || \
+	  { grep -E "ERROR|engine_region" $(COMPRESS_BUILD)/region/pnr.out | tail -5; exit 1; }
+	grep -E "engine_region|HeAP Placer Time" $(COMPRESS_BUILD)/region/pnr.out
