@@ -419,27 +419,27 @@ We place every unit of the image in one rectangle of logic tiles beside the pins
 
 ``flow/floorplan.py`` writes the plan from the packed netlist (``make floorplan``), so its sizes count the cells that the placer sees:
 
-- A logic tile holds 8 LUT cells (TRELLIS_COMB) and 8 flip-flops, so a unit needs max(LUT cells, flip-flops) / 8 tiles. The compression engines are sized by their flip-flops.
-- The 10,455 logic tiles (123 columns by 85 rows) are cut in rows and columns in proportion to that need, so each region gets about the device's own headroom, 83,640 / 65,667 = 1.27 in LUT cells.
-- The headroom of every region, its tiles over its need, must be at least 1.15, or no plan is written. The placer spreads cells to at most 90% of the sites of an area, which needs 1.11, and the rest is kept for flip-flops that cannot share a slice because their clock, clock enable or set/reset differ. The bound is necessary but not enough: a compression engine placed alone in its region (1.23 in flip-flops) did not legalise under HeAP (``runs/floorplan.md``).
+- A logic tile holds 8 LUT cells (TRELLIS_COMB) and 8 flip-flops, so a unit needs max(LUT cells, flip-flops) / 8 tiles. Since the comparators' mask moved into logic, every unit is sized by its LUT cells.
+- The 10,455 logic tiles (123 columns by 85 rows) are cut in whole rows and columns. A binary search finds the highest headroom that every region can have, each unit taking the fewest rows or columns that give it that headroom, and the last unit of each row or column takes what remains. The device's own headroom is 83,640 / 72,138 = 1.16 in LUT cells for the netlist of commit 5e5b4f1, and whole rows and columns bring the lowest region to 1.13.
+- The headroom of every region must be at least 1.12, or no plan is written. The placer spreads cells to at most 90% of the sites of an area, which needs 1.11. A compression engine alone legalised in its region at 1.15 in LUT cells (``runs/engine-legalisation.md``). No unit has been placed alone at a lower headroom.
 - A unit's block RAMs and multipliers get as many sites plus 25% (at least 2), inside its rectangle first and then the nearest free ones. These sites form a region of their own, because a site outside the rectangle would stretch the bounding box to which the placer clamps the unit's logic cells.
 - The reset synchronizers, PLLs, clock buffers and I/O cells are in no region. Nor are the 18 extra-stage registers of channel B's address, bank and command, which must lie between the controller at the top and their output registers in bank 4 at the bottom edge.
 
-The regions of the netlist in the run record of the floorplan (``runs/floorplan.md``):
+The regions of the netlist of commit 5e5b4f1:
 
 ===================  =======  =====  =====  =========  ==========  ========  ============
 Region               Columns  Rows   Tiles  LUT cells  Flip-flops  Headroom  EBR (sites)
 ===================  =======  =====  =====  =========  ==========  ========  ============
-link receive         2-13     2-39   420    2,777      1,912       1.21      0
-SDRAM A              14-47    2-8    238    1,517      833         1.26      0
-management           48-82    2-8    245    1,534      1,303       1.28      2 (4)
-SDRAM B              83-116   2-8    238    1,517      882         1.26      0
-decompression 0      14-34    9-39   588    3,912      1,715       1.20      8 (10)
-core                 35-95    9-39   1,708  10,961     4,595       1.25      47 (59)
-decompression 1      96-116   9-39   588    3,884      1,715       1.21      8 (10)
-link transmit        117-124  2-39   280    1,863      1,489       1.20      5 (7)
-compression 0        2-63     40-93  3,100  18,927     20,195      1.23      6 (8)
-compression 1        64-124   40-93  3,050  18,754     20,194      1.21      6 (8)
+link receive         2-13     2-39   420    2,799      1,913       1.20      0
+SDRAM A              14-44    2-8    217    1,520      833         1.14      0
+management           45-76    2-8    224    1,534      1,304       1.17      2 (4)
+SDRAM B              77-115   2-8    273    1,522      882         1.43      0
+decompression 0      14-33    9-39   560    3,930      1,723       1.14      8 (10)
+core                 34-94    9-39   1,708  11,992     6,285       1.14      47 (59)
+decompression 1      95-115   9-39   588    3,979      1,723       1.18      8 (10)
+link transmit        116-124  2-39   315    1,828      1,483       1.38      5 (7)
+compression 0        2-62     40-93  3,050  21,511     16,224      1.13      6 (8)
+compression 1        63-124   40-93  3,100  21,503     16,223      1.15      6 (8)
 ===================  =======  =====  =====  =========  ==========  ========  ============
 
 The core also has its 2 multipliers on 4 sites.

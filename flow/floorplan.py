@@ -45,7 +45,7 @@ LAYOUT = ("rows", [
     ]),
     ("columns", ["core.compress[0]", "core.compress[1]"]),
 ])
-MINIMUM_HEADROOM = 1.15
+MINIMUM_HEADROOM = 1.12
 HARD_MARGIN = 0.25           # spare block RAM and DSP sites a unit may choose from
 
 # Channel B's extra-stage registers for its bank 4 pins are left out of every region, so
@@ -54,41 +54,68 @@ HARD_MARGIN = 0.25           # spare block RAM and DSP sites a unit may choose f
 UNPLACED = re.compile(r"sdram_b\.pad_(cmd|ba|a)_")
 
 
-def tiles(x0, y0, x1, y1):
-    return sum(1 for y in ROWS if y0 <= y <= y1) * max(0, x1 - x0 + 1)
-
-
 def units_in(node):
     if isinstance(node, str):
         return [node]
     return [u for child in node[1] for u in units_in(child)]
 
 
-def split(node, rect, need, regions):
-    """Cuts rect among the children of node, each child's share of tiles following its need."""
-    if isinstance(node, str):
-        regions[node] = rect
-        return
-    kind, children = node
-    x0, y0, x1, y1 = rect
-    wanted = [sum(need[u] for u in units_in(child)) for child in children]
-    total = sum(wanted)
-    start = x0 if kind == "columns" else y0
-    end = x1 if kind == "columns" else y1
-    done = 0
-    for index, child in enumerate(children):
-        if index == len(children) - 1:
-            cut = end
-        else:
-            done += wanted[index]
-            target = tiles(x0, y0, x1, y1) * done / total
+LOGIC_ROWS_BELOW = [0] * 96                   # logic rows at or above each row index
+for _y in range(1, 96):
+    LOGIC_ROWS_BELOW[_y] = LOGIC_ROWS_BELOW[_y - 1] + (_y in ROWS)
 
-            def below(c):
-                return tiles(x0, y0, c, y1) if kind == "columns" else tiles(x0, y0, x1, c)
-            cut = min(range(start, end), key=lambda c: abs(below(c) - target))
-        part = (start, y0, cut, y1) if kind == "columns" else (x0, start, x1, cut)
-        split(child, part, need, regions)
-        start = cut + 1
+
+def tiles(x0, y0, x1, y1):
+    if x1 < x0 or y1 < y0:
+        return 0
+    return (LOGIC_ROWS_BELOW[y1] - LOGIC_ROWS_BELOW[y0 - 1]) * (x1 - x0 + 1)
+
+
+def fits(node, rect, need, headroom, regions=None):
+    """Whether node can be cut into rect with every region at the headroom; fills regions if given.
+
+    Children are placed in order, each on the fewest rows or columns that give it the
+    headroom, and the last child takes what remains.
+    """
+    x0, y0, x1, y1 = rect
+    if isinstance(node, str):
+        if regions is not None:
+            regions[node] = rect
+        return tiles(*rect) >= headroom * need[node]
+    kind, children = node
+
+    def part(first, last):
+        return (first, y0, last, y1) if kind == "columns" else (x0, first, x1, last)
+
+    start, end = (x0, x1) if kind == "columns" else (y0, y1)
+    for child in children[:-1]:
+        low, high = start, end - 1
+        if not fits(child, part(start, high), need, headroom):
+            return False
+        while low < high:
+            middle = (low + high) // 2
+            if fits(child, part(start, middle), need, headroom):
+                high = middle
+            else:
+                low = middle + 1
+        if regions is not None:
+            fits(child, part(start, low), need, headroom, regions)
+        start = low + 1
+    return fits(children[-1], part(start, end), need, headroom, regions)
+
+
+def split(node, rect, need):
+    """Cuts rect among the units of node so that the lowest headroom of any region is highest."""
+    low, high = 0.5, 3.0
+    while high - low > 0.001:
+        middle = (low + high) / 2
+        if fits(node, rect, need, middle):
+            low = middle
+        else:
+            high = middle
+    regions = {}
+    fits(node, rect, need, low, regions)
+    return regions
 
 
 def distance(site, rect):
@@ -175,6 +202,7 @@ def main():
     parser.add_argument("packed", help="netlist written by nextpnr-ecp5 --pack-only, or the placed one with --check")
     parser.add_argument("plan", help="regions and cell lists for flow/preplace.py")
     parser.add_argument("picture", nargs="?", help="PNG of the regions")
+    parser.add_argument("--minimum", type=float, default=MINIMUM_HEADROOM, help="lowest headroom of a region")
     args = parser.parse_args()
     if args.check:
         check(args.plan, args.packed)
@@ -198,8 +226,7 @@ def main():
 
     # Region sizes
     need = {u: max(count[(u, "TRELLIS_COMB")], count[(u, "TRELLIS_FF")]) / CELLS_PER_TILE for u in placed}
-    regions = {}
-    split(LAYOUT, (COLUMNS[0], ROWS[0], COLUMNS[-1], ROWS[-1]), need, regions)
+    regions = split(LAYOUT, (COLUMNS[0], ROWS[0], COLUMNS[-1], ROWS[-1]), need)
 
     # Block RAM and DSP sites
     ebr_sites = [(x, y) for y in EBR_ROWS for x in EBR_COLUMNS]
@@ -218,7 +245,7 @@ def main():
         x0, y0, x1, y1 = regions[u]
         capacity = tiles(x0, y0, x1, y1)
         headroom = capacity / need[u]
-        if headroom < MINIMUM_HEADROOM:
+        if headroom < args.minimum:
             low.append(u)
         ebr = f"{count[(u, 'DP16KD')]}/{len(hard.get(u, {}).get('DP16KD', []))}"
         dsp = f"{count[(u, 'MULT18X18D')]}/{len(hard.get(u, {}).get('MULT18X18D', []))}"
@@ -227,7 +254,7 @@ def main():
     free = sorted({u for u in unit.values()} - set(placed))
     print("left free: " + ", ".join(f"{u} ({sum(c for (v, _), c in count.items() if v == u)} cells)" for u in free))
     if low:
-        sys.exit(f"floorplan: headroom below {MINIMUM_HEADROOM} in {', '.join(low)}")
+        sys.exit(f"floorplan: headroom below {args.minimum} in {', '.join(low)}")
 
     plan = {
         "regions": {u: {"rect": regions[u], "DP16KD": hard.get(u, {}).get("DP16KD", []),

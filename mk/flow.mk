@@ -73,6 +73,7 @@ synth: $(FLOW)/packed.json
 # not yet finished placing the whole image (runs/floorplan.md), so the default stays with
 # the static placer and no regions.
 FLOORPLAN ?= 0
+FLOORPLAN_MINIMUM ?= 1.12
 
 ifeq ($(FLOORPLAN),1)
 PLAN   := $(FLOW)/floorplan.json
@@ -83,7 +84,7 @@ PLACER := --placer static
 endif
 
 $(FLOW)/floorplan.json $(FLOW)/floorplan.png &: $(FLOW)/packed.json flow/floorplan.py flow/units.py
-	python3 flow/floorplan.py $< $(FLOW)/floorplan.json $(FLOW)/floorplan.png > $(FLOW)/floorplan.txt; \
+	python3 flow/floorplan.py --minimum $(FLOORPLAN_MINIMUM) $< $(FLOW)/floorplan.json $(FLOW)/floorplan.png > $(FLOW)/floorplan.txt; \
 	status=$$?; cat $(FLOW)/floorplan.txt; exit $$status
 
 floorplan: $(FLOW)/floorplan.json
