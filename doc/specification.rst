@@ -412,6 +412,8 @@ Channel A takes all 56 pins of bank 0 and its CKE goes to bank 1. Channel B keep
 
 Channel B's outputs in bank 4 sit at the far edge of the die from the rest of its controller, so they pass a fabric register placed near the bottom edge before their OREG. That adds one mem cycle, and channel B's write data and DQ output enables are delayed one cycle to match. Reads are unaffected except that the controller counts the extra cycle from command to data.
 
+Channel A has the same stage, although its pins are all on the top edge. Its write data come from the record buffer block RAM of the core, whose output has no register, and in the first routed image that path took 9.9 ns of the 7.5 ns mem period (``runs/pnr-routed.md``).
+
 Floorplan
 ---------
 
@@ -444,7 +446,7 @@ compression 1        63-124   40-93  3,100  21,503     16,223      1.15      6 (
 
 The core also has its 2 multipliers on 4 sites.
 
-Regions need the HeAP placer (``--placer heap``), which keeps the solved and spread position of a constrained cell inside its region. The static placer honours regions only in its legaliser and annealing. ``FLOORPLAN=1`` on ``make pnr`` or ``make pnr-seeds`` selects HeAP and passes the plan to nextpnr through ``flow/preplace.py``, which stops the run if the plan and the packed design differ or a region has fewer sites than cells. After routing, ``flow/floorplan.py --check`` fails the run if any planned cell lies outside its region. The default is still the static placer without regions, because HeAP has not yet placed the whole image in the time of a run.
+Regions need the HeAP placer (``--placer heap``), which keeps the solved and spread position of a constrained cell inside its region. The static placer honours regions only in its legaliser and annealing. ``FLOORPLAN=1`` on ``make pnr`` or ``make pnr-seeds`` selects HeAP and passes the plan to nextpnr through ``flow/preplace.py``, which stops the run if the plan and the packed design differ or a region has fewer sites than cells. After routing, ``flow/floorplan.py --check`` fails the run if any planned cell lies outside its region. The default is still the static placer without regions. At 86% of the logic cells HeAP with these regions did not end its second iteration in 45 minutes, and with regions for the compression engines alone it stopped with a utilisation error (``runs/pnr-routed.md``).
 
 Formats
 -------
@@ -511,7 +513,7 @@ SDRAM interface timing
 
 Every SDRAM output leaves from a register in its I/O cell on the mem clock: OREG for address, bank, command, DQM and CKE, and an ODDRX1F with both halves equal for DQ. The SDRAM clock pin is an ODDRX1F on ``clk_shifted``, 3.375 ns (162 degrees) after the mem clock, so the part takes each command and write word at its own clock edge in the same mem cycle. Each DQ input passes a DELAYF and is sampled by an IDDRX1F on the mem clock at the rising edge and half a cycle later. The 32 delay lines of a channel share their controls.
 
-The part presents word 0 of a READ at CAS latency 3. On both channels its rising-edge sample is taken four mem cycles after the edge that loads the READ into its pad register, and its falling-edge sample half a cycle later. Channel B's extra stage sits before that register. The IDDRX1F hands both samples on at the next rising edge, and the controller registers the one chosen by calibration as ``rdata``, so a read word leaves the controller six mem cycles after its READ entered the pad register, plus its place in the burst.
+The part presents word 0 of a READ at CAS latency 3. On both channels its rising-edge sample is taken four mem cycles after the edge that loads the READ into its pad register, and its falling-edge sample half a cycle later. The extra stage of each channel sits before that register. The IDDRX1F hands both samples on at the next rising edge, and the controller registers the one chosen by calibration as ``rdata``, so a read word leaves the controller six mem cycles after its READ entered the pad register, plus its place in the burst.
 
 The delay step and the sample are set by calibration, because the round trip from ``clk_shifted`` through the part and back to the IDDRX1F depends on the device's output delay, which varies by some nanoseconds from board to board. The calibration runs after the power-up sequence of every initialization and holds ``init_done`` low until it ends:
 

@@ -69,9 +69,9 @@ synth: $(FLOW)/packed.json
 # FLOORPLAN
 # FLOORPLAN=1 places each unit in a region of its own (flow/floorplan.py, flow/preplace.py)
 # with the HeAP placer, which keeps the solved and spread position of a cell inside its
-# region. The static placer honours regions only in its legaliser and annealing. HeAP has
-# not yet finished placing the whole image (runs/floorplan.md), so the default stays with
-# the static placer and no regions.
+# region. The static placer honours regions only in its legaliser and annealing. At 86% of
+# the logic cells HeAP did not legalise the regions in the time of a run (runs/pnr-routed.md),
+# so the default stays with the static placer and no regions.
 FLOORPLAN ?= 0
 FLOORPLAN_MINIMUM ?= 1.12
 

@@ -51,8 +51,20 @@ module cmx_async_fifo #(
     else        rd_bin_w <= to_bin(rd_gray_w);
   end
 
+  // The room flag is the next cycle's fill test made a cycle early, so the writer's
+  // ready leaves a register and no subtract sits between the FIFO and its writer.
+  logic                room;
+  logic [DEPTH_LOG2:0] wr_bin_next;
+
+  assign wr_bin_next = wr_bin + {{DEPTH_LOG2{1'b0}}, wr_valid && wr_ready};
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) room <= 1'b1;
+    else        room <= (wr_bin_next - to_bin(rd_gray_w)) != DEPTH[DEPTH_LOG2:0];
+  end
+
   assign wr_used  = wr_bin - rd_bin_w;
-  assign wr_ready = !hold_w && (wr_used != DEPTH[DEPTH_LOG2:0]);
+  assign wr_ready = !hold_w && room;
 
   always_ff @(posedge wr_clk) begin
     if (wr_valid && wr_ready) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;

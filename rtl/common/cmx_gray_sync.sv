@@ -1,6 +1,7 @@
 // Counter crossing through Gray code; the source must step by at most one per source clock.
 module cmx_gray_sync #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit REGISTERED = 1'b0        // decoded count from a register, one cycle later
 ) (
   input  logic             src_clk,
   input  logic             src_rst,      // all reset from cmx_reset_sync, asserted asynchronously
@@ -24,9 +25,22 @@ module cmx_gray_sync #(
     .clk(dst_clk), .rst(dst_rst), .d(src_gray), .q(dst_gray)
   );
 
+  logic [WIDTH-1:0] decoded;
+
   always_comb begin
-    dst_count[WIDTH-1] = dst_gray[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) dst_count[i] = dst_count[i+1] ^ dst_gray[i];
+    decoded[WIDTH-1] = dst_gray[WIDTH-1];
+    for (int i = WIDTH - 2; i >= 0; i--) decoded[i] = decoded[i+1] ^ dst_gray[i];
+  end
+
+  // The decode is a chain of exclusive ORs. A count that feeds arithmetic in the far
+  // unit takes it from a register, which only makes the count a cycle older.
+  if (REGISTERED) begin : registered
+    always_ff @(posedge dst_clk) begin
+      if (dst_rst) dst_count <= '0;
+      else         dst_count <= decoded;
+    end
+  end else begin : direct
+    assign dst_count = decoded;
   end
 
 endmodule

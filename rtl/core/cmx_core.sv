@@ -199,12 +199,12 @@ module cmx_core
   logic [7:0] credit_write, credit_cmd;
   logic       core_busy, core_not_ready;
 
-  cmx_gray_sync #(.WIDTH(8)) write_credits (
+  cmx_gray_sync #(.WIDTH(8), .REGISTERED(1'b1)) write_credits (
     .src_clk(clk), .src_rst(rst_all), .src_count(credit_write),
     .dst_clk(clk_tx), .dst_rst(rst_tx_all), .dst_count(tx_credit_write)
   );
 
-  cmx_gray_sync #(.WIDTH(8)) command_credits (
+  cmx_gray_sync #(.WIDTH(8), .REGISTERED(1'b1)) command_credits (
     .src_clk(clk), .src_rst(rst_all), .src_count(credit_cmd),
     .dst_clk(clk_tx), .dst_rst(rst_tx_all), .dst_count(tx_credit_cmd)
   );

@@ -910,11 +910,24 @@ module cmx_core_sched
       end
     end
 
+    // RECORD PORT
+    // The record stream passes a register slice, because an engine fills a quarter
+    // of the device and its port can sit far from this logic.
+    logic        rec_valid, rec_ready, rec_last;
+    logic [31:0] rec_data;
+    logic [8:0]  rec_words;
+
     cmx_compress_engine engine (
       .clk, .rst,
       .in_valid(cd_skid_valid && cd_engine == 1'(e)), .in_ready(ce_in_ready[e]), .in_data(cd_skid_data),
-      .rec_valid(ce_rec_valid[e]), .rec_ready(ce_rec_ready[e]), .rec_data(ce_rec_data[e]),
-      .rec_last(ce_rec_last[e]), .rec_words(ce_rec_words[e])
+      .rec_valid, .rec_ready, .rec_data, .rec_last, .rec_words
+    );
+
+    cmx_reg_slice #(.WIDTH(42)) rec_slice (
+      .clk, .rst,
+      .in_valid(rec_valid), .in_ready(rec_ready), .in_data({rec_last, rec_words, rec_data}),
+      .out_valid(ce_rec_valid[e]), .out_ready(ce_rec_ready[e]),
+      .out_data({ce_rec_last[e], ce_rec_words[e], ce_rec_data[e]})
     );
 
     // The storage unit shares buffer RAM 0 for map and spill words and wins it.

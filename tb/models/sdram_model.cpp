@@ -343,6 +343,7 @@ bool SdramModel::dq_stable(int64_t from_ps, int64_t to_ps, uint32_t &value) cons
 // EDGE
 void SdramModel::clock_edge(const SdramPins &pins) {
     edge_++;
+    if (restart_in_ > 0 && --restart_in_ == 0) restart();
     bool drove_before = out_drive_;
 
     finish_auto_precharges();

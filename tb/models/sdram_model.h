@@ -88,6 +88,10 @@ public:
     // and the initialization state are dropped, and the power-up wait starts again.
     void restart();
 
+    // The same, after the given number of further edges, because the commands already in
+    // the controller's pad pipeline still reach the part in the first clocks of its reset.
+    void restart_after(int edges) { restart_in_ = edges + 1; }
+
     // Word access for testbenches, word address {row, bank, column}.
     bool     peek(uint32_t address, uint32_t &value) const;
     void     poke(uint32_t address, uint32_t value);
@@ -183,5 +187,6 @@ private:
     uint64_t write_words_ = 0;
     uint64_t refreshes_ = 0;
     uint64_t restarts_ = 0;
+    int      restart_in_ = 0;
     std::array<uint64_t, 8> command_counts_{};
 };

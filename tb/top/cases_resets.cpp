@@ -63,9 +63,10 @@ void bench_reset_levels(int levels) {
         if (bench->options_.verbose)
             std::printf("%10.3f us  %s reset %s\n", bench->now_us(), kLevelNames[level], high ? "asserted" : "released");
         // The controller initializes the part again after its reset, so the part model
-        // starts over as well.
+        // starts over as well, once the commands in the pad pipeline have left (four
+        // edges, as in the controller's own testbench).
         if (level == kMem && high)
-            for (auto &model : bench->sdram_) model.restart();
+            for (auto &model : bench->sdram_) model.restart_after(4);
     }
     watch.started = true;
     watch.levels = levels;

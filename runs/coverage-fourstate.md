@@ -54,6 +54,10 @@ tb_fourstate: FAIL, 16532 unknown samples
 
 The bad copy failed on `flash_cs_n is x at 8.122 us` onwards, as the target requires.
 
+## Repeat on commit d25d23a
+
+Both targets ran again from a clean worktree of commit d25d23a, whose compression engines have the mask in logic (`runs/engine-legalisation.md`). Every coverage case passed and the line coverage was 95.1% (3,485 of 3,664 lines): common 100.0%, compress 100.0% (306 lines), core 90.2% (990 of 1,098), decompress 95.1%, link 96.9%, mgmt 92.8%, sdram 98.7%, top 100.0%. The four-state run passed with the same figures as above (409,956 changes on 60 pins, reset ended at 8.120 µs).
+
 ## Not checked
 
 - The coverage cases started from zero initial values ("initial state zero: 0 of 72 sampled bits set" in each log), because the coverage rule names no initial state.

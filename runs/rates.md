@@ -149,6 +149,18 @@ The change was tested with `make lint`, `make test-core`, `make test-core-engine
 
 Synthesized from the same tree and placed alone as in `make core-ooc` on seeds 1 to 4, the core reached 115.6, 116.9, 109.8 and 104.4 MHz against 120 MHz asked, where run BB of the core out-of-context record reached 109.1 to 122.3 MHz. The netlist has 9,518 LUT4 and 6,564 flip-flops, 44 and 395 more than commit 64c15c9. The worst paths run from the decoders' bank arbitration into a bank RAM address (seeds 1 to 3, 8.56 to 9.11 ns) and from the picked stack into a stack register's enable (seed 4, 9.58 ns), 70% to 77% of each in routing. None of them passes through the hold. The mem clock of seed 2 reached 167.3 MHz against the 178 MHz asked.
 
+## Run F: engines with the mask in logic
+
+Commit d25d23a moves the comparators' valid step into logic and takes one equality register out of each matcher (`runs/engine-legalisation.md`), which shortens the engine's pipeline by a cycle. `make rates` from a clean worktree of that commit, seed 1, 12.1 minutes:
+
+| Case | Write | Read | SDRAM busy A / B | Hit rate | Read latency mean / worst | Write latency mean / worst | Link errors, NAKs | Result |
+|---|---|---|---|---|---|---|---|---|
+| random | 354.7 MB/s | 354.8 MB/s | 72.4% / 72.4% | 86.5% (936, 6,929) | 18.72 / 156.81 µs | 67.32 / 82.04 µs | 0, 0 | pass |
+| corpus | 377.2 MB/s | 377.4 MB/s | 46.6% / 46.5% | 87.3% (935, 7,370) | 18.36 / 72.62 µs | 61.29 / 71.35 µs | 0, 0 | pass |
+| spread | 321.2 MB/s | 321.3 MB/s | 67.1% / 67.1% | 4.1% (6,020, 6,275) | 19.66 / 84.71 µs | 88.68 / 97.14 µs | 0, 0 | pass |
+
+The figures are those of run E to within 0.2%, as expected of a change that removes latency only. The worst read latency of the random case is again 157 µs.
+
 ## Not run or not checked
 
 - Seeds 1 and 2 only (run E2 for the hold). The spread case's stored sectors are written straight into the SDRAM models with their map entries, not through the link.

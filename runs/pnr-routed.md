@@ -1,0 +1,94 @@
+# First routed image since the engines' masks moved into logic
+
+With the comparators' valid step in logic (`runs/engine-legalisation.md`) the whole image places with both of nextpnr's analytic placers and routes. These runs used the netlist of commit 5e5b4f1 (`make synth`, Yosys 0.69, `synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 with `constraints/cmx.lpf`. The machine was shared with the runs below and with simulation, at a load of 8 to 17 on 15 cores.
+
+## Fill
+
+```
+Info: 	          TRELLIS_FF:   48633/  83640    58%
+Info: 	        TRELLIS_COMB:   72138/  83640    86%
+Info: 	              DP16KD:      82/    208    39%
+```
+
+Against the netlist of `runs/pnr-image.md`, each compression engine grew by about 2,600 LUTs for the mask and the group select and lost 4,000 flip-flops, and the core grew from 9,692 to 10,417 LUTs with the staged storage unit and its hold registers, which no whole-image synthesis had seen before.
+
+## Runs
+
+| Run | Placer | Regions | Outcome |
+|---|---|---|---|
+| seed 1 | static (`make pnr-seeds`) | none | placed in about 25 minutes, routed in about 90 minutes, timing failed |
+| seeds 2 to 4 | static | none | placed, stopped while routing to free cores |
+| HeAP seed 1 | HeAP, 2 threads | none | placed in 602 s, stopped while routing; repeated with `--no-route` (placed in 498 s) |
+| floorplan seeds 1 to 4 | HeAP, 2 threads | the plan of the specification, lowest headroom 1.13 | first HeAP iteration 368 to 510 s, legal wirelength 3.45 million against 1.24 million spread; the second iteration did not end in 35 to 45 minutes, stopped |
+| grown floorplan seeds 1 and 2 | HeAP, 2 threads | the same plan, each rectangle 3 tiles larger on every side, overlapping | the same: 393 and 476 s for the first iteration, no end of the second in 30 minutes, stopped |
+| engine regions seed 1 | HeAP, 2 threads | the two compression engines only, the rest free | `ERROR: Unable to find legal placement for all cells` within 15 minutes |
+
+The floorplan runs show that at 86% of the logic cells the regions leave HeAP's legaliser too little room. Each engine alone legalises in its region, but with free cells beside it the free cells take sites inside the engine's rectangle. The committed flow therefore stays with the static placer and no regions.
+
+## Clocks
+
+The placer's estimates after placement, and the routed seed 1, in MHz:
+
+| Clock | Required | static 1 | static 2 | static 3 | static 4 | HeAP 1 | static 1 routed |
+|---|---|---|---|---|---|---|---|
+| core | 90.00 | 47.53 | 68.25 | 38.06 | 52.65 | 45.14 | 67.10 |
+| mem | 133.33 | 82.07 | 80.03 | 79.10 | 81.54 | 93.94 | 101.14 |
+| rx | 150.00 | 81.84 | 86.81 | 83.61 | 95.39 | 87.24 | 110.61 |
+| tx | 150.00 | 132.68 | 117.04 | 116.24 | 84.14 | 103.55 | 137.25 |
+| mgmt | 50.00 | 101.82 | 102.47 | 100.55 | 77.68 | 101.93 | 101.93 |
+| ref | 25.00 | 127.73 | 139.92 | 135.23 | 80.13 | 129.32 | 126.90 |
+
+The routed seed 1 has no hold violation (`hold violations after routing: 0` in the summary). Four clocks miss.
+
+## Limiting paths of the routed seed 1
+
+Core, 14.90 ns. The path runs from the storage reset through the record port of compression engine 1 into the scheduler's record capture, and the scheduler's logic was placed on both sides of the engine:
+
+```
+Info:   clk-to-q  0.40  0.40 Source resets.storage_reset_TRELLIS_FF_Q.Q
+Info:    routing  3.49  5.51 Net rst_core (116,53) -> (82,16)
+Info:      logic  0.18  5.69 Source core.sched.compress[1].engine.merge.queue.0.10_DO_LUT4_Z.F
+Info:    routing  3.51  9.76 Net core.sched.order_count[1]_TRELLIS_FF_Q_1_DI_LUT4_Z_C[1] (82,16) -> (108,66)
+Info:    routing  3.53  13.47 Net core.sched.order_count[1]_TRELLIS_FF_Q_1_DI_LUT4_Z_C_LUT4_D_Z[1] (108,66) -> (82,17)
+Info:      setup  0.29  14.90 Source core.sched.wr_state[1]_TRELLIS_FF_Q_1.LSR
+Info: 1.94 ns logic, 12.96 ns routing
+```
+
+The out-of-context runs of the core replace the engines by registers, and those of the engine leave its ports unconstrained, so neither saw this path.
+
+Mem, 9.89 ns. Channel A's write data leave the record buffer block RAM without an output register (4.10 ns clock to output) and cross the die to the DQ output registers:
+
+```
+Info:   clk-to-q  4.10  4.10 Source core.write_copy[0].engine[0].ram.mem.0.0.DOA3
+Info:    routing  3.07  8.97 Net sdram_a.pads.dq_out_LUT4_Z_5_D[2] (46,21) -> (6,2)
+Info:      setup  0.10  9.89 Source sdram_a.pads.g_dq[3].pad$IOL.TXDATA0
+```
+
+Rx, 9.04 ns. The command queue's fill test (the synchronized read pointer through a subtract) decides the deframer's take, which writes the same queue. Tx, 7.29 ns. The command credit count is decoded from Gray code by a chain of seven exclusive ORs in the tx domain and feeds the grant subtract.
+
+## Fixes for the next run
+
+| Path | Fix | Latency |
+|---|---|---|
+| core: engine record port | a two-word register slice between each compression engine and the record capture (`cmx_reg_slice`) | one core cycle a record |
+| mem: record buffer to channel A pads | channel A takes the extra stage that channel B already has | one mem cycle on every channel A access |
+| rx: command queue fill test | the FIFO's room flag is computed a cycle early and registered, with the same value as before | none |
+| tx: credit decode | the two credit counts from the core are decoded into a register (`REGISTERED` of `cmx_gray_sync`) | one tx cycle, which only makes the credits look fewer |
+
+The fixes moved the timing of the top-level case `reset_all` (seed 15) so that a command of channel B was in its pad pipeline when the all reset arrived. It reached the part at the next edge, and the top-level bench, which restarted its part model at the reset's rising edge, counted it as a command inside the power-up wait. The controller's own testbench already lets the commands in the pad pipeline reach the part in the first four clocks of a reset, and the top-level bench now restarts its models after four edges as well. A gate that turned the command into a NOP during reset was tried first and broke the controller testbench's mid-traffic reset at a 3.5 ns clock path (a write left without its data), so it was taken out.
+
+## Crossings and bitstream
+
+`make cdc-check` with the routed seed 1 passed: 724 paths between domains, and the 20 clock pairs of nextpnr's report agree with the tables. The worst data path of a bounded crossing was the core to mem request queue, 4.82 ns against 11.11 ns. `ecppack --compress` packed the routed seed 1 into a 1.6 MB bitstream in 6 s. The bitstream is not committed, and it fails timing.
+
+## Placement
+
+The routed seed 1, each tile coloured by the unit of its cells (compression engines red and orange, core purple):
+
+![placement of the routed seed 1](pnr-routed-placement.png)
+
+## Not run
+
+- Seeds 2 to 4 were not routed, so the routed figures are of one seed.
+- The four fixes above were not in this netlist.
+- No floorplan run placed, so the floorplan of the specification has no routed result.
