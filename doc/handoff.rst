@@ -21,12 +21,12 @@ The expander is handed over as its RTL, the constraint file ``constraints/cmx.lp
      - ``make test-mgmt``, ``make test-top-reset-kept``, ``make test-top-reset-all``
    * - clock crossings
      - specification, section Crossings, and the Link note, section Clock crossings
-     - ``make cdc-tables`` checks that both tables and the crossing check list the same crossings; ``make cdc-check`` bounds them in a routed design and has not passed yet (README, known issues)
+     - ``make cdc-tables`` checks that both tables and the crossing check list the same crossings; ``make cdc-check`` bounds them in a routed design and passed on the routed seed 1 of commit 5e5b4f1, which misses timing (``runs/pnr-routed.md``)
    * - ports, registers and meeting points
      - Interface note and Register map note
      - the cases named in the Interface note, section Meeting points and their checks
    * - floorplan
      - specification, section Floorplan: a region for each unit beside its pins or neighbours, sized from the packed cell counts, drawn by ``make floorplan``
-     - ``FLOORPLAN=1`` on ``make pnr`` and ``make pnr-seeds`` constrains every cell to its region and checks the routed placement against it; no whole-image run has finished placement with it or without it (README, known issues)
+     - ``FLOORPLAN=1`` on ``make pnr`` and ``make pnr-seeds`` constrains every cell to its region and checks the routed placement against it; at 86% of the logic cells no run with the regions finished placement, and the committed flow places without them (``runs/pnr-routed.md``)
 
 The external interface budgets are in the specification, section Interface timing budgets, with their assumed figures marked there.

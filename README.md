@@ -39,15 +39,16 @@ Other targets, run outside CI:
 | `make pnr SEED=n` | one place-and-route run; `FLOORPLAN=1` places each unit in its region with HeAP |
 | `make floorplan` | the region plan and its picture from the packed netlist |
 | `make synth-reset-split` | a synthesis with the synchronous resets of small groups moved into logic, for placement trials only |
+| `make compress-region` | one compression engine placed alone in its region of the floorplan with HeAP, without routing |
 | `make netlist-smoke` | the smoke test on the synthesized netlist at the shipping size |
 | `make top-init-time` | the full-size map initialization at the top level |
 | `make compress-ooc`, `make timing-decompress`, `make core-ooc`, `make ooc-link`, `make sdram-ooc`, `make ooc-mgmt` | each unit alone, out of context |
 
 ## Status
 
-The `make ci` tally below is from commit 8073e8b; the commits after it change documents and run records only. Every other figure names the run record that made it, and each record names its commit. This is not release 1.0: the whole image does not place, so no clock of the shipping image is met.
+The `make ci` tally below is from commit 410e624; the commits after it change documents and run records only. Every other figure names the run record that made it, and each record names its commit. This is not release 1.0: the whole image now places and routes, but four of its six clocks miss their targets.
 
-`make ci` on a clean checkout with an empty HOME: 39 targets passed and one failed, `test-top-loader-reset`, which is a listed known miss (item 7 of the known issues), in 12.4 minutes on this machine.
+`make ci` on a clean checkout with an empty HOME: 39 targets passed and one failed, `test-top-loader-reset`, which is a listed known miss (item 7 of the known issues), in 15.9 minutes on this machine while it also placed four seeds of the image.
 
 ### Met
 
@@ -55,39 +56,41 @@ The `make ci` tally below is from commit 8073e8b; the commits after it change do
 |---|---|---|
 | Records equal to the reference model byte for byte | every corpus kind and random sectors, in the unit test and in every write of the top-level cases | `make test-compress`, `make test-top` |
 | Every sector round-trips | 256 committed and 4,096 generated corpus sectors through the model; every read of the top-level cases | `make test-model`, `make test-top` |
-| Idle read on a map-cache hit within 8 µs | at most 6.835 µs in `idle_read_worst` (the slowest record at twelve phases of the refresh timer) on the staged storage unit before its hold registers, and the case passes its 8 µs check on 8073e8b; 5.52, 6.47 and 6.21 µs in `basic` | `runs/core-test.md`, `runs/top-tb.md` |
-| 320 MB/s of 1 KB sector writes and reads together | every case over 10 ms at the shipping sizes, no link error: writes / reads: random 354.7 / 354.7 MB/s, corpus 376.7 / 377.0 MB/s, spread over the whole 256 MB 321.2 / 321.3 MB/s (seed 1); at least 321.3 MB/s in every case on seed 2 | `runs/rates.md`, runs E and E2 |
+| Idle read on a map-cache hit within 8 µs | at most 6.835 µs in `idle_read_worst` (the slowest record at twelve phases of the refresh timer) on the staged storage unit before its hold registers; the case passes its 8 µs check in `make test-top-units` on 410e624; 5.52, 6.47 and 6.21 µs in `basic` | `runs/core-test.md`, `runs/top-tb.md` |
+| 320 MB/s of 1 KB sector writes and reads together | every case over 10 ms at the shipping sizes, no link error, writes / reads: random 354.7 / 354.8 MB/s, corpus 377.2 / 377.4 MB/s, spread over the whole 256 MB 321.2 / 321.3 MB/s, on commit d25d23a (run F); at least 321.3 MB/s in every case on seed 2 of an earlier commit | `runs/rates.md`, runs F and E2 |
 | Retrain within 1 ms without losing an acknowledged write | link up again 47.5 to 53.5 µs after a repair; lane 7 held low for 120 µs in the top-level case, with every write read back | `runs/link-test.md`, `runs/top-tb.md` |
 | Every reset alone in mid-traffic, with an access as it ends | rx and tx retrain, mgmt, storage, board reset, PLL A, B and C unlock, and the all reset with the forwarded clock stopped; from random initial register and memory values | `make test-top-reset-kept`, `make test-top-reset-all`, `runs/top-tb.md` |
 | Flash loader, refresh against an idle read and a corrupt record at the top level | update region erased, programmed and read back through register access, golden region refused; damaged records read as CRC_ERROR and repaired by a write | `make test-top-units`, `runs/top-tb.md` |
 | Map initialization at full size | 8.33 ms from the core reset to map ready, the map written 1.0% slower than the controller's burst rate | `runs/map-init.md` |
-| Compression engine alone at 120 MHz or better | 130.9 to 144.3 MHz on three seeds of four | `runs/compress-ooc.md` |
+| Compression engine alone at 120 MHz on two of four runs | 143.4 and 127.1 MHz with the static placer, 108.5 and 109.2 MHz with HeAP, on commit 5e5b4f1 | `runs/engine-legalisation.md` |
 | Decompression engine alone at 120 MHz | 128.1 to 136.3 MHz on four seeds | `runs/decompress-ooc.md` |
 | SDRAM controller alone at 180 MHz | 180.1 to 200.3 MHz on four seeds with the calibrated read capture | `runs/sdram-calibration.md` |
 | Link alone at 200 MHz | receive 212.0 to 226.7 MHz, transmit 213.2 to 216.8 MHz, four seeds each | `runs/link-ooc.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | `make cdc-check` passed on the routed seed 1 of commit 5e5b4f1: 724 paths, 20 clock pairs agree with nextpnr's report, worst bounded data path 4.82 ns against 11.11 ns | `runs/pnr-routed.md` |
+| Bitstream packs | `ecppack --compress` packed the routed seed 1 of 5e5b4f1 (1.6 MB, not committed); that routing misses timing | `runs/pnr-routed.md` |
 | Interface budgets | link receive and transmit, SDRAM A and B, flash, each with its assumed figures marked; SDRAM read margin 0.65 ns on each side after calibration, and a delay sweep that reads correctly over the assumed clock-path range | `runs/io-budgets.md`, `runs/sdram-calibration.md` |
 | Protocol models | link 20.1 million states; pipeline of the staged core 1.49 million states and a second run of 0.57 million with one sector and three entries; no error, each planted bad rule caught | `runs/models.md` |
 | Pins | every port has its pin, bank and I/O standard; the plan's banks checked against the Trellis database | `make pin-check` |
-| Line coverage of the RTL by the top-level testbench at least 90% | 95.1% of 3,648 lines, management unit 92.8% | `runs/coverage-fourstate.md` |
-| No unknown control output after reset in a four-state run | 60 control pins over 300 µs, 409,956 changes, none X or Z after lock | `runs/coverage-fourstate.md` |
-| Smoke test on the synthesized netlist | passes at the shipping size (the `basic` case, 8,497.6 µs simulated, with the same records, idle reads and free-granule count as the RTL), on the RTL of bf5e44c; a netlist with one record-CRC flip-flop inverted fails it, at the test map size | `runs/netlist-smoke.md` |
+| Line coverage of the RTL by the top-level testbench at least 90% | 95.1% of 3,664 lines on commit d25d23a, management unit 92.8% | `runs/coverage-fourstate.md` |
+| No unknown control output after reset in a four-state run | 60 control pins over 300 µs, 409,956 changes, none X or Z after lock, on commit d25d23a | `runs/coverage-fourstate.md` |
+| Smoke test on the synthesized netlist | passes at the shipping size on commit d25d23a (the `basic` case, 8,498.6 µs simulated, 59 commands, 19 records equal to the model, idle reads 5.59, 6.54 and 6.28 µs); a netlist with one record-CRC flip-flop inverted fails it, at the test map size, on an earlier commit | `runs/netlist-smoke.md` |
 
 ### Open
 
 The known issues below are every missed target, failing test and unbuilt part, each with its reason.
 
-1. **The whole image does not place.** No placer of nextpnr-ecp5 0.11.1 makes the image legal at 78% of the logic cells and 65% of the flip-flops, so no clock, hold, crossing or bitstream result exists for the shipping image, and `make full` fails. The static placer's legaliser ran 86 minutes without an end, HeAP stopped in its first iteration with "Unable to find legal placement for all cells", and annealing stalled at 115,500 of 120,878 cells (`runs/pnr-image.md`). The floorplan (specification, section Floorplan) did not help: a compression engine alone legalises only with 2.42 times its area (`runs/floorplan.md`). Moving the synchronous resets of groups under 16 flip-flops into logic cost 832 LUT4 and still failed (`runs/pnr-image.md`). The cause is the compression engines: 20,217 flip-flops and 18,815 LUT cells each, in about 400 groups of clock and reset, because the comparators' hit registers and the lowest-index select are cleared through the resets of groups of 16 and 32, and every flip-flop of an ECP5 logic tile shares one reset net. These are three different attempts, placer, floorplan and synthesis, so the target stands missed with this cause. The next step is an engine whose masks do not ride on flip-flop resets, or fewer equality pipeline registers, and placement of the engines' comparators as fixed arrays.
+1. **Clocks of the whole image.** The image places and routes with the committed flow (static placer, no regions) since the compression engines take the comparators' valid step in logic (`runs/engine-legalisation.md`). The routed seed 1 of commit 5e5b4f1 reaches core 67.10 of 90, mem 101.14 of 133.33, rx 110.61 of 150 and tx 137.25 of 150 MHz, with mgmt, ref and hold met; seeds 2 to 4 were placed but not routed (`runs/pnr-routed.md`). Each limiting path crosses between units: a compression engine's record port into the scheduler (14.9 ns), channel A's write data from a record buffer block RAM to its pads (9.9 ns), the command queue's fill test inside the deframer's take (9.0 ns) and the Gray decode of the credit counts before the grant (7.3 ns). Commit 410e624 puts a register slice on each engine's record port, the extra stage on channel A, a registered room flag in the crossing FIFO and registered credit counts. Its four seeds were still placing and routing when this status was written. The floorplan did not help at 86% of the logic cells: HeAP with the specification's regions did not end its second iteration in 45 minutes, nor with every region three tiles larger, and with regions for the two compression engines alone it stopped with a utilisation error. Placer, floorplan, synthesis and engine structure have each been tried, so the target stands missed with these figures and causes.
 2. **Rate margin.** The spread case, in which 96% of lookups miss the map cache, clears 320 MB/s by only 0.4% (`runs/rates.md`, run E). Its record buffers now pass each written record to a hold register for its commit (commit 80586c8, 296.0 MB/s before), and the remaining limit is a map lookup that misses the cache, which holds the storage unit for its whole read while allocations queue behind it. The random case is bounded by the staging read, 360 MB/s for both engines. In run E the worst read latency of the random and corpus cases rose to 157 and 139 µs, against 79 and 73 µs on seed 2, and the cause was not looked into. The hold register is not in the pipeline model (`doc/models.rst`), and no fresh review has read it.
 3. **Core clock alone.** The core without engines reaches 104.4 to 116.9 MHz out of context on four seeds with the hold registers (`runs/rates.md`, run E), above its 90 MHz clock, but no seed reaches the 120 MHz aimed for a unit timed alone. Staging the storage unit took it from 92.2 to 96.9 MHz to 109.1 to 122.3 MHz (`runs/core-ooc.md`, run BB), and the hold registers cost a few MHz on the decoders' bank arbitration and the stack pick. Each limiting path is 70% to 80% routing; the map cache and bank RAM outputs have no output register.
-4. **Size.** The image synthesizes to 62,395 LUTs counting each carry cell as two, 78% of the logic cells after packing, against the plan's 52,000 to 58,000 and the requirements' estimate of 42,000 (`runs/pnr-image.md`). Each compression engine is 18,729 LUTs and 20,217 flip-flops. The deduplication unit, at about 8,000 LUTs and 20 block RAMs, would bring the logic cells to about 88% and the block RAMs to 102 of 208.
-5. **Unit budgets.** Each decompression engine is 3,564 LUTs against 3,000, and the link 4,277 LUTs against 4,000, in the synthesis of `runs/pnr-image.md`. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
-6. **Crossing check.** `make cdc-check` needs a routed image, and none exists since the seed-1 run of an older tree, on which it failed (`runs/release-checks.md`). Since then the FIFO data paths end in the FIFO's own register, the flash sequencer's crossings are in the specification's table, the storage-reset request crosses as a pulse and the free-granule count as a snapshot, and an unlock of PLL B or C is an all reset, but no routing has checked their bounds.
+4. **Size.** On commit 5e5b4f1 the image is 72,138 LUT cells (86%) and 48,633 flip-flops (58%) after packing, or 68,608 LUTs counting each carry cell as two, against the plan's 52,000 to 58,000 and the requirements' estimate of 42,000 (`runs/pnr-routed.md`). Each compression engine is about 21,300 LUTs and 16,200 flip-flops, of which 2,048 LUT4s carry the comparators' valid step. The deduplication unit, at about 8,000 LUTs and 20 block RAMs, would bring the logic cells to about 96%, so that release needs a smaller image first.
+5. **Unit budgets.** Each compression engine is about 21,300 LUTs against 20,000, each decompression engine 3,582 and 3,663 LUTs against 3,000, and the link 4,271 LUTs against 4,000, in the synthesis of commit 5e5b4f1. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
+6. **Crossing check on a closed image.** `make cdc-check` passed on the routed seed 1 of commit 5e5b4f1 (`runs/pnr-routed.md`), but that image misses timing, and commit 410e624 changes the write side of the crossing FIFO and the credit counts, which no routing has checked yet.
 7. **Flash loader after a mgmt reset.** `make test-top-loader-reset` fails and is a listed known miss. A mgmt reset clears the loader's pending flag and restarts the synchronizer of the sequencer's busy level, so FLASH_STATUS reads idle for up to four mgmt cycles while a command still runs, and a FLASH_DATA write queued behind the CONTROL write replaced word 0 of a page program. Host software must send no flash register request until 1 µs after the REG_RESP of a CONTROL write that starts a mgmt reset.
 8. **Storage-reset drain.** The specification records the command queue's write count when a storage reset ends and ends only the commands queued before it with RESET. The RTL drains until the queue is empty. The host cannot tell the two apart, and a flood of READs ended the drain after 6 RESET completions (`meet_reset_flood`), but a host that kept the queue from emptying would hold off the map rewrite.
 9. **Restart seen twice.** After an all reset the host sees two restarts under the Link note's rules: the started flag while the expander's TS carry epoch 0, then the drawn epoch. Both come before the link is up, so nothing is lost, but the Link note says a restart is handled once, and the bench counts the two as one.
 10. **Review findings of the staged pipeline.** F7, F12 and F17 of the design review are open, and several of its tests are planned, not written (`doc/design_review.rst`). The case `format_error_first_word` passes on a copy whose READ finishes before its record arrives, so that rule has no failing case yet. The pipeline model runs three commands, on two entries and two sectors or on three entries and one sector; larger sizes did not finish in five minutes (`runs/models.md`).
-11. **Weaknesses found by reasoning.** `cmx_snapshot`, which carries the free-granule count to mgmt, could hand over one value from before an all reset if the core clock stops. Images synthesized before commit 6478053 lose the ninth granule pointer of a map entry filled on a cache miss, a fault that Verilator hides, so netlist runs made from them do not speak for that path.
-12. **Netlist smoke test on the current RTL.** The passing netlist run is of the RTL of bf5e44c, before the storage unit was staged, and it was not run again. It has no delays, starts from zero values and leaves out the testbench's port checks (`runs/netlist-smoke.md`).
+11. **Weaknesses found by reasoning.** `cmx_snapshot`, which carries the free-granule count to mgmt, could hand over one value from before an all reset if the core clock stops. Images synthesized before commit 6478053 lose the ninth granule pointer of a map entry filled on a cache miss, a fault that Verilator hides, so netlist runs made from them do not speak for that path. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part at the next edge, inside its new power-up wait; the part is initialized again after it, and both testbenches allow it (`runs/pnr-routed.md`).
+12. **Netlist smoke test on the current RTL.** The passing netlist run is of commit d25d23a (`runs/netlist-smoke.md`); commit 410e624 changes the RTL after it and was not simulated as a netlist. The run has no delays, starts from zero values and leaves out the testbench's port checks.
 13. **Compression ratio of the corpus.** The mean is 5.43 granules a sector against the break-even of 3.625, so the store fills at about 67% of host space on this corpus (text 1.28:1, tables 2.02:1, random stored raw at 9 granules). The corpus is synthetic, so the figure is indicative. A minimum match length of 2 was not measured.
 14. **Assumed figures.** The interface budgets rest on board, part and device figures marked assumed in `runs/io-budgets.md`; no tool here times the pad paths, and each must be replaced by a datasheet or measured value.
 15. **Flash dual boot.** The layout (update image at 0, golden image and jump command in the upper half) follows the ECP5 dual-boot rules as read from public tool sources, not from the vendor's guide, and was not tried on hardware.

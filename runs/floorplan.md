@@ -1,5 +1,7 @@
 # Floorplan of the whole image
 
+At the netlist of commit 5e5b4f1 the engines legalise in their regions, but the whole image with regions still did not place (`runs/pnr-routed.md`).
+
 These runs placed the whole image with the floorplan of the specification's Floorplan section, on the netlist synthesized from commit bf5e44c. `flow/synth.tcl` gives the same netlist byte for byte. The flow scripts are those of the commit that adds this record, except where run A says otherwise. No run reached routing, so this record has no clock figures.
 
 The packer's count, which sizes the regions:

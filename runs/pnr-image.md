@@ -1,5 +1,7 @@
 # Whole image without a floorplan, and the legality of its flip-flops
 
+The image places and routes since commit 5e5b4f1, which takes the comparators' mask out of the flip-flop resets (`runs/engine-legalisation.md`, `runs/pnr-routed.md`).
+
 These runs placed the whole image from commit bf5e44c with nextpnr-ecp5 0.11.1, without regions, to give the committed flow's result and to find why placement does not end. No run reached routing, so there are no clock figures, no crossing check and no bitstream. The floorplanned runs of the same netlist are in `runs/floorplan.md`.
 
 ## Fill
