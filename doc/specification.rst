@@ -412,8 +412,6 @@ Channel A takes all 56 pins of bank 0 and its CKE goes to bank 1. Channel B keep
 
 Channel B's outputs in bank 4 sit at the far edge of the die from the rest of its controller, so they pass a fabric register placed near the bottom edge before their OREG. That adds one mem cycle, and channel B's write data and DQ output enables are delayed one cycle to match. Reads are unaffected except that the controller counts the extra cycle from command to data.
 
-Channel A has the same stage, although its pins are all on the top edge. Its write data come from the record buffer block RAM of the core, whose output has no register, and in the first routed image that path took 9.9 ns of the 7.5 ns mem period (``runs/pnr-routed.md``).
-
 Floorplan
 ---------
 
@@ -513,7 +511,7 @@ SDRAM interface timing
 
 Every SDRAM output leaves from a register in its I/O cell on the mem clock: OREG for address, bank, command, DQM and CKE, and an ODDRX1F with both halves equal for DQ. The SDRAM clock pin is an ODDRX1F on ``clk_shifted``, 3.375 ns (162 degrees) after the mem clock, so the part takes each command and write word at its own clock edge in the same mem cycle. Each DQ input passes a DELAYF and is sampled by an IDDRX1F on the mem clock at the rising edge and half a cycle later. The 32 delay lines of a channel share their controls.
 
-The part presents word 0 of a READ at CAS latency 3. On both channels its rising-edge sample is taken four mem cycles after the edge that loads the READ into its pad register, and its falling-edge sample half a cycle later. The extra stage of each channel sits before that register. The IDDRX1F hands both samples on at the next rising edge, and the controller registers the one chosen by calibration as ``rdata``, so a read word leaves the controller six mem cycles after its READ entered the pad register, plus its place in the burst.
+The part presents word 0 of a READ at CAS latency 3. On both channels its rising-edge sample is taken four mem cycles after the edge that loads the READ into its pad register, and its falling-edge sample half a cycle later. Channel B's extra stage sits before that register. The IDDRX1F hands both samples on at the next rising edge, and the controller registers the one chosen by calibration as ``rdata``, so a read word leaves the controller six mem cycles after its READ entered the pad register, plus its place in the burst.
 
 The delay step and the sample are set by calibration, because the round trip from ``clk_shifted`` through the part and back to the IDDRX1F depends on the device's output delay, which varies by some nanoseconds from board to board. The calibration runs after the power-up sequence of every initialization and holds ``init_done`` low until it ends:
 

@@ -312,10 +312,7 @@ module cmx_top
   );
 
   // SDRAM CONTROLLERS
-  // Channel A also takes the extra stage. Its write data come from a record buffer
-  // block RAM in the core, whose unregistered output took 9.9 ns to its pads in the
-  // first routed image.
-  cmx_sdram_ctrl #(.EXTRA_STAGE(1'b1)) sdram_a (
+  cmx_sdram_ctrl #(.EXTRA_STAGE(1'b0)) sdram_a (
     .clk(clk_mem),
     .rst(rst_mem),
     .clk_shifted(clk_mem_shifted),

@@ -67,7 +67,7 @@ module sdram_iopack_top (
   end
 
   // CHANNELS
-  cmx_sdram_ctrl #(.EXTRA_STAGE(1'b1)) channel_a (
+  cmx_sdram_ctrl #(.EXTRA_STAGE(1'b0)) channel_a (
     .clk(clk), .rst(rst), .clk_shifted(clk_shifted), .init_done(init_done[0]),
     .req_valid(1'b1), .req_ready(ready[0]), .req_write(pattern[0]),
     .req_addr({pattern[23:5], 5'd0}), .req_len({1'b0, pattern[28:24]} + 6'd1), .req_id(id),
