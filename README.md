@@ -46,9 +46,9 @@ Other targets, run outside CI:
 
 ## Status
 
-The `make ci` tally below is from commit 410e624; the commits after it change documents and run records only. Every other figure names the run record that made it, and each record names its commit. This is not release 1.0: the whole image now places and routes, but four of its six clocks miss their targets.
+The `make ci` tally below is from commit 291e6b5; the commits after it change documents and run records only. Every other figure names the run record that made it, and each record names its commit. This is not release 1.0: the whole image now places and routes, but four of its six clocks miss their targets.
 
-`make ci` on a clean checkout with an empty HOME: 39 targets passed and one failed, `test-top-loader-reset`, which is a listed known miss (item 7 of the known issues), in 15.9 minutes on this machine while it also placed four seeds of the image.
+`make ci` on a clean checkout with an empty HOME: 39 targets passed and one failed, `test-top-loader-reset`, which is a listed known miss (item 7 of the known issues), in 12.3 minutes on this machine while it also routed four seeds of the image.
 
 ### Met
 
@@ -56,8 +56,8 @@ The `make ci` tally below is from commit 410e624; the commits after it change do
 |---|---|---|
 | Records equal to the reference model byte for byte | every corpus kind and random sectors, in the unit test and in every write of the top-level cases | `make test-compress`, `make test-top` |
 | Every sector round-trips | 256 committed and 4,096 generated corpus sectors through the model; every read of the top-level cases | `make test-model`, `make test-top` |
-| Idle read on a map-cache hit within 8 µs | at most 6.835 µs in `idle_read_worst` (the slowest record at twelve phases of the refresh timer) on the staged storage unit before its hold registers; the case passes its 8 µs check in `make test-top-units` on 410e624; 5.52, 6.47 and 6.21 µs in `basic` | `runs/core-test.md`, `runs/top-tb.md` |
-| 320 MB/s of 1 KB sector writes and reads together | every case over 10 ms at the shipping sizes, no link error, writes / reads: random 354.7 / 354.8 MB/s, corpus 377.2 / 377.4 MB/s, spread over the whole 256 MB 321.2 / 321.3 MB/s, on commit d25d23a (run F); at least 321.3 MB/s in every case on seed 2 of an earlier commit | `runs/rates.md`, runs F and E2 |
+| Idle read on a map-cache hit within 8 µs | at most 6.835 µs in `idle_read_worst` (the slowest record at twelve phases of the refresh timer) on the staged storage unit before its hold registers; the case passes its 8 µs check in `make test-top-units` on 291e6b5; 5.52, 6.47 and 6.21 µs in `basic` | `runs/core-test.md`, `runs/top-tb.md` |
+| 320 MB/s of 1 KB sector writes and reads together | every case over 10 ms at the shipping sizes, no link error, writes / reads on commit 291e6b5: random 354.8 / 354.9 MB/s, corpus 380.3 / 380.6 MB/s, spread over the whole 256 MB 320.8 / 320.7 MB/s (run H, seed 1) | `runs/rates.md`, run H |
 | Retrain within 1 ms without losing an acknowledged write | link up again 47.5 to 53.5 µs after a repair; lane 7 held low for 120 µs in the top-level case, with every write read back | `runs/link-test.md`, `runs/top-tb.md` |
 | Every reset alone in mid-traffic, with an access as it ends | rx and tx retrain, mgmt, storage, board reset, PLL A, B and C unlock, and the all reset with the forwarded clock stopped; from random initial register and memory values | `make test-top-reset-kept`, `make test-top-reset-all`, `runs/top-tb.md` |
 | Flash loader, refresh against an idle read and a corrupt record at the top level | update region erased, programmed and read back through register access, golden region refused; damaged records read as CRC_ERROR and repaired by a write | `make test-top-units`, `runs/top-tb.md` |
@@ -79,12 +79,12 @@ The `make ci` tally below is from commit 410e624; the commits after it change do
 
 The known issues below are every missed target, failing test and unbuilt part, each with its reason.
 
-1. **Clocks of the whole image.** The image places and routes with the committed flow (static placer, no regions) since the compression engines take the comparators' valid step in logic (`runs/engine-legalisation.md`). The routed seed 1 of commit 5e5b4f1 reaches core 67.10 of 90, mem 101.14 of 133.33, rx 110.61 of 150 and tx 137.25 of 150 MHz, with mgmt, ref and hold met; seeds 2 to 4 were placed but not routed (`runs/pnr-routed.md`). Each limiting path crosses between units: a compression engine's record port into the scheduler (14.9 ns), channel A's write data from a record buffer block RAM to its pads (9.9 ns), the command queue's fill test inside the deframer's take (9.0 ns) and the Gray decode of the credit counts before the grant (7.3 ns). Commit 410e624 puts a register slice on each engine's record port, the extra stage on channel A, a registered room flag in the crossing FIFO and registered credit counts. Its four seeds were still placing and routing when this status was written. The floorplan did not help at 86% of the logic cells: HeAP with the specification's regions did not end its second iteration in 45 minutes, nor with every region three tiles larger, and with regions for the two compression engines alone it stopped with a utilisation error. Placer, floorplan, synthesis and engine structure have each been tried, so the target stands missed with these figures and causes.
-2. **Rate margin.** The spread case, in which 96% of lookups miss the map cache, clears 320 MB/s by only 0.4% (`runs/rates.md`, run E). Its record buffers now pass each written record to a hold register for its commit (commit 80586c8, 296.0 MB/s before), and the remaining limit is a map lookup that misses the cache, which holds the storage unit for its whole read while allocations queue behind it. The random case is bounded by the staging read, 360 MB/s for both engines. In run E the worst read latency of the random and corpus cases rose to 157 and 139 µs, against 79 and 73 µs on seed 2, and the cause was not looked into. The hold register is not in the pipeline model (`doc/models.rst`), and no fresh review has read it.
+1. **Clocks of the whole image.** The image places and routes with the committed flow (static placer, no regions) since the compression engines take the comparators' valid step in logic (`runs/engine-legalisation.md`). The routed seed 1 of commit 5e5b4f1 reaches core 67.10 of 90, mem 101.14 of 133.33, rx 110.61 of 150 and tx 137.25 of 150 MHz, with mgmt, ref and hold met; seeds 2 to 4 were placed but not routed (`runs/pnr-routed.md`). Each limiting path crosses between units: a compression engine's record port into the scheduler (14.9 ns), channel A's write data from a record buffer block RAM to its pads (9.9 ns), the command queue's fill test inside the deframer's take (9.0 ns) and the Gray decode of the credit counts before the grant (7.3 ns). Commit 410e624 put a register slice on each engine's record port, the extra stage on channel A, a registered room flag in the crossing FIFO and registered credit counts. Its four seeds raised the placer's core estimate on three seeds and the mem estimate on all four, but no clock reached its target after placement (core 55.7 to 67.9, mem 84.5 to 104.1, rx 85.4 to 92.2, tx 85.5 to 131.4 MHz); their routing had not ended when this status was written. Its spread rate case fell to 320.0 MB/s, so commit 291e6b5 takes channel A's stage out again and the mem path to channel A's pads is open once more. The floorplan did not help at 86% of the logic cells: HeAP with the specification's regions did not end its second iteration in 45 minutes, nor with every region three tiles larger, and with regions for the two compression engines alone it stopped with a utilisation error. Placer, floorplan, synthesis and engine structure have each been tried, so the target stands missed with these figures and causes.
+2. **Rate margin.** The spread case, in which 96% of lookups miss the map cache, clears 320 MB/s by only 0.2% on commit 291e6b5 (`runs/rates.md`, run H), and commit 410e624, with one more mem cycle on channel A's accesses, missed it at 320.0 MB/s (run G). The limit is a map lookup that misses the cache, which holds the storage unit for its whole read while allocations queue behind it. The record buffers pass each written record to a hold register for its commit (commit 80586c8). The worst read latency of the random case is 157 to 176 µs in runs F to H, against 79 µs on seed 2 of run E2, and the cause was not looked into. The hold register is not in the pipeline model (`doc/models.rst`), and no fresh review has read it.
 3. **Core clock alone.** The core without engines reaches 104.4 to 116.9 MHz out of context on four seeds with the hold registers (`runs/rates.md`, run E), above its 90 MHz clock, but no seed reaches the 120 MHz aimed for a unit timed alone. Staging the storage unit took it from 92.2 to 96.9 MHz to 109.1 to 122.3 MHz (`runs/core-ooc.md`, run BB), and the hold registers cost a few MHz on the decoders' bank arbitration and the stack pick. Each limiting path is 70% to 80% routing; the map cache and bank RAM outputs have no output register.
 4. **Size.** On commit 5e5b4f1 the image is 72,138 LUT cells (86%) and 48,633 flip-flops (58%) after packing, or 68,608 LUTs counting each carry cell as two, against the plan's 52,000 to 58,000 and the requirements' estimate of 42,000 (`runs/pnr-routed.md`). Each compression engine is about 21,300 LUTs and 16,200 flip-flops, of which 2,048 LUT4s carry the comparators' valid step. The deduplication unit, at about 8,000 LUTs and 20 block RAMs, would bring the logic cells to about 96%, so that release needs a smaller image first.
 5. **Unit budgets.** Each compression engine is about 21,300 LUTs against 20,000, each decompression engine 3,582 and 3,663 LUTs against 3,000, and the link 4,271 LUTs against 4,000, in the synthesis of commit 5e5b4f1. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
-6. **Crossing check on a closed image.** `make cdc-check` passed on the routed seed 1 of commit 5e5b4f1 (`runs/pnr-routed.md`), but that image misses timing, and commit 410e624 changes the write side of the crossing FIFO and the credit counts, which no routing has checked yet.
+6. **Crossing check on a closed image.** `make cdc-check` passed on the routed seed 1 of commit 5e5b4f1 (`runs/pnr-routed.md`), but that image misses timing, and commits 410e624 and 291e6b5 change the write side of the crossing FIFO and the credit counts after it.
 7. **Flash loader after a mgmt reset.** `make test-top-loader-reset` fails and is a listed known miss. A mgmt reset clears the loader's pending flag and restarts the synchronizer of the sequencer's busy level, so FLASH_STATUS reads idle for up to four mgmt cycles while a command still runs, and a FLASH_DATA write queued behind the CONTROL write replaced word 0 of a page program. Host software must send no flash register request until 1 µs after the REG_RESP of a CONTROL write that starts a mgmt reset.
 8. **Storage-reset drain.** The specification records the command queue's write count when a storage reset ends and ends only the commands queued before it with RESET. The RTL drains until the queue is empty. The host cannot tell the two apart, and a flood of READs ended the drain after 6 RESET completions (`meet_reset_flood`), but a host that kept the queue from emptying would hold off the map rewrite.
 9. **Restart seen twice.** After an all reset the host sees two restarts under the Link note's rules: the started flag while the expander's TS carry epoch 0, then the drawn epoch. Both come before the link is up, so nothing is lost, but the Link note says a restart is handled once, and the bench counts the two as one.

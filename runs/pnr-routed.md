@@ -77,6 +77,23 @@ Rx, 9.04 ns. The command queue's fill test (the synchronized read pointer throug
 
 The fixes moved the timing of the top-level case `reset_all` (seed 15) so that a command of channel B was in its pad pipeline when the all reset arrived. It reached the part at the next edge, and the top-level bench, which restarted its part model at the reset's rising edge, counted it as a command inside the power-up wait. The controller's own testbench already lets the commands in the pad pipeline reach the part in the first four clocks of a reset, and the top-level bench now restarts its models after four edges as well. A gate that turned the command into a NOP during reset was tried first and broke the controller testbench's mid-traffic reset at a 3.5 ns clock path (a write left without its data), so it was taken out.
 
+## Run of commit 410e624
+
+`make pnr-seeds` on the netlist of commit 410e624, which has the four fixes above (72,294 LUT cells, 48,853 flip-flops), seeds 1 to 4 side by side, started at a machine load of about 10. The placer's estimates after placement, in MHz, against those of 5e5b4f1:
+
+| Clock | Required | 1 | 2 | 3 | 4 | 5e5b4f1, seeds 1 to 4 |
+|---|---|---|---|---|---|---|
+| core | 90.00 | 62.51 | 67.94 | 65.88 | 55.69 | 47.53, 68.25, 38.06, 52.65 |
+| mem | 133.33 | 104.14 | 98.01 | 96.06 | 84.45 | 82.07, 80.03, 79.10, 81.54 |
+| rx | 150.00 | 91.13 | 85.35 | 92.17 | 86.26 | 81.84, 86.81, 83.61, 95.39 |
+| tx | 150.00 | 112.07 | 85.47 | 102.93 | 131.39 | 132.68, 117.04, 116.24, 84.14 |
+| mgmt | 50.00 | 104.77 | 82.87 | 81.99 | 104.40 | 101.82, 102.47, 100.55, 77.68 |
+| ref | 25.00 | 98.73 | 93.57 | 131.94 | 116.37 | 127.73, 139.92, 135.23, 80.13 |
+
+The core estimate rose on three seeds of four and the mem estimate on all four, and no clock reaches its target. The routing of the four seeds had not ended when this record was written.
+
+The rates of this commit missed (`runs/rates.md`, run G): the spread case wrote 320.0 MB/s, just under the target, because channel A's extra stage adds a mem cycle to every map read. Commit 291e6b5 takes channel A's stage out again, so the mem path from the record buffer to channel A's pads is open once more, and that commit was not placed. Its rates pass, with the spread case at 320.8 MB/s of writes (`runs/rates.md`, run H).
+
 ## Crossings and bitstream
 
 `make cdc-check` with the routed seed 1 passed: 724 paths between domains, and the 20 clock pairs of nextpnr's report agree with the tables. The worst data path of a bounded crossing was the core to mem request queue, 4.82 ns against 11.11 ns. `ecppack --compress` packed the routed seed 1 into a 1.6 MB bitstream in 6 s. The bitstream is not committed, and it fails timing.
@@ -90,5 +107,5 @@ The routed seed 1, each tile coloured by the unit of its cells (compression engi
 ## Not run
 
 - Seeds 2 to 4 were not routed, so the routed figures are of one seed.
-- The four fixes above were not in this netlist.
+- The four fixes were not in the netlist of 5e5b4f1. The run of 410e624 has three of them as they stand now and channel A's extra stage, which was taken out again.
 - No floorplan run placed, so the floorplan of the specification has no routed result.

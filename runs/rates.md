@@ -161,6 +161,29 @@ Commit d25d23a moves the comparators' valid step into logic and takes one equali
 
 The figures are those of run E to within 0.2%, as expected of a change that removes latency only. The worst read latency of the random case is again 157 µs.
 
+## Run G: commit 410e624, a miss
+
+Commit 410e624 adds the timing fixes of the first routed image (`runs/pnr-routed.md`): a register slice on each engine's record port, channel A's extra stage, a registered room flag in the crossing FIFO and credit counts decoded into a register. `make rates` from a clean worktree of that commit, seed 1:
+
+| Case | Write | Read | SDRAM busy A / B | Hit rate | Read latency mean / worst | Write latency mean / worst | Result |
+|---|---|---|---|---|---|---|---|
+| random | 354.8 MB/s | 354.8 MB/s | 72.4% / 72.4% | 86.7% | 18.97 / 175.92 µs | 67.29 / 78.34 µs | pass |
+| corpus | 374.1 MB/s | 374.1 MB/s | 46.8% / 46.8% | 87.4% | 18.37 / 73.38 µs | 61.88 / 71.48 µs | pass |
+| spread | 320.0 MB/s | 320.1 MB/s | 66.9% / 66.8% | 3.8% | 19.69 / 85.61 µs | 89.04 / 103.25 µs | fail, `write rate 319.999977 MB/s below 320` |
+
+The spread case is limited by the map reads of missed lookups, and channel A's extra stage adds a mem cycle to every channel A access, map reads included. Commit 291e6b5 takes that stage out again (run H below).
+
+## Run H: commit 291e6b5
+
+Commit 291e6b5 is 410e624 without channel A's extra stage. `make rates` from a clean worktree of that commit, seed 1, 12.8 minutes:
+
+| Case | Write | Read | SDRAM busy A / B | Hit rate | Read latency mean / worst | Write latency mean / worst | Result |
+|---|---|---|---|---|---|---|---|
+| random | 354.8 MB/s | 354.9 MB/s | 72.4% / 72.4% | 86.7% | 18.77 / 164.08 µs | 67.30 / 81.06 µs | pass |
+| corpus | 380.3 MB/s | 380.6 MB/s | 47.2% / 47.3% | 87.5% | 18.34 / 75.00 µs | 60.83 / 70.76 µs | pass |
+| spread | 320.8 MB/s | 320.7 MB/s | 67.0% / 67.0% | 4.3% | 19.66 / 83.73 µs | 88.84 / 102.75 µs | pass |
+
+Every case passes, but the spread case now clears 320 MB/s by 0.2%, against 0.4% in run F. The record port slice and the later credit counts cost the other 0.1 MB/s, and the link showed no error.
 ## Not run or not checked
 
 - Seeds 1 and 2 only (run E2 for the hold). The spread case's stored sectors are written straight into the SDRAM models with their map entries, not through the link.
