@@ -85,6 +85,10 @@ The core was synthesized alone with `synth_ecp5 -nowidelut -abc9` and placed and
 | BB | the same netlist, seed 2 | 118.5 | 173.2 | 178.1 | 197.8 | 9,473 | 6,169 |
 | BB | the same netlist, seed 3 | 109.0 | 171.6 | 192.6 | 177.1 | 9,473 | 6,169 |
 | BB | the same netlist, seed 4 | 122.3 | 188.8 | 184.9 | 176.1 | 9,473 | 6,169 |
+| CC | commit 291e6b5: the hold registers (`runs/rates.md`, run E), a register slice on each compression engine's record port, registered credit counts to tx, seed 1 | 111.7 | 182.9 | 210.9 | 173.9 | 9,655 | 6,684 |
+| CC | the same netlist, seed 2 | 110.0 | 172.5 | 205.8 | 176.7 | 9,655 | 6,684 |
+| CC | the same netlist, seed 3 | 108.9 | 183.7 | 198.9 | 179.4 | 9,655 | 6,684 |
+| CC | the same netlist, seed 4 | 110.6 | 190.3 | 199.8 | 168.4 | 9,655 | 6,684 |
 
 Frequencies are in MHz after routing. LUT4 and FF counts are from Yosys before packing, and blank cells were not kept. Every run uses 47 of the 208 DP16KD blocks (26 of them the map cache, 13 a way in the 1024x18 shape) and 2 MULT18X18D for the set index. In run A the rx, tx and mem clocks were misnamed in the constraint script and were timed at the default 12 MHz, so its figures for them are from the unconstrained placement.
 
