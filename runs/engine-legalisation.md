@@ -19,7 +19,7 @@ LUT4 and FF are Yosys counts before packing. The region holds 24,800 LUT cells a
 
 ## Cause
 
-In an ECP5 logic tile the eight flip-flops share one clock and one LSR net. The comparators' hit registers were cleared by the valid-step mask through their LSR, one net for each group of four indices, so each engine had 128 reset nets of 16 flip-flops (four indices of four streams). Variants A to C removed every other small reset group and 4,000 flip-flops and still failed in the same way, and so did binding the hit groups to fixed tiles. Only the variants without these 128 nets placed. With them gone the first HeAP iteration takes about 10 s instead of not ending.
+In an ECP5 logic tile the eight flip-flops share one clock and one LSR net. The comparators' hit registers were cleared by the valid-step mask through their LSR, one net for each group of four indices, so each engine had 128 reset nets of 16 flip-flops (four indices of four streams). Variants A to C removed every other small reset group and 4,000 flip-flops and still failed in the same way, and so did binding the hit groups to fixed tiles. Only the variants without these 128 nets placed. Without them the first HeAP iteration took 60 to 124 s and each later one 7 to 10 s, while the variants with them stopped with the error inside five to six minutes.
 
 The fix gives the mask to the comparator's AND as a fifth input (`hit[i] <= !empty[i/4] && &pair_equal`). Yosys keeps an AND with a signal in logic, so no reset net is inferred and the flow needs no reset split. A comparator now takes six LUT4s instead of five, 2,048 LUT4s an engine. A mask input cannot be had for less, because an 8-bit compare with a mask has 17 inputs and a LUT4 tree needs six LUTs for that.
 
