@@ -45,4 +45,5 @@ Two of four reach 120 MHz, as the target needs, against 116.1, 130.9, 135.9 and 
 ## Not run
 
 - Variant F, E with the old reset-cleared group select (20,402 LUT4s, 18,166 FFs, 64 more reset nets of 32), finished its first HeAP iteration in 141 s and was still in its second about ten minutes later, when it was stopped. Its 689 LUT4s fewer were therefore not taken.
+- Variant G tried to keep the mask out of the LUTs: the hit registers cleared together through one registered net a cycle after the valid steps are set, and loaded only while their step is valid (`if (clear) hit <= 0; else if (!empty[i/4]) hit <= ...`), which gives the same vector because a step stays valid until the next clear. It passed `make test-compress` and saved 2,059 LUT4s against E, but its 128 clock-enable groups of 16 held HeAP as the reset nets had: 150 s for the first iteration, and no end of the second in about ten minutes, with or without `--placer-heap-no-ctrl-set` (130 s for the first). It was stopped and not committed.
 - No variant was placed on more than one seed.
