@@ -90,7 +90,35 @@ The fixes moved the timing of the top-level case `reset_all` (seed 15) so that a
 | mgmt | 50.00 | 104.77 | 82.87 | 81.99 | 104.40 | 101.82, 102.47, 100.55, 77.68 |
 | ref | 25.00 | 98.73 | 93.57 | 131.94 | 116.37 | 127.73, 139.92, 135.23, 80.13 |
 
-The core estimate rose on three seeds of four and the mem estimate on all four, and no clock reaches its target. The routing of the four seeds had not ended when this record was written.
+The core estimate rose on three seeds of four and the mem estimate on all four, and no clock reaches its target.
+
+The router took 2,825, 2,198 and 3,261 s on seeds 1, 2 and 4; seed 3 was still routing when this record was written, so the table has three seeds and the bitstream step of `make pnr-seeds` had not run. After routing, in MHz:
+
+| Clock | Required | 1 | 2 | 4 | 5e5b4f1, seed 1 |
+|---|---|---|---|---|---|
+| core | 90.00 | 80.21 | 87.33 | 79.54 | 67.10 |
+| mem | 133.33 | 100.03 | 98.16 | 99.02 | 101.14 |
+| rx | 150.00 | 128.73 | 119.93 | 116.74 | 110.61 |
+| tx | 150.00 | 125.31 | 123.58 | 129.45 | 137.25 |
+| mgmt | 50.00 | 113.39 | 99.22 | 113.06 | 101.93 |
+| ref | 25.00 | 112.30 | 107.34 | 121.95 | 126.90 |
+
+No seed has a hold violation. The slice took the record port off the core's worst path, and the core now misses by 3% on seed 2. Its limiting paths are the compression engine's run test and lowest-index choice (12.47 ns on seed 1, 11.45 ns on seed 2, the loops that reached 127 to 143 MHz out of context) and, on seed 4, the scheduler's output-slot release (12.57 ns):
+
+```
+   11.45  $glbnet$clk_core
+          core.sched.compress[0].engine.matcher[0].stream.vector.copy[8].restart_q_TRELLIS_FF_Q_15.Q -> core.sched.compress[0].engine.matcher[0].stream.vector.copy[8].run_on_q_TRELLIS_FF_Q.DI
+   10.19  $glbnet$clk_mem
+          sdram_a.rdata_id_TRELLIS_FF_Q_1.Q -> core.dispatch_a.outstanding_TRELLIS_FF_Q_4.DI
+    8.09  $glbnet$clk_tx
+          core.output_slot[0].ram.mem.0.0.DOB10 -> link_tx.core.replay.slot_word_TRELLIS_FF_Q_28.DI
+```
+
+The mem clock is now limited on every seed by the read return of a controller into the core's dispatch (the read tag through the last-word test into the outstanding count, 10.0 to 10.2 ns, 70% routing). The tx clock is limited by an output slot block RAM, read without an output register (4.1 to 4.3 ns clock to output), into the replay buffer of link transmit. The rx clock is limited inside link receive (the deframer and the training counters, 7.8 to 8.3 ns, up to 86% routing). Each of these is a next fix: a register on the read return before the dispatch, output registers on the output slot RAMs, and a tighter link receive.
+
+The routed seed 2, each tile coloured by its unit:
+
+![placement of the routed seed 2 of 410e624](pnr-routed-410e624.png)
 
 The rates of this commit missed (`runs/rates.md`, run G): the spread case wrote 320.0 MB/s, just under the target, because channel A's extra stage adds a mem cycle to every map read. Commit 291e6b5 takes channel A's stage out again, so the mem path from the record buffer to channel A's pads is open once more, and that commit was not placed. Its rates pass, with the spread case at 320.8 MB/s of writes (`runs/rates.md`, run H).
 
