@@ -79,7 +79,7 @@ The `make ci` tally below is from commit 291e6b5; the commits after it change do
 
 The known issues below are every missed target, failing test and unbuilt part, each with its reason.
 
-1. **Clocks of the whole image.** The image places and routes with the committed flow (static placer, no regions) since the compression engines take the comparators' valid step in logic (`runs/engine-legalisation.md`). The routed seed 1 of commit 5e5b4f1 reaches core 67.10 of 90, mem 101.14 of 133.33, rx 110.61 of 150 and tx 137.25 of 150 MHz, with mgmt, ref and hold met; seeds 2 to 4 were placed but not routed (`runs/pnr-routed.md`). Each limiting path crosses between units: a compression engine's record port into the scheduler (14.9 ns), channel A's write data from a record buffer block RAM to its pads (9.9 ns), the command queue's fill test inside the deframer's take (9.0 ns) and the Gray decode of the credit counts before the grant (7.3 ns). Commit 410e624 put a register slice on each engine's record port, the extra stage on channel A, a registered room flag in the crossing FIFO and registered credit counts. Routed, its seeds 1, 2 and 4 reach core 80.21, 87.33 and 79.54, mem 100.03, 98.16 and 99.02, rx 128.73, 119.93 and 116.74 and tx 125.31, 123.58 and 129.45 MHz, hold met; seed 3 was still routing. The core now misses by 3% on seed 2, limited by the compression engine's run test and lowest-index choice, which the dense placement spreads; mem is limited by each controller's read return into the core's dispatch, tx by the output slot block RAMs read without an output register, and rx inside link receive. Its spread rate case fell to 320.0 MB/s, so commit 291e6b5 takes channel A's stage out again and the mem path to channel A's pads is open once more. The floorplan did not help at 86% of the logic cells: HeAP with the specification's regions did not end its second iteration in 45 minutes, nor with every region three tiles larger, and with regions for the two compression engines alone it stopped with a utilisation error. Placer, floorplan, synthesis and engine structure have each been tried, so the target stands missed with these figures and causes.
+1. **Clocks of the whole image.** The image places and routes with the committed flow (static placer, no regions) since the compression engines take the comparators' valid step in logic (`runs/engine-legalisation.md`). The routed seed 1 of commit 5e5b4f1 reaches core 67.10 of 90, mem 101.14 of 133.33, rx 110.61 of 150 and tx 137.25 of 150 MHz, with mgmt, ref and hold met; seeds 2 to 4 were placed but not routed (`runs/pnr-routed.md`). Each limiting path crosses between units: a compression engine's record port into the scheduler (14.9 ns), channel A's write data from a record buffer block RAM to its pads (9.9 ns), the command queue's fill test inside the deframer's take (9.0 ns) and the Gray decode of the credit counts before the grant (7.3 ns). Commit 410e624 put a register slice on each engine's record port, the extra stage on channel A, a registered room flag in the crossing FIFO and registered credit counts. Routed, its four seeds reach core 79.54 to 88.01, mem 98.16 to 101.07, rx 116.74 to 128.73 and tx 123.58 to 130.24 MHz, hold met on each. The core misses by 2% on its best seed, limited by the compression engine's run test and lowest-index choice, which the dense placement spreads; mem is limited by each controller's read return into the core's dispatch, tx by the output slot block RAMs read without an output register, and rx inside link receive. Its spread rate case fell to 320.0 MB/s, so commit 291e6b5 takes channel A's stage out again and the mem path to channel A's pads is open once more. The floorplan did not help at 86% of the logic cells: HeAP with the specification's regions did not end its second iteration in 45 minutes, nor with every region three tiles larger, and with regions for the two compression engines alone it stopped with a utilisation error. Placer, floorplan, synthesis and engine structure have each been tried, so the target stands missed with these figures and causes.
 2. **Rate margin.** The spread case, in which 96% of lookups miss the map cache, clears 320 MB/s by only 0.2% on commit 291e6b5 (`runs/rates.md`, run H), and commit 410e624, with one more mem cycle on channel A's accesses, missed it at 320.0 MB/s (run G). The limit is a map lookup that misses the cache, which holds the storage unit for its whole read while allocations queue behind it. The record buffers pass each written record to a hold register for its commit (commit 80586c8). The worst read latency of the random case is 157 to 176 µs in runs F to H, against 79 µs on seed 2 of run E2, and the cause was not looked into. The hold register is not in the pipeline model (`doc/models.rst`), and no fresh review has read it.
 3. **Core clock alone.** The core without engines reaches 108.9 to 111.7 MHz out of context on four seeds on commit 291e6b5 (`runs/core-ooc.md`, run CC), and 104.4 to 116.9 MHz with the hold registers alone (`runs/rates.md`, run E), above its 90 MHz clock, but no seed reaches the 120 MHz aimed for a unit timed alone. Staging the storage unit took it from 92.2 to 96.9 MHz to 109.1 to 122.3 MHz (`runs/core-ooc.md`, run BB), and the hold registers cost a few MHz on the decoders' bank arbitration and the stack pick. Each limiting path is 70% to 80% routing; the map cache and bank RAM outputs have no output register.
 4. **Size.** On commit 5e5b4f1 the image is 72,138 LUT cells (86%) and 48,633 flip-flops (58%) after packing, or 68,608 LUTs counting each carry cell as two, against the plan's 52,000 to 58,000 and the requirements' estimate of 42,000 (`runs/pnr-routed.md`). Each compression engine is about 21,300 LUTs and 16,200 flip-flops, of which 2,048 LUT4s carry the comparators' valid step. The deduplication unit, at about 8,000 LUTs and 20 block RAMs, would bring the logic cells to about 96%, so that release needs a smaller image first.

@@ -92,18 +92,18 @@ The fixes moved the timing of the top-level case `reset_all` (seed 15) so that a
 
 The core estimate rose on three seeds of four and the mem estimate on all four, and no clock reaches its target.
 
-The router took 2,825, 2,198 and 3,261 s on seeds 1, 2 and 4; seed 3 was still routing when this record was written, so the table has three seeds and the bitstream step of `make pnr-seeds` had not run. After routing, in MHz:
+The router took 2,825, 2,198 and 3,261 s on seeds 1, 2 and 4, and seed 3 ended last. After routing, in MHz:
 
-| Clock | Required | 1 | 2 | 4 | 5e5b4f1, seed 1 |
-|---|---|---|---|---|---|
-| core | 90.00 | 80.21 | 87.33 | 79.54 | 67.10 |
-| mem | 133.33 | 100.03 | 98.16 | 99.02 | 101.14 |
-| rx | 150.00 | 128.73 | 119.93 | 116.74 | 110.61 |
-| tx | 150.00 | 125.31 | 123.58 | 129.45 | 137.25 |
-| mgmt | 50.00 | 113.39 | 99.22 | 113.06 | 101.93 |
-| ref | 25.00 | 112.30 | 107.34 | 121.95 | 126.90 |
+| Clock | Required | 1 | 2 | 3 | 4 | 5e5b4f1, seed 1 |
+|---|---|---|---|---|---|---|
+| core | 90.00 | 80.21 | 87.33 | 88.01 | 79.54 | 67.10 |
+| mem | 133.33 | 100.03 | 98.16 | 101.07 | 99.02 | 101.14 |
+| rx | 150.00 | 128.73 | 119.93 | 125.49 | 116.74 | 110.61 |
+| tx | 150.00 | 125.31 | 123.58 | 130.24 | 129.45 | 137.25 |
+| mgmt | 50.00 | 113.39 | 99.22 | 101.81 | 113.06 | 101.93 |
+| ref | 25.00 | 112.30 | 107.34 | 130.60 | 121.95 | 126.90 |
 
-No seed has a hold violation. The slice took the record port off the core's worst path, and the core now misses by 3% on seed 2. Its limiting paths are the compression engine's run test and lowest-index choice (12.47 ns on seed 1, 11.45 ns on seed 2, the loops that reached 127 to 143 MHz out of context) and, on seed 4, the scheduler's output-slot release (12.57 ns):
+No seed has a hold violation. The slice took the record port off the core's worst path, and the core now misses by 2% on seed 3 and 3% on seed 2. Its limiting paths are the compression engine's run test and lowest-index choice (12.47 ns on seed 1, 11.45 ns on seed 2, the loops that reached 127 to 143 MHz out of context) and, on seed 4, the scheduler's output-slot release (12.57 ns):
 
 ```
    11.45  $glbnet$clk_core
@@ -121,6 +121,8 @@ The routed seed 2, each tile coloured by its unit:
 ![placement of the routed seed 2 of 410e624](pnr-routed-410e624.png)
 
 The rates of this commit missed (`runs/rates.md`, run G): the spread case wrote 320.0 MB/s, just under the target, because channel A's extra stage adds a mem cycle to every map read. Commit 291e6b5 takes channel A's stage out again, so the mem path from the record buffer to channel A's pads is open once more, and that commit was not placed. Its rates pass, with the spread case at 320.8 MB/s of writes (`runs/rates.md`, run H).
+
+A later `make cdc-check` on the routed seed 2, run from the tree of commit 291e6b5, found that tree's RTL newer than the netlist, synthesized it again and started placing seed 2 over the routed one, and was stopped. So the crossing check and the bitstream of 410e624 were not made, and the seed 2 files are gone; its figures above are from its summary.
 
 ## Crossings and bitstream
 
