@@ -122,7 +122,7 @@ The routed seed 2, each tile coloured by its unit:
 
 The rates of this commit missed (`runs/rates.md`, run G): the spread case wrote 320.0 MB/s, just under the target, because channel A's extra stage adds a mem cycle to every map read. Commit 291e6b5 takes channel A's stage out again, so the mem path from the record buffer to channel A's pads is open once more, and that commit was not placed. Its rates pass, with the spread case at 320.8 MB/s of writes (`runs/rates.md`, run H).
 
-A later `make cdc-check` on the routed seed 2, run from the tree of commit 291e6b5, found that tree's RTL newer than the netlist, synthesized it again and started placing seed 2 over the routed one, and was stopped. So the crossing check and the bitstream of 410e624 were not made, and the seed 2 files are gone; its figures above are from its summary.
+A later `make cdc-check` on the routed seed 2, run from the tree of commit 291e6b5, found that tree's RTL newer than the netlist, synthesized it again and started placing seed 2 over the routed one, and was stopped. Its routed netlist and configuration were left untouched, and `ecppack --compress` packed that configuration into a 1.6 MB bitstream, but the log and summary of seed 2 were overwritten and the crossing check of 410e624 was not made. The seed 2 figures above were read from its summary before that.
 
 ## Crossings and bitstream
 
