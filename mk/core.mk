@@ -1,6 +1,6 @@
 CORE_BUILD := $(BUILD)/core
 CORE_COMMON := rtl/common/cmx_pkg.sv rtl/common/cmx_sync_level.sv rtl/common/cmx_gray_sync.sv \
-  rtl/common/cmx_async_fifo.sv rtl/common/cmx_dpram.sv rtl/common/cmx_reg_slice.sv
+  rtl/common/cmx_async_fifo.sv rtl/common/cmx_dpram.sv rtl/common/cmx_dpram_reg.sv rtl/common/cmx_reg_slice.sv
 CORE_RTL := $(CORE_COMMON) rtl/core/cmx_core_skid.sv rtl/core/cmx_core_map_cache.sv \
   rtl/core/cmx_core_mem.sv rtl/core/cmx_core_sched.sv rtl/core/cmx_core.sv
 CORE_STANDINS := tb/core/cmx_compress_engine.sv tb/core/cmx_decompress_engine.sv

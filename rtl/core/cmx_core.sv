@@ -55,10 +55,12 @@ module cmx_core
   input  logic        sda_wdata_req,
   input  logic [7:0]  sda_wdata_id,
   input  logic [4:0]  sda_wdata_word,
+  input  logic        sda_wdata_last,
   output logic [31:0] sda_wdata,
   input  logic        sda_rdata_valid,
   input  logic [7:0]  sda_rdata_id,
   input  logic [4:0]  sda_rdata_word,
+  input  logic        sda_rdata_last,
   input  logic [31:0] sda_rdata,
 
   // CHANNEL B
@@ -72,10 +74,12 @@ module cmx_core
   input  logic        sdb_wdata_req,
   input  logic [7:0]  sdb_wdata_id,
   input  logic [4:0]  sdb_wdata_word,
+  input  logic        sdb_wdata_last,
   output logic [31:0] sdb_wdata,
   input  logic        sdb_rdata_valid,
   input  logic [7:0]  sdb_rdata_id,
   input  logic [4:0]  sdb_rdata_word,
+  input  logic        sdb_rdata_last,
   input  logic [31:0] sdb_rdata,
 
   // COUNTERS
@@ -176,11 +180,13 @@ module cmx_core
   logic [3:0][31:0] osl_wdata;
   logic [3:0]       osl_zero;
   logic [3:0][31:0] osl_slot_data;
-  logic [1:0]       osl_slot_q;
-  logic             osl_zero_q;
+  logic [1:0]       osl_slot_q [2];
+  logic             osl_zero_q [2];
 
+  // Each slot is read through the block RAM's output register, two tx cycles from address to
+  // data, so that the link's replay buffer takes the word from a register.
   for (genvar s = 0; s < 4; s++) begin : output_slot
-    cmx_dpram #(.WIDTH(32), .DEPTH_LOG2(8)) ram (
+    cmx_dpram_reg #(.WIDTH(32), .DEPTH_LOG2(8)) ram (
       .wr_clk(clk), .wr_en(osl_we[s]), .wr_addr(osl_waddr[s]), .wr_data(osl_wdata[s]),
       .rd_clk(clk_tx), .rd_en(1'b1), .rd_addr(osl_raddr[7:0]), .rd_data(osl_slot_data[s])
     );
@@ -189,11 +195,13 @@ module cmx_core
   // The zero flag of a slot is written before its completion crosses to tx and
   // is stable while tx reads the slot, so it is sampled without a synchronizer.
   always_ff @(posedge clk_tx) begin
-    osl_slot_q <= osl_raddr[9:8];
-    osl_zero_q <= osl_zero[osl_raddr[9:8]];
+    osl_slot_q[0] <= osl_raddr[9:8];
+    osl_zero_q[0] <= osl_zero[osl_raddr[9:8]];
+    osl_slot_q[1] <= osl_slot_q[0];
+    osl_zero_q[1] <= osl_zero_q[0];
   end
 
-  assign osl_rdata = osl_zero_q ? 32'd0 : osl_slot_data[osl_slot_q];
+  assign osl_rdata = osl_zero_q[1] ? 32'd0 : osl_slot_data[osl_slot_q[1]];
 
   // CREDITS AND LEVELS
   logic [7:0] credit_write, credit_cmd;
@@ -291,8 +299,8 @@ module cmx_core
     .bank_addr(mem_bank_addr[0]), .bank_data(mem_bank_data[0]),
     .req_valid(sda_req_valid), .req_ready(sda_req_ready), .req_write(sda_req_write),
     .req_addr(sda_req_addr), .req_len(sda_req_len), .req_id(sda_req_id),
-    .wdata_req(sda_wdata_req), .wdata_id(sda_wdata_id), .wdata_word(sda_wdata_word), .wdata(sda_wdata),
-    .rdata_valid(sda_rdata_valid), .rdata_id(sda_rdata_id), .rdata_word(sda_rdata_word), .rdata(sda_rdata)
+    .wdata_req(sda_wdata_req), .wdata_id(sda_wdata_id), .wdata_word(sda_wdata_word), .wdata_last(sda_wdata_last), .wdata(sda_wdata),
+    .rdata_valid(sda_rdata_valid), .rdata_id(sda_rdata_id), .rdata_word(sda_rdata_word), .rdata_last(sda_rdata_last), .rdata(sda_rdata)
   );
 
   cmx_core_mem dispatch_b (
@@ -305,8 +313,8 @@ module cmx_core
     .bank_addr(mem_bank_addr[1]), .bank_data(mem_bank_data[1]),
     .req_valid(sdb_req_valid), .req_ready(sdb_req_ready), .req_write(sdb_req_write),
     .req_addr(sdb_req_addr), .req_len(sdb_req_len), .req_id(sdb_req_id),
-    .wdata_req(sdb_wdata_req), .wdata_id(sdb_wdata_id), .wdata_word(sdb_wdata_word), .wdata(sdb_wdata),
-    .rdata_valid(sdb_rdata_valid), .rdata_id(sdb_rdata_id), .rdata_word(sdb_rdata_word), .rdata(sdb_rdata)
+    .wdata_req(sdb_wdata_req), .wdata_id(sdb_wdata_id), .wdata_word(sdb_wdata_word), .wdata_last(sdb_wdata_last), .wdata(sdb_wdata),
+    .rdata_valid(sdb_rdata_valid), .rdata_id(sdb_rdata_id), .rdata_word(sdb_rdata_word), .rdata_last(sdb_rdata_last), .rdata(sdb_rdata)
   );
 
   /* verilator lint_on PINCONNECTEMPTY */

@@ -36,22 +36,24 @@ module cmx_core_mem (
   input  logic        wdata_req,
   input  logic [7:0]  wdata_id,
   input  logic [4:0]  wdata_word,
+  input  logic        wdata_last,
   output logic [31:0] wdata,
   input  logic        rdata_valid,
   input  logic [7:0]  rdata_id,
   input  logic [4:0]  rdata_word,
+  input  logic        rdata_last,
   input  logic [31:0] rdata
 );
 
   localparam logic [2:0] KIND_ZERO  = 3'd3;
   localparam logic [2:0] KIND_FENCE = 3'd7;
 
-  logic [5:0] length_table [64];   // by read or write and buffer, which names a request in flight
   logic [5:0] outstanding;
   logic       job_fence;
   logic       accept;
   logic       fence_done;
   logic       write_last, read_last;
+  logic [7:0] write_last_id;
   logic       write_pending, read_pending, fence_pending;
   logic [7:0] write_pending_id, read_pending_id, fence_pending_id;
   logic       zero_q, ram_q;
@@ -85,19 +87,17 @@ module cmx_core_mem (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) length_table[{held_job[7], held_job[4:0]}] <= held_job[13:8];
-  end
-
   // WRITE DATA
-  assign wbuf_en   = wdata_req;
+  // The controller's pull address is valid in every cycle and its pull flag comes late, so the
+  // buffers are read in every cycle and the word is taken only where a pull was made.
+  assign wbuf_en   = 1'b1;
   assign wbuf_addr = {wdata_id[3:0], wdata_word};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       zero_q <= 1'b0;
       ram_q  <= 1'b0;
-    end else if (wdata_req) begin
+    end else begin
       zero_q <= wdata_id[7:5] == KIND_ZERO;
       ram_q  <= wdata_id[4];
     end
@@ -112,8 +112,15 @@ module cmx_core_mem (
   assign bank_data    = rdata;
 
   // DONE EVENTS
-  assign write_last = wdata_req && ({1'b0, wdata_word} == length_table[{wdata_id[7], wdata_id[4:0]}] - 6'd1);
-  assign read_last  = rdata_valid && ({1'b0, rdata_word} == length_table[{rdata_id[7], rdata_id[4:0]}] - 6'd1);
+  // The controller marks each request's last word. The pull of the last write word is
+  // registered here before it counts, because the pull flag waits for the head's selection.
+  always_ff @(posedge clk) begin
+    if (rst) write_last <= 1'b0;
+    else     write_last <= wdata_req && wdata_last;
+    write_last_id <= wdata_id;
+  end
+
+  assign read_last = rdata_valid && rdata_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -126,7 +133,7 @@ module cmx_core_mem (
 
       if (write_last) begin
         write_pending    <= 1'b1;
-        write_pending_id <= wdata_id;
+        write_pending_id <= write_last_id;
       end else if (done_ready && write_pending) begin
         write_pending <= 1'b0;
       end

@@ -68,6 +68,7 @@ module cmx_link_replay
   logic        slotted;
   logic [1:0]  oslot;
   logic [31:0] slot_word;
+  logic [7:0]  slot_index;            // output slot word read now, a cycle ahead of index
   logic        at_header, at_word0, at_last;
   logic        start;
   logic [31:0] next_word;             // passed to the write stage
@@ -84,7 +85,10 @@ module cmx_link_replay
 
   assign start     = src_valid && !preparing && !selecting && !writing && !link_rst && !clear && room;
   assign src_start = start;
-  assign osl_raddr = {oslot, index[7:0]};
+  // The output slot answers two cycles after its address and slot_word takes the answer, so
+  // the word that index k selects is addressed while index is k - 3: word 0 in the preparing
+  // cycle and each later one at index + 1.
+  assign osl_raddr = {oslot, slot_index};
   assign wr_en     = writing && !link_rst;
   assign wr_data   = write_last ? ~crc : write_word;
 
@@ -109,6 +113,7 @@ module cmx_link_replay
       slotted      <= 1'b0;
       oslot        <= '0;
       slot_word    <= '0;
+      slot_index   <= '0;
       at_header    <= 1'b0;
       at_word0     <= 1'b0;
       at_last      <= 1'b0;
@@ -120,6 +125,9 @@ module cmx_link_replay
       crc          <= CRC_INIT;
     end else begin
       slot_word <= osl_rdata;
+
+      if (start) slot_index <= '0;
+      else       slot_index <= slot_index + 8'd1;
 
       if (start) begin
         preparing <= 1'b1;

@@ -26,14 +26,16 @@ module cmx_sdram_ctrl #(
   input  logic [5:0]  req_len,
   input  logic [7:0]  req_id,
 
-  output logic        wdata_req,
+  output logic        wdata_req,       // pull of one write word, a clock before its column
   output logic [7:0]  wdata_id,
   output logic [4:0]  wdata_word,
-  input  logic [31:0] wdata,
+  output logic        wdata_last,      // the pull is the request's last word
+  input  logic [31:0] wdata,           // the word of the pull at the last edge
 
   output logic        rdata_valid,
   output logic [7:0]  rdata_id,
   output logic [4:0]  rdata_word,
+  output logic        rdata_last,      // the request's last word
   output logic [31:0] rdata,
 
   output logic        cal_failed,      // no read setting passed, init_done stays low
@@ -599,7 +601,13 @@ module cmx_sdram_ctrl #(
   logic        pad_cke, pad_dqm, pad_drive;
   logic [31:0] pad_data, write_data, cal_wdata;
 
-  assign write_data = init_done ? wdata : cal_wdata;
+  // The pulled word passes this register before the pad register, so that the buffer read and
+  // the path to the pads each have a clock of their own.
+  logic [31:0] wdata_q;
+
+  always_ff @(posedge clk) wdata_q <= init_done ? wdata : cal_wdata;
+
+  assign write_data = wdata_q;
 
   if (EXTRA_STAGE) begin : g_extra
     always_ff @(posedge clk) begin
@@ -662,15 +670,30 @@ module cmx_sdram_ctrl #(
   );
 
   // WRITE DATA PULL
-  // Pulls and read words of the calibration stay inside.
-  assign wdata_req  = slot_valid && slot_write && init_done;
-  assign wdata_id   = slot_id;
-  assign wdata_word = slot_word;
+  // A write word is pulled a clock before its column is in the slot registers: word 0 in the
+  // cycle that picks the head, each later word from the slot word ahead of it. Its data comes
+  // back a clock after the pull and passes wdata_q, so that it meets the column at the pads.
+  // The address follows column_free, a register test, and only the pull itself waits for the
+  // head's selection. Pulls and read words of the calibration stay inside.
+  logic       pull, pull_last;
+  logic [7:0] pull_id;
+  logic [4:0] pull_word;
+
+  assign pull      = (sel_head && head.write) || (slot_valid && slot_write && !slot_last);
+  assign pull_id   = column_free ? head.id : slot_id;
+  assign pull_word = column_free ? 5'd0 : slot_word + 5'd1;
+  assign pull_last = column_free ? (head.len == 6'd1) : (slot_left == 5'd1);
+
+  assign wdata_req  = pull && init_done;
+  assign wdata_id   = pull_id;
+  assign wdata_word = pull_word;
+  assign wdata_last = pull_last;
 
   // READ DATA
   logic [READ_DELAY-1:0] tag_valid;
   logic [7:0]            tag_id   [READ_DELAY];
   logic [4:0]            tag_word [READ_DELAY];
+  logic [READ_DELAY-1:0] tag_last;
   logic                  read_valid;
 
   always_ff @(posedge clk) begin
@@ -688,12 +711,14 @@ module cmx_sdram_ctrl #(
   always_ff @(posedge clk) begin
     tag_id[0]   <= slot_id;
     tag_word[0] <= slot_word;
+    tag_last    <= {tag_last[READ_DELAY-2:0], slot_last};
     for (int i = 1; i < READ_DELAY; i++) begin
       tag_id[i]   <= tag_id[i - 1];
       tag_word[i] <= tag_word[i - 1];
     end
     rdata_id   <= tag_id[READ_DELAY-1];
     rdata_word <= tag_word[READ_DELAY-1];
+    rdata_last <= tag_last[READ_DELAY-1];
     rdata      <= cal_fall ? dq_fall : dq_rise;
   end
 
@@ -711,7 +736,7 @@ module cmx_sdram_ctrl #(
     .req_write    (cal_req_write),
     .req_addr     (cal_req_addr),
     .req_len      (cal_req_len),
-    .wdata_word   (slot_word[1:0]),
+    .wdata_word   (pull_word[1:0]),
     .wdata        (cal_wdata),
     .rdata_valid  (read_valid),
     .rdata_word   (rdata_word[1:0]),

@@ -227,10 +227,12 @@ module cmx_top
   logic        sda_wdata_req, sdb_wdata_req;
   logic [7:0]  sda_wdata_id, sdb_wdata_id;
   logic [4:0]  sda_wdata_word, sdb_wdata_word;
+  logic        sda_wdata_last, sdb_wdata_last;
   logic [31:0] sda_wdata, sdb_wdata;
   logic        sda_rdata_valid, sdb_rdata_valid;
   logic [7:0]  sda_rdata_id, sdb_rdata_id;
   logic [4:0]  sda_rdata_word, sdb_rdata_word;
+  logic        sda_rdata_last, sdb_rdata_last;
   logic [31:0] sda_rdata, sdb_rdata;
 
   // CORE STATISTICS
@@ -282,10 +284,12 @@ module cmx_top
     .sda_wdata_req(sda_wdata_req),
     .sda_wdata_id(sda_wdata_id),
     .sda_wdata_word(sda_wdata_word),
+    .sda_wdata_last(sda_wdata_last),
     .sda_wdata(sda_wdata),
     .sda_rdata_valid(sda_rdata_valid),
     .sda_rdata_id(sda_rdata_id),
     .sda_rdata_word(sda_rdata_word),
+    .sda_rdata_last(sda_rdata_last),
     .sda_rdata(sda_rdata),
     .sdb_init_done(sdb_init_done),
     .sdb_req_valid(sdb_req_valid),
@@ -297,10 +301,12 @@ module cmx_top
     .sdb_wdata_req(sdb_wdata_req),
     .sdb_wdata_id(sdb_wdata_id),
     .sdb_wdata_word(sdb_wdata_word),
+    .sdb_wdata_last(sdb_wdata_last),
     .sdb_wdata(sdb_wdata),
     .sdb_rdata_valid(sdb_rdata_valid),
     .sdb_rdata_id(sdb_rdata_id),
     .sdb_rdata_word(sdb_rdata_word),
+    .sdb_rdata_last(sdb_rdata_last),
     .sdb_rdata(sdb_rdata),
     .stat_write(stat_write),
     .stat_read(stat_read),
@@ -326,10 +332,12 @@ module cmx_top
     .wdata_req(sda_wdata_req),
     .wdata_id(sda_wdata_id),
     .wdata_word(sda_wdata_word),
+    .wdata_last(sda_wdata_last),
     .wdata(sda_wdata),
     .rdata_valid(sda_rdata_valid),
     .rdata_id(sda_rdata_id),
     .rdata_word(sda_rdata_word),
+    .rdata_last(sda_rdata_last),
     .rdata(sda_rdata),
     .cal_failed(),
     .cal_fall(),
@@ -363,10 +371,12 @@ module cmx_top
     .wdata_req(sdb_wdata_req),
     .wdata_id(sdb_wdata_id),
     .wdata_word(sdb_wdata_word),
+    .wdata_last(sdb_wdata_last),
     .wdata(sdb_wdata),
     .rdata_valid(sdb_rdata_valid),
     .rdata_id(sdb_rdata_id),
     .rdata_word(sdb_rdata_word),
+    .rdata_last(sdb_rdata_last),
     .rdata(sdb_rdata),
     .cal_failed(),
     .cal_fall(),

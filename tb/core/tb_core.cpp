@@ -175,8 +175,9 @@ static Command tx_cmd;
 static uint64_t tx_cpl_ps = 0;
 static bool tx_stall = false;   // tx takes no completion
 static Sector tx_data(256);
-static bool tx_raddr_hist[2] = {false, false};
-static int tx_raddr_word[2] = {0, 0};
+// The output slot answers two tx edges after its address, through the block RAM's output register.
+static bool tx_raddr_hist[3] = {false, false, false};
+static int tx_raddr_word[3] = {0, 0, 0};
 
 // memory channels
 struct Request {
@@ -333,14 +334,16 @@ static void tx_sample() {
       finish_command(tx_cmd, top->cpl_status, top->cpl_info, false);
     }
   } else if (tx_state == 1) {
-    if (tx_raddr_hist[1]) {
-      tx_data[tx_raddr_word[1]] = top->osl_rdata;
-      if (tx_raddr_word[1] == 255) tx_state = 2;
+    if (tx_raddr_hist[2]) {
+      tx_data[tx_raddr_word[2]] = top->osl_rdata;
+      if (tx_raddr_word[2] == 255) tx_state = 2;
     }
   }
 }
 
 static void tx_drive() {
+  tx_raddr_hist[2] = tx_raddr_hist[1];
+  tx_raddr_word[2] = tx_raddr_word[1];
   tx_raddr_hist[1] = tx_raddr_hist[0];
   tx_raddr_word[1] = tx_raddr_word[0];
   tx_raddr_hist[0] = false;
@@ -401,12 +404,14 @@ static void mem_drive(int c) {
       PIN(c, wdata_req) = 1;
       PIN(c, wdata_id) = r.id;
       PIN(c, wdata_word) = ch.word;
+      PIN(c, wdata_last) = ch.word == r.len - 1;
       ch.wreq_hist[0] = true;
       ch.waddr_hist[0] = r.addr + ch.word;
     } else {
       PIN(c, rdata_valid) = 1;
       PIN(c, rdata_id) = r.id;
       PIN(c, rdata_word) = ch.word;
+      PIN(c, rdata_last) = ch.word == r.len - 1;
       PIN(c, rdata) = ch.words[r.addr + ch.word];
     }
     if (++ch.word == r.len) {

@@ -54,10 +54,12 @@ module tb_core_top
   input  logic        sda_wdata_req,
   input  logic [7:0]  sda_wdata_id,
   input  logic [4:0]  sda_wdata_word,
+  input  logic        sda_wdata_last,
   output logic [31:0] sda_wdata,
   input  logic        sda_rdata_valid,
   input  logic [7:0]  sda_rdata_id,
   input  logic [4:0]  sda_rdata_word,
+  input  logic        sda_rdata_last,
   input  logic [31:0] sda_rdata,
 
   input  logic        sdb_init_done,
@@ -70,10 +72,12 @@ module tb_core_top
   input  logic        sdb_wdata_req,
   input  logic [7:0]  sdb_wdata_id,
   input  logic [4:0]  sdb_wdata_word,
+  input  logic        sdb_wdata_last,
   output logic [31:0] sdb_wdata,
   input  logic        sdb_rdata_valid,
   input  logic [7:0]  sdb_rdata_id,
   input  logic [4:0]  sdb_rdata_word,
+  input  logic        sdb_rdata_last,
   input  logic [31:0] sdb_rdata,
 
   output logic        stat_write, stat_read, stat_trim, stat_crc_error, stat_no_space, stat_map_ready,
@@ -100,9 +104,9 @@ module tb_core_top
     .cpl_valid, .cpl_ready, .cpl, .osl_raddr, .osl_rdata, .osl_free_valid, .osl_free_slot,
     .tx_credit_write, .tx_credit_cmd, .tx_core_busy, .tx_core_reset,
     .sda_init_done, .sda_req_valid, .sda_req_ready, .sda_req_write, .sda_req_addr, .sda_req_len, .sda_req_id,
-    .sda_wdata_req, .sda_wdata_id, .sda_wdata_word, .sda_wdata, .sda_rdata_valid, .sda_rdata_id, .sda_rdata_word, .sda_rdata,
+    .sda_wdata_req, .sda_wdata_id, .sda_wdata_word, .sda_wdata_last, .sda_wdata, .sda_rdata_valid, .sda_rdata_id, .sda_rdata_word, .sda_rdata_last, .sda_rdata,
     .sdb_init_done, .sdb_req_valid, .sdb_req_ready, .sdb_req_write, .sdb_req_addr, .sdb_req_len, .sdb_req_id,
-    .sdb_wdata_req, .sdb_wdata_id, .sdb_wdata_word, .sdb_wdata, .sdb_rdata_valid, .sdb_rdata_id, .sdb_rdata_word, .sdb_rdata,
+    .sdb_wdata_req, .sdb_wdata_id, .sdb_wdata_word, .sdb_wdata_last, .sdb_wdata, .sdb_rdata_valid, .sdb_rdata_id, .sdb_rdata_word, .sdb_rdata_last, .sdb_rdata,
     .stat_write, .stat_read, .stat_trim, .stat_crc_error, .stat_no_space, .stat_map_ready, .stat_free_granules
   );
 

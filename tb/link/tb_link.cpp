@@ -149,6 +149,7 @@ struct Core {
     int delay_min = 20, delay_span = 300;
     int cmd_stall = 0;
     uint64_t tx_cycle = 0;
+    uint32_t osl_read = 0;               // word in the output slot's block RAM output register
 
     std::deque<RegRequest> reg_pending;
     std::deque<RegRequest> reg_responses;
@@ -1022,7 +1023,9 @@ void tx_edge_core(const TxSample &s) {
         if (!core.output_used[s.osl_slot]) fail("output slot %d freed twice", s.osl_slot);
         core.output_used[s.osl_slot] = false;
     }
-    dut->osl_rdata = core.output[(s.osl_addr >> 8) & 3][s.osl_addr & 255];
+    // The output slot answers two edges after its address, through the block RAM's output register.
+    dut->osl_rdata = core.osl_read;
+    core.osl_read = core.output[(s.osl_addr >> 8) & 3][s.osl_addr & 255];
 
     // Finish commands whose time has come; a READ with data needs a free output slot.
     for (auto it = core.in_flight.begin(); it != core.in_flight.end();) {

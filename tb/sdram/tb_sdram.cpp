@@ -85,8 +85,8 @@ private:
     // TRAFFIC
     void offer_next();
     void accept(Request &request);
-    void pull_write_word(int id, int word);
-    void check_read_word(int id, int word, uint32_t value);
+    void pull_write_word(int id, int word, bool last);
+    void check_read_word(int id, int word, bool last, uint32_t value);
     void drain(uint64_t limit);
     bool idle() const { return pending_.empty() && writes_.empty() && reads_.empty(); }
     void error(const std::string &text);
@@ -139,9 +139,11 @@ void Bench::cycle() {
     bool pull = dut_.wdata_req;
     int pull_id = dut_.wdata_id;
     int pull_word = dut_.wdata_word;
+    bool pull_last = dut_.wdata_last;
     bool data_valid = dut_.rdata_valid;
     int data_id = dut_.rdata_id;
     int data_word = dut_.rdata_word;
+    bool data_last = dut_.rdata_last;
     uint32_t data = dut_.rdata;
 
     int64_t rise_ps = int64_t(cycles_ + 1) * kPeriodPs;
@@ -154,8 +156,8 @@ void Bench::cycle() {
         accept(pending_.front());
         pending_.pop_front();
     }
-    if (data_valid) check_read_word(data_id, data_word, data);
-    if (pull) pull_write_word(pull_id, pull_word);
+    if (data_valid) check_read_word(data_id, data_word, data_last, data);
+    if (pull) pull_write_word(pull_id, pull_word, pull_last);
     else dut_.wdata = uint32_t(noise_());
     offer_next();
     dut_.eval();
@@ -263,7 +265,7 @@ void Bench::accept(Request &request) {
     }
 }
 
-void Bench::pull_write_word(int id, int word) {
+void Bench::pull_write_word(int id, int word, bool last) {
     if (writes_.empty()) {
         error("write data pulled with no write outstanding");
         return;
@@ -273,6 +275,8 @@ void Bench::pull_write_word(int id, int word) {
         error("write data pull for id " + std::to_string(id) + " word " + std::to_string(word) + ", expected id " +
               std::to_string(request.id) + " word " + std::to_string(write_word_));
     }
+    if (last != (write_word_ == request.length - 1))
+        error("write pull of id " + std::to_string(id) + " word " + std::to_string(word) + " has its last flag wrong");
     dut_.wdata = request.data[write_word_ % request.length];
     words_moved_++;
     if (++write_word_ == request.length) {
@@ -281,7 +285,7 @@ void Bench::pull_write_word(int id, int word) {
     }
 }
 
-void Bench::check_read_word(int id, int word, uint32_t value) {
+void Bench::check_read_word(int id, int word, bool last, uint32_t value) {
     if (reads_.empty()) {
         error("read data with no read outstanding");
         return;
@@ -296,6 +300,8 @@ void Bench::check_read_word(int id, int word, uint32_t value) {
                       request.address + word, value, request.data[word]);
         error(text);
     }
+    if (last != (read_word_ == request.length - 1))
+        error("read word " + std::to_string(word) + " of id " + std::to_string(id) + " has its last flag wrong");
     words_moved_++;
     if (++read_word_ == request.length) {
         read_word_ = 0;

@@ -17,10 +17,12 @@ module tb_sdram_x;
   logic        wdata_req;
   logic [7:0]  wdata_id;
   logic [4:0]  wdata_word;
+  logic        wdata_last;
   logic [31:0] wdata = '0;
   logic        rdata_valid;
   logic [7:0]  rdata_id;
   logic [4:0]  rdata_word;
+  logic        rdata_last;
   logic [31:0] rdata;
   logic        sd_clk, sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n;
   logic [1:0]  sd_ba;
@@ -94,8 +96,8 @@ module tb_sdram_x;
         if (unknown < 5) $display("tb_sdram_x: unknown control output at cycle %0d: %b", cycles, control);
         unknown++;
       end
-      if (wdata_req && ^{wdata_id, wdata_word} === 1'bx) unknown++;
-      if (rdata_valid && ^{rdata_id, rdata_word, rdata} === 1'bx) unknown++;
+      if (wdata_req && ^{wdata_id, wdata_word, wdata_last} === 1'bx) unknown++;
+      if (rdata_valid && ^{rdata_id, rdata_word, rdata_last, rdata} === 1'bx) unknown++;
       if (rdata_valid === 1'b1) read_words++;
       if (!sd_cs_n && ^{sd_ba, sd_a} === 1'bx) unknown++;
     end
