@@ -412,6 +412,8 @@ Channel A takes all 56 pins of bank 0 and its CKE goes to bank 1. Channel B keep
 
 Channel B's outputs in bank 4 sit at the far edge of the die from the rest of its controller, so they pass a fabric register placed near the bottom edge before their OREG. That adds one mem cycle, and channel B's write data and DQ output enables are delayed one cycle to match. Reads are unaffected except that the controller counts the extra cycle from command to data.
 
+On both channels a write word is pulled from its record buffer a mem cycle before its column is due, and the word passes a register in the controller on its way to the pad register. The record buffer read and the wire to the pads then have a mem cycle each, and no command waits longer for it. The controller also marks the last word of each request on both its pull and its read data, so the dispatcher counts a finished request without a table of request lengths.
+
 Floorplan
 ---------
 

@@ -175,7 +175,11 @@ One instance a channel, in the mem domain, with its pads. Requests name word add
    * - ``wdata_req``, ``wdata_id``, ``wdata_word``
      - out
      - 1, 8, 5
-     - write data pull; the word is offset from the request's first word
+     - write data pull, a cycle before the word's column; the word is offset from the request's first word, and id and word are valid in every cycle
+   * - ``wdata_last``
+     - out
+     - 1
+     - the pull is of the request's last word
    * - ``wdata``
      - in
      - 32
@@ -184,6 +188,10 @@ One instance a channel, in the mem domain, with its pads. Requests name word add
      - out
      - 1, 8, 5, 32
      - read data push, never stalled
+   * - ``rdata_last``
+     - out
+     - 1
+     - the word is the request's last
    * - ``cal_failed``
      - out
      - 1
@@ -228,7 +236,7 @@ Core
      - completions and events, ``completion_t``
    * - ``osl_raddr[9:0]``, ``osl_rdata[31:0]``
      - tx
-     - output slot read, address {slot, word}, one cycle latency
+     - output slot read, address {slot, word}, two cycles latency
    * - ``osl_free_valid``, ``osl_free_slot[1:0]``
      - tx
      - output slot released after its words were copied
