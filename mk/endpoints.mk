@@ -1,0 +1,52 @@
+# FAILING ENDPOINTS
+# Every setup endpoint of a routed seed that misses its clock, from the SDF of the routed
+# design loaded back into nextpnr. SEED_DIR names the routing, by default seed 1 of this
+# tree's own flow, and ENDPOINTS_DIR takes the SDF and the listing. A design routed out of
+# context needs ENDPOINTS_PNR with --out-of-context and a --period for each clock in
+# ENDPOINTS_CLOCKS. The target fails when the listing cannot be made or the worst path of a
+# clock differs from nextpnr's log, not because endpoints fail.
+SEED_DIR          ?= $(FLOW)/seed-1
+ENDPOINTS_DIR     ?= $(SEED_DIR)
+ENDPOINTS_PNR     ?= $(PNR)
+ENDPOINTS_CLOCKS  ?= --lpf constraints/cmx.lpf
+ENDPOINTS_OPTIONS ?=
+ENDPOINTS_RUN      = python3 flow/endpoints.py --routed $(SEED_DIR)/routed.json
+
+.PHONY: timing-endpoints endpoints-bad
+
+# A missing routing is never made here, because a seed of the image takes hours.
+$(ENDPOINTS_DIR)/routed.sdf: $(wildcard $(SEED_DIR)/routed.json)
+	@test -f $(SEED_DIR)/routed.json || { echo "timing-endpoints: no routed design in $(SEED_DIR)"; exit 1; }
+	@mkdir -p $(@D)
+	$(ENDPOINTS_PNR) --json $(SEED_DIR)/routed.json --no-pack --no-place --no-route --sdf $@.part \
+	  -l $(@D)/sdf.log > /dev/null 2>&1 || { tail -20 $(@D)/sdf.log; rm -f $@.part; exit 1; }
+	@grep -q INTERCONNECT $@.part || { echo "timing-endpoints: no routed delays in $@.part"; exit 1; }
+	mv $@.part $@
+
+timing-endpoints: $(ENDPOINTS_DIR)/routed.sdf
+	$(ENDPOINTS_RUN) --sdf $< --log $(SEED_DIR)/pnr.log $(ENDPOINTS_CLOCKS) $(ENDPOINTS_OPTIONS) \
+	  > $(ENDPOINTS_DIR)/endpoints.txt; status=$$?; \
+	awk '/^====/ { exit } { print }' $(ENDPOINTS_DIR)/endpoints.txt; \
+	echo "timing-endpoints: listing in $(ENDPOINTS_DIR)/endpoints.txt"; exit $$status
+
+# BAD INPUTS
+# Each damaged input must stop the listing with its own message: an SDF line cut short, a
+# missing SDF, no clock periods, and the first flip-flop's data checks moved to a clock
+# pin that has no net. It needs a routed design, so it stays out of CI.
+ENDPOINTS_BAD := $(ENDPOINTS_DIR)/bad
+
+endpoints-bad: $(ENDPOINTS_DIR)/routed.sdf
+	@mkdir -p $(ENDPOINTS_BAD)
+	sed -E '0,/\(INTERCONNECT/ { /\(INTERCONNECT/ s/.{6}$$// }' $< > $(ENDPOINTS_BAD)/cut.sdf
+	! cmp -s $< $(ENDPOINTS_BAD)/cut.sdf
+	! $(ENDPOINTS_RUN) --sdf $(ENDPOINTS_BAD)/cut.sdf $(ENDPOINTS_CLOCKS) > /dev/null 2> $(ENDPOINTS_BAD)/cut.txt
+	grep "unparsed SDF line" $(ENDPOINTS_BAD)/cut.txt
+	! $(ENDPOINTS_RUN) --sdf $(ENDPOINTS_BAD)/missing.sdf $(ENDPOINTS_CLOCKS) > /dev/null 2> $(ENDPOINTS_BAD)/missing.txt
+	grep "missing.sdf: no such file" $(ENDPOINTS_BAD)/missing.txt
+	! $(ENDPOINTS_RUN) --sdf $< > /dev/null 2> $(ENDPOINTS_BAD)/period.txt
+	grep "has no period" $(ENDPOINTS_BAD)/period.txt
+	awk '!done && /SETUPHOLD \((pos|neg)edge DI\) \(posedge CLK\)/ { sub(/posedge CLK\)/, "posedge CLKX)"); \
+	  if (++count == 2) done = 1 } { print }' $< > $(ENDPOINTS_BAD)/clock.sdf
+	! cmp -s $< $(ENDPOINTS_BAD)/clock.sdf
+	! $(ENDPOINTS_RUN) --sdf $(ENDPOINTS_BAD)/clock.sdf $(ENDPOINTS_CLOCKS) > /dev/null 2> $(ENDPOINTS_BAD)/clock.txt
+	grep "has no clock net on CLKX" $(ENDPOINTS_BAD)/clock.txt
