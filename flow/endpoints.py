@@ -450,9 +450,11 @@ def main():
         groups = collections.defaultdict(list)
         for path in failing:
             groups[(prefix(path["launch"], args.depth), prefix(path["capture"], args.depth))].append(path)
-        out.append(f"\n  {'launch':34} {'capture':34} {'endpoints':>9} {'worst':>7}")
+        out.append(f"\n  {'launch':34} {'capture':34} {'endpoints':>9} {'worst':>7}  pins")
         for (source, sink), group in sorted(groups.items(), key=lambda item: -item[1][0]["delay"]):
-            out.append(f"  {source:34} {sink:34} {len(group):9} {group[0]['delay']:7.3f}")
+            pins = collections.Counter(re.sub(r"\d+$", "", p["pin"]) for p in group)
+            out.append(f"  {source:34} {sink:34} {len(group):9} {group[0]['delay']:7.3f}  " +
+                       " ".join(f"{pin} {count}" for pin, count in pins.most_common()))
 
         show(out, failing[:args.worst], "failing paths")
 

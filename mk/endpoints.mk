@@ -50,3 +50,4 @@ endpoints-bad: $(ENDPOINTS_DIR)/routed.sdf
 	! cmp -s $< $(ENDPOINTS_BAD)/clock.sdf
 	! $(ENDPOINTS_RUN) --sdf $(ENDPOINTS_BAD)/clock.sdf $(ENDPOINTS_CLOCKS) > /dev/null 2> $(ENDPOINTS_BAD)/clock.txt
 	grep "has no clock net on CLKX" $(ENDPOINTS_BAD)/clock.txt
+	rm -f $(ENDPOINTS_BAD)/cut.sdf $(ENDPOINTS_BAD)/clock.sdf
