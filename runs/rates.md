@@ -184,6 +184,19 @@ Commit 291e6b5 is 410e624 without channel A's extra stage. `make rates` from a c
 | spread | 320.8 MB/s | 320.7 MB/s | 67.0% / 67.0% | 4.3% | 19.66 / 83.73 µs | 88.84 / 102.75 µs | pass |
 
 Every case passes, but the spread case now clears 320 MB/s by 0.2%, against 0.4% in run F. The record port slice and the later credit counts cost the other 0.1 MB/s, and the link showed no error.
+
+## Run I: commit d153335
+
+Commit d153335 pulls each SDRAM write word a mem cycle before its column into a register in the controller, marks each request's last word in the controller instead of the dispatcher's length table, and reads the output slots through the block RAM output register. No SDRAM command moves. `make rates` from a clean worktree of that commit, seed 1, 13.4 minutes:
+
+| Case | Write | Read | SDRAM busy A / B | Hit rate | Read latency mean / worst | Write latency mean / worst | Result |
+|---|---|---|---|---|---|---|---|
+| random | 354.8 MB/s | 354.9 MB/s | 72.4% / 72.4% | 86.7% | 18.77 / 164.08 µs | 67.30 / 81.06 µs | pass |
+| corpus | 380.3 MB/s | 380.6 MB/s | 47.2% / 47.3% | 87.5% | 18.34 / 75.00 µs | 60.83 / 70.76 µs | pass |
+| spread | 320.8 MB/s | 320.7 MB/s | 67.0% / 67.0% | 4.3% | 19.66 / 83.73 µs | 88.84 / 102.75 µs | pass |
+
+Every figure is that of run H, so the changes left the traffic as it was, to the cycle in these windows. The spread margin stays 0.2%.
+
 ## Not run or not checked
 
 - Seeds 1 and 2 only (run E2 for the hold). The spread case's stored sectors are written straight into the SDRAM models with their map entries, not through the link.
