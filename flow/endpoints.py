@@ -172,8 +172,9 @@ def build_graph(interconnect, arcs, types, domains):
                 order.append(target)
     if len(order) != count:
         names = {n: pin for pin, n in index.items()}
-        looped = [names[n] for n in range(count) if incoming[n]][:4]
-        fail("combinational loop through " + ", ".join(f"{c}.{p}" for c, p in looped))
+        looped = [names[n] for n in range(count) if incoming[n]]
+        fail(f"combinational loop: {len(looped)} pins on or after it, among them " +
+             ", ".join(f"{c}.{p}" for c, p in looped[:4]))
     return index, edges, starts, order, clock_arrival
 
 
@@ -333,7 +334,7 @@ def main():
 
     # CAPTURE PINS AND THEIR PERIODS
     captures = collections.defaultdict(list)
-    domain_period = dict((name, period) for name, period in given.items())
+    domain_period = dict(given)
     for (cell, pin), (clock_pin, setup_time) in setup.items():
         domain = domains.get((cell, clock_pin))
         if domain is None:
@@ -357,9 +358,9 @@ def main():
     # TRACE
     index, edges, starts, order, clock_arrival = build_graph(interconnect, arcs, types, domains)
     del interconnect, arcs
-    names = [None] * len(index)
+    pins_by_node = [None] * len(index)
     for pin, number in index.items():
-        names[number] = pin
+        pins_by_node[number] = pin
     skew = any(delay > 0 for delay in clock_arrival.values())
     starts = [start for start in starts
               if not any(fnmatch.fnmatchcase(start[2][0], pattern) for pattern in args.except_launch)]
@@ -384,12 +385,14 @@ def main():
             found.sort(key=lambda p: -p["delay"])
             for path in found[:max(args.detail, 1)]:
                 path["key"] = (launch_domain, path["node"])
-                details[path["key"]] = path_of(path["node"], previous, arrival, names)
+                details[path["key"]] = path_of(path["node"], previous, arrival, pins_by_node)
             endpoints[(launch_domain, capture_domain)] = found
         del arrival, routing, levels, previous, launch
 
     # REPORT
     reported = nextpnr_clocks(args.log, domain_of) if args.log and not args.except_launch else {}
+    if args.log and not args.except_launch and not reported:
+        fail(f"{args.log} has no critical path report of any clock")
     summary, sections, mismatches = [], [], []
 
     def show(out, paths, heading):
