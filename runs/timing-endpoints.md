@@ -2,7 +2,7 @@
 
 `make timing-endpoints` runs `flow/endpoints.py` on a routed seed. The routed JSON is loaded back into nextpnr-ecp5 0.11.1 with `--no-pack --no-place --no-route --sdf`, as for the crossing check, and the tool traces the SDF with the crossing check's reader and clock-net table. For every capture pin it keeps the longest arrival (clock to output, cells, interconnect and setup) from any launch in the pin's own clock domain, and it lists each endpoint over the period, grouped by the launch and capture hierarchy, with the spread over the period and the worst paths with their routing share. Periods come from the LPF's FREQUENCY lines, carried through the input buffers, PLLs, dividers and clock buffers in integer picoseconds as nextpnr derives them (rx and tx 6.666 ns, core 11.111 ns). A design routed out of context takes a `--period` for each clock instead.
 
-All runs below used the tool of commit 36898fd. Its worst figures did not change from commit 5644cb0, which added only the pin column.
+The runs below used the tool of commits 5644cb0 to a29e7fa, which differ only in the pin column of the groups and in two error messages. The units and the image's listing were run again at a29e7fa with the same figures.
 
 ## Designs
 
