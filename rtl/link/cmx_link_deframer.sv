@@ -5,7 +5,7 @@ module cmx_link_deframer
 (
   input  logic          clk,
   input  logic          rst,            // all reset
-  input  logic          link_rst,       // rx reset of a retrain
+  input  logic          frame_rst,      // all reset or rx reset of a retrain, registered
   input  logic          valid,
   input  logic [31:0]   word,
   input  logic          restart,
@@ -47,56 +47,78 @@ module cmx_link_deframer
 );
 
   typedef enum logic [1:0] {F_HEADER, F_BODY, F_CHECK} frame_state_t;
-  typedef enum logic [2:0] {T_WRITE, T_COMMAND, T_REG_READ, T_REG_WRITE, T_BAD} class_t;
 
   // INPUT STAGES, header tests made a cycle ahead of use
-  logic        early_valid, in_valid;
+  logic        early_valid;
   logic [31:0] early_word, in_word;
   logic [31:0] in_part;              // CRC step of in_word from a zero state
+  logic [31:0] early_part_high, early_part_low;  // the same of each half of early_word
   logic [7:0]  early_check;
   logic        early_data, early_link;
   logic        head_ok, in_idle, in_ones, in_zeros;
+  logic        in_length_1, in_length_2, in_length_257;          // length field of a header
+  logic        in_write, in_command, in_reg_read, in_reg_write;  // opcode of a first body word
 
   always_ff @(posedge clk) begin
-    if (rst || link_rst) begin
+    if (frame_rst) begin
       early_valid <= 1'b0;
       early_word  <= '0;
       early_check <= '0;
       early_data  <= 1'b0;
       early_link  <= 1'b0;
-      in_valid    <= 1'b0;
       in_word     <= '0;
       in_part     <= '0;
+      early_part_high <= '0;
+      early_part_low  <= '0;
       head_ok     <= 1'b0;
       in_idle     <= 1'b0;
       in_ones     <= 1'b0;
       in_zeros    <= 1'b0;
+      in_length_1   <= 1'b0;
+      in_length_2   <= 1'b0;
+      in_length_257 <= 1'b0;
+      in_write      <= 1'b0;
+      in_command    <= 1'b0;
+      in_reg_read   <= 1'b0;
+      in_reg_write  <= 1'b0;
     end else begin
       early_valid <= valid;
       early_word  <= word;
       early_check <= crc8_fast(word[31:8]);
       early_data  <= word[31:28] == FRAME_DATA && word[27:19] != 9'd0;
       early_link  <= word[31:28] == FRAME_LINK && word[27:19] == 9'd2 && word[18:8] == 11'd0;
-      in_valid    <= early_valid;
       in_word     <= early_word;
-      // The CRC step is linear, so the part of each word is formed here and the frame loop steps only its own state.
-      in_part     <= crc32_step(32'd0, early_word);
+      // The CRC step is linear, so the part of each word is formed here and the frame loop steps only
+      // its own state. Each half is formed a stage earlier, so that no stage is more than two LUTs deep.
+      early_part_high <= crc32_step(32'd0, {word[31:16], 16'd0});
+      early_part_low  <= crc32_step(32'd0, {16'd0, word[15:0]});
+      in_part     <= early_part_high ^ early_part_low;
       head_ok     <= early_check == early_word[7:0] && (early_data || early_link);
       in_idle     <= early_word == IDLE_WORD;
       in_ones     <= early_word == TS_ONES;
       in_zeros    <= early_word == TS_ZEROS;
+      in_length_1   <= early_word[27:19] == 9'd1;
+      in_length_2   <= early_word[27:19] == 9'd2;
+      in_length_257 <= early_word[27:19] == 9'd257;
+      in_write      <= early_word[31:28] == OP_WRITE;
+      in_command    <= early_word[31:28] == OP_READ || early_word[31:28] == OP_TRIM;
+      in_reg_read   <= early_word[31:28] == OP_REG_READ;
+      in_reg_write  <= early_word[31:28] == OP_REG_WRITE;
     end
   end
 
   // FRAME STATE
-  frame_state_t state;
+  frame_state_t state, state_next;
+  logic         at_header, at_body, at_check;  // a word of the state is in in_word
   logic         is_data;
   logic         length_1, length_2, length_257;  // the lengths that classify a transaction
   logic [8:0]   left;
+  logic         last;                // left is 1
   logic [8:0]   index;
   logic         first_word, second_word;  // index is 0 or 1
   logic [31:0]  crc;                 // CRC_INIT between frames
-  class_t       kind;
+  logic         kind_write, kind_command, kind_reg_read, kind_reg_write;  // none of them is a bad request
+  logic         kind_reg;
   logic [3:0]   opcode;
   logic [7:0]   tag;
   logic [17:0]  sector;
@@ -107,28 +129,36 @@ module cmx_link_deframer
   logic [12:0]  ack_word;            // bits 31:30 and 10:0 of the acknowledgement
   logic [1:0]   ones_run;
   logic [5:0]   bad_run;             // header positions failed in a row
+  logic         bad_zero, bad_four;  // bad_run is 0 or 4
 
-  // Sequence tests made at the header, for the expected number as it is and one past it.
+  // SEQUENCE TESTS
+  // Made on every word against the expected number as it is and one past it, and kept at a header.
   logic [10:0]  distance_now, distance_next;
-  logic         same_now, same_next, past_now, past_next;
-  logic         adjust;              // the frame before was taken at this frame's header
+  logic [1:0]   same_now, same_next;  // halves of the equality tests
+  logic         past_now, past_next;
+  logic         header_late;         // the word before was a good header
+  logic         adjust;              // the frame before was taken in the last two cycles
 
   // DECISION, the cycle after the CRC word
+  // The terms known at the CRC word are registered with it, so that each port strobe is one gate of
+  // registers and the ready of its queue.
   logic         decide;
   logic         crc_low_ok, crc_high_ok;
+  logic         go_command, go_write, go_register;
+  logic         due;                 // in order and not draining, so a NAK unless taken
+  logic         drain_hit;           // in order during a drain
 
   // LINK STATE
   logic [10:0]  expected;
   logic [10:0]  expected_next;       // expected + 1, kept in step
   logic         nak_armed;
+  logic         took, took_register; // the decision of the cycle before took the frame
 
   logic [3:0]   head_type;
   logic [8:0]   head_length;
   logic [10:0]  head_seq;
-  logic         at_header, at_body, at_check;
   logic         crc_ok;
-  logic         in_order, older, newer;  // registered, settled from the cycle after the header
-  logic         queue_ok;
+  logic         in_order, older, newer;  // settled from the second cycle after the header
   logic         take;
   logic         nak_due;
   logic         nak_late, dup_late;   // acknowledgement counts follow a cycle behind the decision
@@ -138,73 +168,69 @@ module cmx_link_deframer
   assign head_length = in_word[27:19];
   assign head_seq    = in_word[18:8];
 
-  assign at_header = in_valid && state == F_HEADER;
-  assign at_body   = in_valid && state == F_BODY;
-  assign at_check  = in_valid && state == F_CHECK;
-  assign crc_ok    = crc_low_ok && crc_high_ok;
-  assign newer     = !in_order && !older;
+  assign crc_ok   = crc_low_ok && crc_high_ok;
+  assign newer    = !in_order && !older;
+  assign kind_reg = kind_reg_read || kind_reg_write;
 
   assign distance_now  = head_seq - expected;
-  assign distance_next = head_seq - expected - 11'd1;
+  assign distance_next = head_seq - expected_next;
 
   always_comb begin
-    case (kind)
-      T_WRITE:                 queue_ok = slot_held && slot_valid && cmd_ready;
-      T_REG_READ, T_REG_WRITE: queue_ok = reg_req_ready;
-      default:                 queue_ok = cmd_ready;
+    state_next = state;
+    case (state)
+      F_HEADER: if (at_header && head_ok) state_next = F_BODY;
+      F_BODY:   if (at_body && last)      state_next = F_CHECK;
+      default:  if (at_check)             state_next = F_HEADER;
     endcase
   end
 
-  assign take          = decide && is_data && crc_ok && in_order && !draining && queue_ok;
-  assign nak_due       = decide && is_data && (!crc_ok || newer || (in_order && !draining && !take));
-  assign link_frame_ok = decide && !is_data && crc_ok;
-
   // TRANSACTIONS OUT
-  assign cmd_valid     = take && kind != T_REG_READ && kind != T_REG_WRITE;
-  assign slot_ready    = take && kind == T_WRITE;
-  assign reg_req_valid = take && (kind == T_REG_READ || kind == T_REG_WRITE);
+  assign cmd_valid     = go_command && crc_ok && cmd_ready;
+  assign slot_ready    = go_write && crc_ok && cmd_ready;
+  assign reg_req_valid = go_register && crc_ok && reg_req_ready;
+  assign take          = cmd_valid || reg_req_valid;
+  assign nak_due       = decide && is_data && (!crc_ok || newer || (due && !take));
+  assign link_frame_ok = decide && !is_data && crc_ok;
   assign ack_valid     = link_frame_ok && ack_ready;
   assign ack_data      = {ack_word[12:11] == 2'b01, ack_word[10:0]};
 
   always_comb begin
     cmd        = '0;
-    cmd.op     = kind == T_BAD ? 4'd0 : opcode;
+    cmd.op     = kind_write || kind_command ? opcode : 4'd0;
     cmd.tag    = tag;
     cmd.sector = sector;
-    if (kind == T_WRITE) begin
+    if (kind_write) begin
       cmd.slot = slot_number;
       cmd.zero = all_zero;
     end
     reg_req       = '0;
-    reg_req.write = kind == T_REG_WRITE;
+    reg_req.write = kind_reg_write;
     reg_req.tag   = tag;
     reg_req.addr  = sector[15:0];
-    reg_req.data  = kind == T_REG_WRITE ? reg_data : 32'd0;
+    reg_req.data  = kind_reg_write ? reg_data : 32'd0;
   end
-
-  function automatic class_t classify(input logic [3:0] op, input logic words_1, input logic words_2,
-                                      input logic words_257);
-    if (op == OP_WRITE && words_257)                 return T_WRITE;
-    if ((op == OP_READ || op == OP_TRIM) && words_1) return T_COMMAND;
-    if (op == OP_REG_READ && words_1)                return T_REG_READ;
-    if (op == OP_REG_WRITE && words_2)               return T_REG_WRITE;
-    return T_BAD;
-  endfunction
 
   // FRAME PARSING
   always_ff @(posedge clk) begin
-    if (rst || link_rst) begin
+    if (frame_rst) begin
       state         <= F_HEADER;
+      at_header     <= 1'b0;
+      at_body       <= 1'b0;
+      at_check      <= 1'b0;
       is_data       <= 1'b0;
       length_1      <= 1'b0;
       length_2      <= 1'b0;
       length_257    <= 1'b0;
       left          <= '0;
+      last          <= 1'b0;
       index         <= '0;
       first_word    <= 1'b1;
       second_word   <= 1'b0;
       crc           <= CRC_INIT;
-      kind          <= T_BAD;
+      kind_write    <= 1'b0;
+      kind_command  <= 1'b0;
+      kind_reg_read <= 1'b0;
+      kind_reg_write <= 1'b0;
       opcode        <= '0;
       tag           <= '0;
       sector        <= '0;
@@ -215,10 +241,13 @@ module cmx_link_deframer
       ack_word      <= '0;
       ones_run      <= '0;
       bad_run       <= '0;
-      same_now      <= 1'b0;
-      same_next     <= 1'b0;
+      bad_zero      <= 1'b1;
+      bad_four      <= 1'b0;
+      same_now      <= '0;
+      same_next     <= '0;
       past_now      <= 1'b0;
       past_next     <= 1'b0;
+      header_late   <= 1'b0;
       adjust        <= 1'b0;
       in_order      <= 1'b0;
       older         <= 1'b0;
@@ -232,48 +261,65 @@ module cmx_link_deframer
       data_lost     <= 1'b0;
       data_passed   <= 1'b0;
     end else begin
+      state         <= state_next;
+      at_header     <= early_valid && state_next == F_HEADER;
+      at_body       <= early_valid && state_next == F_BODY;
+      at_check      <= early_valid && state_next == F_CHECK;
       error         <= 1'b0;
       error_event   <= 1'b0;
       peer_training <= 1'b0;
-      // The tests below change only at a header, and no frame is decided within two cycles of its header.
-      in_order      <= adjust ? same_next : same_now;
-      older         <= adjust ? past_next : past_now;
+
+      // The expected number moves in the cycle after a take. A take in the header's cycle or the
+      // one before it is therefore not yet in the tests made on the header, and adjust picks the
+      // tests against one past it. No frame is decided within two cycles of its header.
+      same_now    <= {head_seq[10:6] == expected[10:6], head_seq[5:0] == expected[5:0]};
+      same_next   <= {head_seq[10:6] == expected_next[10:6], head_seq[5:0] == expected_next[5:0]};
+      past_now    <= distance_now >= 11'd1024;
+      past_next   <= distance_next >= 11'd1024;
+      header_late <= at_header && head_ok;
+      adjust      <= take || took;
+      if (header_late) begin
+        in_order <= adjust ? &same_next : &same_now;
+        older    <= adjust ? past_next : past_now;
+      end
+
       link_passed   <= decide && !is_data && crc_ok;
       link_failed   <= decide && !is_data && !crc_ok;
       data_passed   <= decide && is_data && crc_ok && in_order;
       // No LINK frame is longer than four words, so a longer run of failed headers lost a DATA frame.
       data_lost     <= (decide && is_data && (!crc_ok || newer)) ||
-                       (at_header && !in_idle && !head_ok && bad_run == 6'd4);
+                       (at_header && !in_idle && !head_ok && bad_four);
 
       if (at_header) begin
         if (in_idle) begin
           ones_run <= '0;
           bad_run  <= '0;
+          bad_zero <= 1'b1;
+          bad_four <= 1'b0;
         end else if (head_ok) begin
-          ones_run  <= '0;
-          bad_run   <= '0;
-          state     <= F_BODY;
-          is_data   <= head_type == FRAME_DATA;
-          length_1   <= head_length == 9'd1;
-          length_2   <= head_length == 9'd2;
-          length_257 <= head_length == 9'd257;
-          left      <= head_length;
+          ones_run   <= '0;
+          bad_run    <= '0;
+          bad_zero   <= 1'b1;
+          bad_four   <= 1'b0;
+          is_data    <= head_type == FRAME_DATA;
+          length_1   <= in_length_1;
+          length_2   <= in_length_2;
+          length_257 <= in_length_257;
+          left       <= head_length;
+          last       <= in_length_1;
           index       <= '0;
           first_word  <= 1'b1;
           second_word <= 1'b0;
-          crc         <= crc32_step(crc, 32'd0) ^ in_part;
-          same_now  <= head_seq == expected;
-          same_next <= head_seq == expected_next;
-          past_now  <= distance_now >= 11'd1024;
-          past_next <= distance_next >= 11'd1024;
-          adjust    <= take;
+          crc         <= crc32_step(CRC_INIT, 32'd0) ^ in_part;
           slot_held <= 1'b0;
           all_zero  <= 1'b1;
         end else begin
           // A corrupted header makes the search walk through its frame, so a run counts once every 64 words.
           error       <= 1'b1;
-          error_event <= bad_run == 6'd0;
+          error_event <= bad_zero;
           bad_run     <= bad_run + 6'd1;
+          bad_zero    <= bad_run == 6'd63;
+          bad_four    <= bad_run == 6'd3;
           if (in_ones) begin
             if (ones_run != 2'd2) ones_run <= ones_run + 2'd1;
           end else begin
@@ -288,13 +334,16 @@ module cmx_link_deframer
         index       <= index + 9'd1;
         first_word  <= 1'b0;
         second_word <= first_word;
-        left  <= left - 9'd1;
-        if (left == 9'd1) state <= F_CHECK;
+        left <= left - 9'd1;
+        last <= left == 9'd2;
         if (first_word) begin
           opcode   <= in_word[31:28];
           tag      <= in_word[27:20];
           sector   <= in_word[17:0];
-          kind     <= classify(in_word[31:28], length_1, length_2, length_257);
+          kind_write     <= in_write && length_257;
+          kind_command   <= in_command && length_1;
+          kind_reg_read  <= in_reg_read && length_1;
+          kind_reg_write <= in_reg_write && length_2;
           ack_word <= {in_word[31:30], in_word[10:0]};
         end else begin
           all_zero <= all_zero && in_zeros;
@@ -306,16 +355,14 @@ module cmx_link_deframer
         end
       end
 
-      if (at_check) begin
-        state       <= F_HEADER;
-        // Cleared here, so that a header takes the same step as a body word.
-        crc         <= CRC_INIT;
-        crc_low_ok  <= in_word[15:0] == ~crc[15:0];
-        crc_high_ok <= in_word[31:16] == ~crc[31:16];
-      end
+      // The CRC word is compared on every cycle, and the result is used only at the decision.
+      crc_low_ok  <= in_word[15:0] == ~crc[15:0];
+      crc_high_ok <= in_word[31:16] == ~crc[31:16];
+      // Cleared here, so that a header takes the same step from CRC_INIT as a body word.
+      if (at_check) crc <= CRC_INIT;
 
       // A frame in order during a drain cannot come from a host that follows the credits.
-      if (decide && (!crc_ok || (is_data && in_order && draining))) begin
+      if ((decide && !crc_ok) || drain_hit) begin
         error       <= 1'b1;
         error_event <= 1'b1;
       end
@@ -323,26 +370,46 @@ module cmx_link_deframer
   end
 
   // PORT STROBES
-  // The decision and the staging write enable clear asynchronously on the all reset. The
+  // The decision terms and the staging write enable clear asynchronously on the all reset. The
   // forwarded clock is stopped through that reset, and a synchronous clear would come only
   // with the first edge after it, which would take a stale decision or write a stale word.
+  // A slot held at the second word stays offered until this receiver pops it, so the WRITE
+  // terms need no second look at slot_valid.
+  logic order_ok;
+  assign order_ok = at_check && is_data && in_order;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      decide <= 1'b0;
-      stg_we <= 1'b0;
-    end else if (link_rst) begin
-      decide <= 1'b0;
-      stg_we <= 1'b0;
+      decide      <= 1'b0;
+      go_command  <= 1'b0;
+      go_write    <= 1'b0;
+      go_register <= 1'b0;
+      due         <= 1'b0;
+      drain_hit   <= 1'b0;
+      stg_we      <= 1'b0;
+    end else if (frame_rst) begin
+      decide      <= 1'b0;
+      go_command  <= 1'b0;
+      go_write    <= 1'b0;
+      go_register <= 1'b0;
+      due         <= 1'b0;
+      drain_hit   <= 1'b0;
+      stg_we      <= 1'b0;
     end else begin
-      decide <= at_check;
-      stg_we <= at_body && is_data && kind == T_WRITE && !first_word &&
-                (second_word ? slot_valid : slot_held);
+      decide      <= at_check;
+      go_command  <= order_ok && !draining && !kind_reg && (!kind_write || slot_held);
+      go_write    <= order_ok && !draining && kind_write && slot_held;
+      go_register <= order_ok && !draining && kind_reg;
+      due         <= order_ok && !draining;
+      drain_hit   <= order_ok && draining;
+      stg_we      <= at_body && is_data && kind_write && !first_word &&
+                     (second_word ? slot_valid : slot_held);
     end
   end
 
   // STAGING WRITES
   always_ff @(posedge clk) begin
-    if (rst || link_rst) begin
+    if (frame_rst) begin
       stg_waddr <= '0;
       stg_wdata <= '0;
     end else begin
@@ -352,10 +419,13 @@ module cmx_link_deframer
   end
 
   // SEQUENCE AND ACKNOWLEDGEMENT STATE
+  // Only the ports see the take itself. The counts follow from its register, a cycle later.
   always_ff @(posedge clk) begin
     if (rst) begin
-      expected    <= '0;
+      expected      <= '0;
       expected_next <= 11'd1;
+      took          <= 1'b0;
+      took_register <= 1'b0;
       taken_count <= '0;
       nak_count   <= '0;
       dup_count   <= '0;
@@ -365,15 +435,17 @@ module cmx_link_deframer
       nak_late    <= 1'b0;
       dup_late    <= 1'b0;
     end else begin
+      took          <= take;
+      took_register <= reg_req_valid;
       nak_late <= nak_due;
       dup_late <= decide && is_data && crc_ok && older;
-      if (take) begin
-        expected    <= expected_next;
+      if (took) begin
+        expected      <= expected_next;
         expected_next <= expected_next + 11'd1;
         taken_count <= taken_count + 11'd1;
         nak_armed   <= 1'b1;
-        if (kind == T_REG_READ || kind == T_REG_WRITE) reg_count <= reg_count + 8'd1;
-        else                                           cmd_count <= cmd_count + 8'd1;
+        if (took_register) reg_count <= reg_count + 8'd1;
+        else               cmd_count <= cmd_count + 8'd1;
       end
       if (nak_late && nak_armed) begin
         nak_count <= nak_count + 8'd1;

@@ -80,10 +80,12 @@ module cmx_link_lane
   assign marker = acquired && hit[slip];
 
   // EYE CHECK
+  // The two counts of since that the check acts on are kept as flags, decoded a cycle early.
   logic       seen;
   logic       bad;
   logic [2:0] count;
   logic [3:0] since;
+  logic       since_1, since_7;
 
   always_ff @(posedge clk) begin
     if (rst || watch_start) begin
@@ -91,6 +93,8 @@ module cmx_link_lane
       bad      <= 1'b0;
       count    <= '0;
       since    <= '0;
+      since_1  <= 1'b0;
+      since_7  <= 1'b0;
       eye_slip <= '0;
     end else if (watch) begin
       if (!seen) begin
@@ -101,18 +105,21 @@ module cmx_link_lane
           since    <= '0;
         end
       end else begin
-        since <= since + 4'd1;
+        since   <= since + 4'd1;
+        since_1 <= since == 4'd0;
+        since_7 <= since == 4'd6;
         if (hit_any) begin
-          if (since == 4'd7 && hit_expected) begin
-            since <= '0;
+          if (since_7 && hit_expected) begin
+            since   <= '0;
+            since_1 <= 1'b0;
             if (count != 3'd7) count <= count + 3'd1;
           end else begin
             bad <= 1'b1;
           end
-        end else if (since == 4'd7) begin
+        end else if (since_7) begin
           bad <= 1'b1;
         end
-        if (since == 4'd1 && !after_expected) bad <= 1'b1;
+        if (since_1 && !after_expected) bad <= 1'b1;
       end
     end
   end

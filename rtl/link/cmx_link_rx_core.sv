@@ -87,9 +87,30 @@ module cmx_link_rx_core
 
   assign gear_rst = rst;
 
+  // RETRAIN RESET COPIES
+  // The retrain reset reaches these a cycle after the training state machine asserts it, and the
+  // all reset sets them at once. Each group of registers gets its own copy, so that no reset net
+  // spans the whole fabric or passes through a gate. The keep stops synthesis from merging them.
+  logic [11:0] reset_copy;         // lanes 0 to 7, deskew halves, TS checker, deframer
+  logic [7:0]  lane_rst;
+  logic [1:0]  deskew_rst;
+  logic        ts_rst, frame_rst;
+
+  for (genvar k = 0; k < 12; k++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst) reset_copy[k] <= 1'b1;
+      else     reset_copy[k] <= link_rst;
+  end
+
+  assign lane_rst   = reset_copy[7:0];
+  assign deskew_rst = reset_copy[9:8];
+  assign ts_rst     = reset_copy[10];
+  assign frame_rst  = reset_copy[11];
+
   for (genvar l = 0; l < 8; l++) begin : g_lane
     cmx_link_lane lane (
-      .clk(clk), .rst(rst || link_rst), .raw(raw[l]),
+      .clk(clk), .rst(lane_rst[l]), .raw(raw[l]),
       .watch_start(watch_start), .watch(watch), .eye_good(eye_good[l]), .eye_slip(eye_slip[l]),
       .acquire(acquire), .acquired(acquired[l]), .nibble(nibble[l]), .nibble_ones(nibble_ones[l]),
       .marker(marker[l])
@@ -97,15 +118,17 @@ module cmx_link_rx_core
   end
 
   // DESKEW
+  // The ones flag of each lane is registered with the word, and their AND is ready with word_late.
   logic [31:0] word, word_next, word_late;
-  logic        word_ones;
+  logic [7:0]  word_lane_ones;
+  logic        late_ones;          // word_late is 0xFFFFFFFF
 
   always_ff @(posedge clk) begin
-    if (rst || link_rst) begin
-      word_ones <= 1'b0;
+    if (deskew_rst[0]) begin
+      late_ones <= 1'b0;
       word_late <= '0;
     end else begin
-      word_ones <= &lane_ones;
+      late_ones <= &word_lane_ones;
       word_late <= word;
     end
   end
@@ -115,14 +138,15 @@ module cmx_link_rx_core
     logic       ones_1, ones_2, ones_3;
 
     always_ff @(posedge clk) begin
-      if (rst || link_rst) begin
+      if (deskew_rst[l / 4]) begin
         late_1 <= '0;
         late_2 <= '0;
         late_3 <= '0;
         ones_1 <= 1'b0;
         ones_2 <= 1'b0;
         ones_3 <= 1'b0;
-        word[4*l +: 4] <= '0;
+        word[4*l +: 4]    <= '0;
+        word_lane_ones[l] <= 1'b0;
       end else begin
         late_1 <= nibble[l];
         late_2 <= late_1;
@@ -130,7 +154,8 @@ module cmx_link_rx_core
         ones_1 <= nibble_ones[l];
         ones_2 <= ones_1;
         ones_3 <= ones_2;
-        word[4*l +: 4] <= word_next[4*l +: 4];
+        word[4*l +: 4]    <= word_next[4*l +: 4];
+        word_lane_ones[l] <= lane_ones[l];
       end
     end
 
@@ -161,7 +186,7 @@ module cmx_link_rx_core
   logic        link_passed, link_failed, data_lost, data_passed, silent;
 
   cmx_link_ts_check ts_check (
-    .clk(clk), .rst(rst || link_rst), .resync(ts_resync), .word(word),
+    .clk(clk), .rst(ts_rst), .resync(ts_resync), .word(word),
     .phase(ts_phase), .done(ts_done), .good(ts_good),
     .epoch(ts_epoch), .flags(ts_flags)
   );
@@ -174,7 +199,7 @@ module cmx_link_rx_core
     .eye_good(eye_good), .eye_slip(eye_slip), .acquired(acquired), .marker(marker),
     .deskew(deskew),
     .ts_resync(ts_resync), .ts_phase(ts_phase), .ts_done(ts_done), .ts_good(ts_good),
-    .ts_epoch(ts_epoch), .ts_flags(ts_flags), .word_ones(word_ones),
+    .ts_epoch(ts_epoch), .ts_flags(ts_flags), .late_ones(late_ones),
     .flags(flags), .link_go(link_go), .up(link_up),
     .frame_start(frame_start), .restart(restart), .restart_toggle(restart_toggle),
     .peer_epoch(peer_epoch), .retrain_count(retrain_count)
@@ -190,10 +215,17 @@ module cmx_link_rx_core
   end
 
   // FRAMES
+  logic draining;
+
+  always_ff @(posedge clk) begin
+    if (rst) draining <= 1'b0;
+    else     draining <= restart_toggle != drained_toggle_rx;
+  end
+
   cmx_link_deframer deframer (
-    .clk(clk), .rst(rst), .link_rst(link_rst),
+    .clk(clk), .rst(rst), .frame_rst(frame_rst),
     .valid(link_up || frame_start), .word(word_late),
-    .restart(restart), .draining(restart_toggle != drained_toggle_rx),
+    .restart(restart), .draining(draining),
     .stg_we(stg_we), .stg_waddr(stg_waddr), .stg_wdata(stg_wdata),
     .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd(cmd),
     .slot_valid(slot_valid), .slot_ready(slot_ready), .slot(slot),

@@ -30,7 +30,7 @@ module cmx_link_train
   input  logic             ts_good,
   input  logic [15:0]      ts_epoch,
   input  ts_flags_t        ts_flags,
-  input  logic             word_ones,      // the deskewed word is 0xFFFFFFFF
+  input  logic             late_ones,      // the deskewed word of the cycle before is 0xFFFFFFFF
 
   // STATE
   output ts_flags_t        flags,          // sent in our TS
@@ -72,7 +72,11 @@ module cmx_link_train
   logic [7:0][7:0] run_longer;     // run_length + 1
   logic [7:0]      wide_after;     // the best run will be at least MIN_EYE after this step
   logic            tap_last;
-  logic            score_capture, score_candidate, score_compare, score_apply;
+  logic            score_capture, score_candidate, score_compare, score_apply, sweep_move;
+  logic            moves_load, stepping, move_turn;
+  logic [7:0]      moving;         // moves_left is not zero
+  logic            retrain_due;    // a retrain trigger in UP, acted on a cycle later
+  logic            retrain_hit;    // a retrain from UP, counted a cycle later
   logic [7:0][6:0] moves_left;
   logic            scanning, verify_armed;
   logic            verify_armed_next, first_done_next;
@@ -96,29 +100,32 @@ module cmx_link_train
   logic [7:0][2:0]         mark;
   logic [7:0]              marked;
   logic [3:0]              relative [8];
-  logic signed [3:0]       latest;
+  logic signed [3:0]       latest, earliest;
   logic [2:0]              lane_turn;
   logic [3:0]              turn_value [8];  // relative rotated by lane_turn
   logic [3:0]              spread [8];
   logic [2:0]              mark_offset [8];
+  logic                    all_marked;
   logic                    spread_ok, spread_fits;
   logic [7:0][1:0]         spread_short;
 
+  // The widest spread is that of the latest lane to the earliest, both found by the scan.
   always_comb begin
-    spread_ok = &marked;
-    for (int l = 0; l < 8; l++) mark_offset[l] = mark[l] - mark[0];
-    for (int l = 0; l < 8; l++) begin
-      spread[l] = 4'(latest - $signed(relative[l]));
-      if (spread[l] > 4'd3) spread_ok = 1'b0;
-    end
+    for (int l = 0; l < 8; l++) spread[l] = 4'(latest - $signed(relative[l]));
+    spread_ok = all_marked && 4'(latest - earliest) <= 4'd3;
   end
 
   assign up          = state == S_UP;
   // The checker runs a cycle behind the words, so phase 7 there means that word is the first of a TS.
+  // That word's ones test arrives a cycle later with it, and only the last AND waits for it.
+  logic frame_due;
+
   always_ff @(posedge clk) begin
-    if (rst) frame_start <= 1'b0;
-    else     frame_start <= state == S_LOCKED && link_go && ts_phase == 3'd7 && !word_ones && !clock_lost;
+    if (rst) frame_due <= 1'b0;
+    else     frame_due <= state == S_LOCKED && link_go && ts_phase == 3'd7 && !clock_lost;
   end
+
+  assign frame_start = frame_due && !late_ones;
 
   // Ready and link_go lag the handshake by a cycle, which only delays the frames.
   always_ff @(posedge clk) begin
@@ -139,9 +146,9 @@ module cmx_link_train
   state_t next_state;
   logic   count_clear;
   logic   restarted;
-  logic   step_0, step_1, step_6, step_8, step_9, step_10, step_20;
+  logic   step_0, step_6, step_8, step_9, step_10, step_20;
   logic   step_29, step_30, step_48, step_49, step_63, step_120, step_256;
-  logic   count_0, count_1, count_6, count_8, count_9, count_10, count_20;
+  logic   count_0, count_6, count_8, count_9, count_10;
   logic   count_29, count_30, count_48, count_49, count_63, count_120, count_256;
 
   always_ff @(posedge clk) begin
@@ -150,7 +157,6 @@ module cmx_link_train
       restarted <= 1'b1;
       count     <= '0;
       step_0    <= 1'b0;
-      step_1    <= 1'b0;
       step_6    <= 1'b0;
       step_8    <= 1'b0;
       step_9    <= 1'b0;
@@ -168,7 +174,6 @@ module cmx_link_train
       restarted <= count_clear;
       count     <= restarted ? 9'd1 : count + 9'd1;
       step_0    <= !restarted && count == 9'd511;
-      step_1    <= restarted || count == 9'd0;
       step_6    <= !restarted && count == 9'd5;
       step_8    <= !restarted && count == 9'd7;
       step_9    <= !restarted && count == 9'd8;
@@ -185,12 +190,10 @@ module cmx_link_train
   end
 
   assign count_0   = restarted || step_0;
-  assign count_1   = !restarted && step_1;
   assign count_6   = !restarted && step_6;
   assign count_8   = !restarted && step_8;
   assign count_9   = !restarted && step_9;
   assign count_10  = !restarted && step_10;
-  assign count_20  = !restarted && step_20;
   assign count_29  = !restarted && step_29;
   assign count_30  = !restarted && step_30;
   assign count_48  = !restarted && step_48;
@@ -271,7 +274,7 @@ module cmx_link_train
       end
 
       default: begin
-        if (error_limit || silent || peer_training || ack_error) begin
+        if (retrain_due) begin
           next_state  = S_RESET;
           count_clear = 1'b1;
         end
@@ -312,6 +315,40 @@ module cmx_link_train
     end
   end
 
+  // SCAN
+  // The latest and earliest lanes are found one lane a cycle, from a copy that rotates rather than a
+  // select. The scan starts at every count of 20, in any state and also in a cycle after a transition,
+  // because only DESKEW reads its result, nine cycles after its own count of 20.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < 8; l++) mark_offset[l] <= '0;
+      for (int l = 0; l < 8; l++) relative[l] <= '0;
+      for (int l = 0; l < 8; l++) turn_value[l] <= '0;
+      latest    <= '0;
+      earliest  <= '0;
+      lane_turn <= '0;
+      scanning  <= 1'b0;
+    end else begin
+      for (int l = 0; l < 8; l++) mark_offset[l] <= mark[l] - mark[0];
+      if (step_20) begin
+        for (int l = 0; l < 8; l++) begin
+          relative[l]   <= {mark_offset[l][2], mark_offset[l]};
+          turn_value[l] <= {mark_offset[l][2], mark_offset[l]};
+        end
+        latest    <= -4'sd4;
+        earliest  <= 4'sd3;
+        lane_turn <= '0;
+        scanning  <= 1'b1;
+      end else if (scanning) begin
+        if ($signed(turn_value[0]) > latest)   latest   <= $signed(turn_value[0]);
+        if ($signed(turn_value[0]) < earliest) earliest <= $signed(turn_value[0]);
+        for (int l = 0; l < 8; l++) turn_value[l] <= turn_value[(l + 1) % 8];
+        lane_turn <= lane_turn + 3'd1;
+        if (lane_turn == 3'd7) scanning <= 1'b0;
+      end
+    end
+  end
+
   // STATE MACHINE
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -341,8 +378,14 @@ module cmx_link_train
       score_candidate <= 1'b0;
       score_compare   <= 1'b0;
       score_apply     <= 1'b0;
+      sweep_move      <= 1'b0;
+      moves_load      <= 1'b0;
+      stepping        <= 1'b0;
+      move_turn       <= 1'b0;
+      moving          <= '0;
+      retrain_due     <= 1'b0;
+      retrain_hit     <= 1'b0;
       moves_left      <= '0;
-      scanning        <= 1'b0;
       all_acquired    <= 1'b0;
       fields_due      <= 1'b0;
       start_seen      <= 1'b0;
@@ -354,12 +397,9 @@ module cmx_link_train
       target         <= '0;
       mark           <= '0;
       marked         <= '0;
-      for (int l = 0; l < 8; l++) relative[l] <= '0;
-      for (int l = 0; l < 8; l++) turn_value[l] <= '0;
-      latest         <= '0;
+      all_marked     <= 1'b0;
       spread_fits    <= 1'b0;
       spread_short   <= '0;
-      lane_turn      <= '0;
       cycle          <= '0;
       bad_run        <= '0;
       good_run       <= '0;
@@ -373,16 +413,37 @@ module cmx_link_train
       retrain_count  <= '0;
     end else begin
       cycle       <= cycle + 3'd1;
+      all_marked  <= &marked;
       tap_last    <= tap == 7'd127;
 
-      // Scoring strobes for the sweep, registered so that no enable waits on the count decode.
+      // Scoring strobes for the sweep, registered so that no enable waits on the count decode. Every
+      // step after the first starts with a move, in the cycle after the score is applied.
+      sweep_move      <= state == S_SWEEP && score_apply && !tap_last && !clock_lost;
       score_capture   <= state == S_SWEEP && count_49;
       score_candidate <= score_capture;
       score_compare   <= score_candidate;
       score_apply     <= score_compare;
+      retrain_due     <= state == S_UP && (error_limit || silent || peer_training || ack_error);
+      retrain_hit     <= state == S_UP && (retrain_due || clock_lost);
+      if (retrain_hit) retrain_count <= retrain_count + 16'd1;
+
+      // Centring loads the moves at count 1 and then moves on the odd counts from 3 to 255, each lane
+      // until its count is used up. A move turn is registered only when the state stays in CENTRE.
+      moves_load <= state == S_CENTRE && count_0;
+      stepping   <= state == S_CENTRE && !count_256 && (stepping || moves_load);
+      move_turn  <= state == S_CENTRE && !count_256 && !clock_lost && (stepping || moves_load) && !count[0];
+      for (int l = 0; l < 8; l++) begin
+        if (moves_load) begin
+          moves_left[l] <= target[l];
+          moving[l]     <= target[l] != 7'd0;
+        end else if (move_turn && moving[l]) begin
+          moves_left[l] <= moves_left[l] - 7'd1;
+          moving[l]     <= moves_left[l] != 7'd1;
+        end
+      end
       all_acquired    <= &acquired;
       delay_loadn <= '1;
-      delay_move  <= '0;
+      delay_move  <= {8{sweep_move}} | ({8{move_turn}} & moving);
       watch_start <= 1'b0;
       ts_resync   <= 1'b0;
       restart     <= 1'b0;
@@ -403,7 +464,6 @@ module cmx_link_train
 
         // One DELAYF step every 54 cycles: move, settle 8, watch 40, then score over four cycles.
         S_SWEEP: begin
-          if (count_0 && tap != 7'd0) delay_move <= '1;
           if (count_8) watch_start <= 1'b1;
           if (count_9) watch <= 1'b1;
           if (count_49) watch <= 1'b0;
@@ -449,15 +509,6 @@ module cmx_link_train
           if (count_0) begin
             delay_loadn <= '0;
             for (int l = 0; l < 8; l++) target[l] <= best_start[l] + 7'(best_length[l] >> 1);
-          end else if (count_1) begin
-            moves_left <= target;
-          end else if (!count_256) begin
-            for (int l = 0; l < 8; l++) begin
-              if (count[0] && moves_left[l] != 7'd0) begin
-                delay_move[l] <= 1'b1;
-                moves_left[l] <= moves_left[l] - 7'd1;
-              end
-            end
           end
         end
 
@@ -472,22 +523,6 @@ module cmx_link_train
               mark[l]   <= cycle;
               marked[l] <= 1'b1;
             end
-          end
-          // The latest lane is found one lane a cycle, from a copy that rotates rather than a select.
-          if (count_20) begin
-            for (int l = 0; l < 8; l++) begin
-              relative[l]   <= {mark_offset[l][2], mark_offset[l]};
-              turn_value[l] <= {mark_offset[l][2], mark_offset[l]};
-            end
-            latest    <= -4'sd4;
-            lane_turn <= '0;
-            scanning  <= 1'b1;
-          end
-          if (scanning) begin
-            if ($signed(turn_value[0]) > latest) latest <= $signed(turn_value[0]);
-            for (int l = 0; l < 8; l++) turn_value[l] <= turn_value[(l + 1) % 8];
-            lane_turn <= lane_turn + 3'd1;
-            if (lane_turn == 3'd7) scanning <= 1'b0;
           end
           if (count_29) begin
             spread_fits <= spread_ok;
@@ -535,15 +570,10 @@ module cmx_link_train
           end
         end
 
-        default: begin
-          if (error_limit || silent || peer_training || ack_error) retrain_count <= retrain_count + 16'd1;
-        end
+        default: ;
       endcase
 
-      if (clock_lost) begin
-        if (state == S_UP) retrain_count <= retrain_count + 16'd1;
-        link_rst <= 1'b1;
-      end
+      if (clock_lost) link_rst <= 1'b1;
     end
   end
 

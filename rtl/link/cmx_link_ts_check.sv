@@ -17,7 +17,8 @@ module cmx_link_ts_check
   logic [31:0] held;               // word a cycle late, with its comparisons
   logic        locked;
   logic        locked_next;
-  logic        is_ones, is_zeros, is_edges_a, is_edges_b, is_pairs;
+  logic        is_ones, is_zeros, is_edges_a, is_edges_b;
+  logic [1:0]  is_pairs;            // each half of the word is complementary pairs
   logic        ones_1, ones_2, ones_3, zeros_1;
   logic        whole;               // the TS started at TS0 under lock
   logic        fine;
@@ -26,6 +27,7 @@ module cmx_link_ts_check
   logic        check_due;
   logic        check_ready;
   logic        pairs_ok;
+  logic        tail_ok;             // field word B is complementary pairs with its zero field
   logic [7:0]  check_want;
 
   // INPUT STAGE
@@ -36,14 +38,14 @@ module cmx_link_ts_check
       is_zeros   <= 1'b0;
       is_edges_a <= 1'b0;
       is_edges_b <= 1'b0;
-      is_pairs   <= 1'b0;
+      is_pairs   <= '0;
     end else begin
       held       <= word;
       is_ones    <= word == TS_ONES;
       is_zeros   <= word == TS_ZEROS;
       is_edges_a <= word == TS_EDGES_A;
       is_edges_b <= word == TS_EDGES_B;
-      is_pairs   <= field_word_ok(word);
+      is_pairs   <= {field_word_ok({word[31:16], 16'h5555}), field_word_ok({16'h5555, word[15:0]})};
     end
   end
 
@@ -86,6 +88,7 @@ module cmx_link_ts_check
       check_due <= 1'b0;
       field_a   <= '0;
       field_b   <= '0;
+      tail_ok   <= 1'b0;
     end else begin
       check_due <= 1'b0;
       case (phase)
@@ -98,11 +101,12 @@ module cmx_link_ts_check
         3'd4: fine <= fine && is_edges_a;
         3'd5: fine <= fine && is_edges_b;
         3'd6: begin
-          fine    <= fine && is_pairs;
+          fine    <= fine && &is_pairs;
           field_a <= field_bits(held);
         end
         default: begin
           field_b   <= held;
+          tail_ok   <= &is_pairs && {held[14], held[12], held[10], held[8]} == 4'd0;
           check_due <= 1'b1;
         end
       endcase
@@ -130,7 +134,7 @@ module cmx_link_ts_check
       done        <= check_ready && locked_next;
       if (check_due) begin
         check_want  <= crc8_fast({bits_b[7:0], field_a});
-        pairs_ok    <= field_word_ok(field_b) && bits_b[7:4] == 4'd0;
+        pairs_ok    <= tail_ok;
         fields_fine <= whole && fine;
         epoch       <= field_a;
         flags       <= bits_b[3:0];
