@@ -145,6 +145,7 @@ module cmx_link_deframer
   logic         decide;
   logic         crc_low_ok, crc_high_ok;
   logic         go_command, go_write, go_register;
+  logic         go_link;             // a LINK frame, whose acknowledgement goes to tx if it passes
   logic         due;                 // in order and not draining, so a NAK unless taken
   logic         drain_hit;           // in order during a drain
 
@@ -190,7 +191,7 @@ module cmx_link_deframer
   assign reg_req_valid = go_register && crc_ok && reg_req_ready;
   assign take          = cmd_valid || reg_req_valid;
   assign nak_due       = decide && is_data && (!crc_ok || newer || (due && !take));
-  assign link_frame_ok = decide && !is_data && crc_ok;
+  assign link_frame_ok = go_link && crc_ok;
   assign ack_valid     = link_frame_ok && ack_ready;
   assign ack_data      = {ack_word[12:11] == 2'b01, ack_word[10:0]};
 
@@ -310,7 +311,7 @@ module cmx_link_deframer
           index       <= '0;
           first_word  <= 1'b1;
           second_word <= 1'b0;
-          crc         <= crc32_step(CRC_INIT, 32'd0) ^ in_part;
+          crc         <= crc32_step(crc, 32'd0) ^ in_part;
           slot_held <= 1'b0;
           all_zero  <= 1'b1;
         end else begin
@@ -384,6 +385,7 @@ module cmx_link_deframer
       go_command  <= 1'b0;
       go_write    <= 1'b0;
       go_register <= 1'b0;
+      go_link     <= 1'b0;
       due         <= 1'b0;
       drain_hit   <= 1'b0;
       stg_we      <= 1'b0;
@@ -392,6 +394,7 @@ module cmx_link_deframer
       go_command  <= 1'b0;
       go_write    <= 1'b0;
       go_register <= 1'b0;
+      go_link     <= 1'b0;
       due         <= 1'b0;
       drain_hit   <= 1'b0;
       stg_we      <= 1'b0;
@@ -400,6 +403,7 @@ module cmx_link_deframer
       go_command  <= order_ok && !draining && !kind_reg && (!kind_write || slot_held);
       go_write    <= order_ok && !draining && kind_write && slot_held;
       go_register <= order_ok && !draining && kind_reg;
+      go_link     <= at_check && !is_data;
       due         <= order_ok && !draining;
       drain_hit   <= order_ok && draining;
       stg_we      <= at_body && is_data && kind_write && !first_word &&

@@ -78,7 +78,7 @@ module cmx_link_train
   logic            retrain_due;    // a retrain trigger in UP, acted on a cycle later
   logic            retrain_hit;    // a retrain from UP, counted a cycle later
   logic [7:0][6:0] moves_left;
-  logic            scanning, verify_armed;
+  logic            verify_armed;
   logic            verify_armed_next, first_done_next;
   logic            verify_open;    // verify_armed and not first_done
   logic            all_acquired;
@@ -86,7 +86,6 @@ module cmx_link_train
   ts_flags_t       held_flags;
   logic [15:0]     held_epoch;
   logic [7:0][1:0] slip_step;
-  logic            eyes_wide;      // every best run is at least MIN_EYE
 
   always_comb begin
     for (int l = 0; l < 8; l++) begin
@@ -99,20 +98,55 @@ module cmx_link_train
   logic [2:0]              cycle;
   logic [7:0][2:0]         mark;
   logic [7:0]              marked;
-  logic [3:0]              relative [8];
-  logic signed [3:0]       latest, earliest;
-  logic [2:0]              lane_turn;
-  logic [3:0]              turn_value [8];  // relative rotated by lane_turn
-  logic [3:0]              spread [8];
-  logic [2:0]              mark_offset [8];
+  logic [2:0]              biased [8];        // offset from lane 0 plus 4, so 0 to 7
+  logic [2:0]              biased_late [8], biased_last [8];
+  logic [7:0]              above_any, above_all;  // bit k: some or every lane is at least k
+  logic [2:0]              top;               // the latest lane's biased offset
   logic                    all_marked;
-  logic                    spread_ok, spread_fits;
+  logic                    spread_near;       // the latest lane is at most 3 cycles after the earliest
+  logic                    spread_fits;
   logic [7:0][1:0]         spread_short;
 
-  // The widest spread is that of the latest lane to the earliest, both found by the scan.
+  // The latest and earliest lanes follow from a thermometer code of each lane's offset, whose OR
+  // over the lanes gives the latest and whose AND gives the earliest. The stages run on every
+  // cycle, and DESKEW reads them at count 29, long after its marks have settled.
+  logic [7:0] above_any_now, above_all_now;
+
   always_comb begin
-    for (int l = 0; l < 8; l++) spread[l] = 4'(latest - $signed(relative[l]));
-    spread_ok = all_marked && 4'(latest - earliest) <= 4'd3;
+    for (int k = 0; k < 8; k++) begin
+      above_any_now[k] = 1'b0;
+      above_all_now[k] = 1'b1;
+      for (int l = 0; l < 8; l++) begin
+        if (biased[l] >= 3'(k)) above_any_now[k] = 1'b1;
+        else                    above_all_now[k] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < 8; l++) begin
+        biased[l]      <= '0;
+        biased_late[l] <= '0;
+        biased_last[l] <= '0;
+      end
+      above_any   <= '0;
+      above_all   <= '0;
+      top         <= '0;
+      spread_near <= 1'b0;
+    end else begin
+      for (int l = 0; l < 8; l++) biased[l] <= (mark[l] - mark[0]) ^ 3'b100;
+
+      above_any <= above_any_now;
+      above_all <= above_all_now;
+      for (int l = 0; l < 8; l++) biased_late[l] <= biased[l];
+
+      top <= '0;
+      for (int k = 1; k < 8; k++) if (above_any[k]) top <= 3'(k);
+      spread_near <= 1'b1;
+      for (int k = 4; k < 8; k++) if (above_any[k] && !above_all[k - 3]) spread_near <= 1'b0;
+      for (int l = 0; l < 8; l++) biased_last[l] <= biased_late[l];
+    end
   end
 
   assign up          = state == S_UP;
@@ -146,10 +180,11 @@ module cmx_link_train
   state_t next_state;
   logic   count_clear;
   logic   restarted;
-  logic   step_0, step_6, step_8, step_9, step_10, step_20;
-  logic   step_29, step_30, step_48, step_49, step_63, step_120, step_256;
+  logic   step_0, step_6, step_8, step_9, step_10;
+  logic   step_29, step_30, step_49, step_256;
   logic   count_0, count_6, count_8, count_9, count_10;
-  logic   count_29, count_30, count_48, count_49, count_63, count_120, count_256;
+  logic   count_29, count_30, count_49, count_256;
+  logic   reset_end, centre_fail, centre_end, acquire_end, deskew_end, verify_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -161,14 +196,16 @@ module cmx_link_train
       step_8    <= 1'b0;
       step_9    <= 1'b0;
       step_10   <= 1'b0;
-      step_20   <= 1'b0;
       step_29   <= 1'b0;
       step_30   <= 1'b0;
-      step_48   <= 1'b0;
       step_49   <= 1'b0;
-      step_63   <= 1'b0;
-      step_120  <= 1'b0;
       step_256  <= 1'b0;
+      reset_end   <= 1'b0;
+      centre_fail <= 1'b0;
+      centre_end  <= 1'b0;
+      acquire_end <= 1'b0;
+      deskew_end  <= 1'b0;
+      verify_end  <= 1'b0;
     end else begin
       state     <= next_state;
       restarted <= count_clear;
@@ -178,14 +215,21 @@ module cmx_link_train
       step_8    <= !restarted && count == 9'd7;
       step_9    <= !restarted && count == 9'd8;
       step_10   <= !restarted && count == 9'd9;
-      step_20   <= !restarted && count == 9'd19;
       step_29   <= !restarted && count == 9'd28;
       step_30   <= !restarted && count == 9'd29;
-      step_48   <= !restarted && count == 9'd47;
       step_49   <= !restarted && count == 9'd48;
-      step_63   <= !restarted && count == 9'd62;
-      step_120  <= !restarted && count == 9'd119;
       step_256  <= !restarted && count == 9'd255;
+
+      // The exits on a count are decoded with their state a cycle early. Each is also gated by every
+      // other way out of its state in that cycle, so that it is set only if state and count hold.
+      reset_end   <= state == S_RESET && !restarted && count == 9'd62 && !clock_lost;
+      centre_fail <= state == S_SWEEP && score_apply && tap_last && !(&wide_after) && !clock_lost;
+      centre_end  <= state == S_CENTRE && !restarted && count == 9'd255 && !clock_lost;
+      acquire_end <= state == S_ACQUIRE && !restarted && count == 9'd47 && !clock_lost &&
+                     !(all_acquired && acquire);
+      deskew_end  <= state == S_DESKEW && !restarted && count == 9'd29 && !clock_lost;
+      verify_end  <= state == S_VERIFY && !restarted && count == 9'd119 && !clock_lost &&
+                     !(ts_done && verify_open && (!ts_good || good_run == 3'd3));
     end
   end
 
@@ -196,10 +240,7 @@ module cmx_link_train
   assign count_10  = !restarted && step_10;
   assign count_29  = !restarted && step_29;
   assign count_30  = !restarted && step_30;
-  assign count_48  = !restarted && step_48;
   assign count_49  = !restarted && step_49;
-  assign count_63  = !restarted && step_63;
-  assign count_120 = !restarted && step_120;
   assign count_256 = !restarted && step_256;
 
   // TRANSITIONS
@@ -208,7 +249,7 @@ module cmx_link_train
     count_clear = 1'b0;
     case (state)
       S_RESET: begin
-        if (count_63) begin
+        if (reset_end) begin
           next_state  = S_SWEEP;
           count_clear = 1'b1;
         end
@@ -222,10 +263,10 @@ module cmx_link_train
       end
 
       S_CENTRE: begin
-        if (count_0 && !eyes_wide) begin
+        if (centre_fail) begin
           next_state  = S_RESET;
           count_clear = 1'b1;
-        end else if (count_256) begin
+        end else if (centre_end) begin
           next_state  = S_ACQUIRE;
           count_clear = 1'b1;
         end
@@ -235,14 +276,14 @@ module cmx_link_train
         if (all_acquired && acquire) begin
           next_state  = S_DESKEW;
           count_clear = 1'b1;
-        end else if (count_48) begin
+        end else if (acquire_end) begin
           next_state  = S_RESET;
           count_clear = 1'b1;
         end
       end
 
       S_DESKEW: begin
-        if (count_30) begin
+        if (deskew_end) begin
           if (spread_fits) next_state = S_VERIFY;
           else             next_state = S_RESET;
           count_clear = 1'b1;
@@ -258,7 +299,7 @@ module cmx_link_train
             next_state = S_LOCKED;
           end
         end
-        if (count_120) begin
+        if (verify_end) begin
           next_state  = S_RESET;
           count_clear = 1'b1;
         end
@@ -315,40 +356,6 @@ module cmx_link_train
     end
   end
 
-  // SCAN
-  // The latest and earliest lanes are found one lane a cycle, from a copy that rotates rather than a
-  // select. The scan starts at every count of 20, in any state and also in a cycle after a transition,
-  // because only DESKEW reads its result, nine cycles after its own count of 20.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int l = 0; l < 8; l++) mark_offset[l] <= '0;
-      for (int l = 0; l < 8; l++) relative[l] <= '0;
-      for (int l = 0; l < 8; l++) turn_value[l] <= '0;
-      latest    <= '0;
-      earliest  <= '0;
-      lane_turn <= '0;
-      scanning  <= 1'b0;
-    end else begin
-      for (int l = 0; l < 8; l++) mark_offset[l] <= mark[l] - mark[0];
-      if (step_20) begin
-        for (int l = 0; l < 8; l++) begin
-          relative[l]   <= {mark_offset[l][2], mark_offset[l]};
-          turn_value[l] <= {mark_offset[l][2], mark_offset[l]};
-        end
-        latest    <= -4'sd4;
-        earliest  <= 4'sd3;
-        lane_turn <= '0;
-        scanning  <= 1'b1;
-      end else if (scanning) begin
-        if ($signed(turn_value[0]) > latest)   latest   <= $signed(turn_value[0]);
-        if ($signed(turn_value[0]) < earliest) earliest <= $signed(turn_value[0]);
-        for (int l = 0; l < 8; l++) turn_value[l] <= turn_value[(l + 1) % 8];
-        lane_turn <= lane_turn + 3'd1;
-        if (lane_turn == 3'd7) scanning <= 1'b0;
-      end
-    end
-  end
-
   // STATE MACHINE
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -372,7 +379,6 @@ module cmx_link_train
       extend         <= '0;
       run_longer     <= '0;
       wide_after     <= '0;
-      eyes_wide      <= 1'b0;
       tap_last       <= 1'b0;
       score_capture   <= 1'b0;
       score_candidate <= 1'b0;
@@ -459,7 +465,6 @@ module cmx_link_train
           tap         <= '0;
           run_length  <= '0;
           best_length <= '0;
-          eyes_wide   <= 1'b0;
         end
 
         // One DELAYF step every 54 cycles: move, settle 8, watch 40, then score over four cycles.
@@ -499,7 +504,6 @@ module cmx_link_train
                 best_length[l] <= candidate_length[l];
               end
             end
-            eyes_wide <= &wide_after;
             tap <= tap + 7'd1;
           end
         end
@@ -525,8 +529,8 @@ module cmx_link_train
             end
           end
           if (count_29) begin
-            spread_fits <= spread_ok;
-            for (int l = 0; l < 8; l++) spread_short[l] <= spread[l][1:0];
+            spread_fits <= all_marked && spread_near;
+            for (int l = 0; l < 8; l++) spread_short[l] <= 2'(top - biased_last[l]);
           end
           if (count_30 && spread_fits) deskew <= spread_short;
         end

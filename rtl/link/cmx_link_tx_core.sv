@@ -51,6 +51,7 @@ module cmx_link_tx_core
   logic [10:0] taken_sync, taken_count;
   logic [7:0]  nak_sync, dup_sync, reg_sync, cmd_sync;
   logic [7:0]  nak_count, dup_count, reg_count, cmd_count;
+  logic [7:0]  reg_released;     // reg_credit a cycle later
   logic [15:0] retrain_count, peer_epoch;
   logic [5:0]  state_sync, state_last, state;
   logic        restart_sync, restart, clock_lost_tx;
@@ -91,6 +92,8 @@ module cmx_link_tx_core
 
   // The state bits change together, so a value is used only once two samples agree.
   // The restart pulse is registered once more, because it fans out to the whole transmitter.
+  // The register credits are decoded from Gray code in the mgmt unit's crossing, so they are
+  // registered here before the grant subtract, which only makes them a cycle older.
   always_ff @(posedge clk) begin
     if (rst) begin
       restart     <= 1'b0;
@@ -101,6 +104,7 @@ module cmx_link_tx_core
       dup_count   <= '0;
       reg_count   <= '0;
       cmd_count   <= '0;
+      reg_released <= '0;
     end else begin
       restart     <= restart_sync;
       state_last  <= state_sync;
@@ -110,6 +114,7 @@ module cmx_link_tx_core
       dup_count   <= dup_sync;
       reg_count   <= reg_sync;
       cmd_count   <= cmd_sync;
+      reg_released <= reg_credit;
     end
   end
 
@@ -214,7 +219,7 @@ module cmx_link_tx_core
 
   // Every command pushed has released its credit only when the queue and the core are empty.
   assign idle_now = !tx_core_busy && !tx_core_reset && !cpl_valid && !reg_rsp_valid &&
-                    reg_count == reg_credit && cmd_count == tx_credit_cmd;
+                    reg_count == reg_released && cmd_count == tx_credit_cmd;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -239,12 +244,12 @@ module cmx_link_tx_core
           drain              <= 1'b0;
           write_base         <= tx_credit_write;
           cmd_base           <= tx_credit_cmd;
-          reg_base           <= reg_credit;
+          reg_base           <= reg_released;
         end
       end
       grant_write <= drain ? 8'd0 : 8'(WRITE_SLOTS) + tx_credit_write - write_base;
       grant_cmd   <= drain ? 8'd0 : 8'(COMMAND_SLOTS) + tx_credit_cmd - cmd_base;
-      grant_reg   <= drain ? 8'd0 : 8'(REG_SLOTS) + reg_credit - reg_base;
+      grant_reg   <= drain ? 8'd0 : 8'(REG_SLOTS) + reg_released - reg_base;
     end
   end
 
