@@ -100,6 +100,65 @@ Commit 8935361 made the source registers of the rx and tx crossings, and the def
 
 Both directions meet 200 MHz on all four seeds. The worst receive path (seed 2) ends in `train.spread_fits` with 1.29 ns of logic and 3.42 ns of routing, and the worst transmit path (seed 2) ends in the replay CRC. No register made asynchronous here is on a worst path. Size is unchanged within a few cells: receive 2,723 LUT4 (2,707 before) and 1,945 flip-flops, transmit 1,669 LUT4 (1,674) and 1,455 flip-flops, from the seed 1 logs.
 
+## Receive paths for the whole image
+
+In the routed image of commit 410e624 (`runs/pnr-routed.md`) the rx clock stops at 116.7 to 128.7 MHz. On seeds 1, 3 and 4, whose logs we read, the limiting path leaves a deframer register, passes the two link LUTs that form the take (CRC halves, sequence test, drain toggle, class and queue ready) and ends in the command queue's room adder in the core, 7.77 to 8.57 ns with 5.6 to 6.6 ns of routing. Seed 4:
+
+```
+Info:   clk-to-q  0.40  0.40 Source link_rx.core.deframer.crc_low_ok_TRELLIS_FF_Q.Q
+Info:    routing  2.79  3.85 Net link_rx.core.sync_drained.q_LUT4_D_Z[1] (42,36) -> (101,35)
+Info:    routing  1.05  5.07 Net link_rx.core.deframer.slot_held_LUT4_B_Z_LUT4_D_Z[1] (101,35) -> (117,35)
+Info: 1.98 ns logic, 6.59 ns routing
+```
+
+On seeds 3 and 4 the tx clock stops at the register credits from the mgmt unit, decoded from Gray code in a chain of seven LUTs and subtracted into `grant_reg` in the same cycle, 7.68 and 7.72 ns.
+
+Neither path shows out of context, because the queue and the mgmt crossing lie outside the link. For the fabric itself we raised the target to 260 MHz (`LINK_OOC_FREQ=260`, which gives the same placements as 200 MHz) and listed the LUT depth of every endpoint of the netlist. Run I stops at `word_ones` (the deskew select of each lane's ones flag and the AND of eight lanes), `train.spread_fits` (a subtract and compare per lane) and `deframer.kind` (the transaction class), each five LUT levels with 3.1 to 3.4 ns of routing. The listing also showed the retrain reset ORed with the all reset into one net of about 900 loads, which synthesis gated into data inputs in places.
+
+| Path | Fix | Commit |
+|---|---|---|
+| take into the core queues | terms known at the CRC word registered with it (`go_command`, `go_write`, `go_register`), so `cmd_valid`, `slot_ready` and `reg_req_valid` are each one LUT of three registers and the queue's ready; expected number and counts move a cycle after the take, from its register, and the sequence tests take the number one past it for a take in the header's cycle or the one before | e360be4 |
+| drain flag into the take | registered | e360be4 |
+| retrain reset | twelve registered copies (eight lanes, two deskew halves, TS checker, deframer), set by the all reset, kept apart with `(* keep *)` | e360be4 |
+| `word_ones` | each lane's flag registered with the word, their AND ready with `word_late`, frame start one AND of two registers | e360be4 |
+| class, lengths, opcode | one-hot class from decodes made in the input stage | e360be4 |
+| CRC part of each word, frame state | part formed from two half-word parts a stage earlier, frame state strobes registered | e360be4 |
+| sequence tests | equality in halves, tested on every word and kept at the header | e360be4 |
+| eye check, field pairs, centring, retrain count | `since` counts as flags, field pairs in halves with field B's test made at TS7, moves from a registered turn and a nonzero flag per lane, retrain trigger registered | e360be4 |
+| acknowledgement into the tx FIFO | `ack_valid` one LUT of registers | 66c2a74 |
+| training transitions | exits on a count decoded with their state a cycle early | 66c2a74 |
+| deskew spread | thermometer code of each lane's offset, OR for the latest and AND for the earliest, instead of the eight-cycle scan | 66c2a74 |
+| frame CRC | the header steps from CRC_INIT again, so the loop's input is the parity alone and hold and clear go to enable and reset | 66c2a74 |
+| register credits to tx | registered before the grant subtract | 66c2a74 |
+
+The decision is still made in the cycle after the CRC word. The counts to tx, the retrain count and the start of a retrain each come a cycle later, the rx reset reaches its registers a cycle after the training state machine asserts it, and the register credits are a cycle older. `make test-link`, `make test-link-planted` and `make lint-rtl` pass on both commits, and so do the cases of `test-top`, `test-top-errors`, `test-top-reset-kept` and `test-top-reset-all`.
+
+| Run | Commit | Receive, seeds 1 to 4 (MHz) | Transmit, seeds 1 to 4 (MHz) |
+|---|---|---|---|
+| I | d153335, before | 226.7, 212.0, 219.0, 214.1 | 219.2, 222.8, 224.0, 233.1 |
+| J | e360be4 | 244.5, 252.9, 257.0, 250.8 | as I |
+| K | 66c2a74 | 247.2, 241.3, 249.5, 237.8 | 208.2, 220.4, 214.3, 231.7 |
+
+Run J meets 250 MHz on three seeds. Run K, which adds the port and credit fixes for the image and the training changes, meets it on none, best 249.5 MHz. The seeds move by up to 13 MHz between revisions that change a few dozen cells, and the worst path of every run from J on is four LUT levels with 2.8 to 3.2 ns of routing (the CRC loop, field pairs, sequence test, training state, thermometer). Synthesis maps with `abc9 -W 300`, which reports for run K
+
+```
+ABC: A:  Del = 2136.00.  Ar =    2232.0.  Edge =     7148.  Cut =    74327.  T =     0.04 sec
+ABC: Mapping (K=4)  :  lut =   2230  edge =    7133  lev =    4 (0.49)  levB =    8  mem = 0.10 MB
+```
+
+Its delay target is that of the slowest cone, carry chains included, and area recovery deepens every other cone up to it, so cones that fit in three LUTs come out four deep. Kept nets on the partial parities of the CRC loop, the CRC compare on a carry chain, and a tighter `abc9 -D 1400` (the target stays at 2136) did not change that in study runs. At 250 MHz four levels leave about 2.9 ns for five nets, so the figure follows the placement.
+
+Transmit moves down by 1.4 to 11.0 MHz in run K, where the only change is the credit register (eight flip-flops). Its worst path on seed 1 ends in the output slot index of commit d153335.
+
+Size from the seed 1 logs of run K: receive 2,919 TRELLIS_COMB and 2,091 flip-flops (run I: 2,929 and 1,945), transmit 1,781 and 1,469 (1,765 and 1,461).
+
+Not checked:
+
+- The whole image was not placed and routed with these commits. The shorter take and credit paths are read from the RTL, the netlist and the old routed reports, not measured.
+- Runs out of context do not time the ports, so the port strobes into the core queues are seen only in the netlist.
+- Run I is `make ooc-link LINK_OOC_FREQ=260` on the tree of d153335, runs J and K are `make ooc-link`. The study runs between them were made on working-tree revisions and are not reproducible.
+- The top-level cases ran on a working tree that also held uncommitted changes of the compression engine.
+
 ## Size
 
 From run H: receive 2,892 TRELLIS_COMB and 1,766 flip-flops, transmit 1,972 TRELLIS_COMB, 1,374 flip-flops, 3 TRELLIS_RAMW and 5 DP16KD. The 4,864 LUT4 and carry halves are 22% above the estimate of 4,000 for the link (run A: 4,956).
