@@ -3,20 +3,26 @@ module cmx_compress_lowest (
   input  logic         clk,
   input  logic [511:0] vector,
   input  logic [15:0]  group_any,  // OR of each 32-bit group of the vector
+  input  logic [3:0]   quad_any,   // OR of each four groups
   output logic [8:0]   index
 );
 
   // FIRST GROUP
-  // The group results come from the run test, so only the vector is kept
-  // for the select, as a one-hot choice of its lowest nonempty group.
+  // The group and quad results come from the run test, so only the vector is
+  // kept for the select, as a one-hot choice of its lowest nonempty group.
+  // Each choice is an AND of inverted groups and quads, to avoid the chain
+  // through 16 groups that the mapper made of the plain priority, which also
+  // drove the flip-flop resets.
   logic [511:0] vector_q;
   logic [15:0]  first_group, first_group_q;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
       first_group[g] = group_any[g];
-      for (int k = 0; k < g; k++)
-        if (group_any[k]) first_group[g] = 1'b0;
+      for (int k = 4*(g/4); k < g; k++)
+        first_group[g] = first_group[g] & ~group_any[k];
+      for (int q = 0; q < g/4; q++)
+        first_group[g] = first_group[g] & ~quad_any[q];
     end
   end
 

@@ -22,6 +22,7 @@ module cmx_compress_stream (
   // MATCH VECTOR
   logic [511:0] match_ahead;
   logic [15:0]  match_group;
+  logic [3:0]   match_quad;
   logic         match_any;
 
   cmx_compress_match vector (
@@ -29,6 +30,7 @@ module cmx_compress_stream (
     .equal_ahead (equal_ahead),
     .match_ahead (match_ahead),
     .match_group (match_group),
+    .match_quad  (match_quad),
     .match_any   (match_any)
   );
 
@@ -41,6 +43,7 @@ module cmx_compress_stream (
     .clk       (clk),
     .vector    (match_ahead),
     .group_any (match_group),
+    .quad_any  (match_quad),
     .index     (match_index)
   );
 
