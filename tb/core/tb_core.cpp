@@ -30,6 +30,10 @@ static int errors = 0;
 
 static unsigned uniform(unsigned n) { return std::uniform_int_distribution<unsigned>(0, n - 1)(rng); }
 
+// Stalls of the host, the channels and tx, off while a case sweeps one meeting cycle by cycle.
+static bool steady = false;
+static bool stall(unsigned one_in) { return !steady && uniform(one_in) == 0; }
+
 // ENGINE STAND-INS
 static uint8_t compress_sector[1024];
 static std::vector<uint8_t> compress_record;
@@ -239,7 +243,7 @@ static void rx_drive() {
     unsigned cmd_credit = uint8_t(32 + top->tx_credit_cmd - cmds_sent);
     unsigned write_credit = uint8_t(16 + top->tx_credit_write - writes_sent);
     Command& next = host_queue.front();
-    if (cmd_credit > 0 && (next.op != OP_WRITE || write_credit > 0) && uniform(4) != 0) {
+    if (cmd_credit > 0 && (next.op != OP_WRITE || write_credit > 0) && !stall(4)) {
       rx_cmd = next;
       host_queue.pop_front();
       rx_cmd.tag = free_tags.back();
@@ -348,7 +352,7 @@ static void tx_drive() {
   tx_raddr_word[1] = tx_raddr_word[0];
   tx_raddr_hist[0] = false;
   top->osl_free_valid = 0;
-  top->cpl_ready = tx_state == 0 && uniform(5) != 0 && !tx_stall;
+  top->cpl_ready = tx_state == 0 && !stall(5) && !tx_stall;
   if (tx_state == 1 && tx_word < 256) {
     top->osl_raddr = (tx_slot << 8) | tx_word;
     tx_raddr_hist[0] = true;
@@ -369,7 +373,7 @@ static void mem_sample(int c) {
   if (ch.wreq_hist[1]) ch.words[ch.waddr_hist[1]] = PIN(c, wdata);
   if (PIN(c, req_valid) && PIN(c, req_ready)) {
     Request r{bool(PIN(c, req_write)), PIN(c, req_addr), int(PIN(c, req_len)), int(PIN(c, req_id)),
-              ch.cycle + (c == slow_channel ? 3000 : 3 + uniform(12))};
+              ch.cycle + (c == slow_channel ? 3000 : 3 + (steady ? 0 : uniform(12)))};
     CHECK(r.len >= 1 && r.len <= 32 && (r.addr & 31) + r.len <= 32, "channel %d request addr %x len %d", c, r.addr, r.len);
     uint32_t g = ((r.addr >> 11) << 6) | (((r.addr >> 5) & 15) << 2) | ((r.addr >> 9) & 3);
     if (g >= 32768 && g < 49152) (r.write ? stack_spills : stack_fills)++;
@@ -393,12 +397,12 @@ static void mem_drive(int c) {
   PIN(c, init_done) = ch.cycle > 50;
   PIN(c, wdata_req) = 0;
   PIN(c, rdata_valid) = 0;
-  PIN(c, req_ready) = ch.queue.size() < 4 && uniform(4) != 0;
+  PIN(c, req_ready) = ch.queue.size() < 4 && !stall(4);
   if (!ch.active && !ch.queue.empty() && ch.queue.front().ready <= ch.cycle && ch.start_after <= ch.cycle) {
     ch.active = true;
     ch.word = 0;
   }
-  if (ch.active && uniform(64) != 0) {
+  if (ch.active && !stall(64)) {
     Request& r = ch.queue.front();
     if (r.write) {
       PIN(c, wdata_req) = 1;
@@ -642,8 +646,10 @@ int main(int argc, char** argv) {
   // A READ of a stored sector is followed, after a delay swept over its whole life,
   // by a READ, a WRITE and a READ of the same sector, so that in some round a later
   // command is loaded into the chain register in the cycle in which the first READ
-  // is popped.
+  // is popped. The random stalls are off, so that the READ's life is the same in every
+  // round and the sweep meets each cycle of it.
   {
+    steady = true;
     const int sector = 700;
     issue(cmd(OP_WRITE, sector, make_sector(1, 5000)));
     run_until_idle("tail pop write");
@@ -660,6 +666,7 @@ int main(int argc, char** argv) {
       issue(cmd(OP_READ, sector));
       run_until_idle("tail pop", 20000);
     }
+    steady = false;
     std::printf("arrival at the tail's pop: %llu rounds\n", (unsigned long long)span);
     case_done("arrival_at_tail_pop");
     // A broken chain can leave the table stuck, and every later case would wait out its limit.
