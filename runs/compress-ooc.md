@@ -18,8 +18,10 @@ The engine was synthesized alone with `synth_ecp5 -nowidelut` and placed and rou
 | J | I, lowest-index encoder from the group results of the run test | stopped | stopped | 151.3 | 153.4 | 19,398 | 18,635 | 6 |
 | K | J, output queue in distributed RAM (11 DPR16X4) | stopped | stopped | 139.8 | 149.8 | 19,133 | 18,299 | 6 |
 | L | K, merge and encoder selects by synchronous reset | 116.1 | 130.9 | 135.9 | 144.3 | 18,351 | 20,217 | 6 |
+| 5e5b4f1 | L, comparators' valid step in logic and registered group select (`runs/engine-legalisation.md`, variant E) | 108.5 | 109.2 | 143.4 | 127.1 | 21,086 | 16,246 | 6 |
+| M | 5e5b4f1, run-flag copies from quad results, encoder's choice from kept quads | 141.1 | 148.2 | 140.9 | 148.7 | 20,852 | 15,510 | 6 |
 
-Frequencies are in MHz after routing. LUT4 and FF counts are from Yosys, before packing, and EBR counts the DP16KD blocks of the 208. Run G is the RTL of commit ca022f0 (db2e964 changes a comment only). nextpnr packs it as 25,494 TRELLIS_COMB (30% of the device) and 19,339 TRELLIS_FF (23%). Run L, the current RTL, is packed as 18,815 TRELLIS_COMB (22%), of which 44 are RAM LUTs and 22 their write ports, and 20,217 TRELLIS_FF (24%).
+Frequencies are in MHz after routing. LUT4 and FF counts are from Yosys, before packing, and EBR counts the DP16KD blocks of the 208. Run G is the RTL of commit ca022f0 (db2e964 changes a comment only). nextpnr packs it as 25,494 TRELLIS_COMB (30% of the device) and 19,339 TRELLIS_FF (23%). Run L is packed as 18,815 TRELLIS_COMB (22%), of which 44 are RAM LUTs and 22 their write ports, and 20,217 TRELLIS_FF (24%). Run M, the current RTL, is packed as 21,316 TRELLIS_COMB and 15,510 TRELLIS_FF, against 21,550 and 16,246 for 5e5b4f1.
 
 ## Run A: the match loop
 
@@ -162,6 +164,69 @@ Info: 1.94 ns logic, 6.67 ns routing
 ERROR: Max frequency for clock 'clk': 116.10 MHz (FAIL at 120.00 MHz)
 ```
 
+## Run M: quad results in each copy
+
+The routed whole image of 410e624 misses the 90 MHz core clock on every seed, and its worst paths are the run test of a matcher and the encoder's choice of first group, both spread by the dense placement (`runs/pnr-routed.md`). The same two paths limit the engine alone. In 5e5b4f1 each of the nine run-flag copies registers the 16 group results of both outcomes, and the run test is an OR of 16 selects, three LUT levels from 33 registers. ABC merged the start of the token copy's OR with the encoder's priority over the 16 groups and built that priority as a chain of up to seven LUT4s, which also drives the resets of `first_group_q`. We placed 5e5b4f1 again with the static placer on seeds 1 to 4. Seeds 1 and 2 gave 143.37 and 127.11 MHz, exactly the committed figures, and every seed is limited by that chain:
+
+```
+Info:   clk-to-q  0.40  0.40 Source matcher[1].stream.vector.copy[8].run_on_q_TRELLIS_FF_Q.Q
+Info:      logic  0.18  1.93 Source matcher[1].stream.lowest.first_group_q_TRELLIS_FF_Q_3_LSR_LUT4_Z.F
+Info:      logic  0.18  6.86 Source matcher[1].stream.match_any_LUT4_Z.F
+Info:      setup  0.00  6.97 Source matcher[1].stream.vector.copy[8].run_on_q_TRELLIS_FF_Q.DI
+Info: 1.65 ns logic, 5.32 ns routing
+```
+
+Run M keeps the group results and ORs each four groups in one kept LUT4 (a quad). Each of the eight vector copies registers the four quads of both outcomes beside its run flag, so the run test is two LUT levels from nine registers. The token copy keeps the 16 group results as well as the quads. The encoder forms each bit of its choice as an AND of the inverted groups below it in its quad and the inverted quads below, which is two LUT levels after the select and drives no flip-flop reset.
+
+We first took the stream OR of each outcome before the register, so that the loop is a single LUT3. That moves the limit onto the other edge of the two-cycle loop, which starts at the comparators' hit registers beside the shared history. Its first hop is 1.9 to 2.6 ns of routing, and the stream OR adds two LUT levels after the group tree. Each variant was placed with the static placer.
+
+| Variant | Change against 5e5b4f1 | static 1 | static 2 | LUT4 | FF | Worst path |
+|---|---|---|---|---|---|---|
+| M1 | stream OR before the register, LUT3 loop | 131.2 | not run | 20,777 | 15,294 | encoder's priority chain into the `first_group_q` resets |
+| M2 | M1, first group of each outcome found before its register | 99.4 | stopped | 20,770 | 15,294 | the same chain, now after the group trees |
+| M3 | M2, each choice bit an AND with a NOR of the groups below | stopped | 115.7 | 20,838 | 15,294 | ABC shared the prefix ORs with the stream OR, eight LUT4s from a comparator |
+| M4 | M1, encoder's choice from kept quads | 127.8 | 137.6 | 20,811 | 15,294 | stream OR, six LUT4s from a comparator |
+| M5 | M3, group and quad results kept | 141.2 | 131.6 | 20,891 | 15,294 | stream OR, five LUT4s from a comparator |
+| M | quads registered in each copy, encoder's choice from kept quads | 140.9 | 148.7 | 20,852 | 15,510 | CRC update in the merge |
+
+The placements marked stopped were ended after the placer's estimate (90.0 and 90.3 MHz) or the other seed had shown the cause. M5 and M differ only in where the stream OR is taken. With the quads registered, the edge from the comparators is four LUT levels, and the loop takes one level back. M5's limiting path:
+
+```
+Info:   clk-to-q  0.40  0.40 Source shared_history.compare[1].hit_TRELLIS_FF_Q_52.Q
+Info:    routing  2.16  2.55 Net equal[563] (48,50) -> (82,51)
+Info:    routing  1.32  5.53 Net matcher[1].stream.vector.carry_on[1] (81,51) -> (85,55)
+Info:    routing  1.18  6.89 Net matcher[1].stream.vector.carry_first_LUT4_Z_10_B[2] (85,55) -> (86,64)
+Info: 1.29 ns logic, 6.30 ns routing
+```
+
+Run M is the RTL of commit c7ba3a5.
+
+| Placement | 5e5b4f1 | M |
+|---|---|---|
+| static 1 | 143.4 | 140.9 |
+| static 2 | 127.1 | 148.7 |
+| static 3 | 137.0 | 146.5 |
+| static 4 | 141.8 | 150.4 |
+| HeAP 1 | 108.5 | 141.1 |
+| HeAP 2 | 109.2 | 148.2 |
+| LUT4 (Yosys) | 21,086 | 20,852 |
+| FF (Yosys) | 16,246 | 15,510 |
+| TRELLIS_COMB after packing | 21,550 | 21,316 |
+
+The engine is 234 LUT4s and 736 flip-flops smaller, because each vector copy holds eight quad registers instead of 32 group registers. The HeAP figures of 5e5b4f1 are those of `runs/engine-legalisation.md`. Its LUT4 count is from our synthesis of that commit, five fewer than that record's.
+
+No matcher or encoder path is the worst on static seeds 1 and 2 or on either HeAP seed. Static seeds 1 and 2 are limited by the CRC update in the merge, seven LUT4s from `write_data` (7.10 and 6.72 ns). HeAP seed 1 is limited by the merge's read issue into a token buffer's clock enable, and HeAP seed 2 by a token buffer's block RAM output (4.26 ns clock to out) into the merge's hold register. Static seeds 3 and 4 are limited by the edge from the comparators to a copy's quad registers, four LUT4s with 5.5 to 5.7 ns of routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source shared_history.compare[0].hit_TRELLIS_FF_Q_470.Q
+Info:    routing  2.23  2.63 Net equal[469] (58,45) -> (86,49)
+Info:    routing  1.58  6.25 Net matcher[0].stream.vector.carry_on[14] (89,49) -> (92,60)
+Info:      setup  0.00  6.82 Source matcher[0].stream.vector.copy[1].carry_quad_q_TRELLIS_FF_Q_2.M
+Info: 1.12 ns logic, 5.71 ns routing
+```
+
+Static seed 1 is 2.5 MHz below 5e5b4f1 on the CRC path, whose logic did not change. The gain is largest with HeAP, which had spread the token copy's 33 registers and the encoder's chain.
+
 ## What limits further savings
 
 The comparators are 56% of run L and at the minimum, because a LUT4 tree over 16 inputs needs five LUT4s. A stream then takes 512 LUT4s to update its vector and 672 for the two group trees, which are the price of the one-LUT loop (a single tree would save 336 a stream but missed 120 MHz in run A). The encoder is about 260 a stream, most of it the 32-bit group select, and the packer about 270, most of it the shifter. Sharing an encoder between two streams would add a 512-bit select that costs more than an encoder.
@@ -178,3 +243,7 @@ Two engines of run L are about 36,800 LUT4s, 13,500 fewer than run G's. The imag
 - Runs B to G were made by hand with the commands of `compress-ooc`, in separate build folders so that they could overlap. `make compress-ooc` was then run on commit db2e964. Its netlist was identical to run G's and it gave run G's four figures exactly, with the summary `best 145.7 MHz, target 120 MHz met`. The summary also fails as it should when asked for 140 MHz on run E's logs.
 - Runs H to J were made the same way, and the static placements of run K by `make compress-ooc`. Run L is `make compress-ooc` on the current RTL. Its summary was `best 144.3 MHz, 3 of 4 runs reach 120 MHz`. The summary now needs two placements at the target, and it failed as it should when asked for three at 130 MHz on run G's logs.
 - Every run from H on was simulated with `make test-compress` and with 4,000 random sectors at 50% stalls before its placements, and every record was equal to the model.
+- Run M was not placed in the whole image, so its effect on the routed core clock there is not measured.
+- nextpnr reports only the worst path of the clock, so on the four placements of run M that the merge limits, the matcher and encoder paths are only known to be faster than the figure.
+- Run M and its variants were made with the commands of `compress-ooc` from copies of the RTL, with at most three placements at once, since the make target starts four. The copy of M differs from commit c7ba3a5 in comments only, and the synthesis of that commit by `make compress-region` gave the same cell counts. `ooc_summary.py` on M's four logs gave `best 148.7 MHz, 4 of 4 runs reach 120 MHz`, and failed as it should when asked for three at 145 MHz.
+- Commit c7ba3a5 passed `make test-compress`, `make test-compress-fault`, `make test-core-engines` and `make lint-rtl`. Each of M1 to M5 and M was simulated before its placements with the committed and corpus sectors, 300 random sectors at 30% stalls and 4,000 random sectors at 50% stalls, and every record was equal to the model.

@@ -42,6 +42,16 @@ static-2        127.1
 
 Two of four reach 120 MHz, as the target needs, against 116.1, 130.9, 135.9 and 144.3 for the previous RTL (run L). The worst path of both HeAP runs runs from the run flag copy that serves the encoder through the first-group choice of the lowest-index encoder into the reset pin of `first_group_q`. Placed in its region, E's placer estimate was 98.96 MHz, and the run was stopped while routing, so no routed figure in the region exists.
 
+## Run M in the region
+
+`make compress-region` on commit c7ba3a5, which registers quad results in each run-flag copy (`runs/compress-ooc.md`, run M), placed the engine in its region. It used 21,316 of the 24,800 LUT cells and 15,510 flip-flops, HeAP took 231.7 s, and the placer's estimate was 102.80 MHz against 98.96 MHz for E. It was not routed.
+
+```
+engine_region: 36843 cells in X2-63 Y40-93
+Info: HeAP Placer Time: 231.71s
+Info: Max frequency for clock 'clk': 102.80 MHz (FAIL at 120.00 MHz)
+```
+
 ## Not run
 
 - Variant F, E with the old reset-cleared group select (20,402 LUT4s, 18,166 FFs, 64 more reset nets of 32), finished its first HeAP iteration in 141 s and was still in its second about ten minutes later, when it was stopped. Its 689 LUT4s fewer were therefore not taken.
