@@ -12,8 +12,9 @@ The runs below used the tool of commits 5644cb0 to a29e7fa, which differ only in
 | link transmit core | the same | the same, two clocks (clk and rx_clk) |
 | management unit | commit 4c67bc9, synthesized as in `make ooc-mgmt` | `--out-of-context --freq 120 --placer static --seed 1 --timing-allow-fail --write`, five clocks |
 | whole image | commit 5e5b4f1 | the routed seed 1 of `runs/pnr-routed.md`, read where that run left it; its SDF written again into this run's build folder |
+| whole image | commit d153335, synthesized for the release seeds | seed 1 of those seeds (static placer, status 1, four clocks missed), read where that run left it; its SDF written into this run's build folder |
 
-The units were routed at 260 and 120 MHz so that each has failing endpoints. No routed image of a later commit was ready before this record was written.
+The units were routed at 260 and 120 MHz so that each has failing endpoints. The tool was run once on the release seed, with the tool of commit f3a7253.
 
 ## Worst path against nextpnr
 
@@ -35,6 +36,12 @@ The tool compares its worst path of each clock with the last critical path repor
 | image | ref | 40.000 | 7.88 | 7.880 | 420 | 0 |
 | image | rx | 6.666 | 9.04 | 9.041 | 6,243 | 260 |
 | image | tx | 6.666 | 7.29 | 7.286 | 3,920 | 36 |
+| release seed 1 | core | 11.111 | 11.80 | 11.807 | 62,800 | 37 |
+| release seed 1 | mem | 7.500 | 8.02 | 8.018 | 5,067 | 4 |
+| release seed 1 | mgmt | 20.000 | 8.98 | 8.971 | 2,115 | 0 |
+| release seed 1 | ref | 40.000 | 7.37 | 7.370 | 420 | 0 |
+| release seed 1 | rx | 6.666 | 7.32 | 7.318 | 6,225 | 94 |
+| release seed 1 | tx | 6.666 | 6.76 | 6.751 | 3,999 | 4 |
 
 Every clock agrees within 0.01 ns. The failing endpoints of the receive core were also set against the slack histogram in nextpnr's log, whose bins count endpoints by their worst slack:
 
@@ -84,9 +91,11 @@ It takes 63 s on the image and needs a routed design, so it is not part of CI.
 
 ## Time and memory
 
-On the image, at a machine load of 12 to 20, nextpnr wrote the SDF in 104 s with 3.27 GB resident, and the tool ran in 32.5 s with 1.11 GB resident. Each unit took about a second.
+On the image of 5e5b4f1, at a machine load of 12 to 20, nextpnr wrote the SDF in 104 s with 3.27 GB resident, and the tool ran in 32.5 s with 1.11 GB resident. On the release seed, at a load of 3 to 5, the SDF took 81 s and 3.27 GB and the whole target 111 s. Each unit took about a second.
 
-## What the image's listing shows
+## What the listings of the image show
+
+On the release seed 1 of d153335, every failing clock misses by under 10%. 36 of the 37 core endpoints are scheduler registers (29 clock enables, 7 data inputs) behind channel 0's queues, and all 20 paths listed start at the read-side reset of its done queue (`core.channel[0].done.rd_rst`). Of the 94 rx endpoints, 68 are write enables of the command queue's distributed RAM behind link receive, the worst from the deframer's frame kind, and 26 lie inside link receive. The mem clock has three endpoints of channel B's request proposal behind its slot hit and one of channel A's write data behind a record buffer copy. The tx clock has three clock enables in the completion queue behind its load logic and one register in link transmit.
 
 On seed 1 of 5e5b4f1, 563 of the 603 failing core endpoints have their worst path from `resets.storage_reset` into the scheduler (418 clock enables, 112 resets, 33 data inputs). With `--except-launch 'resets.*'` the core still has 225 failing endpoints, 185 of them behind the read-side reset of channel 0's done queue (`core.channel[0].done.rd_rst`). The mem clock has 64 failing pad data inputs of channel A behind the record buffer copies. Of the 260 failing rx endpoints, 218 start at the command queue's synchronized read pointer and 22 at its write-side reset, and 20 lie inside link receive. Of the 36 tx endpoints, 20 start at the synchronized credit counts and 14 at the output slot RAMs. Commits 410e624 to d153335 changed several of these paths, so the figures do not describe the current RTL.
 
@@ -97,4 +106,3 @@ On seed 1 of 5e5b4f1, 563 of the 603 failing core endpoints have their worst pat
 - As in nextpnr, a distributed RAM's write clock is not timed through the RAM to its output, and pads without a register are not timed.
 - A check on the falling clock edge stops the tool with an error.
 - Periods are carried only through TRELLIS_IO, DCCA, ECLKSYNCB, TRELLIS_ECLKBUF, CLKDIVF and EHXPLLL. A clock from any other cell needs `--period`.
-- The tool was not run on a routed image of the current commit.
