@@ -227,6 +227,8 @@ Info: 1.12 ns logic, 5.71 ns routing
 
 Static seed 1 is 2.5 MHz below 5e5b4f1 on the CRC path, whose logic did not change. The gain is largest with HeAP, which had spread the token copy's 33 registers and the encoder's chain.
 
+We then tried to take the data out of the CRC loop. The update is linear, so the data's share of the next value was registered beside the word a cycle ahead, and the loop folded in only the old value. The records stayed equal to the model, for 154 LUT4s and 32 flip-flops more, but ABC built the data's share after the six-way OR of the hold registers as a chain of eight to nine LUT4s. Static seeds 1 and 2 fell to 125.6 and 127.5 MHz and HeAP seed 1 to 135.1 MHz, each limited by that new path, so the change was not committed.
+
 ## What limits further savings
 
 The comparators are 56% of run L and at the minimum, because a LUT4 tree over 16 inputs needs five LUT4s. A stream then takes 512 LUT4s to update its vector and 672 for the two group trees, which are the price of the one-LUT loop (a single tree would save 336 a stream but missed 120 MHz in run A). The encoder is about 260 a stream, most of it the 32-bit group select, and the packer about 270, most of it the shifter. Sharing an encoder between two streams would add a 512-bit select that costs more than an encoder.
