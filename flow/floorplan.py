@@ -203,6 +203,7 @@ def main():
     parser.add_argument("plan", help="regions and cell lists for flow/preplace.py")
     parser.add_argument("picture", nargs="?", help="PNG of the regions")
     parser.add_argument("--minimum", type=float, default=MINIMUM_HEADROOM, help="lowest headroom of a region")
+    parser.add_argument("--only", help="comma-separated units that keep their regions, the rest left free")
     args = parser.parse_args()
     if args.check:
         check(args.plan, args.packed)
@@ -256,6 +257,16 @@ def main():
     if low:
         sys.exit(f"floorplan: headroom below {args.minimum} in {', '.join(low)}")
 
+    # Restricted plan
+    # The regions are cut for every unit as above, so that a unit kept alone keeps its place.
+    if args.only:
+        kept = args.only.split(",")
+        unknown = [u for u in kept if u not in placed]
+        if unknown:
+            sys.exit(f"floorplan: --only names no unit of the layout: {', '.join(unknown)}")
+        placed = kept
+        print("regions kept: " + ", ".join(placed))
+
     plan = {
         "regions": {u: {"rect": regions[u], "DP16KD": hard.get(u, {}).get("DP16KD", []),
                         "MULT18X18D": hard.get(u, {}).get("MULT18X18D", [])} for u in placed},
@@ -263,7 +274,8 @@ def main():
         "free": sorted(n for n in unit if unit[n] not in placed),
     }
     Path(args.plan).write_text(json.dumps(plan, indent=1) + "\n")
-    draw(args.picture, regions, {u: [s for sites in h.values() for s in sites] for u, h in hard.items()})
+    draw(args.picture, {u: regions[u] for u in placed},
+         {u: [s for sites in h.values() for s in sites] for u, h in hard.items() if u in placed})
 
 
 if __name__ == "__main__":

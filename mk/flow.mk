@@ -71,7 +71,8 @@ synth: $(FLOW)/packed.json
 # with the HeAP placer, which keeps the solved and spread position of a cell inside its
 # region. The static placer honours regions only in its legaliser and annealing. At 86% of
 # the logic cells HeAP did not legalise the regions in the time of a run (runs/pnr-routed.md),
-# so the default stays with the static placer and no regions.
+# so the default stays with the static placer and no regions. The default ties only the
+# record buffers of each SDRAM channel to block RAM sites above its DQ pads (flow/anchor.py).
 FLOORPLAN ?= 0
 FLOORPLAN_MINIMUM ?= 1.12
 
@@ -80,7 +81,7 @@ PLAN   := $(FLOW)/floorplan.json
 PLACER := --placer heap --threads 2 --pre-place flow/preplace.py
 else
 PLAN   :=
-PLACER := --placer static
+PLACER := --placer static --pre-place flow/anchor.py
 endif
 
 $(FLOW)/floorplan.json $(FLOW)/floorplan.png &: $(FLOW)/packed.json flow/floorplan.py flow/units.py
@@ -96,7 +97,7 @@ $(FLOW)/placer: FORCE
 
 # PLACE AND ROUTE
 # A run that misses timing still gets its summary and picture, and then fails.
-$(FLOW)/seed-%/routed.json: $(FLOW)/cmx.json constraints/cmx.lpf $(FLOW)/placer $(PLAN) $(if $(PLAN),flow/preplace.py)
+$(FLOW)/seed-%/routed.json: $(FLOW)/cmx.json constraints/cmx.lpf $(FLOW)/placer $(PLAN) $(if $(PLAN),flow/preplace.py,flow/anchor.py)
 	@mkdir -p $(@D)
 	CMX_FLOORPLAN=$(PLAN) $(PNR) $(PLACER) --json $< --seed $* --report $(@D)/report.json \
 	  --textcfg $(@D)/cmx.config --write $(@D)/routed.part -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1; \
