@@ -124,6 +124,42 @@ The rates of this commit missed (`runs/rates.md`, run G): the spread case wrote 
 
 A later `make cdc-check` on the routed seed 2, run from the tree of commit 291e6b5, found that tree's RTL newer than the netlist, synthesized it again and started placing seed 2 over the routed one, and was stopped. Its routed netlist and configuration were left untouched, and `ecppack --compress` packed that configuration into a 1.6 MB bitstream, but the log and summary of seed 2 were overwritten and the crossing check of 410e624 was not made. The seed 2 figures above were read from its summary before that.
 
+## Run of commit d153335
+
+Commit d153335 has the controller's early write pull with its write data register and last-word flags, and the output slots read through the block RAM output register (`runs/rates.md`, run I, for the rates). `make pnr-seeds` from a clean worktree of that commit, 72,045 LUT cells (86.1%) and 48,887 flip-flops, seeds 1 to 4 side by side, 90 minutes in all (synthesis 14, placement about 24, routing 50 to 55). After routing, in MHz:
+
+| Clock | Required | 1 | 2 | 3 | 4 | 410e624, seeds 1 to 4 |
+|---|---|---|---|---|---|---|
+| core | 90.00 | 84.70 | 92.85 | 94.46 | 93.91 | 80.21 to 88.01 |
+| mem | 133.33 | 124.72 | 127.89 | 128.21 | 134.68 | 98.16 to 101.07 |
+| rx | 150.00 | 136.65 | 127.91 | 114.34 | 122.73 | 116.74 to 128.73 |
+| tx | 150.00 | 148.13 | 140.81 | 143.18 | 134.34 | 123.58 to 130.24 |
+| mgmt | 50.00 | 111.47 | 116.35 | 112.59 | 114.72 | 99.22 to 113.39 |
+| ref | 25.00 | 135.69 | 125.23 | 126.61 | 140.13 | 107.34 to 130.60 |
+
+No seed has a hold violation. The core meets its clock on seeds 2 to 4 and mem on seed 4. `make timing-endpoints` (`runs/timing-endpoints.md`) listed every failing endpoint of each seed:
+
+| Seed | core | mem | rx | tx | Where they start and end |
+|---|---|---|---|---|---|
+| 1 | 37 | 4 | 94 | 4 | core: the all-reset net into the scheduler (36); mem: channel B's bank command proposal (3), a record buffer into channel A's write data register (1); rx: the deframer's take into the command queue (68) and inside link receive (26) |
+| 2 | 0 | 20 | 92 | 12 | mem: channel B's record buffer into its write data register (19) and the pull address back (1); rx: take into the register request FIFO (65) and inside link receive (27); tx: the register credits from mgmt into the grant (9) |
+| 3 | 0 | 3 | 188 | 3 | mem: a record buffer into channel A (1), channel B's proposal (2); rx: take into both queues (141), inside link receive (46) |
+| 4 | 0 | 0 | 185 | 15 | rx: take into both queues (137), inside link receive (46); tx: register credits into the grant (12) |
+
+Every clock that missed did so by less than 10%. The limits:
+
+- Core, seed 1, 11.81 ns: the all reset of the core is used as logic in the engines and the scheduler, and synthesis shared those terms between them, so one path went from the reset through a LUT of compression engine 0, the input buffer enable of engine 1 and the decoder start into `order_count`, 86% routing.
+- Mem: the record buffers sat in the top block RAM row 20 to 25 columns from the middle of their channel's DQ pads, and a read leaves a block RAM without output register 4.26 ns after the clock. Channel B's bank command proposal is eight LUT levels, stretched because its command pins are on the bottom edge and its data on the top.
+- Rx and tx: the strobes of the deframer into the command queue and the register request FIFO, and the Gray decode of the register credits before the tx grant. Commits e360be4 and 66c2a74 make those strobes one LUT of registers and register the credits (`runs/link-ooc.md`, runs J and K).
+
+Commit 604ce95 ties each channel's two record buffers to the top block RAM row within two columns of the middle of its DQ pads (`flow/anchor.py`).
+
+A trial placed the same netlist with the static placer and regions for link receive and transmit alone (`flow/floorplan.py --only link_rx,link_tx`, seed 1). It routed to core 85.29, mem 143.88, rx 95.94 and tx 141.06 MHz. Receive got worse, because its region of 12 columns at the left edge put the deframer 60 columns from the register request FIFO and the command queue (10.42 ns), so link regions were not taken into the flow.
+
+The routed seed 1 of d153335, each tile coloured by its unit:
+
+![placement of the routed seed 1 of d153335](pnr-routed-d153335.png)
+
 ## Crossings and bitstream
 
 `make cdc-check` with the routed seed 1 passed: 724 paths between domains, and the 20 clock pairs of nextpnr's report agree with the tables. The worst data path of a bounded crossing was the core to mem request queue, 4.82 ns against 11.11 ns. `ecppack --compress` packed the routed seed 1 into a 1.6 MB bitstream in 6 s. The bitstream is not committed, and it fails timing.
