@@ -197,6 +197,18 @@ Commit d153335 pulls each SDRAM write word a mem cycle before its column into a 
 
 Every figure is that of run H, so the changes left the traffic as it was, to the cycle in these windows. The spread margin stays 0.2%.
 
+## Run J: commit 604ce95
+
+Commit 604ce95 adds to d153335 the link's one-gate strobes into the core queues with their counts a cycle later, the register credits registered before the tx grant, and the compression engine's quad run test. `make rates` from a clean worktree of that commit, seed 1, 13.7 minutes:
+
+| Case | Write | Read | SDRAM busy A / B | Hit rate | Read latency mean / worst | Write latency mean / worst | Result |
+|---|---|---|---|---|---|---|---|
+| random | 354.9 MB/s | 354.9 MB/s | 72.4% / 72.4% | 86.5% | 18.72 / 195.45 µs | 67.27 / 81.16 µs | pass |
+| corpus | 377.0 MB/s | 377.2 MB/s | 46.7% / 46.6% | 87.5% | 18.26 / 71.85 µs | 61.36 / 70.58 µs | pass |
+| spread | 320.3 MB/s | 320.4 MB/s | 67.0% / 66.9% | 3.3% | 19.64 / 51.64 µs | 88.95 / 103.71 µs | pass |
+
+Every case passes. The spread case clears 320 MB/s by 0.1% now, and the corpus case lost 3.3 MB/s against run I. The link changes move the host's view of credits and queue counts by a cycle, which shifts the traffic, and the cause of each figure's change was not traced further.
+
 ## Not run or not checked
 
 - Seeds 1 and 2 only (run E2 for the hold). The spread case's stored sectors are written straight into the SDRAM models with their map entries, not through the link.
