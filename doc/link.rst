@@ -540,7 +540,7 @@ The expander restart cannot force a repeated epoch, because the epoch comes from
 Timing and size
 ---------------
 
-Each direction's fabric (``cmx_link_rx_core``, ``cmx_link_tx_core``) is timed alone at 200 MHz with ``make ooc-link``. The record Link out-of-context timing has the figures. The receive fabric reaches 174 to 187 MHz on four seeds, so it meets 150 MHz with margin but not the third above it, and its limit is the training state machine. The transmit fabric reaches 191 to 202 MHz and meets 200 MHz on three of the four seeds. The replay buffer and the start table are read through ``cmx_dpram_reg``, which instantiates DP16KD with its output register, because an inferred DP16KD has no output register and a clock-to-output of 4.26 ns. The remaining limits are the LINK frame CRC and the test of whether the head has passed the read pointer.
+Each direction's fabric (``cmx_link_rx_core``, ``cmx_link_tx_core``) is timed alone at 200 MHz with ``make ooc-link``. The record Link out-of-context timing has the figures. The receive fabric reaches 237.8 to 249.5 MHz and the transmit fabric 208.2 to 231.7 MHz on four seeds (run K), and the worst paths of both are four LUT levels. The replay buffer, its start table and the core's output slots are read through ``cmx_dpram_reg``, which instantiates DP16KD with its output register, because an inferred DP16KD has no output register and a clock-to-output of 4.26 ns. The strobes into the core's command queue, the staging slot queue and the register request FIFO are one LUT of registers and the queue's ready, because in the whole image those queues sit far from the deframer.
 
 .. list-table::
    :header-rows: 1
@@ -550,16 +550,16 @@ Each direction's fabric (``cmx_link_rx_core``, ``cmx_link_tx_core``) is timed al
      - Flip-flops
      - EBRs
    * - ``cmx_link_rx_core``
-     - 2,892
-     - 1,766
+     - 2,919
+     - 2,091
      - 0
    * - ``cmx_link_tx_core``
-     - 1,972
-     - 1,374
+     - 1,781
+     - 1,469
      - 5
    * - total
-     - 4,864
-     - 3,140
+     - 4,700
+     - 3,560
      - 5
 
-The LUT figure is 22% above the estimate of 4,000 for the link. The receive side carries most of it, in the eight lane aligners with their eye checks and the per-lane eye runs of the sweep.
+The LUT figure is 18% above the estimate of 4,000 for the link. The receive side carries most of it, in the eight lane aligners with their eye checks and the per-lane eye runs of the sweep.
