@@ -10,6 +10,8 @@ module cmx_core
   input  logic        clk,              // core
   input  logic        rst,              // storage reset, includes the all reset
   input  logic        rst_all,
+  input  logic [4:0]  rst_unit,         // rst copies: scheduler, compression 0 and 1, decompression 0 and 1
+  input  logic        rst_all_sched,    // rst_all copy for the scheduler
   input  logic        clk_rx,
   input  logic        rst_rx_all,
   input  logic        clk_tx,
@@ -323,7 +325,8 @@ module cmx_core
   cmx_core_sched #(
     .MAP_SECTORS(MAP_SECTORS), .STACK_RECORDS(STACK_RECORDS), .CACHE_SETS(CACHE_SETS)
   ) sched (
-    .clk, .rst, .rst_all,
+    .clk, .rst(rst_unit[0]), .rst_all(rst_all_sched),
+    .rst_compress(rst_unit[2:1]), .rst_decompress(rst_unit[4:3]),
     .queue_valid(core_cmd_valid), .queue_ready(core_cmd_ready), .queue_cmd(core_cmd),
     .slot_valid(core_slot_valid), .slot_ready(core_slot_ready), .slot(core_slot),
     .stg_ren, .stg_raddr, .stg_rdata,

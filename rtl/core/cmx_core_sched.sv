@@ -9,6 +9,8 @@ module cmx_core_sched
   input  logic        clk,
   input  logic        rst,          // storage reset
   input  logic        rst_all,
+  input  logic [1:0]  rst_compress,   // copies of rst for each engine
+  input  logic [1:0]  rst_decompress,
 
   // COMMANDS
   input  logic        queue_valid,
@@ -918,7 +920,7 @@ module cmx_core_sched
     logic [8:0]  rec_words;
 
     cmx_compress_engine engine (
-      .clk, .rst,
+      .clk, .rst(rst_compress[e]),
       .in_valid(cd_skid_valid && cd_engine == 1'(e)), .in_ready(ce_in_ready[e]), .in_data(cd_skid_data),
       .rec_valid, .rec_ready, .rec_data, .rec_last, .rec_words
     );
@@ -1100,7 +1102,7 @@ module cmx_core_sched
     assign dec_in_last[d] = skid_out[64];
 
     cmx_decompress_engine engine (
-      .clk, .rst,
+      .clk, .rst(rst_decompress[d]),
       .in_valid(dec_in_valid[d] && !dec_done_seen[d]), .in_ready(dec_in_ready[d]),
       .in_data(dec_in_data[d]), .in_last(dec_in_last[d]),
       .out_we(dec_out_we[d]), .out_addr(dec_out_addr[d]), .out_data(dec_out_data[d]),

@@ -19,6 +19,8 @@ module cmx_resets (
   output logic rst_mgmt_all,
   output logic rst_core,
   output logic rst_core_all,
+  output logic [4:0] rst_core_unit,      // rst_core copies: scheduler, compression 0 and 1, decompression 0 and 1
+  output logic rst_core_all_sched,       // rst_core_all copy for the scheduler
   output logic rst_mem,
   output logic rst_mem_all,
   output logic rst_rx_all,
@@ -52,7 +54,6 @@ module cmx_resets (
   cmx_reset_sync sync_ref      (.clk(clk_ref),  .rst_async(board_async),   .rst(rst_ref));
   cmx_reset_sync sync_mgmt     (.clk(clk_mgmt), .rst_async(mgmt_async),    .rst(rst_mgmt));
   cmx_reset_sync sync_mgmt_all (.clk(clk_mgmt), .rst_async(rst_all_async), .rst(rst_mgmt_all));
-  cmx_reset_sync sync_core_all (.clk(clk_core), .rst_async(rst_all_async), .rst(rst_core_all));
   cmx_reset_sync sync_mem_all  (.clk(clk_mem),  .rst_async(rst_all_async), .rst(rst_mem_all));
   cmx_reset_sync sync_rx_all   (.clk(clk_rx),   .rst_async(rst_all_async), .rst(rst_rx_all));
   cmx_reset_sync sync_tx_all   (.clk(clk_tx),   .rst_async(rst_all_async), .rst(rst_tx_all));
@@ -61,6 +62,40 @@ module cmx_resets (
   // the all reset, kept apart from the one that clears crossing pointers.
   cmx_reset_sync sync_mem      (.clk(clk_mem),  .rst_async(rst_all_async), .rst(rst_mem));
 
+  // CORE ALL RESET
+  // The last stage is built once for the crossings and once for the scheduler, each copy
+  // a kept flip-flop on the same input and the same asynchronous set, so that they leave
+  // reset on exactly the same edge. A unit must never leave it a cycle apart from the
+  // crossings, because the scheduler fills the free slot list from its first cycle and
+  // that queue shows ready while it is still in reset.
+  // Every stage starts from its configuration value, which holds the core in reset.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] chain_core = 2'b11;
+
+  always_ff @(posedge clk_core or posedge rst_all_async) begin
+    if (rst_all_async) chain_core <= 2'b11;
+    else               chain_core <= {chain_core[0], 1'b0};
+  end
+
+  logic chain_core_all = 1'b1;
+  logic chain_core_sched = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *)
+  always_ff @(posedge clk_core or posedge rst_all_async) begin
+    if (rst_all_async) chain_core_all <= 1'b1;
+    else               chain_core_all <= chain_core[1];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core or posedge rst_all_async) begin
+    if (rst_all_async) chain_core_sched <= 1'b1;
+    else               chain_core_sched <= chain_core[1];
+  end
+
+  assign rst_core_all       = chain_core_all;
+  assign rst_core_all_sched = chain_core_sched;
+
   // STORAGE RESET
   // The register command crosses to the core as a pulse and resets the core for four
   // cycles. It is applied synchronously, so that the state a storage reset keeps never
@@ -68,7 +103,7 @@ module cmx_resets (
   // which is more than the three core cycles the pulse crossing needs.
   logic       storage_pulse;
   logic [1:0] storage_count;
-  logic       storage_reset;
+  logic       storage_next;
 
   cmx_pulse_sync storage_crossing (
     .src_clk(clk_mgmt), .src_rst(rst_mgmt_all), .src_pulse(storage_reset_request),
@@ -76,16 +111,49 @@ module cmx_resets (
   );
 
   always_ff @(posedge clk_core) begin
-    if (rst_core_all) begin
-      storage_count <= '0;
-      storage_reset <= 1'b0;
-    end else begin
-      if (storage_pulse)              storage_count <= 2'd3;
-      else if (storage_count != 2'd0) storage_count <= storage_count - 2'd1;
-      storage_reset <= storage_pulse || storage_count != 2'd0;
-    end
+    if (rst_core_all)               storage_count <= '0;
+    else if (storage_pulse)         storage_count <= 2'd3;
+    else if (storage_count != 2'd0) storage_count <= storage_count - 2'd1;
   end
 
-  assign rst_core = rst_core_all || storage_reset;
+  assign storage_next = !rst_core_all && (storage_pulse || storage_count != 2'd0);
+
+  // STORAGE RESET COPIES
+  // Each copy registers the OR of the all reset and the storage reset from their inputs,
+  // so a unit's reset leaves a flip-flop on the same edge as the OR of the two registers
+  // it replaces. Copy 0 is rst_core for the crossings.
+  logic [5:0] core_copy;
+
+  for (genvar u = 0; u < 6; u++) begin : chain_unit
+    /* verilator lint_off PROCASSINIT */
+    logic copy = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *)
+    always_ff @(posedge clk_core or posedge rst_all_async) begin
+      if (rst_all_async) copy <= 1'b1;
+      else               copy <= chain_core[1] || storage_next;
+    end
+
+    assign core_copy[u] = copy;
+  end
+
+  assign rst_core      = core_copy[0];
+  assign rst_core_unit = core_copy[5:1];
+
+`ifndef SYNTHESIS
+  // Every copy must match the OR of the single registers that it replaces, in every cycle.
+  logic storage_reset;
+
+  always_ff @(posedge clk_core) begin
+    storage_reset <= storage_next;
+  end
+
+  always @(posedge clk_core) begin
+    if (core_copy != {6{rst_core_all || storage_reset}} || rst_core_all_sched != rst_core_all)
+      $error("cmx_resets: core reset copies out of step, storage copies %b, all %b and %b, storage %b",
+             core_copy, rst_core_all, rst_core_all_sched, storage_reset);
+  end
+`endif
 
 endmodule

@@ -65,6 +65,8 @@ module cmx_top
   // RESETS
   logic rst_all_async, rst_ref;
   logic rst_mgmt, rst_mgmt_all, rst_core, rst_core_all, rst_mem, rst_mem_all;
+  logic [4:0] rst_core_unit;
+  logic rst_core_all_sched;
   logic rst_rx_all, rst_tx_all;
   logic mgmt_reset_request, storage_reset_request;
 
@@ -87,6 +89,8 @@ module cmx_top
     .rst_mgmt_all(rst_mgmt_all),
     .rst_core(rst_core),
     .rst_core_all(rst_core_all),
+    .rst_core_unit(rst_core_unit),
+    .rst_core_all_sched(rst_core_all_sched),
     .rst_mem(rst_mem),
     .rst_mem_all(rst_mem_all),
     .rst_rx_all(rst_rx_all),
@@ -245,6 +249,8 @@ module cmx_top
     .clk(clk_core),
     .rst(rst_core),
     .rst_all(rst_core_all),
+    .rst_unit(rst_core_unit),
+    .rst_all_sched(rst_core_all_sched),
     .clk_rx(clk_rx),
     .rst_rx_all(rst_rx_all),
     .clk_tx(clk_tx),

@@ -98,7 +98,7 @@ module tb_core_top
   assign {cpl_op, cpl_cmd_op, cpl_tag, cpl_status, cpl_info, cpl_oslot} = cpl;
 
   cmx_core #(.MAP_SECTORS(MAP_SECTORS), .STACK_RECORDS(STACK_RECORDS), .CACHE_SETS(CACHE_SETS)) dut (
-    .clk, .rst, .rst_all, .clk_rx, .rst_rx_all, .clk_tx, .rst_tx_all, .clk_mem, .rst_mem, .rst_mem_all,
+    .clk, .rst, .rst_all, .rst_unit({5{rst}}), .rst_all_sched(rst_all), .clk_rx, .rst_rx_all, .clk_tx, .rst_tx_all, .clk_mem, .rst_mem, .rst_mem_all,
     .stg_we, .stg_waddr, .stg_wdata, .cmd_valid, .cmd_ready, .cmd, .slot_valid, .slot_ready, .slot,
     .rx_core_busy, .rx_core_reset,
     .cpl_valid, .cpl_ready, .cpl, .osl_raddr, .osl_rdata, .osl_free_valid, .osl_free_slot,
@@ -115,6 +115,16 @@ module tb_core_top
   assign mon_free          = dut.sched.free_pushed;
   assign mon_free_granule  = dut.sched.free_granule;
   assign mon_spill_from_free = dut.sched.spill_from_free;
+
+  // SLOT FILL AFTER THE ALL RESET
+  // The scheduler counts the slots of its first fill, and the free slot list must have
+  // taken each of them exactly once. A unit that leaves the all reset a cycle apart
+  // from the list breaks this (slot 0 taken twice, or lost).
+  always @(posedge clk) begin
+    if (!rst_all && dut.sched.initial_fill != 0 && dut.free_slots.wr_bin != 5'(WRITE_SLOTS - dut.sched.initial_fill))
+      $error("tb_core_top: free slot list holds %0d initial slots, scheduler counts %0d",
+             dut.free_slots.wr_bin, WRITE_SLOTS - dut.sched.initial_fill);
+  end
 
   always_comb begin
     mon_stack_full = 1'b0;
