@@ -25,15 +25,26 @@ module cmx_gray_sync #(
     .clk(dst_clk), .rst(dst_rst), .d(src_gray), .q(dst_gray)
   );
 
+  // DECODE
+  // Each binary bit is the XOR of the Gray bits from it upwards. Synthesis built that as a
+  // chain of up to 15 LUTs, so the bits are XORed in runs of four first, kept apart, and each
+  // binary bit is the XOR of every fourth run from it, two LUT levels up to 16 bits.
+  (* keep *) logic [WIDTH-1:0] run;
   logic [WIDTH-1:0] decoded;
 
   always_comb begin
-    decoded[WIDTH-1] = dst_gray[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) decoded[i] = decoded[i+1] ^ dst_gray[i];
+    for (int i = 0; i < WIDTH; i++) begin
+      run[i] = 1'b0;
+      for (int k = i; k < i + 4 && k < WIDTH; k++) run[i] = run[i] ^ dst_gray[k];
+    end
+    for (int i = 0; i < WIDTH; i++) begin
+      decoded[i] = 1'b0;
+      for (int k = i; k < WIDTH; k += 4) decoded[i] = decoded[i] ^ run[k];
+    end
   end
 
-  // The decode is a chain of exclusive ORs. A count that feeds arithmetic in the far
-  // unit takes it from a register, which only makes the count a cycle older.
+  // A count that feeds arithmetic in the far unit takes it from a register, which only
+  // makes the count a cycle older.
   if (REGISTERED) begin : registered
     always_ff @(posedge dst_clk) begin
       if (dst_rst) dst_count <= '0;

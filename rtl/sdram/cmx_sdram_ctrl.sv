@@ -295,13 +295,22 @@ module cmx_sdram_ctrl #(
   logic [3:0]  pre_candidate, keep_open;
   logic        act_head, act_next, all_closed, all_pre_ok, all_act_ok;
 
+  // Banks that the head or next entry hits, or may hit while its lookup is pending. Each bank
+  // is an OR over the entries, written out so that synthesis does not build the chain of
+  // indexed writes that a loop over the entries gives (eight LUT levels in the routed image).
+  logic [QUEUE_DEPTH-1:0] protects;
+
   always_comb begin
-    // banks that the head or next entry hits, or may hit while its lookup is pending
-    keep_open = '0;
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if ((head_select[i] || next_select[i]) && slot_full[i] && (!slot_known[i] || slot_hit[i]))
-        keep_open[queue[i].bank] = 1'b1;
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      protects[i] = (head_select[i] || next_select[i]) && slot_full[i] && (!slot_known[i] || slot_hit[i]);
+    for (int b = 0; b < 4; b++) begin
+      keep_open[b] = 1'b0;
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        keep_open[b] = keep_open[b] | (protects[i] && queue[i].bank == 2'(b));
     end
+  end
+
+  always_comb begin
     for (int b = 0; b < 4; b++) begin
       pre_candidate[b] = bank_open[b] && pre_pending[b] && pre_ok[b]
                       && !(slot_valid && slot_bank == 2'(b))

@@ -23,6 +23,7 @@ module cmx_resets (
   output logic rst_core_all_sched,       // rst_core_all copy for the scheduler
   output logic rst_mem,
   output logic rst_mem_all,
+  output logic [1:0] rst_mem_channel,    // rst_mem copies for SDRAM controllers A and B
   output logic rst_rx_all,
   output logic rst_tx_all
 );
@@ -54,13 +55,41 @@ module cmx_resets (
   cmx_reset_sync sync_ref      (.clk(clk_ref),  .rst_async(board_async),   .rst(rst_ref));
   cmx_reset_sync sync_mgmt     (.clk(clk_mgmt), .rst_async(mgmt_async),    .rst(rst_mgmt));
   cmx_reset_sync sync_mgmt_all (.clk(clk_mgmt), .rst_async(rst_all_async), .rst(rst_mgmt_all));
-  cmx_reset_sync sync_mem_all  (.clk(clk_mem),  .rst_async(rst_all_async), .rst(rst_mem_all));
   cmx_reset_sync sync_rx_all   (.clk(clk_rx),   .rst_async(rst_all_async), .rst(rst_rx_all));
   cmx_reset_sync sync_tx_all   (.clk(clk_tx),   .rst_async(rst_all_async), .rst(rst_tx_all));
 
-  // The mem domain has no reset of its own. Its synchronous reset is a second copy of
-  // the all reset, kept apart from the one that clears crossing pointers.
-  cmx_reset_sync sync_mem      (.clk(clk_mem),  .rst_async(rst_all_async), .rst(rst_mem));
+  // MEM RESETS
+  // The mem domain has no reset of its own. Its last stage is built for the crossing pointers,
+  // for the dispatchers and for each SDRAM controller, each copy a kept flip-flop on the same
+  // input and asynchronous set, so that all leave reset on the same edge and no reset net
+  // spans both controllers. Synthesis had merged two whole synchronizers into one net.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] chain_mem = 2'b11;
+  /* verilator lint_on PROCASSINIT */
+  logic [3:0] mem_copy;                  // crossings, dispatchers, controller A, controller B
+
+  always_ff @(posedge clk_mem or posedge rst_all_async) begin
+    if (rst_all_async) chain_mem <= 2'b11;
+    else               chain_mem <= {chain_mem[0], 1'b0};
+  end
+
+  for (genvar u = 0; u < 4; u++) begin : chain_mem_unit
+    /* verilator lint_off PROCASSINIT */
+    logic copy = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *)
+    always_ff @(posedge clk_mem or posedge rst_all_async) begin
+      if (rst_all_async) copy <= 1'b1;
+      else               copy <= chain_mem[1];
+    end
+
+    assign mem_copy[u] = copy;
+  end
+
+  assign rst_mem_all     = mem_copy[0];
+  assign rst_mem         = mem_copy[1];
+  assign rst_mem_channel = mem_copy[3:2];
 
   // CORE ALL RESET
   // The last stage is built once for the crossings and once for the scheduler, each copy

@@ -65,6 +65,7 @@ module cmx_top
   // RESETS
   logic rst_all_async, rst_ref;
   logic rst_mgmt, rst_mgmt_all, rst_core, rst_core_all, rst_mem, rst_mem_all;
+  logic [1:0] rst_mem_channel;
   logic [4:0] rst_core_unit;
   logic rst_core_all_sched;
   logic rst_rx_all, rst_tx_all;
@@ -93,6 +94,7 @@ module cmx_top
     .rst_core_all_sched(rst_core_all_sched),
     .rst_mem(rst_mem),
     .rst_mem_all(rst_mem_all),
+    .rst_mem_channel(rst_mem_channel),
     .rst_rx_all(rst_rx_all),
     .rst_tx_all(rst_tx_all)
   );
@@ -326,7 +328,7 @@ module cmx_top
   // SDRAM CONTROLLERS
   cmx_sdram_ctrl #(.EXTRA_STAGE(1'b0)) sdram_a (
     .clk(clk_mem),
-    .rst(rst_mem),
+    .rst(rst_mem_channel[0]),
     .clk_shifted(clk_mem_shifted),
     .init_done(sda_init_done),
     .req_valid(sda_req_valid),
@@ -365,7 +367,7 @@ module cmx_top
   // so its controller adds a command register stage and delays write data to match.
   cmx_sdram_ctrl #(.EXTRA_STAGE(1'b1)) sdram_b (
     .clk(clk_mem),
-    .rst(rst_mem),
+    .rst(rst_mem_channel[1]),
     .clk_shifted(clk_mem_shifted),
     .init_done(sdb_init_done),
     .req_valid(sdb_req_valid),
