@@ -160,6 +160,35 @@ The routed seed 1 of d153335, each tile coloured by its unit:
 
 ![placement of the routed seed 1 of d153335](pnr-routed-d153335.png)
 
+## Run of commit 604ce95
+
+Commit 604ce95 adds to d153335 the link's one-gate strobes into the core queues and registered register credits (`runs/link-ooc.md`, runs J and K), the compression engine's quad run test (`runs/compress-ooc.md`, run M) and the anchored record buffers. `make pnr-seeds` from a clean worktree of that commit, 71,399 LUT cells (85.4%), seeds 1 to 4 side by side, 76 minutes in all. `flow/anchor.py` put the four record buffers at X22, X24, X100 and X102 of row 22, and the routed design has them there. After routing, in MHz:
+
+| Clock | Required | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|---|
+| core | 90.00 | 98.56 | 101.90 | 100.00 | 100.10 |
+| mem | 133.33 | 122.68 | 144.59 | 131.01 | 142.11 |
+| rx | 150.00 | 160.57 | 167.36 | 150.47 | 180.41 |
+| tx | 150.00 | 143.45 | 136.22 | 149.45 | 155.30 |
+| mgmt | 50.00 | 115.18 | 109.12 | 111.51 | 109.40 |
+| ref | 25.00 | 116.54 | 130.36 | 107.89 | 111.81 |
+
+No seed has a hold violation. Seed 4 meets every clock. The core and rx clocks are met on every seed, and no failing endpoint is left in the record buffer paths or the link's strobes. What fails:
+
+| Seed | mem | tx | Cause |
+|---|---|---|---|
+| 1 | 7 | 1 | channel B's and A's bank command proposal (8.15 and 7.53 ns), the mem reset net into channel B's bank timers (7.68 ns, 88% routing); the Gray decode of the taken count |
+| 2 | 0 | 12 | Gray decodes of the command credits, the taken count and the retrain count (up to ten LUTs in a chain), and the link's pop into the completion queue's head register (6.73 ns) |
+| 3 | 5 | 2 | the mem reset net into channel B (4), channel B's proposal (1); the Gray decode of the retrain count |
+
+Synthesis had merged the two mem reset synchronizers (the crossings' and the controllers') into one flip-flop, because both sample the all reset on the mem clock. Commit 8556593 builds the last stage of the mem reset once for the crossings, the dispatchers and each controller, writes the controller's bank protection as an OR per bank (the indexed writes of a loop over the queue gave a chain), and decodes Gray counts as XORs of kept runs of four bits (two LUT levels up to 16 bits). It also has the core's per-unit reset copies (`runs/core-reset-copies.md`).
+
+`make cdc-check` with the routed seed 4 passed: 724 paths between domains, the 20 clock pairs of nextpnr's report agree with the tables, and the tightest bounded crossing is the completion queue at 3.72 ns against 6.67 ns. `ecppack --compress` packed seed 4 into a 1.6 MB bitstream and `make pnr-seeds` packed seed 1 (not committed). The run met every clock on one seed only, which is short of the release rule of the committed seed and one other.
+
+The routed seed 4 of 604ce95:
+
+![placement of the routed seed 4 of 604ce95](pnr-routed-604ce95.png)
+
 ## Crossings and bitstream
 
 `make cdc-check` with the routed seed 1 passed: 724 paths between domains, and the 20 clock pairs of nextpnr's report agree with the tables. The worst data path of a bounded crossing was the core to mem request queue, 4.82 ns against 11.11 ns. `ecppack --compress` packed the routed seed 1 into a 1.6 MB bitstream in 6 s. The bitstream is not committed, and it fails timing.
