@@ -43,6 +43,8 @@ Other targets, run outside CI:
 | `make netlist-smoke` | the smoke test on the synthesized netlist at the shipping size |
 | `make top-init-time` | the full-size map initialization at the top level |
 | `make compress-ooc`, `make timing-decompress`, `make core-ooc`, `make ooc-link`, `make sdram-ooc`, `make ooc-mgmt` | each unit alone, out of context |
+| `make timing-endpoints SEED_DIR=...` | every setup endpoint of a routed seed over its clock's period, grouped by unit, with the worst paths (`runs/timing-endpoints.md`) |
+| `make endpoints-bad` | the endpoint listing stopped by four damaged inputs; needs a routed design |
 
 ## Status
 
@@ -57,22 +59,22 @@ The `make ci` tally below is from commit 291e6b5; the commits after it change do
 | Records equal to the reference model byte for byte | every corpus kind and random sectors, in the unit test and in every write of the top-level cases | `make test-compress`, `make test-top` |
 | Every sector round-trips | 256 committed and 4,096 generated corpus sectors through the model; every read of the top-level cases | `make test-model`, `make test-top` |
 | Idle read on a map-cache hit within 8 µs | at most 6.835 µs in `idle_read_worst` (the slowest record at twelve phases of the refresh timer) on the staged storage unit before its hold registers; the case passes its 8 µs check in `make test-top-units` on 291e6b5; 5.52, 6.47 and 6.21 µs in `basic` | `runs/core-test.md`, `runs/top-tb.md` |
-| 320 MB/s of 1 KB sector writes and reads together | every case over 10 ms at the shipping sizes, no link error, writes / reads on commit 291e6b5: random 354.8 / 354.9 MB/s, corpus 380.3 / 380.6 MB/s, spread over the whole 256 MB 320.8 / 320.7 MB/s (run H, seed 1) | `runs/rates.md`, run H |
+| 320 MB/s of 1 KB sector writes and reads together | every case over 10 ms at the shipping sizes, no link error, writes / reads on commits 604ce95 and 8556593 alike: random 354.9 / 354.9 MB/s, corpus 377.0 / 377.2 MB/s, spread over the whole 256 MB 320.3 / 320.4 MB/s (runs J and K, seed 1) | `runs/rates.md`, runs J and K |
 | Retrain within 1 ms without losing an acknowledged write | link up again 47.5 to 53.5 µs after a repair; lane 7 held low for 120 µs in the top-level case, with every write read back | `runs/link-test.md`, `runs/top-tb.md` |
 | Every reset alone in mid-traffic, with an access as it ends | rx and tx retrain, mgmt, storage, board reset, PLL A, B and C unlock, and the all reset with the forwarded clock stopped; from random initial register and memory values | `make test-top-reset-kept`, `make test-top-reset-all`, `runs/top-tb.md` |
 | Flash loader, refresh against an idle read and a corrupt record at the top level | update region erased, programmed and read back through register access, golden region refused; damaged records read as CRC_ERROR and repaired by a write | `make test-top-units`, `runs/top-tb.md` |
 | Map initialization at full size | 8.33 ms from the core reset to map ready, the map written 1.0% slower than the controller's burst rate | `runs/map-init.md` |
-| Compression engine alone at 120 MHz on two of four runs | 143.4 and 127.1 MHz with the static placer, 108.5 and 109.2 MHz with HeAP, on commit 5e5b4f1 | `runs/engine-legalisation.md` |
+| Compression engine alone at 120 MHz | all six runs on commit c7ba3a5: 140.9, 148.7, 146.5 and 150.4 MHz with the static placer, 141.1 and 148.2 MHz with HeAP | `runs/compress-ooc.md`, run M |
 | Decompression engine alone at 120 MHz | 128.1 to 136.3 MHz on four seeds | `runs/decompress-ooc.md` |
 | SDRAM controller alone at 180 MHz | 180.1 to 200.3 MHz on four seeds with the calibrated read capture | `runs/sdram-calibration.md` |
-| Link alone at 200 MHz | receive 212.0 to 226.7 MHz, transmit 213.2 to 216.8 MHz, four seeds each | `runs/link-ooc.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | `make cdc-check` passed on the routed seed 1 of commit 5e5b4f1: 724 paths, 20 clock pairs agree with nextpnr's report, worst bounded data path 4.82 ns against 11.11 ns | `runs/pnr-routed.md` |
-| Bitstream packs | `ecppack --compress` packed the routed seed 1 of 5e5b4f1 (1.6 MB, not committed); that routing misses timing | `runs/pnr-routed.md` |
+| Link alone at 200 MHz | receive 237.8 to 249.5 MHz, transmit 208.2 to 231.7 MHz, four seeds each, on commit 66c2a74 | `runs/link-ooc.md`, run K |
+| Every clock crossing listed, synchronized and bounded in the routed delays | `make cdc-check` passed on the routed seed 4 of commit 604ce95, which meets every clock: 724 paths, 20 clock pairs agree with nextpnr's report, tightest bounded crossing the completion queue at 3.72 ns against 6.67 ns | `runs/pnr-routed.md` |
+| Bitstream packs | `ecppack --compress` packed the routed seed 4 of 604ce95, which meets every clock (1.6 MB, not committed) | `runs/pnr-routed.md` |
 | Interface budgets | link receive and transmit, SDRAM A and B, flash, each with its assumed figures marked; SDRAM read margin 0.65 ns on each side after calibration, and a delay sweep that reads correctly over the assumed clock-path range | `runs/io-budgets.md`, `runs/sdram-calibration.md` |
 | Protocol models | link 20.1 million states; pipeline of the staged core 1.49 million states and a second run of 0.57 million with one sector and three entries; no error, each planted bad rule caught | `runs/models.md` |
 | Pins | every port has its pin, bank and I/O standard; the plan's banks checked against the Trellis database | `make pin-check` |
-| Line coverage of the RTL by the top-level testbench at least 90% | 95.1% of 3,664 lines on commit d25d23a, management unit 92.8% | `runs/coverage-fourstate.md` |
-| No unknown control output after reset in a four-state run | 60 control pins over 300 µs, 409,956 changes, none X or Z after lock, on commit d25d23a | `runs/coverage-fourstate.md` |
+| Line coverage of the RTL by the top-level testbench at least 90% | 95.2% of 3,799 lines on commit 604ce95, management unit 92.8% | `runs/coverage-fourstate.md` |
+| No unknown control output after reset in a four-state run | 60 control pins over 300 µs, 409,956 changes, none X or Z after lock, on commit 604ce95 | `runs/coverage-fourstate.md` |
 | Smoke test on the synthesized netlist | passes at the shipping size on commit d25d23a (the `basic` case, 8,498.6 µs simulated, 59 commands, 19 records equal to the model, idle reads 5.59, 6.54 and 6.28 µs); a netlist with one record-CRC flip-flop inverted fails it, at the test map size, on an earlier commit | `runs/netlist-smoke.md` |
 
 ### Open

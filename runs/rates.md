@@ -209,6 +209,10 @@ Commit 604ce95 adds to d153335 the link's one-gate strobes into the core queues 
 
 Every case passes. The spread case clears 320 MB/s by 0.1% now, and the corpus case lost 3.3 MB/s against run I. The link changes move the host's view of credits and queue counts by a cycle, which shifts the traffic, and the cause of each figure's change was not traced further.
 
+## Run K: commit 8556593
+
+Commit 8556593 adds per-unit reset copies in the core and the mem domain, the Gray decode in two LUT levels and the bank protection written as an OR per bank. `make rates` from a clean worktree of that commit, seed 1, 12.0 minutes: every figure of every case equals run J's, so the changes left the traffic as it was.
+
 ## Not run or not checked
 
 - Seeds 1 and 2 only (run E2 for the hold). The spread case's stored sectors are written straight into the SDRAM models with their map entries, not through the link.
