@@ -89,6 +89,10 @@ The core was synthesized alone with `synth_ecp5 -nowidelut -abc9` and placed and
 | CC | the same netlist, seed 2 | 110.0 | 172.5 | 205.8 | 176.7 | 9,655 | 6,684 |
 | CC | the same netlist, seed 3 | 108.9 | 183.7 | 198.9 | 179.4 | 9,655 | 6,684 |
 | CC | the same netlist, seed 4 | 110.6 | 190.3 | 199.8 | 168.4 | 9,655 | 6,684 |
+| DD | commit 8556593: the early write pull and last-word flags, the output slots' output register, per-unit reset copies, the Gray decode in two levels, seed 1 | 115.2 | 178.0 | 192.7 | 181.2 | 9,622 | 6,705 |
+| DD | the same netlist, seed 2 | 123.4 | 177.8 | 195.9 | 192.9 | 9,622 | 6,705 |
+| DD | the same netlist, seed 3 | 118.7 | 186.7 | 202.6 | 182.0 | 9,622 | 6,705 |
+| DD | the same netlist, seed 4 | 114.8 | 185.3 | 161.5 | 196.6 | 9,622 | 6,705 |
 
 Frequencies are in MHz after routing. LUT4 and FF counts are from Yosys before packing, and blank cells were not kept. Every run uses 47 of the 208 DP16KD blocks (26 of them the map cache, 13 a way in the 1024x18 shape) and 2 MULT18X18D for the set index. In run A the rx, tx and mem clocks were misnamed in the constraint script and were timed at the default 12 MHz, so its figures for them are from the unconstrained placement.
 
@@ -217,6 +221,10 @@ Info: 2.30 ns logic, 6.87 ns routing
 ```
 
 From run Q to run V a stack fill takes 17 cycles more, and the idle reads and back-to-back writes of the core testbench changed by less than 1% (core testbench record). Run V is the RTL of the commit that added its rows, whose only other change in `rtl/core` was the map cache's set check, which synthesis does not see. Run Z is the RTL of the commit that added its rows, and run BB the RTL of commit 49e559e. The next commit, 64c15c9, removed registers that nothing read. Its netlist has the same 6,169 flip-flops and one LUT4 more (9,474), and it was not placed. Runs W, X and AA were made from working-tree versions that were not committed, and W's netlist was synthesized with the map cache's check changed in the tree, which synthesis does not see. Runs Q to U were made from working-tree versions of `cmx_core_sched.sv` that were not committed. Each of them passed `make test-core` before it was placed. Run V passed `make lint-core`, `make test-core`, `make test-core-engines`, `make test-core-fault` and the top-level cases listed in the core testbench record.
+
+## Run DD
+
+Run DD is `make core-ooc` on seeds 1 to 4 from a clean worktree of commit 8556593, with the machine shared with four whole-image runs. The core domain gains 3 to 13 MHz over run CC and meets 120 MHz on seed 2 only. Its limits are the record capture's word count into its state (`wr_word` to `wr_state`, 8.68 and 8.71 ns on seeds 1 and 4), the read pick (8.11 ns, seed 2) and a decoder's bank read address (8.43 ns, seed 3).
 
 ## Open
 
