@@ -255,7 +255,7 @@ The flash loader uses only the SPI pins and the register pool. Commands, their l
 
 The loader takes one command at a time. While FLASH_STATUS bit 0 is set, a FLASH_COMMAND write is dropped and sets bit 2, and writes to FLASH_ADDRESS and FLASH_DATA are answered OK and ignored.
 
-A flash command that the sequencer has taken is finished whole through a mgmt reset and through the all reset of a PLL unlock, and one it has not yet taken is dropped by either. Power-on and ``rst_n`` reset the sequencer itself and can cut a command short. After a mgmt reset, FLASH_STATUS bit 0 and STATUS bit 6 can read clear for up to four mgmt cycles (80 ns), even while the sequencer runs a command it had taken, because the reset clears the loader's own busy flag and the sequencer's busy level takes that long to cross again. A flash register write queued behind the CONTROL write can be taken in those cycles. A FLASH_COMMAND then waits and runs after the current command, and a FLASH_DATA write changes word 0 of the page buffer, which a page program still in progress may not have sent yet. In ``meet_loader_reset`` the page program started just before the CONTROL write was programmed with the word of the FLASH_DATA write queued behind it. The host must therefore send no flash register request until 1 µs after it has received the REG_RESP of a CONTROL write that starts a mgmt reset.
+A flash command that the sequencer has taken is finished whole through a mgmt reset and through the all reset of a PLL unlock, and one it has not yet taken is dropped by either. Power-on and ``rst_n`` reset the sequencer itself and can cut a command short. After a mgmt reset, FLASH_STATUS bit 0 and STATUS bit 6 read set for 32 mgmt cycles (640 ns), and then for as long as the sequencer runs a command it had taken. A flash register write taken in that time is handled as while the loader is busy: a FLASH_COMMAND is dropped and sets FLASH_STATUS bit 2, and FLASH_ADDRESS and FLASH_DATA writes are ignored. In ``meet_loader_reset`` a FLASH_DATA write queued behind the CONTROL write is ignored, and the page program started before it programs the page it was given.
 
 Restarts and retrains
 ~~~~~~~~~~~~~~~~~~~~~
@@ -363,7 +363,7 @@ The table lists every place where requests meet on one address or resource, the 
      - ``reset_mgmt`` (``make test-top-reset-kept``), with a request queued behind the reset and one sent as it ends; ``make test-mgmt``
    * - flash commands and a mgmt reset or PLL unlock
      - Registers
-     - ``make test-handoff`` (random commands against source resets), the unlock of each PLL in a page program of ``make test-mgmt``; ``meet_loader_reset`` (``make test-top-loader-reset``), failing: a FLASH_DATA write queued behind the mgmt reset changed the page program in progress (README, known issues)
+     - ``make test-handoff`` (random commands against source resets), the unlock of each PLL in a page program of ``make test-mgmt``; ``meet_loader_reset`` (``make test-top-loader-reset``): a FLASH_DATA write queued behind the mgmt reset leaves the page program in progress unchanged
    * - flash register writes while the loader is busy
      - Registers
      - ``meet_registers`` (``make test-top-meetings``) for FLASH_COMMAND and FLASH_ADDRESS, ``meet_loader_busy`` for FLASH_DATA, whose ignored word must not reach a later page program

@@ -201,11 +201,11 @@ The SPI sequencer runs in the ref domain, on the 25 MHz reference clock rather t
 
 Note that a command written less than about 120 ns (three reference cycles) before a mgmt reset may be dropped, because while mgmt is in reset the sequencer follows the handover toggle without taking the command.
 
-A mgmt reset clears the loader's pending flag, which covers a command until the sequencer's busy level has crossed back, and restarts the synchronizer of that level. For up to four mgmt cycles (80 ns) after a mgmt reset, FLASH_STATUS bit 0 and STATUS bit 6 can therefore read clear while the sequencer runs a command it had taken. A flash register write taken in those cycles is not refused. A FLASH_COMMAND waits in ``cmx_handoff`` and runs after the current command, and a FLASH_DATA write lands in word 0 of the program buffer, which a page program in progress may still have to send. Software must send no flash register request until 1 µs after the REG_RESP of a CONTROL write that starts a mgmt reset.
+A mgmt reset clears the loader's pending flag, which covers a command until the sequencer's busy level has crossed back, but not the synchronizer of that level, which only the all reset clears. For 32 mgmt cycles (640 ns) after a mgmt reset ends, FLASH_STATUS bit 0 and STATUS bit 6 read set whatever the sequencer does, so that a command written just before the reset has time to be taken and show its busy level, or to be dropped. A flash register write in that time is handled as one while the loader is busy. After a mgmt reset, software therefore polls FLASH_STATUS bit 0 until it clears, as after any command.
 
 Verification
 ------------
 
 ``make test-mgmt`` runs the management domain with the PLL, reset and flash paths of the top level under Icarus, against an SPI flash model that counts every command in the golden region, every truncated or malformed command, every program or erase without a write enable and every command sent while the flash is busy. The testbench checks the identification, scratch and decode, the credit count, counters from the core and receive domains across a counter wrap, the clock monitor with the receive clock stopped, a page program, read back and erase in the update region, refusal of a program and an erase in the golden region, a mgmt reset by register command, a storage reset by register command, which must reset the core alone for four core cycles that start and end on core clock edges, and an unlock of PLL A, B and C in the middle of a 64-word page program. Each unlock must be an all reset that leaves the reference domain running, and each page must read back whole. All four flash flags must stay at zero. ``make test-mgmt-bad`` builds the loader with its golden region moved to the last byte of the flash, and passes only when the testbench fails on it. ``make test-handoff`` runs the command's crossing alone with random commands, a destination that is often busy and frequent source resets. No command may be made up, taken twice or taken after a reset has been seen, and ``make test-handoff-bad`` must fail on a destination that ignores the source reset.
 
-At the top level, ``meet_registers`` (``make test-top-meetings``) sends reads of SCRATCH behind writes to it, writes a flash command and an address while the loader is busy, and reads WRITES and FREE_GRANULES 0.5 µs after each of four WRITE completions. ``meet_loader_reset`` (``make test-top-loader-reset``) queues a FLASH_DATA write behind a mgmt reset that follows a page program, and fails, as the flash loader section above describes.
+At the top level, ``meet_registers`` (``make test-top-meetings``) sends reads of SCRATCH behind writes to it, writes a flash command and an address while the loader is busy, and reads WRITES and FREE_GRANULES 0.5 µs after each of four WRITE completions. ``meet_loader_reset`` (``make test-top-loader-reset``) queues a FLASH_DATA write behind a mgmt reset that follows a page program, and the page must read back as it was programmed.

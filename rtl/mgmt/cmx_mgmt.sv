@@ -234,12 +234,26 @@ module cmx_mgmt
     .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso)
   );
 
+  // The sequencer's levels are synchronized under the all reset only, because a mgmt reset
+  // does not stop a command that the sequencer has taken.
   cmx_sync_level #(.WIDTH(10)) engine_sync (
-    .clk(clk), .rst(rst), .d({engine_busy, engine_refused, engine_status}),
+    .clk(clk), .rst(rst_all), .d({engine_busy, engine_refused, engine_status}),
     .q({engine_busy_sync, engine_refused_sync, engine_status_sync})
   );
 
-  assign flash_busy = flash_pending || engine_busy_sync;
+  // A mgmt reset clears the pending flag while a command written just before it may still be
+  // on its way to the sequencer. The loader reads busy until that command's busy level has
+  // had time to come back: two ref cycles to the sequencer and two mgmt cycles back.
+  logic [4:0] reset_settle;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_settle <= '1;
+    else if (reset_settle != '0)
+      reset_settle <= reset_settle - 1'b1;
+  end
+
+  assign flash_busy = flash_pending || engine_busy_sync || reset_settle != '0;
 
   // REQUEST DECODE
   // A request is taken every other cycle at most, so that a FLASH_DATA read sees the

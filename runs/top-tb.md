@@ -96,7 +96,7 @@ On commit 34d1837, with zero initial state unless named. The rows of `test-top-r
 | | `map_init`, 24 | 555 µs | pass |
 | `test-top-meetings` | four meeting cases | 649 to 1,166 µs | pass |
 | `test-top-full-store` | `meet_full_store`, 34, 1,024 granules | 1,021 µs | pass |
-| `test-top-reset-order`, `test-top-loader-reset`, `test-top-reset-flood` | one case each | | fail, listed as known misses |
+| `test-top-reset-order`, `test-top-loader-reset`, `test-top-reset-flood` | one case each | | fail, listed as known misses; `test-top-loader-reset` passes since its fix (section below) |
 | `test-top-random` | the 15 cases of the first six targets from random values | | fail at the first core edge, listed as a known miss; 16 of 16 passed on 12795b5 with the check gated |
 | `top-init-time` | `map_init`, 24, shipping sizes | 8,336 µs | pass |
 
@@ -111,6 +111,12 @@ Idle reads on a map-cache hit in `basic`, from the READ leaving the host to the 
 | tables | 6.21 µs |
 
 The `errors` case was built against the previous link receiver as well (commit 5a93ee3's parent). There lane 7 held low on a quiet link caused no retrain, and the case failed with "no retrain after a dead lane", so it shows the fault that the frame watchdogs fixed.
+
+## Page program across a mgmt reset
+
+`meet_loader_reset` failed on every commit up to 8556593: the page programmed before a mgmt reset read back with word 0 replaced by the FLASH_DATA write queued behind the CONTROL write. The mgmt reset cleared both the loader's pending flag and the synchronizer of the sequencer's busy level, so the loader read idle for a few mgmt cycles while the sequencer still sent the page, and the write went into the program buffer.
+
+The synchronizer is now cleared by the all reset only, and the loader reads busy for 32 mgmt cycles after a mgmt reset ends, long enough for a command written just before the reset to be taken and show its busy level (two ref cycles to the sequencer and two mgmt cycles back), or to be dropped. The case passes (681.3 µs simulated, 429 register requests), and so do `make test-mgmt` and `make test-handoff`. The old RTL is the bad input on which the case was seen to fail.
 
 ## Not checked
 
