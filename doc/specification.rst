@@ -191,7 +191,7 @@ Storage reset
 
 A write of CONTROL bit 0 resets the core alone. This is a storage reset. The request crosses from mgmt to the core as a pulse (``cmx_pulse_sync``) and holds the core reset for four core cycles. While it lasts, the command queue shows not-ready to rx, so the link takes no command (Link note, section Frames), and the core's command register takes none from the queue. A command already in that register is kept and ends with RESET in the drain. The table keeps its chains and summaries through the reset, so the RESET completions of one sector's WRITEs and TRIMs follow the completion rule of the chain. After the release the core runs these steps in order:
 
-1. It records the write count of the command queue as the reset ends.
+1. It records how many commands the queue holds as the reset ends, as the core sees them through the synchronized write pointer. A command that rx writes in the first cycles of the reset (design review F7) is counted when its pointer arrives before the release, and otherwise completes with NOT_READY while the map is written.
 2. It waits until both request queues to mem are empty and both controllers report idle, and drops every entry of the done queues. Requests queued before the reset still run. Their writes land in granules that the rebuild frees, and their data is never used.
 3. It completes every command in its table with RESET, then every queued command up to the recorded count, releasing staging slots, output slots and credits.
 4. It empties the allocator (stacks empty, high-water pointers at their start, free count 950,272) and writes every map entry to unwritten, about 8 ms. Commands taken meanwhile complete with NOT_READY.

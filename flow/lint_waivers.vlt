@@ -12,6 +12,7 @@ lint_off -rule UNUSEDPARAM -file "*_pkg.sv"
 // UNUSED OUTPUTS
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/cmx_clocks.sv"
 lint_off -rule PINCONNECTEMPTY -file "*" -match "*'wr_used'*"
+lint_off -rule PINCONNECTEMPTY -file "*" -match "*'rd_used'*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/link/cmx_link_rx.sv" -match "*'CFLAG'*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/cmx_top.sv" -match "*'cal_*'*"
 

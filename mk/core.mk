@@ -70,13 +70,14 @@ test-core-engines: $(CORE_TB_ENGINES)
 TEST_TARGETS += test-core-engines
 
 # PLANTED FAULTS: each copy of the scheduler must make the testbench fail.
-CORE_FAULTS := granule-reuse hazard-skip read-early update-order short-settle pop-at-intake
+CORE_FAULTS := granule-reuse hazard-skip read-early update-order short-settle pop-at-intake drain-unbounded
 CORE_FAULT_EDIT_granule-reuse := s/stk_high\[s\] + 19'd4/stk_high[s] + 19'd0/
 CORE_FAULT_EDIT_hazard-skip   := s/C_READY \&\& (!ct_ahead_valid\[i\] || ahead_commit\[i\]);/C_READY;/
 CORE_FAULT_EDIT_read-early    := s/C_RWAIT \&\& (!ct_ahead_valid\[i\] || ahead_read\[i\]);/C_RWAIT;/
 CORE_FAULT_EDIT_update-order  := s/push_ready_q   <= push_ready_vec;/push_ready_q   <= done_vec;/
 CORE_FAULT_EDIT_short-settle  := s/settle <= 2'd3;/settle <= 2'd1;/
 CORE_FAULT_EDIT_pop-at-intake := s/ \&\& !pop_decide \&\& !pop_pending \&\& !rst;/ \&\& !rst;/
+CORE_FAULT_EDIT_drain-unbounded := s/ \&\& !drain_stop;/;/; s/ \&\& drain_left == '0) phase <= P_INIT;/ \&\& !queue_valid) phase <= P_INIT;/
 
 $(CORE_BUILD)/fault-%/Vtb_core_top: $(CORE_RTL) $(CORE_STANDINS) tb/core/tb_core_top.sv tb/core/tb_core.cpp $(MODEL_LIB)
 	@mkdir -p $(CORE_BUILD)/fault-$*

@@ -15,7 +15,8 @@ module cmx_async_fifo #(
   input  logic             rd_rst,       // pointer clear, all reset only
   output logic             rd_valid,
   input  logic             rd_ready,
-  output logic [WIDTH-1:0] rd_data
+  output logic [WIDTH-1:0] rd_data,
+  output logic [DEPTH_LOG2:0] rd_used     // a cycle old
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -115,6 +116,11 @@ module cmx_async_fifo #(
     end else if (rd_ready) begin
       rd_valid  <= 1'b0;
     end
+  end
+
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) rd_used <= '0;
+    else        rd_used <= wr_bin_r - rd_bin;
   end
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin

@@ -111,13 +111,15 @@ module cmx_core
   logic     core_cmd_valid, core_cmd_ready;
   command_t core_cmd;
 
-  logic queue_valid, rx_live;
+  logic       queue_valid, rx_live;
+  logic [5:0] queue_used;
 
   cmx_async_fifo #(.WIDTH($bits(command_t)), .DEPTH_LOG2(5)) command_queue (
     .wr_clk(clk_rx), .wr_rst(rst_rx_all), .wr_hold(rst),
     .wr_valid(cmd_valid), .wr_ready(cmd_ready), .wr_data(cmd), .wr_used(),
     .rd_clk(clk), .rd_rst(rst_all),
-    .rd_valid(queue_valid), .rd_ready(core_cmd_ready && rx_live), .rd_data(core_cmd)
+    .rd_valid(queue_valid), .rd_ready(core_cmd_ready && rx_live), .rd_data(core_cmd),
+    .rd_used(queue_used)
   );
 
   // With the forwarded clock stopped, rx clears its write pointer only when the
@@ -137,7 +139,7 @@ module cmx_core
     .wr_clk(clk), .wr_rst(rst_all), .wr_hold(1'b0),
     .wr_valid(core_slot_valid), .wr_ready(core_slot_ready), .wr_data(core_slot), .wr_used(),
     .rd_clk(clk_rx), .rd_rst(rst_rx_all),
-    .rd_valid(slot_valid), .rd_ready(slot_ready), .rd_data(slot)
+    .rd_valid(slot_valid), .rd_ready(slot_ready), .rd_data(slot), .rd_used()
   );
 
   // COMPLETION QUEUE
@@ -160,7 +162,7 @@ module cmx_core
     .wr_clk(clk), .wr_rst(rst_all), .wr_hold(1'b0),
     .wr_valid(core_cpl_valid && cpl_room), .wr_ready(), .wr_data(core_cpl), .wr_used(cpl_used),
     .rd_clk(clk_tx), .rd_rst(rst_tx_all),
-    .rd_valid(cpl_valid), .rd_ready(cpl_ready), .rd_data(cpl)
+    .rd_valid(cpl_valid), .rd_ready(cpl_ready), .rd_data(cpl), .rd_used()
   );
 
   // OUTPUT SLOT RELEASE
@@ -173,7 +175,7 @@ module cmx_core
     .wr_clk(clk_tx), .wr_rst(rst_tx_all), .wr_hold(1'b0),
     .wr_valid(osl_free_valid), .wr_ready(), .wr_data(osl_free_slot), .wr_used(),
     .rd_clk(clk), .rd_rst(rst_all),
-    .rd_valid(core_osl_free_valid), .rd_ready(core_osl_free_ready), .rd_data(core_osl_free_slot)
+    .rd_valid(core_osl_free_valid), .rd_ready(core_osl_free_ready), .rd_data(core_osl_free_slot), .rd_used()
   );
 
   // OUTPUT SLOTS
@@ -242,7 +244,7 @@ module cmx_core
       .wr_clk(clk), .wr_rst(rst_all), .wr_hold(rst_mem),
       .wr_valid(job_valid[c]), .wr_ready(job_ready[c]), .wr_data(job), .wr_used(),
       .rd_clk(clk_mem), .rd_rst(rst_mem_all),
-      .rd_valid(mem_job_valid[c]), .rd_ready(mem_job_ready[c]), .rd_data(mem_job[c])
+      .rd_valid(mem_job_valid[c]), .rd_ready(mem_job_ready[c]), .rd_data(mem_job[c]), .rd_used()
     );
 
     // Done events are never held back: the core discards stale ones behind its fence.
@@ -250,7 +252,7 @@ module cmx_core
       .wr_clk(clk_mem), .wr_rst(rst_mem_all), .wr_hold(1'b0),
       .wr_valid(mem_done_valid[c]), .wr_ready(mem_done_ready[c]), .wr_data(mem_done_id[c]), .wr_used(),
       .rd_clk(clk), .rd_rst(rst_all),
-      .rd_valid(done_valid[c]), .rd_ready(done_ready[c]), .rd_data(done_id[c])
+      .rd_valid(done_valid[c]), .rd_ready(done_ready[c]), .rd_data(done_id[c]), .rd_used()
     );
   end
 
@@ -327,7 +329,7 @@ module cmx_core
   ) sched (
     .clk, .rst(rst_unit[0]), .rst_all(rst_all_sched),
     .rst_compress(rst_unit[2:1]), .rst_decompress(rst_unit[4:3]),
-    .queue_valid(core_cmd_valid), .queue_ready(core_cmd_ready), .queue_cmd(core_cmd),
+    .queue_valid(core_cmd_valid), .queue_ready(core_cmd_ready), .queue_cmd(core_cmd), .queue_used,
     .slot_valid(core_slot_valid), .slot_ready(core_slot_ready), .slot(core_slot),
     .stg_ren, .stg_raddr, .stg_rdata,
     .cpl_valid(core_cpl_valid), .cpl_ready(core_cpl_ready), .cpl(core_cpl),

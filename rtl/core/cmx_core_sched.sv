@@ -16,6 +16,7 @@ module cmx_core_sched
   input  logic        queue_valid,
   output logic        queue_ready,
   input  command_t    queue_cmd,
+  input  logic [5:0]  queue_used,   // a cycle old
 
   // FREE STAGING SLOTS
   output logic        slot_valid,
@@ -282,7 +283,25 @@ module cmx_core_sched
   logic [4:0]         i2_ahead;
   logic               i2_load, new_en;
 
-  assign queue_ready = !cmd_valid && !rst;
+  // DRAIN COUNT
+  // The drain of a storage reset ends the commands that were queued when the reset ended,
+  // and no more, so that a host that keeps the queue full cannot hold off the map rewrite.
+  // The count is loaded in every reset cycle and steps down with each command taken.
+  logic [5:0] drain_left;
+  logic       drain_stop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_left <= queue_used;
+      drain_stop <= queue_used == '0;
+    end else begin
+      if (queue_valid && queue_ready && drain_left != '0) drain_left <= drain_left - 1'b1;
+      drain_stop <= phase == P_DRAIN
+                    && (drain_left == '0 || (drain_left == 6'd1 && queue_valid && queue_ready));
+    end
+  end
+
+  assign queue_ready = !cmd_valid && !rst && !drain_stop;
   assign cmd_ready   = new_en;
 
   always_ff @(posedge clk) begin
@@ -716,7 +735,7 @@ module cmx_core_sched
       phase <= P_DRAIN;
     end else begin
       case (phase)
-        P_DRAIN: if ((ct_valid & ~done_vec) == '0 && !cmd_valid && !queue_valid) phase <= P_INIT;
+        P_DRAIN: if ((ct_valid & ~done_vec) == '0 && !cmd_valid && drain_left == '0) phase <= P_INIT;
         P_INIT: begin
           if (init_done && power_on)  phase <= P_RUN;
           if (init_done && !power_on) phase <= P_EVENT;

@@ -80,7 +80,7 @@ module cmx_link_tx_core
   cmx_async_fifo #(.WIDTH(12), .DEPTH_LOG2(2)) ack_fifo (
     .wr_clk(rx_clk), .wr_rst(rx_rst), .wr_hold(rst), .wr_valid(lnk_ack_valid),
     .wr_ready(lnk_ack_ready), .wr_data(lnk_ack_data), .wr_used(),
-    .rd_clk(clk), .rd_rst(rst), .rd_valid(ack_valid), .rd_ready(ack_ready), .rd_data(ack_data));
+    .rd_clk(clk), .rd_rst(rst), .rd_valid(ack_valid), .rd_ready(ack_ready), .rd_data(ack_data), .rd_used());
 
   cmx_pulse_sync sync_restart (
     .src_clk(rx_clk), .src_rst(rx_rst), .src_pulse(lnk_restart),

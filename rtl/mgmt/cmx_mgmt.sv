@@ -97,14 +97,14 @@ module cmx_mgmt
     .wr_clk(clk_rx), .wr_rst(rst_rx_all), .wr_hold(rst),
     .wr_valid(reg_req_valid), .wr_ready(reg_req_ready), .wr_data(reg_req), .wr_used(),
     .rd_clk(clk), .rd_rst(rst_all),
-    .rd_valid(request_valid), .rd_ready(request_pop), .rd_data(request)
+    .rd_valid(request_valid), .rd_ready(request_pop), .rd_data(request), .rd_used()
   );
 
   cmx_async_fifo #(.WIDTH($bits(reg_response_t)), .DEPTH_LOG2(2)) response_fifo (
     .wr_clk(clk), .wr_rst(rst_all), .wr_hold(tx_reset),
     .wr_valid(response_push), .wr_ready(response_ready), .wr_data(response), .wr_used(),
     .rd_clk(clk_tx), .rd_rst(rst_tx_all),
-    .rd_valid(reg_resp_valid), .rd_ready(reg_resp_ready), .rd_data(reg_resp)
+    .rd_valid(reg_resp_valid), .rd_ready(reg_resp_ready), .rd_data(reg_resp), .rd_used()
   );
 
   // REGISTER CREDITS

@@ -171,6 +171,7 @@ static int rx_state = 0;   // 0 idle, 1 waiting slot, 2 writing, 3 pushing
 static Command rx_cmd;
 static int rx_slot = 0, rx_word = 0;
 static bool rx_pause = false;
+static bool ignore_credits = false;   // fill the queue as fast as it takes commands
 
 // tx side
 static int tx_state = 0;   // 0 taking completions, 1 reading a slot, 2 releasing
@@ -243,7 +244,7 @@ static void rx_drive() {
     unsigned cmd_credit = uint8_t(32 + top->tx_credit_cmd - cmds_sent);
     unsigned write_credit = uint8_t(16 + top->tx_credit_write - writes_sent);
     Command& next = host_queue.front();
-    if (cmd_credit > 0 && (next.op != OP_WRITE || write_credit > 0) && !stall(4)) {
+    if ((cmd_credit > 0 || ignore_credits) && (next.op != OP_WRITE || write_credit > 0) && !stall(4)) {
       rx_cmd = next;
       host_queue.pop_front();
       rx_cmd.tag = free_tags.back();
@@ -737,6 +738,50 @@ int main(int argc, char** argv) {
     case_done("core_reset_mid_traffic");
   }
 
+  // DRAIN BOUND: the host keeps the command queue full through a storage reset. Only the
+  // commands queued when the reset ends may complete with RESET, so the drain must end
+  // however fast the host refills the queue. The bench ignores its credits here, because a
+  // host that keeps them can refill the queue only as fast as completions come back.
+  {
+    ignore_credits = true;
+    int reset_before = status_count[ST_RESET];
+    int not_ready_before = status_count[ST_NOT_READY];
+    for (int i = 0; i < 600; i++) {
+      Command c = cmd(OP_READ, 300 + i % 40);
+      c.not_ready_allowed = true;
+      issue(c);
+    }
+    run_core_cycles(400);
+    // rx is not paused, so it can still write in the first cycles of the reset, before the
+    // queue's not-ready level reaches it. Such a command may end with RESET too.
+    size_t held = outstanding.size();
+    for (auto& kv : outstanding) kv.second.reset_allowed = true;
+    if (rx_state != 0) rx_cmd.reset_allowed = true;
+    uint64_t reset_ps = now_ps;
+    top->rst = 1;
+    run_core_cycles(20);
+    top->rst = 0;
+    size_t in_reset = 0;
+    for (auto& kv : outstanding)
+      if (kv.second.pushed_ps >= reset_ps) {
+        kv.second.reset_allowed = true;
+        in_reset++;
+      }
+    if (rx_state != 0) rx_cmd.reset_allowed = true;
+    held += in_reset;
+    shadow.clear();
+    run_until_idle("drain under a full queue");
+    while (top->rx_core_reset) step();
+    ignore_credits = false;
+    int resets = status_count[ST_RESET] - reset_before;
+    std::printf("drain bound: %zu commands outstanding at the reset, %zu of them written in it, RESET %d, NOT_READY %d\n",
+                held, in_reset, resets, status_count[ST_NOT_READY] - not_ready_before);
+    CHECK(resets <= int(held) + 1, "drain bound: %d RESET completions for %zu commands outstanding", resets, held);
+    CHECK(status_count[ST_NOT_READY] > not_ready_before, "drain bound: no command saw the map rewrite");
+    check_credits("after the drain bound");
+    case_done("drain_bound");
+  }
+
   // MEM RESET in mid-traffic, which takes the core with it
   {
     std::set<int> touched;
@@ -752,7 +797,7 @@ int main(int argc, char** argv) {
     storage_reset(30, true);
     for (int sector : touched) issue(cmd(OP_READ, sector));
     run_until_idle("reads after mem reset");
-    CHECK(events_seen == 2, "mem reset: %d storage reset events", events_seen);
+    CHECK(events_seen == 3, "mem reset: %d storage reset events", events_seen);
     CHECK(top->stat_free_granules == total_granules, "free granules %u after mem reset", top->stat_free_granules);
     check_credits("after mem reset");
     case_done("mem_reset_mid_traffic");

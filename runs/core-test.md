@@ -23,6 +23,7 @@ Both pass on the staged core of run BB of the out-of-context record, and the fig
 | `corrupt_record` | one bit of a stored record flipped in the memory model; the read completes CRC_ERROR with no data | ok |
 | `format_error_first_word` | the format version of the same record changed, then a READ, a WRITE of the sector, a WRITE of the next sector and a READ sent back to back; the first READ completes CRC_ERROR and the second reads the new data | ok |
 | `core_reset_mid_traffic` | a storage reset with about 20 commands in flight; every tag completes once, every sector then reads UNWRITTEN, credits return in full, one STORAGE_RESET event | ok |
+| `drain_bound` | 600 READs queued with the bench's credits ignored, so that the queue is refilled as fast as it takes commands, then a storage reset; only the commands queued or in the table when the reset ends may complete with RESET | ok, 64 outstanding at the reset, 64 RESET, 504 NOT_READY |
 | `mem_reset_mid_traffic` | a mem reset, taking the core and the memory model's queued requests with it, same checks | ok |
 | `stack_fallback` | 256 four-granule records fill all eight stacks in rotation, every even sector is trimmed, then an incompressible write succeeds | ok |
 | `fill_to_full` | incompressible writes until NO_SPACE; the info word equals the free count | ok, NO_SPACE after 56 writes with 8 granules free |
@@ -60,6 +61,7 @@ A build with `CACHE_SETS` at 845 instead of 768, and no other change, passed the
 | `update-order` | completions are pushed in table order | sector 325: update tag 4 completes out of order |
 | `short-settle` | the storage unit waits one cycle after an operation instead of three | granule released while free: channel 1 index 49156 |
 | `pop-at-intake` | the chain register is loaded while a pop is decided or on its way to the table | tail pop: not idle after 20000 core cycles, 2 outstanding |
+| `drain-unbounded` | the drain takes commands until the queue is empty, as the RTL did before the drain count | read tag 13 sector 317: status 2 (RESET), expected unwritten |
 
 Before `arrival_at_tail_pop` was added, the `pop-at-intake` copy passed every case of the testbench, because random traffic seldom brings a command to the chain register in the two cycles of a pop. In the case, the copy stops in one round with two commands that never complete, at the round's limit of 20,000 cycles. The sweep takes the testbench from 440,000 to 2.17 million core cycles with the stand-ins.
 
@@ -70,6 +72,8 @@ The map cache's set check now starts at the second clock edge, so that random in
 The scheduler asserts in simulation that the chain register is never loaded with an entry in use. A copy whose free-entry register keeps the entry being entered fired the assertion with the first commands after power-on, before the map was initialized.
 
 A map entry read on a map-cache miss came in four 64-bit beats, and the last beat was written to `read_entry` at the index 64 × (0 - 1), out of range. Verilator wraps that index to bits 255:192, so every case here passed, but Icarus and the Yosys netlist drop the write, so the ninth granule pointer of an entry filled on a miss was left from an earlier fill. A copy of the line alone shows both results. It was found by reading the RTL, and the beats are now shifted into the register. No case of this testbench fails on the old line, because Verilator runs it.
+
+The drain of a storage reset used to last until the command queue was empty, so commands written after the reset also ended with RESET, and a host that kept the queue from emptying held off the map rewrite. The core now loads the queue's fill level as seen on its side in every reset cycle and takes only that many commands in the drain. `drain_bound` fails on the old drain (`drain-unbounded`). With the bench's credits kept, the queue empties before the table has drained and the old drain passes the case, and the top-level `meet_reset_flood` ended its drain after 6 RESET completions on both.
 
 ## Not checked here
 
