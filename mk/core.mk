@@ -48,7 +48,8 @@ $(CORE_OOC)/clocks.py:
 core-ooc: $(CORE_OOC)/core.json $(CORE_OOC)/clocks.py
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $(CORE_SEED) \
 	  --json $(CORE_OOC)/core.json --pre-pack $(CORE_OOC)/clocks.py \
-	  --report $(CORE_OOC)/report-$(CORE_SEED).json -l $(CORE_OOC)/pnr-$(CORE_SEED).log
+	  --report $(CORE_OOC)/report-$(CORE_SEED).json --write $(CORE_OOC)/routed-$(CORE_SEED).json \
+	  -l $(CORE_OOC)/pnr-$(CORE_SEED).log
 
 SYNTH_TARGETS += synth-core
 FULL_TARGETS += core-ooc
