@@ -51,10 +51,10 @@ The core is built as stages that pass work to each other through registers. A st
      - one vector of hits for each kind (read started, commit, record written, refused, record fetched, staging slot read out, pop), and one finish vector for each of its four sources (storage unit, map write, decoder 0, decoder 1), each with its own status
      - 1
    * - readiness
-     - the entries that can start a lookup, commit, be refused or complete
+     - the lowest entry that can start a lookup, commit, be refused or complete, one-hot for each kind
      - 1
    * - picks
-     - the lowest ready entry of each readiness vector
+     - the index of that entry, and whether there is one
      - 1
    * - storage unit
      - one operation at a time: a READ's lookup and record requests, a commit's lookup, cache write, map write and frees, an allocation, a stack fill or spill

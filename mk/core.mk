@@ -75,7 +75,7 @@ CORE_FAULTS := granule-reuse hazard-skip read-early update-order short-settle po
 CORE_FAULT_EDIT_granule-reuse := s/stk_high\[s\] + 19'd4/stk_high[s] + 19'd0/
 CORE_FAULT_EDIT_hazard-skip   := s/C_READY \&\& (!ct_ahead_valid\[i\] || ahead_commit\[i\]);/C_READY;/
 CORE_FAULT_EDIT_read-early    := s/C_RWAIT \&\& (!ct_ahead_valid\[i\] || ahead_read\[i\]);/C_RWAIT;/
-CORE_FAULT_EDIT_update-order  := s/push_ready_q   <= push_ready_vec;/push_ready_q   <= done_vec;/
+CORE_FAULT_EDIT_update-order  := s/push_first_q   <= lowest_hot(push_ready_vec);/push_first_q   <= lowest_hot(done_vec);/
 CORE_FAULT_EDIT_short-settle  := s/settle <= 2'd3;/settle <= 2'd1;/
 CORE_FAULT_EDIT_pop-at-intake := s/ \&\& !pop_decide \&\& !pop_pending \&\& !rst;/ \&\& !rst;/
 

@@ -166,15 +166,6 @@ module cmx_core_sched
     return index;
   endfunction
 
-  function automatic logic [5:0] lowest(input logic [ENTRIES-1:0] v);
-    logic [ENTRIES-1:0] onehot;
-    logic [4:0]         index;
-    onehot = lowest_hot(v);
-    index  = '0;
-    for (int i = 0; i < ENTRIES; i++) if (onehot[i]) index = index | 5'(i);
-    return {v != '0, index};
-  endfunction
-
   // Intake and table signals
   logic [4:0]  new_idx;
   cstate_t     new_state;
@@ -197,7 +188,7 @@ module cmx_core_sched
     return enable ? ENTRIES'(1) << index : '0;
   endfunction
 
-  logic [ENTRIES-1:0] read_ready_q, commit_ready_q, refuse_ready_q, push_ready_q;
+  logic [ENTRIES-1:0] read_first_q, commit_first_q, refuse_first_q, push_first_q;   // lowest ready entry, one-hot
   logic [5:0]         read_pick, commit_pick, refuse_pick, push_pick;
   logic [ENTRIES-1:0] read_pick_hot, commit_pick_hot, refuse_pick_hot;
 
@@ -583,22 +574,24 @@ module cmx_core_sched
   end
 
   // READINESS AND PICKS
-  // The readiness vectors and the picks made from them are two registers, so a
-  // pick shows the table as it was two cycles before. A stage that has moved an
-  // entry on waits three cycles before it acts on a pick again.
+  // The lowest ready entry of each kind and the pick encoded from it are two
+  // registers, so a pick shows the table as it was two cycles before. A stage that
+  // has moved an entry on waits three cycles before it acts on a pick again. The
+  // carry chain is in the first cycle, behind a readiness decode of two LUT levels,
+  // so that the index encoder has the second cycle to itself.
 
   always_ff @(posedge clk) begin
-    read_ready_q   <= read_ready_vec;
-    commit_ready_q <= commit_ready_vec & ~ct_refused;
-    refuse_ready_q <= commit_ready_vec & ct_refused;
-    push_ready_q   <= push_ready_vec;
-    read_pick      <= lowest(read_ready_q);
-    commit_pick    <= lowest(commit_ready_q);
-    refuse_pick    <= lowest(refuse_ready_q);
-    read_pick_hot   <= lowest_hot(read_ready_q);
-    commit_pick_hot <= lowest_hot(commit_ready_q);
-    refuse_pick_hot <= lowest_hot(refuse_ready_q);
-    push_pick      <= lowest(push_ready_q);
+    read_first_q   <= lowest_hot(read_ready_vec);
+    commit_first_q <= lowest_hot(commit_ready_vec & ~ct_refused);
+    refuse_first_q <= lowest_hot(commit_ready_vec & ct_refused);
+    push_first_q   <= lowest_hot(push_ready_vec);
+    read_pick       <= {read_first_q != '0, index_of(read_first_q)};
+    commit_pick     <= {commit_first_q != '0, index_of(commit_first_q)};
+    refuse_pick     <= {refuse_first_q != '0, index_of(refuse_first_q)};
+    push_pick       <= {push_first_q != '0, index_of(push_first_q)};
+    read_pick_hot   <= read_first_q;
+    commit_pick_hot <= commit_first_q;
+    refuse_pick_hot <= refuse_first_q;
   end
 
   // STAGING SLOT RETURN
@@ -835,7 +828,8 @@ module cmx_core_sched
   // COMPRESSION ENGINES AND RECORD CAPTURE
   typedef enum logic [2:0] {W_CAPTURE, W_PAD, W_FULL, W_WRITING, W_WRITTEN} wstate_t;
 
-  wstate_t          wr_state [2];
+  wstate_t          wr_state [2];   // encoded from the one-hot flags, for the rate profile
+  logic [1:0]       wr_capture, wr_pad, wr_full, wr_writing, wr_written;   // buffer state, one-hot
   logic [8:0]       wr_word  [2];
   logic [8:0]       wr_words [2];
   logic [4:0]       wr_idx   [2];
@@ -890,6 +884,10 @@ module cmx_core_sched
     logic stall;
     logic finish;
     logic done_reach;
+    logic word_step;
+    logic word_last;   // wr_word at the last word of a granule
+    logic take_last;   // record's last word taken
+    logic to_capture;
 
     // Last record write seen. The writes still to be done are compared with 0, 1 and 2
     // a cycle ahead, so the late increment only picks one of the flags.
@@ -902,11 +900,11 @@ module cmx_core_sched
         default: done_reach = wr_left_is[e][2];
       endcase
       left_next = wr_left[e] - {2'd0, wr_done_inc[e]};
-      if (wr_state[e] == W_FULL) left_next = wr_alloc_count;
+      if (wr_full[e]) left_next = wr_alloc_count;
     end
 
     always_ff @(posedge clk) begin
-      if (wr_state[e] == W_WRITING || (wr_state[e] == W_FULL && wr_alloc_en[e])) begin
+      if (wr_writing[e] || (wr_full[e] && wr_alloc_en[e])) begin
         wr_left[e]    <= left_next;
         wr_left_is[e] <= {left_next == 4'd2, left_next == 4'd1, left_next == 4'd0};
       end
@@ -934,10 +932,12 @@ module cmx_core_sched
 
     // The storage unit shares buffer RAM 0 for map and spill words and wins it.
     assign stall           = (e == 0) && su_wbuf_we_q;
-    assign ce_rec_ready[e] = wr_state[e] == W_CAPTURE && !stall;
+    assign ce_rec_ready[e] = wr_capture[e] && !stall;
     assign order_full[e]   = order_count[e] == 3'd4;
-    assign finish          = !stall && wr_word[e][4:0] == 5'd31 &&
-                             ((wr_state[e] == W_CAPTURE && ce_rec_valid[e] && ce_rec_last[e]) || wr_state[e] == W_PAD);
+    assign word_step       = !stall && ((wr_capture[e] && ce_rec_valid[e]) || wr_pad[e]);
+    assign take_last       = !stall && wr_capture[e] && ce_rec_valid[e] && ce_rec_last[e];
+    assign finish          = word_last && (take_last || (!stall && wr_pad[e]));
+    assign to_capture      = wr_free_q[e] || hold_take[e];
 
     always_comb begin
       wbuf_we[e]    = 1'b0;
@@ -947,9 +947,9 @@ module cmx_core_sched
         wbuf_we[e]    = 1'b1;
         wbuf_waddr[e] = su_wbuf_addr_q;
         wbuf_wdata[e] = su_wbuf_data_q;
-      end else if (wr_state[e] == W_CAPTURE) begin
+      end else if (wr_capture[e]) begin
         wbuf_we[e] = ce_rec_valid[e];
-      end else if (wr_state[e] == W_PAD) begin
+      end else if (wr_pad[e]) begin
         wbuf_we[e]    = 1'b1;
         wbuf_wdata[e] = '0;
       end
@@ -959,49 +959,69 @@ module cmx_core_sched
       if (cd_start && cd_pick == 1'(e)) order_idx[e][order_tail[e]] <= cq_idx[cq_head];
     end
 
+    // The last-word test is registered a word ahead, so the word count is not
+    // compared on the way into the state.
+    always_ff @(posedge clk) begin
+      if (rst || to_capture) word_last <= 1'b0;
+      else if (word_step)    word_last <= wr_word[e][4:0] == 5'd30;
+    end
+
+    // The head of the order is copied while the buffer captures, so the finish does
+    // not enable the 32 flops of the one-hot. The copy of the finishing cycle stays.
+    always_ff @(posedge clk) begin
+      if (wr_capture[e] || wr_pad[e]) begin
+        wr_idx[e] <= order_idx[e][order_head[e]];
+        wr_hot[e] <= hit(1'b1, order_idx[e][order_head[e]]);
+      end
+    end
+
+    // BUFFER STATE
+    // Each state flag has its own next-state term, so no state is decoded from an
+    // encoding on the way into the others.
     always_ff @(posedge clk) begin
       if (rst) begin
-        wr_state[e]    <= W_CAPTURE;
+        wr_capture[e]  <= 1'b1;
+        wr_pad[e]      <= 1'b0;
+        wr_full[e]     <= 1'b0;
+        wr_writing[e]  <= 1'b0;
+        wr_written[e]  <= 1'b0;
         wr_word[e]     <= '0;
         order_head[e]  <= '0;
         order_tail[e]  <= '0;
         order_count[e] <= '0;
       end else begin
+        wr_capture[e] <= to_capture || (wr_capture[e] && !take_last);
+        wr_pad[e]     <= !to_capture && !finish && (take_last || wr_pad[e]);
+        wr_full[e]    <= !to_capture && (finish || (wr_full[e] && !wr_alloc_en[e]));
+        wr_writing[e] <= !to_capture && ((wr_full[e] && wr_alloc_en[e]) || (wr_writing[e] && !done_reach));
+        wr_written[e] <= !to_capture && ((wr_writing[e] && done_reach) || wr_written[e]);
+
+        if (to_capture)     wr_word[e] <= '0;
+        else if (word_step) wr_word[e] <= wr_word[e] + 9'd1;
+
         if (cd_start && cd_pick == 1'(e)) order_tail[e] <= order_tail[e] + 2'd1;
         order_count[e] <= order_count[e] + {2'd0, cd_start && cd_pick == 1'(e)} - {2'd0, finish};
-        if (finish) begin
-          wr_state[e]   <= W_FULL;
-          wr_idx[e]     <= order_idx[e][order_head[e]];
-          wr_hot[e]     <= hit(1'b1, order_idx[e][order_head[e]]);
-          order_head[e] <= order_head[e] + 2'd1;
-        end
-        case (wr_state[e])
-          W_CAPTURE: if (ce_rec_valid[e] && !stall) begin
-            wr_word[e] <= wr_word[e] + 9'd1;
-            if (ce_rec_last[e]) begin
-              wr_words[e] <= ce_rec_words[e];
-              if (!finish) wr_state[e] <= W_PAD;
-            end
-          end
-          W_PAD: if (!stall) wr_word[e] <= wr_word[e] + 9'd1;
-          W_FULL: if (wr_alloc_en[e]) begin
-            wr_state[e] <= W_WRITING;
-            wr_count[e] <= wr_alloc_count;
-          end
-          W_WRITING: if (done_reach) wr_state[e] <= W_WRITTEN;
-          default: ;
-        endcase
-        if (wr_free_q[e] || hold_take[e]) begin
-          wr_state[e] <= W_CAPTURE;
-          wr_word[e]  <= '0;
-        end
+        if (finish) order_head[e] <= order_head[e] + 2'd1;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take_last) wr_words[e] <= ce_rec_words[e];
+      if (wr_full[e] && wr_alloc_en[e]) wr_count[e] <= wr_alloc_count;
+    end
+
+    always_comb begin
+      if (wr_pad[e])          wr_state[e] = W_PAD;
+      else if (wr_full[e])    wr_state[e] = W_FULL;
+      else if (wr_writing[e]) wr_state[e] = W_WRITING;
+      else if (wr_written[e]) wr_state[e] = W_WRITTEN;
+      else                    wr_state[e] = W_CAPTURE;
     end
 
     // A written record moves to the hold, and the buffer takes the engine's next record
     // while the hold waits for the commit. The record counts as written only when the
     // hold takes it, so an engine has one written record uncommitted at most.
-    assign hold_take[e] = wr_state[e] == W_WRITTEN && !hold_valid[e];
+    assign hold_take[e] = wr_written[e] && !hold_valid[e];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -1056,7 +1076,7 @@ module cmx_core_sched
   for (genvar d = 0; d < 2; d++) begin : decompress
     logic [7:0] beats;
     logic [64:0] skid_out;
-    logic        all_arrived;
+    logic        all_arrived;   // every granule of the record in its bank
     logic [1:0]  status_q;
     logic [7:0]  beat_plus;
     logic [8:0]  arrived_next;
@@ -1089,7 +1109,6 @@ module cmx_core_sched
     assign rd_bank[d]  = bank_q;
     assign rd_addr[d]  = {1'(d), rd_beat[d][7:4], rd_beat[d][3:0]};
     assign rd_want[d]  = rd_active[d] && !dec_done_seen[d] && more_q && granule_here_q && rd_can_issue[d];
-    assign all_arrived = (rd_arrived[d] & rd_granules[d]) == rd_granules[d];
 
     cmx_core_skid #(.WIDTH(65)) skid (
       .clk, .rst, .flush(rd_start[d]),
@@ -1118,6 +1137,7 @@ module cmx_core_sched
         rd_active[d]       <= 1'b1;
         dec_done_seen[d]   <= 1'b0;
         rd_fetched_sent[d] <= 1'b0;
+        all_arrived        <= rd_start_count == 4'd0;
         rd_hot[d]          <= op_hot;
         rd_oslot[d]        <= rd_start_oslot;
         rd_words[d]        <= rd_start_words;
@@ -1127,6 +1147,7 @@ module cmx_core_sched
         rd_beat[d]         <= '0;
       end else if (rd_active[d]) begin
         rd_arrived[d] <= rd_arrived[d] | rd_arrive[d];
+        all_arrived   <= (arrived_next & rd_granules[d]) == rd_granules[d];
         if (rd_grant[d]) rd_beat[d] <= rd_beat[d] + 8'd1;
         if (all_arrived) rd_fetched_sent[d] <= 1'b1;
         if (dec_done[d]) begin
@@ -1152,32 +1173,22 @@ module cmx_core_sched
   end
 
   // Bank reads: the storage unit first, then the decoders, alternating when both want one bank.
-  logic bank_taken;
+  // Each bank is arbitrated from its own wants, so one bank's grant never reaches the
+  // other bank's address multiplexer.
+  logic [1:0] bank_su;            // per bank
+  logic [1:0] bank_want [2];      // per bank, per decoder
+  logic [1:0] bank_grant [2];
 
   always_comb begin
-    rd_grant = '0;
     for (int b = 0; b < 2; b++) begin
-      bank_taken = su_bank_ren && su_bank == 1'(b);
-      if (!bank_taken && rd_want[rd_priority] && rd_bank[rd_priority] == 1'(b)) begin
-        rd_grant[rd_priority] = 1'b1;
-        bank_taken = 1'b1;
-      end
-      if (!bank_taken && rd_want[!rd_priority] && rd_bank[!rd_priority] == 1'(b))
-        rd_grant[!rd_priority] = 1'b1;
+      bank_su[b] = su_bank_ren && su_bank == 1'(b);
+      for (int d = 0; d < 2; d++) bank_want[b][d] = rd_want[d] && rd_bank[d] == 1'(b);
+      bank_grant[b][0] = !bank_su[b] && bank_want[b][0] && (!rd_priority || !bank_want[b][1]);
+      bank_grant[b][1] = !bank_su[b] && bank_want[b][1] && (rd_priority || !bank_want[b][0]);
+      bank_ren[b]   = bank_su[b] || bank_want[b] != 2'b00;
+      bank_raddr[b] = bank_su[b] ? su_bank_addr : bank_grant[b][0] ? rd_addr[0] : rd_addr[1];
     end
-    for (int b = 0; b < 2; b++) begin
-      bank_ren[b]   = 1'b0;
-      bank_raddr[b] = su_bank_addr;
-      if (su_bank_ren && su_bank == 1'(b)) begin
-        bank_ren[b] = 1'b1;
-      end else if (rd_grant[0] && rd_bank[0] == 1'(b)) begin
-        bank_ren[b]   = 1'b1;
-        bank_raddr[b] = rd_addr[0];
-      end else if (rd_grant[1] && rd_bank[1] == 1'(b)) begin
-        bank_ren[b]   = 1'b1;
-        bank_raddr[b] = rd_addr[1];
-      end
-    end
+    rd_grant = bank_grant[0] | bank_grant[1];
   end
 
   always_ff @(posedge clk) begin
@@ -1410,6 +1421,15 @@ module cmx_core_sched
   // The sector is read from the table's copy into a register a cycle after the pick,
   // which keeps the copy's RAM off the bank arbitration and the map cache index.
   always_ff @(posedge clk) op_sector <= ct_sector_copy[op_idx];
+
+  // The map jobs choose their channel from a copy of the sector's low bit, because
+  // op_sector also drives the map address and the tag compares. Without the keep,
+  // synthesis merges the copy back into op_sector.
+  logic op_channel;
+
+  (* keep *)
+  always_ff @(posedge clk) op_channel <= ct_sector_copy[op_idx][0];
+
   always_ff @(posedge clk) begin
     if (su == S_LK_TAKE) begin
       old_entry <= map_entry_t'({44'd0, op_way ? mc_row1[211:0] : mc_row0[211:0]});
@@ -1451,9 +1471,16 @@ module cmx_core_sched
     if (su != S_IDLE)    settle <= 2'd3;
     else if (settle != 0) settle <= settle - 2'd1;
   end
-  // The payload RAM is read into a register. Its first use, the lookup's last step,
-  // comes at least six cycles after the pick that sets op_idx.
-  always_ff @(posedge clk) payload_op <= ct_payload[op_idx];
+  // The payload RAM is read into a register, and its operation is decoded a cycle
+  // later. Their first use, the lookup's last step, comes at least six cycles after
+  // the pick that sets op_idx.
+  logic payload_write, payload_stored;   // a write, and a write of a record
+
+  always_ff @(posedge clk) begin
+    payload_op     <= ct_payload[op_idx];
+    payload_write  <= payload_op[3:0] == OP_WRITE;
+    payload_stored <= payload_op[3:0] == OP_WRITE && !payload_op[16];
+  end
 
   always_comb begin
     oslot_available = 1'b0;
@@ -1630,8 +1657,8 @@ module cmx_core_sched
       end
       S_LK_READ: mc_rd_en = 1'b1;
       S_LK_JOB: begin
-        job_want    = channel_room[op_sector[0]];
-        job_channel = op_sector[0];
+        job_want    = channel_room[op_channel];
+        job_channel = op_channel;
         job_next    = {1'b0, map_address, 6'd8, K_MAPRD, 1'b0, MAP_BUFFER};
       end
       S_LK_WAIT: map_read_take = map_read_done;
@@ -1666,8 +1693,8 @@ module cmx_core_sched
       S_CM_CACHE: mc_wr_en[op_way] = 1'b1;
       S_CM_MAPBUF: su_wbuf_we = !map_write_busy;
       S_CM_MAPJOB: begin
-        job_want    = channel_room[op_sector[0]];
-        job_channel = op_sector[0];
+        job_want    = channel_room[op_channel];
+        job_channel = op_channel;
         job_next    = {1'b1, map_address, 6'd8, K_MAPWR, 1'b0, MAP_BUFFER};
         if (job_want && !job_held) begin
           map_write_start = 1'b1;
@@ -1675,7 +1702,7 @@ module cmx_core_sched
           su_state_val    = C_COMMIT;
           info_en         = 1'b1;
           info_val        = free_count + (old_entry.state == MAP_STORED ? 20'(old_entry.count) : 20'd0);
-          if (!payload_op[16] && payload_op[3:0] == OP_WRITE) hold_free_en[op_engine] = 1'b1;
+          if (payload_stored) hold_free_en[op_engine] = 1'b1;
         end
       end
       S_CM_FREE: begin
@@ -1822,10 +1849,10 @@ module cmx_core_sched
             op_engine <= !(hold_valid[0] && hold_idx[0] == commit_pick[4:0]);
             su_after  <= S_CM_CACHE;
             su        <= S_LK_SECTOR;
-          end else if (wr_state[0] == W_FULL || wr_state[1] == W_FULL) begin
-            op_engine <= wr_state[0] != W_FULL;
-            op_idx    <= wr_state[0] == W_FULL ? wr_idx[0] : wr_idx[1];
-            op_hot    <= wr_state[0] == W_FULL ? wr_hot[0] : wr_hot[1];
+          end else if (wr_full != 2'b00) begin
+            op_engine <= !wr_full[0];
+            op_idx    <= wr_full[0] ? wr_idx[0] : wr_idx[1];
+            op_hot    <= wr_full[0] ? wr_hot[0] : wr_hot[1];
             su        <= S_AL_PICK;
           end else if (fill_need) begin
             stk       <= fill_stack;
@@ -1867,7 +1894,7 @@ module cmx_core_sched
           end
         end
         S_LK_TAKE: su <= su_after;
-        S_LK_JOB:  if (channel_open[op_sector[0]]) su <= S_LK_WAIT;
+        S_LK_JOB:  if (channel_open[op_channel]) su <= S_LK_WAIT;
         S_LK_WAIT: if (map_read_done) begin
           beat <= '0;
           su   <= S_LK_BEAT;
@@ -1901,7 +1928,7 @@ module cmx_core_sched
           map_word <= map_word + 3'd1;
           if (map_word == 3'd7) su <= S_CM_MAPJOB;
         end
-        S_CM_MAPJOB: if (channel_open[op_sector[0]]) begin
+        S_CM_MAPJOB: if (channel_open[op_channel]) begin
           map_write_hot <= op_hot;
           k  <= '0;
           su <= S_CM_PICK;
@@ -2110,8 +2137,8 @@ module cmx_core_sched
     for (int g = 0; g < MAX_GRANULES; g++)
       if (4'(g) < hold_count[op_engine]) new_granules[20*g +: 20] = hold_ptr[op_engine][g];
     commit_entry = '0;
-    if (payload_op[3:0] == OP_WRITE) begin
-      if (payload_op[16]) begin
+    if (payload_write) begin
+      if (!payload_stored) begin
         commit_entry.state = MAP_ZERO;
       end else begin
         commit_entry.state    = MAP_STORED;
