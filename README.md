@@ -66,6 +66,7 @@ The `make ci` tally below is from commit 291e6b5; the commits after it change do
 | Map initialization at full size | 8.33 ms from the core reset to map ready, the map written 1.0% slower than the controller's burst rate | `runs/map-init.md` |
 | Compression engine alone at 120 MHz | all six runs on commit c7ba3a5: 140.9, 148.7, 146.5 and 150.4 MHz with the static placer, 141.1 and 148.2 MHz with HeAP | `runs/compress-ooc.md`, run M |
 | Decompression engine alone at 120 MHz | 128.1 to 136.3 MHz on four seeds | `runs/decompress-ooc.md` |
+| Core alone at 120 MHz, engines replaced by register stubs | 127.1, 126.4, 129.1 and 125.7 MHz on seeds 1 to 4 of commit 600f529 | `runs/core-ooc.md`, run EE |
 | SDRAM controller alone at 180 MHz | 180.1 to 200.3 MHz on four seeds with the calibrated read capture | `runs/sdram-calibration.md` |
 | Link alone at 200 MHz | receive 237.8 to 249.5 MHz, transmit 208.2 to 231.7 MHz, four seeds each, on commit 66c2a74 | `runs/link-ooc.md`, run K |
 | Every clock crossing listed, synchronized and bounded in the routed delays | `make cdc-check` passed on the routed seed 4 of commit 604ce95, which meets every clock: 724 paths, 20 clock pairs agree with nextpnr's report, tightest bounded crossing the completion queue at 3.72 ns against 6.67 ns | `runs/pnr-routed.md` |
@@ -83,17 +84,16 @@ The known issues below are every missed target, failing test and unbuilt part, e
 
 1. **Clocks of the whole image.** The image places and routes with the committed flow (static placer, no regions) since the compression engines take the comparators' valid step in logic (`runs/engine-legalisation.md`). The routed seed 1 of commit 5e5b4f1 reaches core 67.10 of 90, mem 101.14 of 133.33, rx 110.61 of 150 and tx 137.25 of 150 MHz, with mgmt, ref and hold met; seeds 2 to 4 were placed but not routed (`runs/pnr-routed.md`). Each limiting path crosses between units: a compression engine's record port into the scheduler (14.9 ns), channel A's write data from a record buffer block RAM to its pads (9.9 ns), the command queue's fill test inside the deframer's take (9.0 ns) and the Gray decode of the credit counts before the grant (7.3 ns). Commit 410e624 put a register slice on each engine's record port, the extra stage on channel A, a registered room flag in the crossing FIFO and registered credit counts. Routed, its four seeds reach core 79.54 to 88.01, mem 98.16 to 101.07, rx 116.74 to 128.73 and tx 123.58 to 130.24 MHz, hold met on each. The core misses by 2% on its best seed, limited by the compression engine's run test and lowest-index choice, which the dense placement spreads; mem is limited by each controller's read return into the core's dispatch, tx by the output slot block RAMs read without an output register, and rx inside link receive. Its spread rate case fell to 320.0 MB/s, so commit 291e6b5 takes channel A's stage out again and the mem path to channel A's pads is open once more. The floorplan did not help at 86% of the logic cells: HeAP with the specification's regions did not end its second iteration in 45 minutes, nor with every region three tiles larger, and with regions for the two compression engines alone it stopped with a utilisation error. Placer, floorplan, synthesis and engine structure have each been tried, so the target stands missed with these figures and causes.
 2. **Rate margin.** The spread case, in which 96% of lookups miss the map cache, clears 320 MB/s by only 0.2% on commit 291e6b5 (`runs/rates.md`, run H), and commit 410e624, with one more mem cycle on channel A's accesses, missed it at 320.0 MB/s (run G). The limit is a map lookup that misses the cache, which holds the storage unit for its whole read while allocations queue behind it. The record buffers pass each written record to a hold register for its commit (commit 80586c8). The worst read latency of the random case is 157 to 176 µs in runs F to H, against 79 µs on seed 2 of run E2, and the cause was not looked into. The hold register is not in the pipeline model (`doc/models.rst`), and no fresh review has read it.
-3. **Core clock alone.** The core without engines reaches 108.9 to 111.7 MHz out of context on four seeds on commit 291e6b5 (`runs/core-ooc.md`, run CC), and 104.4 to 116.9 MHz with the hold registers alone (`runs/rates.md`, run E), above its 90 MHz clock, but no seed reaches the 120 MHz aimed for a unit timed alone. Staging the storage unit took it from 92.2 to 96.9 MHz to 109.1 to 122.3 MHz (`runs/core-ooc.md`, run BB), and the hold registers cost a few MHz on the decoders' bank arbitration and the stack pick. Each limiting path is 70% to 80% routing; the map cache and bank RAM outputs have no output register.
-4. **Size.** On commit 5e5b4f1 the image is 72,138 LUT cells (86%) and 48,633 flip-flops (58%) after packing, or 68,608 LUTs counting each carry cell as two, against the plan's 52,000 to 58,000 and the requirements' estimate of 42,000 (`runs/pnr-routed.md`). Each compression engine is about 21,300 LUTs and 16,200 flip-flops, of which 2,048 LUT4s carry the comparators' valid step. The deduplication unit, at about 8,000 LUTs and 20 block RAMs, would bring the logic cells to about 96%, so that release needs a smaller image first.
-5. **Unit budgets.** Each compression engine is about 21,300 LUTs against 20,000, each decompression engine 3,582 and 3,663 LUTs against 3,000, and the link 4,271 LUTs against 4,000, in the synthesis of commit 5e5b4f1. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
-6. **Crossing check on a closed image.** `make cdc-check` passed on the routed seed 1 of commit 5e5b4f1 (`runs/pnr-routed.md`), but that image misses timing, and commits 410e624 and 291e6b5 change the write side of the crossing FIFO and the credit counts after it.
-7. **Flash loader after a mgmt reset.** `make test-top-loader-reset` fails and is a listed known miss. A mgmt reset clears the loader's pending flag and restarts the synchronizer of the sequencer's busy level, so FLASH_STATUS reads idle for up to four mgmt cycles while a command still runs, and a FLASH_DATA write queued behind the CONTROL write replaced word 0 of a page program. Host software must send no flash register request until 1 µs after the REG_RESP of a CONTROL write that starts a mgmt reset.
-8. **Storage-reset drain.** The specification records the command queue's write count when a storage reset ends and ends only the commands queued before it with RESET. The RTL drains until the queue is empty. The host cannot tell the two apart, and a flood of READs ended the drain after 6 RESET completions (`meet_reset_flood`), but a host that kept the queue from emptying would hold off the map rewrite.
-9. **Restart seen twice.** After an all reset the host sees two restarts under the Link note's rules: the started flag while the expander's TS carry epoch 0, then the drawn epoch. Both come before the link is up, so nothing is lost, but the Link note says a restart is handled once, and the bench counts the two as one.
-10. **Review findings of the staged pipeline.** F7, F12 and F17 of the design review are open, and several of its tests are planned, not written (`doc/design_review.rst`). The case `format_error_first_word` passes on a copy whose READ finishes before its record arrives, so that rule has no failing case yet. The pipeline model runs three commands, on two entries and two sectors or on three entries and one sector; larger sizes did not finish in five minutes (`runs/models.md`).
-11. **Weaknesses found by reasoning.** `cmx_snapshot`, which carries the free-granule count to mgmt, could hand over one value from before an all reset if the core clock stops. Images synthesized before commit 6478053 lose the ninth granule pointer of a map entry filled on a cache miss, a fault that Verilator hides, so netlist runs made from them do not speak for that path. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part at the next edge, inside its new power-up wait; the part is initialized again after it, and both testbenches allow it (`runs/pnr-routed.md`).
-12. **Netlist smoke test on the current RTL.** The passing netlist run is of commit d25d23a (`runs/netlist-smoke.md`); commit 410e624 changes the RTL after it and was not simulated as a netlist. The run has no delays, starts from zero values and leaves out the testbench's port checks.
-13. **Compression ratio of the corpus.** The mean is 5.43 granules a sector against the break-even of 3.625, so the store fills at about 67% of host space on this corpus (text 1.28:1, tables 2.02:1, random stored raw at 9 granules). The corpus is synthetic, so the figure is indicative. A minimum match length of 2 was not measured.
-14. **Assumed figures.** The interface budgets rest on board, part and device figures marked assumed in `runs/io-budgets.md`; no tool here times the pad paths, and each must be replaced by a datasheet or measured value.
-15. **Flash dual boot.** The layout (update image at 0, golden image and jump command in the upper half) follows the ECP5 dual-boot rules as read from public tool sources, not from the vendor's guide, and was not tried on hardware.
-16. **Later releases.** Deduplication and the growth of the map cache and fingerprint table are not started. A core synthesized with 845 map-cache sets takes the same 47 EBRs as with 768 (`runs/map-cache-growth.md`); the growth synthesis of the whole image has not been run.
+3. **Size.** On commit 5e5b4f1 the image is 72,138 LUT cells (86%) and 48,633 flip-flops (58%) after packing, or 68,608 LUTs counting each carry cell as two, against the plan's 52,000 to 58,000 and the requirements' estimate of 42,000 (`runs/pnr-routed.md`). Each compression engine is about 21,300 LUTs and 16,200 flip-flops, of which 2,048 LUT4s carry the comparators' valid step. The deduplication unit, at about 8,000 LUTs and 20 block RAMs, would bring the logic cells to about 96%, so that release needs a smaller image first.
+4. **Unit budgets.** Each compression engine is about 21,300 LUTs against 20,000, each decompression engine 3,582 and 3,663 LUTs against 3,000, and the link 4,271 LUTs against 4,000, in the synthesis of commit 5e5b4f1. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
+5. **Crossing check on a closed image.** `make cdc-check` passed on the routed seed 1 of commit 5e5b4f1 (`runs/pnr-routed.md`), but that image misses timing, and commits 410e624 and 291e6b5 change the write side of the crossing FIFO and the credit counts after it.
+6. **Flash loader after a mgmt reset.** `make test-top-loader-reset` fails and is a listed known miss. A mgmt reset clears the loader's pending flag and restarts the synchronizer of the sequencer's busy level, so FLASH_STATUS reads idle for up to four mgmt cycles while a command still runs, and a FLASH_DATA write queued behind the CONTROL write replaced word 0 of a page program. Host software must send no flash register request until 1 µs after the REG_RESP of a CONTROL write that starts a mgmt reset.
+7. **Storage-reset drain.** The specification records the command queue's write count when a storage reset ends and ends only the commands queued before it with RESET. The RTL drains until the queue is empty. The host cannot tell the two apart, and a flood of READs ended the drain after 6 RESET completions (`meet_reset_flood`), but a host that kept the queue from emptying would hold off the map rewrite.
+8. **Restart seen twice.** After an all reset the host sees two restarts under the Link note's rules: the started flag while the expander's TS carry epoch 0, then the drawn epoch. Both come before the link is up, so nothing is lost, but the Link note says a restart is handled once, and the bench counts the two as one.
+9. **Review findings of the staged pipeline.** F7, F12 and F17 of the design review are open, and several of its tests are planned, not written (`doc/design_review.rst`). The case `format_error_first_word` passes on a copy whose READ finishes before its record arrives, so that rule has no failing case yet. The pipeline model runs three commands, on two entries and two sectors or on three entries and one sector; larger sizes did not finish in five minutes (`runs/models.md`).
+10. **Weaknesses found by reasoning.** `cmx_snapshot`, which carries the free-granule count to mgmt, could hand over one value from before an all reset if the core clock stops. Images synthesized before commit 6478053 lose the ninth granule pointer of a map entry filled on a cache miss, a fault that Verilator hides, so netlist runs made from them do not speak for that path. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part at the next edge, inside its new power-up wait; the part is initialized again after it, and both testbenches allow it (`runs/pnr-routed.md`).
+11. **Netlist smoke test on the current RTL.** The passing netlist run is of commit d25d23a (`runs/netlist-smoke.md`); commit 410e624 changes the RTL after it and was not simulated as a netlist. The run has no delays, starts from zero values and leaves out the testbench's port checks.
+12. **Compression ratio of the corpus.** The mean is 5.43 granules a sector against the break-even of 3.625, so the store fills at about 67% of host space on this corpus (text 1.28:1, tables 2.02:1, random stored raw at 9 granules). The corpus is synthetic, so the figure is indicative. A minimum match length of 2 was not measured.
+13. **Assumed figures.** The interface budgets rest on board, part and device figures marked assumed in `runs/io-budgets.md`; no tool here times the pad paths, and each must be replaced by a datasheet or measured value.
+14. **Flash dual boot.** The layout (update image at 0, golden image and jump command in the upper half) follows the ECP5 dual-boot rules as read from public tool sources, not from the vendor's guide, and was not tried on hardware.
+15. **Later releases.** Deduplication and the growth of the map cache and fingerprint table are not started. A core synthesized with 845 map-cache sets takes the same 47 EBRs as with 768 (`runs/map-cache-growth.md`); the growth synthesis of the whole image has not been run.

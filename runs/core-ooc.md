@@ -1,6 +1,6 @@
 # Core out of context
 
-The core was synthesized alone with `synth_ecp5 -nowidelut -abc9` and placed and routed alone with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static`, seed 1 unless noted. The engines are replaced by the register stubs of `tb/core/ooc_engines.sv`, so the paths that end at an engine port are timed but the engines are not. The make target `core-ooc` repeats the run on the current RTL (`CORE_SEED` picks the seed). Each domain is asked for about a third over its clock: core 120 MHz, mem 178 MHz, rx and tx 200 MHz. The engines' own out-of-context runs are in their records.
+The core was synthesized alone with `synth_ecp5 -nowidelut -abc9` and placed and routed alone with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static`, seed 1 unless noted. The engines are replaced by the register stubs of `tb/core/ooc_engines.sv`, so the paths that end at an engine port are timed but the engines are not. The make target `core-ooc` repeats the run on the current RTL (`CORE_SEED` picks the seed) and, from run EE on, writes the routed design beside the report. Each domain is asked for about a third over its clock: core 120 MHz, mem 178 MHz, rx and tx 200 MHz. The engines' own out-of-context runs are in their records.
 
 ## Results
 
@@ -93,6 +93,10 @@ The core was synthesized alone with `synth_ecp5 -nowidelut -abc9` and placed and
 | DD | the same netlist, seed 2 | 123.4 | 177.8 | 195.9 | 192.9 | 9,622 | 6,705 |
 | DD | the same netlist, seed 3 | 118.7 | 186.7 | 202.6 | 182.0 | 9,622 | 6,705 |
 | DD | the same netlist, seed 4 | 114.8 | 185.3 | 161.5 | 196.6 | 9,622 | 6,705 |
+| EE | commit 600f529: one-hot record buffer state, carry chains in the first pick register, banks arbitrated apart, seed 1 | 127.1 | 191.9 | 196.2 | 182.4 | 9,469 | 6,720 |
+| EE | the same netlist, seed 2 | 126.4 | 197.2 | 192.7 | 203.7 | 9,469 | 6,720 |
+| EE | the same netlist, seed 3 | 129.1 | 182.5 | 196.2 | 196.0 | 9,469 | 6,720 |
+| EE | the same netlist, seed 4 | 125.7 | 189.4 | 208.6 | 194.3 | 9,469 | 6,720 |
 
 Frequencies are in MHz after routing. LUT4 and FF counts are from Yosys before packing, and blank cells were not kept. Every run uses 47 of the 208 DP16KD blocks (26 of them the map cache, 13 a way in the 1024x18 shape) and 2 MULT18X18D for the set index. In run A the rx, tx and mem clocks were misnamed in the constraint script and were timed at the default 12 MHz, so its figures for them are from the unconstrained placement.
 
@@ -226,12 +230,70 @@ From run Q to run V a stack fill takes 17 cycles more, and the idle reads and ba
 
 Run DD is `make core-ooc` on seeds 1 to 4 from a clean worktree of commit 8556593, with the machine shared with four whole-image runs. The core domain gains 3 to 13 MHz over run CC and meets 120 MHz on seed 2 only. Its limits are the record capture's word count into its state (`wr_word` to `wr_state`, 8.68 and 8.71 ns on seeds 1 and 4), the read pick (8.11 ns, seed 2) and a decoder's bank read address (8.43 ns, seed 3).
 
+## Run EE
+
+Run EE is `make core-ooc` on seeds 1 to 4 from the worktree of commit 600f529, and every seed meets 120 MHz. Before it we repeated run DD twice on commit 8bf78dc, whose core RTL is that of 8556593, and got the figures of run DD again on every clock and seed. The second repeat wrote the routed designs, and `flow/endpoints.py` with the core period set to 7.6 ns listed every path within 0.73 ns of the target, not only the worst path of each seed. Besides the three limits of run DD it showed these:
+
+| Path | Worst | Seeds over 7.6 ns |
+|---|---|---|
+| `wr_word` and the buffer state into `wr_state` | 8.71 ns | 1, 3, 4 |
+| the read, commit, refusal and completion picks | 8.42 ns | all |
+| the decoders' wants through both banks' grants into a bank address | 8.43 ns | 1, 3, 4 |
+| `op_sector[0]` through the channel room and `map_write_start` into `hold_free_q` | 8.25 ns | 3 |
+| a decoder's arrival bits through the all-arrived test into `oslot_unreserve_q` and `ev_fetched` | 7.99 ns | 1, 3, 4 |
+| `payload_op` through the operation decode into `new_entry` | 7.88 ns | 3, 4 |
+| the storage unit's state into its next state, `su_return` and `stk` | 8.11 ns | 1, 2, 3 |
+| the map cache RAM through the way choice into its first registers | 8.09 ns | 1, 3, 4 |
+| the storage unit's state into the stack registers' enables | 7.87 ns | 2, 4 |
+| the storage unit's state through the job handshake into `inflight` | 7.79 ns | 3 |
+
+Run EE takes the first six off, with no cycle more on any operation:
+
+- The record buffer state is five one-hot flags, each with its own next-state term, and the last-word test is a register (`word_last`) set a word ahead. The order head is copied into `wr_idx` and `wr_hot` in every capture cycle, so the finish no longer enables 37 flip-flops. `wr_state` stays as a decode of the flags for the rate profile.
+- Each pick's carry chain moved into the first of its two registers, which now holds the lowest ready entry as a one-hot (`read_first_q` and the others). The second register only encodes its index. A pick still shows the table as it was two cycles before.
+- Each read bank is arbitrated from its own wants. Before, decoder 1's grant on bank 0 reached the address multiplexer of bank 1 through `rd_grant`. A bank that nobody reads now takes decoder 1's address instead of the storage unit's. Its read enable is low, so its output does not change.
+- The map jobs take their channel from `op_channel`, a kept copy of the sector's low bit.
+- The payload operation is decoded into two flags a cycle after `payload_op` is read, still at least five cycles before its first use.
+- Each decoder registers its all-arrived test with its arrival bits.
+
+The last four paths are left. The map cache RAM has no output register and its output takes 4.26 ns, so its paths cannot be shortened without a cycle more on each lookup.
+
+```
+Info:   clk-to-q  4.26  4.26 Source sched.map_cache.way1.0.2.DOB15
+Info:    routing  0.94  5.20 Net sched.mc_row1[51] (75,70) -> (72,71)
+Info:    routing  1.56  6.94 Net sched.old_entry_TRELLIS_FF_Q_3_DI[1] (72,71) -> (55,59)
+Info:      setup  0.00  7.95 Source sched.granule_queue_TRELLIS_FF_Q_160_DI_LUT4_C_Z_TRELLIS_FF_DI.DI
+Info: 4.80 ns logic, 3.15 ns routing
+```
+
+| Seed | Core, run DD | Core, run EE | Worst path of run EE |
+|---|---|---|---|
+| 1 | 115.2 MHz | 127.1 MHz | storage unit state into its next state, 7.87 ns |
+| 2 | 123.4 MHz | 126.4 MHz | map cache RAM into `granule_queue`, 7.91 ns |
+| 3 | 118.7 MHz | 129.1 MHz | map cache RAM into `granule_queue`, 7.74 ns |
+| 4 | 114.8 MHz | 125.7 MHz | map cache RAM through the way choice into `granule_queue`, 7.95 ns |
+
+At 7.6 ns the listing of run EE holds one or two endpoints on seeds 1, 3 and 4, and 16 on seed 2. Of the 16, 15 end in the first pick registers (`commit_first_q` and `refuse_first_q`, up to 7.90 ns), where the carry chain now sits behind the readiness decode.
+
+The change keeps the core cycle for cycle at its ports. The RTL of 8bf78dc and of 600f529 gave the same output in the two core testbenches:
+
+| Check | 8bf78dc | 600f529 |
+|---|---|---|
+| `make lint-core` | passed | passed |
+| `make test-core` | PASS, 16 cases, 2,185,260 core cycles, idle reads 452, 356, 415 and 385 cycles | the same |
+| `make test-core-engines` | PASS, 16 cases, 1,872,548 core cycles, idle reads 330, 360, 405 and 381 cycles | the same |
+| `make test-core-fault` | 6 of 6 planted faults caught | 6 of 6, the same messages |
+
+The planted fault `update-order` was first not applied on the new RTL, because its edit named the old register, and its check that the copy differs stopped the target. The edit now names `push_first_q`. The figures of run EE were first taken from the working tree, and placing the commit again gave the same figures on every clock and seed.
+
+Not run: the top-level testbenches, the rate runs and `make rates-profile`, whose `wr_state` is now a decode and was only checked to build as a public variable under Verilator. The whole image was not placed, and the engines and the hold paths were not timed here.
+
 ## Open
 
-The core domain reaches 109.1 to 122.3 MHz out of context on four seeds in run BB, the committed RTL, against 92.2 to 96.9 MHz in run O. One seed of four passes 120 MHz, so the aim of three seeds of four is not met. Runs X, Z, AA and BB put their seeds between 108.7 and 122.3 MHz, each seed failing on a path of its own: the picks' lowest-set-bit carry chains and their index, the stack choice in rotation, the storage unit's state and loop count into the record buffers' state, a record buffer's last-word test, a decoder's finish into the output slot flags or the bank arbitration, the map cache and bank RAMs, whose outputs take 4.1 to 4.3 ns, into their first registers, and the completion stage's chain fields. Each path is two thirds to four fifths routing. Runs Q to BB each removed the worst paths of the run before by a register, a decode moved behind a register or an own counter, and the gain per run has shrunk to a few MHz, with the seed deciding which path comes out worst. The next steps would be the RAMs' output registers, which add a cycle to every lookup and bank read, and placement of the core in a region of its own.
+The core domain reaches 125.7 to 129.1 MHz out of context on four seeds in run EE, so the aim of 120 MHz on three seeds of four is met, with 0.38 to 0.59 ns of slack. Run BB had reached 109.1 to 122.3 MHz and run O 92.2 to 96.9 MHz. Runs Q to EE each removed the worst paths of the run before by a register, a decode moved behind a register, an own counter or a copy, and each of those paths was two thirds to four fifths routing. The worst paths left are the map cache RAM into its first registers and the storage unit's encoded state into its next state and the stack registers. The first would need the RAM's output register, which adds a cycle to every lookup, and the second a one-hot or partly decoded state.
 
 The mem path that limits runs F to H is inside `cmx_async_fifo`: the synchronized read pointer goes through the Gray-to-binary chain, a subtraction and a compare into the write enable of the distributed RAM, 8.15 ns in run F, 8.58 ns in run H seed 1 (116.6 MHz, below the 133.33 MHz mem clock) 7.67 ns in run I seed 1 (130.4 MHz) and 8.21 ns in run J seed 1 (121.8 MHz). The dispatcher only adds the OR of its pending flags. Registering the full flag in the common block would remove it, and that change is not ours to make. Since the crossing FIFOs register the decoded far pointer, the mem clock reaches 172 to 195 MHz in runs J2 to P, well above its 133.33 MHz, though two seeds of run L and one of run N fall short of the 178 MHz asked for here.
 
 The rx path runs from `cmd_ready` out to a port and back through `cmd_valid` to the queue's write enable. Out of context the two ports are joined, so this path does not exist in the design.
 
-The engines are not timed here, the routed delays of the crossings are not checked against their bounds, runs H to J were placed on two seeds, runs J2 to P on three and runs O and Q to BB on four. `make core-ooc` fails on the current RTL, as nextpnr does without an allow-fail option. In runs Q to BB the tx clock ranged from 150.2 to 230.8 MHz against the 200 MHz asked for, and the rx clock from 160.0 to 201.0 MHz. Both stay above their 150 MHz clock, and their paths were not studied.
+The engines are not timed here, the routed delays of the crossings are not checked against their bounds, runs H to J were placed on two seeds, runs J2 to P on three and runs O and Q to EE on four. `make core-ooc` fails on the current RTL, as nextpnr does without an allow-fail option, because on every seed of run EE the rx or tx clock misses the 200 MHz asked for here. In runs Q to EE the tx clock ranged from 150.2 to 230.8 MHz against the 200 MHz asked for, and the rx clock from 160.0 to 208.6 MHz. Both stay above their 150 MHz clock, and their paths were not studied.
