@@ -275,7 +275,7 @@ Info: 4.80 ns logic, 3.15 ns routing
 
 At 7.6 ns the listing of run EE holds one or two endpoints on seeds 1, 3 and 4, and 16 on seed 2. Of the 16, 15 end in the first pick registers (`commit_first_q` and `refuse_first_q`, up to 7.90 ns), where the carry chain now sits behind the readiness decode.
 
-The change keeps the core cycle for cycle at its ports. The RTL of 8bf78dc and of 600f529 gave the same output in the two core testbenches:
+The change keeps the core cycle for cycle at its ports. The RTL of 8bf78dc and of 600f529 gave the same output in the two core testbenches and in three top-level cases:
 
 | Check | 8bf78dc | 600f529 |
 |---|---|---|
@@ -283,10 +283,11 @@ The change keeps the core cycle for cycle at its ports. The RTL of 8bf78dc and o
 | `make test-core` | PASS, 16 cases, 2,185,260 core cycles, idle reads 452, 356, 415 and 385 cycles | the same |
 | `make test-core-engines` | PASS, 16 cases, 1,872,548 core cycles, idle reads 330, 360, 405 and 381 cycles | the same |
 | `make test-core-fault` | 6 of 6 planted faults caught | 6 of 6, the same messages |
+| `make test-top test-top-errors test-top-resets` | all three passed, idle reads 5.594, 6.535 and 6.281 µs in `basic` | the same output line for line |
 
 The planted fault `update-order` was first not applied on the new RTL, because its edit named the old register, and its check that the copy differs stopped the target. The edit now names `push_first_q`. The figures of run EE were first taken from the working tree, and placing the commit again gave the same figures on every clock and seed.
 
-Not run: the top-level testbenches, the rate runs and `make rates-profile`, whose `wr_state` is now a decode and was only checked to build as a public variable under Verilator. The whole image was not placed, and the engines and the hold paths were not timed here.
+Not run: the other top-level cases, the rate runs and `make rates-profile`, whose `wr_state` is now a decode and was only checked to build as a public variable under Verilator. The whole image was not placed, and the engines and the hold paths were not timed here.
 
 ## Open
 
