@@ -48,7 +48,8 @@ $(CORE_OOC)/clocks.py:
 core-ooc: $(CORE_OOC)/core.json $(CORE_OOC)/clocks.py
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed $(CORE_SEED) \
 	  --json $(CORE_OOC)/core.json --pre-pack $(CORE_OOC)/clocks.py \
-	  --report $(CORE_OOC)/report-$(CORE_SEED).json -l $(CORE_OOC)/pnr-$(CORE_SEED).log
+	  --report $(CORE_OOC)/report-$(CORE_SEED).json --write $(CORE_OOC)/routed-$(CORE_SEED).json \
+	  -l $(CORE_OOC)/pnr-$(CORE_SEED).log
 
 SYNTH_TARGETS += synth-core
 FULL_TARGETS += core-ooc
@@ -74,7 +75,7 @@ CORE_FAULTS := granule-reuse hazard-skip read-early update-order short-settle po
 CORE_FAULT_EDIT_granule-reuse := s/stk_high\[s\] + 19'd4/stk_high[s] + 19'd0/
 CORE_FAULT_EDIT_hazard-skip   := s/C_READY \&\& (!ct_ahead_valid\[i\] || ahead_commit\[i\]);/C_READY;/
 CORE_FAULT_EDIT_read-early    := s/C_RWAIT \&\& (!ct_ahead_valid\[i\] || ahead_read\[i\]);/C_RWAIT;/
-CORE_FAULT_EDIT_update-order  := s/push_ready_q   <= push_ready_vec;/push_ready_q   <= done_vec;/
+CORE_FAULT_EDIT_update-order  := s/push_first_q   <= lowest_hot(push_ready_vec);/push_first_q   <= lowest_hot(done_vec);/
 CORE_FAULT_EDIT_short-settle  := s/settle <= 2'd3;/settle <= 2'd1;/
 CORE_FAULT_EDIT_pop-at-intake := s/ \&\& !pop_decide \&\& !pop_pending \&\& !rst;/ \&\& !rst;/
 CORE_FAULT_EDIT_drain-unbounded := s/ \&\& !drain_stop;/;/; s/ \&\& drain_left == '0) phase <= P_INIT;/ \&\& !queue_valid) phase <= P_INIT;/
