@@ -32,3 +32,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/mgmt/cmx_event_counter.sv" -match "*src_
 // Crossing pointers and reset synchronizers clear asynchronously on the all reset, and
 // every other register clears synchronously.
 lint_off -rule SYNCASYNCNET -file "*" -match "*rst_*_all*"
+
+// SIMULATION VIEWS
+// The rate profile reads the record buffers' encoded state, which the RTL itself does not use.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/core/cmx_core_sched.sv" -match "*'wr_state'*"
