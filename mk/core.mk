@@ -70,13 +70,18 @@ test-core-engines: $(CORE_TB_ENGINES)
 TEST_TARGETS += test-core-engines
 
 # PLANTED FAULTS: each copy of the scheduler must make the testbench fail.
-CORE_FAULTS := granule-reuse hazard-skip read-early update-order short-settle pop-at-intake
+CORE_FAULTS := granule-reuse hazard-skip read-early update-order short-settle pop-at-intake \
+  intake-cleared shared-status room-at-14 finish-before-fetch
 CORE_FAULT_EDIT_granule-reuse := s/stk_high\[s\] + 19'd4/stk_high[s] + 19'd0/
 CORE_FAULT_EDIT_hazard-skip   := s/C_READY \&\& (!ct_ahead_valid\[i\] || ahead_commit\[i\]);/C_READY;/
 CORE_FAULT_EDIT_read-early    := s/C_RWAIT \&\& (!ct_ahead_valid\[i\] || ahead_read\[i\]);/C_RWAIT;/
 CORE_FAULT_EDIT_update-order  := s/push_ready_q   <= push_ready_vec;/push_ready_q   <= done_vec;/
 CORE_FAULT_EDIT_short-settle  := s/settle <= 2'd3;/settle <= 2'd1;/
 CORE_FAULT_EDIT_pop-at-intake := s/ \&\& !pop_decide \&\& !pop_pending \&\& !rst;/ \&\& !rst;/
+CORE_FAULT_EDIT_intake-cleared := s/end else if (queue_ready) begin/end else if (rst) begin cmd_valid <= 1'b0; end else if (queue_ready) begin/
+CORE_FAULT_EDIT_shared-status := s/\& ev_status\[f\]);/\& (({4{ev_finish[0] != 0}} \& ev_status[0]) | ({4{ev_finish[1] != 0}} \& ev_status[1]) | ({4{ev_finish[2] != 0}} \& ev_status[2]) | ({4{ev_finish[3] != 0}} \& ev_status[3])));/
+CORE_FAULT_EDIT_room-at-14 := s/inflight\[c\] < 5'd15;/inflight[c] < 5'd14;/
+CORE_FAULT_EDIT_finish-before-fetch := s/ \&\& (all_arrived || rd_fetched_sent\[d\]);/;/
 
 $(CORE_BUILD)/fault-%/Vtb_core_top: $(CORE_RTL) $(CORE_STANDINS) tb/core/tb_core_top.sv tb/core/tb_core.cpp $(MODEL_LIB)
 	@mkdir -p $(CORE_BUILD)/fault-$*

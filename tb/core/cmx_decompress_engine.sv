@@ -40,8 +40,15 @@ module cmx_decompress_engine (
           record[word]        = in_data[31:0];
           record[word + 9'd1] = in_data[63:32];
           word <= word + 9'd2;
+          // A wrong format version ends the stand-in at its first beat, the earliest stop the
+          // specification allows a decoder, so the scheduler's wait for the rest of the record
+          // is exercised. The real engine finishes only after its last beat.
+          if (word == 9'd0 && in_data[7:0] != 8'h01) begin
+            status <= 2'd2;
+            word   <= '0;
+            state  <= FINISH;
           // The model is called only once the whole record is here, so the two instances never interleave.
-          if (in_last) begin
+          end else if (in_last) begin
             for (int i = 0; i < 260; i++) tb_decompress_put(i, record[i]);
             status_run = tb_decompress_run(int'(word) + 2);
             status <= 2'(status_run);

@@ -1,4 +1,5 @@
 // Core testbench: host ports driven directly, ideal SDRAM responders, reference model scoreboard.
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -119,6 +120,13 @@ static unsigned granules_of(const Sector& s) {
   return cmx::granules_for(cmx::compress(reinterpret_cast<const uint8_t*>(s.data())).size());
 }
 
+// The stand-in engines talk to the testbench through DPI, the real ones do not.
+#if __has_include("Vtb_core_top__Dpi.h")
+static const bool stand_in_engines = true;
+#else
+static const bool stand_in_engines = false;
+#endif
+
 // SIMULATION STATE
 static Vtb_core_top* top;
 static uint64_t now_ps = 0;
@@ -149,10 +157,20 @@ struct Command {
   bool no_space_allowed = false;
   bool not_ready_allowed = false;
   bool crc_expected = false;
+  bool crc_allowed = false;
+  bool expect_given = false;      // READ expectation set by the case, not from the shadow
+  int label = 0;                  // nonzero: status and completion order logged for the case
+  std::vector<std::pair<unsigned, uint32_t>> fetch;   // granules that must be read before it finishes
   uint64_t pushed_ps = 0;
   bool had_previous = false;
   Sector previous;
 };
+
+struct Finish {
+  int status;
+  unsigned order;
+};
+static std::map<int, Finish> finished;              // by label
 
 static std::deque<Command> host_queue;
 static std::map<int, Command> outstanding;          // by tag
@@ -206,6 +224,10 @@ static Channel channels[2];
 static cmx::AllocationChecker allocation_checker;
 static unsigned stack_spills = 0, stack_fills = 0;
 static int slow_channel = -1;   // a channel whose requests start 3,000 cycles late
+static std::map<std::pair<unsigned, uint32_t>, uint64_t> read_served_ps;   // last word of each read request
+// One read of this granule gets word 5 damaged on its way out, the stored word is kept.
+static bool fetch_fault_armed = false;
+static std::pair<unsigned, uint32_t> fetch_fault;
 static uint64_t allocations = 0;
 
 static void issue(Command c) { host_queue.push_back(c); }
@@ -255,7 +277,7 @@ static void rx_drive() {
         shadow[rx_cmd.sector] = rx_cmd.data;
       } else if (rx_cmd.op == OP_TRIM) {
         shadow.erase(rx_cmd.sector);
-      } else if (rx_cmd.op == OP_READ) {
+      } else if (rx_cmd.op == OP_READ && !rx_cmd.expect_given) {
         rx_cmd.expect_data = rx_cmd.had_previous;
         if (rx_cmd.had_previous) rx_cmd.expect = rx_cmd.previous;
       }
@@ -283,13 +305,19 @@ static void finish_command(const Command& c, int status, uint32_t info, bool dat
   status_count[status]++;
   completed++;
   last_completion_ps = now_ps;
+  if (c.label) finished[c.label] = Finish{status, completed};
+  for (auto& g : c.fetch) {
+    auto served = read_served_ps.find(g);
+    CHECK(served != read_served_ps.end() && served->second > c.pushed_ps,
+          "read tag %d finished before its granule at channel %u address %x was read", c.tag, g.first, g.second);
+  }
   if (c.op != OP_READ) {
     std::deque<int>& order = update_order[c.sector];
     CHECK(!order.empty() && order.front() == c.tag, "sector %d: update tag %d completes out of order", c.sector, c.tag);
     if (!order.empty() && order.front() == c.tag) order.pop_front();
   }
   bool special = (status == ST_RESET && c.reset_allowed) || (status == ST_NOT_READY && c.not_ready_allowed) ||
-                 (status == ST_NO_SPACE && c.no_space_allowed);
+                 (status == ST_NO_SPACE && c.no_space_allowed) || (status == ST_CRC_ERROR && c.crc_allowed);
   if (status == ST_NO_SPACE) last_no_space_info = int(info);
   if (special) {
     // The sector is unchanged, so the shadow goes back when nothing else touched it since.
@@ -329,6 +357,7 @@ static void tx_sample() {
     outstanding.erase(it);
     CHECK(int(top->cpl_cmd_op) == tx_cmd.op, "tag %d completes opcode %d, sent %d", tag, top->cpl_cmd_op, tx_cmd.op);
     if (op == 9) {
+      CHECK(top->cpl_status == ST_OK, "tag %d: READ_DATA with status %d", tag, top->cpl_status);
       tx_cpl_ps = now_ps;
       tx_state = 1;
       tx_slot = top->cpl_oslot;
@@ -417,8 +446,13 @@ static void mem_drive(int c) {
       PIN(c, rdata_word) = ch.word;
       PIN(c, rdata_last) = ch.word == r.len - 1;
       PIN(c, rdata) = ch.words[r.addr + ch.word];
+      if (fetch_fault_armed && fetch_fault == std::make_pair(unsigned(c), r.addr) && ch.word == 5) {
+        PIN(c, rdata) ^= 0x10;
+        fetch_fault_armed = false;
+      }
     }
     if (++ch.word == r.len) {
+      if (!r.write) read_served_ps[{unsigned(c), r.addr}] = now_ps;
       ch.active = false;
       ch.start_after = ch.cycle + 3;
       ch.queue.pop_front();
@@ -431,8 +465,36 @@ static unsigned stat_crc_errors = 0, stat_commands = 0;
 
 static unsigned peak_stack_fill = 0, spills_from_free = 0;
 
+// Finishes of the map write and the two decoders, logged while a case times them.
+struct FinishEvent {
+  uint64_t cycle;
+  int source;
+  bool error;
+};
+static bool log_finishes = false;
+static std::vector<FinishEvent> finish_log;
+
+// Core cycles in which a job waited with 15 requests outstanding, by channel and job kind.
+static uint64_t room_waits_full[2][8] = {};
+static unsigned peak_inflight[2] = {0, 0};
+
+// Where a command is in the intake, for the storage reset sweep.
+static uint64_t enter_cycle = 0;
+
 static void core_sample() {
   if (top->mon_stack_full) peak_stack_fill = 64;
+  if (top->mon_intake & 4) enter_cycle = core_cycles;
+
+  unsigned inflight[2] = {top->mon_inflight_a, top->mon_inflight_b};
+  for (int c = 0; c < 2; c++) {
+    peak_inflight[c] = std::max(peak_inflight[c], inflight[c]);
+    if ((top->mon_room_wait >> c & 1) && inflight[c] == 15) room_waits_full[c][top->mon_room_wait_kind]++;
+  }
+
+  unsigned finish = top->mon_finish, error = top->mon_finish_error;
+  if (log_finishes)
+    for (int f = 1; f < 4; f++)
+      if (finish >> f & 1) finish_log.push_back(FinishEvent{core_cycles, f, bool(error >> f & 1)});
   spills_from_free += top->mon_spill_from_free;
   stat_crc_errors += top->stat_crc_error;
   stat_commands += top->stat_write + top->stat_read + top->stat_trim;
@@ -511,6 +573,23 @@ static Command cmd(int op, int sector, Sector data = Sector()) {
   return c;
 }
 
+// Channel and address of each granule of a sector's stored record, from its map entry in SDRAM.
+static std::vector<std::pair<unsigned, uint32_t>> record_granules(int sector) {
+  auto address = [](uint32_t g) { return ((g >> 6) << 11) | ((g & 3) << 9) | (((g >> 2) & 15) << 5); };
+  uint32_t entry = address(uint32_t(sector >> 3)) + ((sector >> 1) & 3) * 8;
+  const std::vector<uint32_t>& words = channels[sector & 1].words;
+  auto field = [&](unsigned bit, unsigned width) {
+    uint64_t pair = words[entry + bit / 32] | (uint64_t(words[entry + bit / 32 + 1]) << 32);
+    return uint32_t((pair >> (bit % 32)) & ((1u << width) - 1));
+  };
+  std::vector<std::pair<unsigned, uint32_t>> granules;
+  for (unsigned k = 0; k < field(13, 4); k++) {
+    uint32_t pointer = field(32 + 20 * k, 20);
+    granules.push_back({pointer >> 19, address(pointer & 0x7ffff)});
+  }
+  return granules;
+}
+
 static void check_credits(const char* phase) {
   run_core_cycles(100);
   CHECK(uint8_t(32 + top->tx_credit_cmd) == uint8_t(32 + cmds_sent), "%s: command credits %u, expected %u", phase,
@@ -537,6 +616,7 @@ static void storage_reset(uint64_t cycles, bool mem = false) {
 
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
+  std::setvbuf(stdout, nullptr, _IOLBF, 0);
   const unsigned total_granules = 8 * 128;
   const int map_sectors = 4096;
   top = new Vtb_core_top;
@@ -678,14 +758,11 @@ int main(int argc, char** argv) {
 
   // CORRUPTED RECORD
   {
-    int sector = 42;  // written above, incompressible
-    uint32_t entry_word = ((sector >> 1) >> 2) * 32;
-    uint32_t g = entry_word / 32, addr = ((g >> 6) << 11) | ((g & 3) << 9) | (((g >> 2) & 15) << 5);
-    addr += ((sector >> 1) & 3) * 8;
-    uint32_t pointer0 = channels[sector & 1].words[addr + 1] & 0xfffff;
-    unsigned ch = pointer0 >> 19;
-    uint32_t index = pointer0 & 0x7ffff;
-    uint32_t raddr = ((index >> 6) << 11) | ((index & 3) << 9) | (((index >> 2) & 15) << 5);
+    int sector = 42;  // written above, a text record of three granules
+    auto granules = record_granules(sector);
+    CHECK(!granules.empty(), "sector %d has no record", sector);
+    unsigned ch = granules[0].first;
+    uint32_t raddr = granules[0].second;
     channels[ch].words[raddr + 5] ^= 0x10;
     Command c = cmd(OP_READ, sector);
     c.crc_expected = true;
@@ -696,7 +773,7 @@ int main(int argc, char** argv) {
     channels[ch].words[raddr + 5] ^= 0x10;
     case_done("corrupt_record");
 
-    // A wrong format version in word 0 stops the decoder at once. The READ must still
+    // A wrong format version in word 0 is a format error from the first beat. The READ must still
     // wait for its whole record before it finishes, and the WRITE behind it before it frees.
     channels[ch].words[raddr] ^= 0x2;
     c = cmd(OP_READ, sector);
@@ -709,6 +786,150 @@ int main(int argc, char** argv) {
     CHECK(status_count[ST_CRC_ERROR] == 2 && stat_crc_errors == 2, "format error in word 0: %d CRC errors",
           status_count[ST_CRC_ERROR]);
     case_done("format_error_first_word");
+  }
+
+  // FINISHES FROM THREE SOURCES IN ONE CYCLE
+  // A READ of a damaged record, a READ of a good one and a TRIM are timed so that one
+  // decoder's CRC_ERROR, the other decoder's OK and the TRIM's map write reach the
+  // table in the same core cycle. Each round moves the good READ and the TRIM by the
+  // distance between their finishes and the damaged READ's in the round before. Two
+  // reads of one length never finish together, because the second waits for the
+  // storage unit and the banks, so the good record is tried in several kinds.
+  // The stand-in decoders finish a fixed time after their last beat, and their last
+  // beats were never granted in one cycle, so with them the case asks only that the
+  // CRC_ERROR and the map write meet and the OK follow or lead by one cycle.
+  {
+    steady = true;
+    const int damaged = 810, good = 811, trimmed = 812;
+    issue(cmd(OP_WRITE, damaged, make_sector(1, 8100)));
+    run_until_idle("finish meeting write");
+    auto granules = record_granules(damaged);
+    channels[granules[0].first].words[granules[0].second + 5] ^= 0x10;
+
+    struct Timed {
+      int64_t at;
+      Command command;
+    };
+    bool met = false;
+    int rounds = 0, before = errors, good_kind = 0;
+    int64_t good_at = 0, trim_at = 0;   // core cycles after the damaged READ
+    int64_t meeting_cycle = 0;
+    for (int kind : {2, 3, 4, 1}) {
+      if (met || errors != before) break;
+      good_kind = kind;
+      issue(cmd(OP_WRITE, good, make_sector(kind, 8110 + unsigned(kind))));
+      issue(cmd(OP_WRITE, trimmed, make_sector(2, 8120)));
+      run_until_idle("finish meeting writes");
+      good_at = trim_at = 0;
+      std::set<std::pair<int64_t, int64_t>> tried;
+      for (int round = 0; round < 30 && !met && errors == before; round++) {
+        rounds++;
+        tried.insert({good_at, trim_at});
+        int64_t first = std::min<int64_t>({0, good_at, trim_at});
+        Command bad_read = cmd(OP_READ, damaged);
+        bad_read.crc_expected = true;
+        std::vector<Timed> plan = {{-first, bad_read}, {good_at - first, cmd(OP_READ, good)},
+                                   {trim_at - first, cmd(OP_TRIM, trimmed)}};
+        std::stable_sort(plan.begin(), plan.end(), [](const Timed& x, const Timed& y) { return x.at < y.at; });
+
+        uint64_t start = core_cycles;
+        finish_log.clear();
+        log_finishes = true;
+        for (auto& t : plan) {
+          while (core_cycles < start + uint64_t(t.at)) step();
+          issue(t.command);
+        }
+        run_until_idle("finish meeting", 20000);
+        log_finishes = false;
+
+        int64_t bad_finish = -1, good_finish = -1, map_finish = -1;
+        for (auto& e : finish_log) {
+          int64_t at = int64_t(e.cycle - start);
+          if (e.source == 1) map_finish = at;
+          else if (e.error) bad_finish = at;
+          else good_finish = at;
+        }
+        CHECK(bad_finish >= 0 && good_finish >= 0 && map_finish >= 0, "finish meeting round %d: a source never finished",
+              rounds);
+        met = bad_finish == good_finish && bad_finish == map_finish;
+        if (stand_in_engines) met = bad_finish == map_finish && std::abs(good_finish - bad_finish) <= 1;
+        meeting_cycle = bad_finish + first;
+        if (met) break;
+
+        good_at += bad_finish - good_finish;
+        trim_at += bad_finish - map_finish;
+        // The finishes can step past each other by a cycle, so a repeated plan is moved on.
+        while (tried.count({good_at, trim_at})) {
+          good_at += int64_t(uniform(3)) - 1;
+          trim_at += int64_t(uniform(3)) - 1;
+        }
+      }
+    }
+    CHECK(met, "no round brought the finishes of the three sources together");
+    if (met)
+      std::printf("finish meeting in round %d, %lld cycles after the damaged READ, good record of kind %d sent %+lld "
+                  "and TRIM %+lld cycles from it\n", rounds, (long long)meeting_cycle, good_kind, (long long)good_at,
+                  (long long)trim_at);
+    channels[granules[0].first].words[granules[0].second + 5] ^= 0x10;
+    steady = false;
+    case_done("finish_sources_meet");
+  }
+
+  // FORMAT ERROR WITH THE REST OF THE RECORD LATE
+  // The damaged record's first granule comes at once and the others on a slow
+  // channel. The stand-in decoder stops at word 0, while the engine runs on to its
+  // last beat. Either way the READ must not finish before its last granule has been
+  // read, and a READ sent 400 cycles later must not take the late granules for its own.
+  {
+    const int damaged = 820, good = 821;
+    issue(cmd(OP_WRITE, damaged, make_sector(1, 8200)));
+    issue(cmd(OP_WRITE, good, make_sector(1, 8210)));
+    run_until_idle("late granules writes");
+    auto granules = record_granules(damaged);
+    unsigned first_channel = granules[0].first, late = 0;
+    for (auto& g : granules) late += g.first != first_channel;
+    CHECK(late > 0, "late granules: every granule on channel %u", first_channel);
+
+    channels[first_channel].words[granules[0].second] ^= 0x2;
+    slow_channel = int(1 - first_channel);
+    Command c = cmd(OP_READ, damaged);
+    c.crc_expected = true;
+    c.fetch = granules;
+    issue(c);
+    run_core_cycles(400);
+    issue(cmd(OP_READ, good));
+    run_until_idle("late granules", 200000);
+    slow_channel = -1;
+    channels[first_channel].words[granules[0].second] ^= 0x2;
+    std::printf("format error in word 0 with %u of %zu granules late\n", late, granules.size());
+    case_done("format_error_late_granules");
+  }
+
+  // FAULT IN ONE OF TWO FETCHES
+  // Two READs of one record are sent back to back, and the memory model damages one
+  // word of the first fetch of the record's first granule on its way out, not in
+  // SDRAM. One READ must get CRC_ERROR and the other the data.
+  {
+    const int sector = 830;
+    issue(cmd(OP_WRITE, sector, make_sector(1, 8300)));
+    run_until_idle("fetch fault write");
+    auto granules = record_granules(sector);
+    fetch_fault = granules[0];
+    fetch_fault_armed = true;
+    finished.clear();
+    for (int label = 1; label <= 2; label++) {
+      Command c = cmd(OP_READ, sector);
+      c.crc_allowed = true;
+      c.label = label;
+      issue(c);
+    }
+    run_until_idle("fetch fault");
+    CHECK(!fetch_fault_armed, "the fetch fault was never applied");
+    fetch_fault_armed = false;
+    int crc = 0;
+    for (int label = 1; label <= 2; label++) crc += finished.count(label) && finished[label].status == ST_CRC_ERROR;
+    CHECK(crc == 1, "fault in one of two fetches: %d READs got CRC_ERROR", crc);
+    case_done("fetch_fault_one_read");
   }
 
   // STORAGE RESET in mid-traffic
@@ -756,6 +977,73 @@ int main(int argc, char** argv) {
     CHECK(top->stat_free_granules == total_granules, "free granules %u after mem reset", top->stat_free_granules);
     check_credits("after mem reset");
     case_done("mem_reset_mid_traffic");
+  }
+
+  // STORAGE RESET ACROSS ONE COMMAND'S INTAKE
+  // A READ, then a WRITE, is followed by a storage reset that starts a swept number of
+  // core cycles after the command is pushed into the queue, from the push until the
+  // command has entered the table. The command must complete exactly once, with
+  // RESET or its own result, every credit must come back, and the commands sent after
+  // the reset must run normally. Each place of the intake must meet the reset.
+  {
+    steady = true;
+    const int sector = 900, other = 901;
+    const char* places[5] = {"crossing", "queue", "command register", "chain register", "table"};
+    unsigned met[5] = {0, 0, 0, 0, 0}, rounds = 0;
+    int before = errors;
+    for (int op : {OP_READ, OP_WRITE}) {
+      // The first round has no reset and measures the cycles from the push to the table.
+      int64_t span = 0;
+      for (int64_t delay = -1; delay <= span + 2 && errors == before; delay++) {
+        if (op == OP_READ) {
+          issue(cmd(OP_WRITE, sector, make_sector(3, 9000 + rounds)));
+          run_until_idle("intake sweep write");
+        }
+        Command c = op == OP_READ ? cmd(OP_READ, sector) : cmd(OP_WRITE, sector, make_sector(2, 9100 + rounds));
+        unsigned sent = cmds_sent, done = completed;
+        int events = events_seen;
+        issue(c);
+        while (cmds_sent == sent) step();
+        uint64_t pushed = core_cycles;
+        if (delay < 0) {
+          run_until_idle("intake calibration");
+          span = int64_t(enter_cycle - pushed);
+          continue;
+        }
+
+        run_core_cycles(uint64_t(delay));
+        int place = enter_cycle >= pushed ? 4 : (top->mon_intake & 2) ? 3 : (top->mon_intake & 1) ? 2 : top->mon_queue ? 1 : 0;
+        met[place]++;
+        storage_reset(4);
+
+        issue(cmd(OP_READ, sector));
+        issue(cmd(OP_WRITE, other, make_sector(2, 9200 + rounds)));
+        issue(cmd(OP_READ, other));
+        run_until_idle("after the intake reset", 100000);
+        CHECK(completed == done + 4, "intake reset %lld cycles after the push: %u completions, expected 4",
+              (long long)delay, completed - done);
+        CHECK(events_seen == events + 1, "intake reset: %d storage reset events", events_seen - events);
+        check_credits("intake reset");
+        rounds++;
+      }
+      std::printf("intake sweep of %s: %lld cycles from the push to the table\n", op == OP_READ ? "READ" : "WRITE",
+                  (long long)span);
+    }
+    // A lost command stays outstanding, and every later case would wait out its limit.
+    if (errors != before) {
+      case_done("reset_at_intake");
+      std::printf("FAIL: %d errors, later cases not run\n", errors);
+      return 1;
+    }
+    issue(cmd(OP_TRIM, other));
+    run_until_idle("intake sweep trim");
+    std::printf("intake sweep: %u rounds, the reset met the command in:", rounds);
+    for (int p = 0; p < 5; p++) {
+      std::printf(" %s %u%s", places[p], met[p], p < 4 ? "," : "\n");
+      CHECK(met[p] > 0, "intake sweep: the reset never met the command in the %s", places[p]);
+    }
+    steady = false;
+    case_done("reset_at_intake");
   }
 
   // STACK FALLBACK: four-granule records in rotation, even sectors trimmed, then nine granules
@@ -839,6 +1127,113 @@ int main(int argc, char** argv) {
     CHECK(top->stat_free_granules == expected_free(total_granules), "free granules %u, expected %u",
           top->stat_free_granules, expected_free(total_granules));
     case_done("held_record_commit");
+  }
+
+  // REQUEST ROOM
+  // With channel B slow, READs of nine-granule records and incompressible WRITEs pile
+  // up requests on it until a job waits with 15 of the channel's requests outstanding.
+  // Every command must still complete, because the done stage makes room.
+  {
+    for (int s = 0; s < 8; s++) issue(cmd(OP_WRITE, 3300 + s, make_sector(1, 14000 + s)));
+    run_until_idle("request room writes");
+    uint64_t full_before[8];
+    std::memcpy(full_before, room_waits_full[1], sizeof full_before);
+    slow_channel = 1;
+    for (int s = 0; s < 8; s++) issue(cmd(OP_READ, 3300 + s));
+    for (int s = 0; s < 8; s++) issue(cmd(OP_WRITE, 3310 + s, make_sector(1, 14100 + s)));
+    run_until_idle("request room", 4000000);
+    slow_channel = -1;
+    const char* kinds[8] = {"record write", "map write", "spill", "map clear", "record read", "map read", "fill", "fence"};
+    std::printf("request room: core cycles waited with 15 outstanding on channel B:");
+    for (int k = 0; k < 8; k++)
+      if (room_waits_full[1][k] != full_before[k])
+        std::printf(" %s %llu", kinds[k], (unsigned long long)(room_waits_full[1][k] - full_before[k]));
+    std::printf("; peak outstanding A %u, B %u\n", peak_inflight[0], peak_inflight[1]);
+    CHECK(room_waits_full[1][0] > full_before[0], "no record write of an allocation waited with 15 requests outstanding");
+    CHECK(peak_inflight[0] <= 15 && peak_inflight[1] <= 15, "a channel had %u and %u requests outstanding",
+          peak_inflight[0], peak_inflight[1]);
+    case_done("request_room_full");
+  }
+
+  // REFUSED WRITE BETWEEN A COMMITTED WRITE AND A READ
+  // WRITE a commits, the store is filled until a nine-granule record no longer fits,
+  // then WRITE b, refused with NO_SPACE, and a READ are sent back to back. The READ
+  // must return a and complete after the refusal. The second round commits an
+  // all-zero WRITE as a, whose READ needs no fetch, so a READ that did not wait for b
+  // would complete long before the refusal.
+  {
+    const int sector = 3100;
+    Sector b = make_sector(1, 13001);
+    CHECK(granules_of(b) == 9, "refused record takes %u granules", granules_of(b));
+    int next = 3200;
+    for (const Sector& a : {make_sector(2, 13000), make_sector(0, 0)}) {
+      issue(cmd(OP_WRITE, sector, a));
+      run_until_idle("refusal write a");
+      while (expected_free(total_granules) >= 9 && next < 3400) {
+        issue(cmd(OP_WRITE, next, make_sector(1, 13100 + unsigned(next))));
+        next++;
+        run_until_idle("refusal fill");
+      }
+      std::printf("refusal: %u granules free after %d writes, a %s\n", expected_free(total_granules), next - 3200,
+                  sector_zero(a) ? "all zero" : "stored");
+
+      Command write_b = cmd(OP_WRITE, sector, b);
+      write_b.no_space_allowed = true;
+      write_b.label = 1;
+      Command read = cmd(OP_READ, sector);
+      read.expect_given = read.expect_data = true;
+      read.expect = a;
+      read.label = 2;
+      finished.clear();
+      issue(write_b);
+      issue(read);
+      run_until_idle("refusal", 50000);
+      CHECK(finished.count(1) && finished[1].status == ST_NO_SPACE, "WRITE b was not refused");
+      CHECK(finished.count(1) && finished.count(2) && finished[2].order > finished[1].order,
+            "the READ completed before the refusal of the WRITE ahead of it");
+    }
+    case_done("refused_write_then_read");
+  }
+
+  // TRIM HELD BEHIND A READ, THEN A WRITE ON A FULL STORE
+  // With 5 granules free, a READ of a nine-granule record on a slow channel holds the
+  // TRIM behind it, and the incompressible WRITE sent after the TRIM completes its
+  // record first. The WRITE is refused before the TRIM releases the sector's
+  // granules, and the sector ends unwritten. The refusal completes in its turn, after
+  // the TRIM, so its info word already counts the 9 granules that the TRIM released.
+  {
+    const int sector = 3200;
+    for (int s = 3400; expected_free(total_granules) >= 8 && s < 3410; s++) {
+      issue(cmd(OP_WRITE, s, make_sector(2, 15100 + unsigned(s))));
+      run_until_idle("trim then write fill");
+    }
+    auto stored = shadow.find(sector);
+    CHECK(stored != shadow.end() && granules_of(stored->second) == 9 && expected_free(total_granules) == 5,
+          "trim then write: sector %d not a nine-granule record, or %u granules free", sector,
+          expected_free(total_granules));
+    slow_channel = int(record_granules(sector).back().first);
+    Command read = cmd(OP_READ, sector);
+    read.label = 1;
+    Command trim = cmd(OP_TRIM, sector);
+    trim.label = 2;
+    Command write = cmd(OP_WRITE, sector, make_sector(1, 15000));
+    write.no_space_allowed = true;
+    write.label = 3;
+    finished.clear();
+    last_no_space_info = -1;
+    issue(read);
+    issue(trim);
+    issue(write);
+    run_until_idle("trim then write", 400000);
+    slow_channel = -1;
+    CHECK(finished.count(3) && finished[3].status == ST_NO_SPACE && last_no_space_info == 14,
+          "WRITE behind the held TRIM: status %d, info %d, expected NO_SPACE with 14 granules free",
+          finished.count(3) ? finished[3].status : -1, last_no_space_info);
+    issue(cmd(OP_READ, sector));
+    run_until_idle("trim then write read back");
+    CHECK(top->stat_free_granules == expected_free(total_granules), "free granules %u, expected %u",
+          top->stat_free_granules, expected_free(total_granules));
+    case_done("trim_then_write_full");
   }
 
   check_credits("end");

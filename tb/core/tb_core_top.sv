@@ -88,7 +88,15 @@ module tb_core_top
   output logic        mon_free,
   output logic [19:0] mon_free_granule,
   output logic        mon_stack_full,
-  output logic        mon_spill_from_free
+  output logic        mon_spill_from_free,
+  output logic [3:0]  mon_finish,          // storage unit, map write, decoder 0, decoder 1
+  output logic [3:0]  mon_finish_error,
+  output logic        mon_queue,
+  output logic [2:0]  mon_intake,          // command register, chain register, entering the table
+  output logic [1:0]  mon_room_wait,
+  output logic [2:0]  mon_room_wait_kind,
+  output logic [4:0]  mon_inflight_a,
+  output logic [4:0]  mon_inflight_b
 );
 
   command_t    cmd;
@@ -115,6 +123,26 @@ module tb_core_top
   assign mon_free          = dut.sched.free_pushed;
   assign mon_free_granule  = dut.sched.free_granule;
   assign mon_spill_from_free = dut.sched.spill_from_free;
+
+  // FINISH SOURCES AND INTAKE
+  assign mon_finish = dut.sched.fin_en;
+  for (genvar f = 0; f < 4; f++) begin : finish_error
+    assign mon_finish_error[f] = dut.sched.fin_status[f] != 4'd0;
+  end
+  assign mon_queue  = dut.core_cmd_valid;
+  assign mon_intake = {dut.sched.new_en, dut.sched.i2_valid, dut.sched.cmd_valid};
+
+  // REQUEST ROOM
+  // In a job state the storage unit drives its job and channel whether or not the
+  // channel has room, so a job held back with the job register empty is waiting
+  // for room on that channel.
+  logic job_waiting;
+
+  assign job_waiting    = dut.sched.job_next != '0 && !dut.sched.job_held && !dut.sched.job_want;
+  assign mon_room_wait  = {job_waiting && dut.sched.job_channel, job_waiting && !dut.sched.job_channel};
+  assign mon_room_wait_kind = dut.sched.job_next[7:5];
+  assign mon_inflight_a = dut.sched.inflight[0];
+  assign mon_inflight_b = dut.sched.inflight[1];
 
   // SLOT FILL AFTER THE ALL RESET
   // The scheduler counts the slots of its first fill, and the free slot list must have
