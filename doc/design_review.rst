@@ -269,7 +269,7 @@ This review worked cases through the Stages section of the specification, the pi
      - READ(0) in the command register as the reset asserts: if the register were cleared, its tag would never complete and its credit would be lost.
      - moderate
      - Stated: the command register survives the storage reset, takes nothing from the queue while it lasts, and its command ends with RESET in the drain. The chain register is cleared and loaded again from it.
-     - ``core_reset_mid_traffic`` (core), ``meet_reset_flood`` (``make test-top-reset-flood``); a sweep of the reset over one command's intake is planned
+     - ``core_reset_mid_traffic`` and ``reset_at_intake`` (core), ``meet_reset_flood`` (``make test-top-reset-flood``). ``reset_at_intake`` starts the four-cycle reset at each core cycle from a READ's, then a WRITE's, push into the queue until the command is in the table, 16 rounds, and meets it in the crossing, at the queue head, in the command register, in the chain register and in the table. The command must complete once, every credit must return and the commands after the reset must run normally
    * - F7
      - rx can still write a command into the queue in the first cycles of a storage reset.
      - The not-ready level reaches rx through a synchronizer, about 20 ns, and the four-cycle reset is 44 ns, so a READ written in that window is read by the core after the release.
@@ -287,13 +287,13 @@ This review worked cases through the Stages section of the specification, the pi
      - A format error at word 0 of a nine-granule record: the READ is popped, and a WRITE behind it frees granules still being fetched.
      - moderate
      - Stated as the RTL does it: a decoder that stops early still waits for every granule before the READ finishes.
-     - ``corrupt_record`` (core, with the fault in word 5 of the record, and top level) and ``format_error_first_word`` (core). A copy whose READ finishes without waiting for its granules passed both, with either engines, so no case yet fails on a broken rule
+     - ``format_error_late_granules`` (core): the first granule of a nine-granule record with a wrong format version comes at once and the other four on a slow channel, and the READ must not finish before all nine have been read. A copy whose READ finishes when its decoder stops fails it with the stand-in decoder, which stops at that first beat. The real decompression engine finishes only after the last beat of its record, so with it that copy passes every case. ``corrupt_record`` and ``format_error_first_word`` (core) pass on that copy with either engines
    * - F10
      - One finish status was given for a vector that four stages write.
      - A decoder's CRC_ERROR, the other decoder's OK and a map write's OK in one cycle would share a status.
      - moderate
      - Worded as the RTL does it: one finish vector and status for each of the four sources.
-     - ``random_traffic`` (core); a case timed to meet in one cycle is planned
+     - ``finish_sources_meet`` (core) times a READ of a damaged record, a READ of a good one and a TRIM, round by round, until the CRC_ERROR, the OK and the map write reach the table in one cycle, and checks each command's own status. With the real engines all three met (``make test-core-engines``). With the stand-in decoders the two decoders never finished in one cycle, so ``make test-core`` asks for the CRC_ERROR and the map write in one cycle and the OK one cycle from them. A copy that gives every finish of a cycle the OR of their statuses fails it
    * - F11
      - The info word was promised at the commit but not held in the entry.
      - A commit's completion pushed after later allocations would show their count.
@@ -304,14 +304,14 @@ This review worked cases through the Stages section of the specification, the pi
      - Two rows of the interface note's collision table omit NO_SPACE.
      - With 5 granules free, TRIM(0) of a nine-granule record and then an incompressible WRITE(0): the WRITE can be refused before the TRIM frees.
      - minor
-     - Not changed here; the rows are in the interface note.
-     - open
+     - The interface note's collision rows that pair a WRITE with another command allow NO_SPACE, and its section Shared resources gives this case. In the RTL a WRITE's granules are taken as soon as its record is complete, without waiting for the commands ahead of it, and a TRIM commits only after the commands ahead of it. A refused WRITE completes in its turn, so its info word can count the granules of a TRIM ahead of it.
+     - ``trim_then_write_full`` (core): with 5 granules free, a READ on a slow channel holds the TRIM, and the WRITE gets NO_SPACE with info 14
    * - F13
      - The effect of a refused WRITE on the commands behind it was not stated.
      - WRITE a(0), WRITE b(0) refused, READ(0): the READ's wait is not defined.
      - minor
      - Stated: a refused WRITE finishes in its turn and then counts as committed.
-     - ``fill_to_full`` (core); the case itself is planned
+     - ``refused_write_then_read`` (core): WRITE a(0) committed, the store filled to 5 free granules, then WRITE b(0) of nine granules and READ(0) back to back. b gets NO_SPACE, and the READ returns a and completes after it. A second round does the same with an all-zero a, whose READ needs no fetch. ``fill_to_full`` (core)
    * - F14
      - The stall list lacked the wait of the read pick for a decoder.
      - Three READs of stored sectors: the third waits for a decoder, which the list did not show.
@@ -329,10 +329,10 @@ This review worked cases through the Stages section of the specification, the pi
      - An allocation waiting for request room would hold the only stage that takes done events.
      - moderate
      - Stated as the RTL does it: a done stage takes both done queues every cycle, apart from the storage unit, and a request waits while 15 are outstanding on its channel.
-     - ``stack_full_during_commit`` (core), with channel B slowed; a cover of the full count is planned
+     - ``stack_full_during_commit`` (core), with channel B slowed; ``request_room_full`` (core), READs and WRITEs of nine-granule records with channel B slow, which fails unless the record write of an allocation waited with 15 requests outstanding, and fails if a channel ever had 16
    * - F17
      - The interface note's READ / READ row promises one outcome for both reads.
      - A fault on the way from SDRAM hits one of the two fetches, so one READ gets CRC_ERROR and the other the data.
      - minor
-     - Not changed here; the row is in the interface note.
-     - open
+     - The READ / READ row says that each READ fetches and checks the record on its own, so a fault on the way from SDRAM fails only the READ whose fetch it hits. In the RTL each READ has its own lookup, record requests, decoder and CRC check.
+     - ``fetch_fault_one_read`` (core), one word of the first of two fetches damaged in the memory model, exactly one READ with CRC_ERROR; ``corrupt_record`` (top level) for a record damaged in SDRAM

@@ -73,7 +73,7 @@ The host sends WRITE, READ, TRIM, REG_READ and REG_WRITE in DATA frames. The lin
    * -
      - COMPLETE
      - NO_SPACE
-     - fewer granules are free than the record needs, not counting those of the sector's own earlier record; the sector keeps its earlier content and info holds the free-granule count
+     - fewer granules were free than the record needs when the record was complete, not counting those of the sector's own earlier record; the sector keeps its earlier content and info holds the free-granule count (section Shared resources)
    * -
      - COMPLETE
      - NOT_READY
@@ -167,19 +167,19 @@ The table gives the outcome when the second command is sent before the first com
      - Outcome
    * - WRITE a
      - WRITE b
-     - both complete OK, in order; the sector holds b. If the first gets NO_SPACE, the sector holds its earlier content until the second commits.
+     - both complete in order, each with OK or NO_SPACE; the sector holds b, or a if b gets NO_SPACE, or its earlier content if both do.
    * - WRITE a
      - READ
      - the READ returns a. If the WRITE gets NO_SPACE, it returns the earlier content.
    * - READ
      - WRITE a
-     - the READ returns the content before a; the WRITE completes OK, possibly before the READ completes.
+     - the READ returns the content before a; the WRITE completes OK or NO_SPACE, possibly before the READ completes.
    * - WRITE a
      - TRIM
-     - both complete OK, in order; the sector is unwritten.
+     - both complete in order, the WRITE with OK or NO_SPACE and the TRIM with OK; the sector is unwritten.
    * - TRIM
      - WRITE a
-     - both complete OK, in order; the sector holds a.
+     - both complete in order, the TRIM with OK and the WRITE with OK or NO_SPACE; the sector holds a, or is unwritten if the WRITE gets NO_SPACE. The WRITE can get NO_SPACE even when the granules that the TRIM releases would make room (see Shared resources).
    * - TRIM
      - READ
      - the READ gets UNWRITTEN.
@@ -188,7 +188,7 @@ The table gives the outcome when the second command is sent before the first com
      - the READ returns the content before the TRIM; the TRIM completes OK, possibly first.
    * - READ
      - READ
-     - both return the same content, or both get CRC_ERROR, in either order.
+     - both return the same content, in either order. Each READ fetches the record and checks its CRC on its own, so a record damaged in SDRAM gives CRC_ERROR to both, while a fault on the way from SDRAM gives CRC_ERROR only to the READ whose fetch it hits.
    * - TRIM
      - TRIM
      - both complete OK; the sector is unwritten.
@@ -202,9 +202,9 @@ The two engines and the two decoders are shared by all sectors, and the SDRAM ch
 
 Granules are taken for a WRITE once its record is complete, in the order the records complete rather than the order sent. When the store is nearly full, which of two WRITEs to different sectors gets NO_SPACE is free. An overwrite needs its new granules before the sector's earlier record is released, so it can get NO_SPACE even when the earlier record is as large. An all-zero WRITE and a TRIM take no granules and never get NO_SPACE.
 
-A TRIM or WRITE releases the granules of the sector's earlier record in the same operation of the storage unit as its commit, and no allocation starts before that operation ends. A WRITE sent after the host has received that completion can therefore use the released granules. For a WRITE sent before the completion arrived, the order is free.
+A TRIM or WRITE releases the granules of the sector's earlier record in the same operation of the storage unit as its commit, and no allocation starts before that operation ends. A WRITE sent after the host has received that completion can therefore use the released granules. For a WRITE sent before the completion arrived, the order is free. This holds on one sector too, because a WRITE's granules are taken without waiting for the commands ahead of it, while a TRIM or overwrite ahead of it commits only after the commands ahead of that. For example, with 5 granules free, a TRIM of the sector's nine-granule record waits behind a READ of the sector that is still fetching, and an incompressible WRITE of the sector sent behind the TRIM completes its record first. The WRITE gets NO_SPACE, and the sector ends unwritten.
 
-The info word of an OK WRITE completion is the free-granule count just after its own commit, and that of a NO_SPACE completion the count at the refusal. Completions on different sectors arrive in any order, so successive info words need not step in the order they arrive.
+The info word of an OK WRITE completion is the free-granule count just after its own commit. That of a NO_SPACE completion is the count when the refused WRITE finishes in its turn on the chain, so it also counts granules that commands ahead of it released after the refusal. In the example above it is 14, more than the record needed. Completions on different sectors arrive in any order, so successive info words need not step in the order they arrive.
 
 A refresh that falls due waits for the SDRAM burst in flight and then goes ahead of every waiting request of its channel. It delays reads and writes and changes no outcome. The case ``idle_read_worst`` reads each record at twelve phases of the refresh timer, so that a refresh meets at least one read of each while its record is fetched, and every read must still end within 8 µs.
 
@@ -321,13 +321,16 @@ The table lists every place where requests meet on one address or resource, the 
      - ``write_trim_read_interleave``, ``random_traffic`` and ``same_sector_writes`` (``make test-core``), which compare each READ with the content when it was sent and each WRITE and TRIM completion with the order sent; the same-sector burst of ``make test-top``
    * - a WRITE refused with NO_SPACE and a command behind it on its sector
      - Order and collisions
-     - ``meet_full_store`` (``make test-top-full-store``), an overwrite refused on a full store with a READ and an all-zero WRITE behind it
+     - ``meet_full_store`` (``make test-top-full-store``), an overwrite refused on a full store with a READ and an all-zero WRITE behind it; ``refused_write_then_read`` (``make test-core``), WRITE a committed, then a refused WRITE b and a READ that must return a after the refusal
+   * - a TRIM held behind a READ, and a WRITE of the same sector on a nearly full store
+     - Shared resources
+     - ``trim_then_write_full`` (``make test-core``), the WRITE refused before the TRIM releases its 9 granules, info 14
    * - completions with RESET or NOT_READY of two updates of one sector
      - Order and collisions
      - ``meet_reset_order`` (``make test-top-reset-order``), failing: a command that the core ends at intake does not join its sector's chain, so a TRIM ended in the drain completed before an older WRITE ended in the table (README, known issues)
-   * - two READs of a damaged record
+   * - two READs of one record, damaged in SDRAM or on its way from SDRAM
      - Order and collisions
-     - ``corrupt_record`` (``make test-top-units``), two READs of each damaged record sent in one burst, both CRC_ERROR
+     - ``corrupt_record`` (``make test-top-units``), two READs of each damaged record sent in one burst, both CRC_ERROR; ``fetch_fault_one_read`` (``make test-core``), a word damaged on its way out in one of two fetches, one READ with CRC_ERROR and the other with the data
    * - WRITEs on different sectors meeting a nearly full store
      - Shared resources
      - ``fill_to_full`` (``make test-core``), one write at a time; ``meet_full_store`` (``make test-top-full-store``), which fills the store with up to eight writes in flight and accepts NO_SPACE for any of them
@@ -339,7 +342,7 @@ The table lists every place where requests meet on one address or resource, the 
      - ``idle_read_worst`` (``make test-top-units``)
    * - commands in flight and a storage reset
      - Storage resets and initialization
-     - ``core_reset_mid_traffic`` (``make test-core``), ``reset_storage`` (``make test-top-reset-kept``) with a READ as the reset ends, the storage reset of ``make test-top-resets``; ``meet_reset_flood`` (``make test-top-reset-flood``), READs sent without a pause for 200 µs after the CONTROL write, failing: the core took a command from its queue during the reset (README, known issues), while the outcomes (RESET, then NOT_READY, then served) held
+     - ``core_reset_mid_traffic`` and ``reset_at_intake`` (``make test-core``), the second with the reset started at each cycle of one READ's or WRITE's way from the queue into the table; ``reset_storage`` (``make test-top-reset-kept``) with a READ as the reset ends, the storage reset of ``make test-top-resets``; ``meet_reset_flood`` (``make test-top-reset-flood``), READs sent without a pause for 200 µs after the CONTROL write, failing: the core took a command from its queue during the reset (README, known issues), while the outcomes (RESET, then NOT_READY, then served) held
    * - a second storage reset before the first one's event
      - Storage resets and initialization
      - ``meet_storage_twice`` (``make test-top-meetings``), the second reset 200 µs into the rewrite of the first

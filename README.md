@@ -90,7 +90,7 @@ The known issues below are every missed target, failing test and unbuilt part, e
 7. **Flash loader after a mgmt reset.** `make test-top-loader-reset` fails and is a listed known miss. A mgmt reset clears the loader's pending flag and restarts the synchronizer of the sequencer's busy level, so FLASH_STATUS reads idle for up to four mgmt cycles while a command still runs, and a FLASH_DATA write queued behind the CONTROL write replaced word 0 of a page program. Host software must send no flash register request until 1 µs after the REG_RESP of a CONTROL write that starts a mgmt reset.
 8. **Storage-reset drain.** The specification records the command queue's write count when a storage reset ends and ends only the commands queued before it with RESET. The RTL drains until the queue is empty. The host cannot tell the two apart, and a flood of READs ended the drain after 6 RESET completions (`meet_reset_flood`), but a host that kept the queue from emptying would hold off the map rewrite.
 9. **Restart seen twice.** After an all reset the host sees two restarts under the Link note's rules: the started flag while the expander's TS carry epoch 0, then the drawn epoch. Both come before the link is up, so nothing is lost, but the Link note says a restart is handled once, and the bench counts the two as one.
-10. **Review findings of the staged pipeline.** F7, F12 and F17 of the design review are open, and several of its tests are planned, not written (`doc/design_review.rst`). The case `format_error_first_word` passes on a copy whose READ finishes before its record arrives, so that rule has no failing case yet. The pipeline model runs three commands, on two entries and two sectors or on three entries and one sector; larger sizes did not finish in five minutes (`runs/models.md`).
+10. **Review findings of the staged pipeline.** F7 of the design review is open, and the model switch of F3 is planned (`doc/design_review.rst`). The rule of F9, that a READ whose decoder stops early still waits for its whole record, fails a planted copy only with the stand-in decoder, because the real decompression engine itself runs to the last beat of its record. With the stand-in decoders the two decoders never finished in one cycle, so the F10 case meets all three finish sources only in `make test-core-engines` (`runs/core-test.md`). The pipeline model runs three commands, on two entries and two sectors or on three entries and one sector; larger sizes did not finish in five minutes (`runs/models.md`).
 11. **Weaknesses found by reasoning.** `cmx_snapshot`, which carries the free-granule count to mgmt, could hand over one value from before an all reset if the core clock stops. Images synthesized before commit 6478053 lose the ninth granule pointer of a map entry filled on a cache miss, a fault that Verilator hides, so netlist runs made from them do not speak for that path. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part at the next edge, inside its new power-up wait; the part is initialized again after it, and both testbenches allow it (`runs/pnr-routed.md`).
 12. **Netlist smoke test on the current RTL.** The passing netlist run is of commit d25d23a (`runs/netlist-smoke.md`); commit 410e624 changes the RTL after it and was not simulated as a netlist. The run has no delays, starts from zero values and leaves out the testbench's port checks.
 13. **Compression ratio of the corpus.** The mean is 5.43 granules a sector against the break-even of 3.625, so the store fills at about 67% of host space on this corpus (text 1.28:1, tables 2.02:1, random stored raw at 9 granules). The corpus is synthetic, so the figure is indicative. A minimum match length of 2 was not measured.
