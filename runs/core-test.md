@@ -7,7 +7,7 @@ The same C++ runs around two builds:
 - `make test-core` uses the testbench stand-ins for the engines, which call the reference model and take 272 cycles a sector.
 - `make test-core-engines` uses the engines in `rtl/compress` and `rtl/decompress`.
 
-Both pass on the staged core of run BB of the out-of-context record, and the figures below come from it. The figures of the earlier core, commit b0b3b54, are kept beside them. `make test-core-fault` builds six copies of the scheduler, each with one planted fault, and passes only if the testbench fails on every one of them.
+Both pass on the staged core of run BB of the out-of-context record, and the figures below come from it. The figures of the earlier core, commit b0b3b54, are kept beside them. `make test-core-fault` builds ten copies of the scheduler, each with one planted fault, and passes only if the testbench fails on every one of them.
 
 ## Cases
 
@@ -63,13 +63,75 @@ A build with `CACHE_SETS` at 845 instead of 768, and no other change, passed the
 
 Before `arrival_at_tail_pop` was added, the `pop-at-intake` copy passed every case of the testbench, because random traffic seldom brings a command to the chain register in the two cycles of a pop. In the case, the copy stops in one round with two commands that never complete, at the round's limit of 20,000 cycles. The sweep takes the testbench from 440,000 to 2.17 million core cycles with the stand-ins.
 
-A copy of the scheduler whose READ finishes as soon as its decoder stops, without waiting for the rest of its granules, passed `format_error_first_word` and every other case, with the stand-in engines and with the real ones. The case shows the outcome of a format error in word 0, but not the rule that keeps the READ in the table until its fetch ends.
+A copy of the scheduler whose READ finishes as soon as its decoder stops, without waiting for the rest of its granules, passed `format_error_first_word` and every other case, with the stand-in engines and with the real ones. The case shows the outcome of a format error in word 0, but not the rule that keeps the READ in the table until its fetch ends. The case `format_error_late_granules` now fails on that copy with the stand-ins (section Review cases).
 
 The map cache's set check now starts at the second clock edge, so that random initial values do not fire it. A copy with the reciprocal halved still fails it, at the first lookup of sector 1,000 (set index 1,000 instead of 232).
 
 The scheduler asserts in simulation that the chain register is never loaded with an entry in use. A copy whose free-entry register keeps the entry being entered fired the assertion with the first commands after power-on, before the map was initialized.
 
 A map entry read on a map-cache miss came in four 64-bit beats, and the last beat was written to `read_entry` at the index 64 × (0 - 1), out of range. Verilator wraps that index to bits 255:192, so every case here passed, but Icarus and the Yosys netlist drop the write, so the ninth granule pointer of an entry filled on a miss was left from an earlier fill. A copy of the line alone shows both results. It was found by reading the RTL, and the beats are now shifted into the register. No case of this testbench fails on the old line, because Verilator runs it.
+
+## Review cases
+
+The rows F6, F9, F10, F12, F13, F16 and F17 of the design review's staged-pipeline table have their own cases, written from the specification and each row's failing case. All of them run in both builds.
+
+`make test-core test-core-engines test-core-fault` from an empty build folder on commit 4f64787: all three targets passed, in 895 s on this machine while other runs shared it. Every case of both builds passed, and each of the ten planted copies was caught.
+
+| Case | Row | What it does |
+|---|---|---|
+| `reset_at_intake` | F6 | a READ, then a WRITE, with a four-cycle storage reset started at each core cycle from the command's push into the queue until it is in the table; the command completes once, credits come back in full, a READ and a WRITE after the reset run normally, and the reset must meet the command at every place of the intake |
+| `finish_sources_meet` | F10 | a READ of a damaged record, a READ of a good one and a TRIM, moved round by round until the decoders' CRC_ERROR and OK and the map write reach the table in one cycle; each command must get its own status |
+| `format_error_late_granules` | F9 | a nine-granule record with a wrong format version, its first granule on time and the other channel 3,000 cycles late; the READ must not finish before the memory model has served all nine granules, and a READ sent 400 cycles later must return its data |
+| `fetch_fault_one_read` | F17 | two READs of one record, with one word of the first fetch of its first granule damaged on the way out; exactly one READ gets CRC_ERROR |
+| `request_room_full` | F16 | READs and WRITEs of nine-granule records with channel B slow; a job must wait with 15 requests outstanding during the record write of an allocation, and no channel may reach 16 |
+| `refused_write_then_read` | F13 | WRITE a committed, the store filled until a nine-granule record does not fit, then WRITE b and READ back to back; b gets NO_SPACE and the READ returns a after it, once with a stored a and once with an all-zero a |
+| `trim_then_write_full` | F12 | 5 granules free, a READ of a nine-granule record on a slow channel, a TRIM and an incompressible WRITE of the same sector; the WRITE gets NO_SPACE with info 14 and the sector reads UNWRITTEN |
+
+The READ_DATA completions now also have their status checked (OK), and the testbench's output is line-buffered, so that a killed run keeps its log.
+
+The stand-in decoder now ends at its first beat when word 0 has a wrong format version, which is the earliest stop that the specification allows a decoder. The real decompression engine flags the error at that beat but finishes only after the last beat of its record, so with it the READ cannot leave before its granules whatever the scheduler does.
+
+The cover of F16 reads the scheduler's job register: in a job state the storage unit drives its job and channel whether or not the channel has room, so a job held back with the register empty is a wait for room. The wait is counted only when the channel's outstanding count is 15.
+
+### Figures
+
+| Case | Stand-in engines | Real engines |
+|---|---|---|
+| `reset_at_intake` | 5 core cycles from push to table for both commands; 16 rounds, reset met in the crossing 6, at the queue head 2, in the command register 2, in the chain register 2 and in the table 4 times | same |
+| `finish_sources_meet` | round 9: CRC_ERROR and map write in one cycle, 439 cycles after the damaged READ, OK one cycle away (text record sent 95 cycles after the damaged READ, TRIM 397) | round 9: all three in one cycle, 312 cycles after the damaged READ (text record sent 37 cycles before it, TRIM 269 after) |
+| `format_error_late_granules` | 4 of 9 granules late | 4 of 9 granules late |
+| `request_room_full` | waits with 15 outstanding on B: record write 1,102, record read 1,665, fill 3,573 core cycles; peak 15 on each channel | record write 2,836, fill 1,854; peak 15 |
+| `refused_write_then_read` | 5 granules free after 92 writes, then 8 with the all-zero a | same |
+| `trim_then_write_full` | NO_SPACE, info 14 | same |
+
+The whole testbench now runs 2.63 million core cycles with the stand-ins (2.19 million before) and 2.35 million with the real engines. The ten fault copies of `make test-core-fault` took about 8.5 minutes, the four new ones about a minute each.
+
+With the stand-in decoders the two decoders never finished in one cycle. Their finish comes a fixed 258 cycles after the last beat, and in about 300 trial rounds, with four record kinds and, for the text record, extra delays of up to eight mem cycles on either channel, the two last beats always came at least a cycle apart (one apart in most rounds). So `make test-core` asks only for the CRC_ERROR and the map write in one cycle with the OK one cycle away, and `make test-core-engines` asks for all three in one cycle.
+
+The NO_SPACE completion of `trim_then_write_full` carries 14, not the 5 free at the refusal. A refused WRITE latches its info word when it finishes in its turn on the chain, after the TRIM ahead of it has released 9 granules. The interface note now says so.
+
+### Planted faults
+
+| Fault | Change | Case that failed | First error |
+|---|---|---|---|
+| `intake-cleared` | the storage reset clears the command register | `reset_at_intake` | after the intake reset: not idle after 100000 core cycles, 1 outstanding |
+| `shared-status` | every finish of a cycle takes the OR of the statuses of all sources finishing in it | `finish_sources_meet` | op 3 tag 33 sector 812: status 4 (the TRIM completed with CRC_ERROR) |
+| `room-at-14` | a job waits while 14 requests are outstanding instead of 15 | `request_room_full` | no record write of an allocation waited with 15 requests outstanding |
+| `finish-before-fetch` | a READ finishes when its decoder stops, without waiting for its granules | `format_error_late_granules` | read tag 35 finished before its granule at channel 1 address 1809e0 was read |
+
+These four are in `make test-core-fault`, which now builds ten copies. Each was caught by its own case alone, and `core_reset_mid_traffic` passed on `intake-cleared`.
+
+Outside the make file, in scratch copies that were not committed. The first three ran on the testbench as it stood before the all-zero round of `refused_write_then_read` and the fill step of `trim_then_write_full` were added; the cases they concern were already in their final form.
+
+- `shared-status` with the real engines: `finish_sources_meet` failed (the TRIM with status 4), and `random_traffic` failed too, with a TRIM given the UNWRITTEN of a READ that finished in the same cycle.
+- `finish-before-fetch` with the real engines: every case passed, because the engine itself waits for its last beat.
+- a scheduler whose refused WRITE does not count as committed until it is popped: every case passed. The READ behind it is cut loose by the pop instead, a cycle or two later, so the copy is equivalent for these cases.
+- `refused_write_then_read` alone, in a copy of the testbench without the other cases, passed on the committed scheduler. Against a scheduler whose refusal runs the commit path it failed in both rounds ("WRITE b was not refused", and the READ returned wrong data). Against `read-early` it failed in both rounds with "the READ completed before the refusal of the WRITE ahead of it". In the whole testbench both copies pass 20 errors in earlier cases (`fill_to_full` and `sector_kinds`), so the testbench stops before this case.
+- the testbench with `fetch_fault_one_read` damaging the stored word instead of the fetched one failed that case ("2 READs got CRC_ERROR"), and with `trim_then_write_full` leaving the channel at full speed it failed that case ("status 0, info -1"), because the TRIM then commits before the WRITE's record is complete.
+
+### Not run
+
+The sweep of `reset_at_intake` runs one command at a time with the random stalls off, so it does not cover a reset that meets two commands in the intake, or the writer's side of F7. The F9 rule is exercised only with the stand-in decoder. The cover of F16 relies on the scheduler's job register as described above, and a change of its job encoding would need the monitor changed with it. No fault was planted against `trim_then_write_full` or `fetch_fault_one_read` in the RTL; their checks were shown to fail only on the bad inputs above.
 
 ## Not checked here
 
