@@ -178,6 +178,8 @@ The all, ref and mgmt resets are asserted through ``cmx_reset_sync`` and release
 
 The core's all-reset synchronizer is written out in ``cmx_resets`` with the same three stages, and its last stage and the storage reset are built once for each user. The crossings, the scheduler and each of the four engines have their own copy, a flip-flop with the same input and the same asynchronous set as the others, so that every core register leaves either reset on exactly the same edge and no unit's reset net spans the core. The scheduler depends on that edge. It offers staging slot 0 to the free-slot list from the first cycle after the all reset, and the list's write side shows ready while it is still in reset. If the list left the reset a cycle before the scheduler, slot 0 would enter it twice and two writes would be staged in one slot. If it left a cycle later, slot 0 would be lost. The release is therefore a timed core path like any other, and no core register may take the all reset from a synchronizer of its own.
 
+The mem and rx all resets are built the same way, with a last stage for each user: the mem crossings, the dispatchers and each SDRAM controller, and on the rx side the core's crossings and mgmt's. The link receiver keeps its own synchronizer for itself and for transmit's crossings from rx. Every reset synchronizer is kept through synthesis, because two synchronizers of one clock and cause were otherwise merged into one net that reached from the receive pins to the far side of the device. No rx-domain user depends on leaving the all reset on the same edge as another, because no frame can arrive before the link has trained.
+
 An unlock of PLL B or C is an all reset, like one of PLL A. A VCO that drifts before its lock falls can run cycles shorter than the routed paths. In the core or mem domain such a cycle can leave the binary pointer of a crossing half incremented (the command queue's read pointer going from 3 to 7, for example), and only the all reset clears the pointers on both sides. The stored data would be lost in any case, because the map cache and the allocator are rebuilt. The started flag tells the host that the expander restarted. Anything the short cycles send across a crossing before the lock falls belongs to the old epoch, which the host discards at the restart.
 
 While a domain is in reset, every crossing that faces it shows not-ready on the far side through a synchronized level, and the far side waits with its entries kept. No crossing is flushed, and no pointer is cleared except by the all reset.

@@ -7,6 +7,9 @@ module cmx_reset_sync (
 
   logic [2:0] chain = 3'b111;  // held in reset from configuration
 
+  // Kept, so that two synchronizers of one clock and cause stay two nets, each placed by its
+  // own users, rather than being merged into one that spans the device.
+  (* keep *)
   always_ff @(posedge clk or posedge rst_async) begin
     if (rst_async) chain <= 3'b111;
     else           chain <= {chain[1:0], 1'b0};

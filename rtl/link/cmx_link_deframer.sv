@@ -143,7 +143,8 @@ module cmx_link_deframer
   // The terms known at the CRC word are registered with it, so that each port strobe is one gate of
   // registers and the ready of its queue.
   logic         decide;
-  logic         crc_low_ok, crc_high_ok;
+  logic         crc_low_ok, crc_high_ok;        // for the ports
+  logic         crc_low_state, crc_high_state;  // a kept copy for the link state
   logic         go_command, go_write, go_register;
   logic         go_link;             // a LINK frame, whose acknowledgement goes to tx if it passes
   logic         due;                 // in order and not draining, so a NAK unless taken
@@ -158,9 +159,9 @@ module cmx_link_deframer
   logic [3:0]   head_type;
   logic [8:0]   head_length;
   logic [10:0]  head_seq;
-  logic         crc_ok;
+  logic         crc_ok, crc_ok_state;
   logic         in_order, older, newer;  // settled from the second cycle after the header
-  logic         take;
+  logic         take_state;          // a frame is taken, from the state's copy of the CRC result
   logic         nak_due;
   logic         nak_late, dup_late;   // acknowledgement counts follow a cycle behind the decision
   logic         link_frame_ok;
@@ -169,7 +170,8 @@ module cmx_link_deframer
   assign head_length = in_word[27:19];
   assign head_seq    = in_word[18:8];
 
-  assign crc_ok   = crc_low_ok && crc_high_ok;
+  assign crc_ok       = crc_low_ok && crc_high_ok;
+  assign crc_ok_state = crc_low_state && crc_high_state;
   assign newer    = !in_order && !older;
   assign kind_reg = kind_reg_read || kind_reg_write;
 
@@ -189,8 +191,8 @@ module cmx_link_deframer
   assign cmd_valid     = go_command && crc_ok && cmd_ready;
   assign slot_ready    = go_write && crc_ok && cmd_ready;
   assign reg_req_valid = go_register && crc_ok && reg_req_ready;
-  assign take          = cmd_valid || reg_req_valid;
-  assign nak_due       = decide && is_data && (!crc_ok || newer || (due && !take));
+  assign take_state    = crc_ok_state && ((go_command && cmd_ready) || (go_register && reg_req_ready));
+  assign nak_due       = decide && is_data && (!crc_ok_state || newer || (due && !take_state));
   assign link_frame_ok = go_link && crc_ok;
   assign ack_valid     = link_frame_ok && ack_ready;
   assign ack_data      = {ack_word[12:11] == 2'b01, ack_word[10:0]};
@@ -278,17 +280,17 @@ module cmx_link_deframer
       past_now    <= distance_now >= 11'd1024;
       past_next   <= distance_next >= 11'd1024;
       header_late <= at_header && head_ok;
-      adjust      <= take || took;
+      adjust      <= take_state || took;
       if (header_late) begin
         in_order <= adjust ? &same_next : &same_now;
         older    <= adjust ? past_next : past_now;
       end
 
-      link_passed   <= decide && !is_data && crc_ok;
-      link_failed   <= decide && !is_data && !crc_ok;
-      data_passed   <= decide && is_data && crc_ok && in_order;
+      link_passed   <= decide && !is_data && crc_ok_state;
+      link_failed   <= decide && !is_data && !crc_ok_state;
+      data_passed   <= decide && is_data && crc_ok_state && in_order;
       // No LINK frame is longer than four words, so a longer run of failed headers lost a DATA frame.
-      data_lost     <= (decide && is_data && (!crc_ok || newer)) ||
+      data_lost     <= (decide && is_data && (!crc_ok_state || newer)) ||
                        (at_header && !in_idle && !head_ok && bad_four);
 
       if (at_header) begin
@@ -363,7 +365,7 @@ module cmx_link_deframer
       if (at_check) crc <= CRC_INIT;
 
       // A frame in order during a drain cannot come from a host that follows the credits.
-      if ((decide && !crc_ok) || drain_hit) begin
+      if ((decide && !crc_ok_state) || drain_hit) begin
         error       <= 1'b1;
         error_event <= 1'b1;
       end
@@ -422,6 +424,20 @@ module cmx_link_deframer
     end
   end
 
+  // CRC RESULT FOR THE LINK STATE
+  // The ports' strobes and the link state sit far apart once placed, so each has its own
+  // copy of the comparison, kept apart in synthesis.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (frame_rst) begin
+      crc_low_state  <= 1'b0;
+      crc_high_state <= 1'b0;
+    end else begin
+      crc_low_state  <= in_word[15:0] == ~crc[15:0];
+      crc_high_state <= in_word[31:16] == ~crc[31:16];
+    end
+  end
+
   // SEQUENCE AND ACKNOWLEDGEMENT STATE
   // Only the ports see the take itself. The counts follow from its register, a cycle later.
   always_ff @(posedge clk) begin
@@ -439,10 +455,10 @@ module cmx_link_deframer
       nak_late    <= 1'b0;
       dup_late    <= 1'b0;
     end else begin
-      took          <= take;
+      took          <= take_state;
       took_register <= reg_req_valid;
       nak_late <= nak_due;
-      dup_late <= decide && is_data && crc_ok && older;
+      dup_late <= decide && is_data && crc_ok_state && older;
       if (took) begin
         expected      <= expected_next;
         expected_next <= expected_next + 11'd1;

@@ -24,7 +24,8 @@ module cmx_resets (
   output logic rst_mem,
   output logic rst_mem_all,
   output logic [1:0] rst_mem_channel,    // rst_mem copies for SDRAM controllers A and B
-  output logic rst_rx_all,
+  output logic rst_rx_all,             // core crossings
+  output logic rst_rx_all_mgmt,        // a copy for mgmt's crossings
   output logic rst_tx_all
 );
 
@@ -55,8 +56,31 @@ module cmx_resets (
   cmx_reset_sync sync_ref      (.clk(clk_ref),  .rst_async(board_async),   .rst(rst_ref));
   cmx_reset_sync sync_mgmt     (.clk(clk_mgmt), .rst_async(mgmt_async),    .rst(rst_mgmt));
   cmx_reset_sync sync_mgmt_all (.clk(clk_mgmt), .rst_async(rst_all_async), .rst(rst_mgmt_all));
-  cmx_reset_sync sync_rx_all   (.clk(clk_rx),   .rst_async(rst_all_async), .rst(rst_rx_all));
   cmx_reset_sync sync_tx_all   (.clk(clk_tx),   .rst_async(rst_all_async), .rst(rst_tx_all));
+
+  // RX ALL RESET
+  // The last stage is built once for the core's crossings and once for mgmt's, on the same
+  // input and asynchronous set, so that neither net has to reach across the device.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] chain_rx = 2'b11;
+  logic [1:0] rx_copy  = 2'b11;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_rx or posedge rst_all_async) begin
+    if (rst_all_async) chain_rx <= 2'b11;
+    else               chain_rx <= {chain_rx[0], 1'b0};
+  end
+
+  for (genvar u = 0; u < 2; u++) begin : chain_rx_unit
+    (* keep *)
+    always_ff @(posedge clk_rx or posedge rst_all_async) begin
+      if (rst_all_async) rx_copy[u] <= 1'b1;
+      else               rx_copy[u] <= chain_rx[1];
+    end
+  end
+
+  assign rst_rx_all      = rx_copy[0];
+  assign rst_rx_all_mgmt = rx_copy[1];
 
   // MEM RESETS
   // The mem domain has no reset of its own. Its last stage is built for the crossing pointers,

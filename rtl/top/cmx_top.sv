@@ -68,7 +68,7 @@ module cmx_top
   logic [1:0] rst_mem_channel;
   logic [4:0] rst_core_unit;
   logic rst_core_all_sched;
-  logic rst_rx_all, rst_tx_all;
+  logic rst_rx_all, rst_rx_all_mgmt, rst_tx_all;
   logic mgmt_reset_request, storage_reset_request;
 
   cmx_resets resets (
@@ -96,6 +96,7 @@ module cmx_top
     .rst_mem_all(rst_mem_all),
     .rst_mem_channel(rst_mem_channel),
     .rst_rx_all(rst_rx_all),
+    .rst_rx_all_mgmt(rst_rx_all_mgmt),
     .rst_tx_all(rst_tx_all)
   );
 
@@ -410,7 +411,7 @@ module cmx_top
     .clk_ref(clk_ref),
     .rst_ref(rst_ref),
     .clk_rx(clk_rx),
-    .rst_rx_all(rst_rx_all),
+    .rst_rx_all(rst_rx_all_mgmt),
     .reg_req_valid(reg_req_valid),
     .reg_req_ready(reg_req_ready),
     .reg_req(reg_req),
