@@ -70,6 +70,7 @@ module cmx_link_replay
   logic [31:0] slot_word;
   logic [7:0]  slot_index;            // output slot word read now, a cycle ahead of index
   logic        at_header, at_word0, at_last;
+  logic        select_slot, select_word1;   // next_word's other sources, decoded a cycle ahead
   logic        start;
   logic [31:0] next_word;             // passed to the write stage
 
@@ -92,13 +93,28 @@ module cmx_link_replay
   assign wr_en     = writing && !link_rst;
   assign wr_data   = write_last ? ~crc : write_word;
 
-  // The CRC position passes zero, so that crc then holds the CRC itself.
+  // The CRC position passes zero, so that crc then holds the CRC itself. The sources are
+  // exclusive, so the word is an AND-OR of registered selects rather than a priority chain.
+  assign next_word = ({32{at_header}} & header) | ({32{at_word0}} & word0)
+                   | ({32{select_slot}} & slot_word) | ({32{select_word1}} & word1);
+
+  // The selects follow at_header, at_word0 and at_last a cycle ahead. In the preparing cycle
+  // they still see the previous frame's slotted flag, and next_word is not used there.
+  logic at_header_next, at_word0_next, at_last_next;
+
   always_comb begin
-    if (at_header)     next_word = header;
-    else if (at_word0) next_word = word0;
-    else if (at_last)  next_word = '0;
-    else if (slotted)  next_word = slot_word;
-    else               next_word = word1;
+    at_header_next = at_header;
+    at_word0_next  = at_word0;
+    at_last_next   = at_last;
+    if (preparing) begin
+      at_header_next = 1'b1;
+      at_word0_next  = 1'b0;
+      at_last_next   = 1'b0;
+    end else if (selecting) begin
+      at_header_next = 1'b0;
+      at_word0_next  = at_header;
+      at_last_next   = index == length;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -117,6 +133,8 @@ module cmx_link_replay
       at_header    <= 1'b0;
       at_word0     <= 1'b0;
       at_last      <= 1'b0;
+      select_slot  <= 1'b0;
+      select_word1 <= 1'b1;
       writing      <= 1'b0;
       write_word   <= '0;
       write_header <= 1'b0;
@@ -124,7 +142,9 @@ module cmx_link_replay
       stepping     <= 1'b0;
       crc          <= CRC_INIT;
     end else begin
-      slot_word <= osl_rdata;
+      slot_word    <= osl_rdata;
+      select_slot  <= !at_header_next && !at_word0_next && !at_last_next && slotted;
+      select_word1 <= !at_header_next && !at_word0_next && !at_last_next && !slotted;
 
       if (start) slot_index <= '0;
       else       slot_index <= slot_index + 8'd1;
