@@ -159,6 +159,26 @@ Not checked:
 - Run I is `make ooc-link LINK_OOC_FREQ=260` on the tree of d153335, runs J and K are `make ooc-link`. The study runs between them were made on working-tree revisions and are not reproducible.
 - The top-level cases ran on a working tree that also held uncommitted changes of the compression engine.
 
+## Runs L and M
+
+Run L is `make ooc-link` inside `make full` on commit b6dcb9d, which keeps a second copy of the deframer's CRC result for the link state and keeps every reset synchronizer through synthesis. Receive reached 251.1, 256.1, 240.7 and 248.5 MHz, transmit 209.3, 203.7, 198.3 and 208.4 MHz, so the target fails on seed 3 of transmit. Its path runs from the replay framer's `at_last` register through the priority chain that picks the frame word (header, word 0, zero at the CRC position, output slot word or word 1) into the CRC step, five LUTs and 75% routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source replay.at_last_TRELLIS_FF_Q.Q
+Info:    routing  1.09  4.74 Net replay.next_word[18] (36,8) -> (29,7)
+Info:      setup  0.00  5.04 Source replay.crc_TRELLIS_FF_Q_17.DI
+Info: 1.29 ns logic, 3.75 ns routing
+```
+
+The sources are exclusive, so commit b5aae74 writes the word as an AND-OR of registered selects. The output slot and word 1 selects are decoded a cycle ahead from the next values of the position flags. In the preparing cycle they still see the previous frame's slotted flag, where the word is not used, because the first selecting cycle loads the CRC register from CRC_INIT and the header. `make test-link`, `make test-link-planted` and the top-level reset cases pass. Run M is `make ooc-link` on the tree of b5aae74:
+
+| Run | Commit | Receive, seeds 1 to 4 (MHz) | Transmit, seeds 1 to 4 (MHz) |
+|---|---|---|---|
+| L | b6dcb9d | 251.1, 256.1, 240.7, 248.5 | 209.3, 203.7, 198.3, 208.4 |
+| M | b5aae74 | 251.1, 256.1, 240.7, 248.5 | 212.1, 201.5, 230.2, 223.4 |
+
+Both directions now meet 200 MHz on every seed. Transmit seeds 1, 2 and 4 are limited by the reset of the source word register (`src_word1`, 4.96 ns on seed 2), which leaves 1.5 MHz on seed 2.
+
 ## Size
 
 From run H: receive 2,892 TRELLIS_COMB and 1,766 flip-flops, transmit 1,972 TRELLIS_COMB, 1,374 flip-flops, 3 TRELLIS_RAMW and 5 DP16KD. The 4,864 LUT4 and carry halves are 22% above the estimate of 4,000 for the link (run A: 4,956).

@@ -189,6 +189,31 @@ The routed seed 4 of 604ce95:
 
 ![placement of the routed seed 4 of 604ce95](pnr-routed-604ce95.png)
 
+## Run of commit 8556593
+
+Commit 8556593 adds to 604ce95 the mem reset built per user, the bank protection as an OR per bank and the two-level Gray decodes. `make pnr-seeds` from a clean worktree of that commit, 71,592 LUT cells (85.6%), seeds 1 to 4 side by side. After routing, in MHz:
+
+| Clock | Required | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|---|
+| core | 90.00 | 101.20 | - | 111.45 | 107.53 |
+| mem | 133.33 | 147.84 | - | 152.16 | 146.31 |
+| rx | 150.00 | 134.75 | - | 137.31 | 138.81 |
+| tx | 150.00 | 169.95 | - | 164.85 | 171.67 |
+| mgmt | 50.00 | 120.13 | - | 119.22 | 106.29 |
+| ref | 25.00 | 128.62 | - | 98.06 | 107.40 |
+
+Seed 2 was still routing after 111 minutes, with 23,649 wires overused, and was stopped when the run of the next commit needed its core. No seed has a hold violation. The mem and tx clocks, which failed on three seeds of 604ce95, are met on every seed, and no failing endpoint is left in the SDRAM controllers or the Gray decodes. rx fails on every seed (`make timing-endpoints`):
+
+| Seed | rx endpoints failing | Cause |
+|---|---|---|
+| 1 | 11 | the deframer's CRC result into the link state (7.42 ns, 83% routing); the rx all reset into the training state machine (6.86 ns) |
+| 3 | 31 | the rx all reset into the link's error counter and mgmt's counter crossings (7.28 ns, 91% routing) |
+| 4 | 9 | the rx all reset into mgmt's clock monitor (7.20 ns, 91% routing); the CRC result through the take into the sequence tests (7.11 ns) |
+
+The reset paths run from one flip-flop, `core.command_queue.sync_to_wr.rst`, which synthesis had made of the receiver's own reset synchronizer and the rx all reset of `cmx_resets`, because both sample the all reset on the rx clock. Its net reached from the receive pins to the counters beside mgmt on the far side, 6.1 to 6.6 ns of routing. The CRC result had one register pair for the port strobes into the core's queues and for the link's own state, and the two sit far apart once placed.
+
+Commit b6dcb9d keeps every reset synchronizer through synthesis and builds the rx all reset's last stage once for the core's crossings and once for mgmt's, so that the receiver, the core and mgmt each have their own net. The deframer keeps a second copy of the CRC comparison for the link state. The commit also has the core timing of `runs/core-ooc.md`, run EE, the drain bound of a storage reset and the flash loader's busy level through a mgmt reset.
+
 ## Crossings and bitstream
 
 `make cdc-check` with the routed seed 1 passed: 724 paths between domains, and the 20 clock pairs of nextpnr's report agree with the tables. The worst data path of a bounded crossing was the core to mem request queue, 4.82 ns against 11.11 ns. `ecppack --compress` packed the routed seed 1 into a 1.6 MB bitstream in 6 s. The bitstream is not committed, and it fails timing.
