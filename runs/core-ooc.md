@@ -289,6 +289,19 @@ The planted fault `update-order` was first not applied on the new RTL, because i
 
 Not run: the other top-level cases, the rate runs and `make rates-profile`, whose `wr_state` is now a decode and was only checked to build as a public variable under Verilator. The whole image was not placed, and the engines and the hold paths were not timed here.
 
+## Run FF
+
+Run FF is `make core-ooc` on commit b5aae74, seed 1 inside `make full` from a clean worktree and seeds 2 to 4 from the same worktree beside it. Besides run EE's core it has the drain bound of a storage reset (a count and a stop flag beside the command register) and the read-side fill level of the command queue. Every seed meets 120 MHz on the core clock:
+
+| Seed | core | mem | rx | tx |
+|---|---|---|---|---|
+| 1 | 122.10 | 192.72 | 183.15 | 215.19 |
+| 2 | 126.45 | 181.75 | 209.07 | 217.16 |
+| 3 | 128.19 | 184.71 | 198.33 | 195.81 |
+| 4 | 128.45 | 182.62 | 216.17 | 194.97 |
+
+Seed 2 passes every clock, so `make core-ooc` passes there. Seeds 1 and 3 fail rx on the joined `cmd_ready` and `cmd_valid` ports described under Open (5.46 and 5.04 ns). Seeds 3 and 4 fail the 200 MHz asked of tx, on the completion queue's read side: the fetch pointer through the compare with the synchronized write pointer into the head register's load, 5.1 ns, which is the generic FIFO of the crossing and runs at the image's 150 MHz with room.
+
 ## Open
 
 The core domain reaches 125.7 to 129.1 MHz out of context on four seeds in run EE, so the aim of 120 MHz on three seeds of four is met, with 0.38 to 0.59 ns of slack. Run BB had reached 109.1 to 122.3 MHz and run O 92.2 to 96.9 MHz. Runs Q to EE each removed the worst paths of the run before by a register, a decode moved behind a register, an own counter or a copy, and each of those paths was two thirds to four fifths routing. The worst paths left are the map cache RAM into its first registers and the storage unit's encoded state into its next state and the stack registers. The first would need the RAM's output register, which adds a cycle to every lookup, and the second a one-hot or partly decoded state.

@@ -213,6 +213,10 @@ Every case passes. The spread case clears 320 MB/s by 0.1% now, and the corpus c
 
 Commit 8556593 adds per-unit reset copies in the core and the mem domain, the Gray decode in two LUT levels and the bank protection written as an OR per bank. `make rates` from a clean worktree of that commit, seed 1, 12.0 minutes: every figure of every case equals run J's, so the changes left the traffic as it was.
 
+## Run L: commit b5aae74
+
+Commit b5aae74 adds to 8556593 the core timing of `runs/core-ooc.md` (run EE), the drain bound of a storage reset, the flash loader's busy level through a mgmt reset, the rx reset copies, the deframer's second CRC copy and the replay framer's AND-OR select. `make rates` ran inside `make full` from a clean worktree of that commit, seed 1. Every figure of every case equals runs J and K, as expected of changes that keep each unit's behaviour cycle for cycle in traffic: random 354.9 / 354.9 MB/s, corpus 377.0 / 377.2 MB/s, spread 320.3 / 320.4 MB/s, with the same bus busy fractions, hit rates and latencies.
+
 ## Not run or not checked
 
 - Seeds 1 and 2 only (run E2 for the hold). The spread case's stored sectors are written straight into the SDRAM models with their map entries, not through the link.
