@@ -327,7 +327,7 @@ The table lists every place where requests meet on one address or resource, the 
      - ``trim_then_write_full`` (``make test-core``), the WRITE refused before the TRIM releases its 9 granules, info 14
    * - completions with RESET or NOT_READY of two updates of one sector
      - Order and collisions
-     - ``meet_reset_order`` (``make test-top-reset-order``), failing: a command that the core ends at intake does not join its sector's chain, so a TRIM ended in the drain completed before an older WRITE ended in the table (README, known issues)
+     - ``meet_reset_order`` (``make test-top-reset-order``), WRITEs to two sectors and then TRIMs to the same sectors around a storage reset, so that updates are ended in the table, in the drain and while the map is rewritten; each sector's completions must arrive in the order sent, whatever their status
    * - two READs of one record, damaged in SDRAM or on its way from SDRAM
      - Order and collisions
      - ``corrupt_record`` (``make test-top-units``), two READs of each damaged record sent in one burst, both CRC_ERROR; ``fetch_fault_one_read`` (``make test-core``), a word damaged on its way out in one of two fetches, one READ with CRC_ERROR and the other with the data
