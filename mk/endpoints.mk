@@ -1,11 +1,11 @@
 # FAILING ENDPOINTS
 # Every setup endpoint of a routed seed that misses its clock, from the SDF of the routed
-# design loaded back into nextpnr. SEED_DIR names the routing, by default seed 1 of this
-# tree's own flow, and ENDPOINTS_DIR takes the SDF and the listing. A design routed out of
+# design loaded back into nextpnr. SEED_DIR names the routing, by default the committed seed
+# of this tree's own flow, and ENDPOINTS_DIR takes the SDF and the listing. A design routed out of
 # context needs ENDPOINTS_PNR with --out-of-context and a --period for each clock in
 # ENDPOINTS_CLOCKS. The target fails when the listing cannot be made or the worst path of a
 # clock differs from nextpnr's log, not because endpoints fail.
-SEED_DIR          ?= $(FLOW)/seed-1
+SEED_DIR          ?= $(FLOW)/seed-$(SEED)
 ENDPOINTS_DIR     ?= $(SEED_DIR)
 ENDPOINTS_PNR     ?= $(PNR)
 ENDPOINTS_CLOCKS  ?= --lpf constraints/cmx.lpf

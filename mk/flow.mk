@@ -1,7 +1,7 @@
 # SYNTHESIS, PLACE AND ROUTE
 
 FLOW       := $(BUILD)/flow
-SEED       ?= 1
+SEED       ?= 4
 SEEDS      ?= $(SEED) $(filter-out $(SEED),1 2 3 4)
 CLOCKS     := clk_ref,clk_mgmt,clk_core,clk_mem,clk_rx,clk_tx
 PNR        := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/cmx.lpf

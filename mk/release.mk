@@ -144,9 +144,9 @@ fourstate-bad: $(RELEASE)/rtl.f
 
 # CROSSING CHECK
 # The routed design is loaded back into nextpnr only to have its delays written as SDF.
-# CDC_SEED names the routing to check, by default seed 1 of this tree's own flow.
+# CDC_SEED names the routing to check, by default the committed seed of this tree's own flow.
 CDC        := $(RELEASE)/cdc
-CDC_SEED   ?= $(FLOW)/seed-1
+CDC_SEED   ?= $(FLOW)/seed-$(SEED)
 CDC_TABLES := --spec doc/specification.rst --link-note doc/link.rst
 
 TEST_TARGETS += cdc-tables cdc-tables-bad
