@@ -290,8 +290,11 @@ def block_of(path):
     if match:
         return match.group(1), "held"
     # The last register of a reset synchronizer is often named after the reset net, so
-    # the synchronizer is known by its source file.
-    if path["async"] and ("cmx_reset_sync.sv" in path["capture_source"] or re.search(r"\.chain[_\[]", capture)):
+    # the synchronizer is known by its source file. Every register of cmx_resets that is
+    # set asynchronously is a stage of one of its synchronizers, or a copy of a last stage.
+    if path["async"] and ("cmx_reset_sync.sv" in path["capture_source"]
+                          or "cmx_resets.sv" in path["capture_source"]
+                          or re.search(r"\.chain[_\[]", capture)):
         return "resets", "reset"
     return None, "raw"
 
