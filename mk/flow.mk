@@ -9,9 +9,9 @@ PNR        := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/
 SYNTH_TARGETS += synth
 FULL_TARGETS  += pnr-seeds
 LINT_TARGETS  += lint-rtl
-TEST_TARGETS  += pin-check pin-check-bad filelist-bad
+TEST_TARGETS  += pin-check pin-check-bad filelist-bad seed-rule-check
 
-.PHONY: synth floorplan pnr pnr-seeds lint-rtl pin-check pin-check-bad flow-filelist filelist-bad FORCE
+.PHONY: synth floorplan pnr pnr-seeds seed-rule-check lint-rtl pin-check pin-check-bad flow-filelist filelist-bad FORCE
 
 # FILE LISTS
 # Written on every run but moved into place only when their content changes, so that
@@ -112,13 +112,28 @@ pnr: $(FLOW)/cmx.json $(PLAN)
 	$(MAKE) $(FLOW)/seed-$(SEED)/routed.json; status=$$?; cat $(FLOW)/seed-$(SEED)/summary.txt; exit $$status
 
 # Four seeds side by side, each placed and routed on one core. Every seed is tabled, and the
-# committed seed's routing is packed into a bitstream, whether or not a clock missed.
+# committed seed's routing is packed into a bitstream, whether or not a clock missed. A seed
+# that misses a clock does not fail the target by itself; the release rule decides.
 pnr-seeds: $(FLOW)/cmx.json $(PLAN)
-	$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(FLOW)/seed-$(s)/routed.json); status=$$?; \
+	$(MAKE) -k -j4 $(foreach s,$(SEEDS),$(FLOW)/seed-$(s)/routed.json); status=0; \
 	python3 flow/summary.py --expect $(CLOCKS) --table $(foreach s,$(SEEDS),$(FLOW)/seed-$(s)) \
 	  > $(FLOW)/seeds.txt || status=1; cat $(FLOW)/seeds.txt; \
+	python3 flow/seed_rule.py --committed $(FLOW)/seed-$(SEED) $(foreach s,$(filter-out $(SEED),$(SEEDS)),$(FLOW)/seed-$(s)) \
+	  | tee -a $(FLOW)/seeds.txt; test $${PIPESTATUS[0]} = 0 || status=1; \
 	ecppack --compress $(FLOW)/seed-$(SEED)/cmx.config $(FLOW)/cmx.bit || status=1; \
 	exit $$status
+
+# The release rule on fixed run folders: it must pass with the committed seed and one other
+# met, and fail on a committed seed that misses a clock or hold, and on a seed not routed.
+SEED_RULE_CASES := tests/cases/seed_rule
+
+seed-rule-check:
+	python3 flow/seed_rule.py --committed $(SEED_RULE_CASES)/met $(SEED_RULE_CASES)/missed $(SEED_RULE_CASES)/other_met
+	! python3 flow/seed_rule.py --committed $(SEED_RULE_CASES)/missed $(SEED_RULE_CASES)/met $(SEED_RULE_CASES)/other_met
+	! python3 flow/seed_rule.py --committed $(SEED_RULE_CASES)/hold $(SEED_RULE_CASES)/met
+	! python3 flow/seed_rule.py --committed $(SEED_RULE_CASES)/met $(SEED_RULE_CASES)/missed $(SEED_RULE_CASES)/hold
+	! python3 flow/seed_rule.py --committed $(SEED_RULE_CASES)/met $(SEED_RULE_CASES)/other_met $(SEED_RULE_CASES)/unrouted
+	! python3 flow/seed_rule.py --committed $(SEED_RULE_CASES)/met $(SEED_RULE_CASES)/met
 
 # LINT
 lint-rtl: $(FLOW)/rtl.f
