@@ -2,7 +2,7 @@
 
 RELEASE := $(BUILD)/release
 
-FULL_TARGETS += coverage netlist-smoke fourstate cdc-check
+FULL_TARGETS += coverage netlist-smoke fourstate full-cdc
 
 .PHONY: coverage netlist-smoke fourstate fourstate-bad cdc-check cdc-check-bad
 
@@ -157,6 +157,12 @@ $(CDC)/routed.sdf: $(CDC_SEED)/routed.json
 	$(PNR) --json $< --no-pack --no-place --no-route --sdf $@ -l $(CDC)/sdf.log > /dev/null 2>&1 \
 	  || { tail -20 $(CDC)/sdf.log; rm -f $@; exit 1; }
 	@grep -q INTERCONNECT $@ || { echo "cdc-check: no routed delays in $@"; rm -f $@; exit 1; }
+
+# In make full the crossing check runs after pnr-seeds, in a make of its own, so that the
+# committed seed is never placed by both at once.
+.PHONY: full-cdc
+full-cdc: pnr-seeds
+	$(MAKE) --no-print-directory cdc-check
 
 cdc-check: $(CDC)/routed.sdf
 	set -o pipefail; python3 tools/cdc_check.py --routed $(CDC_SEED)/routed.json --sdf $< --log $(CDC_SEED)/pnr.log \
