@@ -66,3 +66,8 @@ Both targets ran again from a clean worktree of commit d25d23a, whose compressio
 ## Repeat on commit 604ce95
 
 Both targets and `make fourstate-bad` ran from a clean worktree of commit 604ce95 (the early write pull, the output slots' output register, the link strobes, the quad run test), 25 minutes in all. Every coverage case passed and the line coverage was 95.2% (3,617 of 3,799 lines): common 100.0%, compress 100.0% (316 lines), core 90.2% (994 of 1,102), decompress 95.1%, link 96.9% (1,262 of 1,302), mgmt 92.8%, sdram 98.7% (461 of 467), top 100.0%. The four-state run passed with the figures above (409,956 changes on 60 pins, 23 never toggled, reset ended at 8.120 µs), and the bad copy failed on `flash_cs_n is x at 8.120 us`. Commit 8556593, which adds the reset copies, the Gray decode and the bank protection as an OR, was not run through either target.
+
+## Repeat on commit b5aae74
+
+Both targets ran inside `make full` from a clean worktree of commit b5aae74. Every coverage case passed and the line coverage was 95.3% (3,686 of 3,868 lines): common 100.0%, compress 100.0%, core 90.2%, decompress 95.1%, link 97.0%, mgmt 93.0%, sdram 98.7%, top 100.0%. `make fourstate` passed: reset ended and the PLLs locked at 8.120 µs, then 60 control pins were checked over 300 µs, 409,956 changes, none X or Z, and 23 pins never toggled. `make fourstate-bad` is not part of `make full` and was not run on this commit.
+

@@ -170,7 +170,7 @@ Info:      setup  0.00  5.04 Source replay.crc_TRELLIS_FF_Q_17.DI
 Info: 1.29 ns logic, 3.75 ns routing
 ```
 
-The sources are exclusive, so commit b5aae74 writes the word as an AND-OR of registered selects. The output slot and word 1 selects are decoded a cycle ahead from the next values of the position flags. In the preparing cycle they still see the previous frame's slotted flag, where the word is not used, because the first selecting cycle loads the CRC register from CRC_INIT and the header. `make test-link`, `make test-link-planted` and the top-level reset cases pass. Run M is `make ooc-link` on the tree of b5aae74:
+The sources are exclusive, so commit b5aae74 writes the word as an AND-OR of registered selects. The output slot and word 1 selects are decoded a cycle ahead from the next values of the position flags. In the preparing cycle they still see the previous frame's slotted flag, where the word is not used, because the first selecting cycle loads the CRC register from CRC_INIT and the header. `make test-link`, `make test-link-planted` and the top-level reset cases pass. Run M is `make ooc-link` on the tree of b5aae74, before its commit, and `make full` on the commit gave the same figures:
 
 | Run | Commit | Receive, seeds 1 to 4 (MHz) | Transmit, seeds 1 to 4 (MHz) |
 |---|---|---|---|

@@ -81,6 +81,23 @@ netlist-smoke: 3509.54 s elapsed
 
 The bad-input copy was not run again. Commit 410e624 changes the RTL after this run and was not simulated as a netlist.
 
+## Repeat on commit b5aae74
+
+`make netlist-smoke` ran inside `make full` from a clean worktree of commit b5aae74, which adds the core timing of run EE, the drain bound, the loader's busy level through a mgmt reset, the rx reset copies and the link's CRC copy and replay select. It synthesized the netlist with the rule's own commands and passed, with the machine shared with the four place-and-route runs:
+
+```
+idle read latency 5.587 us
+idle read latency 6.535 us
+idle read latency 6.281 us
+issued 59 completed 59 writes 25 reads checked 29 records checked 19
+link errors 0 retrains 0 replayed frames 0 replay timeouts 0 naks sent 0 received 0 free granules 950183
+simulated 8498.7 us
+basic: passed
+netlist-smoke: 3749.78 s elapsed
+```
+
+The bad-input copy was not run on this commit.
+
 ## Bad input
 
 `make netlist-smoke-bad` inverts the output of one flip-flop in a copy of the netlist (`tb/netlist/invert_output.py`), bit 5 of engine 0's record CRC register, and builds and runs the same smoke test on it. The target passes only when the bench fails on a record that differs from the model.

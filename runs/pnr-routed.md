@@ -214,6 +214,50 @@ The reset paths run from one flip-flop, `core.command_queue.sync_to_wr.rst`, whi
 
 Commit b6dcb9d keeps every reset synchronizer through synthesis and builds the rx all reset's last stage once for the core's crossings and once for mgmt's, so that the receiver, the core and mgmt each have their own net. The deframer keeps a second copy of the CRC comparison for the link state. The commit also has the core timing of `runs/core-ooc.md`, run EE, the drain bound of a storage reset and the flash loader's busy level through a mgmt reset.
 
+## Run of commit b5aae74
+
+Commit b5aae74 adds to 8556593 the fixes above for rx, the replay framer's AND-OR select, the core timing of run EE (`runs/core-ooc.md`), the drain bound of a storage reset and the flash loader's busy level through a mgmt reset. `make full` from a clean worktree of that commit, with `make pnr-seeds` on seeds 1 to 4 side by side. Synthesis took 19 minutes, and seeds 4, 2, 1 and 3 finished place and route 59, 70, 83 and 114 minutes after it, with the machine shared with the rest of `make full` and a CI run. 71,535 LUT cells (85.5%) and 47,635 flip-flops (57.0%) after packing. After routing, in MHz:
+
+| Clock | Required | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|---|
+| core | 90.00 | 96.12 | 116.85 | 108.28 | 106.59 |
+| mem | 133.33 | 135.83 | 141.70 | 146.13 | 151.01 |
+| rx | 150.00 | 117.81 | 155.23 | 159.46 | 164.02 |
+| tx | 150.00 | 143.95 | 161.63 | 162.58 | 170.01 |
+| mgmt | 50.00 | 108.97 | 117.14 | 117.80 | 118.95 |
+| ref | 25.00 | 97.15 | 98.44 | 125.74 | 121.23 |
+
+Seeds 2, 3 and 4 meet every clock, and no seed has a hold violation. `make timing-endpoints` finds no failing endpoint on seeds 2 and 4. Commit cc83906 makes seed 4 the committed seed, the one with the widest margin on its tightest clock (mem, 13%), so the release rule of the committed seed and one other is met, by seed 4 and by seeds 2 and 3. The four seeds are those of `make pnr-seeds` with either default, so the table stands for that commit too.
+
+Seed 1 misses rx by 21 endpoints and tx by 9:
+
+| Clock | Path | Worst | Routing |
+|---|---|---|---|
+| rx | the deframer's CRC result into its sequence tests, the take and the NAK (5 endpoints) | 8.49 ns | 76% |
+| rx | the same register into the write enables of the command queue's RAM (16 endpoints) | 6.83 ns | 82% |
+| tx | the link's frame strobe into the enable of the completion queue's read pointer (3) | 6.95 ns | 81% |
+| tx | the ACK FIFO's read reset into the replay framer's slot word (6) | 6.84 ns | 82% |
+
+The rx paths show that synthesis merged the two CRC copies of b6dcb9d again. Only the state's copy has `(* keep *)`, so the ports' copy was folded into it and one register drives both the link state and the queue's RAM. Keeping the ports' copy as well would give each its own register.
+
+`make cdc-check` on the routed seed 4 first failed on two ref-to-rx paths: the all reset's assertion into the rx reset copies of b6dcb9d, which synthesis names after the nets they drive (`core.command_queue.sync_to_wr.rst`, `mgmt.link_errors_counter.crossing.src_rst`), so that the check did not know them as reset synchronizer stages. Commit 4d423b1 has the check take every asynchronously set register of `cmx_resets` as one. The check then passed: 739 paths between domains, the 20 clock pairs of nextpnr's report agree with the tables, and the tightest bounded crossing is the completion queue at 3.38 ns against 6.67 ns. `make cdc-check-bad` still fails on the copy with raised delays into the register-credit synchronizer. `ecppack --compress` packed the routed seed 4 into a 1.6 MB bitstream in 5.1 s (not committed).
+
+```
+clock             period endpoints failing   worst nextpnr
+core              11.111     61257       0   9.382    9.38
+mem                7.500      5071       0   6.622    6.63
+rx                 6.666      6544       0   6.097    6.10
+tx                 6.666      4021       0   5.882    5.88
+```
+
+The units alone in the same `make full`: compression engine 140.92 and 148.74 MHz with the static placer and 141.12 and 148.21 MHz with HeAP (120 MHz asked), decompression engine 128.06, 128.09, 134.23 and 136.26 MHz (120), SDRAM controller 193.35, 193.35, 192.75 and 195.50 MHz (180) and 155.79 MHz with its pads placed (133.33), management unit 119.49 MHz (67), link with the figures of run M in `runs/link-ooc.md`, core in `runs/core-ooc.md` (run FF).
+
+`make full` itself ended with three targets failed. `pnr-seeds` failed, because at b5aae74 it failed on any seed that missed; commit c181a44 judges it by the release rule, which `flow/seed_rule.py` finds met on these four folders with seed 4 committed. `core-ooc` failed on its seed 1 (`runs/core-ooc.md`, run FF). The crossing check did not run, because its seed 1 had missed: the top-level make placed and routed seed 1 for the check while `pnr-seeds` placed it too, both writing the same folder. Both runs are of one netlist and seed and nextpnr is deterministic, so the seed 1 figures stand, but its log holds both. Commit f3cdfdb runs the check after `pnr-seeds` in a make of its own. Every other target passed: the rates, the coverage, the four-state run, the netlist smoke test (`runs/netlist-smoke.md`) and each unit alone.
+
+The routed seed 4 of b5aae74, the committed seed:
+
+![placement of the routed seed 4 of b5aae74](pnr-routed-b5aae74.png)
+
 ## Crossings and bitstream
 
 `make cdc-check` with the routed seed 1 passed: 724 paths between domains, and the 20 clock pairs of nextpnr's report agree with the tables. The worst data path of a bounded crossing was the core to mem request queue, 4.82 ns against 11.11 ns. `ecppack --compress` packed the routed seed 1 into a 1.6 MB bitstream in 6 s. The bitstream is not committed, and it fails timing.
