@@ -5,6 +5,9 @@
 #include <unistd.h>
 
 #include <algorithm>
+#include <array>
+#include <deque>
+#include <map>
 #include <sstream>
 
 // Scheduler occupancy, filled in only by the profile build (make rates-profile)
@@ -66,6 +69,9 @@ struct RateState {
     uint64_t next_progress_ps = 0;
     uint64_t link_errors_seen = 0;
     std::string log_dir;
+    FILE *trace = nullptr;             // one line a command, only with --set trace=1
+    std::deque<int> unsent;            // tags still in the host's own queue, oldest first
+    std::map<int, std::array<uint64_t, 4>> traced;   // tag: op, sector, issue and send times
 };
 
 uint64_t setting(const Bench &bench, const std::string &name, uint64_t fallback) {
@@ -222,6 +228,28 @@ Sector next_write_data(Bench &bench, RateState &state) {
     return bench.corpus_sector(kind, bench.rng_());
 }
 
+// COMMAND TRACE
+// Times are those of the host: the command entering its own queue, its frame being
+// started on the link once a credit is free, and its completion or data frame taken.
+void trace_issue(Bench &bench, RateState &state, int op, uint32_t sector) {
+    int tag = (bench.next_tag_ - 1) & 0xFF;
+    state.traced[tag] = {uint64_t(op), sector, bench.context_->time(), 0};
+    state.unsent.push_back(tag);
+}
+
+void trace_sent(Bench &bench, RateState &state) {
+    while (state.unsent.size() > bench.host_.pending()) {
+        state.traced[state.unsent.front()][3] = bench.context_->time();
+        state.unsent.pop_front();
+    }
+}
+
+void trace_done(Bench &bench, RateState &state, int tag, uint64_t now) {
+    auto &entry = state.traced[tag];
+    std::fprintf(state.trace, "%s %d %llu %.4f %.4f %.4f\n", entry[0] == kOpWrite ? "W" : "R", tag,
+                 (unsigned long long)entry[1], entry[2] * 1e-6, entry[3] * 1e-6, now * 1e-6);
+}
+
 void take_completions(Bench &bench, RateState &state) {
     uint64_t now = bench.context_->time();
     for (int kind = 0; kind < 2; kind++) {
@@ -233,6 +261,7 @@ void take_completions(Bench &bench, RateState &state) {
             }
             if (state.started && !state.ended)
                 state.latencies_us[kind].push_back(double(now - list[i].second) * 1e-6);
+            if (state.trace) trace_done(bench, state, list[i].first, now);
             list[i] = list.back();
             list.pop_back();
         }
@@ -246,11 +275,13 @@ void offer(Bench &bench, RateState &state) {
             uint32_t sector = uint32_t(bench.rng_() % state.config.span);
             Sector data = next_write_data(bench, state);
             if (!bench.issue(kOpWrite, sector, &data)) return;
+            if (state.trace) trace_issue(bench, state, kOpWrite, sector);
             state.written.push_back(sector);
             state.in_flight[0].push_back({(bench.next_tag_ - 1) & 0xFF, bench.context_->time()});
         } else {
             uint32_t sector = state.written[bench.rng_() % state.written.size()];
             if (!bench.issue(kOpRead, sector)) return;
+            if (state.trace) trace_issue(bench, state, kOpRead, sector);
             state.in_flight[1].push_back({(bench.next_tag_ - 1) & 0xFF, bench.context_->time()});
         }
         state.next_is_write = !state.next_is_write;
@@ -259,6 +290,7 @@ void offer(Bench &bench, RateState &state) {
 
 bool traffic_step(Bench &bench, RateState &state) {
     uint64_t now = bench.context_->time();
+    if (state.trace) trace_sent(bench, state);
     take_completions(bench, state);
 
     if (!state.start_ps) {
@@ -381,6 +413,11 @@ bool split_cases(Bench &bench, RateState &state, const std::vector<RateCase> &ca
             state.config = cases[i];
             bench.rng_.seed(bench.options_.seed * 1000 + uint32_t(i));
             std::printf("test rates case %s seed %u\n", cases[i].name.c_str(), bench.options_.seed);
+            if (setting(bench, "trace", uint64_t(0))) {
+                std::string trace_path = state.log_dir + "/rate-" + cases[i].name + "-commands.txt";
+                state.trace = std::fopen(trace_path.c_str(), "w");
+                if (!state.trace) std::_Exit(3);
+            }
             report_initialization(bench, state);
             return true;
         }
@@ -447,6 +484,7 @@ void rates(Bench &bench) {
     bench.wait_idle();
     bench.add("report", [pointer, state] {
         report_rates(*pointer, *state);
+        if (state->trace) std::fclose(state->trace);
         return true;
     });
 }
