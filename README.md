@@ -88,7 +88,7 @@ The known issues below are every missed target, failing test and unbuilt part, e
 
 1. **Seed 1 of the whole image.** Seed 1 misses rx at 117.81 MHz and tx at 143.95 MHz (`runs/pnr-routed.md`). Its rx paths run from the deframer's CRC result into the link state and into the command queue's RAM, because synthesis merged the two copies of that register meant to keep the two apart. Only the state's copy is kept, and keeping the ports' copy too would give each its own register. Its tx paths run from the link's frame strobe into the completion queue's read pointer and from the ACK FIFO's read reset into the replay framer's slot word. The release rule is met by the committed seed 4 and by seeds 2 and 3.
 2. **Core alone, rx and tx sides.** `make core-ooc` asks 200 MHz of the core's rx and tx registers, a third over their 150 MHz. Run FF reaches it on seed 2 only. On seeds 1 and 3 rx stops at 183.2 and 198.3 MHz on `cmd_ready` looped back through `cmd_valid`, a path that exists only out of context, where the two ports are joined. On seeds 3 and 4 tx stops at 195.8 and 195.0 MHz on the completion queue's read side, where the fetch pointer is compared with the Gray-decoded write pointer into the head register's load (5.1 ns). Comparing the Gray codes themselves would take the decode off that path. In the image, tx reaches 143.9 to 170.0 MHz on the routed seeds.
-3. **Rate margin.** The spread case, in which 97% of lookups miss the map cache, clears 320 MB/s by only 0.1% (`runs/rates.md`, runs J to L), and commit 410e624, with one more mem cycle on channel A's accesses, missed it at 320.0 MB/s (run G). The limit is a map lookup that misses the cache, which holds the storage unit for its whole read while allocations queue behind it. The worst read latency of the random case is 157 to 195 µs in runs F to L, against 79 µs on seed 2 of run E2, and the cause was not looked into. The hold register of the record buffers is not in the pipeline model (`doc/models.rst`), and no fresh review has read it.
+3. **Rate margin.** The spread case, in which 97% of lookups miss the map cache, clears 320 MB/s by only 0.1% (`runs/rates.md`, runs J to L), and commit 410e624, with one more mem cycle on channel A's accesses, missed it at 320.0 MB/s (run G). The limit is a map lookup that misses the cache, which holds the storage unit for its whole read while allocations queue behind it. The worst read latency of the random case is 157 to 195 µs in runs F to L, against 79 µs on seed 2 of run E2. In run L it is one READ that waited 178 µs ready in table entry 31, because the read pick takes the lowest ready entry and a backlog of READs in lower entries lasted that long after the traffic started (`runs/rates.md`, section Long reads of the random case). The pick puts no bound on the wait of a ready READ. The rest of the tail is READs behind a WRITE of their sector, at most 78 µs. The hold register of the record buffers is not in the pipeline model (`doc/models.rst`), and no fresh review has read it.
 4. **Size.** The image is 71,535 LUT cells (85.5%) and 47,635 flip-flops (57.0%) after packing (`runs/pnr-routed.md`), against the plan's 52,000 to 58,000 LUTs and the requirements' estimate of 42,000. Each compression engine is about 21,100 LUTs and 15,600 flip-flops. The deduplication unit, at about 8,000 LUTs and 20 block RAMs, would bring the logic cells to about 95%, so that release needs a smaller image first.
 5. **Unit budgets.** Each compression engine is about 21,100 LUTs against 20,000, each decompression engine 3,638 and 3,651 LUTs against 3,000, and the link 4,447 LUTs against 4,000, in the synthesis of b5aae74. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
 6. **Restart seen twice.** After an all reset the host sees two restarts under the Link note's rules: the started flag while the expander's TS carry epoch 0, then the drawn epoch. Both come before the link is up, so nothing is lost, but the Link note says a restart is handled once, and the bench counts the two as one.

@@ -217,10 +217,86 @@ Commit 8556593 adds per-unit reset copies in the core and the mem domain, the Gr
 
 Commit b5aae74 adds to 8556593 the core timing of `runs/core-ooc.md` (run EE), the drain bound of a storage reset, the flash loader's busy level through a mgmt reset, the rx reset copies, the deframer's second CRC copy and the replay framer's AND-OR select. `make rates` ran inside `make full` from a clean worktree of that commit, seed 1. Every figure of every case equals runs J and K, as expected of changes that keep each unit's behaviour cycle for cycle in traffic: random 354.9 / 354.9 MB/s, corpus 377.0 / 377.2 MB/s, spread 320.3 / 320.4 MB/s, with the same bus busy fractions, hit rates and latencies.
 
+## Long reads of the random case
+
+The read latency of the rate cases runs from the host placing a READ in its own transmit queue (`Bench::issue`, at most 8 commands, never empty in these runs) to the time step in which the host's receiver has taken the last word of the READ_DATA frame and the bench has matched it to its tag. It therefore includes the host's wait for a command credit. A read is counted if it completes inside the window, so a read sent during the warm-up can be counted too.
+
+We ran the random case alone with seed 1 from the profile build of commit e3e4372, whose RTL is that of b5aae74. With `--set trace=1` the bench writes one line a command with its sector, the time it entered the host queue, the time its frame was started on the link and the time it completed. For the scheduler's side, a scratch copy of the profile build also made `ct_valid`, `ct_state`, `ct_payload` and `read_ready_vec` public and logged the times each table entry changed state, and how long a READ in `C_RWAIT` was ready for its lookup without being picked. That copy is not committed. The 10 ms runs were made as below, and the 0.4 ms run added `--set warmup_us=0 --set window_us=400`:
+
+```
+$BUILD/rates-profile/sim/Vtb_top --test rates --seed 1 --limit-us 25000 --set cases=random --set trace=1 --set logs=DIR
+```
+
+| Run | Window | Time taken | Read latency mean / worst |
+|---|---|---|---|
+| trace, 10 ms | 8,535.8 to 18,535.8 µs | 10.8 min | 18.72 / 195.45 µs over 3,466 reads |
+| trace and table entries, 10 ms | same | 11.4 min | 18.72 / 195.45 µs over 3,466 reads |
+| trace and table entries, no warm-up, 0.4 ms | 8,335.8 to 8,735.8 µs | 3.2 min | 29.69 / 195.45 µs over 150 reads |
+
+Every figure of the two 10 ms runs equals runs J to L, so neither the trace nor the public signals moved the traffic. The table entries are logged only inside the window, so the 0.4 ms run, whose window opens with the first command, shows the same traffic from its start.
+
+### The worst read
+
+The 195.45 µs read is a single outlier, and the next longest in the window took 77.55 µs. It is READ tag 76 of sector 228, sent 46 µs after the traffic started, inside the warm-up:
+
+```
+W tag 178 sector 228  queued 8353.364  sent 8360.432  done 8393.268 us
+R tag  69 sector 228  queued 8356.891  sent 8363.958  done 8403.370 us
+R tag  76 sector 228  queued 8381.640  sent 8388.707  done 8577.085 us
+```
+
+| Step of READ tag 76 | From (µs) | Time (µs) |
+|---|---|---|
+| host queue, waiting for a command credit | 8,381.640 | 7.07 |
+| link receive and command queue, into table entry 31 | 8,388.707 | 0.15 |
+| waiting for the commit of WRITE tag 178 ahead of it | 8,388.854 | 4.23 |
+| ready for its lookup and not picked | 8,393.09 | 178.15 |
+| lookup, fetch and decode (`C_RBUSY`) | 8,571.235 | 3.92 |
+| completion pick and pop | 8,575.157 | 0.12 |
+| completion crossing, 259-word frame, host receiver | 8,575.280 | 1.80 |
+| total | | 195.45 |
+
+The READ ahead of it on the sector does not hold it, and no command of sector 228 came after it. The read waited because of the order in which ready READs are picked. The read pick takes the lowest-numbered ready entry (`lowest_hot(read_ready_vec)`), and a new command takes the lowest free entry, so entry 31 is used only when the other 31 are full. In this run that happened only in the first 0.2 ms of traffic.
+
+At the start of traffic the bench reads sectors that it has written already, which are few and mostly still in flight. In the first 55 µs, 23 of the 30 READs sent were chained behind a WRITE of their sector. They became ready in bursts as those WRITEs committed, and 10 to 14 READs were in the table from 8,400 to 8,500 µs. While tag 76 waited, 73 READs in entries 5 to 30 were started, one every 2.44 µs, with 1.60 READs in fetch and decode on average against the two decoders. The host sent a READ every 2.67 µs, so the backlog took about 170 µs to drain, and each time a decoder and an output slot came free a READ in a lower entry was ready. 64 READs sent after tag 76 completed before it. The entries below it show the same pattern over the same interval:
+
+| Entry | Tag | Ready and not picked | Read latency |
+|---|---|---|---|
+| 31 | 76 | 178.15 µs | 195.45 µs |
+| 30 | 180 | 141.08 µs | 153.62 µs, completed 2.4 µs before the window opened |
+| 29 | 152 | 54.47 µs | 70.87 µs, completed in the warm-up |
+| 28 | 204 | 44.13 µs | 58.11 µs, completed in the warm-up |
+
+### The rest of the tail
+
+In the steady state the long reads are READs sent while a WRITE of their sector was still outstanding. All 76 reads over 40 µs in the window were of this kind:
+
+| Reads in the 10 ms window | Count | Mean | Worst |
+|---|---|---|---|
+| sent while a WRITE of the sector was outstanding | 141 (4.1%) | 44.40 µs | 195.45 µs (77.55 µs without tag 76) |
+| all others | 3,325 | 17.63 µs | 27.70 µs (99th percentile 19.91 µs) |
+
+Of every read, 11.56 µs on average (13.48 µs at most) is spent in the host queue waiting for a credit. The 77.55 µs read (READ tag 91, sector 772) spent 8.90 µs in the host queue, 0.16 µs on its way into the table, 60.13 µs behind WRITE tag 248, 1.76 µs ready and not picked, 4.71 µs in fetch and decode and 1.90 µs from the completion pick to the end of its frame at the host. WRITE tag 248 was with the engines and its record writes until 8,562.46 µs and committed at 8,564.42 µs. A WRITE takes 67.27 µs on average because it waits for an engine behind about 14 others (mean 14.11 in the profile), which the host keeps there by holding all 32 credits.
+
+Over the window the time a READ was ready and not picked grows with its entry. Entries 0 to 21 averaged 0.13 to 0.57 µs, entry 22 0.71 µs, entries 23 to 25 1.3 to 1.7 µs, and the worst was 7.70 µs in entry 24. Entries 29 to 31 were not used inside the window.
+
+### Inherent or a weakness
+
+- A READ behind a WRITE of its sector is inherent to the traffic and the ordering rule, since the read must return the new data. Its wait is the WRITE's, which is set by the 32 credits and the engine rate. The design has no path from a staged WRITE to a READ of the same sector, and the specification asks for none.
+- The 195 µs read is a weakness of the design. The lowest-entry read pick puts no bound on how long a ready READ waits while READs keep becoming ready in lower entries, so the highest entries wait for the whole of a backlog. The bench's start made the backlog here, but any run of READs near the decoders' rate would do the same. An oldest-first or rotating read pick would bound the wait by the backlog itself. It was not tried, and the requirements name no latency for loaded reads, only the 8 µs of an idle read on a map-cache hit.
+
+### Not checked
+
+- Seed 1 only. The 79.42 µs worst read of run E2 (seed 2) and the change from 157 to 195 µs between runs E and J were not traced.
+- The corpus and spread cases were not traced.
+- The entry times come from the scratch build and are sampled at every time step of the bench. Whether it was the decoders or the output slots that a ready READ lacked at each moment was not recorded.
+- The three runs were started outside the worktree, so each also failed on the four corpus files that it could not open. The random case does not read them.
+- The commit, refusal and completion picks are lowest-entry too, and whether they hold a WRITE back in the same way was not checked. The worst WRITE took 81.16 µs.
+
 ## Not run or not checked
 
 - Seeds 1 and 2 only (run E2 for the hold). The spread case's stored sectors are written straight into the SDRAM models with their map entries, not through the link.
 - The profile covers 2 ms of each case, not the whole 10 ms window, and the corpus case was not profiled. The profile of run E does not sample the hold itself.
 - No case runs near a full store, where the allocation fallback puts whole records on one channel and the specification claims no rate.
-- Worst read latency under load is 70 to 157 µs. The 8 µs limit applies to an idle read on a map-cache hit and is checked by `make test-top-units`.
+- Worst read latency under load is 51 to 195 µs (section Long reads of the random case). The 8 µs limit applies to an idle read on a map-cache hit and is checked by `make test-top-units`.
 - The receive side of the link was not placed again, because the fix touches only the transmit side.
