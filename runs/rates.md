@@ -233,7 +233,7 @@ $BUILD/rates-profile/sim/Vtb_top --test rates --seed 1 --limit-us 25000 --set ca
 | trace and table entries, 10 ms | same | 11.4 min | 18.72 / 195.45 µs over 3,466 reads |
 | trace and table entries, no warm-up, 0.4 ms | 8,335.8 to 8,735.8 µs | 3.2 min | 29.69 / 195.45 µs over 150 reads |
 
-Every figure of the two 10 ms runs equals runs J to L, so neither the trace nor the public signals moved the traffic. The table entries are logged only inside the window, so the 0.4 ms run, whose window opens with the first command, shows the same traffic from its start.
+Every figure of the two 10 ms runs equals runs J to L, so neither the trace nor the public signals moved the traffic. `make rates RATES_CASES=random` on e3e4372, with the trace off, passed in 10.4 minutes with its build and gave the same figures again, and `make test-top` gave the idle reads of run EE (5.594, 6.535 and 6.281 µs). The table entries are logged only inside the window, so the 0.4 ms run, whose window opens with the first command, shows the same traffic from its start.
 
 ### The worst read
 
