@@ -48,7 +48,7 @@ Other targets, run outside CI:
 
 ## Status
 
-The figures below come from `make full` on a clean worktree of commit b5aae74, unless a row names another run. The commits after it change no RTL: they make seed 4 the committed seed (cc83906), teach the crossing check the rx reset copies (4d423b1), judge `make pnr-seeds` by the release rule (c181a44), run the crossing check of `make full` after it (f3cdfdb), and change the known-failure list, run records and documents. `make ci` on a clean checkout of 40507f5 with an empty HOME: 41 targets passed and none failed, in 15.7 minutes on this machine while it also ran a rate profile.
+The figures below come from `make full` on a clean worktree of commit b5aae74, unless a row names another run. The commits after it change no RTL: they make seed 4 the committed seed (cc83906), teach the crossing check the rx reset copies (4d423b1), judge `make pnr-seeds` by the release rule (c181a44), run the crossing check of `make full` after it (f3cdfdb), and change the known-failure list, a rate-case trace that is off by default, run records and documents. `make ci` on a clean checkout of d7d13cf with an empty HOME: 41 targets passed and none failed, in 14.2 minutes on this machine.
 
 The whole image closes: seeds 4 (the committed seed), 2 and 3 meet every clock, hold included, and the crossing check, the bitstream, the rates, the coverage, the four-state run and the netlist smoke test pass. This is not release 1.0, because the core alone misses the 200 MHz asked of its rx and tx sides on three seeds of four (known issue 2), a target that has had no attempt of its own yet.
 
