@@ -54,14 +54,20 @@ module cmx_async_fifo #(
 
   // The room flag is the next cycle's fill test made a cycle early, so the writer's
   // ready leaves a register and no subtract sits between the FIFO and its writer.
+  // The fill after this cycle is fill_now, or fill_now + 1 on a write, so it is full
+  // when fill_now is DEPTH without a write or DEPTH - 1 with one. Both tests are made
+  // from registers, and the write only picks one: the handshake, which depends on the
+  // writer's valid, passes one gate on its way into the flag instead of an adder, a
+  // subtraction and a compare.
   logic                room;
-  logic [DEPTH_LOG2:0] wr_bin_next;
+  logic [DEPTH_LOG2:0] fill_now;
 
-  assign wr_bin_next = wr_bin + {{DEPTH_LOG2{1'b0}}, wr_valid && wr_ready};
+  assign fill_now = wr_bin - to_bin(rd_gray_w);
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
-    if (wr_rst) room <= 1'b1;
-    else        room <= (wr_bin_next - to_bin(rd_gray_w)) != DEPTH[DEPTH_LOG2:0];
+    if (wr_rst)                    room <= 1'b1;
+    else if (wr_valid && wr_ready) room <= fill_now != (DEPTH_LOG2 + 1)'(DEPTH - 1);
+    else                           room <= fill_now != DEPTH[DEPTH_LOG2:0];
   end
 
   assign wr_used  = wr_bin - rd_bin_w;
@@ -94,12 +100,15 @@ module cmx_async_fifo #(
   // register. The read pointer still moves when the reader takes the word.
   // The register keeps its name through synthesis, because the crossing check finds
   // the end of every FIFO data path by it.
-  logic [DEPTH_LOG2:0] fetch_bin;
+  // The fetch pointer has a Gray copy, and the test for a word to move compares it with
+  // the synchronized Gray pointer. Gray coding is one to one, so the two are unequal
+  // exactly when the binary pointers are, and no decode sits in front of the load.
+  logic [DEPTH_LOG2:0] fetch_bin, fetch_gray;
   logic                load;
   (* keep *) logic [WIDTH-1:0] head;
 
   assign wr_bin_r = to_bin(wr_gray_r);
-  assign load     = (wr_bin_r != fetch_bin) && (!rd_valid || rd_ready);
+  assign load     = (wr_gray_r != fetch_gray) && (!rd_valid || rd_ready);
   assign rd_data  = head;
 
   always_ff @(posedge rd_clk) begin
@@ -108,13 +117,15 @@ module cmx_async_fifo #(
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
-      rd_valid  <= 1'b0;
-      fetch_bin <= '0;
+      rd_valid   <= 1'b0;
+      fetch_bin  <= '0;
+      fetch_gray <= '0;
     end else if (load) begin
-      rd_valid  <= 1'b1;
-      fetch_bin <= fetch_bin + 1'b1;
+      rd_valid   <= 1'b1;
+      fetch_bin  <= fetch_bin + 1'b1;
+      fetch_gray <= to_gray(fetch_bin + 1'b1);
     end else if (rd_ready) begin
-      rd_valid  <= 1'b0;
+      rd_valid   <= 1'b0;
     end
   end
 

@@ -254,8 +254,6 @@ module cmx_link_deframer
       adjust        <= 1'b0;
       in_order      <= 1'b0;
       older         <= 1'b0;
-      crc_low_ok    <= 1'b0;
-      crc_high_ok   <= 1'b0;
       error         <= 1'b0;
       error_event   <= 1'b0;
       peer_training <= 1'b0;
@@ -358,9 +356,6 @@ module cmx_link_deframer
         end
       end
 
-      // The CRC word is compared on every cycle, and the result is used only at the decision.
-      crc_low_ok  <= in_word[15:0] == ~crc[15:0];
-      crc_high_ok <= in_word[31:16] == ~crc[31:16];
       // Cleared here, so that a header takes the same step from CRC_INIT as a body word.
       if (at_check) crc <= CRC_INIT;
 
@@ -424,9 +419,22 @@ module cmx_link_deframer
     end
   end
 
-  // CRC RESULT FOR THE LINK STATE
+  // CRC RESULT, ONE COPY FOR THE PORTS AND ONE FOR THE LINK STATE
+  // The CRC word is compared on every cycle, and the result is used only at the decision.
   // The ports' strobes and the link state sit far apart once placed, so each has its own
-  // copy of the comparison, kept apart in synthesis.
+  // copy of the comparison. Both blocks are kept: synthesis merges equal registers into a
+  // kept one unless the other is kept too.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (frame_rst) begin
+      crc_low_ok  <= 1'b0;
+      crc_high_ok <= 1'b0;
+    end else begin
+      crc_low_ok  <= in_word[15:0] == ~crc[15:0];
+      crc_high_ok <= in_word[31:16] == ~crc[31:16];
+    end
+  end
+
   (* keep *)
   always_ff @(posedge clk) begin
     if (frame_rst) begin
