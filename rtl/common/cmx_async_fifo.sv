@@ -54,20 +54,20 @@ module cmx_async_fifo #(
 
   // The room flag is the next cycle's fill test made a cycle early, so the writer's
   // ready leaves a register and no subtract sits between the FIFO and its writer.
-  // The fill after this cycle is fill_now, or fill_now + 1 on a write, so it is full
-  // when fill_now is DEPTH without a write or DEPTH - 1 with one. Both tests are made
-  // from registers, and the write only picks one: the handshake, which depends on the
-  // writer's valid, passes one gate on its way into the flag instead of an adder, a
-  // subtraction and a compare.
+  // The FIFO is full when the write pointer equals the read pointer with its top bit
+  // inverted, which in Gray code inverts the top two bits. After this cycle the write
+  // pointer is wr_gray, or wr_gray_inc on a write, so both are compared with the
+  // synchronized Gray pointer as it arrives. No decode or carry chain sits on the way,
+  // and the handshake only picks one of the two results.
   logic                room;
-  logic [DEPTH_LOG2:0] fill_now;
+  logic [DEPTH_LOG2:0] wr_gray_inc, rd_gray_full;
 
-  assign fill_now = wr_bin - to_bin(rd_gray_w);
+  assign rd_gray_full = rd_gray_w ^ ((DEPTH_LOG2 + 1)'(3) << (DEPTH_LOG2 - 1));
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst)                    room <= 1'b1;
-    else if (wr_valid && wr_ready) room <= fill_now != (DEPTH_LOG2 + 1)'(DEPTH - 1);
-    else                           room <= fill_now != DEPTH[DEPTH_LOG2:0];
+    else if (wr_valid && wr_ready) room <= wr_gray_inc != rd_gray_full;
+    else                           room <= wr_gray != rd_gray_full;
   end
 
   assign wr_used  = wr_bin - rd_bin_w;
@@ -79,11 +79,13 @@ module cmx_async_fifo #(
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
+      wr_bin      <= '0;
+      wr_gray     <= '0;
+      wr_gray_inc <= to_gray((DEPTH_LOG2 + 1)'(1));
     end else if (wr_valid && wr_ready) begin
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
+      wr_bin      <= wr_bin + 1'b1;
+      wr_gray     <= to_gray(wr_bin + 1'b1);
+      wr_gray_inc <= to_gray(wr_bin + (DEPTH_LOG2 + 1)'(2));
     end
   end
 
