@@ -19,13 +19,13 @@ TEST_TARGETS += test-fifo test-fifo-planted
 # Each copy of the FIFO must fail the testbench, and the named check must be among those
 # that fire. The FIFO alone is edited, so the previous version stays the reference.
 FIFO_FAULTS := room-early room-late room-idle capacity-short fetch-stale hold-ignored head-reload used-offset
-FIFO_FAULT_EDIT_room-early    := s/'(DEPTH - 1)/'(DEPTH - 2)/
+FIFO_FAULT_EDIT_room-early    := s/to_gray(wr_bin + (DEPTH_LOG2 + 1)'(2));/to_gray(wr_bin + (DEPTH_LOG2 + 1)'(3));/
 FIFO_FAULT_CHECK_room-early   := overflow
-FIFO_FAULT_EDIT_room-late     := s/room <= fill_now != (DEPTH_LOG2 + 1)'(DEPTH - 1);/room <= fill_now != DEPTH[DEPTH_LOG2:0];/
+FIFO_FAULT_EDIT_room-late     := s/room <= wr_gray_inc != rd_gray_full;/room <= wr_gray != rd_gray_full;/
 FIFO_FAULT_CHECK_room-late    := overflow
-FIFO_FAULT_EDIT_room-idle     := s/room <= fill_now != DEPTH\[DEPTH_LOG2:0\];/room <= fill_now < (DEPTH_LOG2 + 1)'(DEPTH - 1);/
+FIFO_FAULT_EDIT_room-idle     := s/room <= wr_gray != rd_gray_full;/room <= wr_gray_inc != rd_gray_full;/
 FIFO_FAULT_CHECK_room-idle    := reference
-FIFO_FAULT_EDIT_capacity-short := s/'(DEPTH - 1)/'(DEPTH - 2)/; s/room <= fill_now != DEPTH\[DEPTH_LOG2:0\];/room <= fill_now != (DEPTH_LOG2 + 1)'(DEPTH - 1);/
+FIFO_FAULT_EDIT_capacity-short := s/room <= wr_gray_inc != rd_gray_full;/room <= 1'b0;/; s/room <= wr_gray != rd_gray_full;/room <= wr_gray_inc != rd_gray_full;/
 FIFO_FAULT_CHECK_capacity-short := cover
 FIFO_FAULT_EDIT_fetch-stale   := s/fetch_gray <= to_gray(fetch_bin + 1'b1);/fetch_gray <= to_gray(fetch_bin);/
 FIFO_FAULT_CHECK_fetch-stale  := order

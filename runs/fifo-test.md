@@ -1,6 +1,4 @@
-# Crossing FIFO testbench
-
-Commit 81430fa changed `cmx_async_fifo` for timing only. The room flag now picks between two fill tests made from registers, and the head load compares the synchronized Gray write pointer with a Gray copy of the fetch pointer instead of decoded pointers. The ports must behave exactly as before, cycle for cycle. `tb/common/tb_fifo.sv` runs the FIFO beside `cmx_async_fifo_previous`, a copy of the FIFO at 5f187fb with only its module renamed, and drives both from the same inputs. Until now the FIFO was tested only inside the link, core and top-level benches.
+Commits 81430fa and 36c46a4 changed `cmx_async_fifo` for timing only. The head load compares the synchronized Gray write pointer with a Gray copy of the fetch pointer instead of decoded pointers (81430fa). The room flag compares the synchronized Gray read pointer, its top two bits inverted, with the Gray write pointer and with its successor, and the write handshake picks one of the two results (36c46a4, after 81430fa had picked between two binary fill tests). The ports must behave exactly as before, cycle for cycle. `tb/common/tb_fifo.sv` runs the FIFO beside `cmx_async_fifo_previous`, a copy of the FIFO at 5f187fb with only its module renamed, and drives both from the same inputs. Until now the FIFO was tested only inside the link, core and top-level benches.
 
 ## Bench
 
@@ -26,7 +24,7 @@ Words held means words written and not yet read, by the scoreboard. The words he
 
 ## Result
 
-`make test-fifo` passed on b7af3e9 (RTL of 81430fa) in 25.5 s with the build, on the default seed 1. It ends with:
+`make test-fifo` passed on b7af3e9 (RTL of 81430fa) in 25.5 s with the build, on the default seed 1, and again on the RTL of 36c46a4 with the same counts. It ends with:
 
 ```
 tb_fifo depth 64: 10349 written, 9781 read, 568 dropped, 163740 edges compared, worst drain 65 read cycles
@@ -49,24 +47,24 @@ Words read per clock pair and depth, seed 1:
 | 18.000 / 4.000 | 1 to 4.5 | 301 | 720 | 763 | 1,065 | pass |
 | All pairs | | 2,936 | 4,438 | 6,967 | 9,781 | pass |
 
-The run wrote 25,169 words, read 24,122, dropped 1,047 in 72 all resets, held 72 holds and compared outputs on 715,093 clock edges. Each pair held DEPTH words on 86 to 3,405 write edges. The worst drain took DEPTH + 1 read cycles at depths 16 and 64. Seeds 2 to 8 (`vvp -n tb.vvp +seed=N`) passed too, with 22,929 to 25,833 words written each.
+The run wrote 25,169 words, read 24,122, dropped 1,047 in 72 all resets, held 72 holds and compared outputs on 715,093 clock edges. Each pair held DEPTH words on 86 to 3,405 write edges. The worst drain took DEPTH + 1 read cycles at depths 16 and 64. Seeds 2 to 8 (`vvp -n tb.vvp +seed=N`) passed too on 81430fa, with 22,929 to 25,833 words written each, and were not repeated on 36c46a4.
 
 ## Planted faults
 
-`make test-fifo-planted` edits copies of the new FIFO in the build folder, checks that each copy differs, and passes only if the testbench prints its failure tally with the named check above zero. It passed in 8.6 s. A bench that times out or stops without its tally counts as not caught. The first mismatch of every copy came from the reference check.
+`make test-fifo-planted` edits copies of the new FIFO in the build folder, checks that each copy differs, and passes only if the testbench prints its failure tally with the named check above zero. A bench that times out or stops without its tally counts as not caught. The table is the run on the RTL of 36c46a4, with the room faults written for its Gray compare. The first mismatch of every copy came from the reference check.
 
 | Copy | Edit | Named check | Checks that fired |
 |---|---|---|---|
-| room-early | the test on a write is `DEPTH - 2` | overflow | order, overflow, wr_used, rd_used, drain, reference |
-| room-late | the test on a write is `DEPTH` | overflow | order, overflow, wr_used, rd_used, drain, reference |
-| room-idle | the test without a write is `fill_now < DEPTH - 1` | reference | reference |
-| capacity-short | both tests one lower | cover | cover, reference |
+| room-early | the successor of the write pointer is taken two ahead | overflow | order, overflow, wr_used, rd_used, drain, reference |
+| room-late | a write compares the write pointer itself, not its successor | overflow | order, overflow, wr_used, rd_used, drain, reference |
+| room-idle | a cycle without a write compares the successor | reference | order, overflow, wr_used, rd_used, drain, reference |
+| capacity-short | a write clears room, and a cycle without a write compares the successor | cover | cover, reference |
 | fetch-stale | `fetch_gray` stays one behind `fetch_bin` | order | order, overflow, wr_used, rd_used, drain, reference |
 | hold-ignored | `wr_ready` ignores the hold | hold | hold, reference |
 | head-reload | the head reloads while the reader stalls | stable | order, stable, drain, reference |
 | used-offset | `wr_used` one lower | wr_used | wr_used, drain, reference |
 
-The room test off by one on a write (room-early) overflows instead of only dropping ready early. Room falls at DEPTH - 1 words, the next cycle without a write raises it again from the DEPTH test, and a write at DEPTH - 1 words then passes the `DEPTH - 2` test. room-idle leaves the FIFO correct and only drops `wr_ready` a cycle early, so only the reference check sees it.
+Each of the first three room faults overflows rather than only moving ready by a cycle. With the successor taken two ahead, room falls at DEPTH - 1 words, the next cycle without a write raises it again, and a write at DEPTH - 1 words then passes. A cycle without a write that compares the successor sees room at DEPTH words. capacity-short never holds more than DEPTH - 1 words, so the FIFO stays correct and only the cover and reference checks see it.
 
 ## Not checked
 
