@@ -97,7 +97,18 @@ The core was synthesized alone with `synth_ecp5 -nowidelut -abc9` and placed and
 | EE | the same netlist, seed 2 | 126.4 | 197.2 | 192.7 | 203.7 | 9,469 | 6,720 |
 | EE | the same netlist, seed 3 | 129.1 | 182.5 | 196.2 | 196.0 | 9,469 | 6,720 |
 | EE | the same netlist, seed 4 | 125.7 | 189.4 | 208.6 | 194.3 | 9,469 | 6,720 |
-
+| FF | commit b5aae74: run EE with the storage reset's drain bound and the command queue's read-side fill level, seed 1 | 122.1 | 192.7 | 183.2 | 215.2 | 9,453 | 6,733 |
+| FF | the same netlist, seed 2 | 126.5 | 181.8 | 209.1 | 217.2 | 9,453 | 6,733 |
+| FF | the same netlist, seed 3 | 128.2 | 184.7 | 198.3 | 195.8 | 9,453 | 6,733 |
+| FF | the same netlist, seed 4 | 128.5 | 182.6 | 216.2 | 195.0 | 9,453 | 6,733 |
+| GG | commit 81430fa: the crossing FIFO's head load from a Gray compare, its room flag picked between two fill tests, seed 1 | 122.2 | 182.2 | 183.9 | 250.6 | 9,430 | 6,768 |
+| GG | the same netlist, seed 2 | 129.7 | 175.8 | 182.4 | 246.0 | 9,430 | 6,768 |
+| GG | the same netlist, seed 3 | 126.0 | 179.4 | 177.5 | 241.4 | 9,430 | 6,768 |
+| GG | the same netlist, seed 4 | 129.9 | 185.2 | 192.9 | 263.8 | 9,430 | 6,768 |
+| HH | commit 36c46a4: the room flag from Gray compares of the synchronized read pointer, seed 1 | 128.9 | 213.5 | 293.3 | 245.2 | 9,501 | 6,811 |
+| HH | the same netlist, seed 2 | 128.6 | 216.2 | 309.1 | 247.2 | 9,501 | 6,811 |
+| HH | the same netlist, seed 3 | 115.7 | 196.2 | 301.6 | 252.1 | 9,501 | 6,811 |
+| HH | the same netlist, seed 4 | 130.8 | 197.6 | 247.9 | 249.8 | 9,501 | 6,811 |
 Frequencies are in MHz after routing. LUT4 and FF counts are from Yosys before packing, and blank cells were not kept. Every run uses 47 of the 208 DP16KD blocks (26 of them the map cache, 13 a way in the 1024x18 shape) and 2 MULT18X18D for the set index. In run A the rx, tx and mem clocks were misnamed in the constraint script and were timed at the default 12 MHz, so its figures for them are from the unconstrained placement.
 
 ## Cause and fix
@@ -300,14 +311,43 @@ Run FF is `make core-ooc` on commit b5aae74, seed 1 inside `make full` from a cl
 | 3 | 128.19 | 184.71 | 198.33 | 195.81 |
 | 4 | 128.45 | 182.62 | 216.17 | 194.97 |
 
-Seed 2 passes every clock, so `make core-ooc` passes there. Seeds 1 and 3 fail rx on the joined `cmd_ready` and `cmd_valid` ports described under Open (5.46 and 5.04 ns). Seeds 3 and 4 fail the 200 MHz asked of tx, on the completion queue's read side: the fetch pointer through the compare with the synchronized write pointer into the head register's load, 5.1 ns, which is the generic FIFO of the crossing and runs at the image's 150 MHz with room.
+Seed 2 passes every clock, so `make core-ooc` passes there. Seeds 1 and 3 fail rx in the command queue's write side, from its room flag through the write handshake and the next fill test back into the flag (5.46 and 5.04 ns). This record first called that path a joined-port artefact, wrongly (runs GG and HH). Seeds 3 and 4 fail the 200 MHz asked of tx, on the completion queue's read side: the fetch pointer through the compare with the synchronized write pointer into the head register's load, 5.1 ns, which is the generic FIFO of the crossing and runs at the image's 150 MHz with room.
+
+## Runs GG and HH
+
+Runs GG and HH are `make core-ooc` on seeds 1 to 4 from clean worktrees of commits 81430fa and 36c46a4. Both change the crossing FIFO (`cmx_async_fifo`), which the core uses for the command queue, the completion queue and the SDRAM job and done queues. Its ports behave as before, cycle for cycle, which `make test-fifo` checks against the FIFO of 5f187fb (`runs/fifo-test.md`).
+
+The tx path of run FF ran from the fetch pointer through a compare with the Gray-decoded write pointer into the head register's load. Run GG keeps a Gray copy of the fetch pointer and compares it with the synchronized Gray pointer, which is equal exactly when the binary pointers are. The tx clock rose to 241 to 264 MHz on every seed.
+
+The rx path of run FF was not a joined-port artefact, as this record said before. It runs inside the FIFO's write side, from `room` through the write handshake into the next fill's adder, the subtraction of the decoded read pointer and the compare back into `room`. In run GG `room` picks between two binary fill tests, so the handshake passes one gate only, but the synchronized read pointer still went through the Gray decode, the subtraction and the compare (5.2 to 5.6 ns).
+
+```
+Info:   clk-to-q  0.40  0.40 Source command_queue.sync_to_wr.meta_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.63 Source cmd_ready_LUT4_Z_D_TRELLIS_FF_Q_1.DI
+Info: 2.39 ns logic, 3.24 ns routing
+```
+
+Run HH tests for a full FIFO in Gray code instead. The FIFO is full when the write pointer equals the read pointer with its top bit inverted, which in Gray code inverts the top two bits. The write side keeps the Gray code of the write pointer's successor in a register, compares both it and the write pointer with the synchronized read pointer, and the handshake picks one result. rx rose to 247.9 to 309.1 MHz and mem to 196.2 to 216.2 MHz, since the mem side writes the job queues.
+
+| Seed | core | mem | rx | tx | Worst path of run HH |
+|---|---|---|---|---|---|
+| 1 | 128.93 | 213.49 | 293.26 | 245.16 | |
+| 2 | 128.57 | 216.22 | 309.12 | 247.16 | |
+| 3 | 115.70 | 196.16 | 301.57 | 252.14 | core: the map cache RAM into `granule_queue`, 8.64 ns |
+| 4 | 130.82 | 197.63 | 247.89 | 249.81 | |
+
+Seeds 1, 2 and 4 meet every clock, so `make core-ooc` passes on them. Seed 3 misses the core clock on the map cache path of run EE, which has no output register. The RAM's output takes 4.26 ns, and on this seed the way's block RAM was placed 38 columns from its register, 2.04 ns of routing. Shortening that path would cost a cycle on every lookup, as under Open. The core clock was 122.1 to 128.5 MHz in run FF, with no change to the core's own logic since.
+
+```
+Info:   clk-to-q  4.26  4.26 Source sched.map_cache.way0.0.1.DOB15
+Info:    routing  2.04  6.30 Net sched.mc_row0[33] (10,22) -> (48,23)
+Info:      setup  0.00  8.64 Source sched.count_nz_TRELLIS_FF_Q_7_DI_LUT4_Z_D_LUT4_C_Z_TRELLIS_FF_Q.DI
+```
 
 ## Open
 
-The core domain reaches 125.7 to 129.1 MHz out of context on four seeds in run EE, so the aim of 120 MHz on three seeds of four is met, with 0.38 to 0.59 ns of slack. Run BB had reached 109.1 to 122.3 MHz and run O 92.2 to 96.9 MHz. Runs Q to EE each removed the worst paths of the run before by a register, a decode moved behind a register, an own counter or a copy, and each of those paths was two thirds to four fifths routing. The worst paths left are the map cache RAM into its first registers and the storage unit's encoded state into its next state and the stack registers. The first would need the RAM's output register, which adds a cycle to every lookup, and the second a one-hot or partly decoded state.
+The core domain reached 125.7 to 129.1 MHz out of context on four seeds in run EE and 115.7 to 130.8 MHz in run HH, so the aim of 120 MHz on three seeds of four is met. Run BB had reached 109.1 to 122.3 MHz and run O 92.2 to 96.9 MHz. Runs Q to EE each removed the worst paths of the run before by a register, a decode moved behind a register, an own counter or a copy, and each of those paths was two thirds to four fifths routing. The worst paths left are the map cache RAM into its first registers and the storage unit's encoded state into its next state and the stack registers. The first would need the RAM's output register, which adds a cycle to every lookup, and the second a one-hot or partly decoded state.
 
-The mem path that limits runs F to H is inside `cmx_async_fifo`: the synchronized read pointer goes through the Gray-to-binary chain, a subtraction and a compare into the write enable of the distributed RAM, 8.15 ns in run F, 8.58 ns in run H seed 1 (116.6 MHz, below the 133.33 MHz mem clock) 7.67 ns in run I seed 1 (130.4 MHz) and 8.21 ns in run J seed 1 (121.8 MHz). The dispatcher only adds the OR of its pending flags. Registering the full flag in the common block would remove it, and that change is not ours to make. Since the crossing FIFOs register the decoded far pointer, the mem clock reaches 172 to 195 MHz in runs J2 to P, well above its 133.33 MHz, though two seeds of run L and one of run N fall short of the 178 MHz asked for here.
+The mem path that limited runs F to H was inside `cmx_async_fifo`: the synchronized read pointer went through the Gray-to-binary chain, a subtraction and a compare into the write enable of the distributed RAM, 8.15 ns in run F, 8.58 ns in run H seed 1 (116.6 MHz, below the 133.33 MHz mem clock), 7.67 ns in run I seed 1 (130.4 MHz) and 8.21 ns in run J seed 1 (121.8 MHz). Registered far pointers took the mem clock to 172 to 195 MHz in runs J2 to GG, and the Gray full test of run HH to 196 to 216 MHz.
 
-The rx path runs from `cmd_ready` out to a port and back through `cmd_valid` to the queue's write enable. Out of context the two ports are joined, so this path does not exist in the design.
-
-The engines are not timed here, the routed delays of the crossings are not checked against their bounds, runs H to J were placed on two seeds, runs J2 to P on three and runs O and Q to EE on four. `make core-ooc` fails on the current RTL, as nextpnr does without an allow-fail option, because on every seed of run EE the rx or tx clock misses the 200 MHz asked for here. In runs Q to EE the tx clock ranged from 150.2 to 230.8 MHz against the 200 MHz asked for, and the rx clock from 160.0 to 208.6 MHz. Both stay above their 150 MHz clock, and their paths were not studied.
+In run HH every seed meets the 200 MHz asked of rx and tx, and seeds 1, 2 and 4 meet every clock. The engines are not timed here, and the routed delays of the crossings are not checked against their bounds (the whole image's crossing check does that). Runs H to J were placed on two seeds, runs J2 to P on three and runs O and Q to HH on four.
