@@ -179,6 +179,17 @@ The sources are exclusive, so commit b5aae74 writes the word as an AND-OR of reg
 
 Both directions now meet 200 MHz on every seed. Transmit seeds 1, 2 and 4 are limited by the reset of the source word register (`src_word1`, 4.96 ns on seed 2), which leaves 1.5 MHz on seed 2.
 
+## Runs N and O
+
+Run N is `make ooc-link` on commit 81430fa and run O on commit 36c46a4. Commit 81430fa gives the deframer's port copy of the CRC result its own kept block. In run M synthesis had merged it into the state's copy, which was the only one kept, and seed 1 of the whole image then failed rx from that one register into the link state and the command queue (`runs/pnr-routed.md`). Both commits also change the crossing FIFO, which is in the transmit core (`runs/core-ooc.md`, runs GG and HH).
+
+| Run | Commit | Receive, seeds 1 to 4 (MHz) | Transmit, seeds 1 to 4 (MHz) |
+|---|---|---|---|
+| N | 81430fa | 234.7, 239.4, 240.8, 248.1 | 202.9, 220.9, 214.8, 220.0 |
+| O | 36c46a4 | 234.7, 239.4, 240.8, 248.1 | 231.2, 222.3, 213.8, 202.8 |
+
+Both directions meet 200 MHz on every seed. Receive loses up to 17 MHz against run M, because the second register now has its own comparison. Its worst path on seeds 1, 2 and 4 ends at `crc_high_ok`. Transmit seed 4 of run O is limited by the replay buffer's read pointer (4.93 ns).
+
 ## Size
 
 From run H: receive 2,892 TRELLIS_COMB and 1,766 flip-flops, transmit 1,972 TRELLIS_COMB, 1,374 flip-flops, 3 TRELLIS_RAMW and 5 DP16KD. The 4,864 LUT4 and carry halves are 22% above the estimate of 4,000 for the link (run A: 4,956).
