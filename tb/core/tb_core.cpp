@@ -169,6 +169,7 @@ struct Command {
 struct Finish {
   int status;
   unsigned order;
+  uint64_t pushed_ps;
 };
 static std::map<int, Finish> finished;              // by label
 
@@ -190,6 +191,8 @@ static Command rx_cmd;
 static int rx_slot = 0, rx_word = 0;
 static bool rx_pause = false;
 static bool ignore_credits = false;   // fill the queue as fast as it takes commands
+static bool rx_hold = false;          // a command ready to push is kept off the queue
+static uint64_t rx_cycles = 0, rx_rise_ps = 0;
 
 // tx side
 static int tx_state = 0;   // 0 taking completions, 1 reading a slot, 2 releasing
@@ -292,7 +295,7 @@ static void rx_drive() {
     top->stg_wdata = rx_cmd.data[rx_word];
     if (++rx_word == 256) rx_state = 3;
   } else if (rx_state == 3) {
-    top->cmd_valid = 1;
+    top->cmd_valid = !rx_hold;
     top->cmd_op = rx_cmd.op;
     top->cmd_tag = rx_cmd.tag;
     top->cmd_sector = rx_cmd.sector;
@@ -306,7 +309,7 @@ static void finish_command(const Command& c, int status, uint32_t info, bool dat
   status_count[status]++;
   completed++;
   last_completion_ps = now_ps;
-  if (c.label) finished[c.label] = Finish{status, completed};
+  if (c.label) finished[c.label] = Finish{status, completed, c.pushed_ps};
   for (auto& g : c.fetch) {
     auto served = read_served_ps.find(g);
     CHECK(served != read_served_ps.end() && served->second > c.pushed_ps,
@@ -540,7 +543,11 @@ static void step() {
   top->eval();
   if (rise[0]) core_cycles++;
   if (rise[1]) { mem_drive(0); mem_drive(1); }
-  if (rise[2]) rx_drive();
+  if (rise[2]) {
+    rx_cycles++;
+    rx_rise_ps = now_ps;
+    rx_drive();
+  }
   if (rise[3]) tx_drive();
   top->eval();
 }
@@ -1089,6 +1096,104 @@ int main(int argc, char** argv) {
     }
     steady = false;
     case_done("reset_at_intake");
+  }
+
+  // PUSHES DURING A STORAGE RESET
+  // rx sees the queue's not-ready level two of its cycles after the reset asserts, so it
+  // can still push a command at its first two edges in the reset. The drain count is the
+  // fill level of the last reset cycle, which lags the write pointer by three core cycles,
+  // so a command pushed before the first core edge of the reset must end with RESET and
+  // a later one with NOT_READY. Each round stages a WRITE, holds it off the queue and
+  // lets it go so that it is pushed at a swept rx edge around the reset, and a READ of
+  // its sector follows at the next rx edge. The reset starts at four phases of the rx
+  // clock, because a push at the second rx edge falls after the first core edge only
+  // when the reset starts less than 2.2 ns after an rx edge.
+  {
+    steady = true;
+    const int sector = 910, other = 911;
+    const char* places[4] = {"before the reset", "before its first core edge", "after its first core edge",
+                             "after the reset"};
+    unsigned met[2][4] = {}, rounds = 0;
+    int before = errors;
+    for (int bin = 0; bin < 4 && errors == before; bin++) {
+      for (int edge = -1; edge <= 4 && errors == before; edge++) {
+        Command write = cmd(OP_WRITE, sector, make_sector(2, 9300 + rounds));
+        Command read = cmd(OP_READ, sector);
+        write.label = 1;
+        read.label = 2;
+        for (Command* c : {&write, &read}) c->reset_allowed = c->not_ready_allowed = true;
+        finished.clear();
+        unsigned done = completed;
+        int events = events_seen;
+        rx_hold = true;
+        issue(write);
+        issue(read);
+        while (rx_state != 3) step();
+
+        // Three core cycles are five rx cycles and 6 ps, so a core edge at the chosen
+        // phase fixes the rx edges up to the reset three core cycles later.
+        do run_core_cycles(1);
+        while ((now_ps - rx_rise_ps) / 1650 != uint64_t(bin));
+        uint64_t start_core = core_cycles, reset_rx = rx_cycles + 5;
+        uint64_t reset_ps = 0, first_edge_ps = 0, end_ps = 0;
+        while (core_cycles < start_core + 7 || rx_hold) {
+          if (rx_hold && int64_t(rx_cycles) >= int64_t(reset_rx) + edge - 2) rx_hold = false;
+          step();
+          if (core_cycles == start_core + 3 && reset_ps == 0) {
+            CHECK(rx_cycles == reset_rx, "push in the reset: %llu rx edges in three core cycles",
+                  (unsigned long long)(rx_cycles - reset_rx + 5));
+            top->rst = 1;
+            reset_ps = now_ps;
+          }
+          if (core_cycles == start_core + 4 && first_edge_ps == 0) first_edge_ps = now_ps;
+          if (core_cycles == start_core + 7 && top->rst) {
+            top->rst = 0;
+            end_ps = now_ps;
+          }
+        }
+        shadow.clear();
+        run_until_idle("pushes in the reset", 100000);
+        uint64_t limit = core_cycles + 100000;
+        while (top->rx_core_reset && core_cycles < limit) step();
+        CHECK(!top->rx_core_reset, "push in the reset: map not written after 100000 core cycles");
+
+        CHECK(completed == done + 2, "push in the reset, round %u: %u completions, expected 2", rounds, completed - done);
+        for (int label = 1; label <= 2; label++) {
+          if (!finished.count(label)) continue;
+          const Finish& f = finished[label];
+          int place = f.pushed_ps < reset_ps ? 0 : f.pushed_ps < first_edge_ps ? 1 : f.pushed_ps < end_ps ? 2 : 3;
+          int expected = f.pushed_ps < first_edge_ps ? ST_RESET : ST_NOT_READY;
+          met[label - 1][place]++;
+          CHECK(f.status == expected, "%s pushed %+.3f ns from the reset (%s), round %u: status %d, expected %d",
+                label == 1 ? "WRITE" : "READ", (double(f.pushed_ps) - double(reset_ps)) / 1e3, places[place], rounds,
+                f.status, expected);
+        }
+        check_credits("push in the reset");
+
+        issue(cmd(OP_READ, sector));
+        issue(cmd(OP_WRITE, other, make_sector(2, 9400 + rounds)));
+        issue(cmd(OP_READ, other));
+        run_until_idle("after the push in the reset", 100000);
+        CHECK(events_seen == events + 1, "push in the reset: %d storage reset events", events_seen - events);
+        rounds++;
+      }
+    }
+    rx_hold = false;
+    if (errors != before) {
+      case_done("push_during_reset");
+      std::printf("FAIL: %d errors, later cases not run\n", errors);
+      return 1;
+    }
+    issue(cmd(OP_TRIM, other));
+    run_until_idle("push in the reset trim");
+    for (int op = 0; op < 2; op++) {
+      std::printf("pushes in the reset, %s of %u rounds:", op ? "READ" : "WRITE", rounds);
+      for (int p = 0; p < 4; p++) std::printf(" %s %u%s", places[p], met[op][p], p < 3 ? "," : "\n");
+    }
+    for (int op = 0; op < 2; op++)
+      for (int p = 1; p < 4; p++) CHECK(met[op][p] > 0, "no %s was pushed %s", op ? "READ" : "WRITE", places[p]);
+    steady = false;
+    case_done("push_during_reset");
   }
 
   // STACK FALLBACK: four-granule records in rotation, even sectors trimmed, then nine granules
