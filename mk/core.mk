@@ -72,7 +72,7 @@ TEST_TARGETS += test-core-engines
 
 # PLANTED FAULTS: each copy of the scheduler must make the testbench fail.
 CORE_FAULTS := granule-reuse hazard-skip read-early update-order short-settle pop-at-intake \
-  intake-cleared shared-status room-at-14 finish-before-fetch drain-unbounded
+  intake-cleared shared-status room-at-14 finish-before-fetch drain-unbounded drain-count-late
 CORE_FAULT_EDIT_granule-reuse := s/stk_high\[s\] + 19'd4/stk_high[s] + 19'd0/
 CORE_FAULT_EDIT_hazard-skip   := s/C_READY \&\& (!ct_ahead_valid\[i\] || ahead_commit\[i\]);/C_READY;/
 CORE_FAULT_EDIT_read-early    := s/C_RWAIT \&\& (!ct_ahead_valid\[i\] || ahead_read\[i\]);/C_RWAIT;/
@@ -84,6 +84,10 @@ CORE_FAULT_EDIT_shared-status := s/\& ev_status\[f\]);/\& (({4{ev_finish[0] != 0
 CORE_FAULT_EDIT_room-at-14 := s/inflight\[c\] < 5'd15;/inflight[c] < 5'd14;/
 CORE_FAULT_EDIT_finish-before-fetch := s/ \&\& (all_arrived || rd_fetched_sent\[d\]);/;/
 CORE_FAULT_EDIT_drain-unbounded := s/ \&\& !drain_stop;/;/; s/ \&\& drain_left == '0) phase <= P_INIT;/ \&\& !queue_valid) phase <= P_INIT;/
+# The drain count and the intake see the reset one cycle longer than the queue's write side.
+CORE_FAULT_EDIT_drain-count-late := s/  logic       drain_stop;/  logic       drain_stop, rst_late; always_ff @(posedge clk) rst_late <= rst;/; \
+  /DRAIN COUNT/,/assign queue_ready/ s/if (rst) begin/if (rst || rst_late) begin/; \
+  s/assign queue_ready = !cmd_valid \&\& !rst \&\& !drain_stop;/assign queue_ready = !cmd_valid \&\& !rst \&\& !rst_late \&\& !drain_stop;/
 
 $(CORE_BUILD)/fault-%/Vtb_core_top: $(CORE_RTL) $(CORE_STANDINS) tb/core/tb_core_top.sv tb/core/tb_core.cpp $(MODEL_LIB)
 	@mkdir -p $(CORE_BUILD)/fault-$*
