@@ -221,16 +221,18 @@ A core reset alone, which only the register command makes, is a storage reset. I
 
    * - Command
      - Answer
-   * - in the core when the reset started
+   * - in the core when the reset started, its command queue included
      - RESET
-   * - sent while the reset is asserted
+   * - taken by the link at the first two rx edges after the reset asserts
+     - RESET or NOT_READY, nothing done either way
+   * - reaching the link later while the reset is asserted
      - not taken by the link, replayed by the host later
    * - taken by the link after the reset ends and before the STORAGE_RESET event, about 8 ms
      - RESET or NOT_READY, nothing done either way
    * - taken after the STORAGE_RESET event
      - served; every sector reads UNWRITTEN until written
 
-Which commands after the reset get RESET and which NOT_READY is free. The core ends the commands of its drain with RESET (specification, section Storage reset) and the later ones with NOT_READY until the map is written.
+The queue's not-ready level reaches the link two rx cycles after the reset asserts, which is why the link can still take a command at the first two rx edges. Such a command stays in the queue, which a core reset keeps, and is ended like the others. For the host, which of the commands taken in those two edges or after the reset get RESET and which NOT_READY is free. The core ends the commands of its drain with RESET and the later ones with NOT_READY until the map is written. Its drain holds every command written into the queue before the first core edge after the reset asserts (specification, section Storage reset), so in the order the link took them, every RESET comes before every NOT_READY.
 
 Completions already pushed before the reset are still sent, so a WRITE may complete OK and its data then be lost by a storage reset that follows. The STORAGE_RESET event tells the host that every sector is now unwritten, whatever completions came before it.
 
@@ -271,7 +273,7 @@ When the expander restarts (the all reset), the host sees the started flag in tr
 Resets seen at the ports
 ------------------------
 
-No port takes a transfer while the logic behind it is in reset. The table gives what the host sees during each reset alone, and what an access in the first cycle after that reset ends gets.
+No port takes a transfer while the logic behind it is in reset. A writer learns of a reset on the far side of a crossing through a two-flop level, so the rule holds from the writer's third edge after that reset asserts. The command queue can therefore take a command at the first two rx edges of a core reset, and that command ends with RESET or NOT_READY (section Storage resets and initialization). The table gives what the host sees during each reset alone, and what an access in the first cycle after that reset ends gets.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +293,7 @@ No port takes a transfer while the logic behind it is in reset. The table gives 
      - a register request queued before the reset is answered after it, with reset values; counters count from zero; FLASH_STATUS can read idle for four mgmt cycles (section Registers)
    * - core
      - register command
-     - frames with commands not taken; commands in flight complete with RESET
+     - frames with commands not taken, but for those taken at the first two rx edges, which complete with RESET or NOT_READY; commands in flight complete with RESET
      - RESET or NOT_READY until the STORAGE_RESET event, with nothing done (section Storage resets and initialization)
    * - rx
      - retrain, lost forwarded clock
@@ -343,6 +345,9 @@ The table lists every place where requests meet on one address or resource, the 
    * - commands in flight and a storage reset
      - Storage resets and initialization
      - ``core_reset_mid_traffic`` and ``reset_at_intake`` (``make test-core``), the second with the reset started at each cycle of one READ's or WRITE's way from the queue into the table; ``reset_storage`` (``make test-top-reset-kept``) with a READ as the reset ends, the storage reset of ``make test-top-resets``; ``meet_reset_flood`` (``make test-top-reset-flood``), READs sent without a pause for 200 µs after the CONTROL write, failing: the core took a command from its queue during the reset (README, known issues), while the outcomes (RESET, then NOT_READY, then served) held
+   * - a command written into the queue at the first rx edges of a storage reset
+     - Storage resets and initialization
+     - ``push_during_reset`` (``make test-core``), a WRITE pushed at a swept rx edge from one before the reset to four after it and a READ of its sector at the next edge, with the reset asserted at four phases of the rx clock; each must end with RESET if pushed before the first core edge after the reset asserts and with NOT_READY otherwise, complete once and return its credits
    * - a second storage reset before the first one's event
      - Storage resets and initialization
      - ``meet_storage_twice`` (``make test-top-meetings``), the second reset 200 µs into the rewrite of the first

@@ -191,13 +191,21 @@ The flash sequencer is reset only by power-on and ``rst_n``. A command it has ta
 Storage reset
 ~~~~~~~~~~~~~
 
-A write of CONTROL bit 0 resets the core alone. This is a storage reset. The request crosses from mgmt to the core as a pulse (``cmx_pulse_sync``) and holds the core reset for four core cycles. While it lasts, the command queue shows not-ready to rx, so the link takes no command (Link note, section Frames), and the core's command register takes none from the queue. A command already in that register is kept and ends with RESET in the drain. The table keeps its chains and summaries through the reset, so the RESET completions of one sector's WRITEs and TRIMs follow the completion rule of the chain. After the release the core runs these steps in order:
+A write of CONTROL bit 0 resets the core alone. This is a storage reset. The request crosses from mgmt to the core as a pulse (``cmx_pulse_sync``) and holds the core reset for four core cycles. While it lasts, the core's command register takes no command from the queue. A command already in that register is kept and ends with RESET in the drain. The table keeps its chains and summaries through the reset, so the RESET completions of one sector's WRITEs and TRIMs follow the completion rule of the chain. After the release the core runs these steps in order:
 
-1. It records how many commands the queue holds as the reset ends, as the core sees them through the synchronized write pointer. A command that rx writes in the first cycles of the reset (design review F7) is counted when its pointer arrives before the release, and otherwise completes with NOT_READY while the map is written.
+1. It records how many commands the queue holds, from the queue's fill level in the last reset cycle.
 2. It waits until both request queues to mem are empty and both controllers report idle, and drops every entry of the done queues. Requests queued before the reset still run. Their writes land in granules that the rebuild frees, and their data is never used.
 3. It completes every command in its table with RESET, then every queued command up to the recorded count, releasing staging slots, output slots and credits.
 4. It empties the allocator (stacks empty, high-water pointers at their start, free count 950,272) and writes every map entry to unwritten, about 8 ms. Commands taken meanwhile complete with NOT_READY.
 5. When the map is written it pushes EVENT STORAGE_RESET and serves commands again.
+
+The queue's not-ready level reaches rx through two rx flip-flops. The queue therefore still takes a command at the first two rx edges after the reset asserts, and it shows not-ready from the third until the second rx edge after the release, so the link takes no command meanwhile (Link note, section Frames). A command written at those first two edges is never served:
+
+- The fill level that the core counts is registered from the synchronized write pointer, so it lags the writes by three core cycles. With the four-cycle reset, the count holds every command written before the first core edge after the reset asserts, and such a command ends with RESET in step 3.
+- A command written after that edge is not counted. It is taken as soon as the drain ends and completes with NOT_READY in step 4.
+- The first rx edge always comes before the first core edge, because an rx cycle (6.67 ns) is shorter than a core cycle (11.1 ns). The second rx edge comes after it when the reset asserts less than 2.2 ns after an rx edge. In the device a write inside the synchronizer's setup window of that core edge can fall on either side, with one of the same two outcomes.
+
+In queue order, every command that ends with RESET comes before every command that ends with NOT_READY. Each completes once and returns its credits, and a WRITE returns its staging slot.
 
 The completion queue and the output slots survive, so completions pushed before the reset are still sent. After the all reset the same initialization runs, but no STORAGE_RESET event is pushed, because the started flag tells the host of that restart and the link drains until the map is written (Link note, section Started flag and epoch).
 

@@ -297,7 +297,7 @@ The mem domain has no reset of its own. An unlock of PLL B or C is an all reset,
 
 The all reset is asserted asynchronously in every domain and released on each domain's own clock, and so are the ref reset and the mgmt reset in their own domains. The core reset of a register command crosses from mgmt as a pulse and is applied synchronously for four core cycles, and the rx and tx resets are made in their own domains from the training state machine, so registers that survive them never see an asynchronous clear inside a setup window. When the forwarded clock has stopped, the rx reset takes effect at its first edge after it returns, before any frame is taken.
 
-Crossing pointers are cleared only by the all reset. A crossing is never flushed. While one side is in reset, the other sees not-ready through a synchronized level and waits, keeping every entry. After a core reset the core completes every command in its table of commands in flight with the RESET status, then completes every command already queued at the end of the reset with RESET, returning their slots and credits, and then initializes the map. Commands that arrive while the map is initialized complete with NOT_READY. This is a storage reset, and its end is reported to the host by an EVENT.
+Crossing pointers are cleared only by the all reset. A crossing is never flushed. While one side is in reset, the other sees not-ready through a synchronized level and waits, keeping every entry. After a core reset the core completes every command in its table of commands in flight with the RESET status, then completes with RESET every command written into the command queue before the first core edge after the reset asserts, returning their slots and credits, and then initializes the map. Commands written later, which can include one that rx writes in its first two cycles of the reset, complete with NOT_READY while the map is initialized. This is a storage reset, and its end is reported to the host by an EVENT.
 
 Every crossing goes through a block of ``rtl/common``, listed with its bound in the specification, section Crossings. ``cmx_async_fifo`` registers the head word before the reader sees it and keeps the timing of its handshake, so a reader may use the word through any logic.
 
