@@ -275,7 +275,7 @@ This review worked cases through the Stages section of the specification, the pi
      - The not-ready level reaches rx through a synchronizer, about 20 ns, and the four-cycle reset is 44 ns, so a READ written in that window is read by the core after the release.
      - minor
      - Defined and stated in the Storage reset section of the specification and in the interface note. The writer is not stopped earlier, but the drain count is the queue's fill level in the last reset cycle, which holds every command written before the first core edge after the reset asserts. Such a command ends with RESET in the drain. One written later, which rx can do at its second edge in the reset when the reset asserts less than 2.2 ns after an rx edge, completes with NOT_READY while the map is written. Either way it completes once, returns its credits and is never served. Keeping rx from writing at all would need the link to see the request before the core reset asserts.
-     - ``push_during_reset`` (core), 24 rounds: a WRITE pushed at a swept rx edge from one before the reset to four after it and a READ of its sector at the next edge, with the reset asserted at four phases of the rx clock. Pushes met the reset 6 times before and 2 times after the first core edge for each opcode, and the status of each must follow that edge. A copy whose drain count and intake see the reset one cycle longer (``drain-count-late``, ``make test-core-fault``) fails it with a READ pushed 13.3 ns after the reset asserted ending with RESET, and passes every case before it
+     - ``push_during_reset`` (core), 24 rounds: a WRITE pushed at a swept rx edge from one before the reset to four after it and a READ of its sector at the next edge, with the reset asserted at four phases of the rx clock. For each opcode, pushes met the reset before the first core edge after it asserts 6 times and after that edge twice with the stand-in engines (7 times and once with the real ones), and the status of each must follow that edge. A copy whose drain count and intake see the reset one cycle longer (``drain-count-late``, ``make test-core-fault``) fails it with a READ pushed 13.3 ns after the reset asserted ending with RESET, and passes every case before it
    * - F8
      - A stack fill or spill was listed as an operation of the storage unit, which an allocation or a commit could wait for.
      - An allocation meets an empty stack buffer with entries stacked in SDRAM and waits for a fill that the busy unit cannot start.

@@ -7,7 +7,7 @@ The same C++ runs around two builds:
 - `make test-core` uses the testbench stand-ins for the engines, which call the reference model and take 272 cycles a sector.
 - `make test-core-engines` uses the engines in `rtl/compress` and `rtl/decompress`.
 
-Both pass on the staged core of run BB of the out-of-context record, and the figures below come from it. The figures of the earlier core, commit b0b3b54, are kept beside them. `make test-core-fault` builds ten copies of the scheduler, each with one planted fault, and passes only if the testbench fails on every one of them.
+Both pass on the staged core of run BB of the out-of-context record, and the figures below come from it. The figures of the earlier core, commit b0b3b54, are kept beside them. `make test-core-fault` builds twelve copies of the scheduler, each with one planted fault, and passes only if the testbench fails on every one of them.
 
 ## Cases
 
@@ -62,6 +62,7 @@ A build with `CACHE_SETS` at 845 instead of 768, and no other change, passed the
 | `short-settle` | the storage unit waits one cycle after an operation instead of three | granule released while free: channel 1 index 49156 |
 | `pop-at-intake` | the chain register is loaded while a pop is decided or on its way to the table | tail pop: not idle after 20000 core cycles, 2 outstanding |
 | `drain-unbounded` | the drain takes commands until the queue is empty, as the RTL did before the drain count | read tag 13 sector 317: status 2 (RESET), expected unwritten |
+| `drain-count-late` | the drain count and the intake see the storage reset one cycle longer than the queue's write side | READ pushed +13.323 ns from the reset (after its first core edge): status 2 (RESET), expected 1 (NOT_READY) |
 
 Before `arrival_at_tail_pop` was added, the `pop-at-intake` copy passed every case of the testbench, because random traffic seldom brings a command to the chain register in the two cycles of a pop. In the case, the copy stops in one round with two commands that never complete, at the round's limit of 20,000 cycles. The sweep takes the testbench from 440,000 to 2.17 million core cycles with the stand-ins.
 
@@ -134,7 +135,32 @@ Outside the make file, in scratch copies that were not committed. The first thre
 
 ### Not run
 
-The sweep of `reset_at_intake` runs one command at a time with the random stalls off, so it does not cover a reset that meets two commands in the intake, or the writer's side of F7. The F9 rule is exercised only with the stand-in decoder. The cover of F16 relies on the scheduler's job register as described above, and a change of its job encoding would need the monitor changed with it. No fault was planted against `trim_then_write_full` or `fetch_fault_one_read` in the RTL; their checks were shown to fail only on the bad inputs above.
+The sweep of `reset_at_intake` runs one command at a time with the random stalls off, so it does not cover a reset that meets two commands in the intake. The writer's side of F7 is covered by `push_during_reset` (section Pushes during a storage reset). The F9 rule is exercised only with the stand-in decoder. The cover of F16 relies on the scheduler's job register as described above, and a change of its job encoding would need the monitor changed with it. No fault was planted against `trim_then_write_full` or `fetch_fault_one_read` in the RTL; their checks were shown to fail only on the bad inputs above.
+
+## Pushes during a storage reset
+
+The queue's not-ready level reaches rx through two flip-flops, so rx can still push a command at its first two edges after a storage reset asserts (row F7 of the design review). Reading the RTL, the drain count is `queue_used` loaded in the last reset cycle. That value is registered from the Gray pointer after its two core flip-flops, so the count holds every command whose push came before the first core edge after the reset asserts. A later push is not counted, is taken as soon as the drain ends and completes with NOT_READY. Neither can be served, because the map is still being written when it is taken. The specification's Storage reset section now states this as the rule.
+
+`push_during_reset` stages a WRITE, holds it at the port and lets it go so that it is pushed at a chosen rx edge, from the one before the reset to the fourth after it, and a READ of the same sector follows at the next rx edge. The reset starts at four phases of the rx clock, because the second rx edge falls after the first core edge only when the reset asserts less than 2.2 ns after an rx edge. Each command must complete once, with RESET if pushed before that core edge and NOT_READY otherwise, the credits must return, and a READ and a WRITE after the reset must run normally. 24 rounds.
+
+| Push | WRITE, stand-in | READ, stand-in | WRITE, real engines | READ, real engines |
+|---|---|---|---|---|
+| before the reset | 8 | 4 | 8 | 4 |
+| in the reset, before the first core edge | 6 | 6 | 7 | 7 |
+| in the reset, after the first core edge | 2 | 2 | 1 | 1 |
+| held by the not-ready level, after the reset | 8 | 12 | 8 | 12 |
+
+Every status followed the rule. The testbench now runs 3.00 million core cycles with the stand-ins and 2.72 million with the real engines.
+
+The planted copy `drain-count-late` lets the drain count and the intake see the reset one cycle longer than the queue's write side, which moves the count's edge one core cycle later. Every case before `push_during_reset` passed on it, including `drain_bound` and `reset_at_intake`, and the new case failed at its third round:
+
+```
+ERROR: READ pushed +13.323 ns from the reset (after its first core edge), round 2: status 2, expected 1
+```
+
+`make lint-core test-core test-core-engines test-core-fault` on commit 02126bf passed in 17 min 21 s, with 12 planted copies, each caught. `drain_bound` reported 0 of its 64 commands written in the reset, so before this case no push met the window.
+
+The case pushes one command at a time at the port. It does not stall the queue's write side, and a WRITE and a READ of one sector are the only pair sent. The device's outcome for a push inside the synchronizer's setup window is one of the same two, which no simulation here shows. The top-level `meet_reset_flood` was not run.
 
 ## Not checked here
 
