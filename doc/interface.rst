@@ -344,7 +344,7 @@ The table lists every place where requests meet on one address or resource, the 
      - ``idle_read_worst`` (``make test-top-units``)
    * - commands in flight and a storage reset
      - Storage resets and initialization
-     - ``core_reset_mid_traffic`` and ``reset_at_intake`` (``make test-core``), the second with the reset started at each cycle of one READ's or WRITE's way from the queue into the table; ``reset_storage`` (``make test-top-reset-kept``) with a READ as the reset ends, the storage reset of ``make test-top-resets``; ``meet_reset_flood`` (``make test-top-reset-flood``), READs sent without a pause for 200 µs after the CONTROL write, failing: the core took a command from its queue during the reset (README, known issues), while the outcomes (RESET, then NOT_READY, then served) held
+     - ``core_reset_mid_traffic`` and ``reset_at_intake`` (``make test-core``), the second with the reset started at each cycle of one READ's or WRITE's way from the queue into the table; ``reset_storage`` (``make test-top-reset-kept``) with a READ as the reset ends, the storage reset of ``make test-top-resets``; ``meet_reset_flood`` (``make test-top-reset-flood``), READs sent without a pause for 200 µs after the CONTROL write, which end with RESET, then NOT_READY, and are then served, with no command taken from the queue during the reset
    * - a command written into the queue at the first rx edges of a storage reset
      - Storage resets and initialization
      - ``push_during_reset`` (``make test-core``), a WRITE pushed at a swept rx edge from one before the reset to four after it and a READ of its sector at the next edge, with the reset asserted at four phases of the rx clock; each must end with RESET if pushed before the first core edge after the reset asserts and with NOT_READY otherwise, complete once and return its credits

@@ -96,8 +96,8 @@ On commit 34d1837, with zero initial state unless named. The rows of `test-top-r
 | | `map_init`, 24 | 555 µs | pass |
 | `test-top-meetings` | four meeting cases | 649 to 1,166 µs | pass |
 | `test-top-full-store` | `meet_full_store`, 34, 1,024 granules | 1,021 µs | pass |
-| `test-top-reset-order`, `test-top-loader-reset`, `test-top-reset-flood` | one case each | | fail, listed as known misses; `test-top-loader-reset` passes since its fix (section below) |
-| `test-top-random` | the 15 cases of the first six targets from random values | | fail at the first core edge, listed as a known miss; 16 of 16 passed on 12795b5 with the check gated |
+| `test-top-reset-order`, `test-top-loader-reset`, `test-top-reset-flood` | one case each | | failed when this table was made; `test-top-reset-order` and `test-top-reset-flood` pass since commit 63f13e8 and `test-top-loader-reset` since its fix (section below), all three in `make ci` on 3a2bf33 |
+| `test-top-random` | the 15 cases of the first six targets from random values | | failed at the first core edge; 16 of 16 passed on 12795b5 with the check gated, and the target was then dropped, because every top-level target now starts from random values (commit 74299bc) |
 | `top-init-time` | `map_init`, 24, shipping sizes | 8,336 µs | pass |
 
 The checks were each seen to fail on a bad input on the same commit: `make test-top-ports-bad` (mgmt taking register requests in reset), `make test-top-initial-bad` (a bench that leaves the model at zero when asked for random values, "initial state is not random") and `make top-init-time-bad` (five words a sector expected, "wrote 32768 words during initialization, not the map's 40960").
