@@ -18,6 +18,7 @@ const
   BREAK_READ_NO_WAIT    : false;
   BREAK_SHORT_SETTLE    : false;
   BREAK_POP_AT_INTAKE   : false;
+  BREAK_EARLY_INTAKE    : false;
   BREAK_NO_COPIES       : false;
 
 -- TYPES
@@ -101,10 +102,14 @@ type
     i1_op     : Op;
     i1_sector : Sector;
     i1_size   : 1..MAXG;
+    i1_match  : array [Slot] of boolean; -- only with BREAK_EARLY_INTAKE, sector compare at arrival
     i2_valid  : boolean;
     i2_idx    : Slot;
     i2_ahead_valid : boolean;
     i2_ahead  : Slot;
+    i2_op     : Op;                      -- only with BREAK_EARLY_INTAKE, the command itself
+    i2_sector : Sector;
+    i2_size   : 1..MAXG;
 
     -- table events
     ev_rbusy  : Event;                   -- storage unit: read started
@@ -420,6 +425,8 @@ var o     : State;
     map_ready : array [Channel] of boolean;
     wait  : Wait;
     n     : Engine;
+    kind  : Op;
+    granules : 1..MAXG;
 begin
   o := st;
   ready := sdram > 0;
@@ -833,11 +840,23 @@ begin
   endswitch;
 
   -- INTAKE, chain register into the table
+  -- The RTL writes the entry from the command register, which still holds the
+  -- command. The early intake has moved on to the next one by then.
   if o.i2_valid then
+    if BREAK_EARLY_INTAKE then
+      kind := o.i2_op;
+      s := o.i2_sector;
+      if kind = WRITE then granules := o.i2_size; end;
+    else
+      kind := o.i1_op;
+      s := o.i1_sector;
+      if kind = WRITE then granules := o.i1_size; end;
+    end;
+
     undefine st.table[o.i2_idx];
     st.table[o.i2_idx].valid := true;
-    st.table[o.i2_idx].op := o.i1_op;
-    st.table[o.i2_idx].sector := o.i1_sector;
+    st.table[o.i2_idx].op := kind;
+    st.table[o.i2_idx].sector := s;
     st.table[o.i2_idx].order := o.arrived;
     st.table[o.i2_idx].committed := false;
     st.table[o.i2_idx].fetched := false;
@@ -850,8 +869,7 @@ begin
     st.table[o.i2_idx].copy_commit := false;
     st.table[o.i2_idx].copy_read := false;
     st.table[o.i2_idx].copy_push := false;
-    s := o.i1_sector;
-    switch o.i1_op
+    switch kind
     case READ:
       st.table[o.i2_idx].phase := RWAIT;
       st.table[o.i2_idx].expect := latest[s];
@@ -860,19 +878,24 @@ begin
       latest[s] := 0;
     case WRITE:
       st.table[o.i2_idx].phase := CMP;
-      st.table[o.i2_idx].size := o.i1_size;
+      st.table[o.i2_idx].size := granules;
       latest[s] := o.arrived;
     endswitch;
-    if BREAK_OLD_ENTRY_EARLY & o.i1_op != READ then
+    if BREAK_OLD_ENTRY_EARLY & kind != READ then
       st.table[o.i2_idx].early := o.map[s];
     end;
     st.i2_valid := false;
     undefine st.i2_idx;
     undefine st.i2_ahead;
-    st.i1_valid := false;
-    undefine st.i1_op;
-    undefine st.i1_sector;
-    undefine st.i1_size;
+    undefine st.i2_op;
+    undefine st.i2_sector;
+    undefine st.i2_size;
+    if !BREAK_EARLY_INTAKE then
+      st.i1_valid := false;
+      undefine st.i1_op;
+      undefine st.i1_sector;
+      undefine st.i1_size;
+    end;
   end;
 
   -- INTAKE, command register into the chain register
@@ -894,10 +917,22 @@ begin
       st.i2_ahead_valid := false;
       st.arrived := o.arrived + 1;
       for j : Slot do
-        if o.table[j].valid & o.table[j].tail & o.table[j].sector = o.i1_sector then
+        if o.table[j].valid & o.table[j].tail
+           & (BREAK_EARLY_INTAKE ? o.i1_match[j] : o.table[j].sector = o.i1_sector) then
           st.i2_ahead_valid := true;
           st.i2_ahead := j;
         end;
+      end;
+
+      if BREAK_EARLY_INTAKE then
+        st.i2_op := o.i1_op;
+        st.i2_sector := o.i1_sector;
+        if o.i1_op = WRITE then st.i2_size := o.i1_size; end;
+        st.i1_valid := false;
+        undefine st.i1_op;
+        undefine st.i1_sector;
+        undefine st.i1_size;
+        undefine st.i1_match;
       end;
     end;
   end;
@@ -913,6 +948,11 @@ begin
       st.i1_op := WRITE;
       st.i1_size := (arrival - 1) / SECTORS - 1;
     endswitch;
+    if BREAK_EARLY_INTAKE then
+      for j : Slot do
+        st.i1_match[j] := o.table[j].valid & o.table[j].sector = st.i1_sector;
+      end;
+    end;
   end;
   assert ChainsOk() "chains do not follow arrival order";
 end;
