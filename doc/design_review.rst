@@ -251,7 +251,7 @@ This review worked cases through the Stages section of the specification, the pi
      - WRITE a(0) and READ(0) adjacent in the queue: the READ's compare misses the WRITE in the chain register, so it enters with nothing ahead and returns the old content. A model with that intake fails at 467 states.
      - serious
      - The specification states what the RTL and the model do: the command register takes the next command only after its command has entered the table.
-     - the pipeline model, whose intake is that of the RTL; a model switch for the other intake is planned
+     - ``make model``, whose pipeline model has the intake of the RTL, and where the broken rule ``BREAK_EARLY_INTAKE``, which gives it the other intake, must be caught
    * - F4
      - An all-zero WRITE was said to commit as soon as the core takes it.
      - WRITE a(0) in compression, then WRITE z(0): read literally, z commits first and the sector ends holding a.

@@ -150,7 +150,7 @@ P9. The allocator gives granules, one at a time and in the rotation of the Forma
 
 P10. A stage changes the table only through an event register, so the table shows the event a cycle after the stage raised it. The readiness vectors and the picks made from them are two more registers. The storage unit and the completion stage therefore wait three cycles after they act before they take a pick again. With a shorter wait the unit takes a pick of an entry it has already moved on.
 
-P11. A command enters the table a cycle after its chain register is loaded. The completion stage does not pop while the chain register is full, and the chain register is not loaded while a pop is decided or on its way to the table. Otherwise a command can be chained behind a tail that has just left.
+P11. The command register takes the next command only after its command has entered the table. A command taken earlier is compared with the table while the command ahead of it is still in the chain register, so it misses that command and can enter with nothing ahead of it. A command enters the table a cycle after its chain register is loaded. The completion stage does not pop while the chain register is full, and the chain register is not loaded while a pop is decided or on its way to the table. Otherwise a command can be chained behind a tail that has just left.
 
 P12. The hazard scan reads an entry's command ahead and that command's summaries in one cycle and writes the copy in the next. The copy is dropped when the entry took a new command in between. A copy a cycle old is safe, because a summary only grows while its entry lives and a freed entry is not taken again within two cycles.
 
@@ -233,6 +233,9 @@ The pipeline model finds no error in the rules above. Each case below is the cou
    * - ``pipe_read_read_write``
      - P12
      - In the chain run, WRITE(0), READ(0) and READ(0) arrive. With the summaries taken from the command directly ahead only (``BREAK_NO_COPIES``), the second READ looks up behind the first while the WRITE is still being compressed.
+   * - ``pipe_read_behind_chain_register``
+     - P11
+     - A command of sector 0 is loaded into the chain register and READ(0) arrives in the next cycle. If the command register takes it then (``BREAK_EARLY_INTAKE``), the READ's compare misses the command in the chain register, and it enters the table with nothing ahead of it, which the chain check catches. When the command ahead is a WRITE, the READ then looks up the map before the WRITE commits and returns unwritten.
    * - ``short-settle`` (planted fault)
      - P10
      - A READ's lookup raises "read started" and the storage unit returns to idle. With a wait of one cycle it takes the read pick of two cycles before, which still shows the READ waiting, and starts it a second time.

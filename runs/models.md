@@ -43,6 +43,36 @@ The design review of the staged pipeline (finding F2) showed that a table of two
 
 Before the two coverage points were restricted, the chain run found no assertion failure at 574,868 states in 72 s and failed only on those two points. The two-sector run gave the same 1,488,065 states after the change, in 92 s. The five broken rules of the two-sector run were run again after it and each was caught, on the same checks as in the table above.
 
+## Early intake
+
+The design review of the staged pipeline (finding F3) worked an intake in which the command register takes the next command while its own command is still in the chain register. The next command's sector is then compared with the table alone and misses the command in the chain register. The RTL and the clean model take a command only after the one before it has entered the table (rule P11). The broken rule `BREAK_EARLY_INTAKE` now gives the model the other intake. Its chain register carries its own copy of the command, and the command register keeps the sector compare made when it took the command. `make model` requires it to be caught with the other pipeline broken rules.
+
+Every pipeline run of `make model` was repeated on the changed model through `models/run.sh`, one at a time and pinned to four CPUs (`taskset -c 11-14`) of a machine whose 15 CPUs were all busy. The rumur time is the check alone, and the wall time includes generation and compilation, which took about 100 s of it. The clean pipeline run shared its four CPUs with the compilation of the two edited copies described below.
+
+| Run | Check that fired | States | rumur | Wall |
+|---|---|---|---|---|
+| pipeline | none, every coverage point reached | 1,488,065 | 102 s | 248 s |
+| BREAK_TRIM_UNORDERED | read returned other data than the last write before it | 490,504 | 29 s | 138 s |
+| BREAK_OLD_ENTRY_EARLY | granule freed that the sector does not own | 761,005 | 46 s | 159 s |
+| BREAK_READ_NO_WAIT | read looked up before an earlier write committed | 20,848 | 1 s | 116 s |
+| BREAK_SHORT_SETTLE | commit picked that is not ready | 2,879 | 0 s | 108 s |
+| BREAK_POP_AT_INTAKE | chains do not follow arrival order | 31,643 | 1 s | 103 s |
+| BREAK_EARLY_INTAKE | chains do not follow arrival order | 204 | 0 s | 106 s |
+| CHAIN_OF_THREE | none, every coverage point asked of it reached | 574,868 | 36 s | 151 s |
+| CHAIN_OF_THREE with BREAK_NO_COPIES | read looked up before an earlier write committed | 29,731 | 2 s | 107 s |
+
+```
+pipeline: pass, 1488065 states, 22564164 rules fired in 102s.
+pipeline-BREAK_EARLY_INTAKE: caught as expected, Assertion failed: ...: chains do not follow arrival order; 204 states, 2220 rules fired in 0s.
+pipeline-CHAIN_OF_THREE: pass, 574868 states, 7657407 rules fired in 36s.
+```
+
+Both clean runs have the state counts they had before the switch, because the new fields stay undefined without it. The broken rules are caught at other counts than in the earlier tables, and BREAK_SHORT_SETTLE on another pick check, as the search order changes from run to run on several threads. An earlier run of BREAK_EARLY_INTAKE stopped at 190 states on a TRIM(0) in the chain register and a READ(0) behind it. Built by hand with `--threads 1`, it stops at 467 states on two READs of sector 0, the count the review gives.
+
+The chain check fires first, so the run does not show the data going wrong. Two edited copies of the switched model, outside the repository, show it. With the chain check left out, the run stops at 7,475 states on "read looked up before an earlier write committed", a WRITE(1) of two granules followed by READ(1). With the lookup-order check left out as well, it stops at 82,022 states on "read returned other data than the last write before it", with the same two commands. The READ found sector 1 unwritten.
+
+The link model and the whole of `make model` were not run for this change.
+
 ## Counterexample found on the way
 
 The first link run failed at 466 states on "frame outside link up". The host restarted while the expander's framer was in mid-frame. The restart cleared the wires but left the framer running, and the framer then committed its frame onto a link that was down. The fix is rule L10 of the models note: a restart of the host is a loss of the link for the expander, whose rx and tx resets then act as at a retrain. Both restarts and the retrain now share one link-down step. The case is `link_host_restart_mid_frame`.
