@@ -606,6 +606,13 @@ static void check_credits(const char* phase) {
         top->tx_credit_write, uint8_t(16 + writes_sent));
 }
 
+// MAP REWRITE WAIT
+static void wait_map_written(const char* what) {
+  const uint64_t limit = core_cycles + 2000000;
+  while (top->rx_core_reset && core_cycles < limit) step();
+  CHECK(!top->rx_core_reset, "%s: map not written within 2000000 core cycles", what);
+}
+
 static void storage_reset(uint64_t cycles, bool mem = false) {
   for (auto& kv : outstanding) kv.second.reset_allowed = true;
   if (rx_state != 0) rx_cmd.reset_allowed = rx_cmd.not_ready_allowed = true;
@@ -618,7 +625,7 @@ static void storage_reset(uint64_t cycles, bool mem = false) {
   top->rst_mem = 0;
   shadow.clear();
   run_core_cycles(10);
-  while (top->rx_core_reset) step();
+  wait_map_written("storage reset");
   rx_pause = false;
 }
 
@@ -999,7 +1006,7 @@ int main(int argc, char** argv) {
     held += in_reset;
     shadow.clear();
     run_until_idle("drain under a full queue");
-    while (top->rx_core_reset) step();
+    wait_map_written("drain under a full queue");
     ignore_credits = false;
     int resets = status_count[ST_RESET] - reset_before;
     std::printf("drain bound: %zu commands outstanding at the reset, %zu of them written in it, RESET %d, NOT_READY %d\n",
