@@ -55,10 +55,26 @@ module cmx_link_rx_core
   assign unused = rx_core_busy ^ rx_core_reset;
 
   // CROSSINGS IN
-  logic clock_lost_rx;
+  logic clock_lost_sync, clock_lost_rx;
   logic drained_toggle_rx;
 
-  cmx_sync_level sync_clock_lost (.clk(clk), .rst(rst), .d(clock_lost), .q(clock_lost_rx));
+  cmx_sync_level sync_clock_lost (.clk(clk), .rst(rst), .d(clock_lost), .q(clock_lost_sync));
+
+  // The synchronizer is placed near the far side of its crossing, so the level takes one more
+  // register on its way to the training state machine. It is cleared by the synchronizer's own
+  // reset a cycle later, while the state machine is still held.
+  always_ff @(posedge clk) clock_lost_rx <= clock_lost_sync;
+
+  // TRAINING RESET COPY
+  // The all reset net also spans the transmit side. The training state machine takes a kept
+  // copy of its own, set with the reset and released a cycle after it, so that its registers
+  // are reset from a register placed among them.
+  logic train_rst;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) train_rst <= 1'b1;
+    else     train_rst <= 1'b0;
   cmx_sync_level sync_drained (.clk(clk), .rst(rst), .d(lnk_drained_toggle), .q(drained_toggle_rx));
 
   // The transmitter flips this toggle for an acknowledgement of a frame it never sent.
@@ -192,7 +208,7 @@ module cmx_link_rx_core
   );
 
   cmx_link_train train (
-    .clk(clk), .rst(rst), .clock_lost(clock_lost_rx), .error_limit(error_limit),
+    .clk(clk), .rst(train_rst), .clock_lost(clock_lost_rx), .error_limit(error_limit),
     .silent(silent), .peer_training(peer_training), .ack_error(ack_error),
     .link_rst(link_rst), .delay_loadn(delay_loadn), .delay_move(delay_move),
     .watch_start(watch_start), .watch(watch), .acquire(acquire),
