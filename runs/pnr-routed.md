@@ -258,6 +258,36 @@ The routed seed 4 of b5aae74, the committed seed:
 
 ![placement of the routed seed 4 of b5aae74](pnr-routed-b5aae74.png)
 
+## Run of commit 3a2bf33
+
+Commit 3a2bf33 adds to b5aae74 the crossing FIFO's Gray compares for its room flag and head load, and a kept block for the deframer's port copy of the CRC result (`runs/core-ooc.md`, runs GG and HH). `make full` from a clean worktree of that commit. Synthesis took 19 minutes, and seeds 3, 4, 2 and 1 finished place and route 55, 60, 66 and 97 minutes after it. 71,714 LUT cells (85.7%) and 47,730 flip-flops (57.1%) after packing. After routing, in MHz:
+
+| Clock | Required | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|---|
+| core | 90.00 | 100.26 | 113.90 | 100.94 | 96.87 |
+| mem | 133.33 | 153.47 | 152.98 | 152.16 | 144.30 |
+| rx | 150.00 | 159.06 | 162.65 | 142.78 | 140.31 |
+| tx | 150.00 | 182.98 | 172.35 | 171.97 | 171.26 |
+| mgmt | 50.00 | 123.17 | 120.25 | 130.70 | 115.97 |
+| ref | 25.00 | 123.40 | 122.97 | 114.00 | 116.66 |
+
+Seeds 1 and 2 meet every clock, and no seed has a hold violation. Seed 1, which missed rx and tx on b5aae74, now meets both, since the deframer's two CRC registers stay apart. The committed seed 4 misses rx, so `make pnr-seeds` failed by the release rule. `make timing-endpoints` lists two failing rx endpoints on seed 4 and one on seed 3, all in the link's training state machine:
+
+| Seed | Path | Delay | Routing |
+|---|---|---|---|
+| 4 | the all reset of the rx domain into the reset pins of `above_all` (2 endpoints) | 7.13 ns | 83% |
+| 3 | the clock-lost synchronizer's output into the training state | 7.00 ns | 82% |
+
+```
+Info:   clk-to-q  0.40  0.40 Source link_rx.core.deframer.rst_TRELLIS_FF_Q.Q
+Info:    routing  4.80  5.20 Net rx_rst (104,38) -> (5,25)
+Info:      setup  0.29  7.13 Source link_rx.core.train.above_all_TRELLIS_FF_Q_2.LSR
+```
+
+Both sources sit on the far side of the device from the training logic at the rx pins. The rx all reset is a single register that also resets the transmit side's rx-domain counters and ACK FIFO, and the synchronizer is placed near its source in the ref domain. Commit 161c34d gives the training state machine a kept reset copy of its own, released a cycle after the all reset, and passes the clock-lost level through one more register after its synchronizer.
+
+`make pnr-seeds` packed the committed seed 4 with ecppack (1.6 MB, not committed), although it misses rx. The crossing check did not run, because it follows a passing `make pnr-seeds`. The other targets of `make full` passed: the rates with the figures of run L, the coverage (95.3% of 3,876 lines), the four-state run, the netlist smoke test (3,405 s) and each unit alone (`runs/core-ooc.md`, run HH seed 1, and `runs/link-ooc.md`, run O).
+
 ## Crossings and bitstream
 
 `make cdc-check` with the routed seed 1 passed: 724 paths between domains, and the 20 clock pairs of nextpnr's report agree with the tables. The worst data path of a bounded crossing was the core to mem request queue, 4.82 ns against 11.11 ns. `ecppack --compress` packed the routed seed 1 into a 1.6 MB bitstream in 6 s. The bitstream is not committed, and it fails timing.
