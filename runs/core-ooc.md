@@ -336,7 +336,7 @@ Run HH tests for a full FIFO in Gray code instead. The FIFO is full when the wri
 | 3 | 115.70 | 196.16 | 301.57 | 252.14 | core: the map cache RAM into `granule_queue`, 8.64 ns |
 | 4 | 130.82 | 197.63 | 247.89 | 249.81 | |
 
-Seeds 1, 2 and 4 meet every clock, so `make core-ooc` passes on them. Seed 3 misses the core clock on the map cache path of run EE, which has no output register. The RAM's output takes 4.26 ns, and on this seed the way's block RAM was placed 38 columns from its register, 2.04 ns of routing. Shortening that path would cost a cycle on every lookup, as under Open. The core clock was 122.1 to 128.5 MHz in run FF, with no change to the core's own logic since.
+Seeds 1, 2 and 4 meet every clock, so `make core-ooc` passes on them. Seed 3 misses the core clock on the map cache path of run EE, which has no output register. The RAM's output takes 4.26 ns, and on this seed the way's block RAM was placed 38 columns from its register, 2.04 ns of routing. Shortening that path would cost a cycle on every lookup, as under Open. The core clock was 122.1 to 128.5 MHz in run FF, with no change to the core's own logic since. `make core-ooc` inside `make full` on commits 3a2bf33 and 161c34d, whose core RTL is that of 36c46a4, repeated seed 1 of run HH exactly.
 
 ```
 Info:   clk-to-q  4.26  4.26 Source sched.map_cache.way0.0.1.DOB15

@@ -179,7 +179,7 @@ The sources are exclusive, so commit b5aae74 writes the word as an AND-OR of reg
 
 Both directions now meet 200 MHz on every seed. Transmit seeds 1, 2 and 4 are limited by the reset of the source word register (`src_word1`, 4.96 ns on seed 2), which leaves 1.5 MHz on seed 2.
 
-## Runs N and O
+## Runs N, O and P
 
 Run N is `make ooc-link` on commit 81430fa and run O on commit 36c46a4. Commit 81430fa gives the deframer's port copy of the CRC result its own kept block. In run M synthesis had merged it into the state's copy, which was the only one kept, and seed 1 of the whole image then failed rx from that one register into the link state and the command queue (`runs/pnr-routed.md`). Both commits also change the crossing FIFO, which is in the transmit core (`runs/core-ooc.md`, runs GG and HH).
 
@@ -187,8 +187,9 @@ Run N is `make ooc-link` on commit 81430fa and run O on commit 36c46a4. Commit 8
 |---|---|---|---|
 | N | 81430fa | 234.7, 239.4, 240.8, 248.1 | 202.9, 220.9, 214.8, 220.0 |
 | O | 36c46a4 | 234.7, 239.4, 240.8, 248.1 | 231.2, 222.3, 213.8, 202.8 |
+| P | 161c34d | 255.5, 226.4, 239.6, 244.8 | 231.2, 222.3, 213.8, 202.8 |
 
-Both directions meet 200 MHz on every seed. Receive loses up to 17 MHz against run M, because the second register now has its own comparison. Its worst path on seeds 1, 2 and 4 ends at `crc_high_ok`. Transmit seed 4 of run O is limited by the replay buffer's read pointer (4.93 ns).
+Both directions meet 200 MHz on every seed. Receive loses up to 17 MHz against run M, because the second register now has its own comparison. Its worst path on seeds 1, 2 and 4 ends at `crc_high_ok`. Transmit seed 4 of run O is limited by the replay buffer's read pointer (4.93 ns). Run P is `make ooc-link` inside `make full` on commit 161c34d, which gives the training state machine its own reset copy and the clock-lost level one more register. Receive changes with the new netlist and transmit, which has neither change, repeats run O.
 
 ## Size
 

@@ -217,6 +217,10 @@ Commit 8556593 adds per-unit reset copies in the core and the mem domain, the Gr
 
 Commit b5aae74 adds to 8556593 the core timing of `runs/core-ooc.md` (run EE), the drain bound of a storage reset, the flash loader's busy level through a mgmt reset, the rx reset copies, the deframer's second CRC copy and the replay framer's AND-OR select. `make rates` ran inside `make full` from a clean worktree of that commit, seed 1. Every figure of every case equals runs J and K, as expected of changes that keep each unit's behaviour cycle for cycle in traffic: random 354.9 / 354.9 MB/s, corpus 377.0 / 377.2 MB/s, spread 320.3 / 320.4 MB/s, with the same bus busy fractions, hit rates and latencies.
 
+## Run M: commit 161c34d
+
+Commit 161c34d adds to b5aae74 the crossing FIFO's Gray compares, the deframer's kept port copy of the CRC result and the link training's own reset copy and extra clock-lost register. `make rates` ran inside `make full` from a clean worktree of that commit, seed 1, and inside `make full` of commit 3a2bf33, which has all but the training change. Every figure of every case equals runs J to L on both: random 354.9 / 354.9 MB/s, corpus 377.0 / 377.2 MB/s, spread 320.3 / 320.4 MB/s, with the same bus busy fractions, hit rates and latencies (random read worst 195.45 µs, mean 18.72 µs).
+
 ## Long reads of the random case
 
 The read latency of the rate cases runs from the host placing a READ in its own transmit queue (`Bench::issue`, at most 8 commands, never empty in these runs) to the time step in which the host's receiver has taken the last word of the READ_DATA frame and the bench has matched it to its tag. It therefore includes the host's wait for a command credit. A read is counted if it completes inside the window, so a read sent during the warm-up can be counted too.
