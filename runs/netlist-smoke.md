@@ -98,6 +98,22 @@ netlist-smoke: 3749.78 s elapsed
 
 The bad-input copy was not run on this commit.
 
+## Repeat on commit 161c34d
+
+`make netlist-smoke` ran inside `make full` from a clean worktree of commit 161c34d (the crossing FIFO's Gray compares, the deframer's kept CRC copy, the link training's reset copy) and passed in 3,128.8 s, with the figures of b5aae74 line for line:
+
+```
+idle read latency 5.587 us
+idle read latency 6.535 us
+idle read latency 6.281 us
+issued 59 completed 59 writes 25 reads checked 29 records checked 19
+link errors 0 retrains 0 replayed frames 0 replay timeouts 0 naks sent 0 received 0 free granules 950183
+simulated 8498.7 us
+basic: passed
+```
+
+`make full` of commit 3a2bf33 passed it too, in 3,405.3 s. The bad-input copy was not run on either commit.
+
 ## Bad input
 
 `make netlist-smoke-bad` inverts the output of one flip-flop in a copy of the netlist (`tb/netlist/invert_output.py`), bit 5 of engine 0's record CRC register, and builds and runs the same smoke test on it. The target passes only when the bench fails on a record that differs from the model.
