@@ -48,11 +48,11 @@ Other targets, run outside CI:
 
 ## Status
 
-The figures below come from `make full` on a clean worktree of commit b5aae74, unless a row names another run. The commits after it change no RTL: they make seed 4 the committed seed (cc83906), teach the crossing check the rx reset copies (4d423b1), judge `make pnr-seeds` by the release rule (c181a44), run the crossing check of `make full` after it (f3cdfdb), and change the known-failure list, a rate-case trace that is off by default, run records and documents. `make ci` on a clean checkout of d7d13cf with an empty HOME: 41 targets passed and none failed, in 14.2 minutes on this machine.
+The figures below come from `make full` on a clean worktree of commit 161c34d, unless a row names another run. The commits after it change no RTL: they add run records, a bounded wait in the core testbench and documents. `make ci` on a clean checkout of CI_COMMIT with an empty HOME: CI_TALLY.
 
-The whole image closes: seeds 4 (the committed seed), 2 and 3 meet every clock, hold included, and the crossing check, the bitstream, the rates, the coverage, the four-state run and the netlist smoke test pass. This is not release 1.0, because the core alone misses the 200 MHz asked of its rx and tx sides on three seeds of four (known issue 2), a target that has had no attempt of its own yet.
+This is release 1.0. The whole image closes at full size with real I/O: the committed seed 4 and seeds 1, 2 and 3 meet every clock, hold included, and the crossing check, the bitstream, the rates, the coverage, the four-state run and the netlist smoke test pass. Every unit alone meets the third over its clock that is asked of it, the core on three seeds of four. The targets of the requirements are met, and the known issues below are the weaknesses, limits and later work that remain.
 
-`make full` on b5aae74 ended with three targets failed, each explained in `runs/pnr-routed.md`: `pnr-seeds`, which then failed on any seed that missed a clock and now applies the release rule, which these four seeds meet; `core-ooc` on its seed 1 (known issue 2); and the crossing check, which did not run because the same make had placed seed 1 twice at once, and which passed on the committed seed afterwards.
+`make full` on 161c34d passed every target in 124 minutes (`runs/pnr-routed.md`, run of 161c34d). Before it, `make full` on 3a2bf33 had failed `pnr-seeds` only, where the committed seed 4 and seed 3 missed rx on the link training's reset and clock-lost nets, which 161c34d fixed.
 
 ### Met
 
@@ -61,24 +61,25 @@ The whole image closes: seeds 4 (the committed seed), 2 and 3 meet every clock, 
 | Records equal to the reference model byte for byte | every corpus kind and random sectors, in the unit test and in every write of the top-level cases | `make test-compress`, `make test-top` |
 | Every sector round-trips | 256 committed and 4,096 generated corpus sectors through the model; every read of the top-level cases | `make test-model`, `make test-top` |
 | Idle read on a map-cache hit within 8 µs | at most 6.841 µs over 72 reads in `idle_read_worst` (the slowest record at twelve phases of the refresh timer), `make test-top-units` in `make ci` on 3580db2 | `runs/core-test.md`, `runs/top-tb.md` |
-| 320 MB/s of 1 KB sector writes and reads together | every case over 10 ms at the shipping sizes, no link error, writes / reads: random 354.9 / 354.9 MB/s, corpus 377.0 / 377.2 MB/s, spread over the whole 256 MB 320.3 / 320.4 MB/s, the same on 604ce95, 8556593 and b5aae74 | `runs/rates.md`, run L |
+| 320 MB/s of 1 KB sector writes and reads together | every case over 10 ms at the shipping sizes, no link error, writes / reads: random 354.9 / 354.9 MB/s, corpus 377.0 / 377.2 MB/s, spread over the whole 256 MB 320.3 / 320.4 MB/s, the same since 604ce95 | `runs/rates.md`, run M |
 | Retrain within 1 ms without losing an acknowledged write | link up again 47.5 to 53.5 µs after a repair; lane 7 held low for 120 µs in the top-level case, with every write read back | `runs/link-test.md`, `runs/top-tb.md` |
 | Every reset alone in mid-traffic, with an access as it ends | rx and tx retrain, mgmt, storage, board reset, PLL A, B and C unlock, and the all reset with the forwarded clock stopped; from random initial register and memory values | `make test-top-reset-kept`, `make test-top-reset-all`, `runs/top-tb.md` |
 | Flash loader, refresh against an idle read and a corrupt record at the top level | update region erased, programmed and read back through register access, golden region refused; damaged records read as CRC_ERROR and repaired by a write | `make test-top-units`, `runs/top-tb.md` |
 | Map initialization at full size | 8.33 ms from the core reset to map ready, the map written 1.0% slower than the controller's burst rate | `runs/map-init.md` |
-| Every clock of the whole image, hold included, on the committed seed and one other | seed 4: core 106.59, mem 151.01, rx 164.02, tx 170.01, mgmt 118.95, ref 121.23 MHz; seed 2: core 116.85, mem 141.70, rx 155.23, tx 161.63 MHz; seed 3: core 108.28, mem 146.13, rx 159.46, tx 162.58 MHz; no hold violation on any seed; seed 1 in known issue 1 | `runs/pnr-routed.md`, run of b5aae74 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | `make cdc-check` passed on the routed seed 4: 739 paths, 20 clock pairs agree with nextpnr's report, tightest bounded crossing the completion queue at 3.38 ns against 6.67 ns | `runs/pnr-routed.md` |
+| Every clock of the whole image, hold included, on the committed seed and one other | seed 4: core 109.34, mem 144.24, rx 179.86, tx 169.03, mgmt 123.23, ref 119.46 MHz; seed 1: core 97.36, mem 154.11, rx 181.36, tx 161.45 MHz; seed 2: core 111.61, mem 147.60, rx 195.12, tx 170.07 MHz; seed 3: core 114.98, mem 147.75, rx 177.34, tx 160.95 MHz; no hold violation on any seed | `runs/pnr-routed.md`, run of 161c34d |
+| Every clock crossing listed, synchronized and bounded in the routed delays | `make cdc-check` passed on the routed seed 4: 739 paths, 20 clock pairs agree with nextpnr's report, tightest bounded crossing the completion queue at 3.58 ns against 6.67 ns | `runs/pnr-routed.md` |
 | Bitstream packs | `ecppack --compress` packed the routed seed 4 (1.6 MB, not committed) | `runs/pnr-routed.md` |
 | Compression engine alone at 120 MHz | 140.9 and 148.7 MHz with the static placer, 141.1 and 148.2 MHz with HeAP, as in run M | `runs/pnr-routed.md` (units alone in `make full`), `runs/compress-ooc.md` |
 | Decompression engine alone at 120 MHz | 128.1, 128.1, 134.2 and 136.3 MHz on four seeds | `runs/pnr-routed.md` (units alone in `make full`), `runs/decompress-ooc.md` |
-| Core alone at 120 MHz, engines replaced by register stubs | 122.1, 126.5, 128.2 and 128.5 MHz on seeds 1 to 4 | `runs/core-ooc.md`, run FF |
+| Core alone, engines replaced by register stubs, a third over each clock | seeds 1, 2 and 4 meet every clock: core 128.9, 128.6 and 130.8 MHz (120 asked), mem 196.2 to 216.2 (178), rx 247.9 to 309.1 (200), tx 245.2 to 252.1 (200); seed 3 reaches 115.7 MHz on the core clock (known issue 1) | `runs/core-ooc.md`, run HH |
 | SDRAM controller alone at 180 MHz | 193.4, 193.4, 192.8 and 195.5 MHz on four seeds with the calibrated read capture, and 155.8 MHz routed with its pads placed, against 133.33 MHz | `runs/pnr-routed.md` (units alone in `make full`), `runs/sdram-calibration.md` |
-| Link alone at 200 MHz | receive 251.1, 256.1, 240.7 and 248.5 MHz, transmit 212.1, 201.5, 230.2 and 223.4 MHz | `runs/link-ooc.md`, run M |
-| Management unit alone | every clock met, mgmt 119.5 MHz against 67 MHz asked | `runs/pnr-routed.md` (units alone in `make full`) |
+| Link alone at 200 MHz | receive 255.5, 226.4, 239.6 and 244.8 MHz, transmit 231.2, 222.3, 213.8 and 202.8 MHz | `runs/link-ooc.md`, run P |
+| Management unit alone | every clock met, mgmt 120.2 MHz against 67 MHz asked | `runs/pnr-routed.md` (units alone in `make full`) |
 | Interface budgets | link receive and transmit, SDRAM A and B, flash, each with its assumed figures marked; SDRAM read margin 0.65 ns on each side after calibration, and a delay sweep that reads correctly over the assumed clock-path range | `runs/io-budgets.md`, `runs/sdram-calibration.md` |
-| Protocol models | link 20,086,565 states, pipeline of the staged core 1,488,065 states, and 574,868 states with one sector and three entries; no error, each planted bad rule caught; `make model` on commit c181a44, 20 minutes | `runs/models.md` |
+| Protocol models | link 20,086,565 states, pipeline of the staged core 1,488,065 states, and 574,868 states with one sector and three entries; no error, each of eleven planted bad rules caught, the early intake of design review F3 among them; `make model` on commit 8b194f4, 14 minutes | `runs/models.md` |
 | Pins | every port has its pin, bank and I/O standard; the plan's banks checked against the Trellis database | `make pin-check` |
-| Line coverage of the RTL by the top-level testbench at least 90% | 95.3% of 3,868 lines, management unit 93.0%, core 90.2% | `runs/coverage-fourstate.md` |
+| Crossing FIFO equal to its earlier version | the Gray compares of 81430fa and 36c46a4 give the outputs of the 5f187fb FIFO on every compared edge, four depths, nine clock pairs, 72 all resets; eight planted copies caught | `make test-fifo`, `make test-fifo-planted`, `runs/fifo-test.md` |
+| Line coverage of the RTL by the top-level testbench at least 90% | 95.3% of 3,880 lines, management unit 93.0%, core 90.2% | `runs/coverage-fourstate.md` |
 | No unknown control output after reset in a four-state run | 60 control pins over 300 µs, 409,956 changes, none X or Z after lock | `runs/coverage-fourstate.md` |
 | Smoke test on the synthesized netlist | passes at the shipping size: the `basic` case, 8,498.7 µs simulated, 59 commands, 19 records equal to the model, idle reads 5.59, 6.54 and 6.28 µs; a netlist with one record-CRC flip-flop inverted fails it, at the test map size, on an earlier commit | `runs/netlist-smoke.md` |
 
@@ -86,16 +87,15 @@ The whole image closes: seeds 4 (the committed seed), 2 and 3 meet every clock, 
 
 The known issues below are every missed target, failing test and unbuilt part, each with its reason.
 
-1. **Seed 1 of the whole image.** Seed 1 misses rx at 117.81 MHz and tx at 143.95 MHz (`runs/pnr-routed.md`). Its rx paths run from the deframer's CRC result into the link state and into the command queue's RAM, because synthesis merged the two copies of that register meant to keep the two apart. Only the state's copy is kept, and keeping the ports' copy too would give each its own register. Its tx paths run from the link's frame strobe into the completion queue's read pointer and from the ACK FIFO's read reset into the replay framer's slot word. The release rule is met by the committed seed 4 and by seeds 2 and 3.
-2. **Core alone, rx and tx sides.** `make core-ooc` asks 200 MHz of the core's rx and tx registers, a third over their 150 MHz. Run FF reaches it on seed 2 only. On seeds 1 and 3 rx stops at 183.2 and 198.3 MHz on `cmd_ready` looped back through `cmd_valid`, a path that exists only out of context, where the two ports are joined. On seeds 3 and 4 tx stops at 195.8 and 195.0 MHz on the completion queue's read side, where the fetch pointer is compared with the Gray-decoded write pointer into the head register's load (5.1 ns). Comparing the Gray codes themselves would take the decode off that path. In the image, tx reaches 143.9 to 170.0 MHz on the routed seeds.
-3. **Rate margin.** The spread case, in which 97% of lookups miss the map cache, clears 320 MB/s by only 0.1% (`runs/rates.md`, runs J to L), and commit 410e624, with one more mem cycle on channel A's accesses, missed it at 320.0 MB/s (run G). The limit is a map lookup that misses the cache, which holds the storage unit for its whole read while allocations queue behind it. The worst read latency of the random case is 157 to 195 µs in runs F to L, against 79 µs on seed 2 of run E2. In run L it is one READ that waited 178 µs ready in table entry 31, because the read pick takes the lowest ready entry and a backlog of READs in lower entries lasted that long after the traffic started (`runs/rates.md`, section Long reads of the random case). The pick puts no bound on the wait of a ready READ. The rest of the tail is READs behind a WRITE of their sector, at most 78 µs. The hold register of the record buffers is not in the pipeline model (`doc/models.rst`), and no fresh review has read it.
-4. **Size.** The image is 71,535 LUT cells (85.5%) and 47,635 flip-flops (57.0%) after packing (`runs/pnr-routed.md`), against the plan's 52,000 to 58,000 LUTs and the requirements' estimate of 42,000. Each compression engine is about 21,100 LUTs and 15,600 flip-flops. The deduplication unit, at about 8,000 LUTs and 20 block RAMs, would bring the logic cells to about 95%, so that release needs a smaller image first.
-5. **Unit budgets.** Each compression engine is about 21,100 LUTs against 20,000, each decompression engine 3,638 and 3,651 LUTs against 3,000, and the link 4,447 LUTs against 4,000, in the synthesis of b5aae74. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
-6. **Restart seen twice.** After an all reset the host sees two restarts under the Link note's rules: the started flag while the expander's TS carry epoch 0, then the drawn epoch. Both come before the link is up, so nothing is lost, but the Link note says a restart is handled once, and the bench counts the two as one.
-7. **Review findings of the staged pipeline.** The model switch of F3 is planned (`doc/design_review.rst`). F7 is closed by a stated outcome rather than by stopping the writer: the command queue still takes a command at the first two rx edges of a core reset, and that command ends with RESET or NOT_READY, never served. The rule of F9, that a READ whose decoder stops early still waits for its whole record, fails a planted copy only with the stand-in decoder, because the real decompression engine itself runs to the last beat of its record. With the stand-in decoders the two decoders never finished in one cycle, so the F10 case meets all three finish sources only in `make test-core-engines` (`runs/core-test.md`). The pipeline model runs three commands, on two entries and two sectors or on three entries and one sector; larger sizes did not finish in five minutes (`runs/models.md`).
-8. **Weaknesses found by reasoning.** `cmx_snapshot`, which carries the free-granule count to mgmt, could hand over one value from before an all reset if the core clock stops. Images synthesized before commit 6478053 lose the ninth granule pointer of a map entry filled on a cache miss, a fault that Verilator hides, so netlist runs made from them do not speak for that path. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part at the next edge, inside its new power-up wait; the part is initialized again after it, and both testbenches allow it (`runs/pnr-routed.md`). In the core, the scheduler and the free slot list must leave the all reset on the same edge, because the list's write side shows ready while it is still in reset, and a release a cycle apart takes staging slot 0 twice or loses it (`runs/core-reset-copies.md`). Every core unit has its own copy of both resets, all switching on the same edge, and the core testbench checks the first fill, but a setup violation on a reset release in a routed image could still split that edge, so a failing reset endpoint of the core is a fault and not only a missed clock. A NO_SPACE completion's info word counts the granules free when the refused WRITE finishes in its turn, not at the refusal, and the Interface note says so.
-9. **Netlist smoke test coverage.** The passing netlist run of b5aae74 has no delays, starts from zero values and leaves out the testbench's port checks (`runs/netlist-smoke.md`). The copy with a planted fault was last run at the test map size on an earlier commit.
-10. **Compression ratio of the corpus.** The mean is 5.43 granules a sector against the break-even of 3.625, so the store fills at about 67% of host space on this corpus (text 1.28:1, tables 2.02:1, random stored raw at 9 granules). The corpus is synthetic, so the figure is indicative. A minimum match length of 2 was not measured.
-11. **Assumed figures.** The interface budgets rest on board, part and device figures marked assumed in `runs/io-budgets.md`; no tool here times the pad paths, and each must be replaced by a datasheet or measured value.
-12. **Flash dual boot.** The layout (update image at 0, golden image and jump command in the upper half) follows the ECP5 dual-boot rules as read from public tool sources, not from the vendor's guide, and was not tried on hardware.
-13. **Later releases.** Deduplication and the growth of the map cache and fingerprint table are not started. A core synthesized with 845 map-cache sets takes the same 47 EBRs as with 768 (`runs/map-cache-growth.md`); the growth synthesis of the whole image has not been run.
+1. **Core alone, seed 3.** Run HH meets every clock on seeds 1, 2 and 4, which is the aim of three seeds of four, and every seed meets the 200 MHz asked of the rx and tx sides since the crossing FIFO compares Gray codes. Seed 3 reaches 115.7 MHz on the core clock against the 120 MHz asked, on the path from the map cache RAM, whose output has no register and takes 4.26 ns, to its first registers, with the RAM placed 38 columns away (`runs/core-ooc.md`). A register on that output would cost a cycle on every lookup. In the image the core runs at 90 MHz and reaches 97.4 to 111.6 MHz on the routed seeds.
+2. **Rate margin.** The spread case, in which 97% of lookups miss the map cache, clears 320 MB/s by only 0.1% (`runs/rates.md`, runs J to M), and commit 410e624, with one more mem cycle on channel A's accesses, missed it at 320.0 MB/s (run G). The limit is a map lookup that misses the cache, which holds the storage unit for its whole read while allocations queue behind it. The worst read latency of the random case is 157 to 195 µs in runs F to M, against 79 µs on seed 2 of run E2. In run L it is one READ that waited 178 µs ready in table entry 31, because the read pick takes the lowest ready entry and a backlog of READs in lower entries lasted that long after the traffic started (`runs/rates.md`, section Long reads of the random case). The pick puts no bound on the wait of a ready READ. The rest of the tail is READs behind a WRITE of their sector, at most 78 µs. The hold register of the record buffers is not in the pipeline model (`doc/models.rst`), and no fresh review has read it.
+3. **Size.** The image is 71,677 LUT cells (85.7%) and 47,732 flip-flops (57.1%) after packing on 161c34d (`runs/pnr-routed.md`), against the plan's 52,000 to 58,000 LUTs and the requirements' estimate of 42,000. Each compression engine is about 21,100 LUTs and 15,600 flip-flops. The deduplication unit, at about 8,000 LUTs and 20 block RAMs, would bring the logic cells to about 95%, so that release needs a smaller image first.
+4. **Unit budgets.** Each compression engine is about 21,100 LUTs against 20,000, each decompression engine 3,638 and 3,651 LUTs against 3,000, and the link 4,447 LUTs against 4,000, in the synthesis of b5aae74. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
+5. **Restart seen twice.** After an all reset the host sees two restarts under the Link note's rules: the started flag while the expander's TS carry epoch 0, then the drawn epoch. Both come before the link is up, so nothing is lost, but the Link note says a restart is handled once, and the bench counts the two as one.
+6. **Review findings of the staged pipeline.** The early intake of F3 is a switch of the pipeline model, caught at once on the chain order, so the model never shows the stale READ itself, and the core testbench has no planted copy of it (`runs/models.md`). F7 is closed by a stated outcome rather than by stopping the writer: the command queue still takes a command at the first two rx edges of a core reset, and that command ends with RESET or NOT_READY, never served, depending on the phase of the rx clock (`runs/core-test.md`). The requirement that no port accepts a transfer while the logic behind it is in reset holds in this reading, where the queue, which a storage reset does not clear, takes the command. A stricter reading would have the reset logic hold the queue's write side before it asserts the core reset. The rule of F9, that a READ whose decoder stops early still waits for its whole record, fails a planted copy only with the stand-in decoder, because the real decompression engine itself runs to the last beat of its record. With the stand-in decoders the two decoders never finished in one cycle, so the F10 case meets all three finish sources only in `make test-core-engines` (`runs/core-test.md`). The pipeline model runs three commands, on two entries and two sectors or on three entries and one sector; larger sizes did not finish in five minutes (`runs/models.md`).
+7. **Weaknesses found by reasoning.** `cmx_snapshot`, which carries the free-granule count to mgmt, could hand over one value from before an all reset if the core clock stops. Images synthesized before commit 6478053 lose the ninth granule pointer of a map entry filled on a cache miss, a fault that Verilator hides, so netlist runs made from them do not speak for that path. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part at the next edge, inside its new power-up wait; the part is initialized again after it, and both testbenches allow it (`runs/pnr-routed.md`). In the core, the scheduler and the free slot list must leave the all reset on the same edge, because the list's write side shows ready while it is still in reset, and a release a cycle apart takes staging slot 0 twice or loses it (`runs/core-reset-copies.md`). Every core unit has its own copy of both resets, all switching on the same edge, and the core testbench checks the first fill, but a setup violation on a reset release in a routed image could still split that edge, so a failing reset endpoint of the core is a fault and not only a missed clock. A NO_SPACE completion's info word counts the granules free when the refused WRITE finishes in its turn, not at the refusal, and the Interface note says so. The crossing FIFO shows `wr_ready` high while its all reset is asserted and for two write cycles after it, before the synchronized hold arrives (`runs/fifo-test.md`). Every writer of a crossing FIFO is held in the same all reset, so no word is taken, but the FIFO alone does not stop one. `models/run.sh` builds each checker with rumur's thread count fixed at generation, 15 on this machine, whatever the CPUs allowed.
+8. **Netlist smoke test coverage.** The passing netlist runs of b5aae74 and 161c34d have no delays, start from zero values and leave out the testbench's port checks (`runs/netlist-smoke.md`). The copy with a planted fault was last run at the test map size on an earlier commit.
+9. **Compression ratio of the corpus.** The mean is 5.43 granules a sector against the break-even of 3.625, so the store fills at about 67% of host space on this corpus (text 1.28:1, tables 2.02:1, random stored raw at 9 granules). The corpus is synthetic, so the figure is indicative. A minimum match length of 2 was not measured.
+10. **Assumed figures.** The interface budgets rest on board, part and device figures marked assumed in `runs/io-budgets.md`; no tool here times the pad paths, and each must be replaced by a datasheet or measured value.
+11. **Flash dual boot.** The layout (update image at 0, golden image and jump command in the upper half) follows the ECP5 dual-boot rules as read from public tool sources, not from the vendor's guide, and was not tried on hardware.
+12. **Later releases.** Deduplication and the growth of the map cache and fingerprint table are not started. A core synthesized with 845 map-cache sets takes the same 47 EBRs as with 768 (`runs/map-cache-growth.md`); the growth synthesis of the whole image has not been run.

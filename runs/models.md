@@ -108,6 +108,21 @@ The staged model steps the registers between the new stages, so each command tak
 | 3 entries, 3 commands | cut off at 300 s |
 | 2 entries, 3 commands | 1,488,065 states, 33 s on every thread, no error |
 
+## Repeat on commit 8b194f4
+
+`make model` ran from a clean worktree of commit 8b194f4, which has the early-intake switch, in 14 minutes, with the machine running one place-and-route beside it. Both models passed with the state counts above, and every broken rule was caught:
+
+| Run | Result | States |
+|---|---|---|
+| link | pass | 20,086,565 |
+| link, four broken rules | each caught | 1,814 to 3,447,857 |
+| pipeline | pass | 1,488,065 |
+| pipeline, six broken rules | each caught | 543 to 488,702 |
+| pipeline, one sector and three entries | pass | 574,868 |
+| the same with `BREAK_NO_COPIES` | caught | 44,746 |
+
+The early intake (`BREAK_EARLY_INTAKE`) was caught at 543 states on "chains do not follow arrival order". As in the earlier runs, the state count at which a broken rule is caught changes from run to run on several threads.
+
 ## Failing runs of the script itself
 
 With rumur removed from the path, `models/run.sh link` stops with "rumur not found" and status 2. With the time limit set to 5 s (`MODEL_TIME_LIMIT=5`), the pipeline run stops with "did not finish within 5 s" and status 1. Either stops `make model`.

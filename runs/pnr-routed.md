@@ -288,6 +288,47 @@ Both sources sit on the far side of the device from the training logic at the rx
 
 `make pnr-seeds` packed the committed seed 4 with ecppack (1.6 MB, not committed), although it misses rx. The crossing check did not run, because it follows a passing `make pnr-seeds`. The other targets of `make full` passed: the rates with the figures of run L, the coverage (95.3% of 3,876 lines), the four-state run, the netlist smoke test (3,405 s) and each unit alone (`runs/core-ooc.md`, run HH seed 1, and `runs/link-ooc.md`, run O).
 
+## Run of commit 161c34d
+
+Commit 161c34d adds to 3a2bf33 the training state machine's own reset copy and the extra clock-lost register. `make full` from a clean worktree of that commit passed every target in 124 minutes, beside a `make ci` of the same commit. Synthesis took 16 minutes, and seeds 1, 2, 4 and 3 finished place and route 52, 68, 75 and 106 minutes after it. After routing, in MHz:
+
+| Clock | Required | 4 (committed) | 1 | 2 | 3 |
+|---|---|---|---|---|---|
+| core | 90.00 | 109.34 | 97.36 | 111.61 | 114.98 |
+| mem | 133.33 | 144.24 | 154.11 | 147.60 | 147.75 |
+| rx | 150.00 | 179.86 | 181.36 | 195.12 | 177.34 |
+| tx | 150.00 | 169.03 | 161.45 | 170.07 | 160.95 |
+| mgmt | 50.00 | 123.23 | 126.52 | 122.53 | 109.66 |
+| ref | 25.00 | 119.46 | 105.69 | 102.52 | 114.67 |
+
+Every seed meets every clock with no hold violation, so the release rule is met with the committed seed 4 and all three others. The rx clock gained 17 to 39 MHz over the seeds of 3a2bf33, and the training logic no longer shows among the worst rx paths. The tightest clock of seed 4 is mem, with 8.2% margin, and of seed 1 tx, with 7.6%.
+
+```
+  DP16KD                  86 /    208   41.3%
+  TRELLIS_COMB         71677 /  83640   85.7%
+  TRELLIS_FF           47732 /  83640   57.1%
+  TRELLIS_IO             137 /    365   37.5%
+seed rule: passed, the committed seed and 3 of 3 others meet every clock
+```
+
+`make cdc-check` on the routed seed 4 passed: 739 paths between domains, the 20 clock pairs of nextpnr's report agree with the tables, and the tightest bounded crossing is the completion queue at 3.58 ns against 6.67 ns. `ecppack --compress` packed seed 4 into a 1.6 MB bitstream (not committed).
+
+```
+from  to    crossing                                 paths  worst  bound  skew  result
+rx    core  command queue                               48   2.52  11.11  0.41  ok
+core  tx    completion queue                            54   3.58   6.67  0.36  ok
+core  mem   request queue, one a channel                99   1.19   7.50  0.68  ok
+mem   core  done queue, one a channel                   40   2.55  11.11  0.44  ok
+739 paths between domains, 20 clock pairs agree with nextpnr's report
+cdc-check: passed
+```
+
+The units alone in the same `make full`: compression engine 140.9 and 148.7 MHz with the static placer and 141.1 and 148.2 MHz with HeAP (120 MHz asked), decompression engine 128.06, 128.09, 134.23 and 136.26 MHz (120), SDRAM controller 193.35, 193.35, 192.75 and 195.50 MHz (180) and 155.79 MHz with its pads placed (133.33), management unit 120.22 MHz (67), link run P in `runs/link-ooc.md`, core seed 1 of run HH in `runs/core-ooc.md`. The rates, the coverage, the four-state run and the netlist smoke test passed, with their records in `runs/rates.md` (run M), `runs/coverage-fourstate.md` and `runs/netlist-smoke.md`.
+
+The routed seed 4 of 161c34d, the committed seed:
+
+![placement of the routed seed 4 of 161c34d](pnr-routed-161c34d.png)
+
 ## Crossings and bitstream
 
 `make cdc-check` with the routed seed 1 passed: 724 paths between domains, and the 20 clock pairs of nextpnr's report agree with the tables. The worst data path of a bounded crossing was the core to mem request queue, 4.82 ns against 11.11 ns. `ecppack --compress` packed the routed seed 1 into a 1.6 MB bitstream in 6 s. The bitstream is not committed, and it fails timing.
