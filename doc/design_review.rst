@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second review later worked five more cases. Every finding that held is listed below with the case that shows it, its severity, the fix and the test or run that checks the fix. The fixes are now part of the Formats note, the Unit interfaces note, the Link note and the specification.
 
-The last column names the test or run of each row. Cases of the core testbench (``make test-core``, ``make test-core-engines``) are named as they are printed, link testbench cases (``make test-link``) start with ``link_``, and the top-level testbench cases are ``make test-top``, ``make test-top-errors`` and ``make test-top-resets``, with the cases of ``make test-top-reset-kept``, ``make test-top-reset-all``, ``make test-top-units`` and ``make test-top-meetings`` named as they are printed. A case marked failing is in the known-failures list. A row marked open has no test or run yet, and says why. The whole-image runs are in ``runs/pnr-routed.md``. In the ``make full`` run of commit b5aae74 seeds 2, 3 and 4 meet every clock, hold included, and seed 4 is the committed seed.
+The last column names the test or run of each row. Cases of the core testbench (``make test-core``, ``make test-core-engines``) are named as they are printed, link testbench cases (``make test-link``) start with ``link_``, and the top-level testbench cases are ``make test-top``, ``make test-top-errors`` and ``make test-top-resets``, with the cases of ``make test-top-reset-kept``, ``make test-top-reset-all``, ``make test-top-units`` and ``make test-top-meetings`` named as they are printed. A case marked failing is in the known-failures list. A row marked open has no test or run yet, and says why. The whole-image runs are in ``runs/pnr-routed.md``. In the ``make full`` run of commit 161c34d all four seeds meet every clock, hold included, and seed 4 is the committed seed.
 
 First review
 ------------
@@ -71,7 +71,7 @@ First review
      - 2,048 byte comparators an engine share nothing, so each engine needs 14,000 to 16,000 LUTs, not 10,000.
      - moderate
      - The estimate is recorded, closure is planned at 52,000 to 58,000 LUTs, and the engines and link are floorplanned from the first placement.
-     - ``runs/pnr-routed.md`` (estimate missed at 71,535 LUT cells, 85.5%, placed without regions; every clock met on seeds 2, 3 and 4 of b5aae74), ``make compress-ooc`` (run M of ``runs/compress-ooc.md``, 140.9 to 150.4 MHz, every placement at 120 MHz)
+     - ``runs/pnr-routed.md`` (estimate missed at 71,677 LUT cells, 85.7%, placed without regions; every clock met on all four seeds of 161c34d), ``make compress-ooc`` (run M of ``runs/compress-ooc.md``, 140.9 to 150.4 MHz, every placement at 120 MHz)
    * - R10
      - The map cache could not grow by a tenth in its block shape.
      - 1,536 entries fit only as three ways of 512-deep blocks, so 10% more needed a new shape.
@@ -135,7 +135,7 @@ Each case below held against the plan. The fixes are in the Formats note (alloca
      - A reset arriving just before a tx edge while the framer writes a CRC word could advance the tail without the sequence number, so the next frame reused a number and a completion was lost. Timing analysis does not cover such paths.
      - serious
      - The rx and tx resets of a retrain are synchronous and made in their own domains. A stopped rx clock applies its reset at the first edge after it returns.
-     - ``link_tx_reset_mid_frame``. The rx and tx resets are synchronous, so nextpnr times them as data paths of their own clock. In the routed image of b5aae74 both link clocks are met on seeds 2, 3 and 4 (``runs/pnr-routed.md``)
+     - ``link_tx_reset_mid_frame``. The rx and tx resets are synchronous, so nextpnr times them as data paths of their own clock. In the routed image of 161c34d both link clocks are met on all four seeds (``runs/pnr-routed.md``)
    * - S4
      - A restarted expander could repeat its old epoch.
      - The expander was reconfigured while the host stayed up and drew the same epoch from the same bitstream state, so the host kept its sequence numbers and replay never recovered.
@@ -211,7 +211,7 @@ Two rows first quoted a copy of the link testbench with one case added. Both cas
      - The Register map note and the RTL run the sequencer on the 25 MHz reference with a 12.5 MHz SPI clock, and PLL A unlock does not reset it. The Clocks section drives the SPI clock from a mgmt register, and the Resets table says the all reset clears everything. ``cdc-check`` fails on the paths from mgmt to the reference clock (``mgmt.flash.sync_request``, ``cmd_address``), because the crossing table does not list them.
      - minor
      - Made as proposed. The ref domain and its reset are in the Clocks and Resets sections, and its crossings in the table of the Crossings section. The command now crosses through ``cmx_handoff`` (toggle, mgmt reset level and held command), the status through ``cmx_sync_level``, and the page data through two EBRs.
-     - ``make cdc-tables``, ``make test-mgmt``, ``make test-handoff``; ``make cdc-check`` passed on the routed seed 4 of b5aae74, which meets every clock (``runs/pnr-routed.md``)
+     - ``make cdc-tables``, ``make test-mgmt``, ``make test-handoff``; ``make cdc-check`` passed on the routed seed 4 of 161c34d, which meets every clock (``runs/pnr-routed.md``)
    * - V5
      - The stated read-capture cycle is one cycle late.
      - With CL3 the part drives word 0 tAC after the second clock edge that follows the edge that registered the READ. The budget captures two mem cycles after that edge, which is four cycles after the READ leaves its pad register. The specification says five (six for channel B), and a controller or part model built from that figure takes word 1. The controller (two cycles to the pad, then four) and the SDRAM budget run record both use four.
