@@ -123,7 +123,7 @@ The NO_SPACE completion of `trim_then_write_full` carries 14, not the 5 free at 
 | `room-at-14` | a job waits while 14 requests are outstanding instead of 15 | `request_room_full` | no record write of an allocation waited with 15 requests outstanding |
 | `finish-before-fetch` | a READ finishes when its decoder stops, without waiting for its granules | `format_error_late_granules` | read tag 35 finished before its granule at channel 1 address 1809e0 was read |
 
-These four are in `make test-core-fault`, which now builds ten copies. Each was caught by its own case alone, and `core_reset_mid_traffic` passed on `intake-cleared`.
+These four are in `make test-core-fault`, which now builds ten copies. Each was caught by its own case alone, and `core_reset_mid_traffic` passed on `intake-cleared`. Since `drain_bound` was added ahead of `reset_at_intake`, the first error on `intake-cleared` comes from it ("drain under a full queue: not idle after 2000000 core cycles, 1 outstanding", `make ci` on 161c34d).
 
 Outside the make file, in scratch copies that were not committed. The first three ran on the testbench as it stood before the all-zero round of `refused_write_then_read` and the fill step of `trim_then_write_full` were added; the cases they concern were already in their final form.
 
