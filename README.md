@@ -48,7 +48,7 @@ Other targets, run outside CI:
 
 ## Status
 
-The figures below come from `make full` on a clean worktree of commit 161c34d, unless a row names another run. The commits after it change no RTL: they add run records, a bounded wait in the core testbench and documents. `make ci` on a clean checkout of CI_COMMIT with an empty HOME: CI_TALLY.
+The figures below come from `make full` on a clean worktree of commit 161c34d, unless a row names another run. The commits after it change no RTL: they add run records, a bounded wait in the core testbench and documents. `make ci` through `.ci/run` on a clean checkout of 1c3c895 with an empty HOME: 43 targets passed and none failed, in 10.6 minutes on this machine. The commits after 1c3c895 change only run records and this file.
 
 This is release 1.0. The whole image closes at full size with real I/O: the committed seed 4 and seeds 1, 2 and 3 meet every clock, hold included, and the crossing check, the bitstream, the rates, the coverage, the four-state run and the netlist smoke test pass. Every unit alone meets the third over its clock that is asked of it, the core on three seeds of four. The targets of the requirements are met, and the known issues below are the weaknesses, limits and later work that remain.
 
