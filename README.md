@@ -60,7 +60,7 @@ This is release 1.0. The whole image closes at full size with real I/O: the comm
 |---|---|---|
 | Records equal to the reference model byte for byte | every corpus kind and random sectors, in the unit test and in every write of the top-level cases | `make test-compress`, `make test-top` |
 | Every sector round-trips | 256 committed and 4,096 generated corpus sectors through the model; every read of the top-level cases | `make test-model`, `make test-top` |
-| Idle read on a map-cache hit within 8 µs | at most 6.841 µs over 72 reads in `idle_read_worst` (the slowest record at twelve phases of the refresh timer), `make test-top-units` in `make ci` on 3580db2 | `runs/core-test.md`, `runs/top-tb.md` |
+| Idle read on a map-cache hit within 8 µs | at most 6.841 µs over 72 reads in `idle_read_worst` (the slowest record at twelve phases of the refresh timer), `make test-top-units` in `make ci` on 3580db2 and again on 1c3c895 | `runs/core-test.md`, `runs/top-tb.md` |
 | 320 MB/s of 1 KB sector writes and reads together | every case over 10 ms at the shipping sizes, no link error, writes / reads: random 354.9 / 354.9 MB/s, corpus 377.0 / 377.2 MB/s, spread over the whole 256 MB 320.3 / 320.4 MB/s, the same since 604ce95 | `runs/rates.md`, run M |
 | Retrain within 1 ms without losing an acknowledged write | link up again 47.5 to 53.5 µs after a repair; lane 7 held low for 120 µs in the top-level case, with every write read back | `runs/link-test.md`, `runs/top-tb.md` |
 | Every reset alone in mid-traffic, with an access as it ends | rx and tx retrain, mgmt, storage, board reset, PLL A, B and C unlock, and the all reset with the forwarded clock stopped; from random initial register and memory values | `make test-top-reset-kept`, `make test-top-reset-all`, `runs/top-tb.md` |
