@@ -26,7 +26,14 @@ synth: $(SYNTH_TARGETS)
 ci:
 	$(MAKE) --no-print-directory flow-filelist
 	TEST_PREREQUISITES=test-prerequisites python3 tools/run_tests.py $(SYNTH_TARGETS) -- $(LINT_TARGETS) $(TEST_TARGETS)
-full: $(FULL_TARGETS)
+# The release runs go side by side in one make of FULL_JOBS jobs. Place and route and the
+# netlist smoke test are the two longest, so they are started first.
+FULL_JOBS  ?= 8
+FULL_FIRST := pnr-seeds netlist-smoke
+
+full:
+	/usr/bin/time -f "full: %e s elapsed" $(MAKE) --no-print-directory -k -j$(FULL_JOBS) \
+	  $(FULL_FIRST) $(filter-out $(FULL_FIRST),$(FULL_TARGETS))
 
 # The test targets run side by side, so the binaries that several of them share are
 # built first, once.

@@ -77,8 +77,10 @@ $(NETLIST)/cmx_netlist.v: $(RELEASE)/rtl.f $(NETLIST)/size $(shell ls rtl/*/*.sv
 $(NETLIST)/tb_top.sv: tb/top/tb_top.sv tb/netlist/flat_refs.py $(NETLIST)/cmx_netlist.v
 	python3 tb/netlist/flat_refs.py $< $(NETLIST)/cmx_netlist.v > $@ || { rm -f $@; exit 1; }
 
-# The bench's own size parameters are dropped, because the netlist instance takes none.
-NETLIST_VERILATE = verilator $(filter-out -G%,$(TOPTB_FLAGS)) -DFLAT_NETLIST -Wno-MODDUP -Wno-SPECIFYIGN \
+# The bench's own size parameters are dropped, because the netlist instance takes none. The
+# C++ of the netlist took 50 minutes on four jobs (runs/netlist-smoke.md), so it gets more.
+NETLIST_JOBS    ?= 8
+NETLIST_VERILATE = verilator $(subst -j $(TOPTB_JOBS),-j $(NETLIST_JOBS),$(filter-out -G%,$(TOPTB_FLAGS))) -DFLAT_NETLIST -Wno-MODDUP -Wno-SPECIFYIGN \
                    -DNO_INCLUDES -I$(NETLIST_LIB)
 
 $(NETLIST)/sim/Vtb_top: $(NETLIST)/cmx_netlist.v $(NETLIST)/tb_top.sv $(NETLIST_SV) $(RELEASE_TB_FILES)
@@ -87,8 +89,12 @@ $(NETLIST)/sim/Vtb_top: $(NETLIST)/cmx_netlist.v $(NETLIST)/tb_top.sv $(NETLIST_
 	  $(NETLIST_LIB)/cells_sim.v $(NETLIST_LIB)/cells_bb.v $(abspath $(TOPTB_CPP)) \
 	  > $(NETLIST)/verilate.log 2>&1 || (tail -40 $(NETLIST)/verilate.log; exit 1)
 
+# The run took 3,129 to 3,750 s in the runs of runs/netlist-smoke.md, most of it the full map's
+# initialization. The time-out is four hours, so a machine half as fast still finishes.
+NETLIST_TIMEOUT ?= 14400
+
 netlist-smoke: $(NETLIST)/sim/Vtb_top
-	set -o pipefail; /usr/bin/time -f "netlist-smoke: %e s elapsed" timeout 7200 $< --test basic --seed 1 --sectors 4 \
+	set -o pipefail; /usr/bin/time -f "netlist-smoke: %e s elapsed" timeout $(NETLIST_TIMEOUT) $< --test basic --seed 1 --sectors 4 \
 	  2>&1 | tee $(NETLIST)/smoke.log | tail -7
 	grep -q "^basic: passed" $(NETLIST)/smoke.log
 
@@ -110,7 +116,7 @@ $(NETLIST_BAD)/sim/Vtb_top: $(NETLIST_BAD)/cmx_netlist.v $(NETLIST_BAD)/tb_top.s
 	  > $(NETLIST_BAD)/verilate.log 2>&1 || (tail -40 $(NETLIST_BAD)/verilate.log; exit 1)
 
 netlist-smoke-bad: $(NETLIST_BAD)/sim/Vtb_top
-	! /usr/bin/time -f "netlist-smoke-bad: %e s elapsed" timeout 7200 $< --test basic --seed 1 --sectors 4 \
+	! /usr/bin/time -f "netlist-smoke-bad: %e s elapsed" timeout $(NETLIST_TIMEOUT) $< --test basic --seed 1 --sectors 4 \
 	  > $(NETLIST_BAD)/smoke.log 2>&1
 	grep -E "FAIL|elapsed" $(NETLIST_BAD)/smoke.log | head -6
 	grep -q "record differs from the model" $(NETLIST_BAD)/smoke.log
