@@ -148,9 +148,11 @@ The transmitter switches from TS to frames only at a TS boundary, only while the
 Started flag and epoch
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each end draws its epoch once, after the all reset. The expander draws it from a free-running 16-bit counter in the tx domain, sampled when its receiver first locks or after 65,536 cycles, whichever comes first, and a drawn value of zero becomes 1. TS carry epoch 0 until then. The started flag is set by the all reset and cleared when a good TS from the peer has the acknowledgement bit set. The acknowledgement bit sent is the started flag of the last good TS received from the peer.
+Each end draws its epoch once, after the all reset. The expander draws it from a free-running 16-bit counter in the tx domain, sampled when its receiver first locks or after 65,536 cycles, whichever comes first, and a drawn value of zero becomes 1. The started flag is set by the all reset and cleared when a good TS from the peer has the acknowledgement bit set. The acknowledgement bit sent is the started flag of the last good TS received from the peer.
 
-A good TS shows that the peer has restarted when its started flag is set and the last good TS before it had the flag clear, or when its epoch is not zero and either differs from the recorded peer epoch or is the first epoch seen since the receiver's own all reset. A nonzero epoch is recorded from every good TS. A restart is handled once, as follows.
+Until the epoch is drawn, TS carry epoch 0 with the started and ready bits clear, whatever the flags inside the end hold. The started bit is therefore first seen in the same TS as the drawn epoch. A TS of epoch 0 that showed the flag would make the peer handle one restart twice, first for the flag and again for the epoch that follows it.
+
+A good TS shows that the peer has restarted when its started flag is set and the last good TS before it had the flag clear, or when its epoch is not zero and either differs from the recorded peer epoch or is the first epoch seen since the receiver's own all reset. A nonzero epoch is recorded from every good TS. Both tests usually hold in the same TS, and the restart is handled once for that TS, as follows.
 
 - The receive sequence number is cleared, so the next frame expected is number 0.
 - The transmit sequence number, the replay buffer and the advertised credits are cleared.
@@ -163,6 +165,8 @@ An EVENT completion popped during the drain, whether it was queued before the re
 The host handles a restart of the expander in the same way for its own link state, with no credits until the expander grants them. It also ends every command outstanding at the expander with an error of its own, because the expander's storage went with the restart, and expects the EPOCH event as the first DATA frame after its own restart. It must accept a STORAGE_RESET event as the second, and from then on treat every sector as unwritten.
 
 Because no end is ready while either started flag is set, a restart is always handled before any frame of the new epoch is sent. A retrain with the same epoch and no started flag keeps every sequence number, the replay buffer and the credits, and the link replays.
+
+Every all reset of the expander is a restart, and each end handles it exactly once before the link is up again. The all reset is asserted by power-on, the board reset ``rst_n`` and an unlock of PLL A, B or C (specification, section Resets). A restart of the host is handled once by each end in the same way, because the host forgets the expander's epoch with its own. The rx and tx resets of a retrain, the lost forwarded clock and the mgmt, core and storage resets keep the started flag, both epochs and the link state, so none of them is a restart. Two restarts of one end that both come before the peer has seen the link up can be handled as one, because the peer holds nothing of the epoch between them.
 
 Frames
 ------
@@ -531,7 +535,9 @@ The testbench runs these cases in one simulation, each checked for exactly-once,
 - a tx reset at words 0, 1, 2, 3, 130, 256, 257 and 258 of a READ_DATA frame (``link_tx_reset_mid_frame``), with no link error once the link is back;
 - a host restart with commands in the core (``link_host_restart_busy_core``), a host restart in mid-frame (``link_host_restart_mid_frame``) and a host restart with its old epoch;
 - a host restart with a STORAGE_RESET event queued just after it and another pushed 150 µs later, during the drain, which must reach the host once, as the frame right after EPOCH (``link_host_restart_storage_event``);
-- an expander restart under traffic.
+- an expander restart under traffic (``link_expander_restart``).
+
+The first training and every restart case count the restarts handled by the host and the restart pulses of the expander's training state machine, and each end must handle exactly one. At the end of the run both counts must equal the number of restarts, so a retrain taken for a restart fails as well. The host also fails any TS that shows the started flag with epoch 0.
 
 ``make test-link-planted`` removes the rollback of the replay write pointer from a copy of the RTL and passes only if the testbench fails on it.
 

@@ -48,6 +48,8 @@ L13. A command received in drain cannot come from a conforming host, which holds
 
 L14. When the expander has restarted, the host clears its link state and ends every outstanding command with an error of its own, because the storage went with the restart. The EPOCH event is the first DATA frame the expander sends in a new epoch.
 
+L15. An end's TS show the started flag and the ready bit only once its epoch is drawn, and carry epoch 0 with both clear before that. Each restart is then handled exactly once by each end before the link is up again. If the TS of epoch 0 show the flag, the peer handles the restart on the flag and a second time when the drawn epoch follows. Two restarts of one end before its peer has seen the link up may be handled as one, because the peer has taken nothing from the epoch between them.
+
 Link model
 ----------
 
@@ -81,8 +83,11 @@ The model has one host and one expander joined by two wires. Each wire carries D
      - 3 lost frames or retrains
      - unbounded
    * - restarts a run
-     - 1, of either end, with either epoch value
+     - 1, of either end, besides the first training
      - unbounded
+   * - epoch
+     - 2 values; the host's drawn as it restarts, the expander's at any time before the link is up
+     - 1 to 65,535, or 0 until drawn
 
 The checks are:
 
@@ -90,12 +95,14 @@ The checks are:
 - every completion reaches the host exactly once, for a tag in flight, from a command of the current host epoch, with the OK status,
 - the expander never holds more commands than the pool (credits never overrun),
 - no ACK or NAK names a frame that was never sent, and no frame arrives that the receiving state does not expect,
+- each end handles every restart exactly once before the link is up again (L15), counting the first training as a restart of both ends and allowing two restarts with no link-up between them to be handled as one,
 - every run ends with every command complete and the link quiet. Any other state with no move left is reported as a deadlock.
 
 The model leaves out:
 
 - READ, TRIM and register traffic. They differ from a write only in the credit class they use, and each class follows L6 and L7 alike.
-- Training itself. It is one atomic exchange of epoch and started flag, so a training sequence lost during training is not modelled.
+- The alignment steps of training. While the link is down each end takes the fields of the peer's latest TS (started flag, acknowledgement, ready and epoch) in any order with the other moves, so a TS that is skipped is the same as one lost. A TS delayed behind a later change of its sender is not modelled, because the sender's TS reach the peer in order. The link comes up in one step once both ends are ready and have taken the peer's latest TS.
+- A host that sends TS before its epoch is drawn. The host's epoch is drawn as it restarts, because with both epochs drawn late the clean run took 430 s on three threads, over the five minutes allowed. L15 is the same rule at both ends, and the expander's late draw is the one that shows the double restart.
 - Frames damaged in place. A damaged frame is modelled as lost, which the receiver sees as a gap.
 - Storage resets (core and mem). Their RESET completions are legal and would weaken the check on L8.
 - Completion out of order in the core, and more than one restart or three faults in one run.
@@ -126,6 +133,9 @@ Each case below is a counterexample of the model, either found while writing it 
    * - ``link_host_restart_mid_frame``
      - L10
      - The framer is in mid-frame when the host restarts. If the expander treats this as anything but a loss of the link, it commits the frame onto a link that is down.
+   * - ``link_expander_restart``, first training
+     - L15
+     - Both ends start. The host takes a TS of the expander with the started flag and no epoch, and handles the restart. The expander draws its epoch, and the host handles it again for the new epoch (``BREAK_UNDRAWN_START``).
 
 Pipeline rules
 --------------

@@ -19,6 +19,7 @@ const
   BREAK_NO_DRAIN         : false;
   BREAK_NO_STARTED_FLAG  : false;
   BREAK_EARLY_POP        : false;
+  BREAK_UNDRAWN_START    : false;
 
 -- TYPES
 type
@@ -68,9 +69,11 @@ type
     ackdue     : boolean;
     nakdue     : boolean;
     naksent    : boolean;
-    epoch      : Epoch;
-    peer_epoch : Epoch;
+    drawn      : boolean;
+    epoch      : Epoch;           -- undefined until drawn
     started    : boolean;
+    peer_epoch : Epoch;           -- undefined until a drawn epoch is seen
+    peer_flag  : boolean;         -- started flag of the last TS taken, sent back as the acknowledgement
   end;
 
 -- STATE
@@ -103,6 +106,9 @@ var
 
   -- checker
   expect_write : array [Gen] of WriteNum;
+  news         : array [Side] of boolean;  -- a restart came that this end has not handled
+  owed         : array [Side] of boolean;  -- and this end has taken frames since it last handled one
+  fresh        : array [Side] of boolean;  -- this end has handled a restart since the link was last up
   restarts     : 0..RESTARTS;
   issued       : 0..WRITES;
   faults       : 0..FAULTS;
@@ -263,12 +269,29 @@ begin
 end;
 
 -- RESTART STATE
+procedure ResetEnd(s : Side);
+begin
+  ResetLink(s);
+  link[s].drawn := false;
+  undefine link[s].epoch;
+  link[s].started := true;
+  undefine link[s].peer_epoch;
+  link[s].peer_flag := false;
+
+  -- Each end must now handle exactly one restart before the link is up, because
+  -- it has forgotten its peer's epoch and its peer has forgotten its own.
+  for e : Side do
+    news[e] := true;
+    owed[e] := owed[e] | e = s | !fresh[e];
+  end;
+end;
+
+-- The host's epoch is drawn as it restarts, the expander's at any time later.
 procedure ResetHost(epoch : Epoch);
 begin
-  ResetLink(HOST);
+  ResetEnd(HOST);
+  link[HOST].drawn := true;
   link[HOST].epoch := epoch;
-  undefine link[HOST].peer_epoch;
-  link[HOST].started := true;
   for t : Tag do
     busy[t] := false;
   end;
@@ -277,12 +300,9 @@ begin
   h_wnum := 0;
 end;
 
-procedure ResetExpander(epoch : Epoch);
+procedure ResetExpander();
 begin
-  ResetLink(EXP);
-  link[EXP].epoch := epoch;
-  undefine link[EXP].peer_epoch;
-  link[EXP].started := true;
+  ResetEnd(EXP);
   undefine cmdq;
   cmdn := 0;
   undefine exec;
@@ -344,42 +364,111 @@ begin
   restarts := 0;
   issued := 0;
   faults := 0;
+  for e : Side do
+    news[e] := false;
+    owed[e] := false;
+    fresh[e] := false;
+  end;
   ResetHost(0);
-  ResetExpander(0);
+  ResetExpander();
 end;
 
 -- TRAINING
-rule "train"
-  !linkup
-==>
-var host_new, exp_new : boolean;
+-- While the link is down each end sends TS back to back, and its peer takes the
+-- fields of the latest one. A TS skipped this way is the same as one lost. The
+-- link comes up once both ends are ready and each has taken the other's latest TS.
+function Shown(s : Side) : boolean;
 begin
-  host_new := link[HOST].started & !BREAK_NO_STARTED_FLAG;
-  if isundefined(link[EXP].peer_epoch) then
-    host_new := true;
-  elsif link[EXP].peer_epoch != link[HOST].epoch then
-    host_new := true;
-  end;
-  exp_new := link[EXP].started & !BREAK_NO_STARTED_FLAG;
-  if isundefined(link[HOST].peer_epoch) then
-    exp_new := true;
-  elsif link[HOST].peer_epoch != link[EXP].epoch then
-    exp_new := true;
-  end;
+  return link[s].started & (link[s].drawn | BREAK_UNDRAWN_START);
+end;
 
-  cover "retrain keeps staged commands" !exp_new & !host_new & cmdn > 0;
-  cover "retrain keeps queued completions" !exp_new & !host_new & cpln > 0;
-  cover "host restart with commands in the core" host_new & (cmdn > 0 | exec_valid);
-  if exp_new then
-    HostSeesRestart();
-  end;
-  if host_new then
-    ExpanderSeesRestart();
-  end;
+function Ready(s : Side) : boolean;
+begin
+  return link[s].drawn & !link[s].started & !link[s].peer_flag;
+end;
 
+-- The TS of the peer would change something at s.
+function News(s : Side) : boolean;
+var p : Side;
+begin
+  p := Peer(s);
+  if Shown(p) != link[s].peer_flag then
+    return true;
+  end;
+  if link[p].peer_flag & link[s].started then
+    return true;
+  end;
+  if link[p].drawn then
+    if isundefined(link[s].peer_epoch) then
+      return true;
+    elsif link[s].peer_epoch != link[p].epoch then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+ruleset e : Epoch do
+  rule "draw epoch"
+    !link[EXP].drawn
+  ==>
+  begin
+    if !isundefined(link[HOST].peer_epoch) then
+      cover "epoch drawn again" link[HOST].peer_epoch = e;
+    end;
+    link[EXP].drawn := true;
+    link[EXP].epoch := e;
+  end;
+end;
+
+ruleset s : Side do
+  rule "take training sequence"
+    !linkup & News(s)
+  ==>
+  var p : Side;
+    by_flag, by_epoch : boolean;
+  begin
+    p := Peer(s);
+    by_flag := Shown(p) & !link[s].peer_flag & !BREAK_NO_STARTED_FLAG;
+    by_epoch := false;
+    if link[p].drawn then
+      if isundefined(link[s].peer_epoch) then
+        by_epoch := true;
+      elsif link[s].peer_epoch != link[p].epoch then
+        by_epoch := true;
+      end;
+      link[s].peer_epoch := link[p].epoch;
+    end;
+    link[s].peer_flag := Shown(p);
+    if link[p].peer_flag then
+      link[s].started := false;
+    end;
+
+    if by_flag | by_epoch then
+      assert news[s] "restart handled twice";
+      cover "restart seen by the started flag alone" !by_epoch;
+      news[s] := false;
+      owed[s] := false;
+      fresh[s] := true;
+      if s = HOST then
+        HostSeesRestart();
+      else
+        cover "host restart with commands in the core" cmdn > 0 | exec_valid;
+        ExpanderSeesRestart();
+      end;
+    end;
+  end;
+end;
+
+rule "link up"
+  !linkup & Ready(HOST) & Ready(EXP) & !News(HOST) & !News(EXP)
+==>
+begin
+  cover "retrain keeps staged commands" !fresh[HOST] & !fresh[EXP] & cmdn > 0;
+  cover "retrain keeps queued completions" !fresh[HOST] & !fresh[EXP] & cpln > 0;
   for s : Side do
-    link[s].peer_epoch := link[Peer(s)].epoch;
-    link[s].started := false;
+    assert !owed[s] "restart not handled";
+    fresh[s] := false;
     link[s].next := 0;
     link[s].naksent := false;
     link[s].nakdue := false;
@@ -447,7 +536,7 @@ ruleset s : Side do
   end;
 end;
 
-ruleset epoch : Epoch do
+ruleset e : Epoch do
   rule "restart host"
     restarts < RESTARTS
   ==>
@@ -456,19 +545,18 @@ ruleset epoch : Epoch do
     LinkDown();
     h_gen := (h_gen + 1) % GENS;
     expect_write[h_gen] := 0;
-    ResetHost(epoch);
+    ResetHost(e);
   end;
+end;
 
-  rule "restart expander"
-    restarts < RESTARTS
-  ==>
-  begin
-    cover "expander restarts with its old epoch" epoch = link[EXP].epoch;
-    restarts := restarts + 1;
-    LinkDown();
-    ResetExpander(epoch);
-    expect_write[h_gen] := h_wnum;
-  end;
+rule "restart expander"
+  restarts < RESTARTS
+==>
+begin
+  restarts := restarts + 1;
+  LinkDown();
+  ResetExpander();
+  expect_write[h_gen] := h_wnum;
 end;
 
 -- SENDING

@@ -40,7 +40,8 @@ deadlock=stuck
 # One thread with a broken rule of the link, so that its trace is the shortest and
 # repeats. The pipeline's broken rules keep every thread, because on one thread the
 # search for the old-entry case runs past five minutes.
-threads=0
+# MODEL_THREADS caps the others on a shared machine; rumur's default is every CPU.
+threads=${MODEL_THREADS:-0}
 [ -n "$broken" ] && [ "$model" = link ] && threads=1
 rumur --quiet --colour off --pack-state off --deadlock-detection $deadlock --threads $threads \
   --set-capacity 2000000000 --output "$out/$name.c" "$source" || exit 2
