@@ -191,8 +191,10 @@ module cmx_link_tx_core
         if (!go) frames <= 1'b0;
       end else begin
         ts_index <= ts_index + 3'd1;
+        // Started and ready go out only with a drawn epoch. The peer then sees the flag rise with
+        // the epoch in one TS and handles the restart once, not again when the epoch follows.
         if (ts_index == 3'd0) begin
-          ts_flags <= flags;
+          ts_flags <= {flags.ready && drawn, flags.request, flags.ack, flags.started && drawn};
           ts_epoch <= drawn ? local_epoch : 16'd0;
         end
         if (ts_index == 3'd1) begin

@@ -205,6 +205,9 @@ struct Host {
     uint16_t peer_epoch = 0;
     bool peer_ready = false;
     bool restart_seen = false;        // a peer restart was handled and its EPOCH event is not yet checked
+    uint64_t restarts_handled = 0;
+    bool own_restart = false;         // the next restart handled is the one the host's own restart makes
+    bool undrawn_start_seen = false;  // reported once a run
 
     // receive alignment
     enum RxState { HUNT, CHECK, LOCKED, UP } rx_state = HUNT;
@@ -454,6 +457,10 @@ void Host::ts_complete(bool good, uint16_t epoch_field, uint16_t flags_field) {
     bool f_request = (flags_field >> 2) & 1, f_ready = (flags_field >> 3) & 1;
     // The expander draws its epoch by its first lock, so it is never ready without one.
     if (f_ready && epoch_field == 0) fail("peer ready with epoch 0, no epoch drawn");
+    if (f_started && epoch_field == 0 && !undrawn_start_seen) {
+        undrawn_start_seen = true;
+        fail("peer sends its started flag with epoch 0, before drawing its epoch");
+    }
     bool restart = (f_started && !peer_started) ||
                    (epoch_field != 0 && (!peer_epoch_valid || epoch_field != peer_epoch));
     peer_started = f_started;
@@ -469,6 +476,14 @@ void Host::ts_complete(bool good, uint16_t epoch_field, uint16_t flags_field) {
 
 // The expander restarted: its storage is empty and every transaction in flight is gone.
 void Host::peer_restarted() {
+    restarts_handled++;
+    // The host forgot the expander's epoch when it restarted, so it handles a restart of its
+    // peer once more. Its link state is already clear, and the expander's storage is kept.
+    if (own_restart) {
+        own_restart = false;
+        note("host handles the restart after its own (epoch %04x)", peer_epoch);
+        return;
+    }
     note("host sees an expander restart (epoch %04x)", peer_epoch);
     tx_seq = 0;
     acked = SEQ_MOD - 1;
@@ -492,6 +507,8 @@ void Host::restart_self(uint16_t new_epoch) {
     epoch = new_epoch;
     started = true;
     peer_started = false;
+    peer_epoch_valid = false;
+    own_restart = true;
     peer_ready = false;
     tx_seq = 0;
     acked = SEQ_MOD - 1;
@@ -873,6 +890,7 @@ uint8_t host_bit(int lane, int64_t j) {
 
 Vtb_link_top *dut = nullptr;
 bool rx_clock_running = true;
+uint64_t expander_restarts = 0;       // restart pulses of the expander's training state machine
 int reset_trigger = -1;               // framer word of a READ_DATA frame at which clock_lost rises
 int restart_trigger = -1;             // framer word of a READ_DATA frame at which the host restarts
 bool rx_level = false, tx_level = false;
@@ -1166,7 +1184,10 @@ void host_edge() {
     rx_level = (k % 2) == 0;
     bool sclk_rise = rx_level && !dut->rx_clk;
     RxSample s{};
-    if (sclk_rise) s = rx_sample();
+    if (sclk_rise) {
+        s = rx_sample();
+        if (dut->restart_pulse) expander_restarts++;
+    }
     dut->rx_clk_pad = rx_level;
     eval();
     if (sclk_rise) {
@@ -1196,6 +1217,24 @@ void run_for(double microseconds) {
 }
 
 bool both_up() { return dut->link_up && host.rx_state == Host::UP && host.tx_frames; }
+
+// RESTART COUNT
+// Every restart, of either end, must be handled exactly once by each end. A retrain is none.
+struct RestartCount {
+    uint64_t host = ::host.restarts_handled, expander = expander_restarts;
+};
+int restart_events = 0;
+
+void check_restarts(const char *name, const RestartCount &before) {
+    uint64_t host_seen = host.restarts_handled - before.host;
+    uint64_t expander_seen = expander_restarts - before.expander;
+    restart_events++;
+    note("%s: restarts handled by the host %llu, by the expander %llu", name,
+         static_cast<unsigned long long>(host_seen), static_cast<unsigned long long>(expander_seen));
+    if (host_seen != 1 || expander_seen != 1)
+        fail("%s: the host handled %llu restarts and the expander %llu, one each expected", name,
+             static_cast<unsigned long long>(host_seen), static_cast<unsigned long long>(expander_seen));
+}
 
 // Run until the condition holds or the time runs out; returns the time taken in microseconds.
 template <typename Condition>
@@ -1352,6 +1391,7 @@ int main(int argc, char **argv) {
     dut->rst_async = 0;
 
     // TRAINING
+    RestartCount power_on;
     double up = run_until([] { return both_up(); }, 400, "first link-up");
     note("link up after %.1f us; steps %d %d %d %d %d %d %d %d; epochs %04x/%04x", up,
          delay_step(0), delay_step(1), delay_step(2), delay_step(3), delay_step(4), delay_step(5),
@@ -1361,6 +1401,7 @@ int main(int argc, char **argv) {
     run_for(20);
     if (host.events_epoch != 1) fail("expected one EPOCH event at the first link-up, saw %llu",
                                      static_cast<unsigned long long>(host.events_epoch));
+    check_restarts("first training", power_on);
     check_credits("after training");
 
     // FRAMES OF EVERY TYPE
@@ -1463,6 +1504,7 @@ int main(int argc, char **argv) {
         note("host restart with %zu commands in the core and %zu completions queued; host traffic %d, pending %zu, up %d, credits %d/%d",
              core.in_flight.size(), core.completions.size(), host.traffic, host.pending_cmd.size(), both_up(),
              host.granted_cmd, host.sent_cmd);
+        RestartCount before;
         host.restart_self(0x7E11);
         double back = run_until([] { return both_up(); }, 1000, "link after host restart");
         run_until(quiet, 6000, "traffic after host restart");
@@ -1477,6 +1519,7 @@ int main(int argc, char **argv) {
         if (host.events_epoch != epochs + 1) fail("host restart gave %llu EPOCH events",
                                                   static_cast<unsigned long long>(host.events_epoch - epochs));
         if (dut->peer_epoch != 0x7E11) fail("expander records epoch %04x after the host restart", dut->peer_epoch);
+        check_restarts("link_host_restart_busy_core", before);
         check_credits("after the host restart");
     }
 
@@ -1487,6 +1530,7 @@ int main(int argc, char **argv) {
         host.reads_only = true;
         host.traffic = 60;
         uint64_t epochs = host.events_epoch;
+        RestartCount before;
         restart_trigger = 100;
         run_until([] { return restart_trigger < 0; }, 500, "READ_DATA frame for the restart");
         host.reads_only = false;
@@ -1497,6 +1541,7 @@ int main(int argc, char **argv) {
         run_for(40);
         note("link_host_restart_mid_frame: EPOCH events %llu", static_cast<unsigned long long>(host.events_epoch - epochs));
         if (host.events_epoch != epochs + 1) fail("mid-frame host restart gave no EPOCH event");
+        check_restarts("link_host_restart_mid_frame", before);
         check_credits("after the mid-frame host restart");
     }
 
@@ -1509,6 +1554,7 @@ int main(int argc, char **argv) {
         host.traffic = 60;
         run_until([] { return core.in_flight.size() >= 16; }, 500, "commands in flight before the storage reset events");
         uint64_t epochs = host.events_epoch, storage = host.events_storage;
+        RestartCount before;
         host.restart_self(static_cast<uint16_t>(host.epoch + 0x0203));
         run_for(5);
         core.completions.push_back(Completion{OP_EVENT, 0, 0, EV_STORAGE_RESET, 0, 0});
@@ -1534,6 +1580,7 @@ int main(int argc, char **argv) {
         else if (host.storage_position != 1)
             fail("link_host_restart_storage_event: STORAGE_RESET came %llu frames after EPOCH",
                  static_cast<unsigned long long>(host.storage_position));
+        check_restarts("link_host_restart_storage_event", before);
         check_credits("after the storage reset events");
     }
 
@@ -1542,11 +1589,13 @@ int main(int argc, char **argv) {
         host.traffic = 100;
         run_for(80);
         uint64_t epochs = host.events_epoch;
+        RestartCount before;
         host.restart_self(host.epoch);
         run_until([] { return both_up(); }, 1000, "link after a same-epoch host restart");
         run_until(quiet, 6000, "traffic after a same-epoch host restart");
         run_for(40);
         if (host.events_epoch != epochs + 1) fail("same-epoch host restart not recognized");
+        check_restarts("host restart with its old epoch", before);
         check_credits("after the same-epoch host restart");
     }
 
@@ -1557,13 +1606,17 @@ int main(int argc, char **argv) {
         uint16_t old_epoch = dut->local_epoch;
         note("before the expander restart: %u link errors, %u retrains counted by the expander",
              dut->link_errors, dut->retrain_count);
+        RestartCount before;
         reset_dut();
-        run_until([] { return both_up(); }, 1000, "link after expander restart");
+        uint64_t handled = host.restarts_handled;
+        double back = run_until([handled] { return host.restarts_handled != handled && both_up(); }, 1000,
+                                "link after expander restart");
         run_until(quiet, 6000, "traffic after expander restart");
         host.traffic = 100;
         run_until(quiet, 6000, "traffic after expander restart");
         run_for(40);
-        note("link_expander_restart: epoch %04x then %04x, host saw the started flag", old_epoch, dut->local_epoch);
+        note("link_expander_restart: link back after %.1f us, epoch %04x then %04x", back, old_epoch, dut->local_epoch);
+        check_restarts("link_expander_restart", before);
         check_credits("after the expander restart");
     }
 
@@ -1571,6 +1624,9 @@ int main(int argc, char **argv) {
          static_cast<unsigned long long>(host.data_frames_in), static_cast<unsigned long long>(host.naks_sent),
          static_cast<unsigned long long>(host.replays), dut->link_errors, dut->retrain_count,
          static_cast<unsigned long long>(lanes.random_samples));
+    if (host.restarts_handled != uint64_t(restart_events) || expander_restarts != uint64_t(restart_events))
+        fail("%d restarts, but the host handled %llu and the expander %llu", restart_events,
+             static_cast<unsigned long long>(host.restarts_handled), static_cast<unsigned long long>(expander_restarts));
     dut->final();
     delete dut;
     if (failures != 0) {

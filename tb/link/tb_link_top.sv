@@ -54,7 +54,8 @@ module tb_link_top
   output logic          framer_building,
   output logic          framer_slotted,
   output logic [8:0]    framer_index,
-  output logic [63:0]   replay_state
+  output logic [63:0]   replay_state,
+  output logic          restart_pulse
 );
 
   logic          rx_rst, tx_rst;
@@ -113,6 +114,7 @@ module tb_link_top
     assign delay_steps[7*l +: 7] = rx.g_lane[l].delay.step;
   end
 
+  assign restart_pulse   = restart;
   assign framer_building = tx.core.replay.selecting;
   assign framer_slotted  = tx.core.replay.slotted;
   assign framer_index    = tx.core.replay.index;
