@@ -210,6 +210,10 @@ void Bench::build_scenario() {
         });
         add("restart seen", [this] { return expander_restarts_ >= 1; });
         wait_link_up();
+        add("one restart", [this] {
+            if (expander_restarts_ != 1) fail("the host saw " + std::to_string(expander_restarts_) + " expander restarts, one expected");
+            return true;
+        });
         wait_map_ready();
         traffic({{5001, kOpRead}, {8001, kOpRead}}, std::vector<Sector>(2));
         wait_idle();
@@ -284,6 +288,9 @@ int Bench::run() {
                 (unsigned long long)host_.replays(), (unsigned long long)host_.replay_timeouts(),
                 (unsigned long long)host_.naks_sent(), (unsigned long long)host_.naks_received(),
                 free_granules_);
+    std::printf("restarts handled by the host %d, of them expander restarts %llu, host restarts %llu\n",
+                host_.peer_restarts(), (unsigned long long)expander_restarts_, (unsigned long long)host_restarts_);
+    if (own_restart_due_) fail("the host never handled the restart of power-up or of its own restart");
     std::printf("simulated %.1f us\n", now_us());
     if (failures_) {
         std::printf("%s: FAILED, %d failures\n", options_.test.c_str(), failures_);

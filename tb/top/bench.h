@@ -463,19 +463,21 @@ public:
     }
 
     // The host sees a restart of its peer at power-up and again after its own restart,
-    // because it forgets the peer's epoch; only further ones are restarts of the expander.
-    // An all reset shows twice before the link is up again, first by the started flag while
-    // the expander's TS still carry epoch 0, then by the epoch it draws when its receiver
-    // locks. The Link note's rules make both restarts, so the host handles both, and the
-    // bench counts them as one.
+    // because it forgets the peer's epoch. Every other one is a restart of the expander.
+    // Each restart must be handled exactly once, so a second one before the link is up
+    // again fails unless the host restarted in between.
     void peer_restarted() {
         if (options_.verbose) std::printf("%10.3f us  host sees peer restart %d\n", now_us(), host_.peer_restarts());
-        if (host_.peer_restarts() <= expected_peer_restarts_) {
-            restart_link_ups_ = host_.link_ups();
+        if (restart_handled_ && host_.link_ups() == restart_link_ups_)
+            fail("the host handled restart " + std::to_string(host_.peer_restarts()) +
+                 " before the link was up after the one before, one is expected for each restart");
+        restart_handled_ = true;
+        restart_link_ups_ = host_.link_ups();
+        if (own_restart_due_) {
+            own_restart_due_ = false;
             return;
         }
-        if (expander_restarts_ == 0 || host_.link_ups() != restart_link_ups_) expander_restarts_++;
-        restart_link_ups_ = host_.link_ups();
+        expander_restarts_++;
 
         // Commands still in the host's send queue never reached the expander, so they stay
         // outstanding against the emptied store. Every other one is abandoned.
@@ -517,7 +519,8 @@ public:
         }
         outstanding_ = 0;
         host_restarts_++;
-        expected_peer_restarts_ = host_.peer_restarts() + 1;
+        own_restart_due_ = true;
+        restart_handled_ = false;
         host_.restart(epoch);
     }
 
@@ -601,7 +604,8 @@ public:
     uint64_t issued_ = 0, completed_ = 0, writes_ok_ = 0, reads_checked_ = 0, records_checked_ = 0;
     uint64_t no_space_ = 0, not_ready_ = 0, storage_resets_ = 0, expander_restarts_ = 0;
     uint64_t epoch_events_ = 0, retrain_events_ = 0, host_restarts_ = 0;
-    int expected_peer_restarts_ = 1;
+    bool own_restart_due_ = true;     // power-up or a host restart, not yet handled
+    bool restart_handled_ = false;
     uint64_t restart_link_ups_ = 0;   // host link-ups counted at the last peer restart
     bool random_initial_ = false;
     bool initial_sampled_ = false;

@@ -326,7 +326,7 @@ void reset_case(Bench &b, const ResetCase &config) {
                    "the first READ after the storage reset was neither RESET nor NOT_READY");
             break;
         case kRestart:
-            expect(record->restarts == 1, "the host did not see the expander restart");
+            expect(record->restarts == 1, "the host did not see the expander restart exactly once");
             std::printf("first access %s, access after the restart op %d status %s\n",
                         b.abandoned_[record->first_tag] ? "ended by the host at the restart" : "completed",
                         record->restart_op,
