@@ -268,7 +268,7 @@ Our receiver trains only on training sequences. When the host sees our training 
 
 When the host restarts (a new epoch or its started flag), the expander drains. It takes no command and grants zero credits in every class until every command taken before has finished and every completion and register response from before has been discarded. Stored data is kept. A command that the expander had taken before the restart has taken effect by the end of the drain, and one it had not taken never takes effect. The host cannot tell which, because it saw neither completion. After the drain the counts start from the full pools, 16, 32 and 4, and the first DATA frame is the EPOCH event.
 
-When the expander restarts (the all reset), the host sees the started flag in training and handles the restart on its side. Every stored sector is lost. The expander grants credits only after the map is written, and every sector then reads UNWRITTEN.
+When the expander restarts (the all reset), the host sees the started flag in training, in the same training sequence as the expander's new epoch, and handles the restart once on its side. Training sequences sent before the epoch is drawn carry epoch 0 and show neither the started flag nor ready. Every stored sector is lost. The expander grants credits only after the map is written, and every sector then reads UNWRITTEN.
 
 Resets seen at the ports
 ------------------------

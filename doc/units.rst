@@ -304,4 +304,4 @@ Every crossing goes through a block of ``rtl/common``, listed with its bound in 
 Link epoch
 ----------
 
-Each end sends a 16-bit epoch and a started flag in its training sequences, and keeps the started flag set until the peer's training sequences acknowledge it. A peer whose epoch changed, or whose started flag is set, has restarted. The expander then clears its sequence numbers, replay buffer and advertised credits, discards every completion still queued from before, and raises an EPOCH event. It takes no command and grants no credit until the core is idle and the completion queue is empty, so only free slots are offered and no completion of the old epoch reaches the host. A retrain with the same epoch and no started flag keeps all link state and replays.
+Each end sends a 16-bit epoch and a started flag in its training sequences, and keeps the started flag set until the peer's training sequences acknowledge it. The started flag is sent only with a drawn epoch, so a peer sees both in one training sequence. A peer whose epoch changed, or whose started flag is set, has restarted, and each restart is handled once. The expander then clears its sequence numbers, replay buffer and advertised credits, discards every completion still queued from before, and raises an EPOCH event. It takes no command and grants no credit until the core is idle and the completion queue is empty, so only free slots are offered and no completion of the old epoch reaches the host. A retrain with the same epoch and no started flag keeps all link state and replays.

@@ -45,6 +45,60 @@ The longer replays come from the command queue model, which fills now and then f
 
 Every case checks that each command is taken once and in order, with its staged data and zero flag, that each completion reaches the host once with the expected status and data, that the credits come back to 16, 32 and 4 with 16 free slots, and that neither end counts a link error once the link is back.
 
+## One restart per all reset
+
+Until commit 8d580ab the expander's TS carried the started flag from the all reset on, with epoch 0 until its receiver first locked. Under the Link note's rules the host handled a restart on the flag and a second one on the drawn epoch, at power-up and after every all reset. Both came before the link was up, so nothing was lost, but the host cleared its link state twice and the benches counted the two as one. Commit 8d580ab sends the started and ready bits only with the drawn epoch (rule L15 of the models note), so the flag first shows in the same TS as the epoch and is handled once.
+
+The link testbench now counts the restarts handled by its host and the restart pulses of the expander's training state machine, and requires exactly one at each end for the first training, each of the four host restarts and the expander restart, and at the end of the run as many as there were restarts. Its host also fails a TS that shows the started flag with epoch 0. The host of the testbench now forgets the expander's epoch when it restarts, as the Link note asks, so it handles one restart there as well, with its link state already clear and the expander's storage kept.
+
+`make lint-link test-link test-link-planted` on 8d580ab passes, Verilator 5.046. Some lines of `test-link`:
+
+```
+    70.300 us  first training: restarts handled by the host 1, by the expander 1
+  7340.801 us  link_host_restart_busy_core: restarts handled by the host 1, by the expander 1
+  8081.802 us  host restart with its old epoch: restarts handled by the host 1, by the expander 1
+  8349.002 us  link_expander_restart: link back after 50.0 us, epoch 1ca7 then 1ca5
+  8349.002 us  link_expander_restart: restarts handled by the host 1, by the expander 1
+test-link: PASS
+```
+
+The same testbench built against the transmitter of 80c23aa, in a scratch copy of the tree, fails on the count and on the epoch 0 check:
+
+```
+FAIL at 0.660 us: peer sends its started flag with epoch 0, before drawing its epoch
+    70.300 us  first training: restarts handled by the host 2, by the expander 1
+FAIL at 70.300 us: first training: the host handled 2 restarts and the expander 1, one each expected
+  8362.002 us  link_expander_restart: restarts handled by the host 2, by the expander 1
+FAIL at 8362.002 us: link_expander_restart: the host handled 2 restarts and the expander 1, one each expected
+FAIL at 8362.002 us: 6 restarts, but the host handled 8 and the expander 6
+test-link: FAIL (4)
+```
+
+The expander itself always handled one, because the host's epoch is never 0. The retrain figures of the default seed are those of 80c23aa, and the link comes back within the same times:
+
+| Case | 80c23aa | 8d580ab | Limit |
+|---|---|---|---|
+| first training | 50.0 µs | 50.0 µs | 1 ms |
+| dead lane, back after repair | 46.0 µs, replay 66.0 µs later | 46.0 µs, replay 66.0 µs later | 1 ms |
+| lost forwarded clock, back after repair | 49.5 µs, replay 3.5 µs later | 49.5 µs, replay 3.5 µs later | 1 ms |
+| lanes 5, 6, 7 stuck low, retrain after the fault | 51.5 to 81.0 µs | 51.5 to 81.0 µs | 82 µs |
+| host restart under traffic, link back | 51.5 µs | 51.5 µs | 1 ms |
+| expander restart, link back | not measured | 50.0 µs | 1 ms |
+| seeds 1 to 8, worst | not run | stuck-lane retrain 81.0 µs; back 49.5 µs, replay 254.0 µs later | 82 µs; 1 ms |
+
+All eight seeds pass with one restart at each end per restart. The 254 µs replay is the command queue model's stall and the replay timer described above.
+
+The top-level bench counts the same way. Each restart the host handles is counted, one is expected for power-up, for each host restart and for each all reset of the expander, and a second one before the link is up again fails. On 745f177 `make test-top`, `test-top-errors`, `test-top-resets`, `test-top-reset-kept`, `test-top-reset-all`, `test-top-meetings`, `test-top-reset-order`, `test-top-reset-flood` and `test-top-loader-reset` pass, each run printing its count (for example `restarts handled by the host 2, of them expander restarts 1, host restarts 0` for `reset_pll_a`). Built against the transmitter of 80c23aa, `test-top-resets` and every case of `test-top-reset-all` fail:
+
+```
+FAIL 689.827 us: the host handled restart 3 before the link was up after the one before, one is expected for each restart
+FAIL 1233.409 us: the host did not see the expander restart exactly once
+restarts handled by the host 3, of them expander restarts 2, host restarts 0
+reset_pll_a: FAILED, 2 failures
+```
+
+Not checked here: a second all reset of the expander before the host has seen the link up after the first. The Link note lets the host handle the two as one, and the model checks it, but no testbench case drives it.
+
 ## Cases seen to fail on the previous RTL
 
 The same testbench was built against the receiver and the transmitter as they were before the frame watchdogs and the held event, in scratch copies of the tree that were not committed.

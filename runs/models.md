@@ -123,6 +123,30 @@ The staged model steps the registers between the new stages, so each command tak
 
 The early intake (`BREAK_EARLY_INTAKE`) was caught at 543 states on "chains do not follow arrival order". As in the earlier runs, the state count at which a broken rule is caught changes from run to run on several threads.
 
+## Restart handled once, commit 2d6975d
+
+The link model used to train in one atomic step, so it could not show that an all reset of the expander made the host handle two restarts, once for the started flag in the TS of epoch 0 and again for the epoch drawn at the first lock. On 2d6975d the ends train through the fields of the peer's latest TS (started flag, acknowledgement, ready bit and epoch), the expander draws its epoch at any time before the link is up, and each end counts the restarts it handles. Rule L15 of the models note sends the started flag and the ready bit only with a drawn epoch. `BREAK_UNDRAWN_START` sends the flag before the draw, which is the old rule.
+
+Each run was made with `models/run.sh` and `BUILD` set to a scratch folder, the clean run with `MODEL_THREADS=3` and the broken rules on one thread as before, while the machine ran other jobs (load average about 19 on 15 CPUs):
+
+```
+link: pass, 40730804 states, 249508346 rules fired in 293s.
+link-BREAK_UNDRAWN_START: caught as expected, Assertion failed: .../link-BREAK_UNDRAWN_START.m:448.7-44: restart handled twice; 59 states, 68 rules fired in 0s.
+```
+
+| Run | Check that fired | States | Time |
+|---|---|---|---|
+| link | none, every coverage point reached | 40,730,804 | 293 s on 3 threads (256 s in an earlier run of the same model) |
+| BREAK_FLUSH_AT_RETRAIN | write lost, repeated or out of order | 36,054 | 0 s |
+| BREAK_NO_DRAIN | credits overrun | 177,833 | 2 s |
+| BREAK_NO_STARTED_FLAG | restart not handled | 1,505 | 0 s |
+| BREAK_EARLY_POP | deadlock | 5,874,455 | 95 s |
+| BREAK_UNDRAWN_START | restart handled twice | 59 | 0 s |
+
+The trace of `BREAK_UNDRAWN_START` is the defect itself. The host takes a TS of the expander with the started flag and no epoch and handles the restart, the expander draws its epoch, and the host takes the next TS and handles a second restart for the new epoch. `BREAK_NO_STARTED_FLAG` now stops at the link-up check on a restart that no end handled, before the credit check that caught it on the atomic training.
+
+The first version let both ends draw their epochs late. It found no error at 59,964,701 states, but took 430 s on three threads, over the five minutes. The host now draws its epoch as it restarts, which is what the host of the link testbench does, and the expander keeps the late draw that shows the defect. The models note states the cut. At 293 s under load the clean run is close to the limit of `models/run.sh`, so a busier machine can stop it; the default of every CPU runs it faster. The pipeline model and the rest of `make model` were not run for this change, because the pipeline model does not change.
+
 ## Failing runs of the script itself
 
 With rumur removed from the path, `models/run.sh link` stops with "rumur not found" and status 2. With the time limit set to 5 s (`MODEL_TIME_LIMIT=5`), the pipeline run stops with "did not finish within 5 s" and status 1. Either stops `make model`.
@@ -130,6 +154,6 @@ With rumur removed from the path, `models/run.sh link` stops with "rumur not fou
 ## Not run or not checked
 
 - Neither model checks liveness under fairness. A livelock that still allows progress on some path is not reported.
-- The link model has at most one restart, three faults and four writes a run, and the pipeline model three commands with two table entries and two sectors, or three entries and one sector, so longer sequences and a full 32-entry table are not covered.
+- The link model has at most one restart besides the first training, three faults and four writes a run, with the host's epoch drawn as it restarts, and the pipeline model three commands with two table entries and two sectors, or three entries and one sector, so longer sequences and a full 32-entry table are not covered.
 - The refill of a stack buffer from SDRAM and the fallback to another stack are not reached in the pipeline model.
 - The synchronous retrain resets and the crossings themselves are circuit properties and are not modelled.
