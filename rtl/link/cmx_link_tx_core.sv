@@ -90,13 +90,17 @@ module cmx_link_tx_core
   cmx_sync_level #(.WIDTH(16)) sync_epoch (.clk(clk), .rst(rst), .d(lnk_peer_epoch), .q(peer_epoch));
   cmx_sync_level sync_clock_lost (.clk(clk), .rst(rst), .d(clock_lost), .q(clock_lost_tx));
 
-  // The state bits change together, so a value is used only once two samples agree.
   // The restart pulse is registered once more, because it fans out to the whole transmitter.
+  (* keep *)
+  always_ff @(posedge clk)
+    if (rst) restart <= 1'b0;
+    else     restart <= restart_sync;
+
+  // The state bits change together, so a value is used only once two samples agree.
   // The register credits are decoded from Gray code in the mgmt unit's crossing, so they are
   // registered here before the grant subtract, which only makes them a cycle older.
   always_ff @(posedge clk) begin
     if (rst) begin
-      restart     <= 1'b0;
       state_last  <= '0;
       state       <= '0;
       taken_count <= '0;
@@ -106,7 +110,6 @@ module cmx_link_tx_core
       cmd_count   <= '0;
       reg_released <= '0;
     end else begin
-      restart     <= restart_sync;
       state_last  <= state_sync;
       if (state_sync == state_last) state <= state_sync;
       taken_count <= taken_sync;
@@ -494,8 +497,25 @@ module cmx_link_tx_core
     else if (ack_error) lnk_ack_error_toggle <= ~lnk_ack_error_toggle;
   end
 
+  // REPLAY CLEAR COPIES
+  // The replay scheduler is cleared from its own copies of the restart pulse and the frame mode, so
+  // that its clear starts from registers placed beside it. The keep stops synthesis from merging
+  // the two restart registers.
+  logic restart_replay, frames_replay;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (rst) restart_replay <= 1'b0;
+    else     restart_replay <= restart_sync;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (rst)                                                  frames_replay <= 1'b0;
+    else if (frames && !go)                                   frames_replay <= 1'b0;
+    else if (!frames && ts_index == 3'd7 && go && frames_due) frames_replay <= 1'b1;
+
   cmx_link_replay replay (
-    .clk(clk), .rst(rst), .link_rst(!frames), .clear(restart),
+    .clk(clk), .rst(rst), .link_rst(!frames_replay), .clear(restart_replay),
     .src_valid(src_valid), .src_length(src_length), .src_word0(src_word0), .src_word1(src_word1),
     .src_slotted(src_slotted), .src_oslot(src_oslot), .src_start(src_start), .src_commit(src_commit),
     .osl_raddr(osl_raddr), .osl_rdata(osl_rdata),
