@@ -546,7 +546,7 @@ The expander restart cannot force a repeated epoch, because the epoch comes from
 Timing and size
 ---------------
 
-Each direction's fabric (``cmx_link_rx_core``, ``cmx_link_tx_core``) is timed alone at 200 MHz with ``make ooc-link``. The record Link out-of-context timing has the figures. The receive fabric reaches 237.8 to 249.5 MHz and the transmit fabric 208.2 to 231.7 MHz on four seeds (run K), and the worst paths of both are four LUT levels. The replay buffer, its start table and the core's output slots are read through ``cmx_dpram_reg``, which instantiates DP16KD with its output register, because an inferred DP16KD has no output register and a clock-to-output of 4.26 ns. The strobes into the core's command queue, the staging slot queue and the register request FIFO are one LUT of registers and the queue's ready, because in the whole image those queues sit far from the deframer.
+Each direction's fabric (``cmx_link_rx_core``, ``cmx_link_tx_core``) is timed alone at 200 MHz with ``make ooc-link``. The record Link out-of-context timing has the figures. The receive fabric reaches 226.4 to 255.5 MHz and the transmit fabric 205.6 to 225.5 MHz on four seeds (run R, commit 21c39e9), and the worst paths of both are four LUT levels. The replay scheduler is cleared from its own kept copies of the restart pulse and the frame mode, because the shared registers put its clear on the read pointer's path. The replay buffer, its start table and the core's output slots are read through ``cmx_dpram_reg``, which instantiates DP16KD with its output register, because an inferred DP16KD has no output register and a clock-to-output of 4.26 ns. The strobes into the core's command queue, the staging slot queue and the register request FIFO are one LUT of registers and the queue's ready, because in the whole image those queues sit far from the deframer.
 
 .. list-table::
    :header-rows: 1

@@ -191,6 +191,28 @@ Run N is `make ooc-link` on commit 81430fa and run O on commit 36c46a4. Commit 8
 
 Both directions meet 200 MHz on every seed. Receive loses up to 17 MHz against run M, because the second register now has its own comparison. Its worst path on seeds 1, 2 and 4 ends at `crc_high_ok`. Transmit seed 4 of run O is limited by the replay buffer's read pointer (4.93 ns). Run P is `make ooc-link` inside `make full` on commit 161c34d, which gives the training state machine its own reset copy and the clock-lost level one more register. Receive changes with the new netlist and transmit, which has neither change, repeats run O.
 
+## Runs Q and R
+
+Commit 8d580ab masks the started and ready bits of the TS with the drawn flag in the transmitter, two gates at the input of the TS flag register. Run Q is `make ooc-link` on it. Receive, whose netlist did not change, repeats run P, but transmit seed 3 fell to 193.05 MHz. Its path runs from the restart register through the replay scheduler's clear into the read pointer, four LUTs with 78% routing, and seeds 1 and 4 end on the same clear:
+
+```
+Info:   clk-to-q  0.40  0.40 Source restart_TRELLIS_FF_Q.Q
+Info:    routing  1.02  1.42 Net drain_TRELLIS_FF_Q_DI_LUT4_Z_D[1] (63,6) -> (50,6)
+Info:    routing  1.41  4.39 Net src_start_LUT4_Z_C_LUT4_D_Z[1] (62,9) -> (46,11)
+Info:      setup  0.00  5.18 Source replay.rd_ptr_TRELLIS_FF_Q_7.DI
+Info: 1.12 ns logic, 4.07 ns routing
+```
+
+The clear is the OR of the all reset, the restart pulse and the frame mode, and both registers also drive the rest of the transmitter. Commit 21c39e9 gives the replay scheduler its own kept copies of the restart pulse and the frame mode. A first try kept only the copies, and synthesis merged the restart register into its copy (seed 2 then reached 199.96 MHz on the same clear, not committed). The original restart register is now kept as well, and run R is `make ooc-link` on 21c39e9:
+
+| Run | Commit | Receive, seeds 1 to 4 (MHz) | Transmit, seeds 1 to 4 (MHz) |
+|---|---|---|---|
+| P | 161c34d | 255.5, 226.4, 239.6, 244.8 | 231.2, 222.3, 213.8, 202.8 |
+| Q | 8d580ab | 255.5, 226.4, 239.6, 244.8 | 207.8, 222.1, 193.1, 200.8 |
+| R | 21c39e9 | 255.5, 226.4, 239.6, 244.8 | 205.6, 222.3, 225.5, 213.9 |
+
+Both directions meet 200 MHz on every seed of run R. Transmit seed 1 ends on the reset of the source word register from `retrain_pending` (4.86 ns), as in run M. The transmit fabric of run R is 1,820 TRELLIS_COMB and 1,478 flip-flops on seed 1. `make test-link`, `make test-link-planted` and the top-level reset cases pass on 21c39e9 (`runs/link-test.md`). The whole image was not placed and routed with these commits.
+
 ## Size
 
 From run H: receive 2,892 TRELLIS_COMB and 1,766 flip-flops, transmit 1,972 TRELLIS_COMB, 1,374 flip-flops, 3 TRELLIS_RAMW and 5 DP16KD. The 4,864 LUT4 and carry halves are 22% above the estimate of 4,000 for the link (run A: 4,956).

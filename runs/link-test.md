@@ -88,7 +88,9 @@ The expander itself always handled one, because the host's epoch is never 0. The
 
 All eight seeds pass with one restart at each end per restart. The 254 µs replay is the command queue model's stall and the replay timer described above.
 
-The top-level bench counts the same way. Each restart the host handles is counted, one is expected for power-up, for each host restart and for each all reset of the expander, and a second one before the link is up again fails. On 745f177 `make test-top`, `test-top-errors`, `test-top-resets`, `test-top-reset-kept`, `test-top-reset-all`, `test-top-meetings`, `test-top-reset-order`, `test-top-reset-flood` and `test-top-loader-reset` pass, each run printing its count (for example `restarts handled by the host 2, of them expander restarts 1, host restarts 0` for `reset_pll_a`). Built against the transmitter of 80c23aa, `test-top-resets` and every case of `test-top-reset-all` fail:
+Commit 21c39e9 adds kept copies of two transmit registers for timing (`runs/link-ooc.md`, run R). `make lint-link test-link test-link-planted` on it gives the same lines and figures, and so do the top-level targets below. The planted fault of the transmitter in the table of `tools/mutate.py` (row 2, `drawn` set at reset) was run with the two constraint rows through a scratch table and is caught by `test-link`, now first on the new check (`peer sends its started flag with epoch 0`).
+
+The top-level bench counts the same way. Each restart the host handles is counted, one is expected for power-up, for each host restart and for each all reset of the expander, and a second one before the link is up again fails. On 745f177, and again on 21c39e9, `make test-top`, `test-top-errors`, `test-top-resets`, `test-top-reset-kept`, `test-top-reset-all`, `test-top-meetings`, `test-top-reset-order`, `test-top-reset-flood` and `test-top-loader-reset` pass, each run printing its count (for example `restarts handled by the host 2, of them expander restarts 1, host restarts 0` for `reset_pll_a`). Built against the transmitter of 80c23aa, `test-top-resets` and every case of `test-top-reset-all` fail:
 
 ```
 FAIL 689.827 us: the host handled restart 3 before the link was up after the one before, one is expected for each restart
