@@ -278,8 +278,9 @@ begin
   undefine link[s].peer_epoch;
   link[s].peer_flag := false;
 
-  -- Each end must now handle exactly one restart before the link is up, because
-  -- it has forgotten its peer's epoch and its peer has forgotten its own.
+  -- Both ends now owe a restart before the link is up, this end because it has
+  -- forgotten its peer's epoch. The peer may count it with one it has handled
+  -- since the link was last up, because it has taken nothing in between.
   for e : Side do
     news[e] := true;
     owed[e] := owed[e] | e = s | !fresh[e];

@@ -99,6 +99,8 @@ restarts handled by the host 3, of them expander restarts 2, host restarts 0
 reset_pll_a: FAILED, 2 failures
 ```
 
+`make ci` on 779731d, with `TEST_JOBS=3` and the build in a scratch folder, passed 43 targets and failed none in 16.4 minutes. Its `planted-faults` target reused the fault copies built by the scratch-table run above in the same folder, so it only ran their checks again.
+
 Not checked here: a second all reset of the expander before the host has seen the link up after the first. The Link note lets the host handle the two as one, and the model checks it, but no testbench case drives it.
 
 ## Cases seen to fail on the previous RTL
