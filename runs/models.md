@@ -143,6 +143,8 @@ link-BREAK_UNDRAWN_START: caught as expected, Assertion failed: .../link-BREAK_U
 | BREAK_EARLY_POP | deadlock | 5,874,455 | 95 s |
 | BREAK_UNDRAWN_START | restart handled twice | 59 | 0 s |
 
+The clean run was repeated on ab2ce45, which changes only a comment of the model, with the same 40,730,804 states in 258 s (5 min 8 s of wall time with generation and compilation, load average about 14).
+
 The trace of `BREAK_UNDRAWN_START` is the defect itself. The host takes a TS of the expander with the started flag and no epoch and handles the restart, the expander draws its epoch, and the host takes the next TS and handles a second restart for the new epoch. `BREAK_NO_STARTED_FLAG` now stops at the link-up check on a restart that no end handled, before the credit check that caught it on the atomic training.
 
 The first version let both ends draw their epochs late. It found no error at 59,964,701 states, but took 430 s on three threads, over the five minutes. The host now draws its epoch as it restarts, which is what the host of the link testbench does, and the expander keeps the late draw that shows the defect. The models note states the cut. At 293 s under load the clean run is close to the limit of `models/run.sh`, so a busier machine can stop it; the default of every CPU runs it faster. The pipeline model and the rest of `make model` were not run for this change, because the pipeline model does not change.
