@@ -18,7 +18,8 @@ TEST_TARGETS += test-fifo test-fifo-planted
 # PLANTED FAULTS
 # Each copy of the FIFO must fail the testbench, and the named check must be among those
 # that fire. The FIFO alone is edited, so the previous version stays the reference.
-FIFO_FAULTS := room-early room-late room-idle capacity-short fetch-stale hold-ignored head-reload used-offset
+FIFO_FAULTS := room-early room-late room-idle capacity-short fetch-stale hold-ignored head-reload used-offset \
+  ready-in-reset
 FIFO_FAULT_EDIT_room-early    := s/to_gray(wr_bin + (DEPTH_LOG2 + 1)'(2));/to_gray(wr_bin + (DEPTH_LOG2 + 1)'(3));/
 FIFO_FAULT_CHECK_room-early   := overflow
 FIFO_FAULT_EDIT_room-late     := s/room <= wr_gray_inc != rd_gray_full;/room <= wr_gray != rd_gray_full;/
@@ -35,6 +36,9 @@ FIFO_FAULT_EDIT_head-reload   := s/ \&\& (!rd_valid || rd_ready);/;/
 FIFO_FAULT_CHECK_head-reload  := stable
 FIFO_FAULT_EDIT_used-offset   := s/assign wr_used  = wr_bin - rd_bin_w;/assign wr_used  = wr_bin - rd_bin_w - 1'b1;/
 FIFO_FAULT_CHECK_used-offset  := wr_used
+# The hold's synchronizer clears to not held, as before, so wr_ready shows room in the reset.
+FIFO_FAULT_EDIT_ready-in-reset  := s/\.RESET_VALUE({(DEPTH_LOG2 + 1)'(0), 1'b1})/.RESET_VALUE('0)/
+FIFO_FAULT_CHECK_ready-in-reset := reset
 
 # A bench that times out or stops without its error tally has caught nothing.
 fifo-fault-%: $(FIFO_RTL) $(FIFO_TB) mk/common.mk

@@ -40,8 +40,11 @@ module cmx_async_fifo #(
 
   // WRITE SIDE
   // Pointers clear asynchronously on the all reset, so that a side whose clock has
-  // stopped is cleared together with the other.
-  cmx_sync_level #(.WIDTH(DEPTH_LOG2 + 2), .ASYNC_RESET(1'b1)) sync_to_wr (
+  // stopped is cleared together with the other. The synchronized hold resets to held,
+  // so the writer sees not-ready through the reset and until the hold itself has crossed.
+  cmx_sync_level #(
+    .WIDTH(DEPTH_LOG2 + 2), .RESET_VALUE({(DEPTH_LOG2 + 1)'(0), 1'b1}), .ASYNC_RESET(1'b1)
+  ) sync_to_wr (
     .clk(wr_clk), .rst(wr_rst), .d({rd_gray, wr_hold}), .q({rd_gray_w, hold_w})
   );
 

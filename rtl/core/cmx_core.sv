@@ -147,20 +147,22 @@ module cmx_core
   completion_t core_cpl;
 
   logic [6:0] cpl_used;
-  logic       cpl_room;
+  logic       cpl_room, cpl_queue_ready;
 
   // The scheduler pushes on a registered room flag rather than on the queue's ready.
-  // The flag is set while two places are free, so it is never a cycle late.
+  // The flag is set while two places are free, so it is never a cycle late. It also
+  // waits for the queue's ready after the all reset, which comes two cycles after the
+  // release.
   always_ff @(posedge clk) begin
     if (rst_all) cpl_room <= 1'b0;
-    else         cpl_room <= cpl_used < 7'd63;
+    else         cpl_room <= cpl_used < 7'd63 && cpl_queue_ready;
   end
 
   assign core_cpl_ready = cpl_room;
 
   cmx_async_fifo #(.WIDTH($bits(completion_t)), .DEPTH_LOG2(6)) completions (
     .wr_clk(clk), .wr_rst(rst_all), .wr_hold(1'b0),
-    .wr_valid(core_cpl_valid && cpl_room), .wr_ready(), .wr_data(core_cpl), .wr_used(cpl_used),
+    .wr_valid(core_cpl_valid && cpl_room), .wr_ready(cpl_queue_ready), .wr_data(core_cpl), .wr_used(cpl_used),
     .rd_clk(clk_tx), .rd_rst(rst_tx_all),
     .rd_valid(cpl_valid), .rd_ready(cpl_ready), .rd_data(cpl), .rd_used()
   );

@@ -21,9 +21,10 @@ module tb_fifo_bench #(
   localparam int DRAIN = 6;
   localparam int COVER = 7;
   localparam int REFERENCE = 8;
+  localparam int RESET = 9;
 
   int   seed;
-  int   errors [9];
+  int   errors [10];
   int   failures = 0;
   logic finished = 1'b0;
 
@@ -69,7 +70,7 @@ module tb_fifo_bench #(
   logic [WIDTH-1:0]    rd_data;
   logic [DEPTH_LOG2:0] wr_used, rd_used;
 
-  logic                previous_wr_ready, previous_rd_valid;
+  logic                previous_wr_valid, previous_wr_ready, previous_rd_valid;
   logic [WIDTH-1:0]    previous_rd_data;
   logic [DEPTH_LOG2:0] previous_wr_used, previous_rd_used;
 
@@ -79,21 +80,49 @@ module tb_fifo_bench #(
   );
 
   cmx_async_fifo_previous #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) previous (
-    .wr_clk, .wr_rst, .wr_hold, .wr_valid, .wr_ready(previous_wr_ready), .wr_data,
+    .wr_clk, .wr_rst, .wr_hold, .wr_valid(previous_wr_valid), .wr_ready(previous_wr_ready), .wr_data,
     .wr_used(previous_wr_used),
     .rd_clk, .rd_rst, .rd_valid(previous_rd_valid), .rd_ready, .rd_data(previous_rd_data),
     .rd_used(previous_rd_used)
   );
 
+  // RESET WINDOW
+  // The FIFO differs from its previous version on purpose in one place. Its wr_ready is
+  // low on every write edge while wr_rst is asserted and on the first two write edges
+  // after it, where the previous version showed room. In that window the previous
+  // version is offered no word, so both keep the same contents, and wr_ready is checked
+  // to be low instead of compared.
+  // Icarus runs no reset event for a reset that is high from time 0, so the registers
+  // are unknown until the first write edge, in both versions alike.
+  int   released = 0;              // write edges out of reset, counted up to two
+  logic started = 1'b0;
+  logic reset_window;
+
+  always @(posedge wr_clk) begin
+    released <= wr_rst ? 0 : released < 2 ? released + 1 : released;
+    started  <= 1'b1;
+  end
+
+  assign reset_window      = started && (wr_rst || released < 2);
+  assign previous_wr_valid = wr_valid && !reset_window;
+
   // REFERENCE
   // Both edges of each clock, before the edge's own updates land.
   longint compared = 0;
+  int     window_room = 0;         // write edges in the window at which the previous version showed room
 
   always @(wr_clk) begin
     compared++;
-    if (wr_ready !== previous_wr_ready || wr_used !== previous_wr_used)
+    if (reset_window) begin
+      if (wr_clk && previous_wr_ready === 1'b1) window_room++;
+      if (wr_ready !== 1'b0)
+        fail(RESET, $sformatf("wr_ready %b with wr_rst %b, %0d write edges after it", wr_ready, wr_rst, released));
+      if (wr_used !== previous_wr_used)
+        fail(REFERENCE, $sformatf("write side wr_used %0d, previous %0d", wr_used, previous_wr_used));
+    end else if (wr_ready !== previous_wr_ready || wr_used !== previous_wr_used) begin
       fail(REFERENCE, $sformatf("write side wr_ready %b wr_used %0d, previous %b %0d",
                                 wr_ready, wr_used, previous_wr_ready, previous_wr_used));
+    end
   end
 
   always @(rd_clk) begin
@@ -310,11 +339,11 @@ module tb_fifo_bench #(
   end
 
   task automatic report();
-    $display("tb_fifo depth %0d: %0d written, %0d read, %0d dropped, %0d edges compared, worst drain %0d read cycles",
-             DEPTH, written, taken, dropped, compared, worst_drain);
-    $display("tb_fifo depth %0d errors: order %0d, stable %0d, overflow %0d, hold %0d, wr_used %0d, rd_used %0d, drain %0d, cover %0d, reference %0d",
+    $display("tb_fifo depth %0d: %0d written, %0d read, %0d dropped, %0d edges compared, worst drain %0d read cycles, previous ready on %0d write edges of the reset window",
+             DEPTH, written, taken, dropped, compared, worst_drain, window_room);
+    $display("tb_fifo depth %0d errors: order %0d, stable %0d, overflow %0d, hold %0d, wr_used %0d, rd_used %0d, drain %0d, cover %0d, reference %0d, reset %0d",
              DEPTH, errors[ORDER], errors[STABLE], errors[OVERFLOW], errors[HOLD], errors[WR_USED], errors[RD_USED],
-             errors[DRAIN], errors[COVER], errors[REFERENCE]);
+             errors[DRAIN], errors[COVER], errors[REFERENCE], errors[RESET]);
   endtask
 
 endmodule
