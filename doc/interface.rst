@@ -223,16 +223,14 @@ A core reset alone, which only the register command makes, is a storage reset. I
      - Answer
    * - in the core when the reset started, its command queue included
      - RESET
-   * - taken by the link at the first two rx edges after the reset asserts
-     - RESET or NOT_READY, nothing done either way
-   * - reaching the link later while the reset is asserted
+   * - reaching the link between the request and the end of the reset
      - not taken by the link, replayed by the host later
    * - taken by the link after the reset ends and before the STORAGE_RESET event, about 8 ms
      - RESET or NOT_READY, nothing done either way
    * - taken after the STORAGE_RESET event
      - served; every sector reads UNWRITTEN until written
 
-The queue's not-ready level reaches the link two rx cycles after the reset asserts, which is why the link can still take a command at the first two rx edges. Such a command stays in the queue, which a core reset keeps, and is ended like the others. For the host, which of the commands taken in those two edges or after the reset get RESET and which NOT_READY is free. The core ends the commands of its drain with RESET and the later ones with NOT_READY until the map is written. Its drain holds every command written into the queue before the first core edge after the reset asserts (specification, section Storage reset), so in the order the link took them, every RESET comes before every NOT_READY.
+The reset logic closes the command queue toward the link before it asserts the core reset and opens it again in the cycle after the reset ends, so the link takes no command in any cycle of the reset (specification, section Storage reset). A command that the link took just before the hold reached it is in the queue, which a core reset keeps, and ends with RESET like the others there. The core ends the commands of its drain with RESET and the later ones with NOT_READY until the map is written, so in the order the link took them, every RESET comes before every NOT_READY.
 
 Completions already pushed before the reset are still sent, so a WRITE may complete OK and its data then be lost by a storage reset that follows. The STORAGE_RESET event tells the host that every sector is now unwritten, whatever completions came before it.
 
@@ -273,7 +271,7 @@ When the expander restarts (the all reset), the host sees the started flag in tr
 Resets seen at the ports
 ------------------------
 
-No port takes a transfer while the logic behind it is in reset. A writer learns of a reset on the far side of a crossing through a two-flop level, so the rule holds from the writer's third edge after that reset asserts. The command queue can therefore take a command at the first two rx edges of a core reset, and that command ends with RESET or NOT_READY (section Storage resets and initialization). The table gives what the host sees during each reset alone, and what an access in the first cycle after that reset ends gets.
+No port takes a transfer while the logic behind it is in reset. A writer learns of a reset on the far side of a crossing through a two-flop level, so the rule holds from the writer's third edge after that reset asserts. The command queue is the exception that is closed earlier: a storage reset asserts only after the queue's hold has been seen in rx, so the link takes no command at any rx edge of a core reset (section Storage resets and initialization). The table gives what the host sees during each reset alone, and what an access in the first cycle after that reset ends gets.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +291,7 @@ No port takes a transfer while the logic behind it is in reset. A writer learns 
      - a register request queued before the reset is answered after it, with reset values; counters count from zero; FLASH_STATUS can read idle for four mgmt cycles (section Registers)
    * - core
      - register command
-     - frames with commands not taken, but for those taken at the first two rx edges, which complete with RESET or NOT_READY; commands in flight complete with RESET
+     - frames with commands not taken; commands in flight complete with RESET
      - RESET or NOT_READY until the STORAGE_RESET event, with nothing done (section Storage resets and initialization)
    * - rx
      - retrain, lost forwarded clock
@@ -345,9 +343,9 @@ The table lists every place where requests meet on one address or resource, the 
    * - commands in flight and a storage reset
      - Storage resets and initialization
      - ``core_reset_mid_traffic`` and ``reset_at_intake`` (``make test-core``), the second with the reset started at each cycle of one READ's or WRITE's way from the queue into the table; ``reset_storage`` (``make test-top-reset-kept``) with a READ as the reset ends, the storage reset of ``make test-top-resets``; ``meet_reset_flood`` (``make test-top-reset-flood``), READs sent without a pause for 200 µs after the CONTROL write, which end with RESET, then NOT_READY, and are then served, with no command taken from the queue during the reset
-   * - a command written into the queue at the first rx edges of a storage reset
+   * - a command offered to the queue around a storage reset
      - Storage resets and initialization
-     - ``push_during_reset`` (``make test-core``), a WRITE pushed at a swept rx edge from one before the reset to four after it and a READ of its sector at the next edge, with the reset asserted at four phases of the rx clock; each must end with RESET if pushed before the first core edge after the reset asserts and with NOT_READY otherwise, complete once and return its credits
+     - ``push_during_reset`` (``make test-core``), a WRITE let go at a swept rx edge from three before the queue's hold rises to sixteen after it and a READ of its sector behind it, with the hold raised at four phases of the rx clock; no command may be taken at any rx edge of the reset, each must end with RESET if pushed before the reset and with NOT_READY if pushed after it, and a WRITE offered as the reset ends must be taken within five rx cycles; the port check of the top-level testbench, at every rx edge of the core reset in every top-level case
    * - a second storage reset before the first one's event
      - Storage resets and initialization
      - ``meet_storage_twice`` (``make test-top-meetings``), the second reset 200 µs into the rewrite of the first

@@ -176,13 +176,13 @@ The mem domain has no reset of its own. It is reset only by the all reset.
 
 The all, ref and mgmt resets are asserted through ``cmx_reset_sync`` and released on the third edge of the domain's own clock. The all reset is asserted asynchronously in every domain at once, so it clears both sides of every crossing even when a clock has stopped. The core reset of a register command and the rx and tx resets of a retrain are synchronous and made in their own domains, so the registers that survive them never see a clear inside a setup window. A stopped forwarded clock gets its rx reset at the first edges after it returns, before any word sampled after the return reaches the deframer (Link note, section Retraining).
 
-The core's all-reset synchronizer is written out in ``cmx_resets`` with the same three stages, and its last stage and the storage reset are built once for each user. The crossings, the scheduler and each of the four engines have their own copy, a flip-flop with the same input and the same asynchronous set as the others, so that every core register leaves either reset on exactly the same edge and no unit's reset net spans the core. The scheduler depends on that edge. It offers staging slot 0 to the free-slot list from the first cycle after the all reset, and the list's write side shows ready while it is still in reset. If the list left the reset a cycle before the scheduler, slot 0 would enter it twice and two writes would be staged in one slot. If it left a cycle later, slot 0 would be lost. The release is therefore a timed core path like any other, and no core register may take the all reset from a synchronizer of its own.
+The core's all-reset synchronizer is written out in ``cmx_resets`` with the same three stages, and its last stage and the storage reset are built once for each user. The crossings, the scheduler and each of the four engines have their own copy, a flip-flop with the same input and the same asynchronous set as the others, so that every core register leaves either reset on exactly the same edge and no unit's reset net spans the core. The scheduler depends on that edge. It offers staging slot 0 to the free-slot list from the first cycle after the all reset and holds every slot in its return set while it is in reset. The list shows not-ready through its own reset and for two cycles after it, so it takes slot 0 at the third edge after its release. If the scheduler left the reset more than two cycles after the list, slot 0 would enter the list twice and two writes would be staged in one slot. The release is therefore a timed core path like any other, and no core register may take the all reset from a synchronizer of its own.
 
 The mem and rx all resets are built the same way, with a last stage for each user: the mem crossings, the dispatchers and each SDRAM controller, and on the rx side the core's crossings and mgmt's. The link receiver keeps its own synchronizer for itself and for transmit's crossings from rx. Every reset synchronizer is kept through synthesis, because two synchronizers of one clock and cause were otherwise merged into one net that reached from the receive pins to the far side of the device. No rx-domain user depends on leaving the all reset on the same edge as another, because no frame can arrive before the link has trained.
 
 An unlock of PLL B or C is an all reset, like one of PLL A. A VCO that drifts before its lock falls can run cycles shorter than the routed paths. In the core or mem domain such a cycle can leave the binary pointer of a crossing half incremented (the command queue's read pointer going from 3 to 7, for example), and only the all reset clears the pointers on both sides. The stored data would be lost in any case, because the map cache and the allocator are rebuilt. The started flag tells the host that the expander restarted. Anything the short cycles send across a crossing before the lock falls belongs to the old epoch, which the host discards at the restart.
 
-While a domain is in reset, every crossing that faces it shows not-ready on the far side through a synchronized level, and the far side waits with its entries kept. No crossing is flushed, and no pointer is cleared except by the all reset.
+While a domain is in reset, every crossing that faces it shows not-ready on the far side through a synchronized level, and the far side waits with its entries kept. No crossing is flushed, and no pointer is cleared except by the all reset. The write side of ``cmx_async_fifo`` shows not-ready while its own pointer reset is asserted and for two write cycles after it, whatever its hold input, because its synchronized hold resets to held. The command queue is closed toward rx before a storage reset asserts (section Storage reset), so that its writer is stopped for the whole reset and not only from its third edge.
 
 The forwarded clock can stay stopped through an all reset, so rx can leave it long after the other domains. The reader of every queue written in rx (the command queue in the core, the register queue in mgmt) therefore treats the queue as empty until the release of rx's all reset has reached it through a synchronized level.
 
@@ -191,7 +191,9 @@ The flash sequencer is reset only by power-on and ``rst_n``. A command it has ta
 Storage reset
 ~~~~~~~~~~~~~
 
-A write of CONTROL bit 0 resets the core alone. This is a storage reset. The request crosses from mgmt to the core as a pulse (``cmx_pulse_sync``) and holds the core reset for four core cycles. While it lasts, the core's command register takes no command from the queue. A command already in that register is kept and ends with RESET in the drain. The table keeps its chains and summaries through the reset, so the RESET completions of one sector's WRITEs and TRIMs follow the completion rule of the chain. After the release the core runs these steps in order:
+A write of CONTROL bit 0 resets the core alone. This is a storage reset. The request crosses from mgmt to the core as a pulse (``cmx_pulse_sync``). ``cmx_resets`` first raises ``queue_hold``, which closes the command queue's write side. The hold crosses to rx through a two-flop synchronizer whose output gates the queue's ready and valid, and that output crosses back to the core through two more flip-flops as ``queue_hold_seen``. The core reset rises in the cycle after ``queue_hold_seen`` does and lasts four core cycles, and ``queue_hold`` falls in the cycle after the reset ends. The link therefore takes no command in any rx cycle of the reset, and rx sees the queue open again two rx edges after the hold falls. A request that arrives while the acknowledgement of an earlier hold is still high waits for it to fall, so the reset never starts on a stale acknowledgement. A request during the reset restarts its count, and one during the wait for the acknowledgement joins that reset.
+
+While the reset lasts, the core's command register takes no command from the queue. A command already in that register is kept and ends with RESET in the drain. The table keeps its chains and summaries through the reset, so the RESET completions of one sector's WRITEs and TRIMs follow the completion rule of the chain. After the release the core runs these steps in order:
 
 1. It records how many commands the queue holds, from the queue's fill level in the last reset cycle.
 2. It waits until both request queues to mem are empty and both controllers report idle, and drops every entry of the done queues. Requests queued before the reset still run. Their writes land in granules that the rebuild frees, and their data is never used.
@@ -199,13 +201,9 @@ A write of CONTROL bit 0 resets the core alone. This is a storage reset. The req
 4. It empties the allocator (stacks empty, high-water pointers at their start, free count 950,272) and writes every map entry to unwritten, about 8 ms. Commands taken meanwhile complete with NOT_READY.
 5. When the map is written it pushes EVENT STORAGE_RESET and serves commands again.
 
-The queue's not-ready level reaches rx through two rx flip-flops. The queue therefore still takes a command at the first two rx edges after the reset asserts, and it shows not-ready from the third until the second rx edge after the release, so the link takes no command meanwhile (Link note, section Frames). A command written at those first two edges is never served:
+The fill level that the core counts is registered from the synchronized write pointer, so it lags the writes by three core cycles. The last write before the hold reached rx comes at least three core cycles before the last reset cycle, because the acknowledgement passes two core flip-flops and the reset lasts four cycles. The count therefore holds every command written before the reset, and each of them ends with RESET unless it completed before the reset asserted. Every command written after the reset is taken once the drain ends and completes with NOT_READY in step 4, so in queue order every RESET comes before every NOT_READY. Each completes once and returns its credits, and a WRITE returns its staging slot.
 
-- The fill level that the core counts is registered from the synchronized write pointer, so it lags the writes by three core cycles. With the four-cycle reset, the count holds every command written before the first core edge after the reset asserts, and such a command ends with RESET in step 3.
-- A command written after that edge is not counted. It is taken as soon as the drain ends and completes with NOT_READY in step 4.
-- The first rx edge always comes before the first core edge, because an rx cycle (6.67 ns) is shorter than a core cycle (11.1 ns). The second rx edge comes after it when the reset asserts less than 2.2 ns after an rx edge. In the device a write inside the synchronizer's setup window of that core edge can fall on either side, with one of the same two outcomes.
-
-In queue order, every command that ends with RESET comes before every command that ends with NOT_READY. Each completes once and returns its credits, and a WRITE returns its staging slot.
+The hold waits for an rx edge. A storage reset requested while the forwarded clock is stopped, and rx is in its retrain reset rather than the all reset, therefore starts only when the clock returns. The host sends the request over the same link, so only a request made just before the clock stopped can wait in this way. In the rx all reset the synchronizer in rx is held at held, and the reset goes ahead.
 
 The completion queue and the output slots survive, so completions pushed before the reset are still sent. After the all reset the same initialization runs, but no STORAGE_RESET event is pushed, because the started flag tells the host of that restart and the link drains until the map is written (Link note, section Started flag and epoch).
 
@@ -337,6 +335,16 @@ nextpnr reports paths between unrelated clocks without checking them against any
      - ``cmx_pulse_sync``
      - 1 bit
      - pulse, requests at least two mgmt cycles apart
+   * - core, rx
+     - command queue hold ahead of a storage reset (``queue_hold``)
+     - ``cmx_sync_level``
+     - 1 bit
+     - level
+   * - rx, core
+     - command queue hold as seen in rx (``queue_hold_seen``)
+     - ``cmx_sync_level``
+     - 1 bit
+     - level
    * - rx, mgmt
      - ``link_errors``, ``retrain_count``
      - ``cmx_gray_sync`` in ``cmx_event_counter``

@@ -46,7 +46,7 @@ Common blocks
    * - Module
      - Use
    * - ``cmx_async_fifo``
-     - dual-clock show-ahead FIFO in distributed RAM with a registered head word; ``wr_hold`` is the reader's reset level, so a writer sees not-ready while the reader is in reset
+     - dual-clock show-ahead FIFO in distributed RAM with a registered head word; ``wr_hold`` is the reader's reset level, so a writer sees not-ready while the reader is in reset, and ``wr_ready`` is also low through the write side's own reset and for two write cycles after it
    * - ``cmx_dpram``
      - dual-clock simple dual-port RAM with a registered read, for EBR
    * - ``cmx_sync_level``
@@ -56,7 +56,7 @@ Common blocks
    * - ``cmx_pulse_sync``
      - toggle crossing of single pulses at least three destination cycles apart
    * - ``cmx_snapshot``
-     - request and acknowledge crossing of a value that changes every cycle, through a holding register
+     - request and acknowledge crossing of a value that changes every cycle, through a holding register; the source side clears asynchronously on the all reset
    * - ``cmx_handoff``
      - toggle crossing of a command held at the source until the destination has taken it
    * - ``cmx_reset_sync``
@@ -255,6 +255,9 @@ Core
    * - ``stat_*``
      - core
      - free-granule count and event counters for the registers
+   * - ``queue_hold``, ``queue_hold_seen``
+     - core
+     - from ``cmx_resets``: the command queue closed toward rx ahead of a storage reset; back to it: the hold as rx has seen it
 
 Resets and crossings
 --------------------
@@ -297,7 +300,7 @@ The mem domain has no reset of its own. An unlock of PLL B or C is an all reset,
 
 The all reset is asserted asynchronously in every domain and released on each domain's own clock, and so are the ref reset and the mgmt reset in their own domains. The core reset of a register command crosses from mgmt as a pulse and is applied synchronously for four core cycles, and the rx and tx resets are made in their own domains from the training state machine, so registers that survive them never see an asynchronous clear inside a setup window. When the forwarded clock has stopped, the rx reset takes effect at its first edge after it returns, before any frame is taken.
 
-Crossing pointers are cleared only by the all reset. A crossing is never flushed. While one side is in reset, the other sees not-ready through a synchronized level and waits, keeping every entry. After a core reset the core completes every command in its table of commands in flight with the RESET status, then completes with RESET every command written into the command queue before the first core edge after the reset asserts, returning their slots and credits, and then initializes the map. Commands written later, which can include one that rx writes in its first two cycles of the reset, complete with NOT_READY while the map is initialized. This is a storage reset, and its end is reported to the host by an EVENT.
+Crossing pointers are cleared only by the all reset. A crossing is never flushed. While one side is in reset, the other sees not-ready through a synchronized level and waits, keeping every entry. Before a core reset the reset logic closes the command queue toward rx and waits until rx has seen it, so rx writes no command in any cycle of the reset. After the reset the core completes every command in its table of commands in flight with the RESET status, then completes with RESET every command written into the command queue before the reset, returning their slots and credits, and then initializes the map. Commands written after the reset complete with NOT_READY while the map is initialized. This is a storage reset, and its end is reported to the host by an EVENT.
 
 Every crossing goes through a block of ``rtl/common``, listed with its bound in the specification, section Crossings. ``cmx_async_fifo`` registers the head word before the reader sees it and keeps the timing of its handshake, so a reader may use the word through any logic.
 

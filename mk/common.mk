@@ -53,3 +53,29 @@ fifo-fault-%: $(FIFO_RTL) $(FIFO_TB) mk/common.mk
 	grep -E " errors: .*$(FIFO_FAULT_CHECK_$*) [1-9]" $(FIFO_BUILD)/fault-$*/run.log
 
 test-fifo-planted: $(addprefix fifo-fault-,$(FIFO_FAULTS))
+
+# SNAPSHOT TESTBENCH
+# A copy whose source side clears only at its own clock edges must be caught handing over
+# a value from before an all reset that stopped the source clock.
+SNAPSHOT_RTL := rtl/common/cmx_sync_level.sv rtl/common/cmx_snapshot.sv
+
+.PHONY: test-snapshot test-snapshot-planted
+
+test-snapshot: $(SNAPSHOT_RTL) tb/common/tb_snapshot.sv
+	@mkdir -p $(FIFO_BUILD)
+	iverilog -g2012 -o $(FIFO_BUILD)/snapshot.vvp -s tb_snapshot $(SNAPSHOT_RTL) tb/common/tb_snapshot.sv
+	timeout 300 vvp -n $(FIFO_BUILD)/snapshot.vvp | tee $(FIFO_BUILD)/snapshot.log | grep -E "^tb_snapshot|FAIL"
+	grep -q "^tb_snapshot: PASS" $(FIFO_BUILD)/snapshot.log
+
+test-snapshot-planted: $(SNAPSHOT_RTL) tb/common/tb_snapshot.sv
+	@mkdir -p $(FIFO_BUILD)/snapshot-planted
+	sed -e 's/always_ff @(posedge src_clk or posedge src_rst)/always_ff @(posedge src_clk)/; s/cmx_sync_level #(.ASYNC_RESET(1.b1)) sync_request/cmx_sync_level sync_request/' \
+	  rtl/common/cmx_snapshot.sv > $(FIFO_BUILD)/snapshot-planted/cmx_snapshot.sv
+	! cmp -s rtl/common/cmx_snapshot.sv $(FIFO_BUILD)/snapshot-planted/cmx_snapshot.sv
+	iverilog -g2012 -o $(FIFO_BUILD)/snapshot-planted/tb.vvp -s tb_snapshot rtl/common/cmx_sync_level.sv \
+	  $(FIFO_BUILD)/snapshot-planted/cmx_snapshot.sv tb/common/tb_snapshot.sv
+	timeout 300 vvp -n $(FIFO_BUILD)/snapshot-planted/tb.vvp > $(FIFO_BUILD)/snapshot-planted/run.log 2>&1 || true
+	grep -m 2 FAIL $(FIFO_BUILD)/snapshot-planted/run.log
+	grep -E "^tb_snapshot errors: stale [1-9]" $(FIFO_BUILD)/snapshot-planted/run.log
+
+TEST_TARGETS += test-snapshot test-snapshot-planted

@@ -70,9 +70,16 @@ test-core-engines: $(CORE_TB_ENGINES)
 
 TEST_TARGETS += test-core-engines
 
-# PLANTED FAULTS: each copy of the scheduler must make the testbench fail.
+# PLANTED FAULTS: each copy of the scheduler, or of the file named for it, must make the testbench fail.
 CORE_FAULTS := granule-reuse hazard-skip read-early update-order short-settle pop-at-intake \
-  intake-cleared shared-status room-at-14 finish-before-fetch drain-unbounded drain-count-late
+  intake-cleared shared-status room-at-14 finish-before-fetch drain-unbounded \
+  queue-open early-intake
+
+# Copies that pass every case and are kept listed with the reason. Since the queue is held
+# toward rx before a storage reset, no command arrives in the cycle by which drain-count-late
+# moves the drain count, so that copy gives the same statuses as the RTL.
+CORE_FAULTS_PASSING := drain-count-late
+
 CORE_FAULT_EDIT_granule-reuse := s/stk_high\[s\] + 19'd4/stk_high[s] + 19'd0/
 CORE_FAULT_EDIT_hazard-skip   := s/C_READY \&\& (!ct_ahead_valid\[i\] || ahead_commit\[i\]);/C_READY;/
 CORE_FAULT_EDIT_read-early    := s/C_RWAIT \&\& (!ct_ahead_valid\[i\] || ahead_read\[i\]);/C_RWAIT;/
@@ -89,13 +96,28 @@ CORE_FAULT_EDIT_drain-count-late := s/  logic       drain_stop;/  logic       dr
   /DRAIN COUNT/,/assign queue_ready/ s/if (rst) begin/if (rst || rst_late) begin/; \
   s/assign queue_ready = !cmd_valid \&\& !rst \&\& !drain_stop;/assign queue_ready = !cmd_valid \&\& !rst \&\& !rst_late \&\& !drain_stop;/
 
+# The command register takes the next command in the cycle in which its own enters the table,
+# so the next command's sector is compared before that entry is written. The chain register
+# still skips the cycle after an entry, so that its free entry is not stale.
+CORE_FAULT_EDIT_early-intake := s/assign queue_ready = !cmd_valid \&\& !rst \&\& !drain_stop;/assign queue_ready = (!cmd_valid || cmd_ready) \&\& !rst \&\& !drain_stop;/; \
+  s/  logic       drain_stop;/  logic       drain_stop, entered; always_ff @(posedge clk) entered <= new_en;/; \
+  s/assign i2_load = cmd_valid \&\& !i2_valid \&\& free_any/assign i2_load = cmd_valid \&\& !i2_valid \&\& !entered \&\& free_any/
+
+# The queue's write side ignores the hold toward rx, as before the hold existed, and is
+# closed only by the FIFO's own synchronized hold, two rx edges into the reset.
+CORE_FAULT_FILE_queue-open := rtl/core/cmx_core.sv
+CORE_FAULT_EDIT_queue-open := s/assign cmd_ready = queue_ready \&\& !queue_hold_rx;/assign cmd_ready = queue_ready;/; \
+  s/.wr_valid(cmd_valid \&\& !queue_hold_rx)/.wr_valid(cmd_valid)/
+
+CORE_FAULT_FILE = $(or $(CORE_FAULT_FILE_$*),rtl/core/cmx_core_sched.sv)
+
 $(CORE_BUILD)/fault-%/Vtb_core_top: $(CORE_RTL) $(CORE_STANDINS) tb/core/tb_core_top.sv tb/core/tb_core.cpp $(MODEL_LIB)
 	@mkdir -p $(CORE_BUILD)/fault-$*
-	sed -e "$(CORE_FAULT_EDIT_$*)" rtl/core/cmx_core_sched.sv > $(CORE_BUILD)/fault-$*/cmx_core_sched.sv
-	! cmp -s rtl/core/cmx_core_sched.sv $(CORE_BUILD)/fault-$*/cmx_core_sched.sv
+	sed -e "$(CORE_FAULT_EDIT_$*)" $(CORE_FAULT_FILE) > $(CORE_BUILD)/fault-$*/$(notdir $(CORE_FAULT_FILE))
+	! cmp -s $(CORE_FAULT_FILE) $(CORE_BUILD)/fault-$*/$(notdir $(CORE_FAULT_FILE))
 	verilator --cc --exe --build -j 4 $(CORE_WAIVERS) -Wno-fatal --top-module tb_core_top -Mdir $(CORE_BUILD)/fault-$* \
 	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
-	  $(filter-out rtl/core/cmx_core_sched.sv,$(CORE_RTL)) $(CORE_BUILD)/fault-$*/cmx_core_sched.sv \
+	  $(filter-out $(CORE_FAULT_FILE),$(CORE_RTL)) $(CORE_BUILD)/fault-$*/$(notdir $(CORE_FAULT_FILE)) \
 	  $(CORE_STANDINS) tb/core/tb_core_top.sv tb/core/tb_core.cpp $(abspath $(MODEL_LIB))
 
 core-fault-%: $(CORE_BUILD)/fault-%/Vtb_core_top

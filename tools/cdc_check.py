@@ -75,6 +75,8 @@ CROSSINGS = [
     ("tx", "mgmt", "link_up, peer_epoch, local_epoch", "level", ["mgmt.value_sync"]),
     ("rx", "mgmt", "clock monitor, a 4-bit count of rx cycles", "gray", ["mgmt.rx_monitor.crossing"]),
     ("rx", "core", "release of the rx all reset", "level", ["core.rx_released"]),
+    ("core", "rx", "command queue hold ahead of a storage reset (queue_hold)", "level", ["core.queue_hold_to_rx"]),
+    ("rx", "core", "command queue hold as seen in rx (queue_hold_seen)", "level", ["core.queue_hold_to_core"]),
     ("rx", "mgmt", "release of the rx all reset", "level", ["mgmt.rx_released"]),
     ("mgmt", "ref", "flash loader command (operation, address, word count)", "handoff",
      ["mgmt.flash.command_crossing"]),

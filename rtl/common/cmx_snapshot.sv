@@ -3,7 +3,7 @@ module cmx_snapshot #(
   parameter int WIDTH = 20
 ) (
   input  logic             src_clk,
-  input  logic             src_rst,
+  input  logic             src_rst,      // all reset, asserted asynchronously
   input  logic [WIDTH-1:0] src_value,
   input  logic             dst_clk,
   input  logic             dst_rst,
@@ -18,9 +18,12 @@ module cmx_snapshot #(
   logic [WIDTH-1:0] held;
 
   // SOURCE SIDE
-  cmx_sync_level sync_request (.clk(src_clk), .rst(src_rst), .d(request), .q(request_src));
+  // The source side clears asynchronously, because its clock can stop through an all reset.
+  // A held value and acknowledgement kept from before the reset would otherwise be taken
+  // by the destination as soon as it leaves its own reset.
+  cmx_sync_level #(.ASYNC_RESET(1'b1)) sync_request (.clk(src_clk), .rst(src_rst), .d(request), .q(request_src));
 
-  always_ff @(posedge src_clk) begin
+  always_ff @(posedge src_clk or posedge src_rst) begin
     if (src_rst) begin
       request_seen <= 1'b0;
       acknowledge  <= 1'b0;

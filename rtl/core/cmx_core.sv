@@ -12,6 +12,8 @@ module cmx_core
   input  logic        rst_all,
   input  logic [4:0]  rst_unit,         // rst copies: scheduler, compression 0 and 1, decompression 0 and 1
   input  logic        rst_all_sched,    // rst_all copy for the scheduler
+  input  logic        queue_hold,       // command queue closed toward rx, ahead of a storage reset
+  output logic        queue_hold_seen,  // the hold as seen in rx
   input  logic        clk_rx,
   input  logic        rst_rx_all,
   input  logic        clk_tx,
@@ -113,10 +115,24 @@ module cmx_core
 
   logic       queue_valid, rx_live;
   logic [5:0] queue_used;
+  logic       queue_ready, queue_hold_rx;
+
+  // The reset logic closes the queue's write side before it asserts a storage reset and
+  // waits for this rx register to be seen back in the core, so rx takes no command in
+  // any cycle of that reset. The FIFO's own hold would let two rx edges pass.
+  cmx_sync_level #(.RESET_VALUE(1'b1), .ASYNC_RESET(1'b1)) queue_hold_to_rx (
+    .clk(clk_rx), .rst(rst_rx_all), .d(queue_hold), .q(queue_hold_rx)
+  );
+
+  cmx_sync_level #(.RESET_VALUE(1'b1)) queue_hold_to_core (
+    .clk(clk), .rst(rst_all), .d(queue_hold_rx), .q(queue_hold_seen)
+  );
+
+  assign cmd_ready = queue_ready && !queue_hold_rx;
 
   cmx_async_fifo #(.WIDTH($bits(command_t)), .DEPTH_LOG2(5)) command_queue (
     .wr_clk(clk_rx), .wr_rst(rst_rx_all), .wr_hold(rst),
-    .wr_valid(cmd_valid), .wr_ready(cmd_ready), .wr_data(cmd), .wr_used(),
+    .wr_valid(cmd_valid && !queue_hold_rx), .wr_ready(queue_ready), .wr_data(cmd), .wr_used(),
     .rd_clk(clk), .rd_rst(rst_all),
     .rd_valid(queue_valid), .rd_ready(core_cmd_ready && rx_live), .rd_data(core_cmd),
     .rd_used(queue_used)

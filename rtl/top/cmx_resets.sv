@@ -12,6 +12,7 @@ module cmx_resets (
   input  logic clk_tx,
   input  logic mgmt_reset_request,       // mgmt register, clears itself through rst_mgmt
   input  logic storage_reset_request,    // mgmt register, one mgmt cycle
+  input  logic queue_hold_seen,          // command queue hold as seen in rx, back in core
 
   output logic rst_all_async,            // raw all reset for the link gearboxes
   output logic rst_ref,                  // power-on and board reset only
@@ -21,6 +22,7 @@ module cmx_resets (
   output logic rst_core_all,
   output logic [4:0] rst_core_unit,      // rst_core copies: scheduler, compression 0 and 1, decompression 0 and 1
   output logic rst_core_all_sched,       // rst_core_all copy for the scheduler
+  output logic queue_hold,               // core level: command queue closed toward rx
   output logic rst_mem,
   output logic rst_mem_all,
   output logic [1:0] rst_mem_channel,    // rst_mem copies for SDRAM controllers A and B
@@ -150,26 +152,57 @@ module cmx_resets (
   assign rst_core_all_sched = chain_core_sched;
 
   // STORAGE RESET
-  // The register command crosses to the core as a pulse and resets the core for four
-  // cycles. It is applied synchronously, so that the state a storage reset keeps never
-  // sees a clear inside a setup window. Requests are at least two mgmt cycles apart,
-  // which is more than the three core cycles the pulse crossing needs.
-  logic       storage_pulse;
-  logic [1:0] storage_count;
-  logic       storage_next;
+  // The register command crosses to the core as a pulse. The command queue is first
+  // closed toward rx, and the core reset starts only when rx has acknowledged the hold,
+  // so that rx takes no command in any cycle of the reset. The reset lasts four cycles
+  // and the hold is dropped in the cycle after it. A request that comes while the
+  // previous hold is still acknowledged waits for that acknowledgement to fall, so it
+  // is never taken from a stale one. The reset is applied synchronously, so that the
+  // state a storage reset keeps never sees a clear inside a setup window.
+  typedef enum logic [1:0] {S_IDLE, S_HOLD, S_RESET, S_RELEASE} storage_state_t;
+
+  storage_state_t storage_state, storage_state_next;
+  logic           storage_pulse;
+  logic           storage_pending;
+  logic [1:0]     storage_count;
+  logic           storage_next;
 
   cmx_pulse_sync storage_crossing (
     .src_clk(clk_mgmt), .src_rst(rst_mgmt_all), .src_pulse(storage_reset_request),
     .dst_clk(clk_core), .dst_rst(rst_core_all), .dst_pulse(storage_pulse)
   );
 
-  always_ff @(posedge clk_core) begin
-    if (rst_core_all)               storage_count <= '0;
-    else if (storage_pulse)         storage_count <= 2'd3;
-    else if (storage_count != 2'd0) storage_count <= storage_count - 2'd1;
+  always_comb begin
+    storage_state_next = storage_state;
+    case (storage_state)
+      S_IDLE:    if ((storage_pulse || storage_pending) && !queue_hold_seen) storage_state_next = S_HOLD;
+      S_HOLD:    if (queue_hold_seen) storage_state_next = S_RESET;
+      S_RESET:   if (storage_count == 2'd0 && !storage_pulse) storage_state_next = S_RELEASE;
+      default:   storage_state_next = S_IDLE;
+    endcase
   end
 
-  assign storage_next = !rst_core_all && (storage_pulse || storage_count != 2'd0);
+  // A request in the reset lengthens it, as the count restarts.
+  assign storage_next = !rst_core_all && (storage_state == S_HOLD && queue_hold_seen
+                                          || storage_state == S_RESET && (storage_count != 2'd0 || storage_pulse));
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_all) begin
+      storage_state   <= S_RELEASE;
+      storage_pending <= 1'b0;
+      storage_count   <= '0;
+      queue_hold      <= 1'b1;
+    end else begin
+      storage_state <= storage_state_next;
+      queue_hold    <= storage_state_next != S_IDLE;
+
+      if (storage_state_next == S_HOLD)                                storage_pending <= 1'b0;
+      else if (storage_pulse && storage_state inside {S_IDLE, S_RELEASE}) storage_pending <= 1'b1;
+
+      if (storage_next && (storage_state == S_HOLD || storage_pulse)) storage_count <= 2'd3;
+      else if (storage_count != 2'd0)                                storage_count <= storage_count - 2'd1;
+    end
+  end
 
   // STORAGE RESET COPIES
   // Each copy registers the OR of the all reset and the storage reset from their inputs,

@@ -70,6 +70,7 @@ module cmx_top
   logic rst_core_all_sched;
   logic rst_rx_all, rst_rx_all_mgmt, rst_tx_all;
   logic mgmt_reset_request, storage_reset_request;
+  logic queue_hold, queue_hold_seen;
 
   cmx_resets resets (
     .clk_ref(clk_ref),
@@ -84,6 +85,7 @@ module cmx_top
     .clk_tx(clk_tx),
     .mgmt_reset_request(mgmt_reset_request),
     .storage_reset_request(storage_reset_request),
+    .queue_hold_seen(queue_hold_seen),
     .rst_all_async(rst_all_async),
     .rst_ref(rst_ref),
     .rst_mgmt(rst_mgmt),
@@ -92,6 +94,7 @@ module cmx_top
     .rst_core_all(rst_core_all),
     .rst_core_unit(rst_core_unit),
     .rst_core_all_sched(rst_core_all_sched),
+    .queue_hold(queue_hold),
     .rst_mem(rst_mem),
     .rst_mem_all(rst_mem_all),
     .rst_mem_channel(rst_mem_channel),
@@ -254,6 +257,8 @@ module cmx_top
     .rst_all(rst_core_all),
     .rst_unit(rst_core_unit),
     .rst_all_sched(rst_core_all_sched),
+    .queue_hold(queue_hold),
+    .queue_hold_seen(queue_hold_seen),
     .clk_rx(clk_rx),
     .rst_rx_all(rst_rx_all),
     .clk_tx(clk_tx),

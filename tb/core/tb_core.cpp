@@ -193,6 +193,8 @@ static bool rx_pause = false;
 static bool ignore_credits = false;   // fill the queue as fast as it takes commands
 static bool rx_hold = false;          // a command ready to push is kept off the queue
 static uint64_t rx_cycles = 0, rx_rise_ps = 0;
+static unsigned reset_rx_edge = 0;           // rx edges since the storage reset rose
+static unsigned reset_offers[3] = {0, 0, 0};  // commands offered at the first, second and later rx edges of a reset
 
 // tx side
 static int tx_state = 0;   // 0 taking completions, 1 reading a slot, 2 releasing
@@ -245,7 +247,17 @@ static void case_done(const char* name) {
 }
 
 // RX DOMAIN
+// No command may be taken at any rx edge of a storage reset, because the reset logic
+// closes the queue toward rx before it asserts the reset.
 static void rx_sample() {
+  if (top->rst) {
+    reset_rx_edge++;
+    if (top->cmd_valid) reset_offers[std::min(reset_rx_edge, 3u) - 1]++;
+    CHECK(!(top->cmd_valid && top->cmd_ready), "command tag %d taken at rx edge %u of a storage reset", rx_cmd.tag,
+          reset_rx_edge);
+  } else {
+    reset_rx_edge = 0;
+  }
   if (rx_state == 1 && top->slot_ready && top->slot_valid) {
     rx_slot = top->slot;
     rx_word = 0;
@@ -482,12 +494,15 @@ static std::vector<FinishEvent> finish_log;
 static uint64_t room_waits_full[2][8] = {};
 static unsigned peak_inflight[2] = {0, 0};
 
-// Where a command is in the intake, for the storage reset sweep.
+// Where a command is in the intake, for the storage reset sweep, and the entries into
+// the table with the next command already at the queue head.
 static uint64_t enter_cycle = 0;
+static unsigned queued_at_entry = 0;
 
 static void core_sample() {
   if (top->mon_stack_full) peak_stack_fill = 64;
   if (top->mon_intake & 4) enter_cycle = core_cycles;
+  if ((top->mon_intake & 4) && top->mon_queue) queued_at_entry++;
 
   unsigned inflight[2] = {top->mon_inflight_a, top->mon_inflight_b};
   for (int c = 0; c < 2; c++) {
@@ -613,16 +628,46 @@ static void wait_map_written(const char* what) {
   CHECK(!top->rx_core_reset, "%s: map not written within 2000000 core cycles", what);
 }
 
-static void storage_reset(uint64_t cycles, bool mem = false) {
+// STORAGE RESET SEQUENCE
+// As the reset logic runs it: the queue is closed toward rx, the reset rises in the
+// cycle after rx's acknowledgement has arrived and the hold is dropped in the cycle
+// after the reset ends. The acknowledgement of an earlier hold must have fallen first.
+static void wait_hold_seen(bool level) {
+  const uint64_t limit = core_cycles + 1000;
+  while (bool(top->queue_hold_seen) != level && core_cycles < limit) step();
+  CHECK(bool(top->queue_hold_seen) == level, "queue hold acknowledgement not %d after 1000 core cycles", level);
+}
+
+static void hold_queue() {
+  wait_hold_seen(false);
+  top->queue_hold = 1;
+  wait_hold_seen(true);
+  run_core_cycles(1);
+}
+
+static void release_queue() {
+  run_core_cycles(1);
+  top->queue_hold = 0;
+}
+
+// The intake sweep raises the hold with the reset, without waiting for rx, so that the
+// reset can meet a command that is still in the crossing. The reset logic never does
+// that, and the sweep pushes nothing near the reset.
+static void storage_reset(uint64_t cycles, bool mem = false, bool wait_for_rx = true) {
   for (auto& kv : outstanding) kv.second.reset_allowed = true;
   if (rx_state != 0) rx_cmd.reset_allowed = rx_cmd.not_ready_allowed = true;
   if (tx_state != 0) tx_cmd.reset_allowed = true;
   rx_pause = true;
+  if (wait_for_rx) hold_queue();
+  else top->queue_hold = 1;
+  for (auto& kv : outstanding) kv.second.reset_allowed = true;
+  if (rx_state != 0) rx_cmd.reset_allowed = rx_cmd.not_ready_allowed = true;
   top->rst = 1;
   top->rst_mem = mem;
   run_core_cycles(cycles);
   top->rst = 0;
   top->rst_mem = 0;
+  release_queue();
   shadow.clear();
   run_core_cycles(10);
   wait_map_written("storage reset");
@@ -638,10 +683,13 @@ int main(int argc, char** argv) {
   for (int t = 0; t < 256; t++) free_tags.push_back(255 - t);
 
   // POWER-ON
+  // The queue hold is high through the all reset and falls in the cycle after it.
   top->rst = top->rst_all = top->rst_rx_all = top->rst_tx_all = top->rst_mem = top->rst_mem_all = 1;
+  top->queue_hold = 1;
   for (int i = 0; i < 200; i++) step();
   top->rst_all = top->rst_rx_all = top->rst_tx_all = top->rst_mem_all = 0;
   top->rst_mem = top->rst = 0;
+  release_queue();
   // Reads sent while the map is initialized complete without data.
   for (int i = 0; i < 4; i++) {
     Command c = cmd(OP_READ, i);
@@ -685,6 +733,48 @@ int main(int argc, char** argv) {
     CHECK(!latencies_us.empty() && latencies_us[0] * 90.0 <= 540.0, "idle read latency above 540 core cycles");
   }
   case_done("idle_read_latency");
+
+  // WRITE AND READ OF ONE SECTOR ADJACENT IN THE QUEUE
+  // The READ is pushed one rx cycle after the WRITE, or held for 1 to 11 more, on a sector
+  // that holds older data and on an unwritten one, each round on a fresh sector. The READ
+  // must return the WRITE's data, which it does only if the intake compares its sector
+  // with the table after the WRITE has entered it. In some rounds the READ must already
+  // be at the queue head when the WRITE enters. A READ of another sector passes through
+  // the table before each pair, so that the entry the WRITE takes last held another sector.
+  {
+    steady = true;
+    unsigned queued_before = queued_at_entry, rounds = 0;
+    for (int older = 1; older >= 0; older--) {
+      for (int gap = 0; gap < 12; gap++) {
+        int sector = 960 + int(rounds);
+        if (older) {
+          issue(cmd(OP_WRITE, sector, make_sector(3, 16000 + rounds)));
+          run_until_idle("adjacent pair, older data");
+        }
+        issue(cmd(OP_READ, sector + 40));
+        run_until_idle("adjacent pair, other sector");
+        issue(cmd(OP_WRITE, sector, make_sector(2, 16100 + rounds)));
+        if (gap == 0) {
+          issue(cmd(OP_READ, sector));
+        } else {
+          unsigned sent = cmds_sent;
+          while (cmds_sent == sent && !idle()) step();
+          rx_pause = true;
+          uint64_t from = rx_cycles;
+          while (rx_cycles < from + uint64_t(gap)) step();
+          rx_pause = false;
+          issue(cmd(OP_READ, sector));
+        }
+        run_until_idle("adjacent pair", 100000);
+        rounds++;
+      }
+    }
+    std::printf("adjacent WRITE and READ: %u rounds, READ at the queue head as the WRITE entered in %u\n", rounds,
+                queued_at_entry - queued_before);
+    CHECK(queued_at_entry > queued_before, "adjacent WRITE and READ: the READ was never queued as the WRITE entered");
+    steady = false;
+    case_done("adjacent_write_read");
+  }
 
   // SAME-SECTOR INTERLEAVINGS
   for (int round = 0; round < 4; round++) {
@@ -987,8 +1077,11 @@ int main(int argc, char** argv) {
       issue(c);
     }
     run_core_cycles(400);
-    // rx is not paused, so it can still write in the first cycles of the reset, before the
-    // queue's not-ready level reaches it. Such a command may end with RESET too.
+    // rx is not paused, so it writes until the hold reaches it. Every command it wrote
+    // before the reset may end with RESET, and none may be written in the reset.
+    for (auto& kv : outstanding) kv.second.reset_allowed = true;
+    if (rx_state != 0) rx_cmd.reset_allowed = true;
+    hold_queue();
     size_t held = outstanding.size();
     for (auto& kv : outstanding) kv.second.reset_allowed = true;
     if (rx_state != 0) rx_cmd.reset_allowed = true;
@@ -996,6 +1089,7 @@ int main(int argc, char** argv) {
     top->rst = 1;
     run_core_cycles(20);
     top->rst = 0;
+    release_queue();
     size_t in_reset = 0;
     for (auto& kv : outstanding)
       if (kv.second.pushed_ps >= reset_ps) {
@@ -1073,7 +1167,7 @@ int main(int argc, char** argv) {
         run_core_cycles(uint64_t(delay));
         int place = enter_cycle >= pushed ? 4 : (top->mon_intake & 2) ? 3 : (top->mon_intake & 1) ? 2 : top->mon_queue ? 1 : 0;
         met[place]++;
-        storage_reset(4);
+        storage_reset(4, false, false);
 
         issue(cmd(OP_READ, sector));
         issue(cmd(OP_WRITE, other, make_sector(2, 9200 + rounds)));
@@ -1105,25 +1199,25 @@ int main(int argc, char** argv) {
     case_done("reset_at_intake");
   }
 
-  // PUSHES DURING A STORAGE RESET
-  // rx sees the queue's not-ready level two of its cycles after the reset asserts, so it
-  // can still push a command at its first two edges in the reset. The drain count is the
-  // fill level of the last reset cycle, which lags the write pointer by three core cycles,
-  // so a command pushed before the first core edge of the reset must end with RESET and
-  // a later one with NOT_READY. Each round stages a WRITE, holds it off the queue and
-  // lets it go so that it is pushed at a swept rx edge around the reset, and a READ of
-  // its sector follows at the next rx edge. The reset starts at four phases of the rx
-  // clock, because a push at the second rx edge falls after the first core edge only
-  // when the reset starts less than 2.2 ns after an rx edge.
+  // PUSHES AROUND A STORAGE RESET
+  // The queue is closed toward rx before the reset rises, so rx_sample sees no command
+  // taken at any rx edge of the reset, the first two included. Each round stages a WRITE,
+  // holds it at the port and lets it go at a swept rx edge, from three before the hold
+  // rises to sixteen after it, and a READ of its sector follows. The hold rises at four phases
+  // of the rx clock. A command pushed before the reset must end with RESET and one pushed
+  // after it with NOT_READY, and a WRITE offered when the reset ends must be taken within
+  // five rx cycles of the end.
   {
     steady = true;
     const int sector = 910, other = 911;
-    const char* places[4] = {"before the reset", "before its first core edge", "after its first core edge",
-                             "after the reset"};
-    unsigned met[2][4] = {}, rounds = 0;
+    const char* places[4] = {"before the hold", "in the hold, before the reset", "in the reset", "after the reset"};
+    const uint64_t take_limit_ps = 5 * 6667;
+    unsigned met[2][4] = {}, rounds = 0, offered_at_end = 0;
+    unsigned offers_before[3] = {reset_offers[0], reset_offers[1], reset_offers[2]};
+    uint64_t worst_take_ps = 0, worst_hold_ps = 0;
     int before = errors;
     for (int bin = 0; bin < 4 && errors == before; bin++) {
-      for (int edge = -1; edge <= 4 && errors == before; edge++) {
+      for (int edge = -3; edge <= 16 && errors == before; edge++) {
         Command write = cmd(OP_WRITE, sector, make_sector(2, 9300 + rounds));
         Command read = cmd(OP_READ, sector);
         write.label = 1;
@@ -1136,52 +1230,80 @@ int main(int argc, char** argv) {
         issue(write);
         issue(read);
         while (rx_state != 3) step();
+        wait_hold_seen(false);
 
-        // Three core cycles are five rx cycles and 6 ps, so a core edge at the chosen
-        // phase fixes the rx edges up to the reset three core cycles later.
+        // A WRITE let go before the hold is pushed while the phase is found.
+        uint64_t offer_ps = 0;
+        if (edge < 0) {
+          rx_hold = false;
+          offer_ps = now_ps;
+          uint64_t from = rx_cycles;
+          while (rx_cycles < from + uint64_t(-edge)) step();
+        }
         do run_core_cycles(1);
         while ((now_ps - rx_rise_ps) / 1650 != uint64_t(bin));
-        uint64_t start_core = core_cycles, reset_rx = rx_cycles + 5;
-        uint64_t reset_ps = 0, first_edge_ps = 0, end_ps = 0;
-        while (core_cycles < start_core + 7 || rx_hold) {
-          if (rx_hold && int64_t(rx_cycles) >= int64_t(reset_rx) + edge - 2) rx_hold = false;
+        top->queue_hold = 1;
+        uint64_t hold_rx = rx_cycles, hold_ps = now_ps, reset_ps = 0, end_ps = 0;
+        uint64_t start_core = core_cycles, last_core = core_cycles, reset_core = 0;
+        bool seen = false, released = false;
+        while (!released || rx_hold) {
+          if (rx_hold && int64_t(rx_cycles) >= int64_t(hold_rx) + edge) {
+            rx_hold = false;
+            offer_ps = now_ps;
+          }
           step();
-          if (core_cycles == start_core + 3 && reset_ps == 0) {
-            CHECK(rx_cycles == reset_rx, "push in the reset: %llu rx edges in three core cycles",
-                  (unsigned long long)(rx_cycles - reset_rx + 5));
+          if (core_cycles == last_core) continue;
+          last_core = core_cycles;
+          if (reset_ps == 0 && seen) {
             top->rst = 1;
             reset_ps = now_ps;
-          }
-          if (core_cycles == start_core + 4 && first_edge_ps == 0) first_edge_ps = now_ps;
-          if (core_cycles == start_core + 7 && top->rst) {
+            reset_core = core_cycles;
+          } else if (reset_ps == 0) {
+            seen = top->queue_hold_seen;
+          } else if (end_ps == 0 && core_cycles == reset_core + 4) {
             top->rst = 0;
             end_ps = now_ps;
+          } else if (end_ps != 0 && !released) {
+            top->queue_hold = 0;
+            released = true;
+          }
+          if (core_cycles > start_core + 1000) {
+            CHECK(false, "push around the reset, round %u: sequence not finished after 1000 core cycles", rounds);
+            break;
           }
         }
+        worst_hold_ps = std::max(worst_hold_ps, reset_ps - hold_ps);
         shadow.clear();
-        run_until_idle("pushes in the reset", 100000);
+        run_until_idle("pushes around the reset", 100000);
         uint64_t limit = core_cycles + 100000;
         while (top->rx_core_reset && core_cycles < limit) step();
-        CHECK(!top->rx_core_reset, "push in the reset: map not written after 100000 core cycles");
+        CHECK(!top->rx_core_reset, "push around the reset: map not written after 100000 core cycles");
 
-        CHECK(completed == done + 2, "push in the reset, round %u: %u completions, expected 2", rounds, completed - done);
+        CHECK(completed == done + 2, "push around the reset, round %u: %u completions, expected 2", rounds,
+              completed - done);
         for (int label = 1; label <= 2; label++) {
           if (!finished.count(label)) continue;
           const Finish& f = finished[label];
-          int place = f.pushed_ps < reset_ps ? 0 : f.pushed_ps < first_edge_ps ? 1 : f.pushed_ps < end_ps ? 2 : 3;
-          int expected = f.pushed_ps < first_edge_ps ? ST_RESET : ST_NOT_READY;
+          int place = f.pushed_ps < hold_ps ? 0 : f.pushed_ps < reset_ps ? 1 : f.pushed_ps < end_ps ? 2 : 3;
+          int expected = f.pushed_ps < reset_ps ? ST_RESET : ST_NOT_READY;
           met[label - 1][place]++;
-          CHECK(f.status == expected, "%s pushed %+.3f ns from the reset (%s), round %u: status %d, expected %d",
+          CHECK(place != 2 && f.status == expected, "%s pushed %+.3f ns from the reset (%s), round %u: status %d, expected %d",
                 label == 1 ? "WRITE" : "READ", (double(f.pushed_ps) - double(reset_ps)) / 1e3, places[place], rounds,
                 f.status, expected);
+          if (label == 1 && offer_ps < end_ps && f.pushed_ps >= end_ps) {
+            offered_at_end++;
+            worst_take_ps = std::max(worst_take_ps, f.pushed_ps - end_ps);
+            CHECK(f.pushed_ps - end_ps <= take_limit_ps, "WRITE offered through the reset taken %.3f ns after its end",
+                  double(f.pushed_ps - end_ps) / 1e3);
+          }
         }
-        check_credits("push in the reset");
+        check_credits("push around the reset");
 
         issue(cmd(OP_READ, sector));
         issue(cmd(OP_WRITE, other, make_sector(2, 9400 + rounds)));
         issue(cmd(OP_READ, other));
-        run_until_idle("after the push in the reset", 100000);
-        CHECK(events_seen == events + 1, "push in the reset: %d storage reset events", events_seen - events);
+        run_until_idle("after the push around the reset", 100000);
+        CHECK(events_seen == events + 1, "push around the reset: %d storage reset events", events_seen - events);
         rounds++;
       }
     }
@@ -1192,13 +1314,22 @@ int main(int argc, char** argv) {
       return 1;
     }
     issue(cmd(OP_TRIM, other));
-    run_until_idle("push in the reset trim");
+    run_until_idle("push around the reset trim");
     for (int op = 0; op < 2; op++) {
-      std::printf("pushes in the reset, %s of %u rounds:", op ? "READ" : "WRITE", rounds);
+      std::printf("pushes around the reset, %s of %u rounds:", op ? "READ" : "WRITE", rounds);
       for (int p = 0; p < 4; p++) std::printf(" %s %u%s", places[p], met[op][p], p < 3 ? "," : "\n");
     }
+    unsigned offers[3];
+    for (int k = 0; k < 3; k++) offers[k] = reset_offers[k] - offers_before[k];
+    std::printf("commands offered and refused at rx edges of the reset: first %u, second %u, later %u\n", offers[0],
+                offers[1], offers[2]);
+    std::printf("hold to reset at most %.3f ns; %u WRITEs offered through the reset end, taken at most %.3f ns after it\n",
+                double(worst_hold_ps) / 1e3, offered_at_end, double(worst_take_ps) / 1e3);
     for (int op = 0; op < 2; op++)
-      for (int p = 1; p < 4; p++) CHECK(met[op][p] > 0, "no %s was pushed %s", op ? "READ" : "WRITE", places[p]);
+      for (int p : {0, 1, 3})
+        if (op == 0 || p != 1) CHECK(met[op][p] > 0, "no %s was pushed %s", op ? "READ" : "WRITE", places[p]);
+    CHECK(offers[0] > 0 && offers[1] > 0, "no command was offered at the first two rx edges of a reset");
+    CHECK(offered_at_end > 0, "no WRITE was offered when a reset ended");
     steady = false;
     case_done("push_during_reset");
   }

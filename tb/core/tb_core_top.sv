@@ -7,6 +7,8 @@ module tb_core_top
   parameter int CACHE_SETS    = 768
 ) (
   input  logic        clk, rst, rst_all,
+  input  logic        queue_hold,
+  output logic        queue_hold_seen,
   input  logic        clk_rx, rst_rx_all,
   input  logic        clk_tx, rst_tx_all,
   input  logic        clk_mem, rst_mem, rst_mem_all,
@@ -106,7 +108,8 @@ module tb_core_top
   assign {cpl_op, cpl_cmd_op, cpl_tag, cpl_status, cpl_info, cpl_oslot} = cpl;
 
   cmx_core #(.MAP_SECTORS(MAP_SECTORS), .STACK_RECORDS(STACK_RECORDS), .CACHE_SETS(CACHE_SETS)) dut (
-    .clk, .rst, .rst_all, .rst_unit({5{rst}}), .rst_all_sched(rst_all), .clk_rx, .rst_rx_all, .clk_tx, .rst_tx_all, .clk_mem, .rst_mem, .rst_mem_all,
+    .clk, .rst, .rst_all, .rst_unit({5{rst}}), .rst_all_sched(rst_all),
+    .queue_hold, .queue_hold_seen, .clk_rx, .rst_rx_all, .clk_tx, .rst_tx_all, .clk_mem, .rst_mem, .rst_mem_all,
     .stg_we, .stg_waddr, .stg_wdata, .cmd_valid, .cmd_ready, .cmd, .slot_valid, .slot_ready, .slot,
     .rx_core_busy, .rx_core_reset,
     .cpl_valid, .cpl_ready, .cpl, .osl_raddr, .osl_rdata, .osl_free_valid, .osl_free_slot,

@@ -199,8 +199,9 @@ module tb_top #(
   // No port may take a transfer while the logic behind it is in reset. A writer learns of
   // the far side's reset through a two-flop level, so it is held to the rule from the
   // third of its own cycles after that reset rises, and a credit count, which crosses as a
-  // Gray count, from the fourth.
-  logic [2:0] core_reset_rx = '0, mgmt_reset_rx = '0;
+  // Gray count, from the fourth. The command queue is closed toward rx before the core
+  // reset asserts, so rx is held to the rule at every edge of that reset.
+  logic [2:0] mgmt_reset_rx = '0;
   logic [3:0] core_reset_tx = '0;
   logic [7:0] credit_cmd_tx, credit_write_tx;
   logic       tx_draining;
@@ -217,11 +218,10 @@ module tb_top #(
 
   always @(posedge dut.clk_rx) begin
     if (checking && dut.cmd_valid && dut.cmd_ready && rx_in_reset)         bench_port_error(1);
-    if (checking && dut.cmd_valid && dut.cmd_ready && &core_reset_rx)      bench_port_error(2);
+    if (checking && dut.cmd_valid && dut.cmd_ready && dut.rst_core)        bench_port_error(2);
     if (checking && dut.stg_we && rx_in_reset)                             bench_port_error(3);
     if (checking && dut.reg_req_valid && dut.reg_req_ready && rx_in_reset) bench_port_error(4);
     if (checking && dut.reg_req_valid && dut.reg_req_ready && &mgmt_reset_rx) bench_port_error(5);
-    core_reset_rx <= {core_reset_rx[1:0], dut.rst_core};
     mgmt_reset_rx <= {mgmt_reset_rx[1:0], dut.rst_mgmt};
   end
 
