@@ -197,7 +197,7 @@ module cmx_resets (
       queue_hold    <= storage_state_next != S_IDLE;
 
       if (storage_state_next == S_HOLD)                                storage_pending <= 1'b0;
-      else if (storage_pulse && storage_state inside {S_IDLE, S_RELEASE}) storage_pending <= 1'b1;
+      else if (storage_pulse && (storage_state == S_IDLE || storage_state == S_RELEASE)) storage_pending <= 1'b1;
 
       if (storage_next && (storage_state == S_HOLD || storage_pulse)) storage_count <= 2'd3;
       else if (storage_count != 2'd0)                                storage_count <= storage_count - 2'd1;

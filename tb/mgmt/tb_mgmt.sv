@@ -39,6 +39,7 @@ module tb_mgmt;
   logic rst_all_async, rst_ref, rst_mgmt, rst_mgmt_all, rst_core, rst_core_all;
   logic rst_mem, rst_mem_all, rst_rx_all, rst_tx_all;
   logic mgmt_reset_request, storage_reset_request;
+  logic queue_hold, queue_hold_rx, queue_hold_seen;
 
   logic          reg_req_valid = 1'b0;
   logic          reg_req_ready;
@@ -64,7 +65,17 @@ module tb_mgmt;
     .mgmt_reset_request(mgmt_reset_request), .storage_reset_request(storage_reset_request),
     .rst_all_async(rst_all_async), .rst_ref(rst_ref), .rst_mgmt(rst_mgmt), .rst_mgmt_all(rst_mgmt_all),
     .rst_core(rst_core), .rst_core_all(rst_core_all), .rst_mem(rst_mem), .rst_mem_all(rst_mem_all),
-    .rst_rx_all(rst_rx_all), .rst_tx_all(rst_tx_all)
+    .rst_rx_all(rst_rx_all), .rst_tx_all(rst_tx_all),
+    .queue_hold(queue_hold), .queue_hold_seen(queue_hold_seen)
+  );
+
+  // The command queue's hold comes back through rx as it does in the core.
+  cmx_sync_level #(.RESET_VALUE(1'b1), .ASYNC_RESET(1'b1)) hold_to_rx (
+    .clk(clk_rx), .rst(rst_rx_all), .d(queue_hold), .q(queue_hold_rx)
+  );
+
+  cmx_sync_level #(.RESET_VALUE(1'b1)) hold_to_core (
+    .clk(clk_core), .rst(rst_core_all), .d(queue_hold_rx), .q(queue_hold_seen)
   );
 
 `ifndef LOADER_GOLDEN_START
