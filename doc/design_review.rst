@@ -251,7 +251,7 @@ This review worked cases through the Stages section of the specification, the pi
      - WRITE a(0) and READ(0) adjacent in the queue: the READ's compare misses the WRITE in the chain register, so it enters with nothing ahead and returns the old content. A model with that intake fails at 467 states.
      - serious
      - The specification states what the RTL and the model do: the command register takes the next command only after its command has entered the table.
-     - ``make model``, whose pipeline model has the intake of the RTL, and where the broken rule ``BREAK_EARLY_INTAKE``, which gives it the other intake, must be caught
+     - ``make model``, whose pipeline model has the intake of the RTL, and where the broken rule ``BREAK_EARLY_INTAKE``, which gives it the other intake, must be caught; ``adjacent_write_read`` (core), a WRITE and a READ of one fresh sector adjacent in the queue, the READ pushed 1 to 12 rx cycles after the WRITE, on a sector holding older data and on an unwritten one, 24 rounds. A copy of the scheduler whose command register takes the next command in the cycle in which its own enters the table (``early-intake``, ``make test-core-fault``) fails it with the stale READ itself, in the rounds where the READ is at the queue head as the WRITE enters
    * - F4
      - An all-zero WRITE was said to commit as soon as the core takes it.
      - WRITE a(0) in compression, then WRITE z(0): read literally, z commits first and the sector ends holding a.
@@ -274,8 +274,8 @@ This review worked cases through the Stages section of the specification, the pi
      - rx can still write a command into the queue in the first cycles of a storage reset.
      - The not-ready level reaches rx through a synchronizer, about 20 ns, and the four-cycle reset is 44 ns, so a READ written in that window is read by the core after the release.
      - minor
-     - Defined and stated in the Storage reset section of the specification and in the interface note. The writer is not stopped earlier, but the drain count is the queue's fill level in the last reset cycle, which holds every command written before the first core edge after the reset asserts. Such a command ends with RESET in the drain. One written later, which rx can do at its second edge in the reset when the reset asserts less than 2.2 ns after an rx edge, completes with NOT_READY while the map is written. Either way it completes once, returns its credits and is never served. Keeping rx from writing at all would need the link to see the request before the core reset asserts.
-     - ``push_during_reset`` (core), 24 rounds: a WRITE pushed at a swept rx edge from one before the reset to four after it and a READ of its sector at the next edge, with the reset asserted at four phases of the rx clock. For each opcode, pushes met the reset before the first core edge after it asserts 6 times and after that edge twice with the stand-in engines (7 times and once with the real ones), and the status of each must follow that edge. A copy whose drain count and intake see the reset one cycle longer (``drain-count-late``, ``make test-core-fault``) fails it with a READ pushed 13.3 ns after the reset asserted ending with RESET, and passes every case before it
+     - The writer is stopped before the reset. ``cmx_resets`` raises ``queue_hold``, which closes the command queue's write side through an rx synchronizer, and asserts the core reset only in the cycle after that synchronizer's output has come back to the core. The hold falls in the cycle after the reset ends. Every command written before the reset is in the drain count and ends with RESET, and every command written after it ends with NOT_READY. Stated in the Storage reset section of the specification and in the interface note.
+     - ``push_during_reset`` (core), 80 rounds: a WRITE let go at a swept rx edge from three before the hold rises to sixteen after it and a READ of its sector behind it, with the hold raised at four phases of the rx clock. No command may be taken at any rx edge of a reset, in this and every other case of the core testbench, and a WRITE offered as the reset ends must be taken within five rx cycles. A copy whose queue ignores the hold (``queue-open``, ``make test-core-fault``), which is the behaviour before the fix, fails ``drain_bound`` with a command taken at the first rx edge of the reset. The top-level port check now holds rx to the rule at every rx edge of the core reset. The earlier copy ``drain-count-late`` passes every case since the fix, because no command arrives in the cycle by which it moves the count, and it is kept listed in ``mk/core.mk``
    * - F8
      - A stack fill or spill was listed as an operation of the storage unit, which an allocation or a commit could wait for.
      - An allocation meets an empty stack buffer with entries stacked in SDRAM and waits for a fill that the busy unit cannot start.

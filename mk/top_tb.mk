@@ -132,3 +132,19 @@ test-top-ports-bad: $(TOPTB)/rtl.f
 	! $(TOPTB)/bad/sim/Vtb_top --test reset_mgmt --seed 13 --limit-us 3000 > $(TOPTB)/bad/run.log
 	grep "FAIL" $(TOPTB)/bad/run.log | head -4
 	grep -q "mgmt took a register request while in reset" $(TOPTB)/bad/run.log
+
+# A core whose command queue ignores the hold toward rx, as before the hold existed, must
+# fail the storage reset flood on the port check, with a command taken in the core reset.
+.PHONY: test-top-queue-open-bad
+test-top-queue-open-bad: $(TOPTB)/rtl.f
+	@mkdir -p $(TOPTB)/queue-open
+	sed -e 's/assign cmd_ready = queue_ready \&\& !queue_hold_rx;/assign cmd_ready = queue_ready;/' \
+	  -e 's/.wr_valid(cmd_valid \&\& !queue_hold_rx)/.wr_valid(cmd_valid)/' rtl/core/cmx_core.sv > $(TOPTB)/queue-open/cmx_core.sv
+	! cmp -s rtl/core/cmx_core.sv $(TOPTB)/queue-open/cmx_core.sv
+	grep -v cmx_core.sv $(TOPTB)/rtl.f > $(TOPTB)/queue-open/rtl.f
+	echo $(TOPTB)/queue-open/cmx_core.sv >> $(TOPTB)/queue-open/rtl.f
+	verilator $(TOPTB_FLAGS) -Mdir $(TOPTB)/queue-open/sim -o Vtb_top -f $(TOPTB)/queue-open/rtl.f $(TOPTB_SV) \
+	  $(abspath $(TOPTB_CPP)) > $(TOPTB)/queue-open/verilate.log 2>&1 || (tail -40 $(TOPTB)/queue-open/verilate.log; exit 1)
+	! $(TOPTB)/queue-open/sim/Vtb_top --test meet_reset_flood --seed 37 --limit-us 6000 > $(TOPTB)/queue-open/run.log
+	grep "FAIL" $(TOPTB)/queue-open/run.log | head -4
+	grep -q "rx took a command while the core was in reset" $(TOPTB)/queue-open/run.log

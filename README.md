@@ -48,7 +48,7 @@ Other targets, run outside CI:
 
 ## Status
 
-The figures below come from `make full` on a clean worktree of commit 161c34d, unless a row names another run. The commits after it change no RTL: they add run records, a bounded wait in the core testbench and documents. `make ci` through `.ci/run` on a clean checkout of 1c3c895 with an empty HOME: 43 targets passed and none failed, in 10.6 minutes on this machine. The commits after 1c3c895 change only run records and this file.
+The figures below come from `make full` on a clean worktree of commit 161c34d, unless a row names another run. The commits up to 80c23aa change no RTL: they add run records, a bounded wait in the core testbench and documents. Commits ea2fd93 and ae67595 change the crossing FIFO, the snapshot crossing, the reset logic and the core's command queue (`runs/fifo-test.md`, `runs/core-test.md`), and `make full` has not been run on them, so the timing, crossing-check, coverage, four-state and netlist rows do not yet speak for that RTL. `make ci` through `.ci/run` on a clean checkout of 1c3c895 with an empty HOME: 43 targets passed and none failed, in 10.6 minutes on this machine. The commits after 1c3c895 change only run records and this file.
 
 This is release 1.0. The whole image closes at full size with real I/O: the committed seed 4 and seeds 1, 2 and 3 meet every clock, hold included, and the crossing check, the bitstream, the rates, the coverage, the four-state run and the netlist smoke test pass. Every unit alone meets the third over its clock that is asked of it, the core on three seeds of four. The targets of the requirements are met, and the known issues below are the weaknesses, limits and later work that remain.
 
@@ -78,7 +78,7 @@ This is release 1.0. The whole image closes at full size with real I/O: the comm
 | Interface budgets | link receive and transmit, SDRAM A and B, flash, each with its assumed figures marked; SDRAM read margin 0.65 ns on each side after calibration, and a delay sweep that reads correctly over the assumed clock-path range | `runs/io-budgets.md`, `runs/sdram-calibration.md` |
 | Protocol models | link 20,086,565 states, pipeline of the staged core 1,488,065 states, and 574,868 states with one sector and three entries; no error, each of eleven planted bad rules caught, the early intake of design review F3 among them; `make model` on commit 8b194f4, 14 minutes | `runs/models.md` |
 | Pins | every port has its pin, bank and I/O standard; the plan's banks checked against the Trellis database | `make pin-check` |
-| Crossing FIFO equal to its earlier version | the Gray compares of 81430fa and 36c46a4 give the outputs of the 5f187fb FIFO on every compared edge, four depths, nine clock pairs, 72 all resets; eight planted copies caught | `make test-fifo`, `make test-fifo-planted`, `runs/fifo-test.md` |
+| Crossing FIFO equal to its earlier version | the Gray compares of 81430fa and 36c46a4 give the outputs of the 5f187fb FIFO on every compared edge, four depths, nine clock pairs, 72 all resets; since ea2fd93 `wr_ready` is low through the write side's reset and two write cycles after it, where it is checked instead of compared; nine planted copies caught | `make test-fifo`, `make test-fifo-planted`, `runs/fifo-test.md` |
 | Line coverage of the RTL by the top-level testbench at least 90% | 95.3% of 3,880 lines, management unit 93.0%, core 90.2% | `runs/coverage-fourstate.md` |
 | No unknown control output after reset in a four-state run | 60 control pins over 300 µs, 409,956 changes, none X or Z after lock | `runs/coverage-fourstate.md` |
 | Smoke test on the synthesized netlist | passes at the shipping size: the `basic` case, 8,498.7 µs simulated, 59 commands, 19 records equal to the model, idle reads 5.59, 6.54 and 6.28 µs; a netlist with one record-CRC flip-flop inverted fails it, at the test map size, on an earlier commit | `runs/netlist-smoke.md` |
@@ -92,8 +92,8 @@ The known issues below are every missed target, failing test and unbuilt part, e
 3. **Size.** The image is 71,677 LUT cells (85.7%) and 47,732 flip-flops (57.1%) after packing on 161c34d (`runs/pnr-routed.md`), against the plan's 52,000 to 58,000 LUTs and the requirements' estimate of 42,000. Each compression engine is about 21,100 LUTs and 15,600 flip-flops. The deduplication unit, at about 8,000 LUTs and 20 block RAMs, would bring the logic cells to about 95%, so that release needs a smaller image first.
 4. **Unit budgets.** Each compression engine is about 21,100 LUTs against 20,000, each decompression engine 3,638 and 3,651 LUTs against 3,000, and the link 4,447 LUTs against 4,000, in the synthesis of b5aae74. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
 5. **Restart seen twice.** After an all reset the host sees two restarts under the Link note's rules: the started flag while the expander's TS carry epoch 0, then the drawn epoch. Both come before the link is up, so nothing is lost, but the Link note says a restart is handled once, and the bench counts the two as one.
-6. **Review findings of the staged pipeline.** The early intake of F3 is a switch of the pipeline model, caught at once on the chain order, so the model never shows the stale READ itself, and the core testbench has no planted copy of it (`runs/models.md`). F7 is closed by a stated outcome rather than by stopping the writer: the command queue still takes a command at the first two rx edges of a core reset, and that command ends with RESET or NOT_READY, never served, depending on the phase of the rx clock (`runs/core-test.md`). The requirement that no port accepts a transfer while the logic behind it is in reset holds in this reading, where the queue, which a storage reset does not clear, takes the command. A stricter reading would have the reset logic hold the queue's write side before it asserts the core reset. The rule of F9, that a READ whose decoder stops early still waits for its whole record, fails a planted copy only with the stand-in decoder, because the real decompression engine itself runs to the last beat of its record. With the stand-in decoders the two decoders never finished in one cycle, so the F10 case meets all three finish sources only in `make test-core-engines` (`runs/core-test.md`). The pipeline model runs three commands, on two entries and two sectors or on three entries and one sector; larger sizes did not finish in five minutes (`runs/models.md`).
-7. **Weaknesses found by reasoning.** `cmx_snapshot`, which carries the free-granule count to mgmt, could hand over one value from before an all reset if the core clock stops. Images synthesized before commit 6478053 lose the ninth granule pointer of a map entry filled on a cache miss, a fault that Verilator hides, so netlist runs made from them do not speak for that path. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part at the next edge, inside its new power-up wait; the part is initialized again after it, and both testbenches allow it (`runs/pnr-routed.md`). In the core, the scheduler and the free slot list must leave the all reset on the same edge, because the list's write side shows ready while it is still in reset, and a release a cycle apart takes staging slot 0 twice or loses it (`runs/core-reset-copies.md`). Every core unit has its own copy of both resets, all switching on the same edge, and the core testbench checks the first fill, but a setup violation on a reset release in a routed image could still split that edge, so a failing reset endpoint of the core is a fault and not only a missed clock. A NO_SPACE completion's info word counts the granules free when the refused WRITE finishes in its turn, not at the refusal, and the Interface note says so. The crossing FIFO shows `wr_ready` high while its all reset is asserted and for two write cycles after it, before the synchronized hold arrives (`runs/fifo-test.md`). Every writer of a crossing FIFO is held in the same all reset, so no word is taken, but the FIFO alone does not stop one. `models/run.sh` builds each checker with rumur's thread count fixed at generation, 15 on this machine, whatever the CPUs allowed.
+6. **Review findings of the staged pipeline.** The early intake of F3 is a switch of the pipeline model, caught at once on the chain order, so the model never shows the stale READ itself. The core testbench shows it: a planted copy of the scheduler with that intake returns the stale READ in `adjacent_write_read` (`runs/core-test.md`). A storage reset now closes the command queue toward rx and waits for rx's acknowledgement before the core reset asserts (F7), so a storage reset requested while the forwarded clock is stopped, outside the rx all reset, starts only when the clock returns. The rule of F9, that a READ whose decoder stops early still waits for its whole record, fails a planted copy only with the stand-in decoder, because the real decompression engine itself runs to the last beat of its record. With the stand-in decoders the two decoders never finished in one cycle, so the F10 case meets all three finish sources only in `make test-core-engines` (`runs/core-test.md`). The pipeline model runs three commands, on two entries and two sectors or on three entries and one sector; larger sizes did not finish in five minutes (`runs/models.md`).
+7. **Weaknesses found by reasoning.** Images synthesized before commit 6478053 lose the ninth granule pointer of a map entry filled on a cache miss, a fault that Verilator hides, so netlist runs made from them do not speak for that path. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part at the next edge, inside its new power-up wait; the part is initialized again after it, and both testbenches allow it (`runs/pnr-routed.md`). In the core, the scheduler must not leave the all reset more than two cycles after the free slot list, or staging slot 0 is taken twice (`runs/core-reset-copies.md`). The list shows not-ready in its reset and for two cycles after it, and the copies of both resets leave on the same edge. Every core unit has its own copy of both resets, all switching on the same edge, and the core testbench checks the first fill, but a setup violation on a reset release in a routed image could still split that edge, so a failing reset endpoint of the core is a fault and not only a missed clock. A NO_SPACE completion's info word counts the granules free when the refused WRITE finishes in its turn, not at the refusal, and the Interface note says so. `models/run.sh` builds each checker with rumur's thread count fixed at generation, 15 on this machine, whatever the CPUs allowed.
 8. **Netlist smoke test coverage.** The passing netlist runs of b5aae74 and 161c34d have no delays, start from zero values and leave out the testbench's port checks (`runs/netlist-smoke.md`). The copy with a planted fault was last run at the test map size on an earlier commit.
 9. **Compression ratio of the corpus.** The mean is 5.43 granules a sector against the break-even of 3.625, so the store fills at about 67% of host space on this corpus (text 1.28:1, tables 2.02:1, random stored raw at 9 granules). The corpus is synthetic, so the figure is indicative. A minimum match length of 2 was not measured.
 10. **Assumed figures.** The interface budgets rest on board, part and device figures marked assumed in `runs/io-budgets.md`; no tool here times the pad paths, and each must be replaced by a datasheet or measured value.

@@ -139,6 +139,8 @@ The sweep of `reset_at_intake` runs one command at a time with the random stalls
 
 ## Pushes during a storage reset
 
+This section records the RTL before commit ae67595, whose queue hold replaced the outcome described here (section Queue hold before a storage reset).
+
 The queue's not-ready level reaches rx through two flip-flops, so rx can still push a command at its first two edges after a storage reset asserts (row F7 of the design review). Reading the RTL, the drain count is `queue_used` loaded in the last reset cycle. That value is registered from the Gray pointer after its two core flip-flops, so the count holds every command whose push came before the first core edge after the reset asserts. A later push is not counted, is taken as soon as the drain ends and completes with NOT_READY. Neither can be served, because the map is still being written when it is taken. The specification's Storage reset section now states this as the rule.
 
 `push_during_reset` stages a WRITE, holds it at the port and lets it go so that it is pushed at a chosen rx edge, from the one before the reset to the fourth after it, and a READ of the same sector follows at the next rx edge. The reset starts at four phases of the rx clock, because the second rx edge falls after the first core edge only when the reset asserts less than 2.2 ns after an rx edge. Each command must complete once, with RESET if pushed before that core edge and NOT_READY otherwise, the credits must return, and a READ and a WRITE after the reset must run normally. 24 rounds.
@@ -161,6 +163,46 @@ ERROR: READ pushed +13.323 ns from the reset (after its first core edge), round 
 `make lint-core test-core test-core-engines test-core-fault` on commit 02126bf passed in 17 min 21 s, with 12 planted copies, each caught. `drain_bound` reported 0 of its 64 commands written in the reset, so before this case no push met the window.
 
 The case pushes one command at a time at the port. It does not stall the queue's write side, and a WRITE and a READ of one sector are the only pair sent. The device's outcome for a push inside the synchronizer's setup window is one of the same two, which no simulation here shows. The top-level `meet_reset_flood` was not run.
+
+## Queue hold before a storage reset
+
+The section above kept the outcome of row F7 of the design review: rx could push a command at its first two edges of a storage reset, because the queue's not-ready level reached it through two flip-flops, and that command ended with RESET or NOT_READY depending on the phase. The writer is now stopped before the reset. `cmx_resets` raises `queue_hold`, `cmx_core` carries it to rx through a synchronizer whose output gates the queue's `cmd_ready` and write, and carries that output back as `queue_hold_seen`. The core reset rises in the cycle after the acknowledgement and the hold falls in the cycle after the reset (commit ae67595).
+
+The testbench drives the same sequence itself, since `cmx_resets` is not in it: every storage reset of every case raises the hold, waits for the acknowledgement and then asserts the reset. At every rx edge it checks that no command is taken while the reset is asserted. `reset_at_intake` is the exception. It raises the hold together with the reset, without waiting, so that the reset still meets the command in the crossing, and it pushes nothing near the reset.
+
+`push_during_reset` now lets its WRITE go at a swept rx edge from three before the hold rises to sixteen after it, with the hold raised at four phases of the rx clock, 80 rounds, and a READ of the sector follows the WRITE. A command pushed before the reset must end with RESET and one pushed after it with NOT_READY. A WRITE still offered when the reset ends must be taken within five rx cycles (33.3 ns) of the end. `make test-core` on ae67595:
+
+```
+pushes around the reset, WRITE of 80 rounds: before the hold 12, in the hold, before the reset 4, in the reset 0, after the reset 64
+pushes around the reset, READ of 80 rounds: before the hold 12, in the hold, before the reset 0, in the reset 0, after the reset 68
+commands offered and refused at rx edges of the reset: first 22, second 26, later 187
+hold to reset at most 44.448 ns; 50 WRITEs offered through the reset end, taken at most 31.089 ns after it
+```
+
+`drain_bound` reported 65 commands outstanding at the reset, none written in it, 64 RESET and 506 NOT_READY. One of the 65 completed normally while the hold was being acknowledged.
+
+| Planted copy | Change | First error |
+|---|---|---|
+| `queue-open` | the queue ignores the hold toward rx and is closed only by the FIFO's own hold, which is the RTL before ae67595 | `drain_bound`: command tag 53 taken at rx edge 1 of a storage reset; `push_during_reset` fails too, with a READ pushed 2.2 ns into the reset |
+| `drain-count-late` | as in the section above | none: every case passes, because no command is pushed in the cycle by which it moves the count. It stays listed in `mk/core.mk` as a copy that passes, and `queue-open` replaces it in `make test-core-fault` |
+
+The hold waits for an rx edge, so in the device a storage reset requested while the forwarded clock is stopped waits for the clock, unless rx is in its all reset, where its synchronizer is held at held. No case here stops the rx clock.
+
+## Write and read adjacent at the intake
+
+Row F3 of the design review had no planted copy in this testbench. `adjacent_write_read` sends a WRITE and a READ of one fresh sector with the READ pushed one rx cycle after the WRITE, or held for 1 to 11 more, 12 rounds on a sector holding older data and 12 on an unwritten one. A READ of another sector passes through the table before each pair, so that the table entry the WRITE takes last held another sector. The READ must return the WRITE's data. In 5 of the 24 rounds the READ was at the queue head in the cycle in which the WRITE entered the table.
+
+The planted copy `early-intake` lets the command register take the next command in the cycle in which its own enters the table, so the READ's sector is compared with the table before the WRITE's entry is written. The chain register still skips the cycle after an entry, so that its free entry is fresh and the copy changes nothing else. It fails in the first rounds of each kind, with the stale READ itself:
+
+```
+ERROR: read tag 12 sector 960 returned wrong data
+ERROR: read tag 12 sector 961 returned wrong data
+ERROR: read tag 12 sector 972: status 6 data 0, expected data
+ERROR: read tag 12 sector 973: status 6 data 0, expected data
+case adjacent_write_read          FAILED
+```
+
+Before the fresh-entry READ was added, the rounds with older data passed on this copy. The entry the WRITE took had held the older WRITE of the same sector, so the stale compare matched by chance. `write_trim_read_interleave`, which ran first then, also fails on the copy (read of sector 100 UNWRITTEN instead of data).
 
 ## Not checked here
 

@@ -18,7 +18,8 @@ Write edges fall on multiples of 4 ps and read edges 2 ps off them, and resets a
 | rd_used | `rd_used` exceeds DEPTH or the words held plus one (it is a cycle old) |
 | drain | with writes stopped and the reader always ready, words remain after DEPTH + 8 read cycles, or `rd_valid`, `rd_used` or `wr_used` is not zero 3 read and 6 write cycles later |
 | cover | the FIFO never held DEPTH words during a clock pair |
-| reference | on either edge of the write clock `wr_ready` or `wr_used` differs from the previous version, or on either edge of the read clock `rd_valid`, `rd_data` or `rd_used` differs (X and Z must match too) |
+| reference | on either edge of the write clock `wr_ready` or `wr_used` differs from the previous version, or on either edge of the read clock `rd_valid`, `rd_data` or `rd_used` differs (X and Z must match too); `wr_ready` is not compared in the reset window |
+| reset | `wr_ready` is not low on an edge of the write clock in the reset window: while `wr_rst` is asserted and up to the second write edge after it |
 
 Words held means words written and not yet read, by the scoreboard. The words held when an all reset rises are counted as dropped, and a handshake during the write side's reset must store nothing, which the order check would see. A bench with a failure stops after its current clock pair, and the run ends with it.
 
@@ -70,8 +71,46 @@ Each of the first three room faults overflows rather than only moving ready by a
 
 - The synchronizers are ideal two-flop stages. The bench models no metastability, no routed or skewed delays between the RAM, the pointers and their synchronizers, and the two clocks never have an edge in the same time step. Routed delays are bounded by `make cdc-check`, which this bench does not replace.
 - This is random simulation, not a proof. No formal equivalence of the two versions was set up.
-- `wr_ready` is high while `wr_rst` is asserted, because `room` resets to 1 and the synchronized hold to 0. It also stays high for the first two write cycles after `wr_rst` ends when `wr_hold` is already high. The bench allows both. A handshake inside the reset stores nothing, and words taken in those two cycles reach the reader after its reset ends.
 - Only 32-bit words. A pointer reset of one side alone is not driven, because the design clears the pointers only with the all reset.
 - The fill counts are checked against bounds. Their exact values are compared only with the previous version.
 - The planted runs stop after the first clock pair with a failure, so their tallies are partial.
 - `make ci` and the link, core and top-level benches, which contain the FIFO, were not run for this record.
+
+## Ready in reset
+
+The FIFO showed `wr_ready` high while `wr_rst` was asserted, because `room` resets to 1 and the synchronized hold to 0, and for the first two write cycles after `wr_rst` ended, until a hold that was already high had crossed its synchronizer. A writer could therefore complete a handshake while the pointers were held in reset, which stored nothing, and a word taken in the two cycles after the release reached a reader that could still be in its own reset. The synchronized hold now resets to held (`RESET_VALUE` of the write side's synchronizer, commit ea2fd93), so `wr_ready` is low through the reset and for two write cycles after it, whatever `wr_hold` is, and then follows the hold and the room flag as before.
+
+The FIFO now differs from its previous version on purpose in that window. The bench offers the previous version no word there, so both keep the same contents, does not compare `wr_ready` there and checks instead that it is low (the reset check). Outside the window every output is compared as before. The completion queue's writer pushes on its own room flag, so that flag now also waits for the queue's ready after the all reset.
+
+`make test-fifo` on the RTL of ea2fd93, seed 1, 2.9 s for the planted runs as well:
+
+```
+tb_fifo depth 64: 10332 written, 9764 read, 568 dropped, 163740 edges compared, worst drain 65 read cycles, previous ready on 105 write edges of the reset window
+tb_fifo depth 64 errors: order 0, stable 0, overflow 0, hold 0, wr_used 0, rd_used 0, drain 0, cover 0, reference 0, reset 0
+tb_fifo: PASS
+```
+
+| All depths, seed 1 | Before (36c46a4) | After (ea2fd93) |
+|---|---|---|
+| words written | 25,169 | 25,086 |
+| words read | 24,122 | 24,039 |
+| dropped by 72 all resets | 1,047 | 1,047 |
+| edges compared | 715,093 | 715,093 |
+| write edges of the reset window at which the previous version showed room | | 433 |
+
+The 83 words fewer are the words that the old FIFO took in the two write cycles after each release. The planted copy `ready-in-reset` clears the synchronized hold to not held, which is the old behaviour, and is caught by the reset check alone on the write side (34, 21, 18 and 17 reset errors at depths 4 to 64), with reference errors on the read side after the contents part. `make test-fifo-planted` caught all nine copies. `hold-ignored` now also fires the reset check, because it drops the hold from `wr_ready` altogether.
+
+Not run for this section: seeds other than 1, and `make cdc-check`, whose routed delays do not depend on the reset value.
+
+## Snapshot crossing
+
+`cmx_snapshot` carries the free-granule count from the core to mgmt. Its source side (the request synchronizer, the seen copy, the acknowledgement and the held value) had synchronous resets. When the core clock stopped through an all reset, as it does when PLL B loses lock, those registers kept their values from before the reset. mgmt left its own reset, found the old acknowledgement equal to its cleared request in about half the cases, and took the old held value, so FREE_GRANULES showed a count from before the reset until the core clock returned. The source side now clears asynchronously on the all reset (commit ae67595), as the toggle of `cmx_pulse_sync` and the Gray register of `cmx_gray_sync` already did. After such a reset mgmt takes the cleared value, which equals its own reset value, and the first count captured after the core has left its reset.
+
+`tb/common/tb_snapshot.sv` (`make test-snapshot`) runs the block at the core and mgmt clocks for 120 rounds. Each round is an all reset with the source clock stopped before it and restarted 20 to 200 mgmt cycles after mgmt has left the reset, an all reset with the clocks running, or a reset of mgmt alone. The source value carries a count of all resets in its top bits and has a synchronous reset, as the core's count has. The bench fails on any value from before the last all reset (stale) and on a value more than 24 source cycles old while the source runs (late).
+
+| Seed 1, 120 rounds | Stopped clock | Running | mgmt alone | Values shown | Stale | Late |
+|---|---|---|---|---|---|---|
+| the block before ae67595 | 55 | 46 | 19 | 3,163 | 55 | 0 |
+| ae67595 | 55 | 46 | 19 | 3,086 | 0 | 0 |
+
+`make test-snapshot-planted` builds a copy with the source side cleared only at its clock edges, which is the block before ae67595, and passes only if the bench reports stale values ("value 100f4 from epoch 1 shown in epoch 2"). `make test-mgmt` also passed with the new block. The top-level testbench has no case that stops the core clock alone, and FREE_GRANULES after a PLL B unlock was not read there.

@@ -118,6 +118,33 @@ The `errors` case was built against the previous link receiver as well (commit 5
 
 The synchronizer is now cleared by the all reset only, and the loader reads busy for 32 mgmt cycles after a mgmt reset ends, long enough for a command written just before the reset to be taken and show its busy level (two ref cycles to the sequencer and two mgmt cycles back), or to be dropped. The case passes (681.3 µs simulated, 429 register requests), and so do `make test-mgmt` and `make test-handoff`. The old RTL is the bad input on which the case was seen to fail.
 
+## Command port in a storage reset
+
+The port check on the command queue allowed rx to take a command at its first two edges of a core reset, because rx learned of the reset only through two flip-flops. Since commit ae67595 the reset logic closes the queue toward rx and asserts the core reset only when rx has seen the hold (specification, section Storage reset), and the check now fails on any command taken at an rx edge at which `rst_core` is high. A copy of the core whose queue ignores the hold, which is the RTL before ae67595, is built and run by `make test-top-queue-open-bad`, which passes only if `meet_reset_flood` fails on that check.
+
+| `meet_reset_flood`, seed 37, zero initial state | Result |
+|---|---|
+| queue without the hold (the copy) | FAIL 589.797 µs: rx took a command while the core was in reset; RESET 8, NOT_READY 2,853 during the flood |
+| b0c6705 | pass, 885.1 µs simulated; RESET 6, NOT_READY 2,860 during the flood; 2,885 commands issued and completed |
+
+On commit b0c6705, which follows ae67595 and changes only the form of one line of `cmx_resets` (Icarus takes no `inside`) and the mgmt testbench, from random initial values unless named:
+
+| Target | Case, seed | Simulated | Result |
+|---|---|---|---|
+| `test-top-reset-kept` | `reset_rx`, 11 | 802.1 µs | pass |
+| | `reset_tx`, 12 | 791.2 µs | pass |
+| | `reset_mgmt`, 13 | 750.3 µs | pass |
+| | `reset_storage`, 14 | 945.0 µs | pass, 12 RESET completions, 1 NOT_READY, one STORAGE_RESET event |
+| `test-top-reset-all` | `reset_all`, 15 | 1,232.3 µs | pass |
+| | `reset_pll_a`, 16 | 1,233.4 µs | pass |
+| | `reset_pll_b`, 17 | 1,233.3 µs | pass |
+| | `reset_pll_c`, 18 | 1,233.3 µs | pass |
+| | `reset_all_clock_stopped`, 19 | 1,232.6 µs | pass |
+| `test-top-resets` | `resets`, 3 | 1,768.6 µs | pass |
+| `test-top-reset-flood` | `meet_reset_flood`, 37, zero | 885.1 µs | pass |
+
+No top-level case stops the forwarded clock while a storage reset waits for its hold.
+
 ## Not checked
 
 - The meeting, full-store and full-size targets still run from zero values, and the rate runs name no initial state, so they start from zero.
