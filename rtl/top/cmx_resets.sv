@@ -120,9 +120,9 @@ module cmx_resets (
   // CORE ALL RESET
   // The last stage is built once for the crossings and once for the scheduler, each copy
   // a kept flip-flop on the same input and the same asynchronous set, so that they leave
-  // reset on exactly the same edge. A unit must never leave it a cycle apart from the
-  // crossings, because the scheduler fills the free slot list from its first cycle and
-  // that queue shows ready while it is still in reset.
+  // reset on exactly the same edge. The scheduler fills the free slot list from its first
+  // cycle and the list takes a slot from its third, so the scheduler must not leave the
+  // reset later than that.
   // Every stage starts from its configuration value, which holds the core in reset.
   /* verilator lint_off PROCASSINIT */
   logic [1:0] chain_core = 2'b11;
@@ -152,13 +152,10 @@ module cmx_resets (
   assign rst_core_all_sched = chain_core_sched;
 
   // STORAGE RESET
-  // The register command crosses to the core as a pulse. The command queue is first
-  // closed toward rx, and the core reset starts only when rx has acknowledged the hold,
-  // so that rx takes no command in any cycle of the reset. The reset lasts four cycles
-  // and the hold is dropped in the cycle after it. A request that comes while the
-  // previous hold is still acknowledged waits for that acknowledgement to fall, so it
-  // is never taken from a stale one. The reset is applied synchronously, so that the
-  // state a storage reset keeps never sees a clear inside a setup window.
+  // The core reset starts only once rx has acknowledged the command queue's hold, so rx
+  // takes no command in any cycle of it. A new request first waits for the acknowledgement
+  // of the previous hold to fall, so that it never starts on a stale one. The reset is
+  // applied synchronously, so the state it keeps never sees a clear inside a setup window.
   typedef enum logic [1:0] {S_IDLE, S_HOLD, S_RESET, S_RELEASE} storage_state_t;
 
   storage_state_t storage_state, storage_state_next;

@@ -149,8 +149,8 @@ module tb_core_top
 
   // SLOT FILL AFTER THE ALL RESET
   // The scheduler counts the slots of its first fill, and the free slot list must have
-  // taken each of them exactly once. A unit that leaves the all reset a cycle apart
-  // from the list breaks this (slot 0 taken twice, or lost).
+  // taken each of them exactly once. A scheduler that leaves the all reset more than
+  // two cycles after the list breaks this (slot 0 taken twice).
   always @(posedge clk) begin
     if (!rst_all && dut.sched.initial_fill != 0 && dut.free_slots.wr_bin != 5'(WRITE_SLOTS - dut.sched.initial_fill))
       $error("tb_core_top: free slot list holds %0d initial slots, scheduler counts %0d",
