@@ -223,7 +223,7 @@ A core reset alone, which only the register command makes, is a storage reset. I
      - Answer
    * - in the core when the reset started, its command queue included
      - RESET
-   * - reaching the link between the request and the end of the reset
+   * - reaching the link while the queue is held, from a few core cycles before the reset until one core cycle and two rx cycles after it
      - not taken by the link, replayed by the host later
    * - taken by the link after the reset ends and before the STORAGE_RESET event, about 8 ms
      - RESET or NOT_READY, nothing done either way

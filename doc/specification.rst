@@ -203,7 +203,7 @@ While the reset lasts, the core's command register takes no command from the que
 
 The fill level that the core counts is registered from the synchronized write pointer, so it lags the writes by three core cycles. The last write before the hold reached rx comes at least three core cycles before the last reset cycle, because the acknowledgement passes two core flip-flops and the reset lasts four cycles. The count therefore holds every command written before the reset, and each of them ends with RESET unless it completed before the reset asserted. Every command written after the reset is taken once the drain ends and completes with NOT_READY in step 4, so in queue order every RESET comes before every NOT_READY. Each completes once and returns its credits, and a WRITE returns its staging slot.
 
-The hold waits for an rx edge. A storage reset requested while the forwarded clock is stopped, and rx is in its retrain reset rather than the all reset, therefore starts only when the clock returns. The host sends the request over the same link, so only a request made just before the clock stopped can wait in this way. In the rx all reset the synchronizer in rx is held at held, and the reset goes ahead.
+The hold needs rx edges. A storage reset requested while the forwarded clock is stopped therefore starts only when the clock has returned and rx has seen the hold. The host sends the request over the same link, so only a request made just before the clock stopped can wait in this way.
 
 The completion queue and the output slots survive, so completions pushed before the reset are still sent. After the all reset the same initialization runs, but no STORAGE_RESET event is pushed, because the started flag tells the host of that restart and the link drains until the map is written (Link note, section Started flag and epoch).
 

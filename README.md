@@ -92,7 +92,7 @@ The known issues below are every missed target, failing test and unbuilt part, e
 3. **Size.** The image is 71,677 LUT cells (85.7%) and 47,732 flip-flops (57.1%) after packing on 161c34d (`runs/pnr-routed.md`), against the plan's 52,000 to 58,000 LUTs and the requirements' estimate of 42,000. Each compression engine is about 21,100 LUTs and 15,600 flip-flops. The deduplication unit, at about 8,000 LUTs and 20 block RAMs, would bring the logic cells to about 95%, so that release needs a smaller image first.
 4. **Unit budgets.** Each compression engine is about 21,100 LUTs against 20,000, each decompression engine 3,638 and 3,651 LUTs against 3,000, and the link 4,447 LUTs against 4,000, in the synthesis of b5aae74. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
 5. **Restart seen twice.** After an all reset the host sees two restarts under the Link note's rules: the started flag while the expander's TS carry epoch 0, then the drawn epoch. Both come before the link is up, so nothing is lost, but the Link note says a restart is handled once, and the bench counts the two as one.
-6. **Review findings of the staged pipeline.** The early intake of F3 is a switch of the pipeline model, caught at once on the chain order, so the model never shows the stale READ itself. The core testbench shows it: a planted copy of the scheduler with that intake returns the stale READ in `adjacent_write_read` (`runs/core-test.md`). A storage reset now closes the command queue toward rx and waits for rx's acknowledgement before the core reset asserts (F7), so a storage reset requested while the forwarded clock is stopped, outside the rx all reset, starts only when the clock returns. The rule of F9, that a READ whose decoder stops early still waits for its whole record, fails a planted copy only with the stand-in decoder, because the real decompression engine itself runs to the last beat of its record. With the stand-in decoders the two decoders never finished in one cycle, so the F10 case meets all three finish sources only in `make test-core-engines` (`runs/core-test.md`). The pipeline model runs three commands, on two entries and two sectors or on three entries and one sector; larger sizes did not finish in five minutes (`runs/models.md`).
+6. **Review findings of the staged pipeline.** The early intake of F3 is a switch of the pipeline model, caught at once on the chain order, so the model never shows the stale READ itself. The core testbench shows it: a planted copy of the scheduler with that intake returns the stale READ in `adjacent_write_read` (`runs/core-test.md`). A storage reset now closes the command queue toward rx and waits for rx's acknowledgement before the core reset asserts (F7), so a storage reset requested while the forwarded clock is stopped starts only when the clock returns, which no test covers. The rule of F9, that a READ whose decoder stops early still waits for its whole record, fails a planted copy only with the stand-in decoder, because the real decompression engine itself runs to the last beat of its record. With the stand-in decoders the two decoders never finished in one cycle, so the F10 case meets all three finish sources only in `make test-core-engines` (`runs/core-test.md`). The pipeline model runs three commands, on two entries and two sectors or on three entries and one sector; larger sizes did not finish in five minutes (`runs/models.md`).
 7. **Weaknesses found by reasoning.** Images synthesized before commit 6478053 lose the ninth granule pointer of a map entry filled on a cache miss, a fault that Verilator hides, so netlist runs made from them do not speak for that path. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part at the next edge, inside its new power-up wait; the part is initialized again after it, and both testbenches allow it (`runs/pnr-routed.md`). In the core, the scheduler must not leave the all reset more than two cycles after the free slot list, or staging slot 0 is taken twice (`runs/core-reset-copies.md`). The list shows not-ready in its reset and for two cycles after it, and the copies of both resets leave on the same edge. Every core unit has its own copy of both resets, all switching on the same edge, and the core testbench checks the first fill, but a setup violation on a reset release in a routed image could still split that edge, so a failing reset endpoint of the core is a fault and not only a missed clock. A NO_SPACE completion's info word counts the granules free when the refused WRITE finishes in its turn, not at the refusal, and the Interface note says so. `models/run.sh` builds each checker with rumur's thread count fixed at generation, 15 on this machine, whatever the CPUs allowed.
 8. **Netlist smoke test coverage.** The passing netlist runs of b5aae74 and 161c34d have no delays, start from zero values and leave out the testbench's port checks (`runs/netlist-smoke.md`). The copy with a planted fault was last run at the test map size on an earlier commit.
 9. **Compression ratio of the corpus.** The mean is 5.43 granules a sector against the break-even of 3.625, so the store fills at about 67% of host space on this corpus (text 1.28:1, tables 2.02:1, random stored raw at 9 granules). The corpus is synthetic, so the figure is indicative. A minimum match length of 2 was not measured.

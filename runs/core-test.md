@@ -179,14 +179,23 @@ commands offered and refused at rx edges of the reset: first 22, second 26, late
 hold to reset at most 44.448 ns; 50 WRITEs offered through the reset end, taken at most 31.089 ns after it
 ```
 
-`drain_bound` reported 65 commands outstanding at the reset, none written in it, 64 RESET and 506 NOT_READY. One of the 65 completed normally while the hold was being acknowledged.
+With the real engines (`make test-core-engines` on bbf6191, whose changes after ae67595 are comments and one Icarus form in `cmx_resets`, which this bench does not contain):
+
+```
+pushes around the reset, WRITE of 80 rounds: before the hold 11, in the hold, before the reset 5, in the reset 0, after the reset 64
+pushes around the reset, READ of 80 rounds: before the hold 11, in the hold, before the reset 1, in the reset 0, after the reset 68
+commands offered and refused at rx edges of the reset: first 22, second 26, later 190
+hold to reset at most 44.448 ns; 50 WRITEs offered through the reset end, taken at most 31.089 ns after it
+```
+
+`drain_bound` reported 65 commands outstanding at the reset with the stand-ins (64 with the real engines), none written in it, 64 RESET (63) and 506 NOT_READY (504). The one left over completed normally while the hold was being acknowledged. The whole testbench now runs 3.92 million core cycles with the stand-ins and 3.66 million with the real engines. Its idle reads on a hit took 453, 356, 415 and 386 core cycles with the stand-ins and 325, 361, 404 and 386 with the real engines, under the 540-cycle limit. They differ from the table above by up to 9 cycles, because the release of the all reset and every storage reset now take a few cycles more and the memory model's random delays fall differently.
 
 | Planted copy | Change | First error |
 |---|---|---|
 | `queue-open` | the queue ignores the hold toward rx and is closed only by the FIFO's own hold, which is the RTL before ae67595 | `drain_bound`: command tag 53 taken at rx edge 1 of a storage reset; `push_during_reset` fails too, with a READ pushed 2.2 ns into the reset |
 | `drain-count-late` | as in the section above | none: every case passes, because no command is pushed in the cycle by which it moves the count. It stays listed in `mk/core.mk` as a copy that passes, and `queue-open` replaces it in `make test-core-fault` |
 
-The hold waits for an rx edge, so in the device a storage reset requested while the forwarded clock is stopped waits for the clock, unless rx is in its all reset, where its synchronizer is held at held. No case here stops the rx clock.
+The hold needs rx edges, so in the device a storage reset requested while the forwarded clock is stopped waits for the clock. After an all reset that rx leaves late, a request also waits, because the acknowledgement stays high until rx runs. No case here stops the rx clock.
 
 ## Write and read adjacent at the intake
 
