@@ -195,6 +195,26 @@ hold to reset at most 44.448 ns; 50 WRITEs offered through the reset end, taken 
 | `queue-open` | the queue ignores the hold toward rx and is closed only by the FIFO's own hold, which is the RTL before ae67595 | `drain_bound`: command tag 53 taken at rx edge 1 of a storage reset; `push_during_reset` fails too, with a READ pushed 2.2 ns into the reset |
 | `drain-count-late` | as in the section above | none: every case passes, because no command is pushed in the cycle by which it moves the count. It stays listed in `mk/core.mk` as a copy that passes, and `queue-open` replaces it in `make test-core-fault` |
 
+`make ci` on bbf6191 (45 targets passed, none failed, 18.6 minutes with three test jobs) ran `make test-core`, `make test-core-engines` and `make test-core-fault`, in which each of the thirteen copies was caught:
+
+| Copy | First error in `make ci` on bbf6191 |
+|---|---|
+| `granule-reuse` | granule allocated twice: channel 0 index 49152 |
+| `hazard-skip` | read tag 12 sector 11: status 0, expected unwritten |
+| `read-early` | read tag 5 sector 11: status 6 data 0, expected data |
+| `update-order` | sector 318: update tag 25 completes out of order |
+| `short-settle` | granule released while free: channel 1 index 49156 |
+| `pop-at-intake` | tail pop: not idle after 20000 core cycles, 2 outstanding |
+| `intake-cleared` | drain under a full queue: not idle after 2000000 core cycles, 1 outstanding |
+| `shared-status` | op 3 tag 6 sector 812: status 4 |
+| `room-at-14` | no record write of an allocation waited with 15 requests outstanding |
+| `finish-before-fetch` | read tag 31 finished before its granule at channel 0 address 180f80 was read |
+| `drain-unbounded` | read tag 53 sector 315: status 2, expected unwritten |
+| `queue-open` | command tag 55 taken at rx edge 1 of a storage reset |
+| `early-intake` | read tag 12 sector 960 returned wrong data |
+
+`drain-count-late`, built by hand from the same tree (`make core-fault-drain-count-late`, which fails because the copy is not caught), passed every case with the same 5,233 completions and the same count of every status as the RTL.
+
 The hold needs rx edges, so in the device a storage reset requested while the forwarded clock is stopped waits for the clock. After an all reset that rx leaves late, a request also waits, because the acknowledgement stays high until rx runs. No case here stops the rx clock.
 
 ## Write and read adjacent at the intake

@@ -143,7 +143,7 @@ On commit b0c6705, which follows ae67595 and changes only the form of one line o
 | `test-top-resets` | `resets`, 3 | 1,768.6 µs | pass |
 | `test-top-reset-flood` | `meet_reset_flood`, 37, zero | 885.1 µs | pass |
 
-No top-level case stops the forwarded clock while a storage reset waits for its hold.
+`make ci` on bbf6191, which changes only comments after that commit, passed every top-level target, `test-top-queue-open-bad` aside, which is not in it. `idle_read_worst` in `make test-top-units` again gave 6.841 µs at worst over 72 reads. No top-level case stops the forwarded clock while a storage reset waits for its hold.
 
 ## Not checked
 
