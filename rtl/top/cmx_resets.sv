@@ -156,6 +156,8 @@ module cmx_resets (
   // takes no command in any cycle of it. A new request first waits for the acknowledgement
   // of the previous hold to fall, so that it never starts on a stale one. The reset is
   // applied synchronously, so the state it keeps never sees a clear inside a setup window.
+  // Requests are at least two mgmt cycles apart, more than the three core cycles that the
+  // pulse crossing needs.
   typedef enum logic [1:0] {S_IDLE, S_HOLD, S_RESET, S_RELEASE} storage_state_t;
 
   storage_state_t storage_state, storage_state_next;
