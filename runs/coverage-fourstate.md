@@ -74,3 +74,7 @@ Both targets ran inside `make full` from a clean worktree of commit b5aae74. Eve
 ## Repeat on commit 161c34d
 
 Both targets ran inside `make full` from a clean worktree of commit 161c34d (the crossing FIFO's Gray compares, the deframer's kept CRC copy, the link training's reset copy). Every coverage case passed and the line coverage was 95.3% (3,698 of 3,880 lines): common 100.0%, compress 100.0%, core 90.2% (998 of 1,106), decompress 95.1%, link 97.0% (1,286 of 1,326), mgmt 93.0%, sdram 98.7%, top 100.0%. `cmx_async_fifo` has all 48 of its lines hit. `make fourstate` passed with the figures of b5aae74: reset ended and the PLLs locked at 8.120 µs, 60 control pins over 300 µs, 409,956 changes, none X or Z, 23 pins never toggled. `make fourstate-bad` was not run on this commit.
+
+## Repeat on commit bbf6191
+
+Both targets ran in the worktree of the reset fixes, on the RTL of bbf6191 (the crossing FIFO's ready low in its reset, the snapshot's source side cleared on the all reset, the command queue held toward rx before a storage reset), with a build folder that held earlier builds of the same branch. Every coverage case passed and the line coverage was 95.3% (3,714 of 3,896 lines): common 100.0% (144 lines), compress 100.0%, core 90.2% (998 of 1,106), decompress 95.1%, link 97.0% (1,286 of 1,326), mgmt 93.0%, sdram 98.7%, top 100.0% (60 lines, all of `cmx_resets` with its storage reset sequence). `make fourstate` passed with the figures of b5aae74: reset ended and the PLLs locked at 8.120 µs, 60 control pins over 300 µs, 409,956 changes, none X or Z, 23 pins never toggled. `make fourstate-bad` was not run on this commit.
