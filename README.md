@@ -48,7 +48,7 @@ Other targets, run outside CI:
 
 ## Status
 
-The figures below come from `make full` on a clean worktree of commit 161c34d, unless a row names another run. The commits up to 80c23aa change no RTL: they add run records, a bounded wait in the core testbench and documents. Commits ea2fd93 and ae67595 change the crossing FIFO, the snapshot crossing, the reset logic and the core's command queue (`runs/fifo-test.md`, `runs/core-test.md`), and `make full` has not been run on them, so the timing, crossing-check, coverage, four-state and netlist rows do not yet speak for that RTL. `make ci` on bbf6191, run in its worktree with a build folder that held earlier builds of the same branch and not through `.ci/run`: 45 targets passed and none failed, in 18.6 minutes with three test jobs. `make ci` through `.ci/run` on a clean checkout of 1c3c895 with an empty HOME: 43 targets passed and none failed, in 10.6 minutes on this machine. The commits after 1c3c895 change only run records and this file.
+The figures below come from `make full` on a clean worktree of commit 161c34d, unless a row names another run. The commits up to 80c23aa change no RTL: they add run records, a bounded wait in the core testbench and documents. Commits ea2fd93 and ae67595 change the crossing FIFO, the snapshot crossing, the reset logic and the core's command queue (`runs/fifo-test.md`, `runs/core-test.md`), and `make full` has not been run on them, so the timing, crossing-check and netlist rows do not yet speak for that RTL. Coverage and the four-state run were repeated on bbf6191, and the core alone on seeds 1 and 4 (`runs/core-ooc.md`, run II). `make ci` on bbf6191, run in its worktree with a build folder that held earlier builds of the same branch and not through `.ci/run`: 45 targets passed and none failed, in 18.6 minutes with three test jobs. `make ci` through `.ci/run` on a clean checkout of 1c3c895 with an empty HOME: 43 targets passed and none failed, in 10.6 minutes on this machine. The commits after 1c3c895 change only run records and this file.
 
 This is release 1.0. The whole image closes at full size with real I/O: the committed seed 4 and seeds 1, 2 and 3 meet every clock, hold included, and the crossing check, the bitstream, the rates, the coverage, the four-state run and the netlist smoke test pass. Every unit alone meets the third over its clock that is asked of it, the core on three seeds of four. The targets of the requirements are met, and the known issues below are the weaknesses, limits and later work that remain.
 
@@ -79,8 +79,8 @@ This is release 1.0. The whole image closes at full size with real I/O: the comm
 | Protocol models | link 20,086,565 states, pipeline of the staged core 1,488,065 states, and 574,868 states with one sector and three entries; no error, each of eleven planted bad rules caught, the early intake of design review F3 among them; `make model` on commit 8b194f4, 14 minutes | `runs/models.md` |
 | Pins | every port has its pin, bank and I/O standard; the plan's banks checked against the Trellis database | `make pin-check` |
 | Crossing FIFO equal to its earlier version | the Gray compares of 81430fa and 36c46a4 give the outputs of the 5f187fb FIFO on every compared edge, four depths, nine clock pairs, 72 all resets; since ea2fd93 `wr_ready` is low through the write side's reset and two write cycles after it, where it is checked instead of compared; nine planted copies caught | `make test-fifo`, `make test-fifo-planted`, `runs/fifo-test.md` |
-| Line coverage of the RTL by the top-level testbench at least 90% | 95.3% of 3,880 lines, management unit 93.0%, core 90.2% | `runs/coverage-fourstate.md` |
-| No unknown control output after reset in a four-state run | 60 control pins over 300 µs, 409,956 changes, none X or Z after lock | `runs/coverage-fourstate.md` |
+| Line coverage of the RTL by the top-level testbench at least 90% | 95.3% of 3,880 lines, management unit 93.0%, core 90.2%; 95.3% of 3,896 lines on bbf6191 | `runs/coverage-fourstate.md` |
+| No unknown control output after reset in a four-state run | 60 control pins over 300 µs, 409,956 changes, none X or Z after lock, also on bbf6191 | `runs/coverage-fourstate.md` |
 | Smoke test on the synthesized netlist | passes at the shipping size: the `basic` case, 8,498.7 µs simulated, 59 commands, 19 records equal to the model, idle reads 5.59, 6.54 and 6.28 µs; a netlist with one record-CRC flip-flop inverted fails it, at the test map size, on an earlier commit | `runs/netlist-smoke.md` |
 
 ### Open
