@@ -71,7 +71,7 @@ This is release 1.0. The whole image closes at full size with real I/O: the comm
 | Bitstream packs | `ecppack --compress` packed the routed seed 4 (1.6 MB, not committed) | `runs/pnr-routed.md` |
 | Compression engine alone at 120 MHz | 140.9 and 148.7 MHz with the static placer, 141.1 and 148.2 MHz with HeAP, as in run M | `runs/pnr-routed.md` (units alone in `make full`), `runs/compress-ooc.md` |
 | Decompression engine alone at 120 MHz | 128.1, 128.1, 134.2 and 136.3 MHz on four seeds | `runs/pnr-routed.md` (units alone in `make full`), `runs/decompress-ooc.md` |
-| Core alone, engines replaced by register stubs, a third over each clock | seeds 1, 2 and 4 meet every clock: core 128.9, 128.6 and 130.8 MHz (120 asked), mem 196.2 to 216.2 (178), rx 247.9 to 309.1 (200), tx 245.2 to 252.1 (200); seed 3 reaches 115.7 MHz on the core clock (known issue 1) | `runs/core-ooc.md`, run HH |
+| Core alone, engines replaced by register stubs, a third over each clock | run HH: seeds 1, 2 and 4 meet every clock: core 128.9, 128.6 and 130.8 MHz (120 asked), mem 196.2 to 216.2 (178), rx 247.9 to 309.1 (200), tx 245.2 to 252.1 (200); seed 3 reaches 115.7 MHz on the core clock (known issue 1) | `runs/core-ooc.md`, run HH |
 | SDRAM controller alone at 180 MHz | 193.4, 193.4, 192.8 and 195.5 MHz on four seeds with the calibrated read capture, and 155.8 MHz routed with its pads placed, against 133.33 MHz | `runs/pnr-routed.md` (units alone in `make full`), `runs/sdram-calibration.md` |
 | Link alone at 200 MHz | receive 255.5, 226.4, 239.6 and 244.8 MHz, transmit 231.2, 222.3, 213.8 and 202.8 MHz | `runs/link-ooc.md`, run P |
 | Management unit alone | every clock met, mgmt 120.2 MHz against 67 MHz asked | `runs/pnr-routed.md` (units alone in `make full`) |
@@ -87,7 +87,7 @@ This is release 1.0. The whole image closes at full size with real I/O: the comm
 
 The known issues below are every missed target, failing test and unbuilt part, each with its reason.
 
-1. **Core alone, seed 3.** Run HH meets every clock on seeds 1, 2 and 4, which is the aim of three seeds of four, and every seed meets the 200 MHz asked of the rx and tx sides since the crossing FIFO compares Gray codes. Seed 3 reaches 115.7 MHz on the core clock against the 120 MHz asked, on the path from the map cache RAM, whose output has no register and takes 4.26 ns, to its first registers, with the RAM placed 38 columns away (`runs/core-ooc.md`). A register on that output would cost a cycle on every lookup. In the image the core runs at 90 MHz and reaches 97.4 to 111.6 MHz on the routed seeds.
+1. **Core alone, seed 3.** Run HH meets every clock on seeds 1, 2 and 4, which is the aim of three seeds of four, and every seed meets the 200 MHz asked of the rx and tx sides since the crossing FIFO compares Gray codes. Seed 3 reaches 115.7 MHz on the core clock against the 120 MHz asked, on the path from the map cache RAM, whose output has no register and takes 4.26 ns, to its first registers, with the RAM placed 38 columns away (`runs/core-ooc.md`). A register on that output would cost a cycle on every lookup. In the image the core runs at 90 MHz and reaches 97.4 to 111.6 MHz on the routed seeds. Run II, on the RTL of the reset fixes, met every clock on all four seeds (seed 3 at 127.7 MHz), which we take for placement variation, since the map cache path is unchanged.
 2. **Rate margin.** The spread case, in which 97% of lookups miss the map cache, clears 320 MB/s by only 0.1% (`runs/rates.md`, runs J to M), and commit 410e624, with one more mem cycle on channel A's accesses, missed it at 320.0 MB/s (run G). The limit is a map lookup that misses the cache, which holds the storage unit for its whole read while allocations queue behind it. The worst read latency of the random case is 157 to 195 µs in runs F to M, against 79 µs on seed 2 of run E2. In run L it is one READ that waited 178 µs ready in table entry 31, because the read pick takes the lowest ready entry and a backlog of READs in lower entries lasted that long after the traffic started (`runs/rates.md`, section Long reads of the random case). The pick puts no bound on the wait of a ready READ. The rest of the tail is READs behind a WRITE of their sector, at most 78 µs. The hold register of the record buffers is not in the pipeline model (`doc/models.rst`), and no fresh review has read it.
 3. **Size.** The image is 71,677 LUT cells (85.7%) and 47,732 flip-flops (57.1%) after packing on 161c34d (`runs/pnr-routed.md`), against the plan's 52,000 to 58,000 LUTs and the requirements' estimate of 42,000. Each compression engine is about 21,100 LUTs and 15,600 flip-flops. The deduplication unit, at about 8,000 LUTs and 20 block RAMs, would bring the logic cells to about 95%, so that release needs a smaller image first.
 4. **Unit budgets.** Each compression engine is about 21,100 LUTs against 20,000, each decompression engine 3,638 and 3,651 LUTs against 3,000, and the link 4,447 LUTs against 4,000, in the synthesis of b5aae74. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.

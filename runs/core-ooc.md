@@ -110,6 +110,8 @@ The core was synthesized alone with `synth_ecp5 -nowidelut -abc9` and placed and
 | HH | the same netlist, seed 3 | 115.7 | 196.2 | 301.6 | 252.1 | 9,501 | 6,811 |
 | HH | the same netlist, seed 4 | 130.8 | 197.6 | 247.9 | 249.8 | 9,501 | 6,811 |
 | II | commit d49aa96: the command queue held toward rx before a storage reset, the FIFO's ready low in its reset, seed 1 | 127.9 | 200.2 | 257.3 | 249.3 | 9,511 | 6,821 |
+| II | the same netlist, seed 2 | 123.6 | 204.9 | 246.9 | 247.0 | 9,511 | 6,821 |
+| II | the same netlist, seed 3 | 127.7 | 190.8 | 262.1 | 236.7 | 9,511 | 6,821 |
 | II | the same netlist, seed 4 | 130.1 | 187.6 | 235.2 | 225.8 | 9,511 | 6,821 |
 Frequencies are in MHz after routing. LUT4 and FF counts are from Yosys before packing, and blank cells were not kept. Every run uses 47 of the 208 DP16KD blocks (26 of them the map cache, 13 a way in the 1024x18 shape) and 2 MULT18X18D for the set index. In run A the rx, tx and mem clocks were misnamed in the constraint script and were timed at the default 12 MHz, so its figures for them are from the unconstrained placement.
 
@@ -348,7 +350,7 @@ Info:      setup  0.00  8.64 Source sched.count_nz_TRELLIS_FF_Q_7_DI_LUT4_Z_D_LU
 
 ## Run II
 
-Run II is `make core-ooc` on seeds 1 and 4 of the netlist that `make ci` synthesized from bbf6191, whose RTL equals that of d49aa96. The command queue's write now also takes the rx synchronizer of `queue_hold`, so `cmd_ready` is the FIFO's ready and that register, and the FIFO's synchronized hold resets to held. Both seeds meet every clock. On seed 4 the worst rx path is the command queue's write side, from the hold register through `cmd_ready`, the write handshake and the Gray compare into the room flag, 4.25 ns against 5.0 ns, where run HH had 247.9 MHz. Seeds 2 and 3 were not run. The synthesis reports 51 DP16KD where the note under the table says 47, which was not looked into.
+Run II is `make core-ooc` on seeds 1 to 4 of the netlist that `make ci` synthesized from bbf6191, whose RTL equals that of d49aa96. The command queue's write now also takes the rx synchronizer of `queue_hold`, so `cmd_ready` is the FIFO's ready and that register, and the FIFO's synchronized hold resets to held. All four seeds meet every clock, seed 3 included, which missed the core clock in run HH at 115.7 MHz. Nothing in the change touches the map cache path that failed there, so we read seed 3's 127.7 MHz as a different placement of a slightly different netlist, not as a fix. On seed 4 the worst rx path is the command queue's write side, from the hold register through `cmd_ready`, the write handshake and the Gray compare into the room flag, 4.25 ns against 5.0 ns, where run HH had 247.9 MHz. The synthesis reports 51 DP16KD where the note under the table says 47, which was not looked into.
 
 ```
 Info: Max frequency for clock     'clk': 130.06 MHz (PASS at 120.00 MHz)
