@@ -48,7 +48,7 @@ Other targets, run outside CI:
 
 ## Status
 
-The figures below come from `make full` on a clean worktree of commit 161c34d, unless a row names another run. The commits up to 80c23aa change no RTL: they add run records, a bounded wait in the core testbench and documents. Commits ea2fd93 and ae67595 change the crossing FIFO, the snapshot crossing, the reset logic and the core's command queue (`runs/fifo-test.md`, `runs/core-test.md`), and `make full` has not been run on them, so the timing, crossing-check and netlist rows do not yet speak for that RTL. Coverage and the four-state run were repeated on bbf6191, and the core alone on seeds 1 and 4 (`runs/core-ooc.md`, run II). `make ci` on bbf6191, run in its worktree with a build folder that held earlier builds of the same branch and not through `.ci/run`: 45 targets passed and none failed, in 18.6 minutes with three test jobs. `make ci` through `.ci/run` on a clean checkout of 1c3c895 with an empty HOME: 43 targets passed and none failed, in 10.6 minutes on this machine. The commits after 1c3c895 change only run records and this file.
+The figures below come from `make full` on a clean worktree of commit 161c34d, unless a row names another run. The commits up to 80c23aa change no RTL: they add run records, a bounded wait in the core testbench and documents. Commits ea2fd93 and ae67595 change the crossing FIFO, the snapshot crossing, the reset logic and the core's command queue (`runs/fifo-test.md`, `runs/core-test.md`), and `make full` has not been run on them, so the timing, crossing-check and netlist rows do not yet speak for that RTL. Coverage and the four-state run were repeated on bbf6191, and the core alone on four seeds (`runs/core-ooc.md`, run II). `make ci` on bbf6191, run in its worktree with a build folder that held earlier builds of the same branch and not through `.ci/run`: 45 targets passed and none failed, in 18.6 minutes with three test jobs. `make ci` through `.ci/run` on a clean checkout of 1c3c895 with an empty HOME: 43 targets passed and none failed, in 10.6 minutes on this machine. The commits after 1c3c895 change only run records and this file.
 
 This is release 1.0. The whole image closes at full size with real I/O: the committed seed 4 and seeds 1, 2 and 3 meet every clock, hold included, and the crossing check, the bitstream, the rates, the coverage, the four-state run and the netlist smoke test pass. Every unit alone meets the third over its clock that is asked of it, the core on three seeds of four. The targets of the requirements are met, and the known issues below are the weaknesses, limits and later work that remain.
 
