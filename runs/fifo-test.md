@@ -100,7 +100,7 @@ tb_fifo: PASS
 
 The 83 words fewer are the words that the old FIFO took in the two write cycles after each release. The planted copy `ready-in-reset` clears the synchronized hold to not held, which is the old behaviour, and is caught by the reset check alone on the write side (34, 21, 18 and 17 reset errors at depths 4 to 64), with reference errors on the read side after the contents part. `make test-fifo-planted` caught all nine copies. `hold-ignored` now also fires the reset check, because it drops the hold from `wr_ready` altogether.
 
-`make test-fifo` and `make test-fifo-planted` passed again in `make ci` on bbf6191. Not run for this section: seeds other than 1, and `make cdc-check`, because no routed image of the new RTL exists.
+`make test-fifo` and `make test-fifo-planted` passed again in `make ci` on bbf6191, and the bench of that build passed seeds 2 to 8 (`vvp -n tb.vvp +seed=N`), with 102 to 113 write edges of the reset window at depth 64 where the previous version showed room. Not run for this section: `make cdc-check`, because no routed image of the new RTL exists.
 
 ## Snapshot crossing
 
@@ -113,4 +113,4 @@ The 83 words fewer are the words that the old FIFO took in the two write cycles 
 | the block before ae67595 | 55 | 46 | 19 | 3,163 | 55 | 0 |
 | ae67595 | 55 | 46 | 19 | 3,086 | 0 | 0 |
 
-`make test-snapshot` and `make test-snapshot-planted` passed in `make ci` on bbf6191. The planted target builds a copy with the source side cleared only at its clock edges, which is the block before ae67595, and passes only if the bench reports stale values ("value 100f4 from epoch 1 shown in epoch 2"). `make test-mgmt` also passed with the new block. The top-level testbench has no case that stops the core clock alone, and FREE_GRANULES after a PLL B unlock was not read there.
+`make test-snapshot` and `make test-snapshot-planted` passed in `make ci` on bbf6191, and the bench passed seeds 2 to 5 as well (46 to 52 rounds with the clock stopped each, no stale or late value). The planted target builds a copy with the source side cleared only at its clock edges, which is the block before ae67595, and passes only if the bench reports stale values ("value 100f4 from epoch 1 shown in epoch 2"). `make test-mgmt` also passed with the new block. The top-level testbench has no case that stops the core clock alone, and FREE_GRANULES after a PLL B unlock was not read there.
