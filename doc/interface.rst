@@ -200,6 +200,8 @@ Shared resources
 
 The two engines and the two decoders are shared by all sectors, and the SDRAM channels by all traffic, so commands on different sectors only delay each other.
 
+READs are served in rotation over the 32 commands in flight. Once the commands ahead of a READ on its sector allow its lookup, at most 31 other READs are picked before it, which on an otherwise idle store is 79 µs at most (specification, section Read order). READs of one sector can share one map read when their entry is not cached, and the order in which they complete stays free.
+
 Granules are taken for a WRITE once its record is complete, in the order the records complete rather than the order sent. When the store is nearly full, which of two WRITEs to different sectors gets NO_SPACE is free. An overwrite needs its new granules before the sector's earlier record is released, so it can get NO_SPACE even when the earlier record is as large. An all-zero WRITE and a TRIM take no granules and never get NO_SPACE.
 
 A TRIM or WRITE releases the granules of the sector's earlier record in the same operation of the storage unit as its commit, and no allocation starts before that operation ends. A WRITE sent after the host has received that completion can therefore use the released granules. For a WRITE sent before the completion arrived, the order is free. This holds on one sector too, because a WRITE's granules are taken without waiting for the commands ahead of it, while a TRIM or overwrite ahead of it commits only after the commands ahead of that. For example, with 5 granules free, a TRIM of the sector's nine-granule record waits behind a READ of the sector that is still fetching, and an incompressible WRITE of the sector sent behind the TRIM completes its record first. The WRITE gets NO_SPACE, and the sector ends unwritten.

@@ -45,19 +45,19 @@ The core is built as stages that pass work to each other through registers. A st
      - the free entry, the sector's newest command (the chain tail), the state and status the command enters with
      - 1
    * - done events
-     - both done queues, taken every cycle and decoded by kind, apart from the storage unit
+     - both done queues, taken every cycle and decoded by kind, a map read by its fill slot, apart from the storage unit
      - 1
    * - table events
-     - one vector of hits for each kind (read started, commit, record written, refused, record fetched, staging slot read out, pop), and one finish vector for each of its four sources (storage unit, map write, decoder 0, decoder 1), each with its own status
+     - one vector of hits for each kind (read started, commit, record written, refused, record fetched, staging slot read out, pop, waiting set, waiting cleared), and one finish vector for each of its four sources (storage unit, map write, decoder 0, decoder 1), each with its own status
      - 1
    * - readiness
-     - the lowest entry that can start a lookup, commit, be refused or complete, one-hot for each kind
+     - the entry that can start a lookup, commit, be refused or complete, one-hot for each kind. For a lookup it is the first ready READ after the one picked last (section Read order), for the others the lowest ready entry
      - 1
    * - picks
      - the index of that entry, and whether there is one
      - 1
    * - storage unit
-     - one operation at a time: a READ's lookup and record requests, a commit's lookup, cache write, map write and frees, an allocation, a stack fill or spill
+     - one operation at a time: a READ's lookup and record requests, a commit's lookup, cache write, map write and frees, the resume of a landed map fill, an allocation, a stack fill or spill
      - by operation
    * - stack registers
      - each stack's count, top, spill count, unused count and flags, written from its own registers under a decoded stack number
@@ -77,23 +77,23 @@ The completion stage picks a finished entry, loads its completion into a registe
 
 The free entry is picked from the table two cycles before the chain register is loaded. The entry that the chain register holds is left out of the pick, and the chain register is never loaded in the cycle after a command enters the table, because the command register is empty then. A freed entry is therefore taken two cycles late at worst, and an entry in use is never taken. An assertion in the scheduler checks the second point in simulation.
 
-The storage unit moves an entry only through the event registers. A READ's lookup raises "read started" or, for a zero or unwritten sector, its finish. A commit raises "commit" when its map write is queued. A refused allocation raises "refused", which makes the entry ready to complete with NO_SPACE in its turn. Every event names its entry by a one-hot register loaded with the entry's index, so no index is decoded on the way into the table.
+The storage unit moves an entry only through the event registers. A READ's lookup raises "read started" or, for a zero or unwritten sector, its finish. A commit raises "commit" when its map write is queued. A refused allocation raises "refused", which makes the entry ready to complete with NO_SPACE in its turn. A lookup that misses or finds its sector in the fill list raises "waiting set", and the release of a fill raises "waiting cleared" for its owner and every waiter. Every event names its entry by a one-hot register loaded with the entry's index, so no index is decoded on the way into the table.
 
 The storage unit reads from registers wherever it meets a RAM without an output register or another stage:
 
 - the map cache tags are compared two bits at a time into flags, and the hit is formed a cycle later;
 - the old record's granules are shifted out of a register, one for each fetch or free;
-- a map entry read on a miss is shifted into a register beat by beat;
+- a landed map entry is shifted from its fill slot's bank area into a register beat by beat when its operation resumes;
 - the picked stack's count, spill count and next unused granule are registered with the pick, and a fill ends with one idle cycle so that they see it;
 - a stack fill takes both words of a bank read into registers before it writes them;
 - its bank reads are decided a cycle ahead, and its map and spill words reach record buffer 0 a cycle after it decides them.
 
 The pipeline has these stalls and no others:
 
-- a command whose map entry misses waits for the fill, and the entry's set is not refilled for another sector meanwhile;
-- the read pick is not taken while no decoder or no output slot is free;
+- a command whose map entry misses, or whose sector is in the fill list, waits for that fill without holding the storage unit (section Map misses);
+- the read pick and the resume of a landed READ wait while no decoder or no output slot is free, and no READ or commit is started while every fill slot is in use;
 - a request to SDRAM waits while 15 of the channel's requests are outstanding, and the done stage, which never waits, makes room;
-- the storage unit runs one operation at a time, so a lookup never meets a commit's cache write and needs no bypass from it;
+- the storage unit runs one operation at a time, and a fill is written into the cache only by the resume of its own operation, so a lookup never meets a cache write and needs no bypass from it;
 - a commit waits while the previous map write is in flight, because the map buffer holds one entry;
 - the storage unit waits three cycles after each operation and the completion stage three cycles after each pop, until the picks include their events;
 - the completion stage does not pop while the chain register is full, and the chain register is not loaded while a pop is decided or on its way to the table;
@@ -106,6 +106,54 @@ There is no bypass in the table or the picks. The only bypasses are inside the u
 An all-zero WRITE (``zero`` set in ``command_t``) frees its staging slot as soon as the core takes it and enters the table ready to commit, like a TRIM. It commits the zero state under the chain rules. A READ of a zero sector takes an output slot and marks it zero, so the slot reads as 256 zero words at the tx port without being written.
 
 A READ of a stored sector fetches its granules into the record banks. The distribution pass moves the record, two words a cycle in record order, into the decoder, which checks the CRC on that path (``done_status``). Decoding starts once every stream has its first words. The READ_DATA completion is pushed only when the decoder reports OK. A CRC or format error completes the READ with CRC_ERROR and releases the output slot unsent. A decoder that stops early on a format error still waits until every granule of the record has arrived, so a READ never finishes, and no command behind it commits, while its fetch runs.
+
+Map misses
+~~~~~~~~~~
+
+A lookup that misses the map cache does not hold the storage unit for the SDRAM map read. The unit keeps a fill list of four slots. A miss puts its map read into a free slot and the unit returns to idle, so other READs, commits, allocations and stack work go on while the read is out. A slot holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62
+
+   * - Field
+     - Contents
+   * - valid
+     - the slot is in use
+   * - landed
+     - the done event of its map read has arrived
+   * - sector
+     - the sector whose entry it fills
+   * - owner
+     - the table entry of the operation that missed
+   * - resume
+     - what the owner goes on with: a READ's decision, or a commit and the engine whose hold has its record
+   * - waiters
+     - one bit for each table entry that found the sector in the list
+
+Each slot reads into its own area of the channel's record bank, and the map read's tag names the slot. Up to four fills can therefore be out at once, and a landed entry waits in the bank until its owner resumes. The areas are apart from those of the record fetches, so a landed fill never takes room from a READ.
+
+Four slots cover the target. The spread case misses on about 600,000 lookups a second (two lookups a sector pair, 96% of them missing). A map read takes 0.33 µs on an idle channel and about 3.6 µs behind 15 requests of 32 words, so 0.2 to 2.2 fills are out on average.
+
+Every operation that reads a map entry checks the list before it looks at the cache:
+
+- When its sector is in a slot, landed or not, the operation does not look the cache up and issues no map read. It sets its bit in that slot's waiters, raises "waiting set" for its entry and returns the unit to idle.
+- Otherwise it looks the cache up. On a hit it goes on as before. On a miss it takes a free slot, issues the map read with the slot's tag, raises "waiting set" for its entry and returns the unit to idle.
+
+A sector is therefore in one slot at most, and it is never in the cache while it is listed, because only its own fill or a commit of it could put it there. In this release only READs of one sector meet in the list, because the hazard chains hold a commit back until every earlier command of its sector has finished, and a READ behind a commit until the commit's map write is queued. The rule covers every operation all the same, because the deduplication upgrade lets a command change another sector's entry, and the list is then that entry's lock.
+
+A READ or commit is started from idle only while a slot is free, so a miss never finds the list full. An allocation, a refusal and stack work take no slot. An entry marked waiting is ready for no pick. Its mark reaches the picks through the event registers, and the unit's three-cycle wait after each operation keeps it from acting on a pick made before the mark arrived.
+
+The done event of a map read sets its slot's landed flag. In idle the unit takes landed slots before the READ and commit picks, after a stack spill that is due, lowest slot first. A landed READ resumes only when a decoder and an output slot are free, as a new READ pick needs. Until then it waits, and a landed commit or other work goes ahead of it. The resume does the lookup again, and it always misses. The victim way is chosen then, from the set as it is at that time. The landed words are shifted from the slot's bank area into the cache, the set is read again and hits, and the operation goes on as after a hit (to S_RD_DECIDE or S_CM_CACHE). The slot is released with that cache write, and "waiting cleared" is raised for its owner and every waiter in the same cycle. The waiters are picked again in the ordinary way and normally hit. A waiter whose line has been evicted meanwhile misses and takes a slot of its own.
+
+Read order
+~~~~~~~~~~
+
+The READ pick is round robin over the command table. It takes the lowest ready READ entry above the entry it picked last, and the lowest ready entry when there is none above. A READ that misses or joins a fill's waiters has been picked. A landed READ resumes without a pick. The commit, refusal and completion picks stay lowest first.
+
+Once a READ is ready, at most 31 other READs (ENTRIES-1) are picked before it. Each pick made from readiness that includes it lies between the entry picked last and it, so the pointer moves towards it and never past it. One pick made from readiness of the cycles before it became ready can come first, which gives 31 and not 30. A READ that misses or joins waiters is ready again, or resumes, after its fill lands, and its bound starts again then. A landed READ waits for at most three other resumes, because no READ is picked while a landed one lacks a decoder or an output slot.
+
+In time, a READ holds a decoder from its start until its record is decoded. On an idle SDRAM that is at most 4.39 µs (0.33 µs to the first granule, 1.08 µs to record word 194 and 2.98 µs of decoding, section Idle-read latency). Before a ready READ starts, the 31 READs picked ahead of it and the resumes of four fills already out can each start, behind the two records already being decoded. That is 35 starts on two decoders, and the READ starts within 18 record times, 79 µs. The output slots do not lower this. Four slots, each held for about 6.2 µs up to the commit of its READ_DATA frame, serve a READ every 1.54 µs, and the decoders one every 2.2 µs. The 79 µs leaves out the storage unit's own operations between decoder starts and channels busier than idle. The rate runs report the worst time a READ was ready and not picked against it. Under the lowest-entry pick of release 1.0 no bound held, and run L of the rate runs had a READ in entry 31 ready and not picked for 178 µs while 73 other READs started.
 
 Clocks
 ------
@@ -206,6 +254,8 @@ The queue's not-ready level reaches rx through two rx flip-flops. The queue ther
 - The first rx edge always comes before the first core edge, because an rx cycle (6.67 ns) is shorter than a core cycle (11.1 ns). The second rx edge comes after it when the reset asserts less than 2.2 ns after an rx edge. In the device a write inside the synchronizer's setup window of that core edge can fall on either side, with one of the same two outcomes.
 
 In queue order, every command that ends with RESET comes before every command that ends with NOT_READY. Each completes once and returns its credits, and a WRITE returns its staging slot.
+
+A map read that is out when the reset asserts still runs, and step 2 waits for it. The reset clears the fill list and every waiting mark, and the read's done event arrives during the fence and is dropped with the rest of the done queue. No entry read before the reset therefore reaches the cache, and the commands that missed or waited end with RESET like every other command of the table.
 
 The completion queue and the output slots survive, so completions pushed before the reset are still sent. After the all reset the same initialization runs, but no STORAGE_RESET event is pushed, because the started flag tells the host of that restart and the link drains until the map is written (Link note, section Started flag and epoch).
 
