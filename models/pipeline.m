@@ -3,9 +3,16 @@ const
   -- One sector and three entries, so that a chain holds three commands and the
   -- scan's copies decide. make model runs both sizes.
   CHAIN_OF_THREE : false;
-  SECTORS : CHAIN_OF_THREE ? 1 : 2;   -- sector s has its map entry on channel s
-  ENTRIES : CHAIN_OF_THREE ? 3 : 2;   -- command table
-  CMDS    : 3;       -- commands that arrive in one run
+  -- One sector with a record stored beforehand, three entries and five READs, so
+  -- that a ready READ can wait while a lower entry is picked twice.
+  READ_PICK : false;
+  -- One storage reset a run, while a map read is out, with two commands.
+  STORAGE_RESET : false;
+  SMALL   : CHAIN_OF_THREE | READ_PICK;
+  SECTORS : SMALL ? 1 : 2;   -- sector s has its map entry on channel s
+  ENTRIES : SMALL ? 3 : 2;   -- command table
+  CMDS    : READ_PICK ? 5 : (STORAGE_RESET ? 2 : 3);   -- commands that arrive in one run
+  FILLS   : 2;       -- fill list
   MAXG    : 2;       -- granules a record
   PER_CHANNEL : 4;   -- granules a channel, enough that no write is refused
   QDEPTH  : 2;       -- map requests queued on a channel
@@ -20,11 +27,16 @@ const
   BREAK_POP_AT_INTAKE   : false;
   BREAK_EARLY_INTAKE    : false;
   BREAK_NO_COPIES       : false;
+  BREAK_NO_LIST_CHECK   : false;
+  BREAK_RESUME_NO_DECODER : false;
+  BREAK_LOWEST_READ_PICK : false;
+  BREAK_RESET_KEEPS_LIST : false;
 
 -- TYPES
 type
   Sector  : 0..SECTORS-1;
   Slot    : 0..ENTRIES-1;
+  Fill    : 0..FILLS-1;
   Channel : 0..1;
   Engine  : 0..1;
   Granule : 0..2*PER_CHANNEL-1;    -- channel is g div PER_CHANNEL
@@ -38,7 +50,7 @@ type
   Phase   : enum { CMP, READY, COMMIT, RWAIT, RBUSY, DONE };
 
   -- storage unit stages, one operation at a time
-  Unit    : enum { U_IDLE, U_LOOKUP, U_MISS, U_READ, U_COMMIT, U_FREE, U_ALLOC };
+  Unit    : enum { U_IDLE, U_LOOKUP, U_READ, U_COMMIT, U_FREE, U_ALLOC, U_FENCE, U_DRAIN };
   Job     : enum { J_READ, J_COMMIT };
   EState  : enum { E_IDLE, E_COMPRESS, E_FULL, E_WRITING, E_WRITTEN };
   CState  : enum { C_PICK, C_LOAD, C_PUSH, C_SETTLE };
@@ -58,6 +70,7 @@ type
     phase     : Phase;
     committed : boolean;
     fetched   : boolean;
+    waiting   : boolean;                 -- for a map fill, ready for no pick
     ahead_valid : boolean;               -- chain of the sector, newest earlier command
     ahead     : Slot;
     tail      : boolean;                 -- newest command of its sector
@@ -77,6 +90,25 @@ type
   Request : record
     write : boolean;
     entry : MapEntry;     -- map write
+    fill  : Fill;         -- map read
+  end;
+
+  FillSlot : record
+    valid   : boolean;
+    landed  : boolean;
+    sector  : Sector;
+    owner   : Slot;                      -- entry of the operation that missed
+    job     : Job;                       -- what the owner resumes with
+    engine  : Engine;                    -- a commit's hold
+    waiters : array [Slot] of boolean;
+    data    : MapEntry;                  -- landed entry, in the slot's bank area
+  end;
+
+  Held : record
+    valid : boolean;
+    idx   : Slot;
+    size  : 1..MAXG;
+    g     : array [0..MAXG-1] of Granule;
   end;
 
   Stack : record
@@ -120,12 +152,15 @@ type
     ev_decoded : Event;
     ev_mapdone : Event;
     ev_pop     : Event;
+    ev_wait    : Event;                  -- storage unit: waiting set
+    ev_clear   : array [Slot] of boolean; -- storage unit: waiting cleared at a fill's release
 
     -- registered readiness and picks
     read_ready   : array [Slot] of boolean;
     commit_ready : array [Slot] of boolean;
     push_ready   : array [Slot] of boolean;
     read_pick    : Pick;
+    read_last    : Slot;                 -- READ picked last, for the rotation
     commit_pick  : Pick;
     push_pick    : Pick;
     scan      : Slot;
@@ -142,19 +177,24 @@ type
     op_engine : Engine;
     settle    : Wait;
     old_entry : MapEntry;
-    miss_done : boolean;
+    resume    : boolean;                 -- the operation resumes a landed fill
+    resume_fill : Fill;
+    fills     : array [Fill] of FillSlot;
+    resets    : 0..1;
     mapw_busy : boolean;                 -- the map buffer holds one entry
     mapw_idx  : Slot;
     free_k    : 0..MAXG;
     alloc_k   : 0..MAXG;
 
-    -- compression engines, each holding its record until the commit
+    -- compression engines and their record buffers, and the hold that keeps a
+    -- written record until its commit
     engine    : array [Engine] of record
                   state : EState;
                   idx   : Slot;
                   size  : 1..MAXG;
                   g     : array [0..MAXG-1] of Granule;
                 end;
+    hold      : array [Engine] of Held;
     next_engine : Engine;
 
     -- decoder and record fetch
@@ -195,6 +235,7 @@ var
   fetchers  : array [Granule] of 0..ENTRIES;
   latest    : array [Sector] of Value;     -- last WRITE or TRIM to arrive
   last_done : array [Sector] of Order;     -- last WRITE or TRIM to complete
+  passed    : array [Slot] of 0..ENTRIES;  -- READs picked while this one was ready
 
 -- COMMON STEPS
 function ChannelOf(g : Granule) : Channel;
@@ -229,6 +270,8 @@ begin
     st.read_ready[i] := false;
     st.commit_ready[i] := false;
     st.push_ready[i] := false;
+    st.ev_clear[i] := false;
+    passed[i] := 0;
   end;
   st.arrived := 0;
   st.i1_valid := false;
@@ -239,20 +282,27 @@ begin
   for e : Engine do
     ClearEvent(st.ev_written[e]);
     st.engine[e].state := E_IDLE;
+    st.hold[e].valid := false;
   end;
   st.next_engine := 0;
   ClearEvent(st.ev_fetched);
   ClearEvent(st.ev_decoded);
   ClearEvent(st.ev_mapdone);
   ClearEvent(st.ev_pop);
+  ClearEvent(st.ev_wait);
   ClearPick(st.read_pick);
   ClearPick(st.commit_pick);
   ClearPick(st.push_pick);
+  st.read_last := ENTRIES-1;
   st.scan := 0;
   st.sq_valid := false;
   st.unit := U_IDLE;
   st.settle := 0;
-  st.miss_done := false;
+  st.resume := false;
+  for f : Fill do
+    st.fills[f].valid := false;
+  end;
+  st.resets := 0;
   st.mapw_busy := false;
   st.dec_active := false;
   st.cstate := C_PICK;
@@ -278,6 +328,18 @@ begin
     content[g] := 0;
     used[g] := false;
     fetchers[g] := 0;
+  end;
+
+  -- The read run starts with a record of one granule in sector 0.
+  if READ_PICK then
+    st.map[0].stored := true;
+    st.map[0].count := 1;
+    st.map[0].g[0] := 0;
+    st.stacks[0].fresh := 1;
+    owner[0] := MAPPED;
+    holder[0] := 0;
+    content[0] := 1;
+    latest[0] := 1;
   end;
 end;
 
@@ -347,7 +409,6 @@ procedure Push(g : Granule);
 var c : Channel;
 begin
   c := ChannelOf(g);
-  cover "free spills the stack buffer" st.stacks[c].buffer = 1;
   if st.stacks[c].buffer = 1 then
     st.stacks[c].stacked[st.stacks[c].depth] := st.stacks[c].top;
     st.stacks[c].depth := st.stacks[c].depth + 1;
@@ -394,6 +455,60 @@ begin
   end;
 end;
 
+-- Every slot of the fill list is landed or has its map read queued, so no
+-- operation or waiter waits on a fill that will never come.
+function FillsOk() : boolean;
+begin
+  return
+  forall f : Fill do
+    st.fills[f].valid ->
+      (st.fills[f].landed
+       | exists k : 0..QDEPTH-1 do k < st.queue[st.fills[f].sector].n
+           & !st.queue[st.fills[f].sector].q[k].write
+           & st.queue[st.fills[f].sector].q[k].fill = f end)
+  end;
+end;
+
+-- An entry waits only on a slot that names it, as owner or as waiter.
+function WaitsOk() : boolean;
+begin
+  return
+  forall i : Slot do
+    (st.table[i].valid & st.table[i].waiting & !st.ev_clear[i]) ->
+      exists f : Fill do st.fills[f].valid
+        & (st.fills[f].owner = i | st.fills[f].waiters[i]) end
+  end;
+end;
+
+-- The map is written to unwritten and the allocator emptied, as at the end of
+-- a storage reset.
+procedure Rebuild();
+begin
+  for s : Sector do
+    undefine st.map[s];
+    st.map[s].stored := false;
+    st.map[s].count := 0;
+    latest[s] := 0;
+  end;
+  st.line_ok := false;
+  undefine st.line_tag;
+  undefine st.line;
+  for c : Channel do
+    undefine st.stacks[c];
+    st.stacks[c].buffer := 0;
+    st.stacks[c].depth := 0;
+    st.stacks[c].fresh := 0;
+    st.stacks[c].refill := false;
+  end;
+  st.rotation := 0;
+  for g : Granule do
+    owner[g] := FREE;
+    undefine holder[g];
+    content[g] := 0;
+    fetchers[g] := 0;
+  end;
+end;
+
 startstate
 begin
   Init();
@@ -406,10 +521,12 @@ end;
 -- request). Every stage reads the registers as they were at the start of the
 -- cycle (o) and writes the next values (st).
 ruleset arrival : 0..3*SECTORS+SECTORS;
-        done0 : boolean; done1 : boolean; sdram : 0..2 do
+        done0 : boolean; done1 : boolean; sdram : 0..2; reset : boolean do
 rule "cycle"
   !(st.arrived = CMDS & !st.i1_valid & !st.i2_valid & (forall i : Slot do !st.table[i].valid end))
   & (arrival = 0 | (st.arrived < CMDS & !st.i1_valid))
+  & (!READ_PICK | arrival <= SECTORS)
+  & (!reset | (STORAGE_RESET & st.resets = 0 & (exists f : Fill do st.fills[f].valid end)))
 ==>
 var o     : State;
     done  : array [Engine] of boolean;
@@ -427,6 +544,9 @@ var o     : State;
     n     : Engine;
     kind  : Op;
     granules : 1..MAXG;
+    f     : Fill;
+    listed, slot_free, resumed, fencing : boolean;
+    joined, spilled, trim_freed, reused, late_write, dropped, held_alloc, landed_wait, overtaken : boolean;
 begin
   o := st;
   ready := sdram > 0;
@@ -442,6 +562,18 @@ begin
   ClearEvent(st.ev_decoded);
   ClearEvent(st.ev_mapdone);
   ClearEvent(st.ev_pop);
+  ClearEvent(st.ev_wait);
+  for i : Slot do st.ev_clear[i] := false; end;
+  fencing := o.unit = U_FENCE | o.unit = U_DRAIN;
+  joined := false;
+  spilled := false;
+  trim_freed := false;
+  reused := false;
+  late_write := false;
+  dropped := false;
+  held_alloc := false;
+  landed_wait := false;
+  overtaken := false;
   wait := SETTLE;
   if BREAK_SHORT_SETTLE then wait := 1; end;
 
@@ -474,6 +606,15 @@ begin
   if o.ev_mapdone.valid then
     assert o.table[o.ev_mapdone.idx].phase = COMMIT "map write done for no commit";
     st.table[o.ev_mapdone.idx].phase := DONE;
+  end;
+  if o.ev_wait.valid then
+    st.table[o.ev_wait.idx].waiting := true;
+  end;
+  for i : Slot do
+    if o.ev_clear[i] then
+      assert o.table[i].valid & o.table[i].waiting "waiting cleared for an entry that does not wait";
+      st.table[i].waiting := false;
+    end;
   end;
   if o.ev_pop.valid then
     -- A command that leaves is cut out of its chain, and the one ahead of a tail becomes the tail.
@@ -520,9 +661,9 @@ begin
 
   -- READINESS AND PICKS, each a register
   for i : Slot do
-    st.read_ready[i] := o.table[i].valid & o.table[i].phase = RWAIT
+    st.read_ready[i] := o.table[i].valid & o.table[i].phase = RWAIT & !o.table[i].waiting
       & (BREAK_READ_NO_WAIT | !o.table[i].ahead_valid | o.table[i].copy_read);
-    st.commit_ready[i] := o.table[i].valid & o.table[i].phase = READY
+    st.commit_ready[i] := o.table[i].valid & o.table[i].phase = READY & !o.table[i].waiting
       & ((BREAK_TRIM_UNORDERED & o.table[i].op = TRIM) | !o.table[i].ahead_valid | o.table[i].copy_commit);
     st.push_ready[i] := o.table[i].valid & o.table[i].phase = DONE
       & (o.table[i].op = READ | !o.table[i].ahead_valid | o.table[i].copy_push);
@@ -530,6 +671,13 @@ begin
   ClearPick(st.read_pick);
   ClearPick(st.commit_pick);
   ClearPick(st.push_pick);
+  -- The READ pick is the first ready entry after the one picked last.
+  for i : Slot do
+    if o.read_ready[i] & !st.read_pick.valid & (BREAK_LOWEST_READ_PICK | i > o.read_last) then
+      st.read_pick.valid := true;
+      st.read_pick.idx := i;
+    end;
+  end;
   for i : Slot do
     if o.read_ready[i] & !st.read_pick.valid then st.read_pick.valid := true; st.read_pick.idx := i; end;
     if o.commit_ready[i] & !st.commit_pick.valid then st.commit_pick.valid := true; st.commit_pick.idx := i; end;
@@ -545,14 +693,23 @@ begin
       st.queue[ch].n := o.queue[ch].n - 1;
       if r.write then
         st.map[ch] := r.entry;
-        -- the map write's done event finishes the commit that queued it
-        assert o.mapw_busy "map write done for no commit";
-        Post(st.ev_mapdone, o.mapw_idx);
-        st.mapw_busy := false;
-        undefine st.mapw_idx;
+        -- the map write's done event finishes the commit that queued it, and
+        -- the fence of a storage reset drops it
+        if fencing then
+          late_write := true;
+        else
+          assert o.mapw_busy "map write done for no commit";
+          Post(st.ev_mapdone, o.mapw_idx);
+          st.mapw_busy := false;
+          undefine st.mapw_idx;
+        end;
+      elsif fencing then
+        dropped := true;
       else
-        assert o.unit = U_MISS "map read for no lookup";
-        st.miss_done := true;
+        assert o.fills[r.fill].valid & !o.fills[r.fill].landed & o.fills[r.fill].sector = ch
+          "map read done for no fill";
+        st.fills[r.fill].landed := true;
+        st.fills[r.fill].data := o.map[ch];
       end;
     end;
   end;
@@ -562,66 +719,147 @@ begin
   case U_IDLE:
     if o.settle > 0 then
       st.settle := o.settle - 1;
-    elsif o.read_pick.valid & !o.dec_active then
-      assert o.table[o.read_pick.idx].valid & o.table[o.read_pick.idx].phase = RWAIT
-        "read picked that is not waiting";
-      assert !Earlier(o, o.read_pick.idx, true) "read looked up before an earlier write committed";
-      st.op_idx := o.read_pick.idx;
-      st.job := J_READ;
-      st.unit := U_LOOKUP;
-    elsif o.commit_pick.valid then
-      assert o.table[o.commit_pick.idx].valid & o.table[o.commit_pick.idx].phase = READY
-        "commit picked that is not ready";
-      st.op_idx := o.commit_pick.idx;
-      st.job := J_COMMIT;
-      st.unit := U_LOOKUP;
-      for x : Engine do
-        if o.engine[x].state = E_WRITTEN & o.engine[x].idx = o.commit_pick.idx then
-          st.op_engine := x;
+    else
+      -- landed fills first, lowest slot first, a READ only with a free decoder
+      resumed := false;
+      for x : Fill do
+        if !resumed & o.fills[x].valid & o.fills[x].landed then
+          if o.fills[x].job = J_COMMIT | BREAK_RESUME_NO_DECODER | !o.dec_active then
+            resumed := true;
+            st.op_idx := o.fills[x].owner;
+            st.job := o.fills[x].job;
+            if o.fills[x].job = J_COMMIT & o.table[o.fills[x].owner].op = WRITE then
+              st.op_engine := o.fills[x].engine;
+            end;
+            st.resume := true;
+            st.resume_fill := x;
+            st.unit := U_LOOKUP;
+          else
+            landed_wait := true;
+          end;
         end;
       end;
-    else
-      for x : Engine do
-        if o.engine[x].state = E_FULL & st.unit = U_IDLE then
-          st.op_engine := x;
-          st.op_idx := o.engine[x].idx;
-          st.alloc_k := 0;
-          st.unit := U_ALLOC;
+      slot_free := exists x : Fill do !o.fills[x].valid end;
+
+      if resumed then
+      elsif o.read_pick.valid & !o.dec_active & slot_free then
+        assert o.table[o.read_pick.idx].valid & o.table[o.read_pick.idx].phase = RWAIT
+          & !o.table[o.read_pick.idx].waiting "read picked that is not waiting";
+        assert !Earlier(o, o.read_pick.idx, true) "read looked up before an earlier write committed";
+        -- bounded wait of a ready READ
+        for i : Slot do
+          if i != o.read_pick.idx & o.read_ready[i] then
+            assert passed[i] < ENTRIES-1 "a ready READ passed by more than ENTRIES-1 picks";
+            passed[i] := passed[i] + 1;
+          end;
+        end;
+        passed[o.read_pick.idx] := 0;
+        st.read_last := o.read_pick.idx;
+        st.op_idx := o.read_pick.idx;
+        st.job := J_READ;
+        st.unit := U_LOOKUP;
+      elsif o.commit_pick.valid & slot_free then
+        assert o.table[o.commit_pick.idx].valid & o.table[o.commit_pick.idx].phase = READY
+          & !o.table[o.commit_pick.idx].waiting "commit picked that is not ready";
+        st.op_idx := o.commit_pick.idx;
+        st.job := J_COMMIT;
+        st.unit := U_LOOKUP;
+        for x : Engine do
+          if o.hold[x].valid & o.hold[x].idx = o.commit_pick.idx then
+            st.op_engine := x;
+          end;
+        end;
+      else
+        for x : Engine do
+          if o.engine[x].state = E_FULL & st.unit = U_IDLE then
+            held_alloc := o.hold[x].valid;
+            st.op_engine := x;
+            st.op_idx := o.engine[x].idx;
+            st.alloc_k := 0;
+            st.unit := U_ALLOC;
+          end;
         end;
       end;
     end;
 
   case U_LOOKUP:
     s := o.table[o.op_idx].sector;
-    if o.line_ok & o.line_tag = s then
+    listed := false;
+    for x : Fill do
+      if o.fills[x].valid & o.fills[x].sector = s & !(o.resume & o.resume_fill = x) then
+        listed := true;
+        f := x;
+      end;
+    end;
+    if o.resume then
+      -- The lookup of a landed fill misses, the landed entry is written into
+      -- the line, and the lookup is made again. The slot is released with the
+      -- cache write.
+      f := o.resume_fill;
+      assert !(o.line_ok & o.line_tag = s) "a fill landed for a sector that the cache holds";
+      st.line_ok := true;
+      st.line_tag := s;
+      st.line := o.fills[f].data;
+      for i : Slot do
+        st.ev_clear[i] := o.fills[f].waiters[i] | i = o.fills[f].owner;
+      end;
+      cover "fill released with a waiter" exists i : Slot do o.fills[f].waiters[i] end;
+      cover "landed commit resumes" READ_PICK | o.job = J_COMMIT;
+      undefine st.fills[f];
+      st.fills[f].valid := false;
+      st.resume := false;
+      undefine st.resume_fill;
+    elsif listed & !BREAK_NO_LIST_CHECK then
+      -- the sector is in the list, so the operation waits with that fill
+      joined := true;
+      st.fills[f].waiters[o.op_idx] := true;
+      Post(st.ev_wait, o.op_idx);
+      undefine st.op_idx;
+      undefine st.op_engine;
+      undefine st.job;
+      st.unit := U_IDLE;
+      st.settle := wait;
+    elsif o.line_ok & o.line_tag = s then
       st.old_entry := o.line;
       if BREAK_OLD_ENTRY_EARLY & o.job = J_COMMIT then
         st.old_entry := o.table[o.op_idx].early;
       end;
       if o.job = J_READ then st.unit := U_READ; else st.unit := U_COMMIT; end;
     elsif o.queue[s].n < QDEPTH then
-      cover "map miss at a commit" o.job = J_COMMIT;
-      -- Needs a second sector to evict the line, so it is not asked of a chain of three.
-      cover "map miss on a sector with a map write queued" CHAIN_OF_THREE
+      cover "map miss at a commit" READ_PICK | o.job = J_COMMIT;
+      -- Needs a second sector to evict the line and a third command.
+      cover "map miss on a sector with a map write queued" SMALL | STORAGE_RESET
         | exists k : 0..QDEPTH-1 do k < o.queue[s].n & o.queue[s].q[k].write end;
+      cover "second fill out" SMALL | exists x : Fill do o.fills[x].valid end;
+      slot_free := false;
+      for x : Fill do
+        if !slot_free & !o.fills[x].valid then
+          slot_free := true;
+          f := x;
+        end;
+      end;
+      assert slot_free "miss with every fill slot in use";
+      st.fills[f].valid := true;
+      st.fills[f].landed := false;
+      st.fills[f].sector := s;
+      st.fills[f].owner := o.op_idx;
+      st.fills[f].job := o.job;
+      if o.job = J_COMMIT & o.table[o.op_idx].op = WRITE then st.fills[f].engine := o.op_engine; end;
+      for i : Slot do st.fills[f].waiters[i] := false; end;
       undefine r;
       r.write := false;
+      r.fill := f;
       Enqueue(s, r);
-      st.unit := U_MISS;
+      Post(st.ev_wait, o.op_idx);
+      undefine st.op_idx;
+      undefine st.op_engine;
+      undefine st.job;
+      st.unit := U_IDLE;
+      st.settle := wait;
     end;
-
-  case U_MISS:
-    -- the fill writes the line, and the lookup reads it again
-    if o.miss_done then
-      st.miss_done := false;
-      st.line_ok := true;
-      st.line_tag := o.table[o.op_idx].sector;
-      st.line := o.map[o.table[o.op_idx].sector];
-      st.unit := U_LOOKUP;
-    end;
-
   case U_READ:
     if o.old_entry.stored then
+      assert !o.dec_active "read started with no free decoder";
       for k : 0..MAXG-1 do
         if k < o.old_entry.count then
           assert owner[o.old_entry.g[k]] = MAPPED "fetch of a granule not mapped";
@@ -651,20 +889,19 @@ begin
         "commit before an earlier command to the sector committed or fetched";
       undefine e;
       if o.table[o.op_idx].op = WRITE then
-        assert o.engine[o.op_engine].state = E_WRITTEN & o.engine[o.op_engine].idx = o.op_idx
-          "commit of a write whose record is not written";
+        assert o.hold[o.op_engine].valid & o.hold[o.op_engine].idx = o.op_idx
+          "commit of a write whose record is not held";
         e.stored := true;
-        e.count := o.engine[o.op_engine].size;
+        e.count := o.hold[o.op_engine].size;
         for k : 0..MAXG-1 do
           if k < e.count then
-            e.g[k] := o.engine[o.op_engine].g[k];
+            e.g[k] := o.hold[o.op_engine].g[k];
             owner[e.g[k]] := MAPPED;
             holder[e.g[k]] := s;
           end;
         end;
-        st.engine[o.op_engine].state := E_IDLE;
-        undefine st.engine[o.op_engine].idx;
-        undefine st.engine[o.op_engine].g;
+        undefine st.hold[o.op_engine];
+        st.hold[o.op_engine].valid := false;
       else
         e.stored := false;
         e.count := 0;
@@ -691,7 +928,8 @@ begin
       assert owner[g] = MAPPED & holder[g] = o.table[o.op_idx].sector
         "granule freed that the sector does not own";
       assert fetchers[g] = 0 "granule freed while a fetch of it is in progress";
-      cover "trim frees a record" o.table[o.op_idx].op = TRIM;
+      trim_freed := o.table[o.op_idx].op = TRIM;
+      spilled := st.stacks[ChannelOf(g)].buffer = 1;
       owner[g] := FREE;
       undefine holder[g];
       content[g] := 0;
@@ -715,7 +953,7 @@ begin
     assert !Empty(c) "out of granules";
     if Pop(c, g) then
       assert owner[g] = FREE "granule allocated twice";
-      cover "freed granule allocated again" used[g];
+      reused := used[g];
       owner[g] := HELD;
       content[g] := o.table[o.op_idx].order;
       st.engine[o.op_engine].g[o.alloc_k] := g;
@@ -731,24 +969,55 @@ begin
         st.alloc_k := o.alloc_k + 1;
       end;
     end;
+
+  case U_FENCE:
+    -- Every queued map request finishes and its done event is dropped. The
+    -- table's commands then all end with RESET.
+    if o.queue[0].n = 0 & o.queue[1].n = 0 & !o.i2_valid then
+      for i : Slot do
+        if o.table[i].valid then
+          st.table[i].phase := DONE;
+          st.table[i].waiting := false;
+        end;
+      end;
+      st.unit := U_DRAIN;
+    end;
+
+  case U_DRAIN:
+    if forall i : Slot do !o.table[i].valid end then
+      Rebuild();
+      st.unit := U_IDLE;
+      st.settle := 0;
+    end;
   endswitch;
   for ch : Channel do
     Refill(ch);
   end;
 
   -- RECORD WRITES AND ENGINES
+  -- A written record moves to the hold when the hold is empty, and only then
+  -- is it ready to commit. The buffer then takes the engine's next write.
   for x : Engine do
     switch o.engine[x].state
     case E_WRITING:
       if ready then
         st.engine[x].state := E_WRITTEN;
+      end;
+    case E_WRITTEN:
+      if !o.hold[x].valid then
+        st.hold[x].valid := true;
+        st.hold[x].idx := o.engine[x].idx;
+        st.hold[x].size := o.engine[x].size;
+        st.hold[x].g := o.engine[x].g;
         Post(st.ev_written[x], o.engine[x].idx);
+        undefine st.engine[x];
+        st.engine[x].state := E_IDLE;
       end;
     case E_COMPRESS:
       if done[x] then
-        cover "later write to a sector compressed first"
-          exists j : Slot do o.table[j].valid & o.table[j].op = WRITE & o.table[j].sector = o.table[o.engine[x].idx].sector
-            & o.table[j].order < o.table[o.engine[x].idx].order & o.table[j].phase = CMP end;
+        overtaken := overtaken | exists j : Slot do o.table[j].valid & o.table[j].op = WRITE
+          & o.table[j].sector = o.table[o.engine[x].idx].sector
+          & o.table[j].order < o.table[o.engine[x].idx].order & o.table[j].phase = CMP end;
         st.engine[x].state := E_FULL;
       end;
     endswitch;
@@ -757,8 +1026,9 @@ begin
   -- COMPRESSION DISPATCH, oldest write without an engine
   found := false;
   for i : Slot do
-    if o.table[i].valid & o.table[i].op = WRITE & o.table[i].phase = CMP
-       & !(exists y : Engine do o.engine[y].state != E_IDLE & o.engine[y].idx = i end) then
+    if o.table[i].valid & o.table[i].op = WRITE & o.table[i].phase = CMP & !fencing
+       & !(exists y : Engine do (o.engine[y].state != E_IDLE & o.engine[y].idx = i)
+           | (o.hold[y].valid & o.hold[y].idx = i) end) then
       if !found then
         free := i;
         found := true;
@@ -860,6 +1130,8 @@ begin
     st.table[o.i2_idx].order := o.arrived;
     st.table[o.i2_idx].committed := false;
     st.table[o.i2_idx].fetched := false;
+    st.table[o.i2_idx].waiting := false;
+    passed[o.i2_idx] := 0;
     st.table[o.i2_idx].ahead_valid := o.i2_ahead_valid;
     if o.i2_ahead_valid then
       st.table[o.i2_idx].ahead := o.i2_ahead;
@@ -901,6 +1173,8 @@ begin
   -- INTAKE, command register into the chain register
   load_now := o.i1_valid & !o.i2_valid & !o.ev_pop.valid & !pop_now;
   if BREAK_POP_AT_INTAKE then load_now := o.i1_valid & !o.i2_valid; end;
+  -- the command register takes no command from a storage reset until the map is written
+  load_now := load_now & !fencing;
   if load_now then
     found := false;
     for i : Slot do
@@ -909,8 +1183,8 @@ begin
         found := true;
       end;
     end;
-    -- Needs a full table, which three commands never make of three entries.
-    cover "command waits for a free entry" CHAIN_OF_THREE | !found;
+    -- Needs a full table, which three commands never make of three entries, nor two of two.
+    cover "command waits for a free entry" CHAIN_OF_THREE | STORAGE_RESET | !found;
     if found then
       st.i2_valid := true;
       st.i2_idx := free;
@@ -954,7 +1228,88 @@ begin
       end;
     end;
   end;
+  -- STORAGE RESET
+  -- The scheduler's registers are cleared, the table keeps its commands, and a
+  -- pop already decided still reaches it.
+  if reset then
+    st.resets := 1;
+    ClearEvent(st.ev_rbusy);
+    ClearEvent(st.ev_commit);
+    ClearEvent(st.ev_finish);
+    for y : Engine do
+      ClearEvent(st.ev_written[y]);
+      undefine st.engine[y];
+      st.engine[y].state := E_IDLE;
+      undefine st.hold[y];
+      st.hold[y].valid := false;
+    end;
+    st.next_engine := 0;
+    ClearEvent(st.ev_fetched);
+    ClearEvent(st.ev_decoded);
+    ClearEvent(st.ev_mapdone);
+    ClearEvent(st.ev_wait);
+    for i : Slot do
+      st.ev_clear[i] := false;
+      st.read_ready[i] := false;
+      st.commit_ready[i] := false;
+      st.push_ready[i] := false;
+      passed[i] := 0;
+      if !BREAK_RESET_KEEPS_LIST & st.table[i].valid then
+        st.table[i].waiting := false;
+      end;
+    end;
+    ClearPick(st.read_pick);
+    ClearPick(st.commit_pick);
+    ClearPick(st.push_pick);
+    st.read_last := ENTRIES-1;
+    st.scan := 0;
+    st.sq_valid := false;
+    undefine st.sq_idx;
+    undefine st.sq_commit;
+    undefine st.sq_read;
+    undefine st.sq_push;
+    st.unit := U_FENCE;
+    st.settle := 0;
+    undefine st.job;
+    undefine st.op_idx;
+    undefine st.op_engine;
+    undefine st.old_entry;
+    undefine st.free_k;
+    undefine st.alloc_k;
+    st.resume := false;
+    undefine st.resume_fill;
+    if !BREAK_RESET_KEEPS_LIST then
+      for x : Fill do
+        undefine st.fills[x];
+        st.fills[x].valid := false;
+      end;
+    end;
+    st.mapw_busy := false;
+    undefine st.mapw_idx;
+    st.dec_active := false;
+    undefine st.dec_idx;
+    undefine st.dec_entry;
+    undefine st.dec_have;
+    undefine st.dec_fetched;
+    undefine st.cidx;
+    st.cstate := C_SETTLE;
+    st.csettle := wait;
+  end;
+
+  -- COVERAGE, asked of the runs that can reach each point
+  cover "free spills the stack buffer" READ_PICK | STORAGE_RESET | spilled;
+  cover "trim frees a record" READ_PICK | trim_freed;
+  cover "freed granule allocated again" READ_PICK | STORAGE_RESET | reused;
+  cover "later write to a sector compressed first" READ_PICK | overtaken;
+  cover "allocation while the engine's hold waits to commit" READ_PICK | STORAGE_RESET | held_alloc;
+  cover "lookup joins the waiters of a fill" joined;
+  cover "landed READ waits for a decoder" SMALL | STORAGE_RESET | landed_wait;
+  cover "map write dropped by the fence" !STORAGE_RESET | late_write;
+  cover "map read dropped by the fence" !STORAGE_RESET | dropped;
+
   assert ChainsOk() "chains do not follow arrival order";
+  assert FillsOk() "a fill slot whose map read is neither out nor landed";
+  assert WaitsOk() "an entry waits on no fill";
 end;
 end;
 

@@ -38,9 +38,10 @@ deadlock=stuck
 [ "$model" = pipeline ] && deadlock=stuttering
 
 # One thread with a broken rule of the link, so that its trace is the shortest and
-# repeats. The pipeline's broken rules keep every thread, because on one thread the
-# search for the old-entry case runs past five minutes.
-threads=0
+# repeats. Other runs take MODEL_THREADS threads (3 unless set, 0 for every core),
+# because on one thread the search for the pipeline's old-entry case runs past five
+# minutes.
+threads=${MODEL_THREADS:-3}
 [ -n "$broken" ] && [ "$model" = link ] && threads=1
 rumur --quiet --colour off --pack-state off --deadlock-detection $deadlock --threads $threads \
   --set-capacity 2000000000 --output "$out/$name.c" "$source" || exit 2
