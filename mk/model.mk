@@ -6,6 +6,10 @@ PIPELINE_BREAKS := BREAK_TRIM_UNORDERED BREAK_OLD_ENTRY_EARLY BREAK_READ_NO_WAIT
   BREAK_POP_AT_INTAKE BREAK_EARLY_INTAKE
 # Broken rules that only a chain of three commands shows
 PIPELINE_CHAIN_BREAKS := BREAK_NO_COPIES
+# Broken rules of the map fills and the READ pick, shown by READs of stored sectors
+PIPELINE_READ_BREAKS := BREAK_NO_LIST_CHECK BREAK_RESUME_NO_DECODER BREAK_LOWEST_READ_PICK
+# Broken rules of a storage reset with a map read out
+PIPELINE_RESET_BREAKS := BREAK_RESET_KEEPS_LIST
 
 .PHONY: model-check
 model-check:
@@ -15,5 +19,9 @@ model-check:
 	@for s in $(PIPELINE_BREAKS); do BUILD=$(abspath $(BUILD)) models/run.sh pipeline $$s || exit 1; done
 	BUILD=$(abspath $(BUILD)) models/run.sh pipeline CHAIN_OF_THREE
 	@for s in $(PIPELINE_CHAIN_BREAKS); do BUILD=$(abspath $(BUILD)) models/run.sh pipeline CHAIN_OF_THREE $$s || exit 1; done
+	BUILD=$(abspath $(BUILD)) models/run.sh pipeline READ_PICK
+	@for s in $(PIPELINE_READ_BREAKS); do BUILD=$(abspath $(BUILD)) models/run.sh pipeline READ_PICK $$s || exit 1; done
+	BUILD=$(abspath $(BUILD)) models/run.sh pipeline STORAGE_RESET
+	@for s in $(PIPELINE_RESET_BREAKS); do BUILD=$(abspath $(BUILD)) models/run.sh pipeline STORAGE_RESET $$s || exit 1; done
 
 MODEL_TARGETS += model-check

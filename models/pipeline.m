@@ -3,14 +3,13 @@ const
   -- One sector and three entries, so that a chain holds three commands and the
   -- scan's copies decide. make model runs both sizes.
   CHAIN_OF_THREE : false;
-  -- One sector with a record stored beforehand, three entries and five READs, so
-  -- that a ready READ can wait while a lower entry is picked twice.
+  -- Both sectors with a record stored beforehand, three entries and five READs,
+  -- so that a ready READ can wait while a lower entry is picked twice.
   READ_PICK : false;
   -- One storage reset a run, while a map read is out, with two commands.
   STORAGE_RESET : false;
-  SMALL   : CHAIN_OF_THREE | READ_PICK;
-  SECTORS : SMALL ? 1 : 2;   -- sector s has its map entry on channel s
-  ENTRIES : SMALL ? 3 : 2;   -- command table
+  SECTORS : CHAIN_OF_THREE ? 1 : 2;   -- sector s has its map entry on channel s
+  ENTRIES : (CHAIN_OF_THREE | READ_PICK) ? 3 : 2;   -- command table
   CMDS    : READ_PICK ? 5 : (STORAGE_RESET ? 2 : 3);   -- commands that arrive in one run
   FILLS   : 2;       -- fill list
   MAXG    : 2;       -- granules a record
@@ -330,16 +329,18 @@ begin
     fetchers[g] := 0;
   end;
 
-  -- The read run starts with a record of one granule in sector 0.
+  -- The read run starts with a record of one granule in each sector.
   if READ_PICK then
-    st.map[0].stored := true;
-    st.map[0].count := 1;
-    st.map[0].g[0] := 0;
-    st.stacks[0].fresh := 1;
-    owner[0] := MAPPED;
-    holder[0] := 0;
-    content[0] := 1;
-    latest[0] := 1;
+    for x : Sector do
+      st.map[x].stored := true;
+      st.map[x].count := 1;
+      st.map[x].g[0] := x * PER_CHANNEL;
+      st.stacks[x].fresh := 1;
+      owner[x * PER_CHANNEL] := MAPPED;
+      holder[x * PER_CHANNEL] := x;
+      content[x * PER_CHANNEL] := x + 1;
+      latest[x] := x + 1;
+    end;
   end;
 end;
 
@@ -455,6 +456,18 @@ begin
   end;
 end;
 
+-- The scan has copied the current summaries of every entry's command ahead.
+function CopiesCurrent(o : State) : boolean;
+begin
+  return
+  forall i : Slot do
+    (o.table[i].valid & o.table[i].ahead_valid) ->
+      (o.table[i].copy_commit = ClearCommit(o, o.table[i].ahead)
+       & o.table[i].copy_read = ClearRead(o, o.table[i].ahead)
+       & o.table[i].copy_push = ClearPush(o, o.table[i].ahead))
+  end;
+end;
+
 -- Every slot of the fill list is landed or has its map read queued, so no
 -- operation or waiter waits on a fill that will never come.
 function FillsOk() : boolean;
@@ -546,6 +559,7 @@ var o     : State;
     granules : 1..MAXG;
     f     : Fill;
     listed, slot_free, resumed, fencing : boolean;
+    still : State;
     joined, spilled, trim_freed, reused, late_write, dropped, held_alloc, landed_wait, overtaken : boolean;
 begin
   o := st;
@@ -828,9 +842,9 @@ begin
     elsif o.queue[s].n < QDEPTH then
       cover "map miss at a commit" READ_PICK | o.job = J_COMMIT;
       -- Needs a second sector to evict the line and a third command.
-      cover "map miss on a sector with a map write queued" SMALL | STORAGE_RESET
+      cover "map miss on a sector with a map write queued" CHAIN_OF_THREE | READ_PICK | STORAGE_RESET
         | exists k : 0..QDEPTH-1 do k < o.queue[s].n & o.queue[s].q[k].write end;
-      cover "second fill out" SMALL | exists x : Fill do o.fills[x].valid end;
+      cover "second fill out" CHAIN_OF_THREE | exists x : Fill do o.fills[x].valid end;
       slot_free := false;
       for x : Fill do
         if !slot_free & !o.fills[x].valid then
@@ -1303,9 +1317,31 @@ begin
   cover "later write to a sector compressed first" READ_PICK | overtaken;
   cover "allocation while the engine's hold waits to commit" READ_PICK | STORAGE_RESET | held_alloc;
   cover "lookup joins the waiters of a fill" joined;
-  cover "landed READ waits for a decoder" SMALL | STORAGE_RESET | landed_wait;
+  cover "landed READ waits for a decoder" CHAIN_OF_THREE | STORAGE_RESET | landed_wait;
   cover "map write dropped by the fence" !STORAGE_RESET | late_write;
   cover "map read dropped by the fence" !STORAGE_RESET | dropped;
+
+  -- A cycle with commands in the table and every input ready that changes
+  -- nothing but the scan, when the scan has nothing left to copy, is repeated
+  -- for ever. The scan changes in every cycle, so rumur's own check would not
+  -- see this as a deadlock.
+  if arrival = 0 & done0 & done1 & sdram = 1 & !reset & (exists i : Slot do o.table[i].valid end) then
+    still := st;
+    still.scan := o.scan;
+    still.sq_valid := o.sq_valid;
+    if o.sq_valid then
+      still.sq_idx := o.sq_idx;
+      still.sq_commit := o.sq_commit;
+      still.sq_read := o.sq_read;
+      still.sq_push := o.sq_push;
+    else
+      undefine still.sq_idx;
+      undefine still.sq_commit;
+      undefine still.sq_read;
+      undefine still.sq_push;
+    end;
+    assert !(still = o & CopiesCurrent(o)) "deadlock, no cycle moves a command";
+  end;
 
   assert ChainsOk() "chains do not follow arrival order";
   assert FillsOk() "a fill slot whose map read is neither out nor landed";
