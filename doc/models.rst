@@ -144,7 +144,7 @@ P6. Reads of different sectors and reads of one sector run in any order.
 
 P7. Map reads and map writes of one channel reach the SDRAM controller through one queue, in order. A map miss behind a queued map write of its sector therefore returns the new entry, and the map cache needs no bypass from the queue.
 
-P8. A commit writes the new entry into the map cache line (allocating it on a miss) and queues the SDRAM map write in the same step. The next commit waits until that map write is done, because the map buffer holds one entry and the done event names no entry. A fill writes the line when its data returns. The storage unit runs one operation at a time, so no fill of a sector is in flight while a commit to it runs.
+P8. A commit writes the new entry into the map cache line and queues the SDRAM map write in the same step. The next commit waits until that map write is done, because the map buffer holds one entry and the done event names no entry. A fill's entry reaches the line only through the resume of the operation that missed (P15), and no fill of a sector is out while a commit to it runs (P13).
 
 P9. The allocator gives granules, one at a time and in the rotation of the Formats note, to the write whose record is complete. A stack buffer that has run dry is refilled from SDRAM a cycle later, and the allocation waits for it. A freed granule is pushed onto its own stack at the commit and may be handed out again straight after.
 
@@ -154,10 +154,22 @@ P11. The command register takes the next command only after its command has ente
 
 P12. The hazard scan reads an entry's command ahead and that command's summaries in one cycle and writes the copy in the next. The copy is dropped when the entry took a new command in between. A copy a cycle old is safe, because a summary only grows while its entry lives and a freed entry is not taken again within two cycles.
 
+P13. A lookup checks the fill list before the cache. When its sector is in a slot, landed or not, the operation joins that slot's waiters, its entry is marked waiting and the storage unit returns to idle. Otherwise a miss takes a free slot, queues the map read with the slot's tag, marks its entry waiting and returns the unit to idle. A sector is then in one slot at most and never in the cache while it is listed. Without the check, a second READ of the sector issues a second fill, and its landing finds the sector already in the cache, where the RTL would write it into a second way of its set.
+
+P14. A READ or commit is started only while a slot is free, so a miss never finds the list full. A waiting entry is ready for no pick. Its mark is set and cleared through event registers like the other table changes, and the wait of P10 covers it.
+
+P15. A landed slot has the first claim on the idle storage unit, lowest slot first. A landed READ resumes only when a decoder is free, and otherwise waits while other work goes on. The resume writes the landed entry into the line, looks up again, hits, and goes on as after a hit. The slot is released with the cache write, and the marks of its owner and waiters are cleared in the same event. A landed READ resumed without a free decoder starts a second fetch on a busy decoder.
+
+P16. The READ pick takes the first ready READ after the entry picked last, and wraps to the lowest. Once a READ is ready, at most ENTRIES-1 other READs are picked before it, one of them a pick made before it became ready. Under the lowest-entry pick a lower entry is picked twice while a higher one waits, which three entries and five READs already show.
+
+P17. A written record moves into its engine's hold only when the hold is empty, and is ready to commit from then on. The record buffer takes the engine's next write at once, so that write's allocation can run while the hold waits for its commit. The commit takes the granules from the hold and empties it.
+
+P18. A storage reset clears the fill list and every waiting mark. A map read that is out still runs, and the fence drops its done event. A slot kept through the reset would wait for a map read that has gone, and every later lookup of its sector would join it and wait for ever.
+
 Pipeline model
 --------------
 
-The model clocks the core one cycle at a time through the stages of the specification, section Stages: the command and chain registers of the intake, the table with its event registers, the registered readiness vectors and picks, the hazard scan, the storage unit with one operation at a time (lookup, miss, read start, commit, free, allocation), the compression engines, one decoder and the completion stage. Each register is written from the values of the previous cycle. In each cycle a command may arrive, each engine may finish, and the SDRAM may complete the oldest map request of each channel and the next record granule. A third SDRAM input completes all but channel 0's map request, so that a lookup of one sector can be filled while a map write of the other waits.
+The model clocks the core one cycle at a time through the stages of the specification, section Stages: the command and chain registers of the intake, the table with its event registers, the registered readiness vectors and picks, the hazard scan, the storage unit with one operation at a time (lookup, resume of a landed fill, read start, commit, free, allocation) and its fill list, the compression engines with their record buffers and holds, one decoder and the completion stage. Each register is written from the values of the previous cycle. In each cycle a command may arrive, each engine may finish, and the SDRAM may complete the oldest map request of each channel and the next record granule. A third SDRAM input completes all but channel 0's map request, so that a lookup of one sector can be filled while a map write of the other waits.
 
 .. list-table::
    :header-rows: 1
@@ -169,10 +181,19 @@ The model clocks the core one cycle at a time through the stages of the specific
      - 2, one map channel each (1 in the chain run)
      - 262,144
    * - command table
-     - 2 entries (3 in the chain run)
+     - 2 entries (3 in the chain and read runs)
      - 32 entries
    * - commands a run
-     - 3, any mix of WRITE, READ and TRIM
+     - 3, any mix of WRITE, READ and TRIM (5 READs in the read run, 2 commands in the reset run)
+     - unbounded
+   * - fill list
+     - 2 slots
+     - 4 slots
+   * - record buffers and holds
+     - one of each an engine, one sector a buffer
+     - one of each an engine, up to four sectors queued to an engine
+   * - storage resets
+     - one a run, while a map read is out, in the reset run only
      - unbounded
    * - record
      - 1 or 2 granules
@@ -189,26 +210,39 @@ The model clocks the core one cycle at a time through the stages of the specific
    * - decoders
      - 1
      - 2
+   * - output slots
+     - none
+     - 4
 
-A run of three commands with a table of two reaches every coverage point, a command that waits for a free entry and a freed granule handed out again included. Four commands or a third entry did not finish within five minutes on the shared machine. A table of two never holds three commands of one sector, though, so the copies of the hazard scan decide nothing in that run. ``make model`` therefore also runs one sector with a table of three (``CHAIN_OF_THREE``), where a chain holds three commands. That run cannot make a full table or evict the map cache line, so those two coverage points are asked only of the first. The checks are:
+A run of three commands with a table of two reaches every coverage point, a command that waits for a free entry, a freed granule handed out again, two fills out at once and a landed READ waiting for the decoder included. Four commands or a third entry did not finish within five minutes on the shared machine. ``make model`` runs three more configurations, each for what the first cannot show:
+
+- ``CHAIN_OF_THREE``, one sector with a table of three. A table of two never holds three commands of one sector, so the copies of the hazard scan decide nothing in the first run.
+- ``READ_PICK``, both sectors stored beforehand with a record of one granule, a table of three and five READs. It is the smallest size at which the lowest-entry READ pick lets a lower entry be picked twice while a higher one waits, and a landed READ there meets a decoder busy with a stored record.
+- ``STORAGE_RESET``, the first size with two commands and one storage reset while a map read is out. With three commands it passed at 3,122,524 states in 532 s on two threads, too long for ``make model``, so a third command around the reset (a waiter beside a queued map write, for example) is not checked.
+
+Coverage points that a configuration cannot reach are asked only of the others. The checks are:
 
 - no granule is allocated while it is held or mapped, and none is freed unless its sector maps it and no fetch of it is in progress,
 - a READ returns the data of the last WRITE before it in arrival order, or unwritten when a TRIM or nothing came last, and every granule of a record holds data of one write,
 - a commit finds no earlier command of its sector uncommitted or unfetched, a READ's lookup no earlier WRITE or TRIM uncommitted, and WRITE and TRIM of one sector complete in arrival order,
 - every pick the storage unit or the completion stage acts on is of an entry in the state the pick claims, and no two events of one kind meet in a cycle,
 - every entry's chain names the newest earlier command of its sector, and the tail flag marks the newest command,
-- every run ends with the table empty. A state that no cycle can change is a deadlock.
+- every slot of the fill list is landed or has its map read queued, every waiting entry is the owner or a waiter of a slot, a landed fill never finds its sector in the cache, and a READ starts its fetch only on a free decoder,
+- a ready READ is passed by at most ENTRIES-1 READ picks,
+- every run ends with the table empty. A cycle with a command in the table and every input ready that changes nothing but the hazard scan, while the scan has nothing new to copy, is a deadlock. Rumur's own stuttering check cannot see that state, because the scan moves every cycle. A scratch copy whose landed fills never resume passed that check and was caught by this one at 199 states.
 
 The model leaves out:
 
 - the zero state, which behaves as a record of no granules,
 - NO_SPACE and the refusal event. The stacks are sized so that no write is refused, so the fallback to another stack is never taken,
 - the spill and refill bursts themselves. A spill is reached, but a refill is not,
-- the second decoder, the output slots and the record banks. A fetch moves one granule a cycle when the SDRAM is ready,
+- the second decoder, the output slots and the record banks. A fetch moves one granule a cycle when the SDRAM is ready, and a landed READ waits for the decoder only,
 - the length of each storage unit step. A lookup, a commit and each freed or allocated granule take one cycle, where the RTL takes several, so the model has fewer interleavings of the unit with the other stages than the RTL,
-- an engine taking its next sector while its record waits, and the hold of the RTL. There a written record moves from the record buffer to a hold register of its engine, and the buffer takes the engine's next record and its granules before the held record commits. The model holds an engine from the start of a sector until its commit, so it never allocates for a write while an earlier write of the same engine waits to commit. The RTL keeps one written record an engine and makes it ready to commit only when the hold takes it, so the records of one engine still commit in the order the engine took them. Only the core case ``held_record_commit`` and the rate cases check this part,
+- an engine's queue of sectors. A record buffer takes one write at a time and the next only once its record has moved to the hold, where the RTL queues up to four sectors to an engine,
 - the free-entry register. The model's intake takes the lowest free entry of the table as it is, where the RTL takes it from registers two cycles old and so reuses a freed entry two cycles later,
-- map cache ways, storage resets, the completion queue's room and the link side of the command queue. The chain rule for commands ended at intake is therefore checked by the core testbench only.
+- map cache ways and sets. The one line is shared by both sectors, so every landing evicts, and the victim choice of the RTL is not modelled,
+- in the reset run, the command register through the reset. A command held there is served after the map is rebuilt, where the RTL ends it with RESET, and NOT_READY is not modelled,
+- the completion queue's room and the link side of the command queue. The chain rule for commands ended at intake is therefore checked by the core testbench only.
 
 Pipeline testbench cases
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,6 +270,18 @@ The pipeline model finds no error in the rules above. Each case below is the cou
    * - ``pipe_read_behind_chain_register``
      - P11
      - A command of sector 0 is loaded into the chain register and READ(0) arrives in the next cycle. If the command register takes it then (``BREAK_EARLY_INTAKE``), the READ's compare misses the command in the chain register, and it enters the table with nothing ahead of it, which the chain check catches. When the command ahead is a WRITE, the READ then looks up the map before the WRITE commits and returns unwritten.
+   * - ``pipe_second_fill``
+     - P13
+     - In the read run, READ(0) and READ(0) arrive with sector 0 stored and not cached. The first misses and its map read goes out in slot 0. If the second looks at the cache without the list (``BREAK_NO_LIST_CHECK``), it misses too and a second map read of sector 0 goes out in slot 1. The first lands and its READ writes the line and starts its fetch. The second lands and finds sector 0 in the cache.
+   * - ``pipe_landed_read_busy_decoder``
+     - P15
+     - In the read run, READ(0) and READ(1) miss into slots 0 and 1, and both map reads land in one SDRAM cycle. READ(0) resumes and starts its fetch, which the SDRAM holds. If slot 1 resumes without a free decoder (``BREAK_RESUME_NO_DECODER``), READ(1) starts a second fetch on the busy decoder.
+   * - ``pipe_read_passed_twice``
+     - P16
+     - In the read run, READ(1) enters entry 0 and misses, READ(0) enters entry 1, and the first READ resumes and starts its fetch. READ(0) enters entry 2 and is ready. When the decoder frees, entry 1 is picked, misses, lands and resumes, and the first READ leaves. A fourth READ, of sector 0, enters entry 0. Under the lowest-entry pick (``BREAK_LOWEST_READ_PICK``) entry 0 is picked when the decoder frees again, entry 1 leaves, a fifth READ enters it and is picked next. Entry 2 has been ready through three picks in a table of three.
+   * - ``pipe_reset_with_fill_out``
+     - P18
+     - In the reset run, TRIM(0) reaches its commit and misses, and the map read of sector 0 goes out in slot 0. A storage reset follows. The fence lets the map read finish and drops its done event. If the reset keeps the list (``BREAK_RESET_KEEPS_LIST``), slot 0 stays valid with no map read out, and any later lookup of sector 0 would join it and never resume.
    * - ``short-settle`` (planted fault)
      - P10
      - A READ's lookup raises "read started" and the storage unit returns to idle. With a wait of one cycle it takes the read pick of two cycles before, which still shows the READ waiting, and starts it a second time.

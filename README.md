@@ -88,12 +88,12 @@ This is release 1.0. The whole image closes at full size with real I/O: the comm
 The known issues below are every missed target, failing test and unbuilt part, each with its reason.
 
 1. **Core alone, seed 3.** Run HH meets every clock on seeds 1, 2 and 4, which is the aim of three seeds of four, and every seed meets the 200 MHz asked of the rx and tx sides since the crossing FIFO compares Gray codes. Seed 3 reaches 115.7 MHz on the core clock against the 120 MHz asked, on the path from the map cache RAM, whose output has no register and takes 4.26 ns, to its first registers, with the RAM placed 38 columns away (`runs/core-ooc.md`). A register on that output would cost a cycle on every lookup. In the image the core runs at 90 MHz and reaches 97.4 to 111.6 MHz on the routed seeds.
-2. **Rate margin.** The spread case, in which 97% of lookups miss the map cache, clears 320 MB/s by only 0.1% (`runs/rates.md`, runs J to M), and commit 410e624, with one more mem cycle on channel A's accesses, missed it at 320.0 MB/s (run G). The limit is a map lookup that misses the cache, which holds the storage unit for its whole read while allocations queue behind it. The worst read latency of the random case is 157 to 195 µs in runs F to M, against 79 µs on seed 2 of run E2. In run L it is one READ that waited 178 µs ready in table entry 31, because the read pick takes the lowest ready entry and a backlog of READs in lower entries lasted that long after the traffic started (`runs/rates.md`, section Long reads of the random case). The pick puts no bound on the wait of a ready READ. The rest of the tail is READs behind a WRITE of their sector, at most 78 µs. The hold register of the record buffers is not in the pipeline model (`doc/models.rst`), and no fresh review has read it.
+2. **Rate margin.** The spread case, in which 97% of lookups miss the map cache, clears 320 MB/s by only 0.1% (`runs/rates.md`, runs J to M), and commit 410e624, with one more mem cycle on channel A's accesses, missed it at 320.0 MB/s (run G). The limit is a map lookup that misses the cache, which holds the storage unit for its whole read while allocations queue behind it. The worst read latency of the random case is 157 to 195 µs in runs F to M, against 79 µs on seed 2 of run E2. In run L it is one READ that waited 178 µs ready in table entry 31, because the read pick takes the lowest ready entry and a backlog of READs in lower entries lasted that long after the traffic started (`runs/rates.md`, section Long reads of the random case). The pick puts no bound on the wait of a ready READ. The rest of the tail is READs behind a WRITE of their sector, at most 78 µs. The hold register of the record buffers is in the pipeline model since its non-blocking map misses were added (`doc/models.rst`, rule P17), and no fresh review has read it.
 3. **Size.** The image is 71,677 LUT cells (85.7%) and 47,732 flip-flops (57.1%) after packing on 161c34d (`runs/pnr-routed.md`), against the plan's 52,000 to 58,000 LUTs and the requirements' estimate of 42,000. Each compression engine is about 21,100 LUTs and 15,600 flip-flops. The deduplication unit, at about 8,000 LUTs and 20 block RAMs, would bring the logic cells to about 95%, so that release needs a smaller image first.
 4. **Unit budgets.** Each compression engine is about 21,100 LUTs against 20,000, each decompression engine 3,638 and 3,651 LUTs against 3,000, and the link 4,447 LUTs against 4,000, in the synthesis of b5aae74. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
 5. **Restart seen twice.** After an all reset the host sees two restarts under the Link note's rules: the started flag while the expander's TS carry epoch 0, then the drawn epoch. Both come before the link is up, so nothing is lost, but the Link note says a restart is handled once, and the bench counts the two as one.
-6. **Review findings of the staged pipeline.** The early intake of F3 is a switch of the pipeline model, caught at once on the chain order, so the model never shows the stale READ itself, and the core testbench has no planted copy of it (`runs/models.md`). F7 is closed by a stated outcome rather than by stopping the writer: the command queue still takes a command at the first two rx edges of a core reset, and that command ends with RESET or NOT_READY, never served, depending on the phase of the rx clock (`runs/core-test.md`). The requirement that no port accepts a transfer while the logic behind it is in reset holds in this reading, where the queue, which a storage reset does not clear, takes the command. A stricter reading would have the reset logic hold the queue's write side before it asserts the core reset. The rule of F9, that a READ whose decoder stops early still waits for its whole record, fails a planted copy only with the stand-in decoder, because the real decompression engine itself runs to the last beat of its record. With the stand-in decoders the two decoders never finished in one cycle, so the F10 case meets all three finish sources only in `make test-core-engines` (`runs/core-test.md`). The pipeline model runs three commands, on two entries and two sectors or on three entries and one sector; larger sizes did not finish in five minutes (`runs/models.md`).
-7. **Weaknesses found by reasoning.** `cmx_snapshot`, which carries the free-granule count to mgmt, could hand over one value from before an all reset if the core clock stops. Images synthesized before commit 6478053 lose the ninth granule pointer of a map entry filled on a cache miss, a fault that Verilator hides, so netlist runs made from them do not speak for that path. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part at the next edge, inside its new power-up wait; the part is initialized again after it, and both testbenches allow it (`runs/pnr-routed.md`). In the core, the scheduler and the free slot list must leave the all reset on the same edge, because the list's write side shows ready while it is still in reset, and a release a cycle apart takes staging slot 0 twice or loses it (`runs/core-reset-copies.md`). Every core unit has its own copy of both resets, all switching on the same edge, and the core testbench checks the first fill, but a setup violation on a reset release in a routed image could still split that edge, so a failing reset endpoint of the core is a fault and not only a missed clock. A NO_SPACE completion's info word counts the granules free when the refused WRITE finishes in its turn, not at the refusal, and the Interface note says so. The crossing FIFO shows `wr_ready` high while its all reset is asserted and for two write cycles after it, before the synchronized hold arrives (`runs/fifo-test.md`). Every writer of a crossing FIFO is held in the same all reset, so no word is taken, but the FIFO alone does not stop one. `models/run.sh` builds each checker with rumur's thread count fixed at generation, 15 on this machine, whatever the CPUs allowed.
+6. **Review findings of the staged pipeline.** The early intake of F3 is a switch of the pipeline model, caught at once on the chain order, so the model never shows the stale READ itself, and the core testbench has no planted copy of it (`runs/models.md`). F7 is closed by a stated outcome rather than by stopping the writer: the command queue still takes a command at the first two rx edges of a core reset, and that command ends with RESET or NOT_READY, never served, depending on the phase of the rx clock (`runs/core-test.md`). The requirement that no port accepts a transfer while the logic behind it is in reset holds in this reading, where the queue, which a storage reset does not clear, takes the command. A stricter reading would have the reset logic hold the queue's write side before it asserts the core reset. The rule of F9, that a READ whose decoder stops early still waits for its whole record, fails a planted copy only with the stand-in decoder, because the real decompression engine itself runs to the last beat of its record. With the stand-in decoders the two decoders never finished in one cycle, so the F10 case meets all three finish sources only in `make test-core-engines` (`runs/core-test.md`). The pipeline model runs three commands on two entries and two sectors, three commands on three entries and one sector, five READs on three entries, and two commands around one storage reset; larger sizes did not finish in five minutes, the reset run with three commands among them (`runs/models.md`).
+7. **Weaknesses found by reasoning.** `cmx_snapshot`, which carries the free-granule count to mgmt, could hand over one value from before an all reset if the core clock stops. Images synthesized before commit 6478053 lose the ninth granule pointer of a map entry filled on a cache miss, a fault that Verilator hides, so netlist runs made from them do not speak for that path. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part at the next edge, inside its new power-up wait; the part is initialized again after it, and both testbenches allow it (`runs/pnr-routed.md`). In the core, the scheduler and the free slot list must leave the all reset on the same edge, because the list's write side shows ready while it is still in reset, and a release a cycle apart takes staging slot 0 twice or loses it (`runs/core-reset-copies.md`). Every core unit has its own copy of both resets, all switching on the same edge, and the core testbench checks the first fill, but a setup violation on a reset release in a routed image could still split that edge, so a failing reset endpoint of the core is a fault and not only a missed clock. A NO_SPACE completion's info word counts the granules free when the refused WRITE finishes in its turn, not at the refusal, and the Interface note says so. The crossing FIFO shows `wr_ready` high while its all reset is asserted and for two write cycles after it, before the synchronized hold arrives (`runs/fifo-test.md`). Every writer of a crossing FIFO is held in the same all reset, so no word is taken, but the FIFO alone does not stop one. `models/run.sh` fixes rumur's thread count when it generates each checker, 3 unless `MODEL_THREADS` says otherwise, whatever the CPUs allowed.
 8. **Netlist smoke test coverage.** The passing netlist runs of b5aae74 and 161c34d have no delays, start from zero values and leave out the testbench's port checks (`runs/netlist-smoke.md`). The copy with a planted fault was last run at the test map size on an earlier commit.
 9. **Compression ratio of the corpus.** The mean is 5.43 granules a sector against the break-even of 3.625, so the store fills at about 67% of host space on this corpus (text 1.28:1, tables 2.02:1, random stored raw at 9 granules). The corpus is synthetic, so the figure is indicative. A minimum match length of 2 was not measured.
 10. **Assumed figures.** The interface budgets rest on board, part and device figures marked assumed in `runs/io-budgets.md`; no tool here times the pad paths, and each must be replaced by a datasheet or measured value.
