@@ -76,7 +76,7 @@ This is release 1.0. The whole image closes at full size with real I/O: the comm
 | Link alone at 200 MHz | receive 255.5, 226.4, 239.6 and 244.8 MHz, transmit 231.2, 222.3, 213.8 and 202.8 MHz | `runs/link-ooc.md`, run P |
 | Management unit alone | every clock met, mgmt 120.2 MHz against 67 MHz asked | `runs/pnr-routed.md` (units alone in `make full`) |
 | Interface budgets | link receive and transmit, SDRAM A and B, flash, each with its assumed figures marked; SDRAM read margin 0.65 ns on each side after calibration, and a delay sweep that reads correctly over the assumed clock-path range | `runs/io-budgets.md`, `runs/sdram-calibration.md` |
-| Protocol models | link 20,086,565 states, pipeline of the staged core 1,488,065 states, and 574,868 states with one sector and three entries; no error, each of eleven planted bad rules caught, the early intake of design review F3 among them; `make model` on commit 8b194f4, 14 minutes | `runs/models.md` |
+| Protocol models | link 20,086,565 states; pipeline with non-blocking map misses 2,298,775 states, 731,760 with one sector and three entries, 809,837 with five READs on three entries and 119,538 around a storage reset; no error, each of fifteen planted bad rules caught, the early intake of design review F3 and the lowest-entry READ pick among them; `make model` on commit 135b095, 51 minutes | `runs/models.md` |
 | Pins | every port has its pin, bank and I/O standard; the plan's banks checked against the Trellis database | `make pin-check` |
 | Crossing FIFO equal to its earlier version | the Gray compares of 81430fa and 36c46a4 give the outputs of the 5f187fb FIFO on every compared edge, four depths, nine clock pairs, 72 all resets; eight planted copies caught | `make test-fifo`, `make test-fifo-planted`, `runs/fifo-test.md` |
 | Line coverage of the RTL by the top-level testbench at least 90% | 95.3% of 3,880 lines, management unit 93.0%, core 90.2% | `runs/coverage-fourstate.md` |

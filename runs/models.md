@@ -127,9 +127,58 @@ The early intake (`BREAK_EARLY_INTAKE`) was caught at 543 states on "chains do n
 
 With rumur removed from the path, `models/run.sh link` stops with "rumur not found" and status 2. With the time limit set to 5 s (`MODEL_TIME_LIMIT=5`), the pipeline run stops with "did not finish within 5 s" and status 1. Either stops `make model`.
 
+## Non-blocking map misses and the READ pick
+
+The pipeline model gained the fill list of the specification, section Map misses, with two slots, the waiters of a slot, the landing and resume of a fill, the round-robin READ pick with a check that a ready READ is passed by at most ENTRIES-1 picks, the hold register of the record buffers and a storage reset while a map read is out. `make model` ran from commit 135b095 with rumur on three threads (`MODEL_THREADS` unset), while the machine ran other jobs at a load average of 9 to 16 on its 15 threads. It took 51 minutes in all. The rumur time below is the check alone, and generation and compilation added 60 to 150 s to each run.
+
+| Run | Result | States | rumur |
+|---|---|---|---|
+| link | pass | 20,086,565 | 117 s |
+| link, four broken rules | each caught, on the checks of the earlier runs | 1,814 to 3,447,857 | 0 to 50 s |
+| pipeline, two sectors | pass, every coverage point reached | 2,298,775 | 219 s |
+| BREAK_TRIM_UNORDERED | caught, granule freed while a fetch of it is in progress | 879,396 | 82 s |
+| BREAK_OLD_ENTRY_EARLY | caught, granule freed that the sector does not own | 452,227 | 49 s |
+| BREAK_READ_NO_WAIT | caught, read looked up before an earlier write committed | 6,512 | 1 s |
+| BREAK_SHORT_SETTLE | caught, read picked that is not waiting | 223 | 0 s |
+| BREAK_POP_AT_INTAKE | caught, chains do not follow arrival order | 11,557 | 1 s |
+| BREAK_EARLY_INTAKE | caught, chains do not follow arrival order | 200 | 0 s |
+| CHAIN_OF_THREE | pass, every coverage point asked of it reached | 731,760 | 80 s |
+| CHAIN_OF_THREE with BREAK_NO_COPIES | caught, read looked up before an earlier write committed | 6,052 | 1 s |
+| READ_PICK | pass, every coverage point asked of it reached | 809,837 | 106 s |
+| READ_PICK with BREAK_NO_LIST_CHECK | caught, a fill landed for a sector that the cache holds | 37,264 | 4 s |
+| READ_PICK with BREAK_RESUME_NO_DECODER | caught, read started with no free decoder | 39,264 | 6 s |
+| READ_PICK with BREAK_LOWEST_READ_PICK | caught, a ready READ passed by more than ENTRIES-1 picks | 108,694 | 16 s |
+| STORAGE_RESET | pass, every coverage point asked of it reached | 119,538 | 13 s |
+| STORAGE_RESET with BREAK_RESET_KEEPS_LIST | caught, a fill slot whose map read is neither out nor landed | 130 | 0 s |
+
+```
+pipeline: pass, 2298775 states, 35291626 rules fired in 219s.
+pipeline-CHAIN_OF_THREE: pass, 731760 states, 9688575 rules fired in 80s.
+pipeline-READ_PICK: pass, 809837 states, 12995280 rules fired in 106s.
+pipeline-READ_PICK-BREAK_LOWEST_READ_PICK: caught as expected, Assertion failed: ...: a ready READ passed by more than ENTRIES-1 picks; 108694 states, 1794252 rules fired in 16s.
+pipeline-STORAGE_RESET: pass, 119538 states, 1833618 rules fired in 13s.
+pipeline-STORAGE_RESET-BREAK_RESET_KEEPS_LIST: caught as expected, Assertion failed: ...: a fill slot whose map read is neither out nor landed; 130 states, 1525 rules fired in 0s.
+```
+
+The clean two-sector run grew from 1,488,065 to 2,298,775 states, mostly because a miss now frees the storage unit and the buffer of an engine takes its next write while the hold waits. The chain run grew from 574,868 to 731,760 states. The broken rules of the earlier model are all still caught, some on other checks than before, as the search order changes with the threads.
+
+### Found on the way
+
+- The first READ_PICK run had one stored sector and four READs. The lowest-entry pick was not caught (10,701 states), because with four READs a ready READ in the highest entry is passed by two picks at most, which the bound of ENTRIES-1 allows. With five READs it was caught at 17,264 states, and the round-robin pick passed at 29,067 states.
+- `BREAK_RESUME_NO_DECODER` was not caught in the two-sector run (2,300,467 states, 210 s). With three commands, a landed READ that waits for the decoder is always of an unwritten sector, because the READ holding the decoder needs the one WRITE. Its resume then finishes without a fetch. The read run therefore stores a record in both sectors beforehand, and there the switch is caught at 35,841 states on "read started with no free decoder". With both sectors stored the clean read run has 809,837 states.
+- The storage reset run with three commands passed at 3,122,524 states in 532 s on two threads and was cut to two commands. The first two-command run failed on the coverage point "free spills the stack buffer", which needs two frees on one channel and so three commands, and that point is now asked only of the other runs.
+- The deadlock check of the model was blind while any command was in the table, because the hazard scan changes its register every cycle, so rumur's stuttering check never saw a state that no cycle changes. A scratch copy of the read run, which then had one stored sector, in which no landed fill ever resumes finished with no assertion and no deadlock reported, and failed only on two coverage points that it never reached (369 states). The model now asserts that a cycle with every input ready, with a command in the table, changes more than the scan, unless the scan still has a summary to copy. The same scratch copy is caught by it at 199 states. The check adds no state, and the clean runs kept their counts. Its first form also fired on the empty table at the start (2 states) and read undefined scan registers, and both were fixed before the runs above.
+
+### Left out of these runs
+
+- The fill list has two slots and the map cache one line, so four fills out at once, two ways of a set and the victim choice at landing are not modelled. Only READs of one sector meet in the list at this release, as the specification says, so the list as the lock of another sector's entry is not checked.
+- The READ pick bound is checked on a table of three with one decoder. The conversion to 79 µs in the specification is arithmetic, and no rate run has measured a READ's wait under the new pick, because the RTL has not been written.
+- The reset run has two commands and one reset, and a command held in the command register through it is served after the rebuild instead of ending with RESET.
+- The link model is unchanged and was run by the same `make model`.
+
 ## Not run or not checked
 
-- Neither model checks liveness under fairness. A livelock that still allows progress on some path is not reported.
-- The link model has at most one restart, three faults and four writes a run, and the pipeline model three commands with two table entries and two sectors, or three entries and one sector, so longer sequences and a full 32-entry table are not covered.
+- Neither model checks liveness under fairness. A livelock that still allows progress on some path is not reported. The pipeline model's deadlock check looks one cycle ahead with every input ready, so a stall that only a longer run of ready inputs would show as permanent is not reported either.
+- The link model has at most one restart, three faults and four writes a run, and the pipeline model three commands with two table entries and two sectors, three commands with three entries and one sector, five READs with three entries, or two commands around one storage reset, so longer sequences and a full 32-entry table are not covered.
 - The refill of a stack buffer from SDRAM and the fallback to another stack are not reached in the pipeline model.
 - The synchronous retrain resets and the crossings themselves are circuit properties and are not modelled.
