@@ -140,7 +140,7 @@ Every operation that reads a map entry checks the list before it looks at the ca
 - When its sector is in a slot, landed or not, the operation does not look the cache up and issues no map read. It sets its bit in that slot's waiters, raises "waiting set" for its entry and returns the unit to idle.
 - Otherwise it looks the cache up. On a hit it goes on as before. On a miss it takes a free slot, issues the map read with the slot's tag, raises "waiting set" for its entry and returns the unit to idle.
 
-A sector is therefore in one slot at most, and it is never in the cache while it is listed, because only its own fill or a commit of it could put it there. In this release only READs of one sector meet in the list, because the hazard chains hold a commit back until every earlier command of its sector has finished, and a READ behind a commit until the commit's map write is queued. The rule covers every operation all the same, because the deduplication upgrade lets a command change another sector's entry, and the list is then that entry's lock.
+A sector is therefore in one slot at most, and it is never in the cache while it is listed, because only its own fill or a commit of it could put it there. In this release only READs of one sector meet in the list, because the hazard chains hold a commit back until every earlier command of its sector has committed or finished its fetch, and a READ behind a commit until the commit's map write is queued. The rule covers every operation all the same, because the deduplication upgrade lets a command change another sector's entry, and the list is then that entry's lock.
 
 A READ or commit is started from idle only while a slot is free, so a miss never finds the list full. An allocation, a refusal and stack work take no slot. An entry marked waiting is ready for no pick. Its mark reaches the picks through the event registers, and the unit's three-cycle wait after each operation keeps it from acting on a pick made before the mark arrived.
 
@@ -153,7 +153,7 @@ The READ pick is round robin over the command table. It takes the lowest ready R
 
 Once a READ is ready, at most 31 other READs (ENTRIES-1) are picked before it. Each pick made from readiness that includes it lies between the entry picked last and it, so the pointer moves towards it and never past it. One pick made from readiness of the cycles before it became ready can come first, which gives 31 and not 30. A READ that misses or joins waiters is ready again, or resumes, after its fill lands, and its bound starts again then. A landed READ waits for at most three other resumes, because no READ is picked while a landed one lacks a decoder or an output slot.
 
-In time, a READ holds a decoder from its start until its record is decoded. On an idle SDRAM that is at most 4.39 µs (0.33 µs to the first granule, 1.08 µs to record word 194 and 2.98 µs of decoding, section Idle-read latency). Before a ready READ starts, the 31 READs picked ahead of it and the resumes of four fills already out can each start, behind the two records already being decoded. That is 35 starts on two decoders, and the READ starts within 18 record times, 79 µs. The output slots do not lower this. Four slots, each held for about 6.2 µs up to the commit of its READ_DATA frame, serve a READ every 1.54 µs, and the decoders one every 2.2 µs. The 79 µs leaves out the storage unit's own operations between decoder starts and channels busier than idle. The rate runs report the worst time a READ was ready and not picked against it. Under the lowest-entry pick of release 1.0 no bound held, and run L of the rate runs had a READ in entry 31 ready and not picked for 178 µs while 73 other READs started.
+In time, a READ holds a decoder from its start until its record is decoded. On an idle SDRAM that is at most 4.39 µs (0.33 µs to the first granule, 1.08 µs to record word 194 and 2.98 µs of decoding, section Idle-read latency). Before a ready READ starts, the 31 READs picked ahead of it and the resumes of four fills already out can each start, behind the two records already being decoded. That is 35 starts on two decoders, and the READ starts within 18 record times, 79 µs. The output slots do not lower this. Four slots, each held for about 6.2 µs up to the commit of its READ_DATA frame, serve a READ every 1.54 µs, and the decoders one every 2.2 µs. The 79 µs leaves out the storage unit's own operations between decoder starts and channels busier than idle. The rate runs must report the worst time a READ was ready and not picked, against this figure. Under the lowest-entry pick of release 1.0 no bound held, and run L of the rate runs had a READ in entry 31 ready and not picked for 178 µs while 73 other READs started.
 
 Clocks
 ------
