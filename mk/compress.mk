@@ -1,7 +1,8 @@
 # COMPRESSION ENGINE
 
 COMPRESS_BUILD := $(BUILD)/compress
-COMPRESS_RTL   := rtl/common/cmx_pkg.sv rtl/common/cmx_dpram.sv $(sort $(wildcard rtl/compress/*.sv))
+COMPRESS_RTL   := rtl/common/cmx_pkg.sv $(sort $(wildcard rtl/compress/*.sv))
+COMPRESS_CELLS := sim/ecp5/CCU2C.sv
 COMPRESS_MODEL := model/cmx_model.cpp model/cmx_allocator.cpp
 COMPRESS_CASES := tests/cases/compress/directed.bin $(wildcard tests/cases/corpus/*.bin)
 COMPRESS_SIM   := $(COMPRESS_BUILD)/sim/Vcmx_compress_engine
@@ -12,17 +13,17 @@ FULL_TARGETS += compress-ooc
 .PHONY: test-compress test-compress-fault compress-ooc compress-region
 
 # TESTBENCH
-$(COMPRESS_SIM): $(COMPRESS_RTL) tb/compress/tb_compress.cpp $(COMPRESS_MODEL) model/cmx_model.h
+$(COMPRESS_SIM): $(COMPRESS_RTL) $(COMPRESS_CELLS) tb/compress/tb_compress.cpp $(COMPRESS_MODEL) model/cmx_model.h
 	@mkdir -p $(COMPRESS_BUILD)
-	verilator --cc --exe --build -j 8 -Wno-fatal --top-module cmx_compress_engine \
+	verilator --cc --exe --build -j 4 -Wno-fatal --top-module cmx_compress_engine \
 	  -Mdir $(COMPRESS_BUILD)/sim -o Vcmx_compress_engine \
 	  -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model" \
-	  $(COMPRESS_RTL) $(abspath tb/compress/tb_compress.cpp $(COMPRESS_MODEL)) > $(COMPRESS_BUILD)/verilate.log
+	  $(COMPRESS_RTL) $(COMPRESS_CELLS) $(abspath tb/compress/tb_compress.cpp $(COMPRESS_MODEL)) > $(COMPRESS_BUILD)/verilate.log
 
 # The committed directed sectors must be exactly what their generator writes,
 # and Icarus must accept the engine as well as Verilator.
 test-compress: $(COMPRESS_SIM)
-	iverilog -g2012 -s cmx_compress_engine -o $(COMPRESS_BUILD)/engine.vvp $(COMPRESS_RTL) 2> $(COMPRESS_BUILD)/iverilog.log
+	iverilog -g2012 -s cmx_compress_engine -o $(COMPRESS_BUILD)/engine.vvp $(COMPRESS_RTL) $(COMPRESS_CELLS) 2> $(COMPRESS_BUILD)/iverilog.log
 	python3 tests/cases/compress/gen_directed.py --out $(COMPRESS_BUILD)/directed.bin
 	cmp tests/cases/compress/directed.bin $(COMPRESS_BUILD)/directed.bin
 	$(COMPRESS_SIM) --random 300 --seed 1 --stall 30 $(COMPRESS_CASES)
@@ -32,15 +33,15 @@ test-compress: $(COMPRESS_SIM)
 COMPRESS_FAULT := $(COMPRESS_BUILD)/fault
 COMPRESS_FAULT_SIM := $(COMPRESS_FAULT)/sim/Vcmx_compress_engine
 
-$(COMPRESS_FAULT_SIM): $(COMPRESS_RTL) tb/compress/tb_compress.cpp $(COMPRESS_MODEL) model/cmx_model.h
+$(COMPRESS_FAULT_SIM): $(COMPRESS_RTL) $(COMPRESS_CELLS) tb/compress/tb_compress.cpp $(COMPRESS_MODEL) model/cmx_model.h
 	@mkdir -p $(COMPRESS_FAULT)/rtl
 	cp $(COMPRESS_RTL) $(COMPRESS_FAULT)/rtl/
 	sed -i 's/event_length >= 9.d18;/event_length >= 9'"'"'d19;/' $(COMPRESS_FAULT)/rtl/cmx_compress_stream.sv
 	! cmp -s rtl/compress/cmx_compress_stream.sv $(COMPRESS_FAULT)/rtl/cmx_compress_stream.sv
-	verilator --cc --exe --build -j 8 -Wno-fatal --top-module cmx_compress_engine \
+	verilator --cc --exe --build -j 4 -Wno-fatal --top-module cmx_compress_engine \
 	  -Mdir $(COMPRESS_FAULT)/sim -o Vcmx_compress_engine \
 	  -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model" \
-	  $(addprefix $(COMPRESS_FAULT)/rtl/,$(notdir $(COMPRESS_RTL))) \
+	  $(addprefix $(COMPRESS_FAULT)/rtl/,$(notdir $(COMPRESS_RTL))) $(COMPRESS_CELLS) \
 	  $(abspath tb/compress/tb_compress.cpp $(COMPRESS_MODEL)) > $(COMPRESS_FAULT)/verilate.log
 
 test-compress-fault: $(COMPRESS_FAULT_SIM)
@@ -55,9 +56,10 @@ COMPRESS_OOC   := $(COMPRESS_BUILD)/ooc
 COMPRESS_RUNS  := heap-1 heap-2 static-1 static-2
 COMPRESS_PNR   := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 120
 
-$(COMPRESS_OOC)/engine.json: $(COMPRESS_RTL)
+$(COMPRESS_OOC)/engine.json: $(COMPRESS_RTL) $(COMPRESS_CELLS)
 	@mkdir -p $(@D)
-	yosys -q -l $(@D)/synth.log -p "read_slang $(COMPRESS_RTL) --top cmx_compress_engine; \
+	yosys -q -l $(@D)/synth.log -p "read_slang $(COMPRESS_RTL) $(COMPRESS_CELLS) --blackboxed-module CCU2C \
+	  --top cmx_compress_engine; \
 	  synth_ecp5 -nowidelut -top cmx_compress_engine -json $@; tee -q -o $(@D)/stat.txt stat"
 
 $(COMPRESS_OOC)/%/pnr.log: $(COMPRESS_OOC)/engine.json

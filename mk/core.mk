@@ -55,7 +55,7 @@ SYNTH_TARGETS += synth-core
 FULL_TARGETS += core-ooc
 
 # The same testbench around the real engines.
-CORE_ENGINES := $(sort $(wildcard rtl/compress/*.sv)) $(sort $(wildcard rtl/decompress/*.sv))
+CORE_ENGINES := $(sort $(wildcard rtl/compress/*.sv)) $(sort $(wildcard rtl/decompress/*.sv)) sim/ecp5/CCU2C.sv
 CORE_TB_ENGINES := $(CORE_BUILD)/engines/Vtb_core_top
 
 $(CORE_TB_ENGINES): $(CORE_RTL) $(CORE_ENGINES) tb/core/tb_core_top.sv tb/core/tb_core.cpp $(MODEL_LIB)

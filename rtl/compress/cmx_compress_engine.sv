@@ -38,12 +38,11 @@ module cmx_compress_engine
   logic [31:0] fetch_data;
   logic       release_valid, release_slot;
 
-  cmx_dpram #(.WIDTH(32), .DEPTH_LOG2(9)) input_buffer (
-    .wr_clk  (clk),
+  cmx_compress_ram #(.WIDTH(32), .DEPTH_LOG2(9)) input_buffer (
+    .clk     (clk),
     .wr_en   (load),
     .wr_addr ({load_slot, load_word}),
     .wr_data (in_data),
-    .rd_clk  (clk),
     .rd_en   (fetch_active),
     .rd_addr ({fetch_slot, fetch_index[1:0], fetch_index[7:2]}),
     .rd_data (fetch_data)
@@ -180,12 +179,11 @@ module cmx_compress_engine
       .sector_words (done_words[s])
     );
 
-    cmx_dpram #(.WIDTH(32), .DEPTH_LOG2(7)) token_buffer (
-      .wr_clk  (clk),
+    cmx_compress_ram #(.WIDTH(32), .DEPTH_LOG2(7)) token_buffer (
+      .clk     (clk),
       .wr_en   (token_we[s]),
       .wr_addr (token_waddr[s]),
       .wr_data (token_wdata[s]),
-      .rd_clk  (clk),
       .rd_en   (token_read[s]),
       .rd_addr (token_raddr),
       .rd_data (token_rdata[s])
@@ -196,12 +194,11 @@ module cmx_compress_engine
   logic [8:0]  raw_raddr;
   logic [31:0] raw_rdata;
 
-  cmx_dpram #(.WIDTH(32), .DEPTH_LOG2(9)) raw_buffer (
-    .wr_clk  (clk),
+  cmx_compress_ram #(.WIDTH(32), .DEPTH_LOG2(9)) raw_buffer (
+    .clk     (clk),
     .wr_en   (tag[1].valid),
     .wr_addr ({tag[1].slot, tag[1].index[1:0], tag[1].index[7:2]}),
     .wr_data (fetch_data),
-    .rd_clk  (clk),
     .rd_en   (raw_read),
     .rd_addr (raw_raddr),
     .rd_data (raw_rdata)

@@ -1,20 +1,25 @@
-// Lowest set index of a 512-bit match vector, over four pipeline stages.
+// Lowest clear index of an inverted 512-bit match vector, over four pipeline stages.
 module cmx_compress_lowest (
   input  logic         clk,
-  input  logic [511:0] vector,
-  input  logic [15:0]  group_any,  // OR of each 32-bit group of the vector
-  input  logic [3:0]   quad_any,   // OR of each four groups
+  input  logic [511:0] vector_clear,
+  input  logic [15:0]  group_clear,  // no bit set in each 32-bit group of the vector
   output logic [8:0]   index
 );
 
   // FIRST GROUP
-  // The group and quad results come from the run test, so only the vector is
-  // kept for the select, as a one-hot choice of its lowest nonempty group.
-  // Each choice is an AND of inverted groups and quads, to avoid the chain
-  // through 16 groups that the mapper made of the plain priority, which also
-  // drove the flip-flop resets.
+  // The group results come from the run test, so only the vector is kept
+  // for the select, as a one-hot choice of its lowest nonempty group. Each
+  // choice is an AND of inverted groups and quads of four groups, to avoid
+  // the chain through 16 groups that the mapper made of the plain priority.
   logic [511:0] vector_q;
-  logic [15:0]  first_group, first_group_q;
+  logic [15:0]  group_any, first_group, first_group_q;
+  (* keep *) logic [3:0] quad_any;
+
+  assign group_any = ~group_clear;
+
+  for (genvar q = 0; q < 4; q++) begin : quad
+    assign quad_any[q] = !(&group_clear[4*q +: 4]);
+  end
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
@@ -27,7 +32,7 @@ module cmx_compress_lowest (
   end
 
   always_ff @(posedge clk) begin
-    vector_q      <= vector;
+    vector_q      <= vector_clear;
     first_group_q <= first_group;
   end
 
@@ -46,7 +51,7 @@ module cmx_compress_lowest (
     for (int b = 0; b < 32; b++) begin
       logic [15:0] column;
       for (int g = 0; g < 16; g++)
-        column[g] = vector_q[32*g + b];
+        column[g] = !vector_q[32*g + b];
       word_next[b] = |(column & first_group_q);
     end
   end

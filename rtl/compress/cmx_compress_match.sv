@@ -3,9 +3,8 @@ module cmx_compress_match (
   input  logic         clk,
 
   input  logic [511:0] equal_ahead,  // equality vector of the next step
-  output logic [511:0] match_ahead,  // match vector ANDed with the equality vector of this step
-  output logic [15:0]  match_group,  // OR of each group of the vector
-  output logic [3:0]   match_quad,   // OR of each four groups
+  output logic [511:0] match_clear,  // inverted match vector ANDed with the equality vector of this step
+  output logic [15:0]  group_clear,  // no bit of the vector set in each group of 32
   output logic         match_any     // run goes on at this step
 );
 
@@ -22,85 +21,78 @@ module cmx_compress_match (
   always_ff @(posedge clk)
     equal <= equal_next;
 
-  // GROUP RESULTS FOR THE NEXT STEP
-  // The vector register holds the match vector ANDed with this step's
-  // equality vector, so the run test of this step is its OR. Both outcomes of
-  // the next test are reduced per group, and then per four groups, before
-  // they are registered. Each tree starts from kept leaves of two index
-  // pairs, one LUT4 each, because the mapper of the flattened engine built
-  // these trees from up to twice as many LUT4s. The group and quad results
-  // are kept too, so that the quads are one LUT4 each and the mapper cannot
-  // chain the run test or the encoder's choice through all 16 groups.
-  (* keep *) logic [GROUPS-1:0] carry_on, restart;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : group
-    (* keep *) logic [15:0] carry_leaf, restart_leaf;
-
-    for (genvar j = 0; j < 16; j++) begin : leaf
-      localparam int I = 32*g + 2*j;
-      assign carry_leaf[j]   = |(match_ahead[I +: 2] & equal_next[I +: 2]);
-      assign restart_leaf[j] = |(equal[I +: 2] & equal_next[I +: 2]);
-    end
-
-    assign carry_on[g] = |carry_leaf;
-    assign restart[g]  = |restart_leaf;
-  end
-
-  (* keep *) logic [3:0] carry_quad, restart_quad;
-
-  for (genvar q = 0; q < 4; q++) begin : quad
-    assign carry_quad[q]   = |carry_on[4*q +: 4];
-    assign restart_quad[q] = |restart[4*q +: 4];
-  end
-
   // RUN TEST
-  // Each copy keeps the four quad results of both outcomes and its own run
-  // flag, so the one-cycle loop is two LUT levels from nine registers, and
-  // each copy drives 64 vector bits nearby. The stream OR is not taken before
-  // the register, because the other edge of the two-cycle loop starts at the
-  // distant comparators and was then the longest path.
-  logic [COPIES-1:0] run_on;
+  // The vector register holds the match vector ANDed with this step's
+  // equality vector, so the run test of this step is its OR. Each copy keeps
+  // its own register of the 16 group results and drives the 64 vector bits
+  // beside it, and one more copy serves the token logic and the encoder.
+  logic [COPIES-1:0]             run_on;
+  logic [COPIES:0][GROUPS-1:0]   clear_q;
+  logic [GROUPS-1:0]             group_done;
 
-  for (genvar c = 0; c < COPIES; c++) begin : copy
-    logic [3:0] carry_quad_q, restart_quad_q;
-    logic       run_on_q;
-
+  for (genvar c = 0; c <= COPIES; c++) begin : copy
     (* keep *)
-    always_ff @(posedge clk) begin
-      carry_quad_q   <= carry_quad;
-      restart_quad_q <= restart_quad;
-      run_on_q       <= run_on[c];
-    end
-
-    assign run_on[c] = run_on_q ? |carry_quad_q : |restart_quad_q;
+    always_ff @(posedge clk)
+      clear_q[c] <= group_done;
   end
 
-  // TOKEN COPY
-  // One more copy serves the token logic and the lowest-index encoder, so
-  // that no copy is pulled away from its bits. Only this copy keeps the 16
-  // group results.
-  logic [GROUPS-1:0] carry_on_q, restart_q;
-  logic [3:0]        token_carry_q, token_restart_q;
-  logic              token_on_q;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    carry_on_q      <= carry_on;
-    restart_q       <= restart;
-    token_carry_q   <= carry_quad;
-    token_restart_q <= restart_quad;
-    token_on_q      <= match_any;
+  for (genvar c = 0; c < COPIES; c++) begin : run
+    assign run_on[c] = !(&clear_q[c]);
   end
 
-  assign match_group = token_on_q ? carry_on_q : restart_q;
-  assign match_quad  = token_on_q ? token_carry_q : token_restart_q;
-  assign match_any   = |match_quad;
+  assign group_clear = clear_q[COPIES];
+  assign match_any   = !(&group_clear);
 
   // VECTOR UPDATE
-  // Left without reset. The equality vector of step 0 is empty, so the
-  // vector is clear before every sector's step 0 and the run flag is low.
+  // Each bit is one half of a carry chain, its LUT the inverted update
+  // (run ? vector : equal) & equal_next and its sum the register input. The
+  // halves pass the carry on only where the new bit is clear, so each group
+  // of 32 is one chain of 16 CCU2C whose carry out says that no bit of the
+  // group is set. The chain starts from a constant, through the feed-in
+  // cell that nextpnr adds, and its carry out leaves through a feed-out.
+  // The vector is left without reset. The equality vector of step 0 is
+  // empty, so the vector is clear before every sector's step 0.
+  function automatic logic [15:0] update_init();
+    logic [15:0] init;
+    for (int index = 0; index < 16; index++) begin
+      logic clear, this_equal, next_equal, run;
+      {run, next_equal, this_equal, clear} = 4'(index);
+      init[index] = !((run ? !clear : this_equal) && next_equal);
+    end
+    return init;
+  endfunction
+
+  localparam logic [15:0] UPDATE = update_init();
+
+  logic [511:0] update;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    logic [16:0] carry;
+
+    assign carry[0] = 1'b1;
+
+    for (genvar j = 0; j < 16; j++) begin : link
+      localparam int I = 32*g + 2*j;
+
+      CCU2C #(
+        .INIT0     (UPDATE),
+        .INIT1     (UPDATE),
+        .INJECT1_0 ("YES"),
+        .INJECT1_1 ("YES")
+      ) ccu (
+        .CIN  (carry[j]),
+        .A0   (match_clear[I]),     .B0 (equal[I]),     .C0 (equal_next[I]),     .D0 (run_on[I/64]),
+        .A1   (match_clear[I + 1]), .B1 (equal[I + 1]), .C1 (equal_next[I + 1]), .D1 (run_on[I/64]),
+        .S0   (update[I]),
+        .S1   (update[I + 1]),
+        .COUT (carry[j + 1])
+      );
+    end
+
+    assign group_done[g] = carry[16];
+  end
+
   always_ff @(posedge clk)
-    for (int i = 0; i < 512; i++)
-      match_ahead[i] <= (run_on[i/64] ? match_ahead[i] : equal[i]) & equal_next[i];
+    match_clear <= update;
 
 endmodule

@@ -20,17 +20,15 @@ module cmx_compress_stream (
 );
 
   // MATCH VECTOR
-  logic [511:0] match_ahead;
-  logic [15:0]  match_group;
-  logic [3:0]   match_quad;
+  logic [511:0] match_clear;
+  logic [15:0]  group_clear;
   logic         match_any;
 
   cmx_compress_match vector (
     .clk         (clk),
     .equal_ahead (equal_ahead),
-    .match_ahead (match_ahead),
-    .match_group (match_group),
-    .match_quad  (match_quad),
+    .match_clear (match_clear),
+    .group_clear (group_clear),
     .match_any   (match_any)
   );
 
@@ -40,11 +38,10 @@ module cmx_compress_stream (
   logic [8:0] match_index;
 
   cmx_compress_lowest lowest (
-    .clk       (clk),
-    .vector    (match_ahead),
-    .group_any (match_group),
-    .quad_any  (match_quad),
-    .index     (match_index)
+    .clk          (clk),
+    .vector_clear (match_clear),
+    .group_clear  (group_clear),
+    .index        (match_index)
   );
 
   // RUN TRACKING
