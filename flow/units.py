@@ -98,20 +98,45 @@ def tally(netlist):
     return counts
 
 
+def parts(netlist, instance):
+    """Cells under one instance, by the path and register or wire that each cell is named after."""
+    design = json.load(open(netlist))
+    tops = [m for m in design["modules"].values() if int(m.get("attributes", {}).get("top", "0"), 2)]
+    if len(tops) != 1:
+        sys.exit("units: no single top module in the netlist")
+    prefix = instance + "." if instance else ""
+    counts = defaultdict(lambda: defaultdict(int))
+    for name, cell in tops[0]["cells"].items():
+        if not name.startswith(prefix):
+            continue
+        path = re.sub(r"\[\d+\]", "[]", name[len(prefix):]).split(".")
+        signal = re.split(r"_(?:TRELLIS|LUT4|CCU2C|DP16KD|MULT18)", path[-1])[0]
+        if "mem" in path[:-1]:
+            path, signal = path[:path.index("mem")], "mem"
+        counts[".".join(path[:-1] + [signal])][cell["type"]] += 1
+    return counts
+
+
 def main():
-    counts = tally(sys.argv[1])
+    if len(sys.argv) == 4 and sys.argv[2] == "--parts":
+        counts = parts(sys.argv[1], sys.argv[3])
+    elif len(sys.argv) == 2:
+        counts = tally(sys.argv[1])
+    else:
+        sys.exit("usage: units.py NETLIST [--parts INSTANCE]")
     if not counts:
         sys.exit("units: no cells in the netlist")
-    print(f"{'unit':24} {'LUTs':>7} " + " ".join(f"{c:>15}" for c in COLUMNS))
+    width = max(24, max(len(unit) for unit in counts) + 1)
+    print(f"{'unit':{width}} {'LUTs':>7} " + " ".join(f"{c:>15}" for c in COLUMNS))
     total = defaultdict(int)
     for unit in sorted(counts):
         row = counts[unit]
         luts = row["LUT4"] + 2 * row["CCU2C"]
         for column in COLUMNS:
             total[column] += row[column]
-        print(f"{unit:24} {luts:7d} " + " ".join(f"{row[c]:15d}" for c in COLUMNS))
+        print(f"{unit:{width}} {luts:7d} " + " ".join(f"{row[c]:15d}" for c in COLUMNS))
     luts = total["LUT4"] + 2 * total["CCU2C"]
-    print(f"{'total':24} {luts:7d} " + " ".join(f"{total[c]:15d}" for c in COLUMNS))
+    print(f"{'total':{width}} {luts:7d} " + " ".join(f"{total[c]:15d}" for c in COLUMNS))
 
 
 if __name__ == "__main__":

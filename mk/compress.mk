@@ -7,10 +7,10 @@ COMPRESS_MODEL := model/cmx_model.cpp model/cmx_allocator.cpp
 COMPRESS_CASES := tests/cases/compress/directed.bin $(wildcard tests/cases/corpus/*.bin)
 COMPRESS_SIM   := $(COMPRESS_BUILD)/sim/Vcmx_compress_engine
 
-TEST_TARGETS += test-compress test-compress-fault
+TEST_TARGETS += test-compress test-compress-fault test-compress-carry
 FULL_TARGETS += compress-ooc
 
-.PHONY: test-compress test-compress-fault compress-ooc compress-region
+.PHONY: test-compress test-compress-fault test-compress-carry compress-ooc compress-region
 
 # TESTBENCH
 $(COMPRESS_SIM): $(COMPRESS_RTL) $(COMPRESS_CELLS) tb/compress/tb_compress.cpp $(COMPRESS_MODEL) model/cmx_model.h
@@ -47,11 +47,29 @@ $(COMPRESS_FAULT_SIM): $(COMPRESS_RTL) $(COMPRESS_CELLS) tb/compress/tb_compress
 test-compress-fault: $(COMPRESS_FAULT_SIM)
 	! $(COMPRESS_FAULT_SIM) --random 20 --seed 1 $(COMPRESS_CASES)
 
+# CARRY CELL MODEL
+# The simulations run the engine's carry chains on the CCU2C model of sim/ecp5, so that
+# model must give the outputs of the Yosys library cell for every parameter set that the
+# elaborated engine uses. A copy whose generate term reads C and D must fail.
+COMPRESS_CARRY := $(COMPRESS_BUILD)/carry
+
+$(COMPRESS_CARRY)/engine.json: $(COMPRESS_RTL) $(COMPRESS_CELLS)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/elaborate.log -p "read_slang $(COMPRESS_RTL) $(COMPRESS_CELLS) --blackboxed-module CCU2C \
+	  --top cmx_compress_engine; write_json $@"
+
+test-compress-carry: $(COMPRESS_CARRY)/engine.json tb/compress/carry_check.py
+	python3 tb/compress/carry_check.py $< --work $(COMPRESS_CARRY)
+	sed 's/lut(INIT0, A0, B0, 1.b0, 1.b0)/lut(INIT0, A0, B0, C0, D0)/' $(COMPRESS_CELLS) > $(COMPRESS_CARRY)/CCU2C_bad.sv
+	! cmp -s $(COMPRESS_CELLS) $(COMPRESS_CARRY)/CCU2C_bad.sv
+	! python3 tb/compress/carry_check.py $< --model $(COMPRESS_CARRY)/CCU2C_bad.sv --work $(COMPRESS_CARRY)/bad
+	grep -q "model found: FAIL" $(COMPRESS_CARRY)/bad/carry_check.log
+
 # OUT-OF-CONTEXT TIMING
 # The engine alone at 120 MHz, a third above the core clock, on two seeds
 # with each placer. nextpnr exits with an error when a run misses, so its log
-# is kept and the summary judges. Every run must report the clock, and two
-# must reach 120 MHz.
+# is kept and the summary judges. Every run must be routed and report the
+# clock, and three must reach 120 MHz.
 COMPRESS_OOC   := $(COMPRESS_BUILD)/ooc
 COMPRESS_RUNS  := heap-1 heap-2 static-1 static-2
 COMPRESS_PNR   := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 120
@@ -72,7 +90,7 @@ $(COMPRESS_OOC)/%/pnr.log: $(COMPRESS_OOC)/engine.json
 compress-ooc: $(COMPRESS_OOC)/engine.json
 	$(MAKE) --no-print-directory -j4 $(foreach run,$(COMPRESS_RUNS),$(COMPRESS_OOC)/$(run)/pnr.log)
 	grep -E "LUT4|TRELLIS_FF|DP16KD" $(COMPRESS_OOC)/stat.txt
-	python3 tb/compress/ooc_summary.py --target 120 --need 2 $(foreach run,$(COMPRESS_RUNS),$(COMPRESS_OOC)/$(run))
+	python3 tb/compress/ooc_summary.py --target 120 --need 3 $(foreach run,$(COMPRESS_RUNS),$(COMPRESS_OOC)/$(run))
 
 # PLACEMENT IN THE PLANNED REGION
 # The engine alone, with every cell held to the rectangle of one compression engine in

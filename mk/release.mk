@@ -54,8 +54,9 @@ coverage: $(COVERAGE_SIM)
 NETLIST      := $(RELEASE)/netlist
 NETLIST_SIZE ?=
 NETLIST_LIB   = $(shell yosys-config --datdir)/ecp5
-NETLIST_SV   := $(sort $(wildcard sim/ecp5/*.v sim/ecp5/*.sv)) $(sort $(wildcard tb/netlist/*.v)) \
-                tb/mgmt/spi_flash_model.sv
+# The carry cells of the netlist take the library's own model, not the one the RTL runs on.
+NETLIST_SV   := $(filter-out sim/ecp5/CCU2C.sv,$(sort $(wildcard sim/ecp5/*.v sim/ecp5/*.sv))) \
+                $(sort $(wildcard tb/netlist/*.v)) tb/mgmt/spi_flash_model.sv
 
 .PHONY: netlist-smoke-bad netlist-size
 

@@ -71,7 +71,11 @@ module cmx_compress_history (
     logic [511:0] hit;
 
     for (genvar c = 0; c < 512/CHAIN; c++) begin : chain
-      logic [2*CELLS-1:0] a, b, c_in, d, sum;
+      logic [2*CELLS-1:0] a, b, c_in, d;
+      // Only the sums of the restart halves are used.
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [2*CELLS-1:0] sum;
+      /* verilator lint_on UNUSEDSIGNAL */
       logic [CELLS:0]     carry;
 
       assign carry[0] = filled[CHAIN*c/4];

@@ -9,7 +9,6 @@ module cmx_compress_match (
 );
 
   localparam int GROUPS = 16;        // 32 indices each
-  localparam int COPIES = 8;         // 64 indices each
 
   // EQUALITY VECTORS
   // The comparators' hit registers give the vector of the next step, and one
@@ -23,25 +22,32 @@ module cmx_compress_match (
 
   // RUN TEST
   // The vector register holds the match vector ANDed with this step's
-  // equality vector, so the run test of this step is its OR. Each copy keeps
-  // its own register of the 16 group results and drives the 64 vector bits
-  // beside it, and one more copy serves the token logic and the encoder.
-  logic [COPIES-1:0]             run_on;
-  logic [COPIES:0][GROUPS-1:0]   clear_q;
-  logic [GROUPS-1:0]             group_done;
+  // equality vector, so the run test of this step is its OR. The test closes
+  // a one-cycle loop from every group back to every group. The group results
+  // are joined in fours once, and each group registers its own copy of the
+  // four and forms the test beside the chain that it drives, so that the one
+  // long route of the loop is the gathering of the results.
+  logic [GROUPS-1:0]      group_done, run_on;
+  logic [GROUPS-1:0][3:0] quad_q;
+  (* keep *) logic [3:0]  quad_done;
 
-  for (genvar c = 0; c <= COPIES; c++) begin : copy
+  for (genvar q = 0; q < 4; q++) begin : quad
+    assign quad_done[q] = &group_done[4*q +: 4];
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : test
     (* keep *)
     always_ff @(posedge clk)
-      clear_q[c] <= group_done;
+      quad_q[g] <= quad_done;
+
+    assign run_on[g] = !(&quad_q[g]);
   end
 
-  for (genvar c = 0; c < COPIES; c++) begin : run
-    assign run_on[c] = !(&clear_q[c]);
+  // One more copy serves the token logic and the encoder.
+  always_ff @(posedge clk) begin
+    group_clear <= group_done;
+    match_any   <= !(&quad_done);
   end
-
-  assign group_clear = clear_q[COPIES];
-  assign match_any   = !(&group_clear);
 
   // VECTOR UPDATE
   // Each bit is one half of a carry chain, its LUT the inverted update
@@ -81,8 +87,8 @@ module cmx_compress_match (
         .INJECT1_1 ("YES")
       ) ccu (
         .CIN  (carry[j]),
-        .A0   (match_clear[I]),     .B0 (equal[I]),     .C0 (equal_next[I]),     .D0 (run_on[I/64]),
-        .A1   (match_clear[I + 1]), .B1 (equal[I + 1]), .C1 (equal_next[I + 1]), .D1 (run_on[I/64]),
+        .A0   (match_clear[I]),     .B0 (equal[I]),     .C0 (equal_next[I]),     .D0 (run_on[g]),
+        .A1   (match_clear[I + 1]), .B1 (equal[I + 1]), .C1 (equal_next[I + 1]), .D1 (run_on[g]),
         .S0   (update[I]),
         .S1   (update[I + 1]),
         .COUT (carry[j + 1])

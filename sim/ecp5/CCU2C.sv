@@ -2,8 +2,8 @@
 module CCU2C #(
   parameter logic [15:0] INIT0 = 16'h0000,
   parameter logic [15:0] INIT1 = 16'h0000,
-  parameter string INJECT1_0 = "YES",
-  parameter string INJECT1_1 = "YES"
+  parameter INJECT1_0 = "YES",
+  parameter INJECT1_1 = "YES"
 ) (
   input  logic CIN,
   input  logic A0, B0, C0, D0,
@@ -21,7 +21,7 @@ module CCU2C #(
     by_d = d ? init[15:8] : init[7:0];
     by_c = c ? by_d[7:4] : by_d[3:0];
     by_b = b ? by_c[3:2] : by_c[1:0];
-    return a ? by_b[1] : by_b[0];
+    lut = a ? by_b[1] : by_b[0];
   endfunction
 
   // With INJECT1 "YES" a half passes its carry on only where its LUT is high,

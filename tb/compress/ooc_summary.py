@@ -12,6 +12,8 @@ USE = re.compile(r"^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD):\s+(\d+)/\s*(\d+)",
 
 def summarize(run):
     text = (run / "pnr.log").read_text()
+    if "Routing complete" not in text:
+        sys.exit(f"ooc_summary: {run}/pnr.log has no finished routing")
     clocks = CLOCK.findall(text)
     if not clocks:
         sys.exit(f"ooc_summary: {run}/pnr.log has no clock frequency line")
