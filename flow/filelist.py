@@ -20,14 +20,20 @@ UNITS = {
 }
 
 
+# A packed range between a parameter's type and its name (parameter [15:0] INIT)
+LIBRARY_RANGE = r"(?:\[[^]]*\]\s*)?"
+
+
 def library_parameters():
     datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
                             check=True).stdout.strip()
     text = "".join(f.read_text() for f in sorted(Path(datdir, "ecp5").glob("*.v*")))
-    known = {}
+    known, bodies = {}, {}
     for module, body in re.findall(r"^module\s+(\w+)(.*?)endmodule", text, re.MULTILINE | re.DOTALL):
-        known.setdefault(module, set()).update(re.findall(r"parameter\s+(?:\w+\s+)?(\w+)\s*=", body))
-    return known
+        known.setdefault(module, set()).update(
+            re.findall(rf"parameter\s+(?:\w+\s+)?{LIBRARY_RANGE}(\w+)\s*=", body))
+        bodies[module] = bodies.get(module, "") + body
+    return known, bodies
 
 
 def primitives(script):
@@ -36,7 +42,7 @@ def primitives(script):
     The black box instances carry every parameter of the model, local ones too, so
     those that the library cell lacks are removed by the script written here.
     """
-    known = library_parameters()
+    known, bodies = library_parameters()
     lines, commands = [], []
     for model in sorted(Path("sim/ecp5").glob("*.*v")):
         text = model.read_text()
@@ -47,6 +53,10 @@ def primitives(script):
             lines.append(f"--blackboxed-module {module}")
             for name in sorted(set(re.findall(r"(?:local)?param(?:eter)?\s+(?:\w+\s+)?(?:\[[^]]*\]\s*)?(\w+)\s*=", text))):
                 if name not in known[module]:
+                    # A name that the library cell mentions is one of its parameters that
+                    # was not parsed, and unsetting it would change the cell.
+                    if re.search(rf"\b{name}\b", bodies[module]):
+                        sys.exit(f"filelist: parameter {name} of {module} not understood in the library")
                     commands.append(f"setparam -unset {name} t:{module}")
     Path(script).write_text("\n".join(commands) + "\n")
     print("\n".join(lines))

@@ -33,7 +33,8 @@ flow-filelist: $(FLOW)/rtl.f $(FLOW)/primitives.f $(FLOW)/primitives.ys
 
 FORCE:
 
-# A copy of the RTL tree without the SDRAM controller must stop the file list.
+# A copy of the RTL tree without the SDRAM controller must stop the file list, and so
+# must a copy of the list script that cannot read the library's parameter ranges.
 filelist-bad:
 	rm -rf $(FLOW)/filelist-bad
 	mkdir -p $(FLOW)/filelist-bad
@@ -42,6 +43,12 @@ filelist-bad:
 	cd $(FLOW)/filelist-bad && ! python3 $(CURDIR)/flow/filelist.py > rtl.f 2> error.txt
 	cat $(FLOW)/filelist-bad/error.txt
 	grep -q "no module for cmx_sdram_ctrl" $(FLOW)/filelist-bad/error.txt
+	sed 's/^LIBRARY_RANGE = .*/LIBRARY_RANGE = ""/' flow/filelist.py > $(FLOW)/filelist-bad/filelist_no_range.py
+	! cmp -s flow/filelist.py $(FLOW)/filelist-bad/filelist_no_range.py
+	! python3 $(FLOW)/filelist-bad/filelist_no_range.py --primitives $(FLOW)/filelist-bad/primitives.ys \
+	  > /dev/null 2> $(FLOW)/filelist-bad/range.txt
+	cat $(FLOW)/filelist-bad/range.txt
+	grep -q "INIT0 of CCU2C not understood" $(FLOW)/filelist-bad/range.txt
 
 $(FLOW)/cmx.json: $(FLOW)/rtl.f $(FLOW)/primitives.f $(FLOW)/primitives.ys flow/synth.tcl $(shell ls rtl/*/*.sv)
 	FLOW=$(FLOW) yosys -q -l $(FLOW)/synth.log -c flow/synth.tcl || { rm -f $@; exit 1; }
