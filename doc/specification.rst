@@ -693,7 +693,7 @@ one engine                                                16,800 to 18,900
 
 No separate OR tree over the equality vector is needed. A new run that starts with an empty vector ends at the next step with one pending byte, which is emitted as the same literal in the same order.
 
-The comparator in the RTL has a fifth input, the valid step of its index, and so takes six LUT4s, 2,048 more an engine than the table. The mask had first been the synchronous reset of the hit registers, but that gave each engine 128 reset nets of 16 flip-flops, and because the eight flip-flops of a logic tile share one LSR net the placer could not legalise an engine in its region (``runs/engine-legalisation.md``). For the same reason the lowest-index encoder selects its group with an AND-OR into a 32-bit register and not by clearing the other groups. Synthesis of commit 5e5b4f1 gives 21,053 LUT4s, 132 carry cells and 16,214 flip-flops for engine 0.
+The comparators and the match-vector bits are built on the carry chains. A comparator is four halves of a CCU2C, each testing two bits, and a restart half between two comparators passes on the result of one and brings in the valid step of the next through its carry, so the mask costs no LUT. Sixteen comparators with the feed-in and feed-out cells that nextpnr adds take 84 LUT cells, 5.25 a comparator. Each match-vector bit is one half whose carry ANDs the inverted new bits of its group of 32, which takes the place of the AND-OR trees. The mask must not be a flip-flop reset, because the eight flip-flops of a logic tile share one LSR net and 128 reset nets of 16 flip-flops kept the placer from legalising an engine in its region (``runs/engine-legalisation.md``). For the same reason the lowest-index encoder selects its group with an AND-OR into a 32-bit register and not by clearing the other groups. Synthesis of commit 145171c in the whole image gives 3,497 LUT4s, 6,276 carry cells and 15,031 flip-flops for engine 0, 16,049 LUTs with a carry cell counted as two, against 21,109 for commit 80c23aa (``runs/compress-area.md``).
 
 =====================================  ==========  ================
 Unit                                   Count       LUT4s

@@ -1,4 +1,4 @@
-// Lowest clear index of an inverted 512-bit match vector, over four pipeline stages.
+// Lowest set index of a 512-bit match vector held inverted, over four pipeline stages.
 module cmx_compress_lowest (
   input  logic         clk,
   input  logic [511:0] vector_clear,
