@@ -144,7 +144,22 @@ Each step was simulated before its placements. On 22ac49f:
 - `make test-compress-fault`: the copy with the long-match boundary at 19 fails at record 77, word 45, as before.
 - `make test-compress-carry`: five parameter sets proved equal, and the copy with the wrong generate term found unequal.
 - `make lint-rtl` passes, and `make filelist-bad` stops on the planted copy of the file list.
-- `make test-core-engines`, the core testbench around both real engines: @CORE@
+- `make test-core-engines`, the core testbench around both real engines, passes its 25 cases (24 minutes on the shared machine).
+
+`make ci` with `TEST_JOBS=2` on ab7eb55 did not finish. Its synthesis targets passed and packed the image again as 63,242 LUT cells, but building the shared test binaries took longer than the runner's 20-minute limit on the shared machine, and `tools/run_tests.py` stopped with a traceback on that time-out instead of a tally. The top-level cases were then run one by one from those binaries on ab7eb55:
+
+| Target | Result |
+|---|---|
+| `test-top` | basic passed, 19 records checked against the model |
+| `test-top-errors` | passed |
+| `test-top-resets` | passed |
+| `test-top-units` | 4 cases passed, idle read at most 6.815 µs |
+| `test-top-reset-kept` | 4 cases passed |
+| `test-top-reset-all` | 5 cases passed |
+| `test-top-meetings` | 5 cases passed |
+| `test-top-reset-order`, `test-top-loader-reset`, `test-top-reset-flood` | passed |
+
+The other targets of `make ci` were not run on the new engine, among them `planted-faults`, `test-top-full-store`, `test-core`, `test-core-fault` and the link, SDRAM, management and decompression tests, whose RTL did not change.
 
 ## Not checked
 
