@@ -90,9 +90,14 @@ def main():
     if PREREQUISITES:
         with open(os.path.join(log_dir, PREREQUISITES + ".log"), "w") as log:
             start = time.time()
-            code = subprocess.run(["make", "--no-print-directory", f"-j{JOBS}", "-k", PREREQUISITES],
-                                  stdout=log, stderr=subprocess.STDOUT, timeout=TIMEOUT).returncode
-        print(f"{'built' if code == 0 else 'build failed':16} {PREREQUISITES:28} "
+            # A build that runs out of time is reported, and each test then builds what it lacks.
+            try:
+                code = subprocess.run(["make", "--no-print-directory", f"-j{JOBS}", "-k", PREREQUISITES],
+                                      stdout=log, stderr=subprocess.STDOUT, timeout=TIMEOUT).returncode
+                verdict = "built" if code == 0 else "build failed"
+            except subprocess.TimeoutExpired:
+                verdict = "build timed out"
+        print(f"{verdict:16} {PREREQUISITES:28} "
               f"{time.time() - start:7.1f} s", flush=True)
 
     with ThreadPoolExecutor(max_workers=JOBS) as pool:
