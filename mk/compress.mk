@@ -107,3 +107,17 @@ compress-region: $(COMPRESS_OOC)/engine.json
 	  --json $< -l $(COMPRESS_BUILD)/region/pnr.log > $(COMPRESS_BUILD)/region/pnr.out 2>&1 || \
 	  { grep -E "ERROR|engine_region" $(COMPRESS_BUILD)/region/pnr.out | tail -5; exit 1; }
 	grep -E "engine_region|HeAP Placer Time" $(COMPRESS_BUILD)/region/pnr.out
+
+# READ-DURING-WRITE CHECK
+# The engine RAM has no bypass, so its simulation check must report a read of the word
+# being written, and only that.
+test-compress-ram-check: rtl/compress/cmx_compress_ram.sv tb/compress/tb_ram_check.sv
+	@mkdir -p $(COMPRESS_BUILD)/ram-check
+	iverilog -g2012 -o $(COMPRESS_BUILD)/ram-check/tb.vvp -s tb_ram_check $^
+	vvp -n $(COMPRESS_BUILD)/ram-check/tb.vvp > $(COMPRESS_BUILD)/ram-check/run.log 2>&1
+	cat $(COMPRESS_BUILD)/ram-check/run.log
+	! grep -q FAIL $(COMPRESS_BUILD)/ram-check/run.log
+	test "$$(grep -c 'read in the cycle it is written' $(COMPRESS_BUILD)/ram-check/run.log)" = 1
+	sed -n '/collision next/,$$p' $(COMPRESS_BUILD)/ram-check/run.log | grep -q "word 7 read"
+
+TEST_TARGETS += test-compress-ram-check

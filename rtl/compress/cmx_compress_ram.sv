@@ -22,4 +22,11 @@ module cmx_compress_ram #(
     if (rd_en) rd_data <= mem[rd_addr];
   end
 
+`ifndef SYNTHESIS
+  // Simulation stops where the missing bypass would be seen.
+  always_ff @(posedge clk)
+    if (wr_en && rd_en && wr_addr == rd_addr)
+      $error("cmx_compress_ram: word %0d read in the cycle it is written", wr_addr);
+`endif
+
 endmodule
