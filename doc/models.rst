@@ -213,7 +213,7 @@ The model leaves out:
 Pipeline testbench cases
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pipeline model finds no error in the rules above. Each case below is the counterexample of one broken rule that ``make model`` checks is caught. The last two are also planted in copies of the scheduler by ``make test-core-fault``, and the core testbench must fail on each. The pop at intake needs a command to reach the chain register in the cycle of its tail's pop, which the core case ``arrival_at_tail_pop`` brings about by sweeping the delay between a READ and the commands behind it.
+The pipeline model finds no error in the rules above. Each case below is the counterexample of one broken rule that ``make model`` checks is caught. The last two are also planted in copies of the scheduler and its storage unit by ``make test-core-fault``, and the core testbench must fail on each. The pop at intake needs a command to reach the chain register in the cycle of its tail's pop, which the core case ``arrival_at_tail_pop`` brings about by sweeping the delay between a READ and the commands behind it.
 
 .. list-table::
    :header-rows: 1

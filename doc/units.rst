@@ -24,6 +24,9 @@ Hierarchy
    * - ``cmx_core``
      - core, with crossings to rx, tx and mem
      - staging slots, scheduler, hazard table, map cache, allocator, record slots, output slots, two engines of each kind
+   * - ``cmx_core_store``
+     - core
+     - storage unit inside the scheduler: map cache, granule stacks and allocator, SDRAM jobs and their done events
    * - ``cmx_compress_engine``
      - core
      - four lockstep matchers, token packers, merge, CRC
@@ -255,6 +258,123 @@ Core
    * - ``stat_*``
      - core
      - free-granule count and event counters for the registers
+
+Storage unit
+------------
+
+``cmx_core_store`` is the storage unit of the sector pipeline. It is instantiated in ``cmx_core_sched``, which keeps the command table, the picks, the record buffers and the decoders, and it owns every SDRAM job of the core. It takes one operation at a time from the picks and moves table entries only through the scheduler's event registers. All its ports are in the core domain, and it leaves the storage reset on the same edge as the scheduler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst``, ``rst_all``
+     - in
+     - 1
+     - core clock, storage reset and the scheduler's copy of the all reset
+   * - ``read_pick``, ``refuse_pick``, ``commit_pick``
+     - in
+     - 6
+     - registered pick of each kind, {valid, entry}
+   * - ``read_pick_hot``, ``refuse_pick_hot``, ``commit_pick_hot``
+     - in
+     - 32
+     - the same picks, one-hot
+   * - ``oslot_available``, ``decoder_free``, ``decoder_pick``
+     - in
+     - 1
+     - an output slot and a decoder are free for a READ, and the decoder it takes
+   * - ``op_idx``, ``op_hot``
+     - out
+     - 5, 32
+     - table entry of the operation, as an index and one-hot
+   * - ``op_engine``
+     - out
+     - 1
+     - engine whose record the operation allocates or commits
+   * - ``op_sector_copy``, ``op_payload``
+     - in
+     - 18, 17
+     - the table's sector and payload of ``op_idx``, read without a register
+   * - ``read_started``, ``commit_queued``, ``refused``
+     - out
+     - 1
+     - table events of ``op_hot``: READ decoding, map write queued, allocation refused
+   * - ``finish_en``, ``finish_status``, ``finish_data``
+     - out
+     - 1, 4, 1
+     - ``op_hot`` finished by the storage unit (zero or unwritten READ, NO_SPACE), with READ_DATA for a zero sector
+   * - ``info_en``, ``info_val``
+     - out
+     - 1, 20
+     - info word of ``op_idx``, latched at a commit or refusal
+   * - ``map_write_seen``, ``map_write_hot``
+     - out
+     - 2, 32
+     - done event of the map write on each channel, and the entry it finishes
+   * - ``wr_full``, ``wr_idx``, ``wr_hot``, ``wr_words``
+     - in
+     - 2, 5, 32, 9
+     - per record buffer: a whole record waits for granules, its entry, and its length in words
+   * - ``hold_valid``, ``hold_idx``, ``hold_words``, ``hold_count``, ``hold_ptr``
+     - in
+     - 2, 5, 9, 4, 9 × 20
+     - per hold register: the written record waiting for its commit, with its granules
+   * - ``wr_alloc_en``, ``wr_free_en``, ``hold_free_en``
+     - out
+     - 2
+     - per engine: granules taken, record refused, hold committed
+   * - ``wr_alloc_count``
+     - out
+     - 4
+     - granules taken for ``op_engine``
+   * - ``alloc_taken``, ``alloc_index``, ``alloc_granule``
+     - out
+     - 1, 4, 20
+     - granule ``alloc_index`` of ``op_engine``'s record, in the cycle its record write is issued
+   * - ``su_wbuf_we_q``, ``su_wbuf_addr_q``, ``su_wbuf_data_q``
+     - out
+     - 1, 9, 32
+     - map entry and stack spill words into record buffer 0, a cycle after they are decided; they win the buffer over engine 0
+   * - ``read_start``, ``oslot_take``, ``reserve_zero``
+     - out
+     - 1
+     - a READ starts ``decoder_pick``, takes the free output slot, and the slot reads as zeros
+   * - ``rd_start_words``, ``rd_start_count``, ``rd_start_chan``
+     - out
+     - 9, 4, 9
+     - record length, granule count and the channel of each granule of the READ
+   * - ``su_bank_ren``, ``su_bank``, ``su_bank_addr``
+     - out
+     - 1, 1, 9
+     - read bank read of a map entry or stack fill, which wins the bank over the decoders
+   * - ``bank_rdata``
+     - in
+     - 2 × 64
+     - read bank words, a cycle after the address
+   * - ``job_valid``, ``job_ready``, ``job``
+     - out, in, out
+     - 2, 2, 39
+     - SDRAM jobs to the request queue of each channel
+   * - ``done_valid``, ``done_ready``, ``done_id``
+     - in, out, in
+     - 2, 2, 2 × 8
+     - done events of each channel, always taken
+   * - ``wr_done_inc``, ``rd_arrive``
+     - out
+     - 2 × 2, 2 × 9
+     - record granule writes done per engine, and granules arrived per decoder, with the fence applied
+   * - ``init_done``
+     - out
+     - 1
+     - map cache cleared and the map written after a reset
+   * - ``free_granules``
+     - out
+     - 20
+     - free-granule count
 
 Resets and crossings
 --------------------

@@ -2,7 +2,7 @@ CORE_BUILD := $(BUILD)/core
 CORE_COMMON := rtl/common/cmx_pkg.sv rtl/common/cmx_sync_level.sv rtl/common/cmx_gray_sync.sv \
   rtl/common/cmx_async_fifo.sv rtl/common/cmx_dpram.sv rtl/common/cmx_dpram_reg.sv rtl/common/cmx_reg_slice.sv
 CORE_RTL := $(CORE_COMMON) rtl/core/cmx_core_skid.sv rtl/core/cmx_core_map_cache.sv \
-  rtl/core/cmx_core_mem.sv rtl/core/cmx_core_sched.sv rtl/core/cmx_core.sv
+  rtl/core/cmx_core_mem.sv rtl/core/cmx_core_store.sv rtl/core/cmx_core_sched.sv rtl/core/cmx_core.sv
 CORE_STANDINS := tb/core/cmx_compress_engine.sv tb/core/cmx_decompress_engine.sv
 CORE_TB := $(CORE_BUILD)/obj/Vtb_core_top
 CORE_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-UNOPTFLAT -Wno-SYNCASYNCNET
@@ -70,9 +70,13 @@ test-core-engines: $(CORE_TB_ENGINES)
 
 TEST_TARGETS += test-core-engines
 
-# PLANTED FAULTS: each copy of the scheduler must make the testbench fail.
+# PLANTED FAULTS: each copy of the scheduler or the storage unit must make the testbench fail.
 CORE_FAULTS := granule-reuse hazard-skip read-early update-order short-settle pop-at-intake \
   intake-cleared shared-status room-at-14 finish-before-fetch drain-unbounded drain-count-late
+CORE_FAULT_FILE = $(or $(CORE_FAULT_FILE_$(1)),rtl/core/cmx_core_sched.sv)
+CORE_FAULT_FILE_granule-reuse := rtl/core/cmx_core_store.sv
+CORE_FAULT_FILE_short-settle  := rtl/core/cmx_core_store.sv
+CORE_FAULT_FILE_room-at-14    := rtl/core/cmx_core_store.sv
 CORE_FAULT_EDIT_granule-reuse := s/stk_high\[s\] + 19'd4/stk_high[s] + 19'd0/
 CORE_FAULT_EDIT_hazard-skip   := s/C_READY \&\& (!ct_ahead_valid\[i\] || ahead_commit\[i\]);/C_READY;/
 CORE_FAULT_EDIT_read-early    := s/C_RWAIT \&\& (!ct_ahead_valid\[i\] || ahead_read\[i\]);/C_RWAIT;/
@@ -91,11 +95,11 @@ CORE_FAULT_EDIT_drain-count-late := s/  logic       drain_stop;/  logic       dr
 
 $(CORE_BUILD)/fault-%/Vtb_core_top: $(CORE_RTL) $(CORE_STANDINS) tb/core/tb_core_top.sv tb/core/tb_core.cpp $(MODEL_LIB)
 	@mkdir -p $(CORE_BUILD)/fault-$*
-	sed -e "$(CORE_FAULT_EDIT_$*)" rtl/core/cmx_core_sched.sv > $(CORE_BUILD)/fault-$*/cmx_core_sched.sv
-	! cmp -s rtl/core/cmx_core_sched.sv $(CORE_BUILD)/fault-$*/cmx_core_sched.sv
+	sed -e "$(CORE_FAULT_EDIT_$*)" $(call CORE_FAULT_FILE,$*) > $(CORE_BUILD)/fault-$*/$(notdir $(call CORE_FAULT_FILE,$*))
+	! cmp -s $(call CORE_FAULT_FILE,$*) $(CORE_BUILD)/fault-$*/$(notdir $(call CORE_FAULT_FILE,$*))
 	verilator --cc --exe --build -j 4 $(CORE_WAIVERS) -Wno-fatal --top-module tb_core_top -Mdir $(CORE_BUILD)/fault-$* \
 	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
-	  $(filter-out rtl/core/cmx_core_sched.sv,$(CORE_RTL)) $(CORE_BUILD)/fault-$*/cmx_core_sched.sv \
+	  $(filter-out $(call CORE_FAULT_FILE,$*),$(CORE_RTL)) $(CORE_BUILD)/fault-$*/$(notdir $(call CORE_FAULT_FILE,$*)) \
 	  $(CORE_STANDINS) tb/core/tb_core_top.sv tb/core/tb_core.cpp $(abspath $(MODEL_LIB))
 
 core-fault-%: $(CORE_BUILD)/fault-%/Vtb_core_top

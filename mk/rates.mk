@@ -45,19 +45,24 @@ rates: $(RATES_SIM)
 # PROFILE
 # The same cases over a 2 ms window, with the scheduler's state registers made public
 # so that the bench can weigh each state by the time spent in it. The state names are
-# read from the scheduler's own enumerations, so that they follow its changes.
+# read from the enumerations of the scheduler and the storage unit, so that they follow
+# their changes.
 RATES_PROFILE     := $(BUILD)/rates-profile
 RATES_PROFILE_SIM := $(RATES_PROFILE)/sim/Vtb_top
 
-$(RATES_PROFILE)/rate_states.h: rtl/core/cmx_core_sched.sv tools/rate_state_names.py
+RATES_STATE_RTL := rtl/core/cmx_core_store.sv rtl/core/cmx_core_sched.sv
+
+$(RATES_PROFILE)/rate_states.h: $(RATES_STATE_RTL) tools/rate_state_names.py
 	@mkdir -p $(@D)
-	python3 tools/rate_state_names.py $< > $@.new
+	python3 tools/rate_state_names.py $(RATES_STATE_RTL) > $@.new
 	mv $@.new $@
 
 $(RATES_PROFILE)/public.vlt:
 	@mkdir -p $(@D)
 	printf '`verilator_config\n' > $@
-	for name in su wr_state cq_count order_count inflight; do \
+	for name in su inflight; do \
+	  printf 'public_flat_rw -module "cmx_core_store" -var "%s"\n' $$name >> $@; done
+	for name in wr_state cq_count order_count; do \
 	  printf 'public_flat_rw -module "cmx_core_sched" -var "%s"\n' $$name >> $@; done
 
 $(RATES_PROFILE_SIM): $(RATES_DEPS) $(RATES_PROFILE)/public.vlt $(RATES_PROFILE)/rate_states.h

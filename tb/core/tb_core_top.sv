@@ -118,11 +118,11 @@ module tb_core_top
     .stat_write, .stat_read, .stat_trim, .stat_crc_error, .stat_no_space, .stat_map_ready, .stat_free_granules
   );
 
-  assign mon_alloc         = dut.sched.alloc_taken;
-  assign mon_alloc_granule = dut.sched.alloc_granule;
-  assign mon_free          = dut.sched.free_pushed;
-  assign mon_free_granule  = dut.sched.free_granule;
-  assign mon_spill_from_free = dut.sched.spill_from_free;
+  assign mon_alloc         = dut.sched.store.alloc_taken;
+  assign mon_alloc_granule = dut.sched.store.alloc_granule;
+  assign mon_free          = dut.sched.store.free_pushed;
+  assign mon_free_granule  = dut.sched.store.free_granule;
+  assign mon_spill_from_free = dut.sched.store.spill_from_free;
 
   // FINISH SOURCES AND INTAKE
   assign mon_finish = dut.sched.fin_en;
@@ -138,11 +138,11 @@ module tb_core_top
   // for room on that channel.
   logic job_waiting;
 
-  assign job_waiting    = dut.sched.job_next != '0 && !dut.sched.job_held && !dut.sched.job_want;
-  assign mon_room_wait  = {job_waiting && dut.sched.job_channel, job_waiting && !dut.sched.job_channel};
-  assign mon_room_wait_kind = dut.sched.job_next[7:5];
-  assign mon_inflight_a = dut.sched.inflight[0];
-  assign mon_inflight_b = dut.sched.inflight[1];
+  assign job_waiting    = dut.sched.store.job_next != '0 && !dut.sched.store.job_held && !dut.sched.store.job_want;
+  assign mon_room_wait  = {job_waiting && dut.sched.store.job_channel, job_waiting && !dut.sched.store.job_channel};
+  assign mon_room_wait_kind = dut.sched.store.job_next[7:5];
+  assign mon_inflight_a = dut.sched.store.inflight[0];
+  assign mon_inflight_b = dut.sched.store.inflight[1];
 
   // SLOT FILL AFTER THE ALL RESET
   // The scheduler counts the slots of its first fill, and the free slot list must have
@@ -156,7 +156,7 @@ module tb_core_top
 
   always_comb begin
     mon_stack_full = 1'b0;
-    for (int s = 0; s < 8; s++) if (dut.sched.stk_count[s] == 7'd64) mon_stack_full = 1'b1;
+    for (int s = 0; s < 8; s++) if (dut.sched.store.stk_count[s] == 7'd64) mon_stack_full = 1'b1;
   end
 
 endmodule

@@ -5,7 +5,7 @@
 
 #ifdef RATE_PROFILE
 #include "Vtb_top___024root.h"
-#include "rate_states.h"   // made from the scheduler's enumerations by tools/rate_state_names.py
+#include "rate_states.h"   // made from the enumerations of the scheduler and the storage unit by tools/rate_state_names.py
 
 namespace {
 
@@ -46,12 +46,12 @@ void rate_profile_sample(Bench &bench) {
     double weight = profile.last_ps ? double(now - profile.last_ps) : 0.0;
     profile.last_ps = now;
 
-    profile.storage.add(root->tb_top__DOT__dut__DOT__core__DOT__sched__DOT__su, weight);
+    profile.storage.add(root->tb_top__DOT__dut__DOT__core__DOT__sched__DOT__store__DOT__su, weight);
     profile.waiting.add(root->tb_top__DOT__dut__DOT__core__DOT__sched__DOT__cq_count, weight);
     for (int e = 0; e < 2; e++) {
         profile.buffer[e].add(root->tb_top__DOT__dut__DOT__core__DOT__sched__DOT__wr_state[e], weight);
         profile.engine_order[e].add(root->tb_top__DOT__dut__DOT__core__DOT__sched__DOT__order_count[e], weight);
-        profile.jobs[e].add(root->tb_top__DOT__dut__DOT__core__DOT__sched__DOT__inflight[e], weight);
+        profile.jobs[e].add(root->tb_top__DOT__dut__DOT__core__DOT__sched__DOT__store__DOT__inflight[e], weight);
     }
 }
 

@@ -162,6 +162,17 @@ ERROR: READ pushed +13.323 ns from the reset (after its first core edge), round 
 
 The case pushes one command at a time at the port. It does not stall the queue's write side, and a WRITE and a READ of one sector are the only pair sent. The device's outcome for a push inside the synchronizer's setup window is one of the same two, which no simulation here shows. The top-level `meet_reset_flood` was not run.
 
+## Storage unit in its own module
+
+The storage unit (map cache, stacks and allocator, SDRAM jobs and done events) moved out of `cmx_core_sched` into `cmx_core_store`, instantiated in it, with no change of behaviour meant. To check that, scratch copies of the testbench, not committed, folded every output of `tb_core_top` (the core's ports and the monitor outputs) into a 64-bit hash at every rising core edge and printed it at the end. The same copy was built around the tree before the move (80c23aa) and around the tree of the commit that adds this section:
+
+| Build | Core cycles | Trace hash before | Trace hash after |
+|---|---|---|---|
+| `make test-core`, stand-in engines | 3,002,382 | 2c38193e1af64bd2 | 2c38193e1af64bd2 |
+| `make test-core-engines`, real engines | 2,722,788 | 437d9778c68097f4 | 437d9778c68097f4 |
+
+Every port and monitor therefore showed the same value in every core cycle of both testbenches. The three planted faults whose lines moved (`granule-reuse`, `short-settle`, `room-at-14`) are now applied to `rtl/core/cmx_core_store.sv`, and `make test-core-fault` caught all twelve copies with the first errors listed above. `make synth-core` gave 6,811 flip-flops, 51 EBRs and 166 distributed RAMs before and after, and 9,462 LUT4 after against 9,501 before.
+
 ## Not checked here
 
 A spill from the free loop used to clear the loop's granule index, so the loop started again at the record's first granule and freed it twice. It was found by reading the RTL and fixed. The case `stack_full_during_commit` reaches that spill only at the first granule of a record, so a planted copy of the old bug passes it, and the fix is not covered by a failing case.
