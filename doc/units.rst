@@ -283,6 +283,10 @@ Storage unit
      - in
      - 32
      - the same picks, one-hot
+   * - ``commit_engine``
+     - in
+     - 1
+     - engine whose hold register has the record of the commit pick
    * - ``oslot_available``, ``decoder_free``, ``decoder_pick``
      - in
      - 1
@@ -319,10 +323,10 @@ Storage unit
      - in
      - 2, 5, 32, 9
      - per record buffer: a whole record waits for granules, its entry, and its length in words
-   * - ``hold_valid``, ``hold_idx``, ``hold_words``, ``hold_count``, ``hold_ptr``
+   * - ``hold_words``, ``hold_count``, ``hold_ptr``
      - in
-     - 2, 5, 9, 4, 9 × 20
-     - per hold register: the written record waiting for its commit, with its granules
+     - 9, 4, 9 × 20
+     - per hold register: length and granules of the written record waiting for its commit
    * - ``wr_alloc_en``, ``wr_free_en``, ``hold_free_en``
      - out
      - 2

@@ -18,6 +18,7 @@ module cmx_core_store
   input  logic [ENTRIES-1:0] refuse_pick_hot,
   input  logic [5:0]         commit_pick,
   input  logic [ENTRIES-1:0] commit_pick_hot,
+  input  logic               commit_engine,     // engine whose hold has the commit pick's record
   input  logic               oslot_available,
   input  logic               decoder_free,
   input  logic               decoder_pick,
@@ -46,8 +47,6 @@ module cmx_core_store
   input  logic [4:0]         wr_idx   [2],
   input  logic [ENTRIES-1:0] wr_hot   [2],
   input  logic [8:0]         wr_words [2],
-  input  logic [1:0]         hold_valid,
-  input  logic [4:0]         hold_idx   [2],
   input  logic [8:0]         hold_words [2],
   input  logic [3:0]         hold_count [2],
   input  logic [19:0]        hold_ptr   [2][MAX_GRANULES],
@@ -702,7 +701,7 @@ module cmx_core_store
           end else if (commit_pick[5]) begin
             op_idx    <= commit_pick[4:0];
             op_hot    <= commit_pick_hot;
-            op_engine <= !(hold_valid[0] && hold_idx[0] == commit_pick[4:0]);
+            op_engine <= commit_engine;
             su_after  <= S_CM_CACHE;
             su        <= S_LK_SECTOR;
           end else if (wr_full != 2'b00) begin
