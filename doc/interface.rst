@@ -346,10 +346,10 @@ The table lists every place where requests meet on one address or resource, the 
      - ``idle_read_worst`` (``make test-top-units``)
    * - READs ready at once, and READs of one uncached sector meeting one map read
      - Shared resources
-     - the ``READ_PICK`` run of the pipeline model (``make model``), which checks the bound of ENTRIES-1 picks on a table of three and one map read for the READs of one sector; no testbench case
+     - the ``READ_PICK`` run of the pipeline model (``make model``), which checks the bound of ENTRIES-1 picks on a table of three and one map read for the READs of one sector; core cases ``commands_meet_fill``, ``landed_read_waits`` and ``read_pick_bound``
    * - a storage reset while a map read is out
      - Storage resets and initialization
-     - the ``STORAGE_RESET`` run of the pipeline model (``make model``), two commands and one reset; no testbench case
+     - the ``STORAGE_RESET`` run of the pipeline model (``make model``), two commands and one reset; core case ``reset_with_fill_out``
    * - commands in flight and a storage reset
      - Storage resets and initialization
      - ``core_reset_mid_traffic`` and ``reset_at_intake`` (``make test-core``), the second with the reset started at each cycle of one READ's or WRITE's way from the queue into the table; ``reset_storage`` (``make test-top-reset-kept``) with a READ as the reset ends, the storage reset of ``make test-top-resets``; ``meet_reset_flood`` (``make test-top-reset-flood``), READs sent without a pause for 200 µs after the CONTROL write, which end with RESET, then NOT_READY, and are then served, with no command taken from the queue during the reset

@@ -81,7 +81,7 @@ The storage unit moves an entry only through the event registers. A READ's looku
 
 The storage unit reads from registers wherever it meets a RAM without an output register or another stage:
 
-- the map cache tags are compared two bits at a time into flags, and the hit is formed a cycle later;
+- the map cache ways are read through the block RAM's output register, two cycles from the set to the row, and their tags are compared two bits at a time into flags, with the hit formed a cycle later;
 - the old record's granules are shifted out of a register, one for each fetch or free;
 - a landed map entry is shifted from its fill slot's bank area into a register beat by beat when its operation resumes;
 - the picked stack's count, spill count and next unused granule are registered with the pick, and a fill ends with one idle cycle so that they see it;

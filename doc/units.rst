@@ -262,7 +262,7 @@ Core
 Storage unit
 ------------
 
-``cmx_core_store`` is the storage unit of the sector pipeline. It is instantiated in ``cmx_core_sched``, which keeps the command table, the picks, the record buffers and the decoders, and it owns every SDRAM job of the core. It takes one operation at a time from the picks and moves table entries only through the scheduler's event registers. All its ports are in the core domain, and it leaves the storage reset on the same edge as the scheduler.
+``cmx_core_store`` is the storage unit of the sector pipeline. It is instantiated in ``cmx_core_sched``, which keeps the command table, the picks, the record buffers and the decoders, and it owns every SDRAM job of the core. It takes one operation at a time from the picks or from its list of outstanding map fills, and moves table entries only through the scheduler's event registers. All its ports are in the core domain, and it leaves the storage reset on the same edge as the scheduler.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +319,18 @@ Storage unit
      - out
      - 2, 32
      - done event of the map write on each channel, and the entry it finishes
+   * - ``read_taken``
+     - out
+     - 1
+     - first cycle of a lookup started from the READ pick, with ``op_hot`` the entry taken
+   * - ``miss_wait``
+     - out
+     - 1
+     - ``op_hot`` waits for a map fill, its own or one it joined, and takes no pick
+   * - ``miss_release``, ``miss_release_hot``
+     - out
+     - 1, 32
+     - a fill was written into the cache and released, and the entries that waited for it
    * - ``wr_full``, ``wr_idx``, ``wr_hot``, ``wr_words``
      - in
      - 2, 5, 32, 9

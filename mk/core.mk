@@ -72,11 +72,16 @@ TEST_TARGETS += test-core-engines
 
 # PLANTED FAULTS: each copy of the scheduler or the storage unit must make the testbench fail.
 CORE_FAULTS := granule-reuse hazard-skip read-early update-order short-settle pop-at-intake \
-  intake-cleared shared-status room-at-14 finish-before-fetch drain-unbounded drain-count-late
+  intake-cleared shared-status room-at-14 finish-before-fetch drain-unbounded drain-count-late \
+  fill-unchecked resume-unlanded resume-busy reset-keeps-list read-lowest
 CORE_FAULT_FILE = $(or $(CORE_FAULT_FILE_$(1)),rtl/core/cmx_core_sched.sv)
 CORE_FAULT_FILE_granule-reuse := rtl/core/cmx_core_store.sv
 CORE_FAULT_FILE_short-settle  := rtl/core/cmx_core_store.sv
 CORE_FAULT_FILE_room-at-14    := rtl/core/cmx_core_store.sv
+CORE_FAULT_FILE_fill-unchecked  := rtl/core/cmx_core_store.sv
+CORE_FAULT_FILE_resume-unlanded := rtl/core/cmx_core_store.sv
+CORE_FAULT_FILE_resume-busy     := rtl/core/cmx_core_store.sv
+CORE_FAULT_FILE_reset-keeps-list := rtl/core/cmx_core_store.sv
 CORE_FAULT_EDIT_granule-reuse := s/stk_high\[s\] + 19'd4/stk_high[s] + 19'd0/
 CORE_FAULT_EDIT_hazard-skip   := s/C_READY \&\& (!ct_ahead_valid\[i\] || ahead_commit\[i\]);/C_READY;/
 CORE_FAULT_EDIT_read-early    := s/C_RWAIT \&\& (!ct_ahead_valid\[i\] || ahead_read\[i\]);/C_RWAIT;/
@@ -88,6 +93,11 @@ CORE_FAULT_EDIT_shared-status := s/\& ev_status\[f\]);/\& (({4{ev_finish[0] != 0
 CORE_FAULT_EDIT_room-at-14 := s/inflight\[c\] < 5'd15;/inflight[c] < 5'd14;/
 CORE_FAULT_EDIT_finish-before-fetch := s/ \&\& (all_arrived || rd_fetched_sent\[d\]);/;/
 CORE_FAULT_EDIT_drain-unbounded := s/ \&\& !drain_stop;/;/; s/ \&\& drain_left == '0) phase <= P_INIT;/ \&\& !queue_valid) phase <= P_INIT;/
+CORE_FAULT_EDIT_fill-unchecked  := s/miss_match\[s\] <= miss_valid\[s\] \&\& miss_sector\[s\] == op_sector;/miss_match[s] <= 1'b0;/
+CORE_FAULT_EDIT_resume-unlanded := s/if (miss_valid\[s\] \&\& miss_landed\[s\] \&\& /if (miss_valid[s] \&\& /
+CORE_FAULT_EDIT_resume-busy     := s/(miss_commit\[s\] || (oslot_available \&\& decoder_free))/1'b1/
+CORE_FAULT_EDIT_reset-keeps-list := s/      miss_valid  <= '0;/      miss_valid  <= miss_valid;/
+CORE_FAULT_EDIT_read-lowest     := s/read_first_q   <= read_ready_above != '0 ? lowest_hot(read_ready_above) : lowest_hot(read_ready_vec);/read_first_q   <= lowest_hot(read_ready_vec);/
 # The drain count and the intake see the reset one cycle longer than the queue's write side.
 CORE_FAULT_EDIT_drain-count-late := s/  logic       drain_stop;/  logic       drain_stop, rst_late; always_ff @(posedge clk) rst_late <= rst;/; \
   /DRAIN COUNT/,/assign queue_ready/ s/if (rst) begin/if (rst || rst_late) begin/; \

@@ -60,7 +60,7 @@ $(RATES_PROFILE)/rate_states.h: $(RATES_STATE_RTL) tools/rate_state_names.py
 $(RATES_PROFILE)/public.vlt:
 	@mkdir -p $(@D)
 	printf '`verilator_config\n' > $@
-	for name in su inflight; do \
+	for name in su inflight miss_valid; do \
 	  printf 'public_flat_rw -module "cmx_core_store" -var "%s"\n' $$name >> $@; done
 	for name in wr_state cq_count order_count; do \
 	  printf 'public_flat_rw -module "cmx_core_sched" -var "%s"\n' $$name >> $@; done

@@ -41,18 +41,17 @@ module cmx_core_map_cache #(
   end
 
   // WAYS
-  logic [ROW_BITS-1:0] way0 [SETS];
-  logic [ROW_BITS-1:0] way1 [SETS];
+  // Each way is read through the EBR output register, so a row arrives two cycles
+  // after its set and holds until the next read.
+  cmx_dpram_reg #(.WIDTH(ROW_BITS), .DEPTH_LOG2(SET_BITS)) way0 (
+    .wr_clk(clk), .wr_en(wr_en[0]), .wr_addr(wr_set), .wr_data(wr_row),
+    .rd_clk(clk), .rd_en, .rd_addr(rd_set), .rd_data(rd_row0)
+  );
 
-  always_ff @(posedge clk) begin
-    if (wr_en[0]) way0[wr_set] <= wr_row;
-    if (rd_en)    rd_row0 <= way0[rd_set];
-  end
-
-  always_ff @(posedge clk) begin
-    if (wr_en[1]) way1[wr_set] <= wr_row;
-    if (rd_en)    rd_row1 <= way1[rd_set];
-  end
+  cmx_dpram_reg #(.WIDTH(ROW_BITS), .DEPTH_LOG2(SET_BITS)) way1 (
+    .wr_clk(clk), .wr_en(wr_en[1]), .wr_addr(wr_set), .wr_data(wr_row),
+    .rd_clk(clk), .rd_en, .rd_addr(rd_set), .rd_data(rd_row1)
+  );
 
 `ifndef SYNTHESIS
   // The check starts at the second edge, because sector_q and the product hold the

@@ -99,6 +99,7 @@ module cmx_core_sched
   cstate_t                 ct_state  [ENTRIES];
   logic [4:0]              ct_ahead  [ENTRIES];   // the sector's previous command in the table
   logic [ENTRIES-1:0]      ct_ahead_valid, ct_tail;
+  logic [ENTRIES-1:0]      ct_wait;   // waiting for a map fill, ready for no pick
   logic [17:0]             ct_sector [ENTRIES];
   logic [3:0]              ct_status [ENTRIES];
   logic [1:0]              ct_oslot  [ENTRIES];
@@ -128,8 +129,8 @@ module cmx_core_sched
       clear_commit[i] = (ct_read[i] ? ct_fetched[i] : ct_committed[i]) && (!ct_ahead_valid[i] || ahead_commit[i]);
       clear_read[i]   = (!ct_wt[i] || ct_committed[i]) && (!ct_ahead_valid[i] || ahead_read[i]);
       clear_push[i]   = !ct_wt[i] && (!ct_ahead_valid[i] || ahead_push[i]);
-      read_ready_vec[i]   = ct_valid[i] && ct_state[i] == C_RWAIT && (!ct_ahead_valid[i] || ahead_read[i]);
-      commit_ready_vec[i] = ct_valid[i] && ct_state[i] == C_READY && (!ct_ahead_valid[i] || ahead_commit[i]);
+      read_ready_vec[i]   = ct_valid[i] && ct_state[i] == C_RWAIT && !ct_wait[i] && (!ct_ahead_valid[i] || ahead_read[i]);
+      commit_ready_vec[i] = ct_valid[i] && ct_state[i] == C_READY && !ct_wait[i] && (!ct_ahead_valid[i] || ahead_commit[i]);
       // Writes and trims of one sector complete in the order they were sent.
       push_ready_vec[i]   = done_vec[i] && (!ct_wt[i] || !ct_ahead_valid[i] || ahead_push[i]);
     end
@@ -176,6 +177,8 @@ module cmx_core_sched
   // Each event names its entry by a one-hot register, loaded with the index, so no
   // index is decoded on the way into the event registers.
   logic               read_started, commit_queued, refused;   // storage unit moves an entry on
+  logic               read_taken, miss_wait, miss_release;
+  logic [ENTRIES-1:0] miss_release_hot;
   logic [4:0]         op_idx;
   logic [ENTRIES-1:0] op_hot;
   logic               op_engine;
@@ -196,6 +199,7 @@ module cmx_core_sched
   logic [19:0]        info_val;
 
   logic [ENTRIES-1:0] ev_rbusy, ev_commit, ev_ready, ev_refuse, ev_fetched, ev_released;
+  logic [ENTRIES-1:0] ev_wait, ev_unwait;
   logic [ENTRIES-1:0] ev_finish [4];
   logic [3:0]         ev_status [4];
   logic [3:0]         ev_data;
@@ -208,8 +212,12 @@ module cmx_core_sched
       ev_ready   <= '0;
       ev_refuse  <= '0;
       ev_fetched <= '0;
+      ev_wait    <= '0;
+      ev_unwait  <= '0;
       for (int f = 0; f < 4; f++) ev_finish[f] <= '0;
     end else begin
+      ev_wait    <= {ENTRIES{miss_wait}} & op_hot;
+      ev_unwait  <= {ENTRIES{miss_release}} & miss_release_hot;
       ev_rbusy   <= {ENTRIES{read_started}} & op_hot;
       ev_commit  <= {ENTRIES{commit_queued}} & op_hot;
       ev_ready   <= ({ENTRIES{refused}} & op_hot) |
@@ -538,6 +546,14 @@ module cmx_core_sched
     end
   end
 
+  // FILL WAITS
+  // The marks are cleared by the storage reset, because the reset also empties the
+  // fill list that would release them.
+  always_ff @(posedge clk) begin
+    if (rst || rst_all) ct_wait <= '0;
+    else                ct_wait <= (ct_wait | ev_wait) & ~ev_unwait & ~(new_en ? i2_hit : '0);
+  end
+
   // HAZARD SCAN
   // The summaries and the entry ahead of the visited one are registered, and the
   // copy is written a cycle later. A summary a cycle old is still safe, because
@@ -577,9 +593,21 @@ module cmx_core_sched
   // has moved an entry on waits three cycles before it acts on a pick again. The
   // carry chain is in the first cycle, behind a readiness decode of two LUT levels,
   // so that the index encoder has the second cycle to itself.
+  // The READ pick takes the lowest ready entry above the one it took last, and the
+  // lowest of all when there is none above, so a ready READ is passed by at most
+  // ENTRIES - 1 others.
+  logic [ENTRIES-1:0] read_above;   // entries above the READ taken last
+  logic [ENTRIES-1:0] read_ready_above;
 
   always_ff @(posedge clk) begin
-    read_first_q   <= lowest_hot(read_ready_vec);
+    if (rst)             read_above <= '0;
+    else if (read_taken) read_above <= ~(op_hot | (op_hot - 1'b1));
+  end
+
+  assign read_ready_above = read_ready_vec & read_above;
+
+  always_ff @(posedge clk) begin
+    read_first_q   <= read_ready_above != '0 ? lowest_hot(read_ready_above) : lowest_hot(read_ready_vec);
     commit_first_q <= lowest_hot(commit_ready_vec & ~ct_refused);
     refuse_first_q <= lowest_hot(commit_ready_vec & ct_refused);
     push_first_q   <= lowest_hot(push_ready_vec);
@@ -1273,6 +1301,7 @@ module cmx_core_sched
     .read_started, .commit_queued, .refused,
     .finish_en(fin_en[0]), .finish_status(fin_status[0]), .finish_data(fin_data[0]),
     .info_en, .info_val, .map_write_seen, .map_write_hot,
+    .read_taken, .miss_wait, .miss_release, .miss_release_hot,
     .wr_full, .wr_idx, .wr_hot, .wr_words,
     .hold_words, .hold_count, .hold_ptr,
     .wr_alloc_en, .wr_free_en, .hold_free_en, .wr_alloc_count,

@@ -41,6 +41,10 @@ module cmx_core_store
   output logic [19:0]        info_val,
   output logic [1:0]         map_write_seen,    // map write done, a channel
   output logic [ENTRIES-1:0] map_write_hot,
+  output logic               read_taken,        // first cycle of a lookup started by the READ pick
+  output logic               miss_wait,         // op_hot waits for a map fill
+  output logic               miss_release,      // miss_release_hot no longer wait
+  output logic [ENTRIES-1:0] miss_release_hot,
 
   // RECORD BUFFERS AND HOLDS
   input  logic [1:0]         wr_full,
@@ -118,8 +122,8 @@ module cmx_core_store
   logic [4:0] inflight [2];
   logic [1:0] job_push;
   logic [38:0] job_next;
-  logic       map_read_done, fill_done, map_write_busy, spill_busy;
-  logic       map_write_start, spill_start, map_read_take, fill_take;
+  logic       fill_done, map_write_busy, spill_busy;
+  logic       map_write_start, spill_start, fill_take;
 
   assign done_ready = 2'b11;
 
@@ -170,7 +174,6 @@ module cmx_core_store
   always_ff @(posedge clk) begin
     if (rst) begin
       fence_seen     <= '0;
-      map_read_done  <= 1'b0;
       fill_done      <= 1'b0;
       map_write_busy <= 1'b0;
       spill_busy     <= 1'b0;
@@ -180,12 +183,10 @@ module cmx_core_store
         if (done_hit[c] && done_word[c] == {K_FENCE, fence_seq}) fence_seen[c] <= 1'b1;
         inflight[c] <= inflight[c] + {4'd0, job_push[c] && job_next[7:5] != K_FENCE}
                        - {4'd0, done_hit[c] && !fencing && done_word[c][7:5] != K_FENCE};
-        if (done_hit[c] && !fencing && done_word[c][7:5] == K_MAPRD) map_read_done <= 1'b1;
         if (done_hit[c] && !fencing && done_word[c][7:5] == K_FILL)  fill_done <= 1'b1;
         if (done_hit[c] && !fencing && done_word[c][7:5] == K_SPILL) spill_busy <= 1'b0;
         if (map_write_seen[c]) map_write_busy <= 1'b0;
       end
-      if (map_read_take)   map_read_done  <= 1'b0;
       if (fill_take)       fill_done      <= 1'b0;
       if (map_write_start) map_write_busy <= 1'b1;
       if (spill_start)     spill_busy     <= 1'b1;
@@ -246,7 +247,7 @@ module cmx_core_store
     S_FENCE_A, S_FENCE_B, S_FENCE_WAIT,
     S_INIT_CACHE, S_INIT_MAP, S_INIT_WAIT,
     S_IDLE,
-    S_LK_SECTOR, S_LK_A, S_LK_B, S_LK_READ, S_LK_CMP, S_LK_HIT, S_LK_TAKE, S_LK_JOB, S_LK_WAIT, S_LK_BEAT, S_LK_FILL,
+    S_LK_SECTOR, S_LK_A, S_LK_B, S_LK_READ, S_LK_RAM, S_LK_CMP, S_LK_HIT, S_LK_TAKE, S_LK_JOB, S_LK_BEAT, S_LK_FILL,
     S_RD_DECIDE, S_RD_JOBS,
     S_CM_REFUSE, S_CM_CACHE, S_CM_MAPBUF, S_CM_MAPJOB, S_CM_PICK, S_CM_FREE,
     S_AL_PICK, S_AL_POP, S_AL_JOB,
@@ -273,7 +274,8 @@ module cmx_core_store
   logic [18:0]  fill_low, fill_high;
   logic         victim;
   logic [1:0]   way_valid, way_hit;
-  logic         bank_claim, bank_claim_channel, bank_claim_fill;   // storage unit reads a bank next cycle
+  logic         bank_claim, bank_claim_channel;   // storage unit reads a bank next cycle
+  logic [4:0]   bank_claim_buffer;
   logic [8:0]   tag_equal [2];   // the tag compared two bits at a time
   logic [19:0] free_ptr;         // granule being freed, its stack and the stack's top
   logic [2:0]  free_stack;
@@ -294,6 +296,25 @@ module cmx_core_store
   logic         su_wbuf_we;
   logic [8:0]   su_wbuf_addr;
   logic [31:0]  su_wbuf_data;
+
+  // FILL LIST SLOTS
+  localparam int MISSES = 4;
+  logic [MISSES-1:0]  miss_valid, miss_landed;
+  logic [17:0]        miss_sector  [MISSES];
+  logic [4:0]         miss_entry   [MISSES];    // operation that missed and resumes
+  logic [ENTRIES-1:0] miss_hot     [MISSES];
+  logic [MISSES-1:0]  miss_commit, miss_engine; // it resumes with the commit, of this engine
+  logic [ENTRIES-1:0] miss_waiters [MISSES];
+  logic [MISSES-1:0]  miss_match;               // slots of op_sector, from the second lookup cycle
+  logic               miss_free, land_any;
+  logic [1:0]         miss_free_slot, land_slot;
+  logic               resume;                   // the operation of a landed slot
+  logic [1:0]         resume_slot, op_slot;
+
+  // Each slot's area of the read bank, beside decoder 1's granules.
+  function automatic logic [4:0] miss_buffer(input logic [1:0] index);
+    return {3'b111, index};
+  endfunction
 
   // A miss fills the cache and reads it again, so every lookup ends with a hit
   // whose row is taken from the RAM output.
@@ -474,14 +495,13 @@ module cmx_core_store
     st_raddr    = '0;
     su_bank_ren  = bank_claim;
     su_bank      = bank_claim_channel;
-    su_bank_addr = {1'b0, bank_claim_fill ? SPILL_BUFFER : MAP_BUFFER, beat[3:0]};
+    su_bank_addr = {bank_claim_buffer, beat[3:0]};
     su_wbuf_we   = 1'b0;
     su_wbuf_addr = {MAP_BUFFER, 2'b00, map_word};
     su_wbuf_data = new_entry[32*map_word +: 32];
     job_want     = 1'b0;
     job_channel  = 1'b0;
     job_next     = '0;
-    map_read_take   = 1'b0;
     fill_take       = 1'b0;
     map_write_start = 1'b0;
     spill_start     = 1'b0;
@@ -515,13 +535,12 @@ module cmx_core_store
         job_channel = init_channel;
         job_next    = {1'b1, granule_address(19'(init_count)), 6'd32, K_ZERO, 5'd0};
       end
-      S_LK_READ: mc_rd_en = 1'b1;
+      S_LK_READ: mc_rd_en = resume || miss_match == '0;
       S_LK_JOB: begin
         job_want    = channel_room[op_channel];
         job_channel = op_channel;
-        job_next    = {1'b0, map_address, 6'd8, K_MAPRD, 1'b0, MAP_BUFFER};
+        job_next    = {1'b0, map_address, 6'd8, K_MAPRD, miss_buffer(op_slot)};
       end
-      S_LK_WAIT: map_read_take = map_read_done;
       S_LK_FILL: mc_wr_en[op_way] = 1'b1;
       S_RD_DECIDE: begin
         if (old_entry.state == MAP_STORED) begin
@@ -648,6 +667,7 @@ module cmx_core_store
   always_ff @(posedge clk) begin
     if (rst) begin
       su         <= S_FENCE_A;
+      resume     <= 1'b0;
       init_done  <= 1'b0;
       init_count <= '0;
       victim     <= 1'b0;
@@ -684,12 +704,22 @@ module cmx_core_store
           k           <= '0;
           alloc_first <= 1'b1;
           beat        <= '0;
+          resume      <= 1'b0;
           if (settle != 0) begin
           end else if (spill_need && !spill_busy) begin
             stk       <= spill_stack;
             su        <= S_SP_WAIT;
             su_return <= S_IDLE;
-          end else if (read_pick[5] && oslot_available && decoder_free) begin
+          end else if (land_any) begin
+            op_idx      <= miss_entry[land_slot];
+            op_hot      <= miss_hot[land_slot];
+            op_engine   <= miss_engine[land_slot];
+            su_after    <= S_RD_DECIDE;
+            if (miss_commit[land_slot]) su_after <= S_CM_CACHE;
+            resume      <= 1'b1;
+            resume_slot <= land_slot;
+            su          <= S_LK_SECTOR;
+          end else if (read_pick[5] && oslot_available && decoder_free && miss_free) begin
             op_idx    <= read_pick[4:0];
             op_hot    <= read_pick_hot;
             su        <= S_LK_SECTOR;
@@ -698,7 +728,7 @@ module cmx_core_store
             op_idx    <= refuse_pick[4:0];
             op_hot    <= refuse_pick_hot;
             su        <= S_CM_REFUSE;
-          end else if (commit_pick[5]) begin
+          end else if (commit_pick[5] && miss_free) begin
             op_idx    <= commit_pick[4:0];
             op_hot    <= commit_pick_hot;
             op_engine <= commit_engine;
@@ -722,11 +752,12 @@ module cmx_core_store
         S_LK_B: su <= S_LK_READ;
         S_LK_READ: begin
           op_set <= mc_set_index;
-          su     <= S_LK_CMP;
+          su     <= S_LK_RAM;
+          if (!resume && miss_match != '0) su <= S_IDLE;
         end
-        // The cache RAM has no output register and a slow output, so its tags are
-        // compared two bits at a time into flags, and the hit is formed and acted on a
-        // cycle later.
+        S_LK_RAM: su <= S_LK_CMP;
+        // The tags are compared two bits at a time into flags, and the hit is formed
+        // and acted on a cycle later.
         S_LK_CMP: begin
           way_valid <= {mc_row1[230], mc_row0[230]};
           for (int t = 0; t < 9; t++) begin
@@ -742,18 +773,18 @@ module cmx_core_store
           end else if (way_hit[1]) begin
             op_way <= 1'b1;
             su     <= S_LK_TAKE;
-          end else begin
+          end else if (resume) begin
             op_way <= !way_valid[0] ? 1'b0 : !way_valid[1] ? 1'b1 : victim;
             victim <= !victim;
-            su     <= S_LK_JOB;
+            beat   <= '0;
+            su     <= S_LK_BEAT;
+          end else begin
+            op_slot <= miss_free_slot;
+            su      <= S_LK_JOB;
           end
         end
         S_LK_TAKE: su <= su_after;
-        S_LK_JOB:  if (channel_open[op_channel]) su <= S_LK_WAIT;
-        S_LK_WAIT: if (map_read_done) begin
-          beat <= '0;
-          su   <= S_LK_BEAT;
-        end
+        S_LK_JOB:  if (channel_open[op_channel]) su <= S_IDLE;
         S_LK_BEAT: begin
           beat <= beat + 6'd1;
           if (beat != 0) read_entry <= {bank_word[op_sector[0]], read_entry[255:64]};
@@ -943,6 +974,72 @@ module cmx_core_store
     end
   end
 
+  // FILL LIST
+  // A lookup that misses leaves its map read in a slot of this list and frees the
+  // storage unit. Each slot has its own area in the channel's read bank, named by the
+  // job's tag. A landed slot resumes its operation with the lookup again, which then
+  // takes the entry from that area. Any other lookup of a sector in the list joins the
+  // slot's waiters instead, which are released with the slot at its cache write.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < MISSES; s++) miss_match[s] <= miss_valid[s] && miss_sector[s] == op_sector;
+  end
+
+  always_comb begin
+    miss_free      = 1'b0;
+    miss_free_slot = '0;
+    land_any       = 1'b0;
+    land_slot      = '0;
+    for (int s = MISSES - 1; s >= 0; s--) begin
+      if (!miss_valid[s]) begin
+        miss_free      = 1'b1;
+        miss_free_slot = 2'(s);
+      end
+      if (miss_valid[s] && miss_landed[s] && (miss_commit[s] || (oslot_available && decoder_free))) begin
+        land_any  = 1'b1;
+        land_slot = 2'(s);
+      end
+    end
+  end
+
+  assign miss_wait        = (su == S_LK_JOB && job_accept) || (su == S_LK_READ && !resume && miss_match != '0);
+  assign miss_release     = su == S_LK_FILL && resume;
+  assign miss_release_hot = miss_waiters[resume_slot] | op_hot;
+  assign read_taken       = su == S_LK_SECTOR && !resume && su_after == S_RD_DECIDE;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      miss_valid  <= '0;
+      miss_landed <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++)
+        if (done_hit[c] && !fencing && done_word[c][7:5] == K_MAPRD) miss_landed[done_word[c][1:0]] <= 1'b1;
+      if (su == S_LK_JOB && job_accept) begin
+        miss_valid[op_slot]  <= 1'b1;
+        miss_landed[op_slot] <= 1'b0;
+      end
+      if (miss_release) miss_valid[resume_slot] <= 1'b0;
+    end
+    if (su == S_LK_JOB && job_accept) begin
+      miss_sector[op_slot]  <= op_sector;
+      miss_entry[op_slot]   <= op_idx;
+      miss_hot[op_slot]     <= op_hot;
+      miss_commit[op_slot]  <= su_after == S_CM_CACHE;
+      miss_engine[op_slot]  <= op_engine;
+      miss_waiters[op_slot] <= '0;
+    end
+    for (int s = 0; s < MISSES; s++)
+      if (su == S_LK_READ && !resume && miss_match[s]) miss_waiters[s] <= miss_waiters[s] | op_hot;
+  end
+
+`ifndef SYNTHESIS
+  // A listed sector is never in the cache, so a resumed lookup misses until its slot
+  // is released with the cache write.
+  always @(posedge clk) begin
+    if (!rst && su == S_LK_HIT && resume && miss_valid[resume_slot] && way_hit != 2'b00)
+      $error("cmx_core_store: the resumed lookup of slot %0d hit", resume_slot);
+  end
+`endif
+
   // BANK CLAIM
   // The storage unit's bank reads are decided a cycle ahead, so the bank arbitration
   // starts from registers and not from the decode of its state.
@@ -952,16 +1049,16 @@ module cmx_core_store
     end else begin
       bank_claim <= 1'b0;
       case (su)
-        S_LK_WAIT: if (map_read_done) begin
+        S_LK_HIT: if (resume && way_hit == 2'b00) begin
           bank_claim         <= 1'b1;
           bank_claim_channel <= op_sector[0];
-          bank_claim_fill    <= 1'b0;
+          bank_claim_buffer  <= miss_buffer(resume_slot);
         end
         S_LK_BEAT: bank_claim <= beat < 6'd3;
         S_FL_WAIT: if (fill_done) begin
           bank_claim         <= 1'b1;
           bank_claim_channel <= stk[0];
-          bank_claim_fill    <= 1'b1;
+          bank_claim_buffer  <= {1'b0, SPILL_BUFFER};
         end
         S_FL_HIGH: bank_claim <= beat != 6'd15;
         default: ;

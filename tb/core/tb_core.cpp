@@ -485,6 +485,11 @@ static unsigned peak_inflight[2] = {0, 0};
 // Where a command is in the intake, for the storage reset sweep.
 static uint64_t enter_cycle = 0;
 
+// Map fills of missed lookups, and the READ pick's bound of ENTRIES - 1 picks.
+static uint64_t misses_issued = 0, misses_joined = 0, misses_released = 0;
+static bool fill_twice_seen = false, read_bound_broken = false;
+static unsigned read_passed_peak = 0, read_ready_peak = 0;
+
 static void core_sample() {
   if (top->mon_stack_full) peak_stack_fill = 64;
   if (top->mon_intake & 4) enter_cycle = core_cycles;
@@ -500,6 +505,19 @@ static void core_sample() {
     for (int f = 1; f < 4; f++)
       if (finish >> f & 1) finish_log.push_back(FinishEvent{core_cycles, f, bool(error >> f & 1)});
   spills_from_free += top->mon_spill_from_free;
+  misses_issued += top->mon_miss_issue;
+  misses_joined += top->mon_miss_join;
+  misses_released += top->mon_miss_release;
+  read_passed_peak = std::max(read_passed_peak, unsigned(top->mon_read_passed));
+  read_ready_peak = std::max(read_ready_peak, unsigned(top->mon_read_ready));
+  if (top->mon_fill_twice && !fill_twice_seen) {
+    fill_twice_seen = true;
+    CHECK(false, "two map fills of one sector are out at once");
+  }
+  if (top->mon_read_passed > 31 && !read_bound_broken) {
+    read_bound_broken = true;
+    CHECK(false, "a ready READ was passed by %u READ picks", unsigned(top->mon_read_passed));
+  }
   stat_crc_errors += top->stat_crc_error;
   stat_commands += top->stat_write + top->stat_read + top->stat_trim;
   if (top->rst) {
@@ -1201,6 +1219,177 @@ int main(int argc, char** argv) {
       for (int p = 1; p < 4; p++) CHECK(met[op][p] > 0, "no %s was pushed %s", op ? "READ" : "WRITE", places[p]);
     steady = false;
     case_done("push_during_reset");
+  }
+
+  // COMMANDS MEETING A MAP FILL
+  // A sector's map entry is pushed out of the cache by lookups of three sectors of its
+  // set, and its channel is made slow, so that its next lookup leaves a fill out for
+  // about 3,000 mem cycles. Later commands of the sector arrive while the fill is out.
+  // A READ of another sector, whose entry is cached and whose channel is not slow, must
+  // complete before the first of them, because the fill no longer holds the storage unit.
+  {
+    auto evict = [&](int sector) {
+      for (int k = 1; k <= 3; k++) {
+        issue(cmd(OP_READ, sector + 768 * k));
+        run_until_idle("eviction");
+      }
+    };
+    auto wait_miss_out = [&](const char* what) {
+      const uint64_t limit = core_cycles + 20000;
+      while (top->mon_misses_out == 0 && core_cycles < limit) step();
+      CHECK(top->mon_misses_out != 0, "%s: no map fill out", what);
+    };
+
+    for (int round = 0; round < 2; round++) {
+      const int sector = 1500 + round, other = 1502 + round;   // on the slow channel, and on the other
+      issue(cmd(OP_WRITE, sector, make_sector(1 + round, 15000 + round)));
+      issue(cmd(OP_WRITE, other, make_sector(0, 0)));
+      issue(cmd(OP_READ, other));
+      run_until_idle("fill writes");
+      evict(sector);
+      uint64_t joined_before = misses_joined, issued_before = misses_issued;
+      finished.clear();
+      slow_channel = sector & 1;
+      Command first = cmd(OP_READ, sector);
+      first.label = 1;
+      issue(first);
+      wait_miss_out("first READ");
+      Command beside = cmd(OP_READ, other);
+      beside.label = 2;
+      issue(beside);
+      if (round == 0) {
+        // a READ, a WRITE and a TRIM, then a READ behind them
+        issue(cmd(OP_READ, sector));
+        issue(cmd(OP_WRITE, sector, make_sector(3, 15100)));
+        issue(cmd(OP_TRIM, sector));
+        issue(cmd(OP_READ, sector));
+      } else {
+        // several READs share the fill
+        for (int i = 0; i < 4; i++) issue(cmd(OP_READ, sector));
+      }
+      run_core_cycles(600);
+      CHECK(top->mon_misses_out != 0, "round %d: the fill landed before the later commands arrived", round);
+      slow_channel = -1;
+      run_until_idle("commands meeting a fill", 400000);
+      CHECK(finished.count(1) && finished.count(2) && finished[2].order < finished[1].order,
+            "round %d: the READ of the other sector waited for the fill", round);
+      CHECK(misses_issued - issued_before == 1 && misses_joined - joined_before >= (round == 0 ? 1u : 4u),
+            "round %d: %llu fills issued and %llu lookups joined", round,
+            (unsigned long long)(misses_issued - issued_before), (unsigned long long)(misses_joined - joined_before));
+      std::printf("fill of sector %d: %llu lookups joined it\n", sector,
+                  (unsigned long long)(misses_joined - joined_before));
+      issue(cmd(OP_READ, sector));
+      run_until_idle("read after the fill");
+      issue(cmd(OP_TRIM, sector));
+      issue(cmd(OP_TRIM, other));
+      run_until_idle("trims after the fill");
+    }
+    case_done("commands_meet_fill");
+
+    // LANDED READ WITHOUT AN OUTPUT SLOT
+    // A READ misses with its channel slow. READs of four zero sectors on the other
+    // channel then take every output slot while tx is stopped, so the fill lands with
+    // no slot free, and the READ must wait until tx frees one.
+    {
+      const int sector = 1506;
+      const int zeros[4] = {1509, 1511, 1513, 1515};
+      issue(cmd(OP_WRITE, sector, make_sector(2, 15300)));
+      for (int z : zeros) issue(cmd(OP_WRITE, z, make_sector(0, 0)));
+      for (int z : zeros) issue(cmd(OP_READ, z));
+      run_until_idle("landed READ writes");
+      evict(sector);
+      uint64_t released_before = misses_released;
+      slow_channel = sector & 1;
+      issue(cmd(OP_READ, sector));
+      wait_miss_out("landed READ");
+      tx_stall = true;
+      for (int z : zeros) issue(cmd(OP_READ, z));
+      const uint64_t limit = core_cycles + 20000;
+      while (top->mon_misses_landed == 0 && core_cycles < limit) step();
+      run_core_cycles(2000);
+      CHECK(top->mon_misses_landed != 0 && misses_released == released_before,
+            "the landed READ did not wait for an output slot: %u landed, %llu released", unsigned(top->mon_misses_landed),
+            (unsigned long long)(misses_released - released_before));
+      tx_stall = false;
+      slow_channel = -1;
+      run_until_idle("landed READ");
+      CHECK(misses_released == released_before + 1, "landed READ: %llu fills released",
+            (unsigned long long)(misses_released - released_before));
+      issue(cmd(OP_TRIM, sector));
+      for (int z : zeros) issue(cmd(OP_TRIM, z));
+      run_until_idle("landed READ trims");
+    }
+    case_done("landed_read_waits");
+
+    // READ PICK BOUND
+    // With tx stopped, 32 READs fill the table and wait for output slots. Tx then
+    // starts again while the host keeps the table full of READs, so a READ in a high
+    // entry keeps meeting ready READs in the entries freed below it. The counts start
+    // when tx starts, so that the wait for tx is left out.
+    const int base = 3600, count = 40;
+    for (int s = 0; s < count; s++) issue(cmd(OP_WRITE, base + s, make_sector(1 + s % 4, 16000 + s)));
+    run_until_idle("bound writes");
+    tx_stall = true;
+    for (int i = 0; i < 32; i++) issue(cmd(OP_READ, base + i));
+    run_core_cycles(20000);
+    tx_stall = false;
+    top->mon_read_restart = 1;
+    run_core_cycles(1);
+    top->mon_read_restart = 0;
+    read_passed_peak = read_ready_peak = 0;
+    for (int i = 0; i < 400; i++) issue(cmd(OP_READ, base + (7 * i) % count));
+    run_until_idle("read pick bound", 4000000);
+    std::printf("READ pick bound: a ready READ was passed by at most %u picks and ready for at most %u core cycles (%.2f us)\n",
+                read_passed_peak, read_ready_peak, read_ready_peak / 90.0);
+    CHECK(read_passed_peak >= 16, "the READs never queued for the pick, at most %u passed", read_passed_peak);
+    for (int s = 0; s < count; s++) issue(cmd(OP_TRIM, base + s));
+    run_until_idle("bound trims");
+    case_done("read_pick_bound");
+
+    // STORAGE RESET WITH A FILL OUT
+    // The fill's done event comes back during the fence and is ignored. A READ held at
+    // the port through the reset is pushed at the first rx edge after it ends, and is
+    // answered NOT_READY while the map is written.
+    const int sector = 1504;
+    issue(cmd(OP_WRITE, sector, make_sector(2, 15200)));
+    run_until_idle("reset fill write");
+    evict(sector);
+    slow_channel = sector & 1;
+    Command missed = cmd(OP_READ, sector);
+    missed.reset_allowed = true;
+    issue(missed);
+    wait_miss_out("READ before the reset");
+    Command late = cmd(OP_READ, sector);
+    late.label = 3;
+    late.reset_allowed = late.not_ready_allowed = true;
+    rx_hold = true;
+    issue(late);
+    const uint64_t limit = core_cycles + 2000;
+    while (rx_state != 3 && core_cycles < limit) step();
+    CHECK(rx_state == 3 && top->mon_misses_out != 0, "reset with a fill out: READ not held at the port, %u fills out",
+          unsigned(top->mon_misses_out));
+    finished.clear();
+    for (auto& kv : outstanding) kv.second.reset_allowed = true;
+    top->rst = 1;
+    run_core_cycles(4);
+    top->rst = 0;
+    rx_hold = false;
+    slow_channel = -1;
+    shadow.clear();
+    run_core_cycles(10);
+    CHECK(top->mon_misses_out == 0, "fill list not cleared by the storage reset");
+    wait_map_written("reset with a fill out");
+    run_until_idle("reset with a fill out");
+    CHECK(finished.count(3) && finished[3].status == ST_NOT_READY,
+          "READ pushed as the reset ended: status %d, expected NOT_READY", finished.count(3) ? finished[3].status : -1);
+    CHECK(top->mon_misses_out == 0, "a fill entered the list after the reset");
+    issue(cmd(OP_READ, sector));
+    issue(cmd(OP_WRITE, sector, make_sector(3, 15201)));
+    issue(cmd(OP_READ, sector));
+    issue(cmd(OP_TRIM, sector));
+    run_until_idle("after the reset with a fill out");
+    CHECK(top->stat_free_granules == total_granules, "free granules %u after the reset", top->stat_free_granules);
+    case_done("reset_with_fill_out");
   }
 
   // STACK FALLBACK: four-granule records in rotation, even sectors trimmed, then nine granules

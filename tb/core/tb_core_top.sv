@@ -96,7 +96,16 @@ module tb_core_top
   output logic [1:0]  mon_room_wait,
   output logic [2:0]  mon_room_wait_kind,
   output logic [4:0]  mon_inflight_a,
-  output logic [4:0]  mon_inflight_b
+  output logic [4:0]  mon_inflight_b,
+  output logic        mon_miss_issue,      // map read of a missed lookup issued
+  output logic        mon_miss_join,       // lookup joined the fill of its sector
+  output logic        mon_miss_release,    // fill written into the cache and released
+  output logic [2:0]  mon_misses_out,
+  output logic [2:0]  mon_misses_landed,
+  output logic        mon_fill_twice,      // two fills of one sector in the list
+  input  logic        mon_read_restart,    // the READs ready now start their counts again
+  output logic [5:0]  mon_read_passed,     // most READ picks taken while one READ was ready
+  output logic [19:0] mon_read_ready       // longest time one READ has been ready, in core cycles
 );
 
   command_t    cmd;
@@ -152,6 +161,52 @@ module tb_core_top
     if (!rst_all && dut.sched.initial_fill != 0 && dut.free_slots.wr_bin != 5'(WRITE_SLOTS - dut.sched.initial_fill))
       $error("tb_core_top: free slot list holds %0d initial slots, scheduler counts %0d",
              dut.free_slots.wr_bin, WRITE_SLOTS - dut.sched.initial_fill);
+  end
+
+  // FILL LIST
+  assign mon_miss_issue   = dut.sched.store.miss_wait && dut.sched.store.job_accept;
+  assign mon_miss_join    = dut.sched.store.miss_wait && !dut.sched.store.job_accept;
+  assign mon_miss_release = dut.sched.store.miss_release;
+
+  always_comb begin
+    mon_misses_out    = '0;
+    mon_misses_landed = '0;
+    mon_fill_twice    = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      mon_misses_out    = mon_misses_out + 3'(dut.sched.store.miss_valid[s]);
+      mon_misses_landed = mon_misses_landed + 3'(dut.sched.store.miss_valid[s] && dut.sched.store.miss_landed[s]);
+      for (int t = s + 1; t < 4; t++)
+        if (dut.sched.store.miss_valid[s] && dut.sched.store.miss_valid[t] &&
+            dut.sched.store.miss_sector[s] == dut.sched.store.miss_sector[t])
+          mon_fill_twice = 1'b1;
+    end
+  end
+
+  // READ PICK BOUND
+  // Every READ counts the READ picks taken while it is ready and the cycles it has
+  // been ready, from the moment it becomes ready until it is picked.
+  logic [5:0]  read_passed [32];
+  logic [19:0] read_ready_cycles [32];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 32; e++) begin
+      if (rst || mon_read_restart || !dut.sched.read_ready_vec[e]) begin
+        read_passed[e]       <= '0;
+        read_ready_cycles[e] <= '0;
+      end else begin
+        read_ready_cycles[e] <= read_ready_cycles[e] + 20'd1;
+        if (dut.sched.read_taken && !dut.sched.op_hot[e] && read_passed[e] != '1) read_passed[e] <= read_passed[e] + 6'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    mon_read_passed = '0;
+    mon_read_ready  = '0;
+    for (int e = 0; e < 32; e++) begin
+      if (read_passed[e] > mon_read_passed) mon_read_passed = read_passed[e];
+      if (read_ready_cycles[e] > mon_read_ready) mon_read_ready = read_ready_cycles[e];
+    end
   end
 
   always_comb begin

@@ -14,6 +14,15 @@
 void rate_profile_sample(Bench &bench);
 void rate_profile_report();
 
+// The longest a READ picked inside the window was ready and not picked, in core cycles.
+// The specification bounds it at 79 us on an idle store (section Read order).
+static bool read_wait_counting = false;
+static int read_wait_worst = 0;
+
+extern "C" void bench_read_wait(int cycles) {
+    if (read_wait_counting) read_wait_worst = std::max(read_wait_worst, cycles);
+}
+
 namespace {
 
 constexpr double kTargetMBps = 320.0;
@@ -302,10 +311,13 @@ bool traffic_step(Bench &bench, RateState &state) {
     if (!state.started && now >= state.start_ps + state.warmup_ps) {
         state.started = true;
         state.first = snapshot(bench, state);
+        read_wait_counting = true;
+        read_wait_worst = 0;
     }
     if (state.started && !state.ended && now >= state.first.ps + state.window_ps) {
         state.ended = true;
         state.last = snapshot(bench, state);
+        read_wait_counting = false;
     }
 
     // The host's own queue is sampled every 100 ns, to show that it always had work waiting.
@@ -368,6 +380,8 @@ void report_rates(Bench &bench, RateState &state) {
                 mean[1], worst[1], state.latencies_us[1].size());
     std::printf("rate %s: write latency mean %.2f us, worst %.2f us over %zu writes\n", state.config.name.c_str(),
                 mean[0], worst[0], state.latencies_us[0].size());
+    std::printf("rate %s: READ ready and not picked at most %.2f us (%d core cycles), bound 79 us on an idle store\n",
+                state.config.name.c_str(), read_wait_worst / 90.0, read_wait_worst);
     std::printf("rate %s: link errors at the host %llu, NAKs sent %llu, received %llu\n", state.config.name.c_str(),
                 (unsigned long long)(b.link_errors - a.link_errors), (unsigned long long)(b.naks_sent - a.naks_sent),
                 (unsigned long long)(b.naks_received - a.naks_received));

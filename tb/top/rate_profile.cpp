@@ -33,7 +33,7 @@ struct Histogram {
 
 struct Profile {
     uint64_t last_ps = 0;
-    Histogram storage, buffer[2], waiting, engine_order[2], jobs[2];
+    Histogram storage, buffer[2], waiting, engine_order[2], jobs[2], fills;
 };
 
 Profile profile;
@@ -48,6 +48,7 @@ void rate_profile_sample(Bench &bench) {
 
     profile.storage.add(root->tb_top__DOT__dut__DOT__core__DOT__sched__DOT__store__DOT__su, weight);
     profile.waiting.add(root->tb_top__DOT__dut__DOT__core__DOT__sched__DOT__cq_count, weight);
+    profile.fills.add(__builtin_popcount(root->tb_top__DOT__dut__DOT__core__DOT__sched__DOT__store__DOT__miss_valid), weight);
     for (int e = 0; e < 2; e++) {
         profile.buffer[e].add(root->tb_top__DOT__dut__DOT__core__DOT__sched__DOT__wr_state[e], weight);
         profile.engine_order[e].add(root->tb_top__DOT__dut__DOT__core__DOT__sched__DOT__order_count[e], weight);
@@ -64,6 +65,7 @@ void rate_profile_report() {
     profile.engine_order[1].print("sectors held by engine 1", nullptr, 0);
     profile.jobs[0].print("jobs in flight on channel A", nullptr, 0);
     profile.jobs[1].print("jobs in flight on channel B", nullptr, 0);
+    profile.fills.print("map fills out", nullptr, 0);
     std::fflush(stdout);
 }
 

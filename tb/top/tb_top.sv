@@ -151,6 +151,23 @@ module tb_top #(
   end
 
 `ifndef FLAT_NETLIST
+  // READ WAITS
+  // The core cycles each READ is ready for its lookup and not picked, handed to the
+  // bench when the READ pick takes it.
+  import "DPI-C" function void bench_read_wait(input int cycles);
+
+  int read_ready_cycles [32];
+
+  always @(posedge dut.clk_core) begin
+    for (int e = 0; e < 32; e++) begin
+      if (dut.core.sched.read_taken && dut.core.sched.op_hot[e]) bench_read_wait(read_ready_cycles[e]);
+      if (dut.rst_core || !dut.core.sched.read_ready_vec[e]) read_ready_cycles[e] <= 0;
+      else                                                  read_ready_cycles[e] <= read_ready_cycles[e] + 1;
+    end
+  end
+`endif
+
+`ifndef FLAT_NETLIST
   // INITIAL STATE
   // Registers without an initial value and FIFO words, sampled before the first clock edge.
   logic [71:0] initial_sample;
