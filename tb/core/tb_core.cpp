@@ -1390,6 +1390,11 @@ int main(int argc, char** argv) {
     run_until_idle("after the reset with a fill out");
     CHECK(top->stat_free_granules == total_granules, "free granules %u after the reset", top->stat_free_granules);
     case_done("reset_with_fill_out");
+    // A slot left behind by the reset stops every later lookup of its sector.
+    if (errors) {
+      std::printf("FAIL: %d errors, later cases not run\n", errors);
+      return 1;
+    }
   }
 
   // STACK FALLBACK: four-granule records in rotation, even sectors trimmed, then nine granules
