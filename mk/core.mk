@@ -83,8 +83,8 @@ CORE_FAULT_FILE_resume-unlanded := rtl/core/cmx_core_store.sv
 CORE_FAULT_FILE_resume-busy     := rtl/core/cmx_core_store.sv
 CORE_FAULT_FILE_reset-keeps-list := rtl/core/cmx_core_store.sv
 CORE_FAULT_EDIT_granule-reuse := s/stk_high\[s\] + 19'd4/stk_high[s] + 19'd0/
-CORE_FAULT_EDIT_hazard-skip   := s/C_READY \&\& (!ct_ahead_valid\[i\] || ahead_commit\[i\]);/C_READY;/
-CORE_FAULT_EDIT_read-early    := s/C_RWAIT \&\& (!ct_ahead_valid\[i\] || ahead_read\[i\]);/C_RWAIT;/
+CORE_FAULT_EDIT_hazard-skip   := s/C_READY \&\& !ct_wait\[i\] \&\& (!ct_ahead_valid\[i\] || ahead_commit\[i\]);/C_READY \&\& !ct_wait[i];/
+CORE_FAULT_EDIT_read-early    := s/C_RWAIT \&\& !ct_wait\[i\] \&\& (!ct_ahead_valid\[i\] || ahead_read\[i\]);/C_RWAIT \&\& !ct_wait[i];/
 CORE_FAULT_EDIT_update-order  := s/push_first_q   <= lowest_hot(push_ready_vec);/push_first_q   <= lowest_hot(done_vec);/
 CORE_FAULT_EDIT_short-settle  := s/settle <= 2'd3;/settle <= 2'd1;/
 CORE_FAULT_EDIT_pop-at-intake := s/ \&\& !pop_decide \&\& !pop_pending \&\& !rst;/ \&\& !rst;/

@@ -7,7 +7,7 @@ The same C++ runs around two builds:
 - `make test-core` uses the testbench stand-ins for the engines, which call the reference model and take 272 cycles a sector.
 - `make test-core-engines` uses the engines in `rtl/compress` and `rtl/decompress`.
 
-Both pass on the staged core of run BB of the out-of-context record, and the figures below come from it. The figures of the earlier core, commit b0b3b54, are kept beside them. `make test-core-fault` builds twelve copies of the scheduler, each with one planted fault, and passes only if the testbench fails on every one of them.
+Both pass on the staged core of run BB of the out-of-context record, and the figures below come from it. The figures of the earlier core, commit b0b3b54, are kept beside them. `make test-core-fault` builds seventeen copies of the scheduler or its storage unit, each with one planted fault, and passes only if the testbench fails on every one of them.
 
 ## Cases
 
@@ -172,6 +172,31 @@ The storage unit (map cache, stacks and allocator, SDRAM jobs and done events) m
 | `make test-core-engines`, real engines | 2,722,788 | 437d9778c68097f4 | 437d9778c68097f4 |
 
 Every port and monitor therefore showed the same value in every core cycle of both testbenches. The three planted faults whose lines moved (`granule-reuse`, `short-settle`, `room-at-14`) are now applied to `rtl/core/cmx_core_store.sv`, and `make test-core-fault` caught all twelve copies with the first errors listed above. `make synth-core` gave 6,811 flip-flops, 51 EBRs and 166 distributed RAMs before and after, and 9,462 LUT4 after against 9,501 before.
+
+## Non-blocking map misses and the READ pick
+
+Commit ebeb431 adds the fill list, the waiting marks and the round-robin READ pick of the specification (sections Map misses and Read order), and 654e75c stops the testbench after `reset_with_fill_out` when that case has failed. Each new case comes from a counterexample of the pipeline model (Protocol models note). To keep a map read out long enough for other commands to meet it, a case pushes the sector's entry out of the cache with lookups of three other sectors of its set and makes the sector's channel slow, so that every request on it starts 3,000 mem cycles late.
+
+| Case | Model counterexample | What it does | Result |
+|---|---|---|---|
+| `commands_meet_fill` | `pipe_second_fill` | round 0: a READ misses, then a READ, a WRITE, a TRIM and a READ of the sector arrive while its map read is out; round 1: a READ misses and four more READs of the sector arrive. In both a READ of a cached zero sector on the other channel must complete first. Exactly one map read is issued, and no two slots ever hold one sector | ok, 1 and 4 lookups joined the fill |
+| `landed_read_waits` | `pipe_landed_read_busy_decoder` | a READ misses, then READs of four zero sectors take every output slot while tx is stopped; the fill lands and must wait until tx frees a slot | ok |
+| `read_pick_bound` | `pipe_read_passed_twice` | with tx stopped, 32 READs fill the table; tx starts again while the host keeps sending READs of 40 stored sectors. For every READ the testbench counts the READ picks taken while it is ready, from the table's readiness vector, and fails above 31 | ok, at most 31 picks, 74.0 µs ready |
+| `reset_with_fill_out` | `pipe_reset_with_fill_out` | a storage reset while a READ's map read is out; a READ held at the port through the reset is pushed at the first rx edge after it ends and must complete NOT_READY; the list must be empty after the reset; then READ, WRITE, READ and TRIM of the sector | ok |
+
+The READ pick count is checked in every case of the run, not only in `read_pick_bound`. The 74.0 µs of that case include the testbench's own tx, which takes completions on four cycles in five and reads each 256-word slot at the tx clock; the 79 µs of the specification assumes an idle store and is not asserted here.
+
+| Fault | Change | First error seen |
+|---|---|---|
+| `fill-unchecked` | no lookup finds its sector in the fill list | two map fills of one sector are out at once |
+| `resume-unlanded` | a slot resumes before its map read has landed | read tag 28 sector 1500: status 6 data 0, expected data |
+| `resume-busy` | a landed READ resumes without a free decoder and output slot | the landed READ did not wait for an output slot: 0 landed, 1 released |
+| `reset-keeps-list` | the storage reset leaves the fill list as it is | fill list not cleared by the storage reset |
+| `read-lowest` | the READ pick takes the lowest ready entry, as in release 1.0 | a ready READ was passed by 32 READ picks |
+
+`resume-unlanded` passes every case before `commands_meet_fill`, because the memory model answers a map read within 3 to 15 mem cycles, sooner than a resume can start. `read-lowest` was passed by 63 picks (the counter's limit) and 1,193 µs in `read_pick_bound`. The first errors above are from copies built on commits 17bccda and 7e379b9 of a working branch, whose storage unit and testbench match ebeb431 apart from the release cycle of a slot, and from `make test-core-fault` in `make ci` on 654e75c.
+
+Not covered by a case: a landed READ that waits for a decoder rather than an output slot (the planted copy drops both conditions at once), a landed commit, a waiter whose line is evicted before it is picked again, and all four slots in use.
 
 ## Not checked here
 

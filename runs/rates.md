@@ -12,7 +12,7 @@ SDRAM busy is the fraction of mem clock edges that moved a data word. The hit ra
 
 ## Results
 
-Run E (section Record buffer released after its writes) is the current figure. Run B was made from commit 600bc2a, seed 1. Run A was made from commit bf5e44c, whose RTL differs only in the link replay fault described below.
+Run N (section Run N: non-blocking map misses) is the current figure. Run B was made from commit 600bc2a, seed 1. Run A was made from commit bf5e44c, whose RTL differs only in the link replay fault described below.
 
 | Case | Write | Read | SDRAM busy A / B | Hit rate | Read latency mean / worst | Write latency mean / worst | Link errors, NAKs sent / received | Result |
 |---|---|---|---|---|---|---|---|---|
@@ -220,6 +220,69 @@ Commit b5aae74 adds to 8556593 the core timing of `runs/core-ooc.md` (run EE), t
 ## Run M: commit 161c34d
 
 Commit 161c34d adds to b5aae74 the crossing FIFO's Gray compares, the deframer's kept port copy of the CRC result and the link training's own reset copy and extra clock-lost register. `make rates` ran inside `make full` from a clean worktree of that commit, seed 1, and inside `make full` of commit 3a2bf33, which has all but the training change. Every figure of every case equals runs J to L on both: random 354.9 / 354.9 MB/s, corpus 377.0 / 377.2 MB/s, spread 320.3 / 320.4 MB/s, with the same bus busy fractions, hit rates and latencies (random read worst 195.45 µs, mean 18.72 µs).
+
+## Run N: non-blocking map misses
+
+Up to run M a lookup that missed the map cache held the storage unit for its whole SDRAM map read, and an allocation queued behind it. The spread case, in which 96% of lookups miss, spent 53.5% of its window in `S_LK_WAIT` (run E profile) and cleared 320 MB/s by 0.1%. Commit ebeb431 leaves the map read in a slot of a four-slot fill list and returns the unit to idle, so allocations, commits and other READs go on while it is out (specification, section Map misses). The same commit makes the READ pick round robin (section Read order) and reads the map cache ways through the block RAM output register, which adds one cycle to every lookup. The rate bench now also reports, for every READ picked inside the window, the longest time it was ready for its lookup and not picked, against the 79 µs that the specification gives for an idle store.
+
+`make rates` from a clean clone of commit ebeb431, seed 1, 12.3 minutes:
+
+| Case | Write | Read | SDRAM busy A / B | Hit rate | Read latency mean / worst | Write latency mean / worst | READ ready and not picked, worst | Result |
+|---|---|---|---|---|---|---|---|---|
+| random | 354.5 MB/s | 354.7 MB/s | 72.3% / 72.4% | 86.6% (926, 6,926) | 18.59 / 71.61 µs | 67.02 / 76.26 µs | 8.96 µs | pass |
+| corpus | 381.2 MB/s | 381.2 MB/s | 46.0% / 45.9% | 87.6% (920, 7,446) | 18.19 / 70.31 µs | 60.69 / 76.14 µs | 6.46 µs | pass |
+| spread | 354.5 MB/s | 354.4 MB/s | 74.0% / 74.1% | 3.5% (6,680, 6,923) | 18.18 / 64.62 µs | 68.28 / 71.52 µs | 2.84 µs | pass |
+
+```
+rate spread: write 354.5 MB/s, read 354.4 MB/s
+rate spread: map cache hit rate 3.5% (6680 map reads for 6923 commands)
+rate spread: READ ready and not picked at most 2.84 us (256 core cycles), bound 79 us on an idle store
+rate random: read latency mean 18.59 us, worst 71.61 us over 3464 reads
+rate random: READ ready and not picked at most 8.96 us (806 core cycles), bound 79 us on an idle store
+```
+
+| Case | Run M, write / read | Run N, write / read | Run M, read worst | Run N, read worst |
+|---|---|---|---|---|
+| random | 354.9 / 354.9 MB/s | 354.5 / 354.7 MB/s | 195.45 µs | 71.61 µs |
+| corpus | 377.0 / 377.2 MB/s | 381.2 / 381.2 MB/s | 71.85 µs | 70.31 µs |
+| spread | 320.3 / 320.4 MB/s | 354.5 / 354.4 MB/s | 51.64 µs | 64.62 µs |
+
+Every case now clears the 336 MB/s aimed at by 5.5% or more, and the spread case runs at the rate of the random case, 98.5% of the 360 MB/s that the staging feed gives both engines together (section Trial of a buffer released after its writes). The READ of run L that was ready and not picked for 178 µs has no counterpart: the longest such wait in any case is 8.96 µs, and the worst read of the random case is a READ behind a WRITE of its sector, like the rest of the tail described below. No case saw a link error or NAK, and every read and record check passed.
+
+### Map cache output register
+
+Commit f3284bf, the same design without the output register on the map cache, was run the same way before the register was added. The register cost nothing measurable:
+
+| Case | f3284bf, write / read | ebeb431, write / read | f3284bf, read worst | ebeb431, read worst |
+|---|---|---|---|---|
+| random | 354.4 / 354.7 MB/s | 354.5 / 354.7 MB/s | 71.62 µs | 71.61 µs |
+| corpus | 380.7 / 380.8 MB/s | 381.2 / 381.2 MB/s | 71.74 µs | 70.31 µs |
+| spread | 354.4 / 354.4 MB/s | 354.5 / 354.4 MB/s | 66.63 µs | 64.62 µs |
+
+Commit 7e379b9 had the register and released a fill slot four cycles later than ebeb431, after the second lookup instead of with the cache write. Its `make rates` gave every figure of run N above.
+
+### Profile and the size of the fill list
+
+`make rates-profile` on commit daa10f5, which is 7e379b9 with the fill list added to the profile, over 2 ms windows:
+
+| Storage unit | random | corpus | spread |
+|---|---|---|---|
+| idle (`S_IDLE`) | 67.4% | 72.3% | 61.6% |
+| record buffer waiting for granules (`W_FULL`), buffer 0 / 1 | 1.4% / 1.7% | 1.3% / 1.2% | 2.7% / 3.4% |
+| fill list slots in use, mean | 0.23 | 0.18 | 0.57 |
+| time with 0 / 1 / 2 slots in use | 77.3% / 22.3% / below 0.5% | 82.7% / 16.2% / 1.1% | 53.6% / 36.6% / 9.4% |
+
+```
+profile map fills out, mean 0.57: 0 53.6% 1 36.6% 2 9.4%
+profile storage unit, mean 10.35: S_IDLE 61.6% ... S_LK_JOB 0.7% S_LK_BEAT 3.7% S_LK_FILL 0.7% ...
+```
+
+The profile prints only shares of 0.5% or more, so three or four slots in use were rarer than that in every case. The specification's estimate of 0.2 to 2.2 fills out on average holds. Four slots leave room, and two would stop a READ or commit pick for about a tenth of the spread window. The waits for granules in the spread case fell from 98 cycles a record (run E) to about 17.
+
+### Not run or not checked here
+
+- Seed 1 only. The profile was taken on daa10f5 and not on ebeb431 itself.
+- The 79 µs bound is reported, not enforced, by the rate bench, because it is derived for an idle store. The bound the testbench asserts is the count of 31 READ picks, in the core case `read_pick_bound`.
 
 ## Long reads of the random case
 
