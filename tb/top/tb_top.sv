@@ -215,11 +215,11 @@ module tb_top #(
   // PORT CHECKS
   // No port may take a transfer while the logic behind it is in reset. A writer learns of
   // the far side's reset through a two-flop level, so it is held to the rule from the
-  // third of its own cycles after that reset rises, and a credit count, which crosses as a
-  // Gray count, from the fourth.
+  // third of its own cycles after that reset rises. The credit counts are checked where
+  // they are made, because a credit released in the core's last cycle before a reset
+  // reaches tx through the Gray count about 32 ns later, after tx has seen the reset for
+  // four of its cycles.
   logic [2:0] core_reset_rx = '0, mgmt_reset_rx = '0;
-  logic [3:0] core_reset_tx = '0;
-  logic [7:0] credit_cmd_tx, credit_write_tx;
   logic       tx_draining;
 
   // The edges that --x-initial-edge makes at time 0 from random start values are not clock
@@ -247,6 +247,23 @@ module tb_top #(
       bench_port_error(6);
   end
 
+`ifndef FLAT_NETLIST
+  // A credit count may change only by the logic of a cycle out of the storage reset, or
+  // by the all reset that clears it.
+  logic       core_reset_core = 1'b0, core_all_core = 1'b0;
+  logic [7:0] credit_cmd_core, credit_write_core;
+
+  always @(posedge dut.clk_core) begin
+    if (checking && core_reset_core && !core_all_core &&
+        (dut.core.sched.credit_cmd != credit_cmd_core || dut.core.sched.credit_write != credit_write_core))
+      bench_port_error(11);
+    core_reset_core   <= dut.rst_core;
+    core_all_core     <= dut.core.sched.rst_all;
+    credit_cmd_core   <= dut.core.sched.credit_cmd;
+    credit_write_core <= dut.core.sched.credit_write;
+  end
+`endif
+
   always @(posedge dut.clk_mgmt) begin
     if (checking && dut.mgmt.request_valid && dut.mgmt.request_pop && dut.rst_mgmt)      bench_port_error(7);
     if (checking && dut.mgmt.response_push && dut.mgmt.response_ready && dut.rst_mgmt)  bench_port_error(8);
@@ -255,11 +272,6 @@ module tb_top #(
   always @(posedge dut.clk_tx) begin
     if (checking && dut.cpl_valid && dut.cpl_ready && tx_in_reset && !tx_draining)           bench_port_error(9);
     if (checking && dut.reg_resp_valid && dut.reg_resp_ready && tx_in_reset && !tx_draining) bench_port_error(10);
-    if (checking && &core_reset_tx && (dut.tx_credit_cmd != credit_cmd_tx || dut.tx_credit_write != credit_write_tx))
-      bench_port_error(11);
-    core_reset_tx   <= {core_reset_tx[2:0], dut.rst_core};
-    credit_cmd_tx   <= dut.tx_credit_cmd;
-    credit_write_tx <= dut.tx_credit_write;
   end
 
   always @(posedge dut.clk_mem) begin
