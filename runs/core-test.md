@@ -181,20 +181,22 @@ Commit ebeb431 adds the fill list, the waiting marks and the round-robin READ pi
 |---|---|---|---|
 | `commands_meet_fill` | `pipe_second_fill` | round 0: a READ misses, then a READ, a WRITE, a TRIM and a READ of the sector arrive while its map read is out; round 1: a READ misses and four more READs of the sector arrive. In both a READ of a cached zero sector on the other channel must complete first. Exactly one map read is issued, and no two slots ever hold one sector | ok, 1 and 4 lookups joined the fill |
 | `landed_read_waits` | `pipe_landed_read_busy_decoder` | a READ misses, then READs of four zero sectors take every output slot while tx is stopped; the fill lands and must wait until tx frees a slot | ok |
-| `read_pick_bound` | `pipe_read_passed_twice` | with tx stopped, 32 READs fill the table; tx starts again while the host keeps sending READs of 40 stored sectors. For every READ the testbench counts the READ picks taken while it is ready, from the table's readiness vector, and fails above 31 | ok, at most 31 picks, 74.0 µs ready |
+| `read_pick_bound` | `pipe_read_passed_twice` | with tx stopped, 32 READs fill the table; tx starts again while the host keeps sending READs of 40 stored sectors. For every READ the testbench counts the READ picks taken while it is ready, from the table's readiness vector, and fails above 31 | ok, at most 31 picks, 73.98 µs ready |
 | `reset_with_fill_out` | `pipe_reset_with_fill_out` | a storage reset while a READ's map read is out; a READ held at the port through the reset is pushed at the first rx edge after it ends and must complete NOT_READY; the list must be empty after the reset; then READ, WRITE, READ and TRIM of the sector | ok |
 
-The READ pick count is checked in every case of the run, not only in `read_pick_bound`. The 74.0 µs of that case include the testbench's own tx, which takes completions on four cycles in five and reads each 256-word slot at the tx clock; the 79 µs of the specification assumes an idle store and is not asserted here.
+The READ pick count is checked in every case of the run, not only in `read_pick_bound`. With the stand-in engines the run now takes 3,159,677 core cycles. With the real engines (`make test-core-engines`, 2,877,833 core cycles) the same cases joined 1 and 4 lookups, and a READ in `read_pick_bound` was passed by at most 31 picks and ready for at most 63.48 µs. The 73.98 µs of that case include the testbench's own tx, which takes completions on four cycles in five and reads each 256-word slot at the tx clock; the 79 µs of the specification assumes an idle store and is not asserted here.
 
 | Fault | Change | First error seen |
 |---|---|---|
 | `fill-unchecked` | no lookup finds its sector in the fill list | two map fills of one sector are out at once |
-| `resume-unlanded` | a slot resumes before its map read has landed | read tag 28 sector 1500: status 6 data 0, expected data |
+| `resume-unlanded` | a slot resumes before its map read has landed | read tag 1 sector 1500: status 6 data 0, expected data |
 | `resume-busy` | a landed READ resumes without a free decoder and output slot | the landed READ did not wait for an output slot: 0 landed, 1 released |
 | `reset-keeps-list` | the storage reset leaves the fill list as it is | fill list not cleared by the storage reset |
 | `read-lowest` | the READ pick takes the lowest ready entry, as in release 1.0 | a ready READ was passed by 32 READ picks |
 
-`resume-unlanded` passes every case before `commands_meet_fill`, because the memory model answers a map read within 3 to 15 mem cycles, sooner than a resume can start. `read-lowest` was passed by 63 picks (the counter's limit) and 1,193 µs in `read_pick_bound`. The first errors above are from copies built on commits 17bccda and 7e379b9 of a working branch, whose storage unit and testbench match ebeb431 apart from the release cycle of a slot, and from `make test-core-fault` in `make ci` on 654e75c.
+The first errors above are those of `make test-core-fault` in `make ci` on d0e93c8, through `.ci/run` from a clean clone: 43 targets passed and none failed, in 21.1 minutes on the shared machine, with all seventeen planted copies caught. `resume-unlanded` passes every case before `commands_meet_fill`, because the memory model answers a map read within 3 to 15 mem cycles, sooner than a resume can start. In an earlier build of the same fault on a working tree, `read-lowest` was passed by 63 picks (the counter's limit) and a READ was ready for 1,193 µs in `read_pick_bound`. Three older faults now first fail elsewhere, because the traffic has moved: `short-settle` on "read tag 7 sector 13 returned wrong data", `pop-at-intake` on "read tag 23 sector 124 returned wrong data" and `shared-status` on "op 1 tag 27 sector 206: status 6".
+
+`make ci` on 654e75c had stopped `test-core-fault` at `hazard-skip`, whose edit no longer matched the readiness line after the waiting mark was added, so that the copy equalled the RTL and the build refused it. Commit 9af1eed rewrote the edits of `hazard-skip` and `read-early`, and every one of the seventeen edits was then checked to change its file.
 
 Not covered by a case: a landed READ that waits for a decoder rather than an output slot (the planted copy drops both conditions at once), a landed commit, a waiter whose line is evicted before it is picked again, and all four slots in use.
 

@@ -247,6 +247,8 @@ rate random: READ ready and not picked at most 8.96 us (806 core cycles), bound 
 | corpus | 377.0 / 377.2 MB/s | 381.2 / 381.2 MB/s | 71.85 µs | 70.31 µs |
 | spread | 320.3 / 320.4 MB/s | 354.5 / 354.4 MB/s | 51.64 µs | 64.62 µs |
 
+The idle read on a map-cache hit is unchanged by the extra lookup cycle: `idle_read_worst` in `make test-top-units`, inside `make ci` on d0e93c8 (whose RTL is that of ebeb431), gave at most 6.841 µs over 72 reads against 8 µs, as on 1c3c895.
+
 Every case now clears the 336 MB/s aimed at by 5.5% or more, and the spread case runs at the rate of the random case, 98.5% of the 360 MB/s that the staging feed gives both engines together (section Trial of a buffer released after its writes). The READ of run L that was ready and not picked for 178 µs has no counterpart: the longest such wait in any case is 8.96 µs, and the worst read of the random case is a READ behind a WRITE of its sector, like the rest of the tail described below. No case saw a link error or NAK, and every read and record check passed.
 
 ### Map cache output register

@@ -118,6 +118,24 @@ The `errors` case was built against the previous link receiver as well (commit 5
 
 The synchronizer is now cleared by the all reset only, and the loader reads busy for 32 mgmt cycles after a mgmt reset ends, long enough for a command written just before the reset to be taken and show its busy level (two ref cycles to the sequencer and two mgmt cycles back), or to be dropped. The case passes (681.3 µs simulated, 429 register requests), and so do `make test-mgmt` and `make test-handoff`. The old RTL is the bad input on which the case was seen to fail.
 
+## Credit check in the core domain
+
+`make ci` on commit 654e75c, the first with non-blocking map misses, failed `test-top-meetings` in `meet_control_both` (seed 32):
+
+```
+FAIL 638.121 us: the core released a credit while in reset
+```
+
+A probe of the core's counters showed no credit released in reset. The command credit of a completion popped at 638.078 µs was counted at the core edge of 638.089 µs, the same edge at which the storage reset rose. Through the registered Gray count it reached tx at 638.121 µs, 32 ns later. The check sat on the tx side and trusted the count once tx had seen the reset for four of its cycles (20 to 27 ns), which is shorter than the crossing's one core cycle and three tx cycles. The new traffic timing of 654e75c put a pop in the last cycle before the reset, which no earlier run had done.
+
+Commit d0e93c8 checks both credit counts at the core clock instead: a count may change only by the logic of a cycle out of the storage reset, or by the all reset. The check reaches into the scheduler, so the flat netlist build leaves it out, as it does the other checks of the RTL hierarchy; the netlist smoke test runs no reset.
+
+| Build | `meet_control_both`, seed 32 |
+|---|---|
+| 654e75c, check on the tx side | fail at 638.121 µs |
+| d0e93c8, check in the core domain | pass |
+| d0e93c8 with a scratch scheduler whose command credit also steps in every reset cycle | fail at 638.111, 638.122, 638.133 and 638.144 µs |
+
 ## Not checked
 
 - The meeting, full-store and full-size targets still run from zero values, and the rate runs name no initial state, so they start from zero.
