@@ -2,7 +2,7 @@ CORE_BUILD := $(BUILD)/core
 CORE_COMMON := rtl/common/cmx_pkg.sv rtl/common/cmx_sync_level.sv rtl/common/cmx_gray_sync.sv \
   rtl/common/cmx_async_fifo.sv rtl/common/cmx_dpram.sv rtl/common/cmx_dpram_reg.sv rtl/common/cmx_reg_slice.sv
 CORE_RTL := $(CORE_COMMON) rtl/core/cmx_core_skid.sv rtl/core/cmx_core_map_cache.sv \
-  rtl/core/cmx_core_mem.sv rtl/core/cmx_core_sched.sv rtl/core/cmx_core.sv
+  rtl/core/cmx_core_mem.sv rtl/core/cmx_core_store.sv rtl/core/cmx_core_sched.sv rtl/core/cmx_core.sv
 CORE_STANDINS := tb/core/cmx_compress_engine.sv tb/core/cmx_decompress_engine.sv
 CORE_TB := $(CORE_BUILD)/obj/Vtb_core_top
 CORE_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-UNOPTFLAT -Wno-SYNCASYNCNET
@@ -70,19 +70,28 @@ test-core-engines: $(CORE_TB_ENGINES)
 
 TEST_TARGETS += test-core-engines
 
-# PLANTED FAULTS: each copy of the scheduler, or of the file named for it, must make the testbench fail.
+# PLANTED FAULTS: each copy of the scheduler, the storage unit or the file named for it must
+# make the testbench fail.
 CORE_FAULTS := granule-reuse hazard-skip read-early update-order short-settle pop-at-intake \
   intake-cleared shared-status room-at-14 finish-before-fetch drain-unbounded \
-  queue-open early-intake
+  queue-open early-intake fill-unchecked resume-unlanded resume-busy reset-keeps-list read-lowest
 
 # Copies that pass every case and are kept listed with the reason. Since the queue is held
 # toward rx before a storage reset, no command arrives in the cycle by which drain-count-late
 # moves the drain count, so that copy gives the same statuses as the RTL.
 CORE_FAULTS_PASSING := drain-count-late
 
+CORE_FAULT_FILE = $(or $(CORE_FAULT_FILE_$(1)),rtl/core/cmx_core_sched.sv)
+CORE_FAULT_FILE_granule-reuse := rtl/core/cmx_core_store.sv
+CORE_FAULT_FILE_short-settle  := rtl/core/cmx_core_store.sv
+CORE_FAULT_FILE_room-at-14    := rtl/core/cmx_core_store.sv
+CORE_FAULT_FILE_fill-unchecked  := rtl/core/cmx_core_store.sv
+CORE_FAULT_FILE_resume-unlanded := rtl/core/cmx_core_store.sv
+CORE_FAULT_FILE_resume-busy     := rtl/core/cmx_core_store.sv
+CORE_FAULT_FILE_reset-keeps-list := rtl/core/cmx_core_store.sv
 CORE_FAULT_EDIT_granule-reuse := s/stk_high\[s\] + 19'd4/stk_high[s] + 19'd0/
-CORE_FAULT_EDIT_hazard-skip   := s/C_READY \&\& (!ct_ahead_valid\[i\] || ahead_commit\[i\]);/C_READY;/
-CORE_FAULT_EDIT_read-early    := s/C_RWAIT \&\& (!ct_ahead_valid\[i\] || ahead_read\[i\]);/C_RWAIT;/
+CORE_FAULT_EDIT_hazard-skip   := s/C_READY \&\& !ct_wait\[i\] \&\& (!ct_ahead_valid\[i\] || ahead_commit\[i\]);/C_READY \&\& !ct_wait[i];/
+CORE_FAULT_EDIT_read-early    := s/C_RWAIT \&\& !ct_wait\[i\] \&\& (!ct_ahead_valid\[i\] || ahead_read\[i\]);/C_RWAIT \&\& !ct_wait[i];/
 CORE_FAULT_EDIT_update-order  := s/push_first_q   <= lowest_hot(push_ready_vec);/push_first_q   <= lowest_hot(done_vec);/
 CORE_FAULT_EDIT_short-settle  := s/settle <= 2'd3;/settle <= 2'd1;/
 CORE_FAULT_EDIT_pop-at-intake := s/ \&\& !pop_decide \&\& !pop_pending \&\& !rst;/ \&\& !rst;/
@@ -91,6 +100,11 @@ CORE_FAULT_EDIT_shared-status := s/\& ev_status\[f\]);/\& (({4{ev_finish[0] != 0
 CORE_FAULT_EDIT_room-at-14 := s/inflight\[c\] < 5'd15;/inflight[c] < 5'd14;/
 CORE_FAULT_EDIT_finish-before-fetch := s/ \&\& (all_arrived || rd_fetched_sent\[d\]);/;/
 CORE_FAULT_EDIT_drain-unbounded := s/ \&\& !drain_stop;/;/; s/ \&\& drain_left == '0) phase <= P_INIT;/ \&\& !queue_valid) phase <= P_INIT;/
+CORE_FAULT_EDIT_fill-unchecked  := s/miss_match\[s\] <= miss_valid\[s\] \&\& miss_sector\[s\] == op_sector;/miss_match[s] <= 1'b0;/
+CORE_FAULT_EDIT_resume-unlanded := s/if (miss_valid\[s\] \&\& miss_landed\[s\] \&\& /if (miss_valid[s] \&\& /
+CORE_FAULT_EDIT_resume-busy     := s/(miss_commit\[s\] || (oslot_available \&\& decoder_free))/1'b1/
+CORE_FAULT_EDIT_reset-keeps-list := s/      miss_valid  <= '0;/      miss_valid  <= miss_valid;/
+CORE_FAULT_EDIT_read-lowest     := s/read_first_q   <= read_ready_above != '0 ? lowest_hot(read_ready_above) : lowest_hot(read_ready_vec);/read_first_q   <= lowest_hot(read_ready_vec);/
 # The drain count and the intake see the reset one cycle longer than the queue's write side.
 CORE_FAULT_EDIT_drain-count-late := s/  logic       drain_stop;/  logic       drain_stop, rst_late; always_ff @(posedge clk) rst_late <= rst;/; \
   /DRAIN COUNT/,/assign queue_ready/ s/if (rst) begin/if (rst || rst_late) begin/; \
@@ -109,15 +123,13 @@ CORE_FAULT_FILE_queue-open := rtl/core/cmx_core.sv
 CORE_FAULT_EDIT_queue-open := s/assign cmd_ready = queue_ready \&\& !queue_hold_rx;/assign cmd_ready = queue_ready;/; \
   s/.wr_valid(cmd_valid \&\& !queue_hold_rx)/.wr_valid(cmd_valid)/
 
-CORE_FAULT_FILE = $(or $(CORE_FAULT_FILE_$*),rtl/core/cmx_core_sched.sv)
-
 $(CORE_BUILD)/fault-%/Vtb_core_top: $(CORE_RTL) $(CORE_STANDINS) tb/core/tb_core_top.sv tb/core/tb_core.cpp $(MODEL_LIB)
 	@mkdir -p $(CORE_BUILD)/fault-$*
-	sed -e "$(CORE_FAULT_EDIT_$*)" $(CORE_FAULT_FILE) > $(CORE_BUILD)/fault-$*/$(notdir $(CORE_FAULT_FILE))
-	! cmp -s $(CORE_FAULT_FILE) $(CORE_BUILD)/fault-$*/$(notdir $(CORE_FAULT_FILE))
+	sed -e "$(CORE_FAULT_EDIT_$*)" $(call CORE_FAULT_FILE,$*) > $(CORE_BUILD)/fault-$*/$(notdir $(call CORE_FAULT_FILE,$*))
+	! cmp -s $(call CORE_FAULT_FILE,$*) $(CORE_BUILD)/fault-$*/$(notdir $(call CORE_FAULT_FILE,$*))
 	verilator --cc --exe --build -j 4 $(CORE_WAIVERS) -Wno-fatal --top-module tb_core_top -Mdir $(CORE_BUILD)/fault-$* \
 	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
-	  $(filter-out $(CORE_FAULT_FILE),$(CORE_RTL)) $(CORE_BUILD)/fault-$*/$(notdir $(CORE_FAULT_FILE)) \
+	  $(filter-out $(call CORE_FAULT_FILE,$*),$(CORE_RTL)) $(CORE_BUILD)/fault-$*/$(notdir $(call CORE_FAULT_FILE,$*)) \
 	  $(CORE_STANDINS) tb/core/tb_core_top.sv tb/core/tb_core.cpp $(abspath $(MODEL_LIB))
 
 core-fault-%: $(CORE_BUILD)/fault-%/Vtb_core_top

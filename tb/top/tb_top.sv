@@ -151,6 +151,23 @@ module tb_top #(
   end
 
 `ifndef FLAT_NETLIST
+  // READ WAITS
+  // The core cycles each READ is ready for its lookup and not picked, handed to the
+  // bench when the READ pick takes it.
+  import "DPI-C" function void bench_read_wait(input int cycles);
+
+  int read_ready_cycles [32];
+
+  always @(posedge dut.clk_core) begin
+    for (int e = 0; e < 32; e++) begin
+      if (dut.core.sched.read_taken && dut.core.sched.op_hot[e]) bench_read_wait(read_ready_cycles[e]);
+      if (dut.rst_core || !dut.core.sched.read_ready_vec[e]) read_ready_cycles[e] <= 0;
+      else                                                  read_ready_cycles[e] <= read_ready_cycles[e] + 1;
+    end
+  end
+`endif
+
+`ifndef FLAT_NETLIST
   // INITIAL STATE
   // Registers without an initial value and FIFO words, sampled before the first clock edge.
   logic [71:0] initial_sample;
@@ -198,12 +215,12 @@ module tb_top #(
   // PORT CHECKS
   // No port may take a transfer while the logic behind it is in reset. A writer learns of
   // the far side's reset through a two-flop level, so it is held to the rule from the
-  // third of its own cycles after that reset rises, and a credit count, which crosses as a
-  // Gray count, from the fourth. The command queue is closed toward rx before the core
-  // reset asserts, so rx is held to the rule at every edge of that reset.
+  // third of its own cycles after that reset rises. The command queue is closed toward rx
+  // before the core reset asserts, so rx is held to the rule at every edge of that reset.
+  // The credit counts are checked where they are made, because a credit released in the
+  // core's last cycle before a reset reaches tx through the Gray count about 32 ns later,
+  // after tx has seen the reset for four of its cycles.
   logic [2:0] mgmt_reset_rx = '0;
-  logic [3:0] core_reset_tx = '0;
-  logic [7:0] credit_cmd_tx, credit_write_tx;
   logic       tx_draining;
 
   // The edges that --x-initial-edge makes at time 0 from random start values are not clock
@@ -230,6 +247,23 @@ module tb_top #(
       bench_port_error(6);
   end
 
+`ifndef FLAT_NETLIST
+  // A credit count may change only by the logic of a cycle out of the storage reset, or
+  // by the all reset that clears it.
+  logic       core_reset_core = 1'b0, core_all_core = 1'b0;
+  logic [7:0] credit_cmd_core, credit_write_core;
+
+  always @(posedge dut.clk_core) begin
+    if (checking && core_reset_core && !core_all_core &&
+        (dut.core.sched.credit_cmd != credit_cmd_core || dut.core.sched.credit_write != credit_write_core))
+      bench_port_error(11);
+    core_reset_core   <= dut.rst_core;
+    core_all_core     <= dut.core.sched.rst_all;
+    credit_cmd_core   <= dut.core.sched.credit_cmd;
+    credit_write_core <= dut.core.sched.credit_write;
+  end
+`endif
+
   always @(posedge dut.clk_mgmt) begin
     if (checking && dut.mgmt.request_valid && dut.mgmt.request_pop && dut.rst_mgmt)      bench_port_error(7);
     if (checking && dut.mgmt.response_push && dut.mgmt.response_ready && dut.rst_mgmt)  bench_port_error(8);
@@ -238,11 +272,6 @@ module tb_top #(
   always @(posedge dut.clk_tx) begin
     if (checking && dut.cpl_valid && dut.cpl_ready && tx_in_reset && !tx_draining)           bench_port_error(9);
     if (checking && dut.reg_resp_valid && dut.reg_resp_ready && tx_in_reset && !tx_draining) bench_port_error(10);
-    if (checking && &core_reset_tx && (dut.tx_credit_cmd != credit_cmd_tx || dut.tx_credit_write != credit_write_tx))
-      bench_port_error(11);
-    core_reset_tx   <= {core_reset_tx[2:0], dut.rst_core};
-    credit_cmd_tx   <= dut.tx_credit_cmd;
-    credit_write_tx <= dut.tx_credit_write;
   end
 
   always @(posedge dut.clk_mem) begin

@@ -145,6 +145,24 @@ On commit b0c6705, which follows ae67595 and changes only the form of one line o
 
 `make ci` on bbf6191, which changes only comments after that commit, passed every top-level target, `test-top-queue-open-bad` aside, which is not in it. `idle_read_worst` in `make test-top-units` again gave 6.841 µs at worst over 72 reads. No top-level case stops the forwarded clock while a storage reset waits for its hold.
 
+## Credit check in the core domain
+
+`make ci` on commit 654e75c, the first with non-blocking map misses, failed `test-top-meetings` in `meet_control_both` (seed 32):
+
+```
+FAIL 638.121 us: the core released a credit while in reset
+```
+
+A probe of the core's counters showed no credit released in reset. The command credit of a completion popped at 638.078 µs was counted at the core edge of 638.089 µs, the same edge at which the storage reset rose. Through the registered Gray count it reached tx at 638.121 µs, 32 ns later. The check sat on the tx side and trusted the count once tx had seen the reset for four of its cycles (20 to 27 ns), which is shorter than the crossing's one core cycle and three tx cycles. The new traffic timing of 654e75c put a pop in the last cycle before the reset, which no earlier run had done.
+
+Commit d0e93c8 checks both credit counts at the core clock instead: a count may change only by the logic of a cycle out of the storage reset, or by the all reset. The check reaches into the scheduler, so the flat netlist build leaves it out, as it does the other checks of the RTL hierarchy; the netlist smoke test runs no reset.
+
+| Build | `meet_control_both`, seed 32 |
+|---|---|
+| 654e75c, check on the tx side | fail at 638.121 µs |
+| d0e93c8, check in the core domain | pass |
+| d0e93c8 with a scratch scheduler whose command credit also steps in every reset cycle | fail at 638.111, 638.122, 638.133 and 638.144 µs |
+
 ## Not checked
 
 - The meeting, full-store and full-size targets still run from zero values, and the rate runs name no initial state, so they start from zero.
