@@ -200,7 +200,7 @@ Shared resources
 
 The two engines and the two decoders are shared by all sectors, and the SDRAM channels by all traffic, so commands on different sectors only delay each other.
 
-READs are served in rotation over the 32 commands in flight. Once the commands ahead of a READ on its sector allow its lookup, at most 31 other READs are picked before it, which on an otherwise idle store is 79 µs at most (specification, section Read order). READs of one sector can share one map read when their entry is not cached, and the order in which they complete stays free.
+READs are served in rotation over the 32 commands in flight, and so are the commits of WRITEs and TRIMs, with READs and commits taken in turn when both are waiting. Once the commands ahead of a READ on its sector allow its lookup, at most 31 other READs are taken by the rotation before it. READs that had already been picked and were waiting for a map read when it became ready can go first. On an otherwise idle store the READ starts within 153 µs, or within 86 µs when only the owners of the four map reads out were waiting (specification, section Pick order). A WRITE or TRIM whose turn to commit has come commits after at most 31 other commits. READs of one sector can share one map read when their entry is not cached, and the order in which they complete stays free.
 
 Granules are taken for a WRITE once its record is complete, in the order the records complete rather than the order sent. When the store is nearly full, which of two WRITEs to different sectors gets NO_SPACE is free. An overwrite needs its new granules before the sector's earlier record is released, so it can get NO_SPACE even when the earlier record is as large. An all-zero WRITE and a TRIM take no granules and never get NO_SPACE.
 
@@ -247,7 +247,7 @@ Registers
 
 The registers are in the Register map note. Register requests are executed one at a time in the order sent, and their REG_RESPs come back in that order, so a REG_READ sent after a REG_WRITE reads the written value even when it is sent before the REG_RESP arrives.
 
-A register write takes effect in the management domain in the cycle its REG_RESP is pushed, and in the core and link within one mgmt cycle and four of their own cycles after that, 65 ns at most. A REG_RESP takes at least 40 ns to reach the host (two tx cycles of crossing and a four-word frame) and a command at least 60 ns to reach the core (a three-word frame, the receive pipeline and the crossing), so any command sent after the host has received a REG_RESP sees that write. The order between a register write and commands sent before its REG_RESP arrives is free. Past the link, register requests and commands travel in separate queues and do not wait for each other.
+A register write takes effect in the management domain in the cycle its REG_RESP is pushed, and in the core and link within one mgmt cycle and four of their own cycles after that, 65 ns at most. The storage reset of CONTROL bit 0 is the exception. Its core reset waits for the command queue's hold to reach rx and come back, and starts within 129 ns (specification, section Storage reset). A REG_RESP takes at least 40 ns to reach the host (two tx cycles of crossing and a four-word frame) and a command at least 60 ns to reach the core (a three-word frame, the receive pipeline and the crossing), so any command sent after the host has received a REG_RESP sees that write. The order between a register write and commands sent before its REG_RESP arrives is free. Past the link, register requests and commands travel in separate queues and do not wait for each other.
 
 A CONTROL write with both bits set starts both resets. Its REG_RESP is sent in every case, because it is pushed before either reset takes effect.
 
@@ -344,10 +344,13 @@ The table lists every place where requests meet on one address or resource, the 
      - ``idle_read_worst`` (``make test-top-units``)
    * - READs ready at once, and READs of one uncached sector meeting one map read
      - Shared resources
-     - the ``READ_PICK`` run of the pipeline model (``make model``), which checks the bound of ENTRIES-1 picks on a table of three and one map read for the READs of one sector; no testbench case
+     - the ``READ_PICK`` run of the pipeline model (``make model``), which checks the bound of ENTRIES-1 rotation picks on a table of three, the priority of released waiters and one map read for the READs of one sector; ``pipe_second_fill``, ``pipe_landed_read_busy_decoder`` and ``pipe_read_passed_twice`` (``make test-core``), not yet run
+   * - a WRITE whose turn to commit has come, and commits of other sectors
+     - Shared resources
+     - the ``COMMIT_PICK`` run of the pipeline model (``make model``), which checks the bound of ENTRIES-1 commit picks; ``pipe_write_behind_trims`` (``make test-core``), TRIMs to new sectors sent without a pause while a WRITE waits in entry 31, not yet run
    * - a storage reset while a map read is out
      - Storage resets and initialization
-     - the ``STORAGE_RESET`` run of the pipeline model (``make model``), two commands and one reset; no testbench case
+     - the ``STORAGE_RESET`` run of the pipeline model (``make model``), two commands and one reset; ``pipe_reset_with_fill_out`` (``make test-core``), not yet run
    * - commands in flight and a storage reset
      - Storage resets and initialization
      - ``core_reset_mid_traffic`` and ``reset_at_intake`` (``make test-core``), the second with the reset started at each cycle of one READ's or WRITE's way from the queue into the table; ``reset_storage`` (``make test-top-reset-kept``) with a READ as the reset ends, the storage reset of ``make test-top-resets``; ``meet_reset_flood`` (``make test-top-reset-flood``), READs sent without a pause for 200 µs after the CONTROL write, which end with RESET, then NOT_READY, and are then served, with no command taken from the queue during the reset

@@ -48,10 +48,10 @@ The core is built as stages that pass work to each other through registers. A st
      - both done queues, taken every cycle and decoded by kind, a map read by its fill slot, apart from the storage unit
      - 1
    * - table events
-     - one vector of hits for each kind (read started, commit, record written, refused, record fetched, staging slot read out, pop, waiting set, waiting cleared), and one finish vector for each of its four sources (storage unit, map write, decoder 0, decoder 1), each with its own status
+     - one vector of hits for each kind (read started, commit, record written, refused, record fetched, staging slot read out, pop, waiting set, waiting cleared, priority set), and one finish vector for each of its four sources (storage unit, map write, decoder 0, decoder 1), each with its own status
      - 1
    * - readiness
-     - the entry that can start a lookup, commit, be refused or complete, one-hot for each kind. For a lookup it is the first ready READ after the one picked last (section Read order), for the others the lowest ready entry
+     - the entry that can start a lookup, commit, be refused or complete, one-hot for each kind. For a lookup or a commit it is the lowest ready entry with a priority mark, else the first ready entry after the one of its kind picked last (section Pick order), for the others the lowest ready entry
      - 1
    * - picks
      - the index of that entry, and whether there is one
@@ -77,7 +77,7 @@ The completion stage picks a finished entry, loads its completion into a registe
 
 The free entry is picked from the table two cycles before the chain register is loaded. The entry that the chain register holds is left out of the pick, and the chain register is never loaded in the cycle after a command enters the table, because the command register is empty then. A freed entry is therefore taken two cycles late at worst, and an entry in use is never taken. An assertion in the scheduler checks the second point in simulation.
 
-The storage unit moves an entry only through the event registers. A READ's lookup raises "read started" or, for a zero or unwritten sector, its finish. A commit raises "commit" when its map write is queued. A refused allocation raises "refused", which makes the entry ready to complete with NO_SPACE in its turn. A lookup that misses or finds its sector in the fill list raises "waiting set", and the release of a fill raises "waiting cleared" for its owner and every waiter. Every event names its entry by a one-hot register loaded with the entry's index, so no index is decoded on the way into the table.
+The storage unit moves an entry only through the event registers. A READ's lookup raises "read started" or, for a zero or unwritten sector, its finish. A commit raises "commit" when its map write is queued. A refused allocation raises "refused", which makes the entry ready to complete with NO_SPACE in its turn. A lookup that misses or finds its sector in the fill list raises "waiting set", and the release of a fill raises "waiting cleared" for its owner and every waiter and "priority set" for every waiter. Every event names its entry by a one-hot register loaded with the entry's index, so no index is decoded on the way into the table.
 
 The storage unit reads from registers wherever it meets a RAM without an output register or another stage:
 
@@ -142,18 +142,33 @@ Every operation that reads a map entry checks the list before it looks at the ca
 
 A sector is therefore in one slot at most, and it is never in the cache while it is listed, because only its own fill or a commit of it could put it there. In this release only READs of one sector meet in the list, because the hazard chains hold a commit back until every earlier command of its sector has committed or finished its fetch, and a READ behind a commit until the commit's map write is queued. The rule covers every operation all the same, because the deduplication upgrade lets a command change another sector's entry, and the list is then that entry's lock.
 
-A READ or commit is started from idle only while a slot is free, so a miss never finds the list full. An allocation, a refusal and stack work take no slot. An entry marked waiting is ready for no pick. Its mark reaches the picks through the event registers, and the unit's three-cycle wait after each operation keeps it from acting on a pick made before the mark arrived.
+A READ or commit is started from idle only while a slot is free, so a miss never finds the list full. An allocation, a refusal and stack work take no slot. Every operation of this release reads one map entry and so needs one slot at most. A commit of the deduplication release that reads a second sector's entry can miss twice, and the free slot at its start does not cover the second miss. That release must settle it. An entry marked waiting is ready for no pick. Its mark reaches the picks through the event registers, and the unit's three-cycle wait after each operation keeps it from acting on a pick made before the mark arrived.
 
-The done event of a map read sets its slot's landed flag. In idle the unit takes landed slots before the READ and commit picks, after a stack spill that is due, lowest slot first. A landed READ resumes only when a decoder and an output slot are free, as a new READ pick needs. Until then it waits, and a landed commit or other work goes ahead of it. The resume does the lookup again, and it always misses. The victim way is chosen then, from the set as it is at that time. The landed words are shifted from the slot's bank area into the cache, the set is read again and hits, and the operation goes on as after a hit (to S_RD_DECIDE or S_CM_CACHE). The slot is released with that cache write, and "waiting cleared" is raised for its owner and every waiter in the same cycle. The waiters are picked again in the ordinary way and normally hit. A waiter whose line has been evicted meanwhile misses and takes a slot of its own.
+The done event of a map read sets its slot's landed flag. In idle the unit takes landed slots before any pick, lowest slot first (section Pick order). A landed READ resumes only when a decoder and an output slot are free, as a new READ pick needs. Until then it waits, and a landed commit or other work goes ahead of it. A READ reserves its output slot and its decoder in S_RD_DECIDE, when it starts its fetch, whether it was picked or resumed. The busy flags of the decoders and the output slots are registers set in the cycle after that start, and idle reads them there. The three-cycle wait after each operation comes before a resume as before a pick, so the flags always include the unit's own last start, and a decoder is never taken twice.
 
-Read order
+The resume does not check the fill list, because its own slot still lists the sector. It does the lookup again, and it always misses. The victim way is chosen then, from the set as it is at that time. The landed words are shifted from the slot's bank area into the cache, the set is read again and hits, and the operation goes on as after a hit (to S_RD_DECIDE or S_CM_CACHE). The slot is released with that cache write. In the same cycle "waiting cleared" is raised for its owner and every waiter, and "priority set" for every waiter. A priority mark makes its entry a pick ahead of the rotation and is cleared when the entry is picked (section Pick order). A waiter normally hits then. One whose line has been evicted meanwhile misses and takes a slot of its own, or joins the slot that lists its sector again.
+
+Pick order
 ~~~~~~~~~~
 
-The READ pick is round robin over the command table. It takes the lowest ready READ entry above the entry it picked last, and the lowest ready entry when there is none above. A READ that misses or joins a fill's waiters has been picked. A landed READ resumes without a pick. The commit, refusal and completion picks stay lowest first.
+After its three-cycle wait, the storage unit in idle takes the first of these that it can act on:
 
-Once a READ is ready, at most 31 other READs (ENTRIES-1) are picked before it. Each pick made from readiness that includes it lies between the entry picked last and it, so the pointer moves towards it and never past it. One pick made from readiness of the cycles before it became ready can come first, which gives 31 and not 30. A READ that misses or joins waiters is ready again, or resumes, after its fill lands, and its bound starts again then. A landed READ waits for at most three other resumes, because no READ is picked while a landed one lacks a decoder or an output slot.
+1. a stack spill that is due;
+2. a landed fill slot, lowest slot first, a landed READ only while a decoder and an output slot are free;
+3. the allocation of an engine whose record is complete (``wr_full``);
+4. the READ pick or the commit pick;
+5. the refusal pick;
+6. a stack fill.
 
-In time, a READ holds a decoder from its start until its record is decoded. On an idle SDRAM that is at most 4.39 µs (0.33 µs to the first granule, 1.08 µs to record word 194 and 2.98 µs of decoding, section Idle-read latency). Before a ready READ starts, the 31 READs picked ahead of it and the resumes of four fills already out can each start, behind the two records already being decoded. That is 35 starts on two decoders, and the READ starts within 18 record times, 79 µs. The output slots do not lower this. Four slots, each held for about 6.2 µs up to the commit of its READ_DATA frame, serve a READ every 1.54 µs, and the decoders one every 2.2 µs. The 79 µs leaves out the storage unit's own operations between decoder starts and channels busier than idle. The rate runs must report the worst time a READ was ready and not picked, against this figure. Under the lowest-entry pick of release 1.0 no bound held, and run L of the rate runs had a READ in entry 31 ready and not picked for 178 µs while 73 other READs started.
+The READ pick can be taken while a decoder, an output slot and a fill slot are free, and the commit pick while a fill slot is free. When both can be taken, a one-bit toggle chooses. After acting on a READ pick the unit prefers the commit pick, and after a commit pick the READ pick. When only one can be taken, it is taken and the toggle follows it. Allocations come ahead of both picks. READs of an unwritten sector end at their lookup, and a stream of them can otherwise keep a READ ready every time the unit is idle, so an engine with a complete record would wait for ever. The alternation keeps READs and commits from starving each other in the same way.
+
+The READ pick and the commit pick are each round robin over the command table. Each takes the lowest ready entry of its kind above the entry of its kind picked last, and the lowest ready entry when there is none above. Ahead of the rotation, each takes the lowest ready entry of its kind that has a priority mark, clears the mark and leaves the entry picked last as it was. An operation that misses or joins a fill's waiters has been picked. A landed fill resumes without a pick. The refusal and completion picks stay lowest first.
+
+Once an entry is ready, at most 31 other entries (ENTRIES-1) are taken by the rotation of its pick before it. Picks of entries with a priority mark are not counted. Each rotation pick made from readiness that includes the entry lies between the entry picked last and it, so the pointer moves towards it and never past it, and a priority pick does not move the pointer. One pick made from readiness of the cycles before it became ready can come first, which gives 31 and not 30. An operation that misses waits for its fill and then for at most three other resumes, because no READ is picked while a landed one lacks a decoder or an output slot. One that joins waiters waits for the fill and then for the priority picks of lower entries. Neither goes back into the rotation, so its bound does not start again.
+
+In time, a READ holds a decoder from its start until its record is decoded. Two READs started together share the channels, which deliver two words per 7.5 ns, 2.96 words a core cycle, where two distribution passes take four. Each pass then reaches record word 194 after 131 cycles, 1.46 µs, and a record time on an otherwise idle SDRAM is 4.77 µs (0.33 µs to the first granule, 1.46 µs to word 194 and 2.98 µs of decoding, section Idle-read latency). Before a ready READ starts, each READ taken by the rotation ahead of it can start, and so can each READ that had been picked and had not yet started when it became ready (the owners and waiters of the fills then out). There are at most 31 of each, because a table position between the pointer and the READ can hold a READ of the second kind and, after it leaves, one of the first. That is 62 starts and its own on two decoders, behind the two records already being decoded, so the READ starts within 32 record times, 153 µs. When no READ but the owners of four fills was waiting as it became ready, the count is 35 starts and 18 record times, 86 µs. The output slots do not lower this. Four slots, each held for about 6.2 µs up to the commit of its READ_DATA frame, serve a READ every 1.54 µs, and the decoders one every 2.4 µs. The 153 µs leaves out the storage unit's own operations between decoder starts, channels busier than idle, and the 0.38 µs by which the measured idle read exceeds its estimate. The rate runs must report the worst time a READ was ready and not picked, against this figure. Under the lowest-entry pick of release 1.0 no bound held, and run L of the rate runs had a READ in entry 31 ready and not picked for 178 µs while 73 other READs started.
+
+Between two commit picks the unit takes at most one READ pick, at most one allocation an engine (an engine's next record waits for its hold, which only its commit empties) and the resumes of landed fills. A ready commit is therefore reached after at most 31 other commits. Each holds the map buffer for its map write, 0.33 to 0.4 µs on an idle channel, so that is about 12 µs, plus the READ starts, allocations and resumes between them. Under a lowest-entry commit pick, a stream of TRIMs to new sectors, each sent as the credit of an earlier one returns, can keep a WRITE in entry 31 from committing for ever, while its record holds its engine.
 
 Clocks
 ------
@@ -240,6 +255,20 @@ Storage reset
 ~~~~~~~~~~~~~
 
 A write of CONTROL bit 0 resets the core alone. This is a storage reset. The request crosses from mgmt to the core as a pulse (``cmx_pulse_sync``). ``cmx_resets`` first raises ``queue_hold``, which closes the command queue's write side. The hold crosses to rx through a two-flop synchronizer whose output gates the queue's ready and valid, and that output crosses back to the core through two more flip-flops as ``queue_hold_seen``. The core reset rises in the cycle after ``queue_hold_seen`` does and lasts four core cycles, and ``queue_hold`` falls in the cycle after the reset ends. The link therefore takes no command in any rx cycle of the reset, and rx sees the queue open again two rx edges after the hold falls. A request that arrives while the acknowledgement of an earlier hold is still high waits for it to fall, so the reset never starts on a stale acknowledgement. A request during the reset restarts its count, and one during the wait for the acknowledgement joins that reset.
+
+The core reset therefore starts at most 129 ns after the CONTROL write takes effect in mgmt, where other register writes take effect within 65 ns:
+
+===============================================================================  ======
+Step                                                                             Time
+===============================================================================  ======
+pulse crossing and ``queue_hold`` register, one mgmt cycle and four core cycles  65 ns
+hold through the rx synchronizer, three rx cycles                                20 ns
+``queue_hold_seen`` through two core flip-flops, three core cycles               33 ns
+core reset register, one core cycle                                              11 ns
+total                                                                            129 ns
+===============================================================================  ======
+
+A command that reaches rx before the hold, at most 85 ns after the write, is in the drain count and ends with RESET, and a later one is held at the link until the reset ends. The host sees the same outcomes as with the shorter delay.
 
 While the reset lasts, the core's command register takes no command from the queue. A command already in that register is kept and ends with RESET in the drain. The table keeps its chains and summaries through the reset, so the RESET completions of one sector's WRITEs and TRIMs follow the completion rule of the chain. After the release the core runs these steps in order:
 
