@@ -336,3 +336,55 @@ This review worked cases through the Stages section of the specification, the pi
      - minor
      - The READ / READ row says that each READ fetches and checks the record on its own, so a fault on the way from SDRAM fails only the READ whose fetch it hits. In the RTL each READ has its own lookup, record requests, decoder and CRC check.
      - ``fetch_fault_one_read`` (core), one word of the first of two fetches damaged in the memory model, exactly one READ with CRC_ERROR; ``corrupt_record`` (top level) for a record damaged in SDRAM
+
+Review of the non-blocking map misses
+-------------------------------------
+
+This review read the requirements and the changed documents only: the Stages, Map misses, Read order and Storage reset sections of the specification, the interface note, rules P13 to P18 of the Protocol models note and the pipeline model. It worked six cases of its own through them and found the figures for the fill list's size, one fill per sector, the storage reset with a map read out and the landed commit sound. The six faults below held. Their fixes are in the specification, sections Map misses, Pick order and Storage reset, and in the pipeline model. The core testbench cases named in the last column come with the RTL of the fill list and had not been run when this table was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 18 35 8 22 12
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - A WRITE could wait for ever for its commit or its granules.
+     - TRIMs of 31 sectors fill entries 0 to 30 and a WRITE takes entry 31. Each TRIM's completion returns a credit and the host sends a TRIM of a new sector, which takes the lowest free entry. The TRIMs commit one at a time through the one map buffer, so a ready commit below entry 31 is always there, and the lowest-entry commit pick never takes the WRITE. Its record holds the engine. In the same way, READs of an unwritten sector that end at their lookup keep a READ pick ready, and with the READ pick ahead of allocation a complete record never gets its granules.
+     - moderate
+     - The commit pick is round robin like the READ pick. In idle an allocation of a complete record comes ahead of both picks, and the READ and commit picks alternate when both can be taken. A ready commit is reached after at most 31 other commits.
+     - ``pipe_write_behind_trims`` (core), not yet run. Every run of ``make model`` checks the bound of ENTRIES-1 commit picks, but at the model's sizes no commit is passed more often under a lowest-entry pick, so the model does not show this case (``runs/models.md``). No check covers the starvation of an allocation, which needs a longer run than the model has
+   * - N2
+     - A READ released from a fill's waiters went back into the READ rotation, so its wait had no bound.
+     - READ(S) in entry 31 waits through 31 picks and is picked just after READ(S) in entry 30 missed, so it joins that fill. At the release the pointer is at entry 31, and entries 0 to 30 are picked before it again. If READs of sectors of the same cache set miss meanwhile, their landings evict S, a new READ(S) misses just before it, and it joins again.
+     - moderate
+     - The release sets a priority mark on every waiter. The READ and commit picks take the lowest marked entry ahead of the rotation, clear its mark and leave the rotation's pointer where it was. A ready READ is reached after at most 31 rotation picks, which no longer start again at a release.
+     - the ``READ_PICK`` run of ``make model``, whose bound now counts from a READ's arrival to its start, with its broken rule ``BREAK_NO_PRIORITY``; ``pipe_read_passed_twice`` and ``pipe_released_waiter_passed`` (core), which must assert the bound of 31 rotation picks, not yet run
+   * - N3
+     - The time bound of a ready READ, 79 µs, was below the specification's own figures.
+     - Two READs started together share the channels, 2.96 words a core cycle against the four that two distribution passes take, so record word 194 arrives after 131 cycles, not 97. A record time is then 4.77 µs and 18 of them are 86 µs.
+     - moderate
+     - Recomputed at the shared channel rate and carried into the interface note. With the priority marks of N2, READs waiting for fills when a READ became ready can also start ahead of it, so the bound is 32 record times, 153 µs, and 86 µs holds when no READ but the owners of the fills out was waiting.
+     - arithmetic in the specification, section Pick order. The rate runs must report the worst wait against 153 µs and have not been run on the fill list
+   * - N4
+     - The model could not reach the new blocking rules, and none of its counterexamples was a testbench case.
+     - With two entries and two slots a full list means both entries own a fill, so no commit is ever held by a full list, and a model without that gate passed. No invariant said that one sector has one fill. The four counterexamples named in the Protocol models note were not in any testbench.
+     - moderate
+     - ``make model`` adds a run with one fill slot at the default size (``ONE_FILL``), which must reach a commit held by the full list and must catch ``BREAK_NO_SLOT_GATE``. Every run asserts that no two slots in use hold the same sector. The counterexamples become core testbench cases.
+     - ``make model`` (``runs/models.md``); ``pipe_second_fill``, ``pipe_landed_read_busy_decoder``, ``pipe_read_passed_twice``, ``pipe_reset_with_fill_out`` and ``pipe_commit_held_full_list`` (core), each with the check that no two fill slots hold one sector, not yet run
+   * - N5
+     - The storage reset takes effect later than the 65 ns stated for every register write.
+     - The core reset now follows the queue hold through rx and back: 65 ns until ``queue_hold`` rises, 20 ns through the rx synchronizer, 33 ns back through two core flip-flops and one core cycle, about 129 ns.
+     - minor
+     - The specification, section Storage reset, and the interface note state 129 ns for CONTROL bit 0. The host sees the same outcomes, because a command that reaches rx before the hold ends with RESET and a later one is held at the link.
+     - arithmetic on the stages of ``cmx_resets`` and ``cmx_pulse_sync``; the outcomes are checked by ``push_during_reset`` (core), and the 129 ns itself is not measured
+   * - N6
+     - The spread case still misses the write rate on paper.
+     - Run E of the rate runs took 577 core cycles a record against the 576 that 320 MB/s allows, 319.4 MB/s, and no rate run has the fill list.
+     - moderate
+     - None in this change. The spread case is to be run again on the fill list, and the miss stays a known issue until it meets 576 cycles.
+     - the spread case of the rate runs on the fill list, not yet run

@@ -344,10 +344,10 @@ The table lists every place where requests meet on one address or resource, the 
      - ``idle_read_worst`` (``make test-top-units``)
    * - READs ready at once, and READs of one uncached sector meeting one map read
      - Shared resources
-     - the ``READ_PICK`` run of the pipeline model (``make model``), which checks the bound of ENTRIES-1 rotation picks on a table of three, the priority of released waiters and one map read for the READs of one sector; ``pipe_second_fill``, ``pipe_landed_read_busy_decoder`` and ``pipe_read_passed_twice`` (``make test-core``), not yet run
+     - the ``READ_PICK`` run of the pipeline model (``make model``), which checks the bound of ENTRIES-1 rotation picks on a table of three, the priority of released waiters and one map read for the READs of one sector, and the ``ONE_FILL`` run, in which a full fill list holds back a commit; ``pipe_second_fill``, ``pipe_landed_read_busy_decoder``, ``pipe_read_passed_twice``, ``pipe_released_waiter_passed`` and ``pipe_commit_held_full_list`` (``make test-core``), not yet run
    * - a WRITE whose turn to commit has come, and commits of other sectors
      - Shared resources
-     - the ``COMMIT_PICK`` run of the pipeline model (``make model``), which checks the bound of ENTRIES-1 commit picks; ``pipe_write_behind_trims`` (``make test-core``), TRIMs to new sectors sent without a pause while a WRITE waits in entry 31, not yet run
+     - ``pipe_write_behind_trims`` (``make test-core``), TRIMs to new sectors sent without a pause while a WRITE waits in entry 31, not yet run. Every run of the pipeline model checks the bound of ENTRIES-1 commit picks, but none reaches a commit that a lowest-entry pick would pass more often
    * - a storage reset while a map read is out
      - Storage resets and initialization
      - the ``STORAGE_RESET`` run of the pipeline model (``make model``), two commands and one reset; ``pipe_reset_with_fill_out`` (``make test-core``), not yet run

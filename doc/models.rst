@@ -164,17 +164,19 @@ P11. The command register takes the next command only after its command has ente
 
 P12. The hazard scan reads an entry's command ahead and that command's summaries in one cycle and writes the copy in the next. The copy is dropped when the entry took a new command in between. A copy a cycle old is safe, because a summary only grows while its entry lives and a freed entry is not taken again within two cycles.
 
-P13. A lookup checks the fill list before the cache. When its sector is in a slot, landed or not, the operation joins that slot's waiters, its entry is marked waiting and the storage unit returns to idle. Otherwise a miss takes a free slot, queues the map read with the slot's tag, marks its entry waiting and returns the unit to idle. A sector is then in one slot at most and never in the cache while it is listed. Without the check, a second READ of the sector issues a second fill, and its landing finds the sector already in the cache, where the RTL would write it into a second way of its set.
+P13. A lookup checks the fill list before the cache. When its sector is in a slot, landed or not, the operation joins that slot's waiters, its entry is marked waiting and the storage unit returns to idle. Otherwise a miss takes a free slot, queues the map read with the slot's tag, marks its entry waiting and returns the unit to idle. A sector is then in one slot at most, which every run asserts, and never in the cache while it is listed. Without the check, a second READ of the sector issues a second fill, and its landing finds the sector already in the cache, where the RTL would write it into a second way of its set.
 
-P14. A READ or commit is started only while a slot is free, so a miss never finds the list full. A waiting entry is ready for no pick. Its mark is set and cleared through event registers like the other table changes, and the wait of P10 covers it.
+P14. A READ or commit is started only while a slot is free, so a miss never finds the list full. A waiting entry is ready for no pick. Its mark is set and cleared through event registers like the other table changes, and the wait of P10 covers it. With one slot, a READ of one sector fills the list, and a commit of the other sector started without the gate misses with no slot to take.
 
-P15. A landed slot has the first claim on the idle storage unit, lowest slot first. A landed READ resumes only when a decoder is free, and otherwise waits while other work goes on. The resume writes the landed entry into the line, looks up again, hits, and goes on as after a hit. The slot is released with the cache write, and the marks of its owner and waiters are cleared in the same event. A landed READ resumed without a free decoder starts a second fetch on a busy decoder.
+P15. A landed slot has the first claim on the idle storage unit, lowest slot first, after a stack spill that is due. A landed READ resumes only when a decoder is free, and otherwise waits while other work goes on. The decoder's busy flag is read after the wait of P10, so it includes the unit's own last start. The resume skips the list check, because its own slot lists the sector, writes the landed entry into the line, looks up again, hits, and goes on as after a hit. The slot is released with the cache write. In the same cycle the waiting marks of its owner and waiters are cleared and each waiter gets a priority mark. A landed READ resumed without a free decoder starts a second fetch on a busy decoder.
 
-P16. The READ pick takes the first ready READ after the entry picked last, and wraps to the lowest. Once a READ is ready, at most ENTRIES-1 other READs are picked before it, one of them a pick made before it became ready. Under the lowest-entry pick a lower entry is picked twice while a higher one waits, which three entries and five READs already show.
+P16. The READ pick and the commit pick each take the lowest ready entry of their kind with a priority mark, and otherwise the first ready entry after the one picked last, wrapping to the lowest. A priority pick clears the mark and leaves the pointer where it was. From a READ's arrival until it starts, at most ENTRIES-1 rotation picks of other READs are made while it is ready, one of them a pick made before it became ready, and the same holds for a commit until it commits. A READ that joins waiters never goes back into the rotation, so the count is not started again at its pick. Under the lowest-entry READ pick a lower entry is picked twice while a higher one waits, which three entries and five READs already show. Without the priority mark, a released waiter is passed again by the rotation.
 
 P17. A written record moves into its engine's hold only when the hold is empty, and is ready to commit from then on. The record buffer takes the engine's next write at once, so that write's allocation can run while the hold waits for its commit. The commit takes the granules from the hold and empties it.
 
-P18. A storage reset clears the fill list and every waiting mark. A map read that is out still runs, and the fence drops its done event. A slot kept through the reset would wait for a map read that has gone, and every later lookup of its sector would join it and wait for ever.
+P18. A storage reset clears the fill list and every waiting and priority mark. A map read that is out still runs, and the fence drops its done event. A slot kept through the reset would wait for a map read that has gone, and every later lookup of its sector would join it and wait for ever.
+
+P19. In idle the storage unit takes, after a landed slot, the allocation of a complete record, and then the READ pick or the commit pick. When both can be taken they alternate, the READ pick after a commit pick and the commit pick after a READ pick.
 
 Pipeline model
 --------------
@@ -197,7 +199,7 @@ The model clocks the core one cycle at a time through the stages of the specific
      - 3, any mix of WRITE, READ and TRIM (5 READs in the read run, 2 commands in the reset run)
      - unbounded
    * - fill list
-     - 2 slots
+     - 2 slots (1 in the one-fill run)
      - 4 slots
    * - record buffers and holds
      - one of each an engine, one sector a buffer
@@ -224,10 +226,11 @@ The model clocks the core one cycle at a time through the stages of the specific
      - none
      - 4
 
-A run of three commands with a table of two reaches every coverage point, a command that waits for a free entry, a freed granule handed out again, two fills out at once and a landed READ waiting for the decoder included. Four commands or a third entry did not finish within five minutes on the shared machine. ``make model`` runs three more configurations, each for what the first cannot show:
+A run of three commands with a table of two reaches every coverage point, a command that waits for a free entry, a freed granule handed out again, two fills out at once, a landed READ waiting for the decoder and a READ and a commit ready together included. Four commands or a third entry did not finish within five minutes on the shared machine. With the commit rotation and the alternation this run took over five minutes as well, so it is checked in two halves by the sector of the first command (``FIRST_ON_SECTOR_ONE``), which together hold every state of the whole. ``make model`` runs four more configurations, each for what the first cannot show:
 
 - ``CHAIN_OF_THREE``, one sector with a table of three. A table of two never holds three commands of one sector, so the copies of the hazard scan decide nothing in the first run.
 - ``READ_PICK``, both sectors stored beforehand with a record of one granule, a table of three and five READs. It is the smallest size at which the lowest-entry READ pick lets a lower entry be picked twice while a higher one waits, and a landed READ there meets a decoder busy with a stored record.
+- ``ONE_FILL``, the two-sector run with a fill list of one slot. With two slots and two entries a full list means that both entries own a fill, so no start is ever held by a full list. With one slot, a READ's miss fills the list and a commit of the other sector must wait, which a coverage point asks for.
 - ``STORAGE_RESET``, the first size with two commands and one storage reset while a map read is out. With three commands it passed at 3,122,524 states in 532 s on two threads, too long for ``make model``, so a third command around the reset (a waiter beside a queued map write, for example) is not checked.
 
 Coverage points that a configuration cannot reach are asked only of the others. The checks are:
@@ -238,7 +241,8 @@ Coverage points that a configuration cannot reach are asked only of the others. 
 - every pick the storage unit or the completion stage acts on is of an entry in the state the pick claims, and no two events of one kind meet in a cycle,
 - every entry's chain names the newest earlier command of its sector, and the tail flag marks the newest command,
 - every slot of the fill list is landed or has its map read queued, every waiting entry is the owner or a waiter of a slot, a landed fill never finds its sector in the cache, and a READ starts its fetch only on a free decoder,
-- a ready READ is passed by at most ENTRIES-1 READ picks,
+- from its arrival until it starts, a READ is passed by at most ENTRIES-1 rotation picks while it is ready, and a commit likewise until it commits, and a priority pick is only ever of a marked entry,
+- no two slots of the fill list in use hold the same sector,
 - every run ends with the table empty. A cycle with a command in the table and every input ready that changes nothing but the hazard scan, while the scan has nothing new to copy, is a deadlock. Rumur's own stuttering check cannot see that state, because the scan moves every cycle. A scratch copy whose landed fills never resume passed that check and was caught by this one at 199 states.
 
 The model leaves out:
@@ -252,7 +256,9 @@ The model leaves out:
 - the free-entry register. The model's intake takes the lowest free entry of the table as it is, where the RTL takes it from registers two cycles old and so reuses a freed entry two cycles later,
 - map cache ways and sets. The one line is shared by both sectors, so every landing evicts, and the victim choice of the RTL is not modelled,
 - in the reset run, the command register through the reset. A command held there is served after the map is rebuilt, where the RTL ends it with RESET, and NOT_READY is not modelled,
-- the completion queue's room and the link side of the command queue. The chain rule for commands ended at intake is therefore checked by the core testbench only.
+- the completion queue's room and the link side of the command queue. The chain rule for commands ended at intake is therefore checked by the core testbench only,
+- a commit passed by more rotation picks than the bound allows. Every run checks the bound, but at the model's sizes a lowest-entry commit pick does not break it. The entries that pass a ready commit must hold the other sector, so they stand on one chain, and each becomes ready only when the scan has copied the commit ahead of it. That is later than the end of the unit's three-cycle wait, when the waiting commit is picked. A run of four TRIMs of two sectors on a table of three with a lowest-entry commit pick passed at 509,086 states. ``pipe_write_behind_trims`` of the core testbench stands for the case,
+- the starvation of an allocation or a commit by READs, which the alternation and the allocation's place in the idle order prevent. It shows only in a run longer than the model's, and no check of the model would fail without them.
 
 Pipeline testbench cases
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,7 +288,7 @@ The pipeline model finds no error in the rules above. Each case below is the cou
      - A command of sector 0 is loaded into the chain register and READ(0) arrives in the next cycle. If the command register takes it then (``BREAK_EARLY_INTAKE``), the READ's compare misses the command in the chain register, and it enters the table with nothing ahead of it, which the chain check catches. When the command ahead is a WRITE, the READ then looks up the map before the WRITE commits and returns unwritten.
    * - ``pipe_second_fill``
      - P13
-     - In the read run, READ(0) and READ(0) arrive with sector 0 stored and not cached. The first misses and its map read goes out in slot 0. If the second looks at the cache without the list (``BREAK_NO_LIST_CHECK``), it misses too and a second map read of sector 0 goes out in slot 1. The first lands and its READ writes the line and starts its fetch. The second lands and finds sector 0 in the cache.
+     - In the read run, READ(0) and READ(0) arrive with sector 0 stored and not cached. The first misses and its map read goes out in slot 0. If the second looks at the cache without the list (``BREAK_NO_LIST_CHECK``), it misses too and a second map read of sector 0 goes out in slot 1, which the check that no two slots hold one sector catches at once. Without that check, the first lands and its READ writes the line and starts its fetch, and the second lands and finds sector 0 in the cache.
    * - ``pipe_landed_read_busy_decoder``
      - P15
      - In the read run, READ(0) and READ(1) miss into slots 0 and 1, and both map reads land in one SDRAM cycle. READ(0) resumes and starts its fetch, which the SDRAM holds. If slot 1 resumes without a free decoder (``BREAK_RESUME_NO_DECODER``), READ(1) starts a second fetch on the busy decoder.
@@ -292,6 +298,12 @@ The pipeline model finds no error in the rules above. Each case below is the cou
    * - ``pipe_reset_with_fill_out``
      - P18
      - In the reset run, TRIM(0) reaches its commit and misses, and the map read of sector 0 goes out in slot 0. A storage reset follows. The fence lets the map read finish and drops its done event. If the reset keeps the list (``BREAK_RESET_KEEPS_LIST``), slot 0 stays valid with no map read out, and any later lookup of sector 0 would join it and never resume.
+   * - ``pipe_released_waiter_passed``
+     - P16
+     - In the read run, READ(0) enters entry 0, misses, lands and starts its fetch. READ(1) enters entry 1 and READ(1) entry 2. When the decoder frees, entry 1 is picked and misses, and entry 2 is picked and joins its fill, passed once. READ(0) leaves and a READ(1) enters entry 0. Entry 1 lands and starts its fetch, and the release clears entry 2's wait. If it gets no priority mark (``BREAK_NO_PRIORITY``), the rotation wraps from entry 2 to entry 0, a new READ(0) enters entry 1 and is picked next, and entry 2 has been passed three times in a table of three. In the core testbench, a READ in entry 31 joins a fill while the lower entries are kept full of ready READs. After the release it must be the next READ picked, and it must be passed by at most 31 rotation picks from its arrival to its start.
+   * - ``pipe_commit_held_full_list``
+     - P14
+     - In the one-fill run, READ(0) misses and fills the list while its map read is held. TRIM(1) arrives and is ready to commit. If the commit is started with the list full (``BREAK_NO_SLOT_GATE``), its lookup misses with no slot to take. In the core testbench, four READs of uncached sectors fill the list while their channel is held, and a TRIM of a fifth uncached sector must not start its commit until a slot is released.
    * - ``short-settle`` (planted fault)
      - P10
      - A READ's lookup raises "read started" and the storage unit returns to idle. With a wait of one cycle it takes the read pick of two cycles before, which still shows the READ waiting, and starts it a second time.

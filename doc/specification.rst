@@ -282,7 +282,7 @@ The fill level that the core counts is registered from the synchronized write po
 
 The hold needs rx edges. A storage reset requested while the forwarded clock is stopped therefore starts only when the clock has returned and rx has seen the hold. The host sends the request over the same link, so only a request made just before the clock stopped can wait in this way.
 
-A map read that is out when the reset asserts still runs, and step 2 waits for it. The reset clears the fill list and every waiting mark, and the read's done event arrives during the fence and is dropped with the rest of the done queue. No entry read before the reset therefore reaches the cache, and the commands that missed or waited end with RESET like every other command of the table.
+A map read that is out when the reset asserts still runs, and step 2 waits for it. The reset clears the fill list and every waiting and priority mark, and the read's done event arrives during the fence and is dropped with the rest of the done queue. No entry read before the reset therefore reaches the cache, and the commands that missed or waited end with RESET like every other command of the table.
 
 The completion queue and the output slots survive, so completions pushed before the reset are still sent. After the all reset the same initialization runs, but no STORAGE_RESET event is pushed, because the started flag tells the host of that restart and the link drains until the map is written (Link note, section Started flag and epoch).
 

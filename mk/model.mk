@@ -6,8 +6,11 @@ PIPELINE_BREAKS := BREAK_TRIM_UNORDERED BREAK_OLD_ENTRY_EARLY BREAK_READ_NO_WAIT
   BREAK_POP_AT_INTAKE BREAK_EARLY_INTAKE
 # Broken rules that only a chain of three commands shows
 PIPELINE_CHAIN_BREAKS := BREAK_NO_COPIES
-# Broken rules of the map fills and the READ pick, shown by READs of stored sectors
-PIPELINE_READ_BREAKS := BREAK_NO_LIST_CHECK BREAK_RESUME_NO_DECODER BREAK_LOWEST_READ_PICK
+# Broken rules of the map fills, the READ pick and the priority of released
+# waiters, shown by READs of stored sectors
+PIPELINE_READ_BREAKS := BREAK_NO_LIST_CHECK BREAK_RESUME_NO_DECODER BREAK_LOWEST_READ_PICK BREAK_NO_PRIORITY
+# Broken rules that only a full fill list shows
+PIPELINE_ONE_FILL_BREAKS := BREAK_NO_SLOT_GATE
 # Broken rules of a storage reset with a map read out
 PIPELINE_RESET_BREAKS := BREAK_RESET_KEEPS_LIST
 
@@ -23,5 +26,7 @@ model-check:
 	@for s in $(PIPELINE_READ_BREAKS); do BUILD=$(abspath $(BUILD)) models/run.sh pipeline READ_PICK $$s || exit 1; done
 	BUILD=$(abspath $(BUILD)) models/run.sh pipeline STORAGE_RESET
 	@for s in $(PIPELINE_RESET_BREAKS); do BUILD=$(abspath $(BUILD)) models/run.sh pipeline STORAGE_RESET $$s || exit 1; done
+	BUILD=$(abspath $(BUILD)) models/run.sh pipeline ONE_FILL
+	@for s in $(PIPELINE_ONE_FILL_BREAKS); do BUILD=$(abspath $(BUILD)) models/run.sh pipeline ONE_FILL $$s || exit 1; done
 
 MODEL_TARGETS += model-check

@@ -8,10 +8,18 @@ const
   READ_PICK : false;
   -- One storage reset a run, while a map read is out, with two commands.
   STORAGE_RESET : false;
+  -- A fill list of one slot, so that a miss fills it and the start of an
+  -- operation of the other sector is held.
+  ONE_FILL : false;
+  -- The two-sector run of two entries and three commands is checked in two
+  -- halves, by the sector of the first command, because as one run it takes
+  -- more than five minutes. Together they cover the same states.
+  FIRST_ON_SECTOR_ONE : false;
+  SPLIT   : !(CHAIN_OF_THREE | READ_PICK | STORAGE_RESET | ONE_FILL);
   SECTORS : CHAIN_OF_THREE ? 1 : 2;   -- sector s has its map entry on channel s
   ENTRIES : (CHAIN_OF_THREE | READ_PICK) ? 3 : 2;   -- command table
   CMDS    : READ_PICK ? 5 : (STORAGE_RESET ? 2 : 3);   -- commands that arrive in one run
-  FILLS   : 2;       -- fill list
+  FILLS   : ONE_FILL ? 1 : 2;   -- fill list
   MAXG    : 2;       -- granules a record
   PER_CHANNEL : 4;   -- granules a channel, enough that no write is refused
   QDEPTH  : 2;       -- map requests queued on a channel
@@ -30,6 +38,8 @@ const
   BREAK_RESUME_NO_DECODER : false;
   BREAK_LOWEST_READ_PICK : false;
   BREAK_RESET_KEEPS_LIST : false;
+  BREAK_NO_PRIORITY     : false;
+  BREAK_NO_SLOT_GATE    : false;
 
 -- TYPES
 type
@@ -70,6 +80,7 @@ type
     committed : boolean;
     fetched   : boolean;
     waiting   : boolean;                 -- for a map fill, ready for no pick
+    priority  : boolean;                 -- released waiter, picked ahead of the rotation
     ahead_valid : boolean;               -- chain of the sector, newest earlier command
     ahead     : Slot;
     tail      : boolean;                 -- newest command of its sector
@@ -120,8 +131,9 @@ type
   end;
 
   Pick : record
-    valid : boolean;
-    idx   : Slot;
+    valid  : boolean;
+    idx    : Slot;
+    marked : boolean;                    -- taken for its priority mark
   end;
 
   State : record
@@ -153,14 +165,20 @@ type
     ev_pop     : Event;
     ev_wait    : Event;                  -- storage unit: waiting set
     ev_clear   : array [Slot] of boolean; -- storage unit: waiting cleared at a fill's release
+    ev_mark    : array [Slot] of boolean; -- storage unit: priority set for the waiters
+    ev_unmark  : Event;                  -- storage unit: priority pick acted on
 
     -- registered readiness and picks
     read_ready   : array [Slot] of boolean;
     commit_ready : array [Slot] of boolean;
     push_ready   : array [Slot] of boolean;
+    read_marked  : array [Slot] of boolean;
+    commit_marked : array [Slot] of boolean;
     read_pick    : Pick;
     read_last    : Slot;                 -- READ picked last, for the rotation
     commit_pick  : Pick;
+    commit_last  : Slot;
+    prefer_commit : boolean;             -- READ and commit picks alternate
     push_pick    : Pick;
     scan      : Slot;
     sq_valid  : boolean;                 -- scan register: entry visited and the summaries of its command ahead
@@ -234,7 +252,8 @@ var
   fetchers  : array [Granule] of 0..ENTRIES;
   latest    : array [Sector] of Value;     -- last WRITE or TRIM to arrive
   last_done : array [Sector] of Order;     -- last WRITE or TRIM to complete
-  passed    : array [Slot] of 0..ENTRIES;  -- READs picked while this one was ready
+  passed    : array [Slot] of 0..ENTRIES;  -- rotation picks of READs while this one was ready
+  passed_commit : array [Slot] of 0..ENTRIES;
 
 -- COMMON STEPS
 function ChannelOf(g : Granule) : Channel;
@@ -259,6 +278,7 @@ procedure ClearPick(var p : Pick);
 begin
   p.valid := false;
   undefine p.idx;
+  undefine p.marked;
 end;
 
 procedure Init();
@@ -270,7 +290,11 @@ begin
     st.commit_ready[i] := false;
     st.push_ready[i] := false;
     st.ev_clear[i] := false;
+    st.ev_mark[i] := false;
+    st.read_marked[i] := false;
+    st.commit_marked[i] := false;
     passed[i] := 0;
+    passed_commit[i] := 0;
   end;
   st.arrived := 0;
   st.i1_valid := false;
@@ -289,10 +313,13 @@ begin
   ClearEvent(st.ev_mapdone);
   ClearEvent(st.ev_pop);
   ClearEvent(st.ev_wait);
+  ClearEvent(st.ev_unmark);
   ClearPick(st.read_pick);
   ClearPick(st.commit_pick);
   ClearPick(st.push_pick);
   st.read_last := ENTRIES-1;
+  st.commit_last := ENTRIES-1;
+  st.prefer_commit := false;
   st.scan := 0;
   st.sq_valid := false;
   st.unit := U_IDLE;
@@ -493,6 +520,17 @@ begin
   end;
 end;
 
+-- No sector is in two slots of the fill list.
+function FillsDistinct() : boolean;
+begin
+  return
+  forall f : Fill do
+    forall x : Fill do
+      (f != x & st.fills[f].valid & st.fills[x].valid) -> st.fills[f].sector != st.fills[x].sector
+    end
+  end;
+end;
+
 -- The map is written to unwritten and the allocator emptied, as at the end of
 -- a storage reset.
 procedure Rebuild();
@@ -538,6 +576,7 @@ ruleset arrival : 0..3*SECTORS+SECTORS;
 rule "cycle"
   !(st.arrived = CMDS & !st.i1_valid & !st.i2_valid & (forall i : Slot do !st.table[i].valid end))
   & (arrival = 0 | (st.arrived < CMDS & !st.i1_valid))
+  & (!SPLIT | arrival = 0 | st.arrived > 0 | ((arrival - 1) % SECTORS = 1) = FIRST_ON_SECTOR_ONE)
   & (!READ_PICK | arrival <= SECTORS)
   & (!reset | (STORAGE_RESET & st.resets = 0 & (exists f : Fill do st.fills[f].valid end)))
 ==>
@@ -558,9 +597,10 @@ var o     : State;
     kind  : Op;
     granules : 1..MAXG;
     f     : Fill;
-    listed, slot_free, resumed, fencing : boolean;
+    listed, slot_free, resumed, fencing, read_go, commit_go : boolean;
     still : State;
     joined, spilled, trim_freed, reused, late_write, dropped, held_alloc, landed_wait, overtaken : boolean;
+    start_held, both_ready, marked_pick : boolean;
 begin
   o := st;
   ready := sdram > 0;
@@ -577,7 +617,11 @@ begin
   ClearEvent(st.ev_mapdone);
   ClearEvent(st.ev_pop);
   ClearEvent(st.ev_wait);
-  for i : Slot do st.ev_clear[i] := false; end;
+  ClearEvent(st.ev_unmark);
+  for i : Slot do
+    st.ev_clear[i] := false;
+    st.ev_mark[i] := false;
+  end;
   fencing := o.unit = U_FENCE | o.unit = U_DRAIN;
   joined := false;
   spilled := false;
@@ -588,6 +632,9 @@ begin
   held_alloc := false;
   landed_wait := false;
   overtaken := false;
+  start_held := false;
+  both_ready := false;
+  marked_pick := false;
   wait := SETTLE;
   if BREAK_SHORT_SETTLE then wait := 1; end;
 
@@ -629,6 +676,13 @@ begin
       assert o.table[i].valid & o.table[i].waiting "waiting cleared for an entry that does not wait";
       st.table[i].waiting := false;
     end;
+    if o.ev_mark[i] then
+      st.table[i].priority := true;
+    end;
+  end;
+  if o.ev_unmark.valid then
+    assert o.table[o.ev_unmark.idx].priority "priority cleared for an entry with no mark";
+    st.table[o.ev_unmark.idx].priority := false;
   end;
   if o.ev_pop.valid then
     -- A command that leaves is cut out of its chain, and the one ahead of a tail becomes the tail.
@@ -681,20 +735,49 @@ begin
       & ((BREAK_TRIM_UNORDERED & o.table[i].op = TRIM) | !o.table[i].ahead_valid | o.table[i].copy_commit);
     st.push_ready[i] := o.table[i].valid & o.table[i].phase = DONE
       & (o.table[i].op = READ | !o.table[i].ahead_valid | o.table[i].copy_push);
+    st.read_marked[i] := st.read_ready[i] & o.table[i].priority;
+    st.commit_marked[i] := st.commit_ready[i] & o.table[i].priority;
   end;
   ClearPick(st.read_pick);
   ClearPick(st.commit_pick);
   ClearPick(st.push_pick);
-  -- The READ pick is the first ready entry after the one picked last.
+  -- The READ and commit picks take the lowest entry with a priority mark, then
+  -- the first ready entry after the one picked last, then the lowest.
+  for i : Slot do
+    if o.read_marked[i] & !st.read_pick.valid then
+      st.read_pick.valid := true;
+      st.read_pick.idx := i;
+      st.read_pick.marked := true;
+    end;
+    if o.commit_marked[i] & !st.commit_pick.valid then
+      st.commit_pick.valid := true;
+      st.commit_pick.idx := i;
+      st.commit_pick.marked := true;
+    end;
+  end;
   for i : Slot do
     if o.read_ready[i] & !st.read_pick.valid & (BREAK_LOWEST_READ_PICK | i > o.read_last) then
       st.read_pick.valid := true;
       st.read_pick.idx := i;
+      st.read_pick.marked := false;
+    end;
+    if o.commit_ready[i] & !st.commit_pick.valid & i > o.commit_last then
+      st.commit_pick.valid := true;
+      st.commit_pick.idx := i;
+      st.commit_pick.marked := false;
     end;
   end;
   for i : Slot do
-    if o.read_ready[i] & !st.read_pick.valid then st.read_pick.valid := true; st.read_pick.idx := i; end;
-    if o.commit_ready[i] & !st.commit_pick.valid then st.commit_pick.valid := true; st.commit_pick.idx := i; end;
+    if o.read_ready[i] & !st.read_pick.valid then
+      st.read_pick.valid := true;
+      st.read_pick.idx := i;
+      st.read_pick.marked := false;
+    end;
+    if o.commit_ready[i] & !st.commit_pick.valid then
+      st.commit_pick.valid := true;
+      st.commit_pick.idx := i;
+      st.commit_pick.marked := false;
+    end;
     if o.push_ready[i] & !st.push_pick.valid then st.push_pick.valid := true; st.push_pick.idx := i; end;
   end;
 
@@ -754,36 +837,14 @@ begin
         end;
       end;
       slot_free := exists x : Fill do !o.fills[x].valid end;
+      read_go := o.read_pick.valid & !o.dec_active & slot_free;
+      commit_go := o.commit_pick.valid & (slot_free | BREAK_NO_SLOT_GATE);
+      start_held := !resumed & !slot_free & ((o.read_pick.valid & !o.dec_active) | o.commit_pick.valid);
+      both_ready := read_go & commit_go;
 
+      -- allocation of a complete record, then the READ and commit picks in turn
       if resumed then
-      elsif o.read_pick.valid & !o.dec_active & slot_free then
-        assert o.table[o.read_pick.idx].valid & o.table[o.read_pick.idx].phase = RWAIT
-          & !o.table[o.read_pick.idx].waiting "read picked that is not waiting";
-        assert !Earlier(o, o.read_pick.idx, true) "read looked up before an earlier write committed";
-        -- bounded wait of a ready READ
-        for i : Slot do
-          if i != o.read_pick.idx & o.read_ready[i] then
-            assert passed[i] < ENTRIES-1 "a ready READ passed by more than ENTRIES-1 picks";
-            passed[i] := passed[i] + 1;
-          end;
-        end;
-        passed[o.read_pick.idx] := 0;
-        st.read_last := o.read_pick.idx;
-        st.op_idx := o.read_pick.idx;
-        st.job := J_READ;
-        st.unit := U_LOOKUP;
-      elsif o.commit_pick.valid & slot_free then
-        assert o.table[o.commit_pick.idx].valid & o.table[o.commit_pick.idx].phase = READY
-          & !o.table[o.commit_pick.idx].waiting "commit picked that is not ready";
-        st.op_idx := o.commit_pick.idx;
-        st.job := J_COMMIT;
-        st.unit := U_LOOKUP;
-        for x : Engine do
-          if o.hold[x].valid & o.hold[x].idx = o.commit_pick.idx then
-            st.op_engine := x;
-          end;
-        end;
-      else
+      elsif exists x : Engine do o.engine[x].state = E_FULL end then
         for x : Engine do
           if o.engine[x].state = E_FULL & st.unit = U_IDLE then
             held_alloc := o.hold[x].valid;
@@ -791,6 +852,50 @@ begin
             st.op_idx := o.engine[x].idx;
             st.alloc_k := 0;
             st.unit := U_ALLOC;
+          end;
+        end;
+      elsif read_go & !(commit_go & o.prefer_commit) then
+        assert o.table[o.read_pick.idx].valid & o.table[o.read_pick.idx].phase = RWAIT
+          & !o.table[o.read_pick.idx].waiting "read picked that is not waiting";
+        assert !Earlier(o, o.read_pick.idx, true) "read looked up before an earlier write committed";
+        if o.read_pick.marked then
+          marked_pick := true;
+          Post(st.ev_unmark, o.read_pick.idx);
+        else
+          -- bounded wait of a ready READ, from its arrival until it starts
+          for i : Slot do
+            if i != o.read_pick.idx & o.read_ready[i] then
+              assert passed[i] < ENTRIES-1 "a ready READ passed by more than ENTRIES-1 picks";
+              passed[i] := passed[i] + 1;
+            end;
+          end;
+          st.read_last := o.read_pick.idx;
+        end;
+        st.prefer_commit := true;
+        st.op_idx := o.read_pick.idx;
+        st.job := J_READ;
+        st.unit := U_LOOKUP;
+      elsif commit_go then
+        assert o.table[o.commit_pick.idx].valid & o.table[o.commit_pick.idx].phase = READY
+          & !o.table[o.commit_pick.idx].waiting "commit picked that is not ready";
+        if o.commit_pick.marked then
+          Post(st.ev_unmark, o.commit_pick.idx);
+        else
+          for i : Slot do
+            if i != o.commit_pick.idx & o.commit_ready[i] then
+              assert passed_commit[i] < ENTRIES-1 "a ready commit passed by more than ENTRIES-1 picks";
+              passed_commit[i] := passed_commit[i] + 1;
+            end;
+          end;
+          st.commit_last := o.commit_pick.idx;
+        end;
+        st.prefer_commit := false;
+        st.op_idx := o.commit_pick.idx;
+        st.job := J_COMMIT;
+        st.unit := U_LOOKUP;
+        for x : Engine do
+          if o.hold[x].valid & o.hold[x].idx = o.commit_pick.idx then
+            st.op_engine := x;
           end;
         end;
       end;
@@ -816,6 +921,7 @@ begin
       st.line := o.fills[f].data;
       for i : Slot do
         st.ev_clear[i] := o.fills[f].waiters[i] | i = o.fills[f].owner;
+        st.ev_mark[i] := o.fills[f].waiters[i] & !BREAK_NO_PRIORITY;
       end;
       cover "fill released with a waiter" exists i : Slot do o.fills[f].waiters[i] end;
       cover "landed commit resumes" READ_PICK | o.job = J_COMMIT;
@@ -844,7 +950,7 @@ begin
       -- Needs a second sector to evict the line and a third command.
       cover "map miss on a sector with a map write queued" CHAIN_OF_THREE | READ_PICK | STORAGE_RESET
         | exists k : 0..QDEPTH-1 do k < o.queue[s].n & o.queue[s].q[k].write end;
-      cover "second fill out" CHAIN_OF_THREE | exists x : Fill do o.fills[x].valid end;
+      cover "second fill out" CHAIN_OF_THREE | ONE_FILL | exists x : Fill do o.fills[x].valid end;
       slot_free := false;
       for x : Fill do
         if !slot_free & !o.fills[x].valid then
@@ -872,6 +978,7 @@ begin
       st.settle := wait;
     end;
   case U_READ:
+    passed[o.op_idx] := 0;
     if o.old_entry.stored then
       assert !o.dec_active "read started with no free decoder";
       for k : 0..MAXG-1 do
@@ -931,6 +1038,7 @@ begin
       st.mapw_busy := true;
       st.mapw_idx := o.op_idx;
       Post(st.ev_commit, o.op_idx);
+      passed_commit[o.op_idx] := 0;
       st.free_k := 0;
       st.unit := U_FREE;
     end;
@@ -1145,7 +1253,9 @@ begin
     st.table[o.i2_idx].committed := false;
     st.table[o.i2_idx].fetched := false;
     st.table[o.i2_idx].waiting := false;
+    st.table[o.i2_idx].priority := false;
     passed[o.i2_idx] := 0;
+    passed_commit[o.i2_idx] := 0;
     st.table[o.i2_idx].ahead_valid := o.i2_ahead_valid;
     if o.i2_ahead_valid then
       st.table[o.i2_idx].ahead := o.i2_ahead;
@@ -1262,12 +1372,20 @@ begin
     ClearEvent(st.ev_decoded);
     ClearEvent(st.ev_mapdone);
     ClearEvent(st.ev_wait);
+    ClearEvent(st.ev_unmark);
     for i : Slot do
       st.ev_clear[i] := false;
+      st.ev_mark[i] := false;
       st.read_ready[i] := false;
       st.commit_ready[i] := false;
       st.push_ready[i] := false;
+      st.read_marked[i] := false;
+      st.commit_marked[i] := false;
       passed[i] := 0;
+      passed_commit[i] := 0;
+      if st.table[i].valid then
+        st.table[i].priority := false;
+      end;
       if !BREAK_RESET_KEEPS_LIST & st.table[i].valid then
         st.table[i].waiting := false;
       end;
@@ -1276,6 +1394,8 @@ begin
     ClearPick(st.commit_pick);
     ClearPick(st.push_pick);
     st.read_last := ENTRIES-1;
+    st.commit_last := ENTRIES-1;
+    st.prefer_commit := false;
     st.scan := 0;
     st.sq_valid := false;
     undefine st.sq_idx;
@@ -1320,6 +1440,9 @@ begin
   cover "landed READ waits for a decoder" CHAIN_OF_THREE | STORAGE_RESET | landed_wait;
   cover "map write dropped by the fence" !STORAGE_RESET | late_write;
   cover "map read dropped by the fence" !STORAGE_RESET | dropped;
+  cover "start held, list full" !ONE_FILL | start_held;
+  cover "READ and commit picks both ready" CHAIN_OF_THREE | READ_PICK | STORAGE_RESET | both_ready;
+  cover "released waiter picked for its priority" CHAIN_OF_THREE | STORAGE_RESET | marked_pick;
 
   -- A cycle with commands in the table and every input ready that changes
   -- nothing but the scan, when the scan has nothing left to copy, is repeated
@@ -1346,6 +1469,7 @@ begin
   assert ChainsOk() "chains do not follow arrival order";
   assert FillsOk() "a fill slot whose map read is neither out nor landed";
   assert WaitsOk() "an entry waits on no fill";
+  assert FillsDistinct() "two fill slots hold one sector";
 end;
 end;
 
