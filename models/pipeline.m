@@ -11,11 +11,11 @@ const
   -- A fill list of one slot, so that a miss fills it and the start of an
   -- operation of the other sector is held.
   ONE_FILL : false;
-  -- The two-sector run of two entries and three commands is checked in two
-  -- halves, by the sector of the first command, because as one run it takes
-  -- more than five minutes. Together they cover the same states.
+  -- The two-sector runs of two entries and three commands are checked in two
+  -- halves, by the sector of the first command, because as one run each takes
+  -- more than five minutes. Together the halves reach every state of the whole.
   FIRST_ON_SECTOR_ONE : false;
-  SPLIT   : !(CHAIN_OF_THREE | READ_PICK | STORAGE_RESET | ONE_FILL);
+  SPLIT   : !(CHAIN_OF_THREE | READ_PICK | STORAGE_RESET);
   SECTORS : CHAIN_OF_THREE ? 1 : 2;   -- sector s has its map entry on channel s
   ENTRIES : (CHAIN_OF_THREE | READ_PICK) ? 3 : 2;   -- command table
   CMDS    : READ_PICK ? 5 : (STORAGE_RESET ? 2 : 3);   -- commands that arrive in one run
