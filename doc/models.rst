@@ -226,7 +226,7 @@ The model clocks the core one cycle at a time through the stages of the specific
      - none
      - 4
 
-A run of three commands with a table of two reaches every coverage point, a command that waits for a free entry, a freed granule handed out again, two fills out at once, a landed READ waiting for the decoder and a READ and a commit ready together included. Four commands or a third entry did not finish within five minutes on the shared machine. With the commit rotation and the alternation this run took over five minutes as well, so it is checked in two halves by the sector of the first command (``FIRST_ON_SECTOR_ONE``), which together hold every state of the whole. ``make model`` runs four more configurations, each for what the first cannot show:
+A run of three commands with a table of two reaches every coverage point, a command that waits for a free entry, a freed granule handed out again, two fills out at once, a landed READ waiting for the decoder and a READ and a commit ready together included. Four commands or a third entry did not finish within five minutes on the shared machine. With the commit rotation and the alternation this run took over five minutes as well, so it is checked in two halves by the sector of the first command (``FIRST_ON_SECTOR_ONE``), which together reach every state of the whole. The one-fill run below is split in the same way, and the broken rules of both run on the first half. ``make model`` runs four more configurations, each for what the first cannot show:
 
 - ``CHAIN_OF_THREE``, one sector with a table of three. A table of two never holds three commands of one sector, so the copies of the hazard scan decide nothing in the first run.
 - ``READ_PICK``, both sectors stored beforehand with a record of one granule, a table of three and five READs. It is the smallest size at which the lowest-entry READ pick lets a lower entry be picked twice while a higher one waits, and a landed READ there meets a decoder busy with a stored record.

@@ -923,7 +923,7 @@ begin
         st.ev_clear[i] := o.fills[f].waiters[i] | i = o.fills[f].owner;
         st.ev_mark[i] := o.fills[f].waiters[i] & !BREAK_NO_PRIORITY;
       end;
-      cover "fill released with a waiter" exists i : Slot do o.fills[f].waiters[i] end;
+      cover "fill released with a waiter" ONE_FILL | exists i : Slot do o.fills[f].waiters[i] end;
       cover "landed commit resumes" READ_PICK | o.job = J_COMMIT;
       undefine st.fills[f];
       st.fills[f].valid := false;
@@ -1436,13 +1436,13 @@ begin
   cover "freed granule allocated again" READ_PICK | STORAGE_RESET | reused;
   cover "later write to a sector compressed first" READ_PICK | overtaken;
   cover "allocation while the engine's hold waits to commit" READ_PICK | STORAGE_RESET | held_alloc;
-  cover "lookup joins the waiters of a fill" joined;
-  cover "landed READ waits for a decoder" CHAIN_OF_THREE | STORAGE_RESET | landed_wait;
+  cover "lookup joins the waiters of a fill" ONE_FILL | joined;
+  cover "landed READ waits for a decoder" CHAIN_OF_THREE | STORAGE_RESET | ONE_FILL | landed_wait;
   cover "map write dropped by the fence" !STORAGE_RESET | late_write;
   cover "map read dropped by the fence" !STORAGE_RESET | dropped;
   cover "start held, list full" !ONE_FILL | start_held;
   cover "READ and commit picks both ready" CHAIN_OF_THREE | READ_PICK | STORAGE_RESET | both_ready;
-  cover "released waiter picked for its priority" CHAIN_OF_THREE | STORAGE_RESET | marked_pick;
+  cover "released waiter picked for its priority" CHAIN_OF_THREE | STORAGE_RESET | ONE_FILL | marked_pick;
 
   -- A cycle with commands in the table and every input ready that changes
   -- nothing but the scan, when the scan has nothing left to copy, is repeated
