@@ -202,9 +202,29 @@ The clean two-sector run grew from 1,488,065 to 2,298,775 states, mostly because
 - The reset run has two commands and one reset, and a command held in the command register through it is served after the rebuild instead of ending with RESET.
 - The link model of this run is that of 80c23aa, before rule L15 of the restart handled once, which was run on its own (section above).
 
+## Commit rotation, priority marks and the one-slot run
+
+A design review of the non-blocking map misses (rows N1 to N6 of the design review note) found that the lowest-entry commit pick can starve a WRITE, that a released waiter went back into the READ rotation, and that the model could not reach a start held by a full fill list. The pipeline model now has the commit pick in rotation with its own passed count, a priority mark for each released waiter that the READ and commit picks take ahead of the rotation, the idle order with an allocation ahead of the two picks and the two picks alternating, and a check that no two slots in use hold one sector. A READ's passed count now runs from its arrival to its start, so a waiter that is passed again after its release is counted. The new `ONE_FILL` run has the default size and one slot.
+
+These runs were made one at a time with `models/run.sh`, several side by side, at a load average of 6 to 10 on the 15 threads. Clean runs and the pipeline's own broken rules had three threads unless the table says one. `make model` as one target was not run, because its 25 runs compile one after another for 2 to 3 minutes each and would not have finished in the time this change had. The link model did not change and was not run.
+
+SLOTS_TABLE
+
+Before the split, the two-sector run with the new rules took 339 s on three threads for 3,123,705 states, over the limit. Restarting the passed counts at a READ's start and a commit cut it a little, but a second run was still at 2,070,000 states after 225 s and was stopped. The run is now made in two halves by the sector of the first command (`FIRST_ON_SECTOR_ONE`), which together reach every state of the whole run. The one-slot run on one thread was stopped after six and a half minutes and is split in the same way. Its first half then passed every check at 1,140,974 states in 115 s but missed four coverage points: a join, a fill released with a waiter, a priority pick and a landed READ waiting for the decoder. With one slot no READ or commit starts while a fill is out, so none of them can happen, and the one-slot run no longer asks for them.
+
+### Commit pick
+
+`BREAK_LOWEST_COMMIT_PICK` gave the commit pick the lowest ready entry. In a configuration of four TRIMs of two sectors on a table of three, which is no longer in the model, it was not caught (509,086 states, 188 s on one thread). A ready commit is passed only by commits of the other sector, which stand on one chain, and each of them becomes ready only after the scan has copied the commit ahead of it. The unit's three-cycle wait ends before that, and the waiting commit is picked. Breaking the bound at the model's sizes needs a further command that holds the unit in between, such as an allocation, and the runs with more commands do not finish in five minutes. The switch was taken out again, and the models note says what the model leaves out. The core case `pipe_write_behind_trims` stands for it.
+
+### Counterexamples
+
+- `BREAK_NO_PRIORITY` (caught at 541,796 states in 242 s on one thread, "a ready READ passed by more than ENTRIES-1 picks"). READ(0) enters entry 0, misses, lands and starts its fetch, and READ(1) enters entries 1 and 2. Entry 1 is picked and misses, and entry 2 is picked and joins its fill, passed once. READ(0) leaves and READ(1) enters entry 0. Entry 1's fill lands and its READ starts, and entry 2's wait is cleared with no mark. The rotation wraps from entry 2 to entry 0, READ(0) enters entry 1 and is picked next, and entry 2 has been passed three times. This is `pipe_released_waiter_passed` of the models note.
+- `BREAK_NO_SLOT_GATE` (caught at 32,751 states in 15 s on one thread, before the split, "miss with every fill slot in use"). READ(0) misses and fills the one slot while the SDRAM holds its map read. TRIM(1) arrives, its commit is started and its lookup misses with no slot. This is `pipe_commit_held_full_list`.
+- `BREAK_NO_LIST_CHECK` is now caught by the new check, "two fill slots hold one sector", at 1,949 states on one thread, before the second fill can land.
+
 ## Not run or not checked
 
 - Neither model checks liveness under fairness. A livelock that still allows progress on some path is not reported. The pipeline model's deadlock check looks one cycle ahead with every input ready, so a stall that only a longer run of ready inputs would show as permanent is not reported either.
-- The link model has at most one restart besides the first training, three faults and four writes a run, with the host's epoch drawn as it restarts. The pipeline model has three commands with two table entries and two sectors, three commands with three entries and one sector, five READs with three entries, or two commands around one storage reset, so longer sequences and a full 32-entry table are not covered.
+- The link model has at most one restart besides the first training, three faults and four writes a run, with the host's epoch drawn as it restarts. The pipeline model has three commands with two table entries and two sectors, three commands with three entries and one sector, five READs with three entries, two commands around one storage reset, or three commands with two entries and one fill slot, so longer sequences and a full 32-entry table are not covered. No run shows a commit passed by more picks than the bound under a lowest-entry commit pick, or an allocation or commit starved by READs, so the commit rotation, the alternation and the allocation's place in the idle order are checked against their bound but never shown to be needed.
 - The refill of a stack buffer from SDRAM and the fallback to another stack are not reached in the pipeline model.
 - The synchronous retrain resets and the crossings themselves are circuit properties and are not modelled.
