@@ -947,9 +947,10 @@ begin
       if o.job = J_READ then st.unit := U_READ; else st.unit := U_COMMIT; end;
     elsif o.queue[s].n < QDEPTH then
       cover "map miss at a commit" READ_PICK | o.job = J_COMMIT;
-      -- Needs a second sector to evict the line and a third command.
+      -- Needs a second sector to evict the line and a third command. With one
+      -- slot it is reached only when the first command is of sector 0.
       cover "map miss on a sector with a map write queued" CHAIN_OF_THREE | READ_PICK | STORAGE_RESET
-        | exists k : 0..QDEPTH-1 do k < o.queue[s].n & o.queue[s].q[k].write end;
+        | (ONE_FILL & FIRST_ON_SECTOR_ONE) | exists k : 0..QDEPTH-1 do k < o.queue[s].n & o.queue[s].q[k].write end;
       cover "second fill out" CHAIN_OF_THREE | ONE_FILL | exists x : Fill do o.fills[x].valid end;
       slot_free := false;
       for x : Fill do
