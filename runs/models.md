@@ -208,7 +208,37 @@ A design review of the non-blocking map misses (rows N1 to N6 of the design revi
 
 These runs were made one at a time with `models/run.sh`, several side by side, at a load average of 6 to 10 on the 15 threads. Clean runs and the pipeline's own broken rules had three threads unless the table says one. `make model` as one target was not run, because its 25 runs compile one after another for 2 to 3 minutes each and would not have finished in the time this change had. The link model did not change and was not run.
 
-SLOTS_TABLE
+Every run used the model of one of the commits 2814082 to ff90842, or the tree just before 2814082. For its own configuration each is the model of ff90842, whose later changes only take coverage points out of the one-slot run and add the split, which applies to neither the read nor the chain run.
+
+| Run | Threads | Result | States | rumur |
+|---|---|---|---|---|
+| pipeline, first command of sector 0 | 3 | pass, every coverage point reached | 1,448,699 | 155 s |
+| pipeline, first command of sector 1 (`FIRST_ON_SECTOR_ONE`) | 3 | pass, every coverage point reached | 1,345,880 | 151 s |
+| BREAK_READ_NO_WAIT | 1 | caught, read looked up before an earlier write committed | 6,622 | 1 s |
+| BREAK_SHORT_SETTLE | 1 | caught, read picked that is not waiting | 5,186 | 2 s |
+| BREAK_POP_AT_INTAKE | 1 | caught, chains do not follow arrival order | 76,891 | 35 s |
+| BREAK_EARLY_INTAKE | 1 | caught, chains do not follow arrival order | 243 | 0 s |
+| CHAIN_OF_THREE | 3 | pass, every coverage point asked of it reached | 737,174 | 91 s |
+| CHAIN_OF_THREE with BREAK_NO_COPIES | 1 | caught, read looked up before an earlier write committed | 34,206 | 14 s |
+| READ_PICK | 3 | pass, every coverage point asked of it reached | 920,091 | 132 s |
+| READ_PICK with BREAK_NO_LIST_CHECK | 1 | caught, two fill slots hold one sector | 1,949 | 1 s |
+| READ_PICK with BREAK_RESUME_NO_DECODER | 1 | caught, read started with no free decoder | 37,100 | 18 s |
+| READ_PICK with BREAK_LOWEST_READ_PICK | 1 | caught, a ready READ passed by more than ENTRIES-1 picks | 381,334 | 176 s |
+| READ_PICK with BREAK_NO_PRIORITY | 1 | caught, a ready READ passed by more than ENTRIES-1 picks | 541,796 | 242 s |
+| STORAGE_RESET with BREAK_RESET_KEEPS_LIST | 1 | caught, a fill slot whose map read is neither out nor landed | 3,245 | 0 s |
+| ONE_FILL, first command of sector 0 | 3 | pass, every coverage point asked of it reached | 1,140,974 | 113 s |
+| ONE_FILL with BREAK_NO_SLOT_GATE | 1 | caught, miss with every fill slot in use | 16,479 | 7 s |
+ROWS_PENDING
+```
+pipeline: pass, 1448699 states, 22128852 rules fired in 155s.
+pipeline-FIRST_ON_SECTOR_ONE: pass, 1345880 states, 20450962 rules fired in 151s.
+pipeline-READ_PICK: pass, 920091 states, 14718096 rules fired in 132s.
+pipeline-READ_PICK-BREAK_NO_PRIORITY: caught as expected, Assertion failed: ...: a ready READ passed by more than ENTRIES-1 picks; 541796 states, 8889084 rules fired in 242s.
+pipeline-ONE_FILL: pass, 1140974 states, 17315056 rules fired in 113s.
+pipeline-ONE_FILL-BREAK_NO_SLOT_GATE: caught as expected, Assertion failed: ...: miss with every fill slot in use; 16479 states, 326844 rules fired in 7s.
+```
+
+The READ pick's broken rules on one thread come close to the five minutes, `BREAK_NO_PRIORITY` at 242 s, and `make model` runs them on three threads. The read run grew from 809,837 to 920,091 states. In the read run the priority pick of a released waiter was reached 153,840 times, and in the one-slot run a start held by the full list 26,424 times.
 
 Before the split, the two-sector run with the new rules took 339 s on three threads for 3,123,705 states, over the limit. Restarting the passed counts at a READ's start and a commit cut it a little, but a second run was still at 2,070,000 states after 225 s and was stopped. The run is now made in two halves by the sector of the first command (`FIRST_ON_SECTOR_ONE`), which together reach every state of the whole run. The one-slot run on one thread was stopped after six and a half minutes and is split in the same way. Its first half then passed every check at 1,140,974 states in 115 s but missed four coverage points: a join, a fill released with a waiter, a priority pick and a landed READ waiting for the decoder. With one slot no READ or commit starts while a fill is out, so none of them can happen, and the one-slot run no longer asks for them.
 
