@@ -253,19 +253,19 @@ Every case now clears the 336 MB/s aimed at by 5.5% or more, and the spread case
 
 ### Map cache output register
 
-Commit f3284bf, the same design without the output register on the map cache, was run the same way before the register was added. The register cost nothing measurable:
+A trial build of the same design without the output register on the map cache (commit f3284bf of a work branch that was not merged) was run the same way before the register was added. The register cost nothing measurable:
 
-| Case | f3284bf, write / read | ebeb431, write / read | f3284bf, read worst | ebeb431, read worst |
+| Case | without register, write / read | ebeb431, write / read | without register, read worst | ebeb431, read worst |
 |---|---|---|---|---|
 | random | 354.4 / 354.7 MB/s | 354.5 / 354.7 MB/s | 71.62 µs | 71.61 µs |
 | corpus | 380.7 / 380.8 MB/s | 381.2 / 381.2 MB/s | 71.74 µs | 70.31 µs |
 | spread | 354.4 / 354.4 MB/s | 354.5 / 354.4 MB/s | 66.63 µs | 64.62 µs |
 
-Commit 7e379b9 had the register and released a fill slot four cycles later than ebeb431, after the second lookup instead of with the cache write. Its `make rates` gave every figure of run N above.
+A second trial build (commit 7e379b9 of a work branch that was not merged) had the register and released a fill slot four cycles later than ebeb431, after the second lookup instead of with the cache write. Its `make rates` gave every figure of run N above.
 
 ### Profile and the size of the fill list
 
-`make rates-profile` on commit daa10f5, which is 7e379b9 with the fill list added to the profile, over 2 ms windows:
+`make rates-profile` on that second trial build with the fill list added to the profile (commit daa10f5, not merged), over 2 ms windows:
 
 | Storage unit | random | corpus | spread |
 |---|---|---|---|
@@ -283,7 +283,7 @@ The profile prints only shares of 0.5% or more, so three or four slots in use we
 
 ### Not run or not checked here
 
-- Seed 1 only. The profile was taken on daa10f5 and not on ebeb431 itself.
+- Seed 1 only. The profile was taken on the trial build and not on ebeb431 itself, so its figures are indicative for ebeb431.
 - The 79 µs bound is reported, not enforced, by the rate bench, because it is derived for an idle store. The bound the testbench asserts is the count of 31 READ picks, in the core case `read_pick_bound`.
 
 ## Long reads of the random case
