@@ -228,7 +228,9 @@ Every run used the model of one of the commits 2814082 to ff90842, or the tree j
 | STORAGE_RESET with BREAK_RESET_KEEPS_LIST | 1 | caught, a fill slot whose map read is neither out nor landed | 3,245 | 0 s |
 | ONE_FILL, first command of sector 0 | 3 | pass, every coverage point asked of it reached | 1,140,974 | 113 s |
 | ONE_FILL with BREAK_NO_SLOT_GATE | 1 | caught, miss with every fill slot in use | 16,479 | 7 s |
-ROWS_PENDING
+| ONE_FILL, first command of sector 1 | 3 | pass, every coverage point asked of it reached | 1,088,031 | 103 s |
+| STORAGE_RESET | 1 | pass, every coverage point asked of it reached | 133,318 | 39 s |
+| BREAK_TRIM_UNORDERED | 1 | caught, granule freed while a fetch of it is in progress | 525,321 | 194 s |
 ```
 pipeline: pass, 1448699 states, 22128852 rules fired in 155s.
 pipeline-FIRST_ON_SECTOR_ONE: pass, 1345880 states, 20450962 rules fired in 151s.
@@ -238,7 +240,7 @@ pipeline-ONE_FILL: pass, 1140974 states, 17315056 rules fired in 113s.
 pipeline-ONE_FILL-BREAK_NO_SLOT_GATE: caught as expected, Assertion failed: ...: miss with every fill slot in use; 16479 states, 326844 rules fired in 7s.
 ```
 
-The READ pick's broken rules on one thread come close to the five minutes, `BREAK_NO_PRIORITY` at 242 s, and `make model` runs them on three threads. The read run grew from 809,837 to 920,091 states. In the read run the priority pick of a released waiter was reached 153,840 times, and in the one-slot run a start held by the full list 26,424 times.
+`BREAK_OLD_ENTRY_EARLY` was not run on the new model, and the link model was not run because it did not change. The one-slot half that starts on sector 1 first failed on the coverage point of a miss behind a queued map write (1,088,031 states), which with one slot only the other half reaches, and the point is no longer asked of it. The READ pick's broken rules on one thread come close to the five minutes, `BREAK_NO_PRIORITY` at 242 s, and `make model` runs them on three threads. The read run grew from 809,837 to 920,091 states and the reset run from 119,538 to 133,318. In the read run the priority pick of a released waiter was reached 153,840 times, and in the one-slot run a start held by the full list 26,424 times.
 
 Before the split, the two-sector run with the new rules took 339 s on three threads for 3,123,705 states, over the limit. Restarting the passed counts at a READ's start and a commit cut it a little, but a second run was still at 2,070,000 states after 225 s and was stopped. The run is now made in two halves by the sector of the first command (`FIRST_ON_SECTOR_ONE`), which together reach every state of the whole run. The one-slot run on one thread was stopped after six and a half minutes and is split in the same way. Its first half then passed every check at 1,140,974 states in 115 s but missed four coverage points: a join, a fill released with a waiter, a priority pick and a landed READ waiting for the decoder. With one slot no READ or commit starts while a fill is out, so none of them can happen, and the one-slot run no longer asks for them.
 
