@@ -100,6 +100,7 @@ module cmx_core_sched
   logic [4:0]              ct_ahead  [ENTRIES];   // the sector's previous command in the table
   logic [ENTRIES-1:0]      ct_ahead_valid, ct_tail;
   logic [ENTRIES-1:0]      ct_wait;   // waiting for a map fill, ready for no pick
+  logic [ENTRIES-1:0]      ct_priority;   // released waiter, picked ahead of the rotation
   logic [17:0]             ct_sector [ENTRIES];
   logic [3:0]              ct_status [ENTRIES];
   logic [1:0]              ct_oslot  [ENTRIES];
@@ -173,15 +174,17 @@ module cmx_core_sched
   logic [ENTRIES-1:0] read_first_q, commit_first_q, refuse_first_q, push_first_q;   // lowest ready entry, one-hot
   logic [5:0]         read_pick, commit_pick, refuse_pick, push_pick;
   logic [ENTRIES-1:0] read_pick_hot, commit_pick_hot, refuse_pick_hot;
+  logic               read_first_priority, commit_first_priority;
+  logic               read_pick_priority, commit_pick_priority;   // pick is of a priority mark
 
   // Each event names its entry by a one-hot register, loaded with the index, so no
   // index is decoded on the way into the event registers.
   logic               read_started, commit_queued, refused;   // storage unit moves an entry on
-  logic               read_taken, miss_wait, miss_release;
-  logic [ENTRIES-1:0] miss_release_hot;
+  logic               read_taken, commit_taken, miss_wait, miss_release;
+  logic [ENTRIES-1:0] miss_release_hot, miss_waiters_hot;
   logic [4:0]         op_idx;
   logic [ENTRIES-1:0] op_hot;
-  logic               op_engine;
+  logic               op_engine, op_priority;
 
   logic [3:0]         fin_en;          // entry finished: storage unit, map write, decoder 0 and 1
   logic [ENTRIES-1:0] fin_hot    [4];
@@ -199,7 +202,7 @@ module cmx_core_sched
   logic [19:0]        info_val;
 
   logic [ENTRIES-1:0] ev_rbusy, ev_commit, ev_ready, ev_refuse, ev_fetched, ev_released;
-  logic [ENTRIES-1:0] ev_wait, ev_unwait;
+  logic [ENTRIES-1:0] ev_wait, ev_unwait, ev_priority, ev_picked;
   logic [ENTRIES-1:0] ev_finish [4];
   logic [3:0]         ev_status [4];
   logic [3:0]         ev_data;
@@ -214,10 +217,14 @@ module cmx_core_sched
       ev_fetched <= '0;
       ev_wait    <= '0;
       ev_unwait  <= '0;
+      ev_priority <= '0;
+      ev_picked  <= '0;
       for (int f = 0; f < 4; f++) ev_finish[f] <= '0;
     end else begin
       ev_wait    <= {ENTRIES{miss_wait}} & op_hot;
       ev_unwait  <= {ENTRIES{miss_release}} & miss_release_hot;
+      ev_priority <= {ENTRIES{miss_release}} & miss_waiters_hot;
+      ev_picked  <= {ENTRIES{read_taken || commit_taken}} & op_hot;
       ev_rbusy   <= {ENTRIES{read_started}} & op_hot;
       ev_commit  <= {ENTRIES{commit_queued}} & op_hot;
       ev_ready   <= ({ENTRIES{refused}} & op_hot) |
@@ -554,6 +561,11 @@ module cmx_core_sched
     else                ct_wait <= (ct_wait | ev_wait) & ~ev_unwait & ~(new_en ? i2_hit : '0);
   end
 
+  always_ff @(posedge clk) begin
+    if (rst || rst_all) ct_priority <= '0;
+    else                ct_priority <= (ct_priority | ev_priority) & ~ev_picked & ~(new_en ? i2_hit : '0);
+  end
+
   // HAZARD SCAN
   // The summaries and the entry ahead of the visited one are registered, and the
   // copy is written a cycle later. A summary a cycle old is still safe, because
@@ -593,22 +605,37 @@ module cmx_core_sched
   // has moved an entry on waits three cycles before it acts on a pick again. The
   // carry chain is in the first cycle, behind a readiness decode of two LUT levels,
   // so that the index encoder has the second cycle to itself.
-  // The READ pick takes the lowest ready entry above the one it took last, and the
-  // lowest of all when there is none above, so a ready READ is passed by at most
-  // ENTRIES - 1 others.
-  logic [ENTRIES-1:0] read_above;   // entries above the READ taken last
-  logic [ENTRIES-1:0] read_ready_above;
+  // The READ and commit picks each take the lowest ready entry of their kind with a
+  // priority mark, else the lowest ready entry above the one they took last, else
+  // the lowest. A priority pick leaves the pointer where it is, so a ready entry is
+  // passed by at most ENTRIES - 1 rotation picks.
+  logic [ENTRIES-1:0] read_above, commit_above;   // entries above the one taken last
+  logic [ENTRIES-1:0] read_ready_above, read_ready_priority;
+  logic [ENTRIES-1:0] commit_kind, commit_ready_above, commit_ready_priority;
 
   always_ff @(posedge clk) begin
-    if (rst)             read_above <= '0;
-    else if (read_taken) read_above <= ~(op_hot | (op_hot - 1'b1));
+    if (rst) begin
+      read_above   <= '0;
+      commit_above <= '0;
+    end else begin
+      if (read_taken && !op_priority)   read_above   <= ~(op_hot | (op_hot - 1'b1));
+      if (commit_taken && !op_priority) commit_above <= ~(op_hot | (op_hot - 1'b1));
+    end
   end
 
-  assign read_ready_above = read_ready_vec & read_above;
+  assign read_ready_above      = read_ready_vec & read_above;
+  assign read_ready_priority   = read_ready_vec & ct_priority;
+  assign commit_kind           = commit_ready_vec & ~ct_refused;
+  assign commit_ready_above    = commit_kind & commit_above;
+  assign commit_ready_priority = commit_kind & ct_priority;
 
   always_ff @(posedge clk) begin
-    read_first_q   <= read_ready_above != '0 ? lowest_hot(read_ready_above) : lowest_hot(read_ready_vec);
-    commit_first_q <= lowest_hot(commit_ready_vec & ~ct_refused);
+    read_first_q   <= read_ready_priority != '0 ? lowest_hot(read_ready_priority) :
+                      read_ready_above != '0 ? lowest_hot(read_ready_above) : lowest_hot(read_ready_vec);
+    commit_first_q <= commit_ready_priority != '0 ? lowest_hot(commit_ready_priority) :
+                      commit_ready_above != '0 ? lowest_hot(commit_ready_above) : lowest_hot(commit_kind);
+    read_first_priority   <= read_ready_priority != '0;
+    commit_first_priority <= commit_ready_priority != '0;
     refuse_first_q <= lowest_hot(commit_ready_vec & ct_refused);
     push_first_q   <= lowest_hot(push_ready_vec);
     read_pick       <= {read_first_q != '0, index_of(read_first_q)};
@@ -618,6 +645,8 @@ module cmx_core_sched
     read_pick_hot   <= read_first_q;
     commit_pick_hot <= commit_first_q;
     refuse_pick_hot <= refuse_first_q;
+    read_pick_priority   <= read_first_priority;
+    commit_pick_priority <= commit_first_priority;
   end
 
   // STAGING SLOT RETURN
@@ -1295,13 +1324,14 @@ module cmx_core_sched
     .MAP_SECTORS(MAP_SECTORS), .STACK_RECORDS(STACK_RECORDS), .CACHE_SETS(CACHE_SETS), .ENTRIES(ENTRIES)
   ) store (
     .clk, .rst, .rst_all,
-    .read_pick, .read_pick_hot, .refuse_pick, .refuse_pick_hot, .commit_pick, .commit_pick_hot,
+    .read_pick, .read_pick_hot, .read_pick_priority, .refuse_pick, .refuse_pick_hot,
+    .commit_pick, .commit_pick_hot, .commit_pick_priority,
     .commit_engine(!(hold_valid[0] && hold_idx[0] == commit_pick[4:0])), .oslot_available, .decoder_free, .decoder_pick,
-    .op_idx, .op_hot, .op_engine, .op_sector_copy(ct_sector_copy[op_idx]), .op_payload(ct_payload[op_idx]),
+    .op_idx, .op_hot, .op_engine, .op_priority, .op_sector_copy(ct_sector_copy[op_idx]), .op_payload(ct_payload[op_idx]),
     .read_started, .commit_queued, .refused,
     .finish_en(fin_en[0]), .finish_status(fin_status[0]), .finish_data(fin_data[0]),
     .info_en, .info_val, .map_write_seen, .map_write_hot,
-    .read_taken, .miss_wait, .miss_release, .miss_release_hot,
+    .read_taken, .commit_taken, .miss_wait, .miss_release, .miss_release_hot, .miss_waiters_hot,
     .wr_full, .wr_idx, .wr_hot, .wr_words,
     .hold_words, .hold_count, .hold_ptr,
     .wr_alloc_en, .wr_free_en, .hold_free_en, .wr_alloc_count,

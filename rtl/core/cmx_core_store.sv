@@ -14,10 +14,12 @@ module cmx_core_store
   // PICKS
   input  logic [5:0]         read_pick,         // {valid, entry}
   input  logic [ENTRIES-1:0] read_pick_hot,
+  input  logic               read_pick_priority,
   input  logic [5:0]         refuse_pick,
   input  logic [ENTRIES-1:0] refuse_pick_hot,
   input  logic [5:0]         commit_pick,
   input  logic [ENTRIES-1:0] commit_pick_hot,
+  input  logic               commit_pick_priority,
   input  logic               commit_engine,     // engine whose hold has the commit pick's record
   input  logic               oslot_available,
   input  logic               decoder_free,
@@ -27,6 +29,7 @@ module cmx_core_store
   output logic [4:0]         op_idx,
   output logic [ENTRIES-1:0] op_hot,
   output logic               op_engine,
+  output logic               op_priority,       // op_idx was taken by its priority mark
   input  logic [17:0]        op_sector_copy,    // table sector of op_idx
   input  logic [16:0]        op_payload,        // table payload of op_idx
 
@@ -42,9 +45,11 @@ module cmx_core_store
   output logic [1:0]         map_write_seen,    // map write done, a channel
   output logic [ENTRIES-1:0] map_write_hot,
   output logic               read_taken,        // first cycle of a lookup started by the READ pick
+  output logic               commit_taken,      // the same for the commit pick
   output logic               miss_wait,         // op_hot waits for a map fill
   output logic               miss_release,      // miss_release_hot no longer wait
   output logic [ENTRIES-1:0] miss_release_hot,
+  output logic [ENTRIES-1:0] miss_waiters_hot,  // waiters of the released slot
 
   // RECORD BUFFERS AND HOLDS
   input  logic [1:0]         wr_full,
@@ -309,6 +314,8 @@ module cmx_core_store
   logic               miss_free, land_any;
   logic [1:0]         miss_free_slot, land_slot;
   logic               resume;                   // the operation of a landed slot
+  logic               read_can, commit_can;
+  logic               prefer_commit;            // after a READ pick, the commit pick goes first
   logic [1:0]         resume_slot, op_slot;
 
   // Each slot's area of the read bank, beside decoder 1's granules.
@@ -668,6 +675,7 @@ module cmx_core_store
     if (rst) begin
       su         <= S_FENCE_A;
       resume     <= 1'b0;
+      prefer_commit <= 1'b0;
       init_done  <= 1'b0;
       init_count <= '0;
       victim     <= 1'b0;
@@ -719,26 +727,30 @@ module cmx_core_store
             resume      <= 1'b1;
             resume_slot <= land_slot;
             su          <= S_LK_SECTOR;
-          end else if (read_pick[5] && oslot_available && decoder_free && miss_free) begin
-            op_idx    <= read_pick[4:0];
-            op_hot    <= read_pick_hot;
-            su        <= S_LK_SECTOR;
-            su_after  <= S_RD_DECIDE;
-          end else if (refuse_pick[5]) begin
-            op_idx    <= refuse_pick[4:0];
-            op_hot    <= refuse_pick_hot;
-            su        <= S_CM_REFUSE;
-          end else if (commit_pick[5] && miss_free) begin
-            op_idx    <= commit_pick[4:0];
-            op_hot    <= commit_pick_hot;
-            op_engine <= commit_engine;
-            su_after  <= S_CM_CACHE;
-            su        <= S_LK_SECTOR;
           end else if (wr_full != 2'b00) begin
             op_engine <= !wr_full[0];
             op_idx    <= wr_full[0] ? wr_idx[0] : wr_idx[1];
             op_hot    <= wr_full[0] ? wr_hot[0] : wr_hot[1];
             su        <= S_AL_PICK;
+          end else if (read_can && (!commit_can || !prefer_commit)) begin
+            op_idx        <= read_pick[4:0];
+            op_hot        <= read_pick_hot;
+            op_priority   <= read_pick_priority;
+            prefer_commit <= 1'b1;
+            su            <= S_LK_SECTOR;
+            su_after      <= S_RD_DECIDE;
+          end else if (commit_can) begin
+            op_idx        <= commit_pick[4:0];
+            op_hot        <= commit_pick_hot;
+            op_priority   <= commit_pick_priority;
+            op_engine     <= commit_engine;
+            prefer_commit <= 1'b0;
+            su_after      <= S_CM_CACHE;
+            su            <= S_LK_SECTOR;
+          end else if (refuse_pick[5]) begin
+            op_idx    <= refuse_pick[4:0];
+            op_hot    <= refuse_pick_hot;
+            su        <= S_CM_REFUSE;
           end else if (fill_need) begin
             stk       <= fill_stack;
             su        <= S_FL_JOB;
@@ -1004,7 +1016,11 @@ module cmx_core_store
   assign miss_wait        = (su == S_LK_JOB && job_accept) || (su == S_LK_READ && !resume && miss_match != '0);
   assign miss_release     = su == S_LK_FILL && resume;
   assign miss_release_hot = miss_waiters[resume_slot] | op_hot;
+  assign miss_waiters_hot = miss_waiters[resume_slot];
   assign read_taken       = su == S_LK_SECTOR && !resume && su_after == S_RD_DECIDE;
+  assign commit_taken     = su == S_LK_SECTOR && !resume && su_after == S_CM_CACHE;
+  assign read_can         = read_pick[5] && oslot_available && decoder_free && miss_free;
+  assign commit_can       = commit_pick[5] && miss_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1037,6 +1053,14 @@ module cmx_core_store
   always @(posedge clk) begin
     if (!rst && su == S_LK_HIT && resume && miss_valid[resume_slot] && way_hit != 2'b00)
       $error("cmx_core_store: the resumed lookup of slot %0d hit", resume_slot);
+  end
+
+  // A second slot of one sector would let a lookup join the wrong fill.
+  always @(posedge clk) begin
+    for (int s = 0; s < MISSES; s++)
+      for (int t = s + 1; t < MISSES; t++)
+        if (!rst && miss_valid[s] && miss_valid[t] && miss_sector[s] == miss_sector[t])
+          $error("cmx_core_store: fill slots %0d and %0d both hold sector %0d", s, t, miss_sector[s]);
   end
 `endif
 

@@ -246,6 +246,17 @@ static void case_done(const char* name) {
   case_errors = errors;
 }
 
+// One READ followed from its entry into the table to its start: the rotation picks of
+// other entries while it is not waiting for a fill, and the READ pick that comes first
+// after its fill is released.
+static int watch_label = -1;
+static int watch_tag = -1;
+static bool watch_pushed = false, watch_arrived = false, watch_joined = false, watch_released = false, watch_started = false;
+static int watch_entry = -1;
+static unsigned watch_passed = 0, watch_passed_waiting = 0;
+static int pick_after_release = -1;
+static bool pick_after_release_priority = false;
+
 // RX DOMAIN
 // No command may be taken at any rx edge of a storage reset, because the reset logic
 // closes the queue toward rx before it asserts the reset.
@@ -264,6 +275,10 @@ static void rx_sample() {
     rx_state = 2;
   } else if (rx_state == 3 && top->cmd_valid && top->cmd_ready) {
     rx_cmd.pushed_ps = now_ps;
+    if (rx_cmd.label != 0 && rx_cmd.label == watch_label) {
+      watch_pushed = true;
+      watch_tag = rx_cmd.tag;
+    }
     outstanding[rx_cmd.tag] = rx_cmd;
     if (rx_cmd.op != OP_READ) update_order[rx_cmd.sector].push_back(rx_cmd.tag);
     cmds_sent++;
@@ -504,6 +519,11 @@ static uint64_t misses_issued = 0, misses_joined = 0, misses_released = 0;
 static bool fill_twice_seen = false, read_bound_broken = false;
 static unsigned read_passed_peak = 0, read_ready_peak = 0;
 
+// The commit pick's bound of ENTRIES - 1 picks, and at most one READ pick before each
+// commit pick while a commit is ready.
+static bool commit_bound_broken = false, commit_reads_broken = false, start_on_full_list = false;
+static unsigned commit_passed_peak = 0, commit_reads_peak = 0;
+
 static void core_sample() {
   if (top->mon_stack_full) peak_stack_fill = 64;
   if (top->mon_intake & 4) enter_cycle = core_cycles;
@@ -532,6 +552,42 @@ static void core_sample() {
   if (top->mon_read_passed > 31 && !read_bound_broken) {
     read_bound_broken = true;
     CHECK(false, "a ready READ was passed by %u READ picks", unsigned(top->mon_read_passed));
+  }
+  commit_passed_peak = std::max(commit_passed_peak, unsigned(top->mon_commit_passed));
+  commit_reads_peak = std::max(commit_reads_peak, unsigned(top->mon_commit_reads));
+  if (top->mon_commit_passed > 31 && !commit_bound_broken) {
+    commit_bound_broken = true;
+    CHECK(false, "a ready commit was passed by %u commit picks", unsigned(top->mon_commit_passed));
+  }
+  if (top->mon_commit_reads > 32 && !commit_reads_broken) {
+    commit_reads_broken = true;
+    CHECK(false, "%u READ picks were taken while a commit was ready", unsigned(top->mon_commit_reads));
+  }
+  if ((top->mon_read_taken || top->mon_commit_taken) && top->mon_misses_out == 4 && !start_on_full_list) {
+    start_on_full_list = true;
+    CHECK(false, "a %s was started with every fill slot in use", top->mon_read_taken ? "READ" : "commit");
+  }
+
+  // WATCHED READ
+  if (watch_pushed && !watch_arrived && (top->mon_intake & 4) && top->mon_enter_tag == watch_tag) {
+    watch_arrived = true;
+    watch_entry = top->mon_enter_entry;
+  }
+  if (watch_arrived && !watch_started) {
+    int entry = top->mon_read_entry;
+    if (top->mon_read_taken) {
+      if (entry != watch_entry && !top->mon_read_priority) {
+        if (watch_joined && !watch_released) watch_passed_waiting++;
+        else watch_passed++;
+      }
+      if (watch_released && pick_after_release < 0) {
+        pick_after_release = entry;
+        pick_after_release_priority = top->mon_read_priority;
+      }
+      if (watch_released && entry == watch_entry) watch_started = true;
+    }
+    if (top->mon_miss_join && entry == watch_entry) watch_joined = true;
+    if (top->mon_miss_release && watch_joined && (top->mon_release_waiters >> watch_entry & 1)) watch_released = true;
   }
   stat_crc_errors += top->stat_crc_error;
   stat_commands += top->stat_write + top->stat_read + top->stat_trim;
@@ -1476,6 +1532,116 @@ int main(int argc, char** argv) {
     for (int s = 0; s < count; s++) issue(cmd(OP_TRIM, base + s));
     run_until_idle("bound trims");
     case_done("read_pick_bound");
+
+    // WRITE BEHIND A STREAM OF TRIMS
+    // TRIMs of 31 new sectors take entries 0 to 30 while their channel is slow, and a
+    // WRITE takes entry 31. TRIMs of new sectors then follow without a pause, one as
+    // each credit returns, so a lowest-entry commit pick would always find one below
+    // the WRITE. The WRITE must commit within the bound of 31 other commit picks.
+    {
+      const int trim_base = 2000, write_sector = 2001, stream = 200;
+      finished.clear();
+      commit_passed_peak = 0;
+      slow_channel = 0;
+      for (int i = 0; i < 31; i++) issue(cmd(OP_TRIM, trim_base + 2 * i));
+      Command write = cmd(OP_WRITE, write_sector, make_sector(1, 17000));
+      write.label = 1;
+      issue(write);
+      for (int i = 0; i < stream; i++) {
+        Command trim = cmd(OP_TRIM, trim_base + 62 + 2 * i);
+        trim.label = i == stream - 1 ? 2 : 0;
+        issue(trim);
+      }
+      run_core_cycles(3000);
+      slow_channel = -1;
+      run_until_idle("write behind trims", 4000000);
+      std::printf("WRITE behind TRIMs: a ready commit was passed by at most %u commit picks\n", commit_passed_peak);
+      CHECK(finished.count(1) && finished[1].status == ST_OK, "WRITE behind the TRIMs did not complete OK");
+      CHECK(finished.count(1) && finished.count(2) && finished[1].order < finished[2].order,
+            "the WRITE completed only after the last TRIM of the stream");
+      CHECK(commit_passed_peak >= 16, "the commits never queued for the pick, at most %u passed", commit_passed_peak);
+      issue(cmd(OP_READ, write_sector));
+      issue(cmd(OP_TRIM, write_sector));
+      run_until_idle("write behind trims cleanup");
+    }
+    case_done("pipe_write_behind_trims");
+
+    // RELEASED WAITER
+    // READ(S) misses with its channel slow. Tx is stopped while READs of four zero
+    // sectors take every output slot, and READs of cached unwritten sectors and a
+    // second READ(S) fill the table behind them. When tx starts again the rotation
+    // reaches the second READ(S) in a high entry, which joins the fill, while the host
+    // keeps the lower entries full of READs that end at their lookup. After the release
+    // it must be the next READ picked, and at most 31 rotation picks of other entries
+    // may be taken while it is in the table and not waiting for the fill.
+    {
+      const int sector = 1520;
+      const int zeros[4] = {2701, 2703, 2705, 2707};
+      std::vector<int> unwritten;
+      for (int i = 0; i < 30; i++) unwritten.push_back(2601 + 2 * i);
+      issue(cmd(OP_WRITE, sector, make_sector(2, 17100)));
+      for (int z : zeros) issue(cmd(OP_WRITE, z, make_sector(0, 0)));
+      run_until_idle("released waiter writes");
+      for (int z : zeros) issue(cmd(OP_READ, z));
+      for (int u : unwritten) issue(cmd(OP_READ, u));
+      run_until_idle("released waiter caching");
+      evict(sector);
+      slow_channel = sector & 1;
+      issue(cmd(OP_READ, sector));
+      wait_miss_out("released waiter");
+      tx_stall = true;
+      for (int z : zeros) issue(cmd(OP_READ, z));
+      for (int i = 0; i < 26; i++) issue(cmd(OP_READ, unwritten[i]));
+      Command watched = cmd(OP_READ, sector);
+      watched.label = 4;
+      watch_label = 4;
+      issue(watched);
+      for (int i = 0; i < 600; i++) issue(cmd(OP_READ, unwritten[i % 30]));
+      run_core_cycles(300);
+      tx_stall = false;
+      run_until_idle("released waiter", 4000000);
+      slow_channel = -1;
+      std::printf("released waiter: entry %d joined, first pick after its release entry %d%s, %u rotation picks of "
+                  "other entries while it was ready and %u while it waited for the fill\n",
+                  watch_entry, pick_after_release, pick_after_release_priority ? " by priority" : "", watch_passed,
+                  watch_passed_waiting);
+      CHECK(watch_joined && watch_released && watch_started, "the watched READ did not join, get released and start");
+      CHECK(watch_entry >= 24, "the watched READ joined from entry %d, not a high entry", watch_entry);
+      CHECK(pick_after_release == watch_entry && pick_after_release_priority,
+            "the first READ pick after the release was entry %d, not the released waiter in entry %d",
+            pick_after_release, watch_entry);
+      CHECK(watch_passed <= 31, "the released waiter was passed by %u rotation picks while ready", watch_passed);
+      watch_label = -1;
+      watch_pushed = watch_arrived = false;
+      for (int z : zeros) issue(cmd(OP_TRIM, z));
+      issue(cmd(OP_TRIM, sector));
+      run_until_idle("released waiter trims");
+    }
+    case_done("pipe_released_waiter_passed");
+
+    // COMMIT HELD ON A FULL FILL LIST
+    // Four READs of uncached sectors on a slow channel fill the list. A TRIM of a fifth
+    // uncached sector must not start its commit until a slot is released; the check on
+    // every start in core_sample fails if it does.
+    {
+      const int reads[4] = {2800, 2802, 2804, 2806};
+      const int trimmed = 2809;
+      slow_channel = 0;
+      finished.clear();
+      for (int r : reads) issue(cmd(OP_READ, r));
+      const uint64_t limit = core_cycles + 20000;
+      while (top->mon_misses_out != 4 && core_cycles < limit) step();
+      CHECK(top->mon_misses_out == 4, "full list: only %u fills out", unsigned(top->mon_misses_out));
+      Command trim = cmd(OP_TRIM, trimmed);
+      trim.label = 5;
+      issue(trim);
+      run_core_cycles(1500);
+      CHECK(top->mon_misses_out == 4 && !finished.count(5), "full list: the TRIM completed while every slot was in use");
+      slow_channel = -1;
+      run_until_idle("commit held on a full list");
+      CHECK(finished.count(5) && finished[5].status == ST_OK, "full list: the TRIM did not complete OK");
+    }
+    case_done("pipe_commit_held_full_list");
 
     // STORAGE RESET WITH A FILL OUT
     // The fill's done event comes back during the fence and is ignored. A READ held at

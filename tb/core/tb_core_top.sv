@@ -107,7 +107,16 @@ module tb_core_top
   output logic        mon_fill_twice,      // two fills of one sector in the list
   input  logic        mon_read_restart,    // the READs ready now start their counts again
   output logic [5:0]  mon_read_passed,     // most READ picks taken while one READ was ready
-  output logic [19:0] mon_read_ready       // longest time one READ has been ready, in core cycles
+  output logic [19:0] mon_read_ready,      // longest time one READ has been ready, in core cycles
+  output logic        mon_read_taken,      // READ or commit taken by its pick, not resumed
+  output logic        mon_commit_taken,
+  output logic        mon_read_priority,   // READ taken by its priority mark
+  output logic [4:0]  mon_read_entry,      // entry taken
+  output logic [4:0]  mon_enter_entry,     // entry of the command entering the table
+  output logic [7:0]  mon_enter_tag,
+  output logic [31:0] mon_release_waiters, // waiters of the fill being released
+  output logic [6:0]  mon_commit_passed,   // most commit picks taken while one commit was ready
+  output logic [8:0]  mon_commit_reads     // most READ picks taken while one commit was ready
 );
 
   command_t    cmd;
@@ -198,7 +207,8 @@ module tb_core_top
         read_ready_cycles[e] <= '0;
       end else begin
         read_ready_cycles[e] <= read_ready_cycles[e] + 20'd1;
-        if (dut.sched.read_taken && !dut.sched.op_hot[e] && read_passed[e] != '1) read_passed[e] <= read_passed[e] + 6'd1;
+        if (dut.sched.read_taken && !dut.sched.op_priority && !dut.sched.op_hot[e] && read_passed[e] != '1)
+          read_passed[e] <= read_passed[e] + 6'd1;
       end
     end
   end
@@ -209,6 +219,41 @@ module tb_core_top
     for (int e = 0; e < 32; e++) begin
       if (read_passed[e] > mon_read_passed) mon_read_passed = read_passed[e];
       if (read_ready_cycles[e] > mon_read_ready) mon_read_ready = read_ready_cycles[e];
+    end
+  end
+
+  assign mon_read_taken    = dut.sched.read_taken;
+  assign mon_commit_taken  = dut.sched.commit_taken;
+  assign mon_read_priority = dut.sched.read_taken && dut.sched.op_priority;
+  assign mon_read_entry    = dut.sched.op_idx;
+  assign mon_enter_entry   = dut.sched.new_idx;
+  assign mon_enter_tag     = 8'(dut.sched.cmd.tag);
+  assign mon_release_waiters = dut.sched.store.miss_waiters_hot;
+
+  // COMMIT PICK BOUND
+  // The same count for commits, with the READ picks taken while a commit is ready.
+  logic [6:0] commit_passed [32];
+  logic [8:0] commit_reads  [32];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 32; e++) begin
+      if (rst || !dut.sched.commit_kind[e]) begin
+        commit_passed[e] <= '0;
+        commit_reads[e]  <= '0;
+      end else begin
+        if (dut.sched.commit_taken && !dut.sched.op_priority && !dut.sched.op_hot[e] && commit_passed[e] != '1)
+          commit_passed[e] <= commit_passed[e] + 7'd1;
+        if (dut.sched.read_taken && commit_reads[e] != '1) commit_reads[e] <= commit_reads[e] + 9'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    mon_commit_passed = '0;
+    mon_commit_reads  = '0;
+    for (int e = 0; e < 32; e++) begin
+      if (commit_passed[e] > mon_commit_passed) mon_commit_passed = commit_passed[e];
+      if (commit_reads[e] > mon_commit_reads) mon_commit_reads = commit_reads[e];
     end
   end
 
