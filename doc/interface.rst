@@ -344,10 +344,10 @@ The table lists every place where requests meet on one address or resource, the 
      - ``idle_read_worst`` (``make test-top-units``)
    * - READs ready at once, and READs of one uncached sector meeting one map read
      - Shared resources
-     - the ``READ_PICK`` run of the pipeline model (``make model``), which checks the bound of ENTRIES-1 rotation picks on a table of three, the priority of released waiters and one map read for the READs of one sector, and the ``ONE_FILL`` run, in which a full fill list holds back a commit; core cases ``commands_meet_fill``, ``landed_read_waits`` and ``read_pick_bound``; ``pipe_released_waiter_passed`` and ``pipe_commit_held_full_list`` (``make test-core``), not yet written
+     - the ``READ_PICK`` run of the pipeline model (``make model``), which checks the bound of ENTRIES-1 rotation picks on a table of three, the priority of released waiters and one map read for the READs of one sector, and the ``ONE_FILL`` run, in which a full fill list holds back a commit; core cases ``commands_meet_fill``, ``landed_read_waits``, ``read_pick_bound``, ``pipe_released_waiter_passed`` and ``pipe_commit_held_full_list`` (``make test-core``). In ``pipe_released_waiter_passed`` a READ in a high entry (24 or above) joins a fill while the entries below it are kept full of ready READs, and it must be the first READ picked after the release. In ``pipe_commit_held_full_list`` four READs of uncached sectors fill the list and a TRIM of a fifth must not start its commit until a slot is released. In every core case no READ or commit may start while all four slots are in use
    * - a WRITE whose turn to commit has come, and commits of other sectors
      - Shared resources
-     - ``pipe_write_behind_trims`` (``make test-core``), TRIMs to new sectors sent without a pause while a WRITE waits in entry 31, not yet written. Every run of the pipeline model checks the bound of ENTRIES-1 commit picks, but none reaches a commit that a lowest-entry pick would pass more often
+     - ``pipe_write_behind_trims`` (``make test-core``), TRIMs to new sectors sent without a pause while a WRITE waits in entry 31, which must complete before the last TRIM. In every core case a ready commit is passed by at most 31 commit picks, and at most 32 READ picks are taken while it is ready. Every run of the pipeline model checks the bound of ENTRIES-1 commit picks, but none reaches a commit that a lowest-entry pick would pass more often
    * - a storage reset while a map read is out
      - Storage resets and initialization
      - the ``STORAGE_RESET`` run of the pipeline model (``make model``), two commands and one reset; core case ``reset_with_fill_out``

@@ -286,6 +286,10 @@ Storage unit
      - in
      - 32
      - the same picks, one-hot
+   * - ``read_pick_priority``, ``commit_pick_priority``
+     - in
+     - 1
+     - the READ or commit pick is of an entry with a priority mark
    * - ``commit_engine``
      - in
      - 1
@@ -302,6 +306,10 @@ Storage unit
      - out
      - 1
      - engine whose record the operation allocates or commits
+   * - ``op_priority``
+     - out
+     - 1
+     - ``op_idx`` was taken by its priority mark, so the pick's pointer stays
    * - ``op_sector_copy``, ``op_payload``
      - in
      - 18, 17
@@ -322,10 +330,10 @@ Storage unit
      - out
      - 2, 32
      - done event of the map write on each channel, and the entry it finishes
-   * - ``read_taken``
+   * - ``read_taken``, ``commit_taken``
      - out
      - 1
-     - first cycle of a lookup started from the READ pick, with ``op_hot`` the entry taken
+     - first cycle of a lookup started from the READ pick or the commit pick, with ``op_hot`` the entry taken
    * - ``miss_wait``
      - out
      - 1
@@ -334,6 +342,10 @@ Storage unit
      - out
      - 1, 32
      - a fill was written into the cache and released, and the entries that waited for it
+   * - ``miss_waiters_hot``
+     - out
+     - 32
+     - the released fill's waiters without its owner, which get a priority mark
    * - ``wr_full``, ``wr_idx``, ``wr_hot``, ``wr_words``
      - in
      - 2, 5, 32, 9

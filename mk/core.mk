@@ -74,7 +74,8 @@ TEST_TARGETS += test-core-engines
 # make the testbench fail.
 CORE_FAULTS := granule-reuse hazard-skip read-early update-order short-settle pop-at-intake \
   intake-cleared shared-status room-at-14 finish-before-fetch drain-unbounded \
-  queue-open early-intake fill-unchecked resume-unlanded resume-busy reset-keeps-list read-lowest
+  queue-open early-intake fill-unchecked resume-unlanded resume-busy reset-keeps-list read-lowest \
+  commit-lowest no-priority no-slot-gate no-alternation
 
 # Copies that pass every case and are kept listed with the reason. Since the queue is held
 # toward rx before a storage reset, no command arrives in the cycle by which drain-count-late
@@ -104,7 +105,13 @@ CORE_FAULT_EDIT_fill-unchecked  := s/miss_match\[s\] <= miss_valid\[s\] \&\& mis
 CORE_FAULT_EDIT_resume-unlanded := s/if (miss_valid\[s\] \&\& miss_landed\[s\] \&\& /if (miss_valid[s] \&\& /
 CORE_FAULT_EDIT_resume-busy     := s/(miss_commit\[s\] || (oslot_available \&\& decoder_free))/1'b1/
 CORE_FAULT_EDIT_reset-keeps-list := s/      miss_valid  <= '0;/      miss_valid  <= miss_valid;/
-CORE_FAULT_EDIT_read-lowest     := s/read_first_q   <= read_ready_above != '0 ? lowest_hot(read_ready_above) : lowest_hot(read_ready_vec);/read_first_q   <= lowest_hot(read_ready_vec);/
+CORE_FAULT_EDIT_read-lowest     := s/read_above   <= ~(op_hot | (op_hot - 1'b1));/read_above   <= '0;/
+CORE_FAULT_EDIT_commit-lowest   := s/commit_above <= ~(op_hot | (op_hot - 1'b1));/commit_above <= '0;/
+CORE_FAULT_EDIT_no-priority     := s/ev_priority <= {ENTRIES{miss_release}} \& miss_waiters_hot;/ev_priority <= '0;/
+CORE_FAULT_FILE_no-slot-gate    := rtl/core/cmx_core_store.sv
+CORE_FAULT_EDIT_no-slot-gate    := s/assign commit_can       = commit_pick\[5\] \&\& miss_free;/assign commit_can       = commit_pick[5];/
+CORE_FAULT_FILE_no-alternation  := rtl/core/cmx_core_store.sv
+CORE_FAULT_EDIT_no-alternation  := s/prefer_commit <= 1'b1;/prefer_commit <= 1'b0;/
 # The drain count and the intake see the reset one cycle longer than the queue's write side.
 CORE_FAULT_EDIT_drain-count-late := s/  logic       drain_stop;/  logic       drain_stop, rst_late; always_ff @(posedge clk) rst_late <= rst;/; \
   /DRAIN COUNT/,/assign queue_ready/ s/if (rst) begin/if (rst || rst_late) begin/; \

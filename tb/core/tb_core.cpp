@@ -255,6 +255,7 @@ static bool watch_pushed = false, watch_arrived = false, watch_joined = false, w
 static int watch_entry = -1;
 static unsigned watch_passed = 0, watch_passed_waiting = 0;
 static int pick_after_release = -1;
+static std::map<int, int> entry_of_label;   // table entry taken by each labelled command
 static bool pick_after_release_priority = false;
 
 // RX DOMAIN
@@ -569,6 +570,10 @@ static void core_sample() {
   }
 
   // WATCHED READ
+  if (top->mon_intake & 4) {
+    auto it = outstanding.find(top->mon_enter_tag);
+    if (it != outstanding.end() && it->second.label) entry_of_label[it->second.label] = top->mon_enter_entry;
+  }
   if (watch_pushed && !watch_arrived && (top->mon_intake & 4) && top->mon_enter_tag == watch_tag) {
     watch_arrived = true;
     watch_entry = top->mon_enter_entry;
@@ -1533,96 +1538,10 @@ int main(int argc, char** argv) {
     run_until_idle("bound trims");
     case_done("read_pick_bound");
 
-    // WRITE BEHIND A STREAM OF TRIMS
-    // TRIMs of 31 new sectors take entries 0 to 30 while their channel is slow, and a
-    // WRITE takes entry 31. TRIMs of new sectors then follow without a pause, one as
-    // each credit returns, so a lowest-entry commit pick would always find one below
-    // the WRITE. The WRITE must commit within the bound of 31 other commit picks.
-    {
-      const int trim_base = 2000, write_sector = 2001, stream = 200;
-      finished.clear();
-      commit_passed_peak = 0;
-      slow_channel = 0;
-      for (int i = 0; i < 31; i++) issue(cmd(OP_TRIM, trim_base + 2 * i));
-      Command write = cmd(OP_WRITE, write_sector, make_sector(1, 17000));
-      write.label = 1;
-      issue(write);
-      for (int i = 0; i < stream; i++) {
-        Command trim = cmd(OP_TRIM, trim_base + 62 + 2 * i);
-        trim.label = i == stream - 1 ? 2 : 0;
-        issue(trim);
-      }
-      run_core_cycles(3000);
-      slow_channel = -1;
-      run_until_idle("write behind trims", 4000000);
-      std::printf("WRITE behind TRIMs: a ready commit was passed by at most %u commit picks\n", commit_passed_peak);
-      CHECK(finished.count(1) && finished[1].status == ST_OK, "WRITE behind the TRIMs did not complete OK");
-      CHECK(finished.count(1) && finished.count(2) && finished[1].order < finished[2].order,
-            "the WRITE completed only after the last TRIM of the stream");
-      CHECK(commit_passed_peak >= 16, "the commits never queued for the pick, at most %u passed", commit_passed_peak);
-      issue(cmd(OP_READ, write_sector));
-      issue(cmd(OP_TRIM, write_sector));
-      run_until_idle("write behind trims cleanup");
-    }
-    case_done("pipe_write_behind_trims");
-
-    // RELEASED WAITER
-    // READ(S) misses with its channel slow. Tx is stopped while READs of four zero
-    // sectors take every output slot, and READs of cached unwritten sectors and a
-    // second READ(S) fill the table behind them. When tx starts again the rotation
-    // reaches the second READ(S) in a high entry, which joins the fill, while the host
-    // keeps the lower entries full of READs that end at their lookup. After the release
-    // it must be the next READ picked, and at most 31 rotation picks of other entries
-    // may be taken while it is in the table and not waiting for the fill.
-    {
-      const int sector = 1520;
-      const int zeros[4] = {2701, 2703, 2705, 2707};
-      std::vector<int> unwritten;
-      for (int i = 0; i < 30; i++) unwritten.push_back(2601 + 2 * i);
-      issue(cmd(OP_WRITE, sector, make_sector(2, 17100)));
-      for (int z : zeros) issue(cmd(OP_WRITE, z, make_sector(0, 0)));
-      run_until_idle("released waiter writes");
-      for (int z : zeros) issue(cmd(OP_READ, z));
-      for (int u : unwritten) issue(cmd(OP_READ, u));
-      run_until_idle("released waiter caching");
-      evict(sector);
-      slow_channel = sector & 1;
-      issue(cmd(OP_READ, sector));
-      wait_miss_out("released waiter");
-      tx_stall = true;
-      for (int z : zeros) issue(cmd(OP_READ, z));
-      for (int i = 0; i < 26; i++) issue(cmd(OP_READ, unwritten[i]));
-      Command watched = cmd(OP_READ, sector);
-      watched.label = 4;
-      watch_label = 4;
-      issue(watched);
-      for (int i = 0; i < 600; i++) issue(cmd(OP_READ, unwritten[i % 30]));
-      run_core_cycles(300);
-      tx_stall = false;
-      run_until_idle("released waiter", 4000000);
-      slow_channel = -1;
-      std::printf("released waiter: entry %d joined, first pick after its release entry %d%s, %u rotation picks of "
-                  "other entries while it was ready and %u while it waited for the fill\n",
-                  watch_entry, pick_after_release, pick_after_release_priority ? " by priority" : "", watch_passed,
-                  watch_passed_waiting);
-      CHECK(watch_joined && watch_released && watch_started, "the watched READ did not join, get released and start");
-      CHECK(watch_entry >= 24, "the watched READ joined from entry %d, not a high entry", watch_entry);
-      CHECK(pick_after_release == watch_entry && pick_after_release_priority,
-            "the first READ pick after the release was entry %d, not the released waiter in entry %d",
-            pick_after_release, watch_entry);
-      CHECK(watch_passed <= 31, "the released waiter was passed by %u rotation picks while ready", watch_passed);
-      watch_label = -1;
-      watch_pushed = watch_arrived = false;
-      for (int z : zeros) issue(cmd(OP_TRIM, z));
-      issue(cmd(OP_TRIM, sector));
-      run_until_idle("released waiter trims");
-    }
-    case_done("pipe_released_waiter_passed");
-
     // COMMIT HELD ON A FULL FILL LIST
     // Four READs of uncached sectors on a slow channel fill the list. A TRIM of a fifth
-    // uncached sector must not start its commit until a slot is released; the check on
-    // every start in core_sample fails if it does.
+    // uncached sector must not start its commit until a slot is released, and the check
+    // of every start in core_sample fails if it does.
     {
       const int reads[4] = {2800, 2802, 2804, 2806};
       const int trimmed = 2809;
@@ -1642,6 +1561,109 @@ int main(int argc, char** argv) {
       CHECK(finished.count(5) && finished[5].status == ST_OK, "full list: the TRIM did not complete OK");
     }
     case_done("pipe_commit_held_full_list");
+
+    // A commit started on a full list overwrites a slot, whose owner then waits for ever.
+    if (errors) {
+      std::printf("FAIL: %d errors, later cases not run\n", errors);
+      return 1;
+    }
+
+    // WRITE BEHIND A STREAM OF TRIMS
+    // TRIMs of 31 new sectors take entries 0 to 30 while their channel is slow, and a
+    // WRITE takes entry 31. TRIMs of new sectors then follow without a pause, one as
+    // each credit returns, so a lowest-entry commit pick would always find one below
+    // the WRITE. The WRITE must commit within the bound of 31 other commit picks.
+    {
+      const int trim_base = 2000, write_sector = 2001, stream = 200;
+      finished.clear();
+      entry_of_label.clear();
+      commit_passed_peak = 0;
+      slow_channel = 0;
+      for (int i = 0; i < 31; i++) issue(cmd(OP_TRIM, trim_base + 2 * i));
+      Command write = cmd(OP_WRITE, write_sector, make_sector(1, 17000));
+      write.label = 1;
+      issue(write);
+      for (int i = 0; i < stream; i++) {
+        Command trim = cmd(OP_TRIM, trim_base + 62 + 2 * i);
+        trim.label = i == stream - 1 ? 2 : 0;
+        issue(trim);
+      }
+      run_core_cycles(3000);
+      slow_channel = -1;
+      run_until_idle("write behind trims", 4000000);
+      std::printf("WRITE behind TRIMs: the WRITE in entry %d, a ready commit passed by at most %u commit picks\n",
+                  entry_of_label.count(1) ? entry_of_label[1] : -1, commit_passed_peak);
+      CHECK(entry_of_label.count(1) && entry_of_label[1] == 31, "the WRITE behind the TRIMs took entry %d, not 31",
+            entry_of_label.count(1) ? entry_of_label[1] : -1);
+      CHECK(finished.count(1) && finished[1].status == ST_OK, "WRITE behind the TRIMs did not complete OK");
+      CHECK(finished.count(1) && finished.count(2) && finished[1].order < finished[2].order,
+            "the WRITE completed only after the last TRIM of the stream");
+      CHECK(commit_passed_peak >= 16, "the commits never queued for the pick, at most %u passed", commit_passed_peak);
+      issue(cmd(OP_READ, write_sector));
+      issue(cmd(OP_TRIM, write_sector));
+      run_until_idle("write behind trims cleanup");
+    }
+    case_done("pipe_write_behind_trims");
+
+    // RELEASED WAITER
+    // READ(S) misses with its channel slow. Tx is stopped while READs of four zero
+    // sectors take every output slot, and READs of cached unwritten sectors and a
+    // second READ(S) fill the table behind them. When tx starts again the rotation
+    // reaches the second READ(S) in a high entry, which joins the fill, while the host
+    // keeps the lower entries full of READs that end at their lookup. After the release
+    // it must be the next READ picked, and at most 31 rotation picks of other entries
+    // may be taken while it is in the table and not waiting for the fill. A TRIM sent
+    // in the middle of the stream must be committed after one READ pick at most.
+    {
+      const int sector = 1520;
+      const int zeros[4] = {2701, 2703, 2705, 2707};
+      std::vector<int> unwritten;
+      for (int i = 0; i < 30; i++) unwritten.push_back(2601 + 2 * i);
+      issue(cmd(OP_WRITE, sector, make_sector(2, 17100)));
+      for (int z : zeros) issue(cmd(OP_WRITE, z, make_sector(0, 0)));
+      run_until_idle("released waiter writes");
+      for (int z : zeros) issue(cmd(OP_READ, z));
+      for (int u : unwritten) issue(cmd(OP_READ, u));
+      run_until_idle("released waiter caching");
+      evict(sector);
+      commit_reads_peak = 0;
+      slow_channel = sector & 1;
+      issue(cmd(OP_READ, sector));
+      wait_miss_out("released waiter");
+      tx_stall = true;
+      for (int z : zeros) issue(cmd(OP_READ, z));
+      for (int i = 0; i < 26; i++) issue(cmd(OP_READ, unwritten[i]));
+      Command watched = cmd(OP_READ, sector);
+      watched.label = 4;
+      watch_label = 4;
+      issue(watched);
+      for (int i = 0; i < 600; i++) {
+        issue(cmd(OP_READ, unwritten[i % 30]));
+        if (i == 300) issue(cmd(OP_TRIM, zeros[0]));
+      }
+      run_core_cycles(300);
+      tx_stall = false;
+      run_until_idle("released waiter", 4000000);
+      slow_channel = -1;
+      std::printf("released waiter: entry %d joined, first pick after its release entry %d%s, %u rotation picks of "
+                  "other entries while it was ready and %u while it waited for the fill\n",
+                  watch_entry, pick_after_release, pick_after_release_priority ? " by priority" : "", watch_passed,
+                  watch_passed_waiting);
+      CHECK(watch_joined && watch_released && watch_started, "the watched READ did not join, get released and start");
+      CHECK(watch_entry >= 24, "the watched READ joined from entry %d, not a high entry", watch_entry);
+      CHECK(pick_after_release == watch_entry && pick_after_release_priority,
+            "the first READ pick after the release was entry %d, not the released waiter in entry %d",
+            pick_after_release, watch_entry);
+      CHECK(watch_passed <= 31, "the released waiter was passed by %u rotation picks while ready", watch_passed);
+      std::printf("TRIM among the READs: at most %u READ picks while a commit was ready\n", commit_reads_peak);
+      watch_label = -1;
+      watch_pushed = watch_arrived = false;
+      for (int z : zeros) issue(cmd(OP_TRIM, z));
+      issue(cmd(OP_TRIM, sector));
+      run_until_idle("released waiter trims");
+    }
+    case_done("pipe_released_waiter_passed");
+
 
     // STORAGE RESET WITH A FILL OUT
     // The fill's done event comes back during the fence and is ignored. A READ held at
