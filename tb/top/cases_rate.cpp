@@ -15,7 +15,8 @@ void rate_profile_sample(Bench &bench);
 void rate_profile_report();
 
 // The longest a READ picked inside the window was ready and not picked, in core cycles.
-// The specification bounds it at 79 us on an idle store (section Read order).
+// The specification bounds it at 153 us, and at 86 us when no READ but the owners of
+// the fills out was waiting (section Pick order).
 static bool read_wait_counting = false;
 static int read_wait_worst = 0;
 
@@ -380,7 +381,7 @@ void report_rates(Bench &bench, RateState &state) {
                 mean[1], worst[1], state.latencies_us[1].size());
     std::printf("rate %s: write latency mean %.2f us, worst %.2f us over %zu writes\n", state.config.name.c_str(),
                 mean[0], worst[0], state.latencies_us[0].size());
-    std::printf("rate %s: READ ready and not picked at most %.2f us (%d core cycles), bound 79 us on an idle store\n",
+    std::printf("rate %s: READ ready and not picked at most %.2f us (%d core cycles), bound 153 us\n",
                 state.config.name.c_str(), read_wait_worst / 90.0, read_wait_worst);
     std::printf("rate %s: link errors at the host %llu, NAKs sent %llu, received %llu\n", state.config.name.c_str(),
                 (unsigned long long)(b.link_errors - a.link_errors), (unsigned long long)(b.naks_sent - a.naks_sent),
