@@ -1563,7 +1563,7 @@ int main(int argc, char** argv) {
     case_done("pipe_commit_held_full_list");
 
     // A commit started on a full list overwrites a slot, whose owner then waits for ever.
-    if (errors) {
+    if (start_on_full_list) {
       std::printf("FAIL: %d errors, later cases not run\n", errors);
       return 1;
     }
@@ -1613,7 +1613,9 @@ int main(int argc, char** argv) {
     // keeps the lower entries full of READs that end at their lookup. After the release
     // it must be the next READ picked, and at most 31 rotation picks of other entries
     // may be taken while it is in the table and not waiting for the fill. A TRIM sent
-    // in the middle of the stream must be committed after one READ pick at most.
+    // in the middle of the stream is the only commit, so at most two READ picks may be
+    // taken while it is ready: one decided before its readiness reached the pick, and
+    // none after that, because the toggle then prefers the commit.
     {
       const int sector = 1520;
       const int zeros[4] = {2701, 2703, 2705, 2707};
@@ -1656,6 +1658,7 @@ int main(int argc, char** argv) {
             pick_after_release, watch_entry);
       CHECK(watch_passed <= 31, "the released waiter was passed by %u rotation picks while ready", watch_passed);
       std::printf("TRIM among the READs: at most %u READ picks while a commit was ready\n", commit_reads_peak);
+      CHECK(commit_reads_peak <= 2, "%u READ picks were taken while the TRIM was ready", commit_reads_peak);
       watch_label = -1;
       watch_pushed = watch_arrived = false;
       for (int z : zeros) issue(cmd(OP_TRIM, z));
