@@ -271,6 +271,41 @@ The first errors above are those of `make test-core-fault` in `make ci` on d0e93
 
 Not covered by a case: a landed READ that waits for a decoder rather than an output slot (the planted copy drops both conditions at once), a landed commit, a waiter whose line is evicted before it is picked again, and all four slots in use.
 
+## Commit rotation, priority marks and idle order
+
+The design review's rows N1 to N6 found that the lowest-entry commit pick and the idle order could starve a WRITE or an allocation, and that a READ released from a fill's waiters went back into the rotation. Commits ef212ba and ee74671 implement the specification's sections Pick order and Map misses as they now read:
+
+- the commit pick is round robin like the READ pick, with its own pointer;
+- a fill's release raises "priority set" for its waiters, not its owner, and both picks take the lowest ready entry with a priority mark ahead of the rotation, clear the mark and leave their pointer;
+- in idle the unit takes a spill, a landed slot, the allocation of a complete record, then the READ or commit pick chosen by a one-bit toggle, then the refusal pick and a stack fill;
+- the storage unit stops the simulation (`$error`) when two valid fill slots hold one sector.
+
+The refusal and completion picks stay lowest first. The new ports of `cmx_core_store` are in the Unit interfaces note.
+
+Three cases were added, named as in the interface note, and three checks now run in every case: a ready commit passed by more than 31 commit picks, more than 32 READ picks taken while a commit is ready, and a READ or commit started with all four slots in use. The READ pick count no longer counts picks made by a priority mark.
+
+| Case | What it does | Result, stand-in engines |
+|---|---|---|
+| `pipe_commit_held_full_list` | four READs of uncached sectors on the slow channel fill the list, and a TRIM of a fifth uncached sector must not complete while they are out; then everything completes | ok |
+| `pipe_write_behind_trims` | 31 TRIMs of new sectors and a WRITE, which must take entry 31, with channel 0 slow for 3,000 core cycles, then 200 more TRIMs of new sectors sent as credits return; the WRITE must complete OK before the last TRIM | ok, WRITE in entry 31, a ready commit passed by at most 30 commit picks |
+| `pipe_released_waiter_passed` | a READ misses on the slow channel; with tx stopped, READs of four zero sectors take every output slot and READs of 26 cached unwritten sectors and a second READ of the missed sector follow; when tx starts, the host keeps sending READs of the unwritten sectors and one TRIM of a zero sector among them. The second READ must join the fill from entry 24 or above, be the first READ picked after the release, by its priority mark, and be passed by at most 31 rotation picks while it is ready. At most two READ picks may be taken while the TRIM is ready | ok, entry 27 joined, picked first after the release, 22 rotation picks while ready and 99 while it waited for the fill, at most 1 READ pick while the TRIM was ready |
+
+The watched READ of `pipe_released_waiter_passed` joins from entry 27 and not 31, because the zero READs leave the table as their completions enter the completion queue and their entries are taken again by the unwritten READs. The case asks for entry 24 or above.
+
+`make test-core` on a47c634 passed every case in 66 s. `make lint-rtl lint-core` passed on a47c634.
+
+| Fault | Change | First error seen |
+|---|---|---|
+| `commit-lowest` | the commit pick's pointer is never set, so it takes the lowest ready commit | a ready commit was passed by 32 commit picks (in `read_pick_bound`, whose 40 closing TRIMs already show it) |
+| `no-priority` | a release raises no priority mark | the first READ pick after the release was entry 6, not the released waiter in entry 27 |
+| `no-slot-gate` | the commit pick is started with every fill slot in use | a commit was started with every fill slot in use |
+| `no-alternation` | the toggle never prefers the commit pick | 33 READ picks were taken while a commit was ready |
+| `read-lowest` | the READ pick's pointer is never set; the edit moved from the pick line to the pointer register | a ready READ was passed by 32 READ picks |
+
+The first errors above are those of builds of each copy on ee74671, whose testbench lacked the bound of two READ picks in `pipe_released_waiter_passed`, so `no-alternation` was caught there by one pick over the bound of 32. On a47c634 the bench stops after `pipe_commit_held_full_list` only if a READ or commit was started on a full list. In the earlier build on ef212ba, `commit-lowest` also failed `pipe_write_behind_trims` ("the WRITE completed only after the last TRIM of the stream"), and `no-slot-gate` there ran on through `pipe_write_behind_trims` until its limit of 4 million cycles, because the overwritten slot's owner never resumes. The `fill-unchecked` copy now also fires the new assertion (`cmx_core_store: fill slots 0 and 1 both hold sector 1500`), which stops the simulation.
+
+Not covered: a commit with a priority mark, which this release never makes because only READs meet in the fill list; a refusal kept waiting behind READ and commit picks, which the specification's order allows and no case measures; allocation ahead of the picks, for which no planted copy was made.
+
 ## Not checked here
 
 A spill from the free loop used to clear the loop's granule index, so the loop started again at the record's first granule and freed it twice. It was found by reading the RTL and fixed. The case `stack_full_during_commit` reaches that spill only at the first granule of a record, so a planted copy of the old bug passes it, and the fix is not covered by a failing case.
