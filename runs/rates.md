@@ -12,7 +12,7 @@ SDRAM busy is the fraction of mem clock edges that moved a data word. The hit ra
 
 ## Results
 
-Run N (section Run N: non-blocking map misses) is the current figure. Run B was made from commit 600bc2a, seed 1. Run A was made from commit bf5e44c, whose RTL differs only in the link replay fault described below.
+Run O (section Run O: commit rotation and priority marks) is the current figure. Run B was made from commit 600bc2a, seed 1. Run A was made from commit bf5e44c, whose RTL differs only in the link replay fault described below.
 
 | Case | Write | Read | SDRAM busy A / B | Hit rate | Read latency mean / worst | Write latency mean / worst | Link errors, NAKs sent / received | Result |
 |---|---|---|---|---|---|---|---|---|
@@ -285,6 +285,39 @@ The profile prints only shares of 0.5% or more, so three or four slots in use we
 
 - Seed 1 only. The profile was taken on the trial build and not on ebeb431 itself, so its figures are indicative for ebeb431.
 - The 79 µs bound is reported, not enforced, by the rate bench, because it is derived for an idle store. The bound the testbench asserts is the count of 31 READ picks, in the core case `read_pick_bound`.
+
+## Run O: commit rotation and priority marks
+
+Commit a47c634 puts the commit pick in rotation, gives a fill's released waiters a priority mark that both picks take ahead of their rotation, and changes the storage unit's idle order to allocation first, then the READ and commit picks alternating, then the refusal pick (specification, section Pick order). The rate bench now reports the READ wait against the specification's 153 µs instead of the 79 µs of run N.
+
+`make rates` on a47c634 in a work tree, seed 1, 28.3 minutes while other builds shared the machine:
+
+| Case | Write | Read | SDRAM busy A / B | Hit rate | Read latency mean / worst | Write latency mean / worst | READ ready and not picked, worst | Result |
+|---|---|---|---|---|---|---|---|---|
+| random | 354.5 MB/s | 354.8 MB/s | 72.3% / 72.4% | 86.7% (919, 6,927) | 18.74 / 72.82 µs | 67.01 / 75.47 µs | 4.58 µs | pass |
+| corpus | 376.6 MB/s | 377.0 MB/s | 47.5% / 47.4% | 87.4% (928, 7,360) | 18.36 / 75.11 µs | 61.37 / 71.13 µs | 8.00 µs | pass |
+| spread | 354.6 MB/s | 354.5 MB/s | 74.1% / 74.0% | 4.0% (6,650, 6,925) | 18.31 / 72.48 µs | 68.37 / 73.39 µs | 2.14 µs | pass |
+
+```
+rate spread: write 354.6 MB/s, read 354.5 MB/s
+rate spread: READ ready and not picked at most 2.14 us (193 core cycles), bound 153 us
+rate corpus: read latency mean 18.36 us, worst 75.11 us over 3682 reads
+rate corpus: READ ready and not picked at most 8.00 us (720 core cycles), bound 153 us
+```
+
+| Case | Run N, write / read | Run O, write / read | Run N, read worst | Run O, read worst |
+|---|---|---|---|---|
+| random | 354.5 / 354.7 MB/s | 354.5 / 354.8 MB/s | 71.61 µs | 72.82 µs |
+| corpus | 381.2 / 381.2 MB/s | 376.6 / 377.0 MB/s | 70.31 µs | 75.11 µs |
+| spread | 354.5 / 354.4 MB/s | 354.6 / 354.5 MB/s | 64.62 µs | 72.48 µs |
+
+Every case still clears the 336 MB/s aimed at, and no case saw a link error or NAK. The corpus case lost 4.6 MB/s and every case's worst read grew by 1 to 8 µs. We did not profile a47c634, so the cause is not shown. A likely one is that a READ of a cached sector now waits behind an allocation and, when a commit is ready, behind that commit. The longest READ wait is 8.00 µs against 153 µs.
+
+### Not run or not checked here
+
+- Seed 1 only, and no profile.
+- `idle_read_worst` (`make test-top-units`) was not run on a47c634, so the 8 µs idle read is not checked for this commit. The change adds no cycle to a lookup, but an idle READ now comes after any allocation that is due.
+- The rate bench reports no commit wait. The bound of 31 commit picks is asserted only in the core testbench.
 
 ## Long reads of the random case
 
