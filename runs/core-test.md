@@ -292,7 +292,7 @@ Three cases were added, named as in the interface note, and three checks now run
 
 The watched READ of `pipe_released_waiter_passed` joins from entry 27 and not 31, because the zero READs leave the table as their completions enter the completion queue and their entries are taken again by the unwritten READs. The case asks for entry 24 or above.
 
-`make test-core` on a47c634 passed every case in 66 s. `make lint-rtl lint-core` passed on a47c634.
+`make test-core` on a47c634 passed every case in 66 s. `make lint-rtl lint-core` passed on a47c634. `make test-core-engines` on a47c634 passed every case with the same figures for the three new cases, and `read_pick_bound` there had a READ passed by at most 31 picks and ready for at most 63.68 µs. The whole of `make test-core-fault` and `make ci` were not run on a47c634. Only the five copies in the table below and `fill-unchecked` were built and run.
 
 | Fault | Change | First error seen |
 |---|---|---|
