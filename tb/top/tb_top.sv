@@ -247,7 +247,6 @@ module tb_top #(
       bench_port_error(6);
   end
 
-`ifndef FLAT_NETLIST
   // A credit count may change only by the logic of a cycle out of the storage reset, or
   // by the all reset that clears it.
   logic       core_reset_core = 1'b0, core_all_core = 1'b0;
@@ -262,7 +261,6 @@ module tb_top #(
     credit_cmd_core   <= dut.core.sched.credit_cmd;
     credit_write_core <= dut.core.sched.credit_write;
   end
-`endif
 
   always @(posedge dut.clk_mgmt) begin
     if (checking && dut.mgmt.request_valid && dut.mgmt.request_pop && dut.rst_mgmt)      bench_port_error(7);
