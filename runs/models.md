@@ -260,3 +260,28 @@ Before the split, the two-sector run with the new rules took 339 s on three thre
 - The link model has at most one restart besides the first training, three faults and four writes a run, with the host's epoch drawn as it restarts. The pipeline model has three commands with two table entries and two sectors, three commands with three entries and one sector, five READs with three entries, two commands around one storage reset, or three commands with two entries and one fill slot, so longer sequences and a full 32-entry table are not covered. No run shows a commit passed by more picks than the bound under a lowest-entry commit pick, or an allocation or commit starved by READs, so the commit rotation, the alternation and the allocation's place in the idle order are checked against their bound but never shown to be needed.
 - The refill of a stack buffer from SDRAM and the fallback to another stack are not reached in the pipeline model.
 - The synchronous retrain resets and the crossings themselves are circuit properties and are not modelled.
+
+## make model on ba5068d
+
+`MODEL_THREADS=3 make model` ran from a clean worktree of commit ba5068d, the model with the commit rotation, priority marks and the one-slot runs, and passed in 4,587.6 s while `make full` ran beside it. Every run finished within five minutes and every broken rule was caught.
+
+| Run | Result | States | rumur |
+|---|---|---|---|
+| link | pass | 40,730,804 | 246 s |
+| link, five broken rules | each caught | 59 to 5,874,455 | 0 to 86 s |
+| pipeline, first command on sector 0 / 1 | pass | 1,448,699 / 1,345,880 | 156 / 166 s |
+| pipeline, six broken rules | each caught | 73 to 630,337 | 0 to 66 s |
+| CHAIN_OF_THREE | pass | 737,174 | 102 s |
+| CHAIN_OF_THREE with BREAK_NO_COPIES | caught | 33,027 | 5 s |
+| READ_PICK | pass | 920,091 | 143 s |
+| READ_PICK, four broken rules | each caught | 386 to 478,813 | 0 to 76 s |
+| STORAGE_RESET | pass | 133,318 | 16 s |
+| STORAGE_RESET with BREAK_RESET_KEEPS_LIST | caught | 90 | 0 s |
+| ONE_FILL, first command on sector 0 / 1 | pass | 1,140,974 / 1,088,031 | 119 / 115 s |
+| ONE_FILL with BREAK_NO_SLOT_GATE | caught, miss with every fill slot in use | 36,537 | 5 s |
+
+```
+pipeline-READ_PICK-BREAK_NO_PRIORITY: caught as expected, a ready READ passed by more than ENTRIES-1 picks; 478813 states
+pipeline-ONE_FILL-BREAK_NO_SLOT_GATE: caught as expected, miss with every fill slot in use; 36537 states
+link-BREAK_UNDRAWN_START: caught as expected, restart handled twice; 59 states
+```

@@ -344,3 +344,54 @@ The routed seed 1, each tile coloured by the unit of its cells (compression engi
 - Seeds 2 to 4 were not routed, so the routed figures are of one seed.
 - The four fixes were not in the netlist of 5e5b4f1. The run of 410e624 has three of them as they stand now and channel A's extra stage, which was taken out again.
 - No floorplan run placed, so the floorplan of the specification has no routed result.
+
+## Run of 8d34136: engines on carry chains, storage unit with non-blocking misses
+
+`make full` ran from a clean worktree of commit 8d34136 (`FULL_JOBS` 8, its first run as one make) and took 6,958.7 s, 116 minutes. It failed `pnr-seeds` and `netlist-smoke`, and `full-cdc` was not run because it follows `pnr-seeds`. Every other target passed.
+
+| Clock (MHz) | seed 4 (committed) | seed 1 | seed 2 | seed 3 | asked |
+|---|---|---|---|---|---|
+| core | 83.06 | 92.66 | 94.22 | 98.60 | 90.00 |
+| mem | 112.37 | 127.81 | 134.25 | 138.62 | 133.33 |
+| mgmt | 116.66 | 116.73 | 116.14 | 121.26 | 50.00 |
+| ref | 120.70 | 125.33 | 129.68 | 126.94 | 25.00 |
+| rx | 180.47 | 191.64 | 195.43 | 197.39 | 150.01 |
+| tx | 159.11 | 158.15 | 145.01 | 167.67 | 150.01 |
+| hold violations | 0 | 0 | 0 | 0 | |
+
+```
+seed rule: seed-4 (committed): FAIL on $glbnet$clk_core, $glbnet$clk_mem
+seed rule: seed-1 (other): FAIL on $glbnet$clk_mem
+seed rule: seed-2 (other): FAIL on $glbnet$clk_tx
+seed rule: seed-3 (other): met
+seed rule: FAIL, the committed seed misses
+```
+
+Only seed 3 meets every clock, so the release rule fails. The image packs into 64,004 of 83,640 logic cells (76.5%) on every seed, against 71,677 (85.7%) on 161c34d, so 7,673 cells were freed, short of the 8,000 asked. The whole-image synthesis gives 59,068 LUTs and 47,120 flip-flops, 86 DP16KD:
+
+| Unit | LUTs | of them CCU2C | flip-flops | EBR |
+|---|---|---|---|---|
+| core without engines | 11,093 | 764 | 6,744 | 51 |
+| compression engine 0 / 1 | 16,045 / 16,057 | 6,276 | 15,031 / 15,032 | 6 |
+| decompression engine 0 / 1 | 3,691 | 260 | 1,716 | 8 |
+| link rx / tx | 2,607 / 1,792 | 206 / 165 | 2,103 / 1,480 | 0 / 5 |
+| mgmt | 1,395 | 204 | 1,328 | 2 |
+| SDRAM A / B | 1,326 / 1,334 | 122 / 123 | 930 / 997 | 0 |
+
+The engines were 21,109 and 21,114 LUTs in the synthesis of 80c23aa (`runs/compress-area.md`). The endpoints of the failing seeds were not listed (`make timing-endpoints`), so which paths limit the core and mem clocks of seed 4 is not known from this run. The committed seed was not changed, because no other seed has a second seed meeting every clock beside it.
+
+The netlist smoke test stopped before it built: `flat_refs: dut.mgmt.request_valid is neither a net nor a cell`. A credit check had been put in its own netlist guard inside the port checks' guard, and the reference rewriter ends a guard at its first `endif`. The commit after the merge of the pick order removes the inner guard, and the rewriter then runs on this netlist, but the smoke test itself was not run again.
+
+The other targets of the run:
+
+| Target | Result |
+|---|---|
+| compression engine alone, static seeds 1 to 4 | 127.0, 124.2, 122.5, 117.2 MHz, three of four at 120 |
+| decompression engine alone | 128.06, 128.09, 134.23, 136.26 MHz |
+| core alone, seed 1 | core 122.00, mem 183.62, rx 298.06, tx 235.63 MHz |
+| SDRAM controller alone | 193.35, 193.35, 192.75, 195.50 MHz; with pads 155.79 MHz |
+| rates, seed 1 | random 354.5 / 354.7, corpus 381.2 / 381.2, spread 354.5 / 354.4 MB/s, no link error |
+| coverage | 95.3% (3,774 of 3,962 lines) |
+| four-state run | passed |
+
+The placement of seed 4 is `runs/pnr-routed-8d34136.png`. The pick-order fixes of the design review (commit pick in rotation, priority marks, allocation ahead of the picks) were merged after this run and have had no place and route.
