@@ -31,7 +31,7 @@ Other targets, run outside CI:
 
 | Target | Runs |
 |---|---|
-| `make full` | place and route on four seeds (`make pnr-seeds`: the committed seed, 4, and three others in one table, judged by the release rule of the committed seed and one other meeting every clock, and the committed seed's routing packed with ecppack), out-of-context timing of each unit, the full-length rates, line coverage, the netlist smoke test, the four-state run, the crossing check on the committed seed |
+| `make full` | place and route on four seeds (`make pnr-seeds`: the committed seed, 4, and three others in one table, judged by the release rule of the committed seed and one other meeting every clock, and the committed seed's routing packed with ecppack), out-of-context timing of each unit, the full-length rates, line coverage, the netlist smoke test, the four-state run, the crossing check on the committed seed; all in one make of `FULL_JOBS` jobs (8 unless set), place and route and the netlist smoke test first, 116 minutes on 8d34136 |
 | `make rates` | full-length rate runs at the shipping sizes: random, corpus and spread cases, 10 ms each, about 13 minutes |
 | `make rates-profile` | the same cases over 2 ms, with the time spent in each storage-unit state |
 | `make model` | both Murphi models (needs the Debian package `rumur`) |
@@ -48,11 +48,16 @@ Other targets, run outside CI:
 
 ## Status
 
-The figures below come from `make full` on a clean worktree of commit 161c34d, unless a row names another run. The commits up to 80c23aa change no RTL: they add run records, a bounded wait in the core testbench and documents. Commits ea2fd93 and ae67595 change the crossing FIFO, the snapshot crossing, the reset logic and the core's command queue (`runs/fifo-test.md`, `runs/core-test.md`), and `make full` has not been run on them, so the timing, crossing-check and netlist rows do not yet speak for that RTL. Coverage and the four-state run were repeated on bbf6191, and the core alone on four seeds (`runs/core-ooc.md`, run II). `make ci` on bbf6191, run in its worktree with a build folder that held earlier builds of the same branch and not through `.ci/run`: 45 targets passed and none failed, in 18.6 minutes with three test jobs. `make ci` through `.ci/run` on a clean checkout of 1c3c895 with an empty HOME: 43 targets passed and none failed, in 10.6 minutes on this machine. The commits after 1c3c895 change only run records and this file.
+Release 1.0 is the last closed image: `make full` on a clean worktree of 161c34d passed every target in 124 minutes (`runs/pnr-routed.md`, run of 161c34d), and the rows of the Met list below that name no later run come from it. The tree has changed since, toward release 1.1, which makes room and rate margin for the deduplication release:
 
-This is release 1.0. The whole image closes at full size with real I/O: the committed seed 4 and seeds 1, 2 and 3 meet every clock, hold included, and the crossing check, the bitstream, the rates, the coverage, the four-state run and the netlist smoke test pass. Every unit alone meets the third over its clock that is asked of it, the core on three seeds of four. The targets of the requirements are met, and the known issues below are the weaknesses, limits and later work that remain.
+- The compression engines build their comparators and match vector on carry chains, and the image packs into 64,004 logic cells (76.5%) against 71,677 (85.7%) (`runs/compress-area.md`, `runs/pnr-routed.md`).
+- The storage unit is a module of its own (`cmx_core_store`). A map lookup that misses the cache no longer holds it: a fill list of four slots keeps the misses, and the list is the entry lock. The READ and commit picks rotate, released waiters go first, and allocation comes ahead of the picks. The map cache RAM's output is registered.
+- The host handles a restart once, a storage reset closes the command queue toward rx before the core reset, the crossing FIFO shows no room during its reset, and the snapshot crossing is cleared by the all reset.
+- `make full` runs its parts side by side itself, and the netlist smoke test starts first and has four hours.
 
-`make full` on 161c34d passed every target in 124 minutes (`runs/pnr-routed.md`, run of 161c34d). Before it, `make full` on 3a2bf33 had failed `pnr-seeds` only, where the committed seed 4 and seed 3 missed rx on the link training's reset and clock-lost nets, which 161c34d fixed.
+`make full` on a clean worktree of 8d34136, which has all of this but the pick-order fixes of the design review, took 116 minutes and failed (`runs/pnr-routed.md`, run of 8d34136). The committed seed 4 misses the core clock (83.06 MHz against 90) and mem (112.37 against 133.33), seeds 1 and 2 miss mem and tx, and only seed 3 meets every clock. The netlist smoke test stopped on a testbench guard, fixed in 6441fff, and the crossing check did not run. The rates, coverage, the four-state run and every unit alone passed. The pick-order fixes (merged in 48833f4) have had the core testbench and `make rates` (run O) but no place and route. Release 1.1 is therefore not declared, and the figures of the release 1.0 image still stand for timing, crossings, the bitstream and the netlist smoke test.
+
+`make ci` through `.ci/run` with an empty HOME on d0e93c8 (the storage unit branch) passed 43 targets in 21.1 minutes. `make model` on ba5068d passed (`runs/models.md`).
 
 ### Met
 
@@ -60,42 +65,43 @@ This is release 1.0. The whole image closes at full size with real I/O: the comm
 |---|---|---|
 | Records equal to the reference model byte for byte | every corpus kind and random sectors, in the unit test and in every write of the top-level cases | `make test-compress`, `make test-top` |
 | Every sector round-trips | 256 committed and 4,096 generated corpus sectors through the model; every read of the top-level cases | `make test-model`, `make test-top` |
-| Idle read on a map-cache hit within 8 µs | at most 6.841 µs over 72 reads in `idle_read_worst` (the slowest record at twelve phases of the refresh timer), `make test-top-units` in `make ci` on 3580db2 and again on 1c3c895 | `runs/core-test.md`, `runs/top-tb.md` |
-| 320 MB/s of 1 KB sector writes and reads together | every case over 10 ms at the shipping sizes, no link error, writes / reads: random 354.9 / 354.9 MB/s, corpus 377.0 / 377.2 MB/s, spread over the whole 256 MB 320.3 / 320.4 MB/s, the same since 604ce95 | `runs/rates.md`, run M |
-| Retrain within 1 ms without losing an acknowledged write | link up again 47.5 to 53.5 µs after a repair; lane 7 held low for 120 µs in the top-level case, with every write read back | `runs/link-test.md`, `runs/top-tb.md` |
+| Idle read on a map-cache hit within 8 µs | at most 6.841 µs over 72 reads in `idle_read_worst` (the slowest record at twelve phases of the refresh timer), `make test-top-units` in `make ci` on 1c3c895 and again on d0e93c8 with the fill list and the registered map cache; not run on the pick-order fixes of 48833f4 | `runs/core-test.md`, `runs/top-tb.md`, `runs/rates.md` |
+| 320 MB/s of 1 KB sector writes and reads together, aiming at 336 | every case over 10 ms at the shipping sizes, no link error, writes / reads on 48833f4's RTL (a47c634, run O): random 354.5 / 354.8 MB/s, corpus 376.6 / 377.0 MB/s, spread over the whole 256 MB 354.6 / 354.5 MB/s; worst reads 72.82, 75.11 and 72.48 µs, a ready READ waiting at most 8.00 µs against the specification's 153 µs; `make full` on 8d34136 gave run N's figures | `runs/rates.md`, runs N and O |
+| Retrain within 1 ms without losing an acknowledged write | link up again 46.0 to 81.0 µs after a repair on 21c39e9, replay at most 254 µs later; lane 7 held low for 120 µs in the top-level case, with every write read back; the host handles one restart for each, counted exactly by both benches | `runs/link-test.md`, `runs/top-tb.md` |
 | Every reset alone in mid-traffic, with an access as it ends | rx and tx retrain, mgmt, storage, board reset, PLL A, B and C unlock, and the all reset with the forwarded clock stopped; from random initial register and memory values | `make test-top-reset-kept`, `make test-top-reset-all`, `runs/top-tb.md` |
 | Flash loader, refresh against an idle read and a corrupt record at the top level | update region erased, programmed and read back through register access, golden region refused; damaged records read as CRC_ERROR and repaired by a write | `make test-top-units`, `runs/top-tb.md` |
 | Map initialization at full size | 8.33 ms from the core reset to map ready, the map written 1.0% slower than the controller's burst rate | `runs/map-init.md` |
-| Every clock of the whole image, hold included, on the committed seed and one other | seed 4: core 109.34, mem 144.24, rx 179.86, tx 169.03, mgmt 123.23, ref 119.46 MHz; seed 1: core 97.36, mem 154.11, rx 181.36, tx 161.45 MHz; seed 2: core 111.61, mem 147.60, rx 195.12, tx 170.07 MHz; seed 3: core 114.98, mem 147.75, rx 177.34, tx 160.95 MHz; no hold violation on any seed | `runs/pnr-routed.md`, run of 161c34d |
-| Every clock crossing listed, synchronized and bounded in the routed delays | `make cdc-check` passed on the routed seed 4: 739 paths, 20 clock pairs agree with nextpnr's report, tightest bounded crossing the completion queue at 3.58 ns against 6.67 ns | `runs/pnr-routed.md` |
-| Bitstream packs | `ecppack --compress` packed the routed seed 4 (1.6 MB, not committed) | `runs/pnr-routed.md` |
-| Compression engine alone at 120 MHz | 140.9 and 148.7 MHz with the static placer, 141.1 and 148.2 MHz with HeAP, as in run M | `runs/pnr-routed.md` (units alone in `make full`), `runs/compress-ooc.md` |
-| Decompression engine alone at 120 MHz | 128.1, 128.1, 134.2 and 136.3 MHz on four seeds | `runs/pnr-routed.md` (units alone in `make full`), `runs/decompress-ooc.md` |
-| Core alone, engines replaced by register stubs, a third over each clock | run HH: seeds 1, 2 and 4 meet every clock: core 128.9, 128.6 and 130.8 MHz (120 asked), mem 196.2 to 216.2 (178), rx 247.9 to 309.1 (200), tx 245.2 to 252.1 (200); seed 3 reaches 115.7 MHz on the core clock (known issue 1) | `runs/core-ooc.md`, run HH |
+| Every clock of the whole image, hold included, on the committed seed and one other (release 1.0 only, see known issue 1) | seed 4: core 109.34, mem 144.24, rx 179.86, tx 169.03, mgmt 123.23, ref 119.46 MHz; seed 1: core 97.36, mem 154.11, rx 181.36, tx 161.45 MHz; seed 2: core 111.61, mem 147.60, rx 195.12, tx 170.07 MHz; seed 3: core 114.98, mem 147.75, rx 177.34, tx 160.95 MHz; no hold violation on any seed | `runs/pnr-routed.md`, run of 161c34d |
+| Every clock crossing listed, synchronized and bounded in the routed delays (release 1.0 only) | `make cdc-check` passed on the routed seed 4: 739 paths, 20 clock pairs agree with nextpnr's report, tightest bounded crossing the completion queue at 3.58 ns against 6.67 ns | `runs/pnr-routed.md` |
+| Bitstream packs | `ecppack --compress` packed the routed seed 4 of 161c34d (1.6 MB) and of 8d34136 (1.5 MB), neither committed; the seed 4 of 8d34136 misses two clocks | `runs/pnr-routed.md` |
+| Compression engine alone at 120 MHz on three seeds of four | 127.0, 124.2 and 122.5 MHz with the static placer, seed 4 at 117.2 MHz, in `make full` on 8d34136 | `runs/compress-area.md`, `runs/pnr-routed.md` |
+| Decompression engine alone at 120 MHz | 128.06, 128.09, 134.23 and 136.26 MHz on four seeds, `make full` on 8d34136 | `runs/pnr-routed.md` |
+| Core alone, engines replaced by register stubs, a third over each clock | run II on d0e93c8: core 126.9, 123.1, 125.7 and 129.8 MHz (120 asked), every clock on seeds 1, 2 and 4; `make full` on 8d34136, seed 1: core 122.00, mem 183.62, rx 298.06, tx 235.63 MHz | `runs/core-ooc.md`, `runs/pnr-routed.md` |
 | SDRAM controller alone at 180 MHz | 193.4, 193.4, 192.8 and 195.5 MHz on four seeds with the calibrated read capture, and 155.8 MHz routed with its pads placed, against 133.33 MHz | `runs/pnr-routed.md` (units alone in `make full`), `runs/sdram-calibration.md` |
-| Link alone at 200 MHz | receive 255.5, 226.4, 239.6 and 244.8 MHz, transmit 231.2, 222.3, 213.8 and 202.8 MHz | `runs/link-ooc.md`, run P |
+| Link alone at 200 MHz | run R on 21c39e9: receive 255.5, 226.4, 239.6 and 244.8 MHz, transmit 205.6, 222.3, 225.5 and 213.9 MHz | `runs/link-ooc.md` |
 | Management unit alone | every clock met, mgmt 120.2 MHz against 67 MHz asked | `runs/pnr-routed.md` (units alone in `make full`) |
 | Interface budgets | link receive and transmit, SDRAM A and B, flash, each with its assumed figures marked; SDRAM read margin 0.65 ns on each side after calibration, and a delay sweep that reads correctly over the assumed clock-path range | `runs/io-budgets.md`, `runs/sdram-calibration.md` |
-| Protocol models | link 20,086,565 states, pipeline of the staged core 1,488,065 states, and 574,868 states with one sector and three entries; no error, each of eleven planted bad rules caught, the early intake of design review F3 among them; `make model` on commit 8b194f4, 14 minutes | `runs/models.md` |
+| Protocol models | `make model` on ba5068d: link 40,730,804 states with the restart handled once; pipeline with non-blocking misses, the fill list, rotating picks and priority marks, 1,448,699 and 1,345,880 states in two halves, 737,174 with one sector and three entries, 920,091 with five READs, 133,318 around a storage reset, 1,140,974 and 1,088,031 with one fill slot; no error, each of seventeen broken rules caught | `runs/models.md` |
 | Pins | every port has its pin, bank and I/O standard; the plan's banks checked against the Trellis database | `make pin-check` |
 | Crossing FIFO equal to its earlier version | the Gray compares of 81430fa and 36c46a4 give the outputs of the 5f187fb FIFO on every compared edge, four depths, nine clock pairs, 72 all resets; since ea2fd93 `wr_ready` is low through the write side's reset and two write cycles after it, where it is checked instead of compared; nine planted copies caught | `make test-fifo`, `make test-fifo-planted`, `runs/fifo-test.md` |
-| Line coverage of the RTL by the top-level testbench at least 90% | 95.3% of 3,880 lines, management unit 93.0%, core 90.2%; 95.3% of 3,896 lines on bbf6191 | `runs/coverage-fourstate.md` |
-| No unknown control output after reset in a four-state run | 60 control pins over 300 µs, 409,956 changes, none X or Z after lock, also on bbf6191 | `runs/coverage-fourstate.md` |
-| Smoke test on the synthesized netlist | passes at the shipping size: the `basic` case, 8,498.7 µs simulated, 59 commands, 19 records equal to the model, idle reads 5.59, 6.54 and 6.28 µs; a netlist with one record-CRC flip-flop inverted fails it, at the test map size, on an earlier commit | `runs/netlist-smoke.md` |
+| Line coverage of the RTL by the top-level testbench at least 90% | 95.3% of 3,962 lines in `make full` on 8d34136 | `runs/pnr-routed.md` |
+| No unknown control output after reset in a four-state run | passed in `make full` on 8d34136; 60 control pins over 300 µs, none X or Z after lock on 161c34d | `runs/coverage-fourstate.md`, `runs/pnr-routed.md` |
+| Smoke test on the synthesized netlist (release 1.0 only) | passes at the shipping size: the `basic` case, 8,498.7 µs simulated, 59 commands, 19 records equal to the model, idle reads 5.59, 6.54 and 6.28 µs; a netlist with one record-CRC flip-flop inverted fails it, at the test map size, on an earlier commit | `runs/netlist-smoke.md` |
 
 ### Open
 
 The known issues below are every missed target, failing test and unbuilt part, each with its reason.
 
-1. **Core alone, seed 3.** Run HH meets every clock on seeds 1, 2 and 4, which is the aim of three seeds of four, and every seed meets the 200 MHz asked of the rx and tx sides since the crossing FIFO compares Gray codes. Seed 3 reaches 115.7 MHz on the core clock against the 120 MHz asked, on the path from the map cache RAM, whose output has no register and takes 4.26 ns, to its first registers, with the RAM placed 38 columns away (`runs/core-ooc.md`). A register on that output would cost a cycle on every lookup. In the image the core runs at 90 MHz and reaches 97.4 to 111.6 MHz on the routed seeds. Run II, on the RTL of the reset fixes, met every clock on all four seeds (seed 3 at 127.7 MHz), which we take for placement variation, since the map cache path is unchanged.
-2. **Rate margin.** The spread case, in which 97% of lookups miss the map cache, clears 320 MB/s by only 0.1% (`runs/rates.md`, runs J to M), and commit 410e624, with one more mem cycle on channel A's accesses, missed it at 320.0 MB/s (run G). The limit is a map lookup that misses the cache, which holds the storage unit for its whole read while allocations queue behind it. The worst read latency of the random case is 157 to 195 µs in runs F to M, against 79 µs on seed 2 of run E2. In run L it is one READ that waited 178 µs ready in table entry 31, because the read pick takes the lowest ready entry and a backlog of READs in lower entries lasted that long after the traffic started (`runs/rates.md`, section Long reads of the random case). The pick puts no bound on the wait of a ready READ. The rest of the tail is READs behind a WRITE of their sector, at most 78 µs. The hold register of the record buffers is not in the pipeline model (`doc/models.rst`), and no fresh review has read it.
-3. **Size.** The image is 71,677 LUT cells (85.7%) and 47,732 flip-flops (57.1%) after packing on 161c34d (`runs/pnr-routed.md`), against the plan's 52,000 to 58,000 LUTs and the requirements' estimate of 42,000. Each compression engine is about 21,100 LUTs and 15,600 flip-flops. The deduplication unit, at about 8,000 LUTs and 20 block RAMs, would bring the logic cells to about 95%, so that release needs a smaller image first.
-4. **Unit budgets.** Each compression engine is about 21,100 LUTs against 20,000, each decompression engine 3,638 and 3,651 LUTs against 3,000, and the link 4,447 LUTs against 4,000, in the synthesis of b5aae74. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
-5. **Restart seen twice.** After an all reset the host sees two restarts under the Link note's rules: the started flag while the expander's TS carry epoch 0, then the drawn epoch. Both come before the link is up, so nothing is lost, but the Link note says a restart is handled once, and the bench counts the two as one.
-6. **Review findings of the staged pipeline.** The early intake of F3 is a switch of the pipeline model, caught at once on the chain order, so the model never shows the stale READ itself. The core testbench shows it: a planted copy of the scheduler with that intake returns the stale READ in `adjacent_write_read` (`runs/core-test.md`). A storage reset now closes the command queue toward rx and waits for rx's acknowledgement before the core reset asserts (F7), so a storage reset requested while the forwarded clock is stopped starts only when the clock returns, which no test covers. The rule of F9, that a READ whose decoder stops early still waits for its whole record, fails a planted copy only with the stand-in decoder, because the real decompression engine itself runs to the last beat of its record. With the stand-in decoders the two decoders never finished in one cycle, so the F10 case meets all three finish sources only in `make test-core-engines` (`runs/core-test.md`). The pipeline model runs three commands, on two entries and two sectors or on three entries and one sector; larger sizes did not finish in five minutes (`runs/models.md`).
-7. **Weaknesses found by reasoning.** Images synthesized before commit 6478053 lose the ninth granule pointer of a map entry filled on a cache miss, a fault that Verilator hides, so netlist runs made from them do not speak for that path. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part at the next edge, inside its new power-up wait; the part is initialized again after it, and both testbenches allow it (`runs/pnr-routed.md`). In the core, the scheduler must not leave the all reset more than two cycles after the free slot list, or staging slot 0 is taken twice (`runs/core-reset-copies.md`). The list shows not-ready in its reset and for two cycles after it, and the copies of both resets leave on the same edge. Every core unit has its own copy of both resets, all switching on the same edge, and the core testbench checks the first fill, but a setup violation on a reset release in a routed image could still split that edge, so a failing reset endpoint of the core is a fault and not only a missed clock. A NO_SPACE completion's info word counts the granules free when the refused WRITE finishes in its turn, not at the refusal, and the Interface note says so. `models/run.sh` builds each checker with rumur's thread count fixed at generation, 15 on this machine, whatever the CPUs allowed.
-8. **Netlist smoke test coverage.** The passing netlist runs of b5aae74 and 161c34d have no delays, start from zero values and leave out the testbench's port checks (`runs/netlist-smoke.md`). The copy with a planted fault was last run at the test map size on an earlier commit.
-9. **Compression ratio of the corpus.** The mean is 5.43 granules a sector against the break-even of 3.625, so the store fills at about 67% of host space on this corpus (text 1.28:1, tables 2.02:1, random stored raw at 9 granules). The corpus is synthetic, so the figure is indicative. A minimum match length of 2 was not measured.
-10. **Assumed figures.** The interface budgets rest on board, part and device figures marked assumed in `runs/io-budgets.md`; no tool here times the pad paths, and each must be replaced by a datasheet or measured value.
-11. **Flash dual boot.** The layout (update image at 0, golden image and jump command in the upper half) follows the ECP5 dual-boot rules as read from public tool sources, not from the vendor's guide, and was not tried on hardware.
-12. **Later releases.** Deduplication and the growth of the map cache and fingerprint table are not started. A core synthesized with 845 map-cache sets takes the same 47 EBRs as with 768 (`runs/map-cache-growth.md`); the growth synthesis of the whole image has not been run.
+1. **Whole-image timing since release 1.0.** `make full` on 8d34136 failed the release rule: the committed seed 4 reaches core 83.06 MHz against 90 and mem 112.37 against 133.33, seed 1 misses mem (127.81) and seed 2 tx (145.01); only seed 3 meets every clock (`runs/pnr-routed.md`). Every unit alone still meets a third over its clock, the core alone on seed 1 at 122.00 MHz, so the loss is in the placement of the whole image with the carry-chain engines and the new storage unit. The failing endpoints were not listed, so the cause is not yet known. The crossing check did not run and the netlist smoke test stopped on a bench guard (fixed in 6441fff, not rerun). Release 1.1 is not declared, and its flash layout commit is not named.
+2. **Room for deduplication.** The image packs into 64,004 logic cells on 8d34136, 7,673 fewer than 71,677 on 161c34d, short of the 8,000 asked. The engines lost about 5,060 LUTs each in synthesis, and the fill list and the rotating picks added 815 cells before the engines changed (`runs/compress-area.md`, `runs/rates.md`).
+3. **Compression engine margin.** The engine alone meets 120 MHz on three static seeds of four (127.0, 124.2, 122.5, seed 4 at 117.2 MHz), against 141 to 149 MHz before the carry chains. HeAP left it unrouted after 55 minutes, so `make compress-ooc` uses the static placer only. The restart half of each comparator chain relies on the library model's rule that the carry generate depends on INIT[3:0], A and B alone, which no hardware has shown, and the four-state run relies on the CCU2C model resolving unknown inputs. The match vector's registers hold inverted values and read as all set at power-up until the first empty step.
+4. **Unit budgets.** Each decompression engine is 3,691 LUTs against 3,000 and the link 4,399 LUTs against 4,000 in the synthesis of 8d34136. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
+5. **Pick order and the READ bound.** The specification's bound on a ready READ is 31 rotation picks, 153 µs at the shared channel rate, and 86 µs when only the four fill owners wait. The core testbench asserts the count of picks and the rate bench reports the time without enforcing it. No model run shows the commit rotation, the alternation or allocation-first being needed, and no planted copy checks allocation-first. A refusal now waits behind READ and commit picks, which no case measures. A commit with a priority mark cannot happen in this release and is untested. The corpus case fell from 381.2 to 376.6 MB/s with the pick-order fixes, and the cause was not profiled. `idle_read_worst`, `make test-core-fault` as a whole and `make ci` were not run on 48833f4 before this landing, apart from the CI run that the landing itself makes.
+6. **Model sizes.** The pipeline model has two fill slots and one cache line, one decoder and no output slots, three to five commands, and its two-sector and one-slot runs are split by the first command's sector, with their broken rules run on one half. The reset run has two commands. The list as the lock of another sector's entry, which deduplication needs, is not checked. The deadlock check looks one cycle ahead. The clean link model takes 246 to 293 s against the five-minute limit, and `BREAK_NO_PRIORITY` 242 s on one thread (`runs/models.md`).
+7. **Review findings.** Rows N1 to N6 of the design review are fixed in the specification and the model; the core cases that cover them ran on a47c634 only. The early intake of F3 is caught by the core testbench's planted copy in `adjacent_write_read` only because a READ of another sector passes through the table before each pair. A storage reset requested while the forwarded clock is stopped, or after an all reset that rx leaves late, starts only when the clock returns, which no test covers, and the reset sequencer's paths for a second request during the hold are not tested directly. The rule L15 of the restart and the replay clear copies have had no fresh review. The rule of F9 fails a planted copy only with the stand-in decoder, and the F10 case meets all three finish sources only in `make test-core-engines`.
+8. **Weaknesses found by reasoning.** The crossing FIFO refuses writes for two cycles after its all reset; the output-slot release FIFO's writer ignores `wr_ready`, so a release pushed in those cycles would be lost, which link training rules out but the FIFO alone does not. The free slot list tolerates a scheduler that leaves the all reset up to two cycles late, untested. The queue hold gate lengthens the deframer's `cmd_valid` loop on rx. No testbench drives two expander all resets before the link comes up, and a stale acknowledgement can then clear the started flag before the epoch is drawn, which the model allows. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part inside its new power-up wait, and both testbenches allow it. A setup violation on a core reset release could split the edge that all core units leave the reset on. A NO_SPACE completion's info word counts the granules free when the refused WRITE finishes in its turn. The top-level credit check now sits in the core domain and is left out of the netlist build.
+9. **Netlist smoke test coverage.** The passing netlist runs of b5aae74 and 161c34d have no delays, start from zero values and leave out the testbench's port checks (`runs/netlist-smoke.md`). The copy with a planted fault was last run at the test map size on an earlier commit.
+10. **Compression ratio of the corpus.** The mean is 5.43 granules a sector against the break-even of 3.625, so the store fills at about 67% of host space on this corpus. The corpus is synthetic, so the figure is indicative.
+11. **Assumed figures.** The interface budgets rest on board, part and device figures marked assumed in `runs/io-budgets.md`; no tool here times the pad paths.
+12. **Flash dual boot.** The layout follows the ECP5 dual-boot rules as read from public tool sources, not from the vendor's guide, and was not tried on hardware.
+13. **Later releases.** Deduplication and the growth of the map cache and fingerprint table are not started.
