@@ -93,7 +93,7 @@ Release 1.0 is the last closed image: `make full` on a clean worktree of 161c34d
 The known issues below are every missed target, failing test and unbuilt part, each with its reason.
 
 1. **Whole-image timing since release 1.0.** `make full` on 8d34136 failed the release rule: the committed seed 4 reaches core 83.06 MHz against 90 and mem 112.37 against 133.33, seed 1 misses mem (127.81) and seed 2 tx (145.01); only seed 3 meets every clock (`runs/pnr-routed.md`). Every unit alone still meets a third over its clock, the core alone on seed 1 at 122.00 MHz, so the loss is in the placement of the whole image with the carry-chain engines and the new storage unit. The failing endpoints were not listed, so the cause is not yet known. The crossing check did not run and the netlist smoke test stopped on a bench guard (fixed in 6441fff, not rerun). Release 1.1 is not declared, and its flash layout commit is not named.
-2. **Room for deduplication.** The image packs into 64,004 logic cells on 8d34136, 7,673 fewer than 71,677 on 161c34d, short of the 8,000 asked. The engines lost about 5,060 LUTs each in synthesis, and the fill list and the rotating picks added 815 cells before the engines changed (`runs/compress-area.md`, `runs/rates.md`).
+2. **Room for deduplication.** The image packs into 64,004 logic cells on 8d34136, 7,673 fewer than 71,677 on 161c34d, short of the 8,000 asked. The engines lost about 5,060 LUTs each in synthesis (`runs/compress-area.md`), and a packing of the storage unit's fill list alone, on the engines of release 1.0, gave 72,492 cells, 815 more than 161c34d; that packing was made on a work branch and is not kept in a run record.
 3. **Compression engine margin.** The engine alone meets 120 MHz on three static seeds of four (127.0, 124.2, 122.5, seed 4 at 117.2 MHz), against 141 to 149 MHz before the carry chains. HeAP left it unrouted after 55 minutes, so `make compress-ooc` uses the static placer only. The restart half of each comparator chain relies on the library model's rule that the carry generate depends on INIT[3:0], A and B alone, which no hardware has shown, and the four-state run relies on the CCU2C model resolving unknown inputs. The match vector's registers hold inverted values and read as all set at power-up until the first empty step.
 4. **Unit budgets.** Each decompression engine is 3,691 LUTs against 3,000 and the link 4,399 LUTs against 4,000 in the synthesis of 8d34136. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
 5. **Pick order and the READ bound.** The specification's bound on a ready READ is 31 rotation picks, 153 µs at the shared channel rate, and 86 µs when only the four fill owners wait. The core testbench asserts the count of picks and the rate bench reports the time without enforcing it. No model run shows the commit rotation, the alternation or allocation-first being needed, and no planted copy checks allocation-first. A refusal now waits behind READ and commit picks, which no case measures. A commit with a priority mark cannot happen in this release and is untested. The corpus case fell from 381.2 to 376.6 MB/s with the pick-order fixes, and the cause was not profiled. `idle_read_worst`, `make test-core-fault` as a whole and `make ci` were not run on 48833f4 before this landing, apart from the CI run that the landing itself makes.
