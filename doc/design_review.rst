@@ -386,5 +386,5 @@ This review read the requirements and the changed documents only: the Stages, Ma
      - The spread case still misses the write rate on paper.
      - Run E of the rate runs took 577 core cycles a record against the 576 that 320 MB/s allows, 319.4 MB/s, and no rate run has the fill list.
      - moderate
-     - None in this change. The spread case is to be run again on the fill list, and the miss stays a known issue until it meets 576 cycles.
-     - the spread case of the rate runs on the fill list, not yet run
+     - The non-blocking misses of the fill list. With them the spread case runs at 354.5 / 354.4 MB/s (run N, ebeb431) and 354.6 / 354.5 MB/s after the pick-order fixes (run O, a47c634), above the 336 MB/s aim.
+     - the spread case of the rate runs, runs N and O of the rate record
