@@ -55,7 +55,7 @@ Release 1.0 is the last closed image: `make full` on a clean worktree of 161c34d
 - The host handles a restart once, a storage reset closes the command queue toward rx before the core reset, the crossing FIFO shows no room during its reset, and the snapshot crossing is cleared by the all reset.
 - `make full` runs its parts side by side itself, and the netlist smoke test starts first and has four hours.
 
-`make full` on a clean worktree of 8d34136, which has all of this but the pick-order fixes of the design review, took 116 minutes and failed (`runs/pnr-routed.md`, run of 8d34136). The committed seed 4 misses the core clock (83.06 MHz against 90) and mem (112.37 against 133.33), seeds 1 and 2 miss mem and tx, and only seed 3 meets every clock. The netlist smoke test stopped on a testbench guard, fixed in 6441fff, and the crossing check did not run. The rates, coverage, the four-state run and every unit alone passed. The pick-order fixes (merged in 48833f4) have had the core testbench and `make rates` (run O) but no place and route. Release 1.1 is therefore not declared, and the figures of the release 1.0 image still stand for timing, crossings, the bitstream and the netlist smoke test.
+`make full` on a clean worktree of 8d34136, which has all of this but the pick-order fixes of the design review, took 116 minutes and failed (`runs/pnr-routed.md`, run of 8d34136). Its committed seed 4 missed the core clock (83.06 MHz against 90) and mem (112.37 against 133.33), and only seed 3 met every clock. Place and route of 1b414ad, which adds the pick-order fixes, on seeds 1 to 6 (`runs/pnr-routed.md`, run of 1b414ad, not a `make full`) met every clock with no hold violation on the committed seed 4 (core 93.37, mem 143.93 MHz) and on seeds 2, 5 and 6, so the release rule holds for that commit's timing. Seed 1 misses the core clock at 85.70 MHz and seed 3 did not finish routing. The crossing check, the bitstream, the netlist smoke test and the units alone were not run on 1b414ad, so release 1.1 is not declared, and the figures of the release 1.0 image still stand for crossings, the bitstream and the netlist smoke test.
 
 `make ci` through `.ci/run` with an empty HOME on d0e93c8 (the storage unit branch) passed 43 targets in 21.1 minutes. `make model` on ba5068d passed (`runs/models.md`).
 
@@ -71,7 +71,7 @@ Release 1.0 is the last closed image: `make full` on a clean worktree of 161c34d
 | Every reset alone in mid-traffic, with an access as it ends | rx and tx retrain, mgmt, storage, board reset, PLL A, B and C unlock, and the all reset with the forwarded clock stopped; from random initial register and memory values | `make test-top-reset-kept`, `make test-top-reset-all`, `runs/top-tb.md` |
 | Flash loader, refresh against an idle read and a corrupt record at the top level | update region erased, programmed and read back through register access, golden region refused; damaged records read as CRC_ERROR and repaired by a write | `make test-top-units`, `runs/top-tb.md` |
 | Map initialization at full size | 8.33 ms from the core reset to map ready, the map written 1.0% slower than the controller's burst rate | `runs/map-init.md` |
-| Every clock of the whole image, hold included, on the committed seed and one other (release 1.0 only, see known issue 1) | seed 4: core 109.34, mem 144.24, rx 179.86, tx 169.03, mgmt 123.23, ref 119.46 MHz; seed 1: core 97.36, mem 154.11, rx 181.36, tx 161.45 MHz; seed 2: core 111.61, mem 147.60, rx 195.12, tx 170.07 MHz; seed 3: core 114.98, mem 147.75, rx 177.34, tx 160.95 MHz; no hold violation on any seed | `runs/pnr-routed.md`, run of 161c34d |
+| Every clock of the whole image, hold included, on the committed seed and one other | on 1b414ad, seed 4: core 93.37, mem 143.93, rx 176.30, tx 188.75, mgmt 123.44, ref 126.63 MHz; seed 2: core 91.03, mem 147.41, rx 202.06, tx 177.24 MHz; seeds 5 and 6 meet too, seed 1 misses core (85.70 MHz) and seed 3 did not finish (known issue 1); no hold violation on any routed seed. Release 1.0 on 161c34d met every clock on all four seeds | `runs/pnr-routed.md`, runs of 1b414ad and 161c34d |
 | Every clock crossing listed, synchronized and bounded in the routed delays (release 1.0 only) | `make cdc-check` passed on the routed seed 4: 739 paths, 20 clock pairs agree with nextpnr's report, tightest bounded crossing the completion queue at 3.58 ns against 6.67 ns | `runs/pnr-routed.md` |
 | Bitstream packs | `ecppack --compress` packed the routed seed 4 of 161c34d (1.6 MB) and of 8d34136 (1.5 MB), neither committed; the seed 4 of 8d34136 misses two clocks | `runs/pnr-routed.md` |
 | Compression engine alone at 120 MHz on three seeds of four | 127.0, 124.2 and 122.5 MHz with the static placer, seed 4 at 117.2 MHz, in `make full` on 8d34136 | `runs/compress-area.md`, `runs/pnr-routed.md` |
@@ -92,8 +92,8 @@ Release 1.0 is the last closed image: `make full` on a clean worktree of 161c34d
 
 The known issues below are every missed target, failing test and unbuilt part, each with its reason.
 
-1. **Whole-image timing since release 1.0.** `make full` on 8d34136 failed the release rule: the committed seed 4 reaches core 83.06 MHz against 90 and mem 112.37 against 133.33, seed 1 misses mem (127.81) and seed 2 tx (145.01); only seed 3 meets every clock (`runs/pnr-routed.md`). Every unit alone still meets a third over its clock, the core alone on seed 1 at 122.00 MHz, so the loss is in the placement of the whole image with the carry-chain engines and the new storage unit. The failing endpoints were not listed, so the cause is not yet known. The crossing check did not run and the netlist smoke test stopped on a bench guard (fixed in 6441fff, not rerun). Release 1.1 is not declared, and its flash layout commit is not named.
-2. **Room for deduplication.** The image packs into 64,004 logic cells on 8d34136, 7,673 fewer than 71,677 on 161c34d, short of the 8,000 asked. The engines lost about 5,060 LUTs each in synthesis (`runs/compress-area.md`), and a packing of the storage unit's fill list alone, on the engines of release 1.0, gave 72,492 cells, 815 more than 161c34d; that packing was made on a work branch and is not kept in a run record.
+1. **Release 1.1 not closed.** Place and route of 1b414ad meets every clock on the committed seed 4 and on seeds 2, 5 and 6, but seed 1 reaches the core clock at 85.70 MHz only, on a path of 10.09 ns of routing from the storage unit into the scheduler, because the placer splits the core around the management unit, the link and the decompression engines. Seed 3 was still routing after 143 minutes with 20,687 overused wires (`runs/pnr-routed.md`, run of 1b414ad). `make full` has not been run on 1b414ad or later, so the crossing check, the bitstream, the netlist smoke test (stopped on a bench guard in the run of 8d34136, fixed in 6441fff) and the units alone have no figure from one commit. Release 1.1 is not declared, and its flash layout commit is not named.
+2. **Room for deduplication.** The image packs into 64,211 logic cells on 1b414ad, 7,466 fewer than 71,677 on 161c34d, short of the 8,000 asked by 534 (`runs/pnr-routed.md`). The engines lost about 5,060 LUTs each in synthesis (`runs/compress-area.md`), and the pick-order fixes added 207 cells to the 64,004 of 8d34136. The decompression engines, at 3,632 and 3,674 LUTs against 3,000 each, are the next place to look.
 3. **Compression engine margin.** The engine alone meets 120 MHz on three static seeds of four (127.0, 124.2, 122.5, seed 4 at 117.2 MHz), against 141 to 149 MHz before the carry chains. HeAP left it unrouted after 55 minutes, so `make compress-ooc` uses the static placer only. The restart half of each comparator chain relies on the library model's rule that the carry generate depends on INIT[3:0], A and B alone, which no hardware has shown, and the four-state run relies on the CCU2C model resolving unknown inputs. The match vector's registers hold inverted values and read as all set at power-up until the first empty step.
 4. **Unit budgets.** Each decompression engine is 3,691 LUTs against 3,000 and the link 4,399 LUTs against 4,000 in the synthesis of 8d34136. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
 5. **Pick order and the READ bound.** The specification's bound on a ready READ is 31 rotation picks, 153 µs at the shared channel rate, and 86 µs when only the four fill owners wait. The core testbench asserts the count of picks and the rate bench reports the time without enforcing it. No model run shows the commit rotation, the alternation or allocation-first being needed, and no planted copy checks allocation-first. A refusal now waits behind READ and commit picks, which no case measures. A commit with a priority mark cannot happen in this release and is untested. The corpus case fell from 381.2 to 376.6 MB/s with the pick-order fixes, and the cause was not profiled. `idle_read_worst`, `make test-core-fault` as a whole and `make ci` were not run on 48833f4 before this landing, apart from the CI run that the landing itself makes.

@@ -395,3 +395,31 @@ The other targets of the run:
 | four-state run | passed |
 
 The placement of seed 4 is `runs/pnr-routed-8d34136.png`. The pick-order fixes of the design review (commit pick in rotation, priority marks, allocation ahead of the picks) were merged after this run and have had no place and route.
+
+## Run of 1b414ad: pick-order fixes, seeds 1 to 6
+
+Place and route ran from a clean worktree of commit 1b414ad, which adds to 8d34136 the pick-order fixes of the design review and the bench guard fix. Synthesis and seeds 1 to 6 ran side by side in one make of six jobs (`make BUILD=... -j6` on the six `seed-N/routed.json` files, not `make full`). Synthesis took about 10 minutes, and seeds 4, 2, 6, 5 and 1 finished 85, 98, 104, 107 and 110 minutes after it. Seed 3 was still in the router's first stage 143 minutes after synthesis, with 20,687 overused wires, and has no figure. The whole image packs into 64,211 of 83,640 logic cells (76.8%), 207 more than 8d34136. After routing, in MHz:
+
+| Clock | seed 4 (committed) | seed 1 | seed 2 | seed 5 | seed 6 | asked |
+|---|---|---|---|---|---|---|
+| core | 93.37 | 85.70 | 91.03 | 103.39 | 97.02 | 90.00 |
+| mem | 143.93 | 139.16 | 147.41 | 149.57 | 141.10 | 133.33 |
+| mgmt | 123.44 | 125.50 | 115.55 | 122.28 | 117.86 | 50.00 |
+| ref | 126.63 | 115.41 | 136.02 | 130.16 | 133.37 | 25.00 |
+| rx | 176.30 | 184.54 | 202.06 | 191.39 | 208.46 | 150.01 |
+| tx | 188.75 | 171.26 | 177.24 | 158.98 | 164.72 | 150.01 |
+| hold violations | 0 | 0 | 0 | 0 | 0 | |
+
+```
+seed rule: seed-4 (committed): met
+seed rule: seed-1 (other): FAIL on $glbnet$clk_core
+seed rule: seed-2 (other): met
+seed rule: seed-5 (other): met
+seed rule: seed-6 (other): met
+```
+
+The committed seed and seed 2 meet every clock with no hold violation, which is the release rule among seeds 1 to 4. Seeds 5 and 6 are outside the rule and are given for the spread. The core clock of seed 1 is limited by a path from the storage unit's `op_channel` through the priority mark and the commit count to the reset of `hold_free_q` in the scheduler, 11.67 ns with 10.09 ns of routing, because the core is placed in parts above and below the management unit, the link and the decompression engines. Seed 4 of this run (the picture below, core in purple) and the failing seed 4 of 8d34136 have the core split in the same way, so the core clock depends on how far apart the placer puts the two parts, and the netlists of the two seed 4 runs differ only by the pick-order logic. `make timing-endpoints` was not run on these seeds.
+
+This is not a release run: `make full` was not run on 1b414ad, so the crossing check, the bitstream, the netlist smoke test, the rates and the units alone have no figure from this commit. Seed 3 did not finish.
+
+![placement of the routed seed 4 of 1b414ad](pnr-routed-1b414ad.png)
