@@ -54,14 +54,15 @@ core-ooc: $(CORE_OOC)/core.json $(CORE_OOC)/clocks.py
 SYNTH_TARGETS += synth-core
 FULL_TARGETS += core-ooc
 
-# The same testbench around the real engines.
+# The same testbench around the real engines. It runs on four threads, because on one it took
+# longer than the test time-out of a CI run.
 CORE_ENGINES := $(sort $(wildcard rtl/compress/*.sv)) $(sort $(wildcard rtl/decompress/*.sv)) sim/ecp5/CCU2C.sv
 CORE_TB_ENGINES := $(CORE_BUILD)/engines/Vtb_core_top
 
 $(CORE_TB_ENGINES): $(CORE_RTL) $(CORE_ENGINES) tb/core/tb_core_top.sv tb/core/tb_core.cpp $(MODEL_LIB)
 	@mkdir -p $(CORE_BUILD)
 	verilator --cc --exe --build -j 4 $(CORE_WAIVERS) -Wno-fatal \
-	  --top-module tb_core_top -Mdir $(CORE_BUILD)/engines \
+	  --top-module tb_core_top -Mdir $(CORE_BUILD)/engines --threads 4 \
 	  -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
 	  $(CORE_RTL) $(CORE_ENGINES) tb/core/tb_core_top.sv tb/core/tb_core.cpp $(abspath $(MODEL_LIB))
 
@@ -143,6 +144,11 @@ core-fault-%: $(CORE_BUILD)/fault-%/Vtb_core_top
 	! $< > $(CORE_BUILD)/fault-$*/run.log 2>&1
 	grep -m1 ERROR $(CORE_BUILD)/fault-$*/run.log
 
-test-core-fault: $(addprefix core-fault-,$(CORE_FAULTS))
+# The copies are built and run side by side, because one after another they took longer than
+# the test time-out of a CI run.
+CORE_FAULT_JOBS ?= 4
+
+test-core-fault:
+	$(MAKE) --no-print-directory -k -j$(CORE_FAULT_JOBS) $(addprefix core-fault-,$(CORE_FAULTS))
 
 TEST_TARGETS += test-core-fault
