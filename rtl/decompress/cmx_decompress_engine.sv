@@ -272,6 +272,7 @@ module cmx_decompress_engine (
     logic [31:0] word0, word1, word2;   // current, next and prefetched stream words
     logic [1:0]  word_count;
     logic [1:0]  words_kept;
+    logic [2:0]  fill;              // queue slot that takes the fetched word
 
     assign fetch_rows[8*s +: 8] = fetch_word[8:1];
     assign fetch_all     = placed && fetch_word == stream_end;
@@ -365,6 +366,9 @@ module cmx_decompress_engine (
                             && (word_count == 2'd2 || word_count == 2'd3 || (fetch_all && !fetch_pending));
     assign pop            = offset[5] && word_count != 2'd0;
     assign words_kept     = word_count - {1'b0, pop};
+    assign fill[0]        = fetch_pending && words_kept == 2'd0;
+    assign fill[1]        = fetch_pending && words_kept == 2'd1;
+    assign fill[2]        = fetch_pending && words_kept[1];
     assign parse_error    = token_valid && !parse_done && token_past;
 
     always_ff @(posedge clk) begin
@@ -396,17 +400,11 @@ module cmx_decompress_engine (
           fetch_word <= fetch_word + 9'd1;
           fetch_odd  <= fetch_word[0];
         end
-        if (pop) begin
-          word0 <= word1;
-          word1 <= word2;
-        end
-        if (fetch_pending) begin
-          case (words_kept)
-            2'd0:    word0 <= fetched;
-            2'd1:    word1 <= fetched;
-            default: word2 <= fetched;
-          endcase
-        end
+        if (fill[0])  word0 <= fetched;
+        else if (pop) word0 <= word1;
+        if (fill[1])  word1 <= fetched;
+        else if (pop) word1 <= word2;
+        if (fill[2])  word2 <= fetched;
         word_count <= words_kept + {1'b0, fetch_pending};
 
         if (offset[5]) begin
