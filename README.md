@@ -57,7 +57,7 @@ Release 1.0 is the last closed image: `make full` on a clean worktree of 161c34d
 
 `make full` on a clean worktree of 8d34136, which has all of this but the pick-order fixes of the design review, took 116 minutes and failed (`runs/pnr-routed.md`, run of 8d34136). Its committed seed 4 missed the core clock (83.06 MHz against 90) and mem (112.37 against 133.33), and only seed 3 met every clock. Place and route of 1b414ad, which adds the pick-order fixes, on seeds 1 to 6 (`runs/pnr-routed.md`, run of 1b414ad, not a `make full`) met every clock with no hold violation on the committed seed 4 (core 93.37, mem 143.93 MHz) and on seeds 2, 5 and 6, so the release rule holds for that commit's timing. Seed 1 misses the core clock at 85.70 MHz and seed 3 did not finish routing. The crossing check, the bitstream, the netlist smoke test and the units alone were not run on 1b414ad, so release 1.1 is not declared, and the figures of the release 1.0 image still stand for crossings, the bitstream and the netlist smoke test.
 
-`make ci` through `.ci/run` with an empty HOME on d0e93c8 (the storage unit branch) passed 43 targets in 21.1 minutes. `make model` on ba5068d passed (`runs/models.md`).
+`make ci` through `.ci/run` with an empty HOME on a clean worktree of 34c0598 passed all 47 targets in 32.3 minutes, 13.6 of them building the shared testbenches, with `make test-core-engines` at 860 s and `make test-core-fault` at 835 s against the 1,200 s test time-out. That is over the twenty minutes that CI aims at. `make model` on ba5068d passed (`runs/models.md`).
 
 ### Met
 
@@ -65,7 +65,7 @@ Release 1.0 is the last closed image: `make full` on a clean worktree of 161c34d
 |---|---|---|
 | Records equal to the reference model byte for byte | every corpus kind and random sectors, in the unit test and in every write of the top-level cases | `make test-compress`, `make test-top` |
 | Every sector round-trips | 256 committed and 4,096 generated corpus sectors through the model; every read of the top-level cases | `make test-model`, `make test-top` |
-| Idle read on a map-cache hit within 8 µs | at most 6.841 µs over 72 reads in `idle_read_worst` (the slowest record at twelve phases of the refresh timer), `make test-top-units` in `make ci` on 1c3c895 and again on d0e93c8 with the fill list and the registered map cache; not run on the pick-order fixes of 48833f4 | `runs/core-test.md`, `runs/top-tb.md`, `runs/rates.md` |
+| Idle read on a map-cache hit within 8 µs | at most 6.841 µs over 72 reads in `idle_read_worst` (the slowest record at twelve phases of the refresh timer), `make test-top-units` in `make ci` on 1c3c895, on d0e93c8 with the fill list and the registered map cache, and on 1b414ad with the pick-order fixes (6.841 µs again) | `runs/core-test.md`, `runs/top-tb.md`, `runs/rates.md` |
 | 320 MB/s of 1 KB sector writes and reads together, aiming at 336 | every case over 10 ms at the shipping sizes, no link error, writes / reads on 48833f4's RTL (a47c634, run O): random 354.5 / 354.8 MB/s, corpus 376.6 / 377.0 MB/s, spread over the whole 256 MB 354.6 / 354.5 MB/s; worst reads 72.82, 75.11 and 72.48 µs, a ready READ waiting at most 8.00 µs against the specification's 153 µs; `make full` on 8d34136 gave run N's figures | `runs/rates.md`, runs N and O |
 | Retrain within 1 ms without losing an acknowledged write | link up again 46.0 to 81.0 µs after a repair on 21c39e9, replay at most 254 µs later; lane 7 held low for 120 µs in the top-level case, with every write read back; the host handles one restart for each, counted exactly by both benches | `runs/link-test.md`, `runs/top-tb.md` |
 | Every reset alone in mid-traffic, with an access as it ends | rx and tx retrain, mgmt, storage, board reset, PLL A, B and C unlock, and the all reset with the forwarded clock stopped; from random initial register and memory values | `make test-top-reset-kept`, `make test-top-reset-all`, `runs/top-tb.md` |
@@ -75,7 +75,7 @@ Release 1.0 is the last closed image: `make full` on a clean worktree of 161c34d
 | Every clock crossing listed, synchronized and bounded in the routed delays (release 1.0 only) | `make cdc-check` passed on the routed seed 4: 739 paths, 20 clock pairs agree with nextpnr's report, tightest bounded crossing the completion queue at 3.58 ns against 6.67 ns | `runs/pnr-routed.md` |
 | Bitstream packs | `ecppack --compress` packed the routed seed 4 of 161c34d (1.6 MB) and of 8d34136 (1.5 MB), neither committed; the seed 4 of 8d34136 misses two clocks | `runs/pnr-routed.md` |
 | Compression engine alone at 120 MHz on three seeds of four | 127.0, 124.2 and 122.5 MHz with the static placer, seed 4 at 117.2 MHz, in `make full` on 8d34136 | `runs/compress-area.md`, `runs/pnr-routed.md` |
-| Decompression engine alone at 120 MHz | 128.06, 128.09, 134.23 and 136.26 MHz on four seeds, `make full` on 8d34136 | `runs/pnr-routed.md` |
+| Decompression engine alone at 120 MHz | 132.17, 129.52, 134.34 and 135.10 MHz on four seeds at 3,463 logic cells, on 7ff470f with the four seeds run three at a time rather than through `make timing-decompress`; 128.06, 128.09, 134.23 and 136.26 MHz in `make full` on 8d34136 | `runs/decompress-ooc.md`, `runs/pnr-routed.md` |
 | Core alone, engines replaced by register stubs, a third over each clock | run II on d0e93c8: core 126.9, 123.1, 125.7 and 129.8 MHz (120 asked), every clock on seeds 1, 2 and 4; `make full` on 8d34136, seed 1: core 122.00, mem 183.62, rx 298.06, tx 235.63 MHz | `runs/core-ooc.md`, `runs/pnr-routed.md` |
 | SDRAM controller alone at 180 MHz | 193.4, 193.4, 192.8 and 195.5 MHz on four seeds with the calibrated read capture, and 155.8 MHz routed with its pads placed, against 133.33 MHz | `runs/pnr-routed.md` (units alone in `make full`), `runs/sdram-calibration.md` |
 | Link alone at 200 MHz | run R on 21c39e9: receive 255.5, 226.4, 239.6 and 244.8 MHz, transmit 205.6, 222.3, 225.5 and 213.9 MHz | `runs/link-ooc.md` |
@@ -93,10 +93,10 @@ Release 1.0 is the last closed image: `make full` on a clean worktree of 161c34d
 The known issues below are every missed target, failing test and unbuilt part, each with its reason.
 
 1. **Release 1.1 not closed.** Place and route of 1b414ad meets every clock on the committed seed 4 and on seeds 2, 5 and 6, but seed 1 reaches the core clock at 85.70 MHz only, on a path of 10.09 ns of routing from the storage unit into the scheduler, because the placer splits the core around the management unit, the link and the decompression engines. Seed 3 was still routing after 143 minutes with 20,687 overused wires (`runs/pnr-routed.md`, run of 1b414ad). `make full` has not been run on 1b414ad or later, so the crossing check, the bitstream, the netlist smoke test (stopped on a bench guard in the run of 8d34136, fixed in 6441fff) and the units alone have no figure from one commit. Release 1.1 is not declared, and its flash layout commit is not named.
-2. **Room for deduplication.** The image packs into 64,211 logic cells on 1b414ad, 7,466 fewer than 71,677 on 161c34d, short of the 8,000 asked by 534 (`runs/pnr-routed.md`). The engines lost about 5,060 LUTs each in synthesis (`runs/compress-area.md`), and the pick-order fixes added 207 cells to the 64,004 of 8d34136. The decompression engines, at 3,632 and 3,674 LUTs against 3,000 each, are the next place to look.
+2. **Room for deduplication.** The image packs into 64,211 logic cells on 1b414ad, 7,466 fewer than 71,677 on 161c34d, short of the 8,000 asked by 534 (`runs/pnr-routed.md`). The engines lost about 5,060 LUTs each in synthesis (`runs/compress-area.md`), and the pick-order fixes added 207 cells to the 64,004 of 8d34136. Since 7ff470f each decompression engine packs into 3,463 logic cells alone against 3,729 (`runs/decompress-ooc.md`), and the whole image of 34c0598 packs into 63,911 cells (76%) in the CI run's packing, 7,766 fewer than 161c34d and still 234 short. No place and route of the whole image has been run on 34c0598.
 3. **Compression engine margin.** The engine alone meets 120 MHz on three static seeds of four (127.0, 124.2, 122.5, seed 4 at 117.2 MHz), against 141 to 149 MHz before the carry chains. HeAP left it unrouted after 55 minutes, so `make compress-ooc` uses the static placer only. The restart half of each comparator chain relies on the library model's rule that the carry generate depends on INIT[3:0], A and B alone, which no hardware has shown, and the four-state run relies on the CCU2C model resolving unknown inputs. The match vector's registers hold inverted values and read as all set at power-up until the first empty step.
-4. **Unit budgets.** Each decompression engine is 3,691 LUTs against 3,000 and the link 4,399 LUTs against 4,000 in the synthesis of 8d34136. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
-5. **Pick order and the READ bound.** The specification's bound on a ready READ is 31 rotation picks, 153 µs at the shared channel rate, and 86 µs when only the four fill owners wait. The core testbench asserts the count of picks and the rate bench reports the time without enforcing it. No model run shows the commit rotation, the alternation or allocation-first being needed, and no planted copy checks allocation-first. A refusal now waits behind READ and commit picks, which no case measures. A commit with a priority mark cannot happen in this release and is untested. The corpus case fell from 381.2 to 376.6 MB/s with the pick-order fixes, and the cause was not profiled. `idle_read_worst`, `make test-core-fault` as a whole and `make ci` were not run on 48833f4 before this landing, apart from the CI run that the landing itself makes.
+4. **Unit budgets.** Each decompression engine is 3,691 LUTs against 3,000 in the synthesis of 8d34136 and 3,463 logic cells alone on 7ff470f, and the link 4,399 LUTs against 4,000 in the synthesis of 8d34136. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
+5. **Pick order and the READ bound.** The specification's bound on a ready READ is 31 rotation picks, 153 µs at the shared channel rate, and 86 µs when only the four fill owners wait. The core testbench asserts the count of picks and the rate bench reports the time without enforcing it. No model run shows the commit rotation, the alternation or allocation-first being needed, and no planted copy checks allocation-first. A refusal now waits behind READ and commit picks, which no case measures. A commit with a priority mark cannot happen in this release and is untested. The corpus case fell from 381.2 to 376.6 MB/s with the pick-order fixes, and the cause was not profiled. A CI run of 1b414ad passed every target but `make test-core-engines` and `make test-core-fault`, which ran past the 1,200 s test time-out. The real-engine testbench now runs on four threads (12.6 minutes for its 33 cases, against 23 on one) and the planted copies four at a time (14.9 minutes, all 22 caught), on f9ab390.
 6. **Model sizes.** The pipeline model has two fill slots and one cache line, one decoder and no output slots, three to five commands, and its two-sector and one-slot runs are split by the first command's sector, with their broken rules run on one half. The reset run has two commands. The list as the lock of another sector's entry, which deduplication needs, is not checked. The deadlock check looks one cycle ahead. The clean link model takes 246 to 293 s against the five-minute limit, and `BREAK_NO_PRIORITY` 242 s on one thread (`runs/models.md`).
 7. **Review findings.** Rows N1 to N6 of the design review are fixed in the specification and the model; the core cases that cover them ran on a47c634 only. The early intake of F3 is caught by the core testbench's planted copy in `adjacent_write_read` only because a READ of another sector passes through the table before each pair. A storage reset requested while the forwarded clock is stopped, or after an all reset that rx leaves late, starts only when the clock returns, which no test covers, and the reset sequencer's paths for a second request during the hold are not tested directly. The rule L15 of the restart and the replay clear copies have had no fresh review. The rule of F9 fails a planted copy only with the stand-in decoder, and the F10 case meets all three finish sources only in `make test-core-engines`.
 8. **Weaknesses found by reasoning.** The crossing FIFO refuses writes for two cycles after its all reset; the output-slot release FIFO's writer ignores `wr_ready`, so a release pushed in those cycles would be lost, which link training rules out but the FIFO alone does not. The free slot list tolerates a scheduler that leaves the all reset up to two cycles late, untested. The queue hold gate lengthens the deframer's `cmd_valid` loop on rx. No testbench drives two expander all resets before the link comes up, and a stale acknowledgement can then clear the started flag before the epoch is drawn, which the model allows. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part inside its new power-up wait, and both testbenches allow it. A setup violation on a core reset release could split the edge that all core units leave the reset on. A NO_SPACE completion's info word counts the granules free when the refused WRITE finishes in its turn. The top-level credit check now sits in the core domain and is left out of the netlist build.

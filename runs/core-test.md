@@ -311,3 +311,15 @@ Not covered: a commit with a priority mark, which this release never makes becau
 A spill from the free loop used to clear the loop's granule index, so the loop started again at the record's first granule and freed it twice. It was found by reading the RTL and fixed. The case `stack_full_during_commit` reaches that spill only at the first granule of a record, so a planted copy of the old bug passes it, and the fix is not covered by a failing case.
 
 The controller's own timing and refresh are not in the memory model. The rx and tx retrain resets do not reach the core, so only their effect at the ports (the core waits with its queues kept) is covered, by the top-level testbench. The epoch drain is the link's job and is not exercised here beyond the busy levels. The LUT and timing figures are in the out-of-context run record.
+
+## Test time in CI
+
+A `.ci/run` of 1b414ad with an empty HOME, beside six place-and-route runs, passed every target but `make test-core-engines` and `make test-core-fault`, which both reached the 1,200 s test time-out. Every case of the real-engine run had passed up to that point, and the planted copies were being built and run one after another. The same RTL (f9ab390) was then run with the machine less loaded:
+
+| Target | Build | Time | Result |
+|---|---|---|---|
+| `make test-core-engines`, one thread | as in CI | 30.8 min with its build, cases about 23 min | 33 cases ok, 3,846,205 core cycles |
+| the same testbench with `--threads 4` | by hand | 12.6 min for the cases | 33 cases ok, the same cycle count |
+| `make test-core-fault`, four copies at a time | as committed | 14.9 min | each of the 22 copies caught |
+
+The engine testbench is now built with four threads and the planted copies run four at a time (`mk/core.mk`).
