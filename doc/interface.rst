@@ -251,7 +251,7 @@ A register write takes effect in the management domain in the cycle its REG_RESP
 
 A CONTROL write with both bits set starts both resets. Its REG_RESP is sent in every case, because it is pushed before either reset takes effect.
 
-The counters and FREE_GRANULES lag the core. A completion is counted about four mgmt cycles (80 ns) after the core pushes it, and FREE_GRANULES passes a snapshot crossing and two equal samples, under 0.3 µs in all. A read therefore includes every completion that reached the host at least 0.5 µs before it sent the REG_READ. For later completions, and for commands still in flight, the order is free. Each register crosses on its own, so two registers read in turn are not one snapshot of the core.
+The counters and FREE_GRANULES lag the core. A completion is counted about four mgmt cycles (80 ns) after the core pushes it, and FREE_GRANULES passes a snapshot crossing, under 0.3 µs in all. A read therefore includes every completion that reached the host at least 0.5 µs before it sent the REG_READ. For later completions, and for commands still in flight, the order is free. Each register crosses on its own, so two registers read in turn are not one snapshot of the core.
 
 The flash loader uses only the SPI pins and the register pool. Commands, their latency and their rate are unaffected by it, except that register credits are shared. An update takes effect only when the device is next configured, which is an all reset. Every erase or program that touches the golden region (0x800000 to 0xFFFFFF, the specification, section Flash layout) is refused and reaches the flash as no command at all. How the refusal shows in the registers is in the Register map note.
 

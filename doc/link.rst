@@ -438,7 +438,7 @@ Core and register ports are those of the Unit interfaces note, section Core, wit
    * - ``link_up``
      - out
      - 1
-     - receiver in UP
+     - receiver in UP, registered after the training state
    * - ``link_errors``
      - out
      - 16

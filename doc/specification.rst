@@ -310,6 +310,8 @@ Every crossing uses a block of ``rtl/common``. The bound on its routed delay dep
 
 nextpnr reports paths between unrelated clocks without checking them against any bound, and its ``set_false_path`` does nothing. ``make cdc-check`` therefore traces every routed path between clock domains through the SDF of the routed design and compares it with the bound of its row (``tools/cdc_check.py``). A path that belongs to no row, a row with no path, a dual-clock RAM that is not an EBR and a FIFO word that reaches a register other than the FIFO's own output each fail the check.
 
+The first register of every synchronizer takes its input straight from a register of the source domain, or from the LOCK output of a PLL, and never from logic, because a decode can glitch while its inputs settle and a synchronizer would capture the glitch. ``make sync-sources`` checks this on the RTL elaborated without state machine recoding, since synthesis can recode a decoded state into a single register that hides the decode (``tools/sync_sources.py``).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 26 26 22 20

@@ -103,10 +103,14 @@ $(FLOW)/placer: FORCE
 	@echo '$(PLACER)' > $@.$$$$; cmp -s $@.$$$$ $@ || mv $@.$$$$ $@; rm -f $@.$$$$
 
 # PLACE AND ROUTE
-# A run that misses timing still gets its summary and picture, and then fails.
+# A run that misses timing still gets its summary and picture, and then fails. A run that has
+# not routed within PNR_TIMEOUT seconds is stopped, and its seed counts as not routed; the
+# seeds that route take 85 to 110 minutes (runs/pnr-routed.md).
+PNR_TIMEOUT ?= 9000
+
 $(FLOW)/seed-%/routed.json: $(FLOW)/cmx.json constraints/cmx.lpf $(FLOW)/placer $(PLAN) $(if $(PLAN),flow/preplace.py,flow/anchor.py)
 	@mkdir -p $(@D)
-	CMX_FLOORPLAN=$(PLAN) $(PNR) $(PLACER) --json $< --seed $* --report $(@D)/report.json \
+	CMX_FLOORPLAN=$(PLAN) timeout $(PNR_TIMEOUT) $(PNR) $(PLACER) --json $< --seed $* --report $(@D)/report.json \
 	  --textcfg $(@D)/cmx.config --write $(@D)/routed.part -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1; \
 	  echo $$? > $(@D)/status
 	python3 flow/summary.py --expect $(CLOCKS) $(@D) > $(@D)/summary.txt

@@ -184,6 +184,38 @@ cdc-check-bad: $(CDC)/routed.sdf
 	  $(CDC_TABLES) > $(CDC)/bad.txt; status=$$?; grep -E "credit|OVER|FAILED" $(CDC)/bad.txt; test $$status -ne 0
 	grep -q "register credits.*OVER" $(CDC)/bad.txt
 
+# SYNCHRONIZER SOURCES
+# Every synchronizer takes its input straight from a register of the source domain (or a
+# PLL's LOCK), checked on the RTL elaborated without FSM recoding, so that a decode written in
+# front of a crossing is caught even where synthesis would recode it into a single register.
+SYNC_CHECK := $(BUILD)/sync
+
+TEST_TARGETS += sync-sources sync-sources-bad
+.PHONY: sync-sources sync-sources-bad
+
+$(SYNC_CHECK)/rtl.json: $(FLOW)/rtl.f $(FLOW)/primitives.f $(FLOW)/primitives.ys flow/sync_sources.tcl $(shell ls rtl/*/*.sv)
+	@mkdir -p $(@D)
+	FLOW=$(FLOW) SYNC_FILES=$(FLOW)/rtl.f SYNC_JSON=$@ yosys -q -l $(SYNC_CHECK)/yosys.log -c flow/sync_sources.tcl \
+	  || { rm -f $@; exit 1; }
+
+sync-sources: $(SYNC_CHECK)/rtl.json
+	python3 tools/sync_sources.py $<
+
+# link_up taken from the training state's decode, as a wire out of the receiver, must fail.
+sync-sources-bad: $(FLOW)/rtl.f $(FLOW)/primitives.f $(FLOW)/primitives.ys
+	@mkdir -p $(SYNC_CHECK)/bad
+	sed -e 's/^    else     link_up <= up;$$/    else     link_up_q <= up;/' \
+	    -e 's/^    if (rst) link_up <= 1.b0;$$/    if (rst) link_up_q <= 1'"'"'b0;/' \
+	    -e 's/^  assign lnk_restart = restart;$$/  assign lnk_restart = restart;\n  logic link_up_q;\n  assign link_up = up;/' \
+	    rtl/link/cmx_link_rx_core.sv > $(SYNC_CHECK)/bad/cmx_link_rx_core.sv
+	test "$$(diff rtl/link/cmx_link_rx_core.sv $(SYNC_CHECK)/bad/cmx_link_rx_core.sv | grep -c '^>')" = 4
+	sed 's|^rtl/link/cmx_link_rx_core.sv$$|$(SYNC_CHECK)/bad/cmx_link_rx_core.sv|' $(FLOW)/rtl.f > $(SYNC_CHECK)/bad/rtl.f
+	FLOW=$(FLOW) SYNC_FILES=$(SYNC_CHECK)/bad/rtl.f SYNC_JSON=$(SYNC_CHECK)/bad/rtl.json \
+	  yosys -q -l $(SYNC_CHECK)/bad/yosys.log -c flow/sync_sources.tcl
+	! python3 tools/sync_sources.py $(SYNC_CHECK)/bad/rtl.json > $(SYNC_CHECK)/bad/result.txt
+	grep -E "errors|FAILED|link_up" $(SYNC_CHECK)/bad/result.txt
+	grep -q "^  mgmt.level_sync.meta\[0\] (mgmt): input .* comes from logic (\$$eq" $(SYNC_CHECK)/bad/result.txt
+
 # The check must know every row of the specification's and the Link note's crossing
 # tables. It needs no routed design, so it runs with the tests.
 cdc-tables:

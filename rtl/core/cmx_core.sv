@@ -141,7 +141,11 @@ module cmx_core
   // With the forwarded clock stopped, rx clears its write pointer only when the
   // clock returns, so the queue reads as empty until the release of the rx all
   // reset has crossed.
-  cmx_sync_level rx_released (.clk(clk), .rst(rst_all), .d(!rst_rx_all), .q(rx_live));
+  // The synchronizer takes the rx reset register itself; it reads as in reset through the core's.
+  logic rx_in_reset;
+
+  cmx_sync_level #(.RESET_VALUE(1'b1)) rx_released (.clk(clk), .rst(rst_all), .d(rst_rx_all), .q(rx_in_reset));
+  assign rx_live = !rx_in_reset;
 
   assign core_cmd_valid = queue_valid && rx_live;
 

@@ -777,9 +777,15 @@ module cmx_core_sched
 
   assign event_push = phase == P_EVENT;
 
+  // stat_map_ready crosses to mgmt, so it is a register of its own and not a decode.
   always_ff @(posedge clk) begin
-    if (rst) not_ready <= 1'b1;
-    else     not_ready <= phase != P_RUN;
+    if (rst) begin
+      not_ready      <= 1'b1;
+      stat_map_ready <= 1'b0;
+    end else begin
+      not_ready      <= phase != P_RUN;
+      stat_map_ready <= phase == P_RUN;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -803,8 +809,6 @@ module cmx_core_sched
       stat_no_space  <= pop_en && cp_status == ST_NO_SPACE;
     end
   end
-
-  assign stat_map_ready = !not_ready;
 
   // COMPRESSION DISPATCH
   logic [4:0]  cq_idx [16];

@@ -197,7 +197,7 @@ module cmx_link_rx_core
   logic [15:0] ts_epoch;
   ts_flags_t   ts_flags;
   ts_flags_t   flags;
-  logic        link_go, frame_start, restart, restart_toggle;
+  logic        up, link_go, frame_start, restart, restart_toggle;
   logic        error, error_event, error_limit, peer_training;
   logic        link_passed, link_failed, data_lost, data_passed, silent;
 
@@ -216,12 +216,19 @@ module cmx_link_rx_core
     .deskew(deskew),
     .ts_resync(ts_resync), .ts_phase(ts_phase), .ts_done(ts_done), .ts_good(ts_good),
     .ts_epoch(ts_epoch), .ts_flags(ts_flags), .late_ones(late_ones),
-    .flags(flags), .link_go(link_go), .up(link_up),
+    .flags(flags), .link_go(link_go), .up(up),
     .frame_start(frame_start), .restart(restart), .restart_toggle(restart_toggle),
     .peer_epoch(peer_epoch), .retrain_count(retrain_count)
   );
 
   assign lnk_restart = restart;
+
+  // The management unit synchronizes link_up, so it leaves a register of this domain and no
+  // decode of the training state reaches the crossing.
+  always_ff @(posedge clk) begin
+    if (rst) link_up <= 1'b0;
+    else     link_up <= up;
+  end
   // Registered before the crossing, and coded so that an rx domain without a clock reads as started
   // and requesting training: {locked, link_go, ready, not request, ack, not started}. The all reset
   // clears it asynchronously, so that a forwarded clock stopped through that reset leaves no stale state.
@@ -240,7 +247,7 @@ module cmx_link_rx_core
 
   cmx_link_deframer deframer (
     .clk(clk), .rst(rst), .frame_rst(frame_rst),
-    .valid(link_up || frame_start), .word(word_late),
+    .valid(up || frame_start), .word(word_late),
     .restart(restart), .draining(draining),
     .stg_we(stg_we), .stg_waddr(stg_waddr), .stg_wdata(stg_wdata),
     .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd(cmd),
@@ -267,7 +274,7 @@ module cmx_link_rx_core
     end else begin
       leak_timer <= leak_timer + 10'd1;
       if (error || ack_error) link_errors <= link_errors + 16'd1;
-      if (!link_up) begin
+      if (!up) begin
         leaky <= '0;
       end else if (error_event && !error_limit) begin
         leaky <= leaky + 4'd1;
@@ -285,7 +292,7 @@ module cmx_link_rx_core
   logic        link_failed_once, data_waiting;
 
   always_ff @(posedge clk) begin
-    if (rst || !link_up) begin
+    if (rst || !up) begin
       link_quiet       <= '0;
       link_failed_once <= 1'b0;
       data_wait        <= '0;

@@ -164,7 +164,7 @@ module cmx_mgmt
   logic [2:0]  locks;
   logic        map_ready;
   logic        link_up_sync;
-  logic [51:0] values_sync, values_previous, values;
+  logic [31:0] values_sync, values_previous, values;
 
   cmx_sync_level #(.WIDTH(5)) level_sync (
     .clk(clk), .rst(rst), .d({lock_c, lock_b, lock_a, stat_map_ready, rx_link_up}),
@@ -179,8 +179,10 @@ module cmx_mgmt
     .dst_clk(clk), .dst_rst(rst), .dst_value(free_granules_mgmt)
   );
 
-  cmx_sync_level #(.WIDTH(52)) value_sync (
-    .clk(clk), .rst(rst), .d({free_granules_mgmt, tx_local_epoch, rx_peer_epoch}), .q(values_sync)
+  // The snapshot's output is a register of this domain already, so only the epochs pass the
+  // synchronizer.
+  cmx_sync_level #(.WIDTH(32)) value_sync (
+    .clk(clk), .rst(rst), .d({tx_local_epoch, rx_peer_epoch}), .q(values_sync)
   );
 
   always_ff @(posedge clk) begin
@@ -268,7 +270,10 @@ module cmx_mgmt
   // because a stopped rx clock keeps the old write pointer until it returns.
   logic rx_live;
 
-  cmx_sync_level rx_released (.clk(clk), .rst(rst_all), .d(!rst_rx_all), .q(rx_live));
+  logic rx_in_reset;
+
+  cmx_sync_level #(.RESET_VALUE(1'b1)) rx_released (.clk(clk), .rst(rst_all), .d(rst_rx_all), .q(rx_in_reset));
+  assign rx_live = !rx_in_reset;
 
   assign request_pop   = request_valid && rx_live && response_ready && !settle && !rst;
   assign response_push = request_pop;
@@ -282,7 +287,7 @@ module cmx_mgmt
       REG_ID:            read_value = DEVICE_ID;
       REG_VERSION:       read_value = VERSION;
       REG_STATUS:        read_value = {25'd0, flash_busy, rx_clock_lost, locks, link_up_sync, map_ready};
-      REG_FREE_GRANULES: read_value = {12'd0, values[51:32]};
+      REG_FREE_GRANULES: read_value = {12'd0, free_granules_mgmt};
       REG_SCRATCH:       read_value = scratch;
       REG_CONTROL:       read_value = '0;
       REG_LOCAL_EPOCH:   read_value = {16'd0, values[31:16]};
@@ -310,7 +315,7 @@ module cmx_mgmt
     response.tag    = request.tag;
     response.addr   = request.addr;
     response.status = known ? ST_OK : ST_BAD_REQUEST;
-    response.data   = request.write ? request.data : read_value;
+    response.data   = request.write && known ? request.data : read_value;
   end
 
   // REGISTER UPDATES

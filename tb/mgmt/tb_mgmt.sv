@@ -215,6 +215,7 @@ module tb_mgmt;
   // SEQUENCE
   logic [31:0] value;
   realtime     stopped_at;
+  logic [15:0] unlisted_writes [4] = '{16'h00C6, 16'h0008, 16'h001F, 16'h0024};
 
   initial begin
     $timeformat(-9, 1, " ns", 12);
@@ -234,7 +235,16 @@ module tb_mgmt;
       reg_response_t response;
       access(1'b0, 16'h0FFF, 32'd0, response);
       expect_equal("unknown register status", response.status, ST_BAD_REQUEST);
+      expect_equal("unknown register data", response.data, 32'd0);
+      // A write outside the map is answered with BAD_REQUEST and zero data, and writes nothing.
+      foreach (unlisted_writes[k]) begin
+        access(1'b1, unlisted_writes[k], 32'h9E3E5489, response);
+        expect_equal($sformatf("unlisted write %04x status", unlisted_writes[k]), response.status, ST_BAD_REQUEST);
+        expect_equal($sformatf("unlisted write %04x data", unlisted_writes[k]), response.data, 32'd0);
+      end
     end
+    check_reg(REG_SCRATCH, 32'hA5A5_0F0F);
+    check_reg(REG_FLASH_ADDRESS, 32'd0);
     read_reg(REG_STATUS, value);
     expect_equal("status locks and map", value[4:0], 5'b11111);
     repeat (10) @(posedge clk_tx);
