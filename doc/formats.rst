@@ -144,7 +144,7 @@ Sector S has its entry on channel S mod 2, as entry e = S div 2 of that channel.
    * - 31:17
      - zero, kept for reference counts
    * - 20k+51:20k+32
-     - granule pointer k for k = 0 to 8: bit 19 is the channel, bits 18:0 the index
+     - granule pointer k for k = 0 to 8: bit 19 is the channel, bits 18:0 the index; the pointers past the count, and all of them unless stored, are written as zero and never read
    * - 255:212
      - zero, kept for the deduplication release
 

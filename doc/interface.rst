@@ -93,7 +93,7 @@ The host sends WRITE, READ, TRIM, REG_READ and REG_WRITE in DATA frames. The lin
    * -
      - COMPLETE
      - CRC_ERROR
-     - the stored record failed its CRC or could not be decoded; no data
+     - the stored record failed its CRC or could not be decoded; no data. A record cannot be decoded when its header breaks the record layout of the Formats note (a version other than 1, a set bit in 31:12, a stream length of 0 or over 64, a raw stream not 64 words long, or lengths that do not match the record), or when a stream's words run out before its 256 bytes, a match names a history index that is not valid at its step, or a match runs past byte 255, even when its CRC passes
    * -
      - COMPLETE
      - NOT_READY, RESET
@@ -147,7 +147,9 @@ The expander grants 16 write slots, 32 commands and 4 register requests, as cumu
 - a command when its completion is pushed toward the link;
 - a register credit when its REG_RESP is pushed toward the link.
 
-A malformed WRITE (wrong length) is completed as opcode 0 with BAD_REQUEST and its write-slot credit is not returned. A host must therefore never send one. A host that sends beyond its credits is not served: the frame is not taken and the host replays it later (Link note, section Frames).
+A malformed WRITE (wrong length) is completed as opcode 0 with BAD_REQUEST and its write-slot credit is not returned. A host must therefore never send one. Any other transaction with an unknown opcode or a wrong length uses a command credit, which its BAD_REQUEST completion returns.
+
+A host must never send beyond its credits. Such a frame is taken when its queue has room, and a WRITE also a staging slot, and is otherwise refused with a NAK (Link note, section Frames).
 
 Order and collisions
 --------------------
@@ -215,6 +217,8 @@ Storage resets and initialization
 
 After the all reset the map is written to unwritten, which takes about 8 ms (the specification, section Initialization). The host's first epoch is a restart for the expander, whose recorded peer epoch was cleared, so the link drains until the map is written. No credit is granted and no command can be sent meanwhile, and the drain ends with the EPOCH event.
 
+If SDRAM read calibration fails, the map is never written and the drain does not end. The link trains but grants no credit in any class, registers included, and sends no EPOCH event until the next all reset.
+
 A core reset alone, which only the register command makes, is a storage reset. Its outcome for each command depends on when the command reached the core:
 
 .. list-table::
@@ -231,6 +235,8 @@ A core reset alone, which only the register command makes, is a storage reset. I
      - RESET or NOT_READY, nothing done either way
    * - taken after the STORAGE_RESET event
      - served; every sector reads UNWRITTEN until written
+
+A command taken before the STORAGE_RESET event was pushed can complete with RESET or NOT_READY after the event has arrived.
 
 The reset logic closes the command queue toward the link before it asserts the core reset and opens it again in the cycle after the reset ends, so the link takes no command in any cycle of the reset (specification, section Storage reset). A command that the link took just before the hold reached it is in the queue, which a core reset keeps, and ends with RESET like the others there. The core ends the commands of its drain with RESET and the later ones with NOT_READY until the map is written, so in the order the link took them, every RESET comes before every NOT_READY.
 

@@ -88,7 +88,7 @@ Registers
      - RETRAINS
      - R
      - 0
-     - link retrains
+     - link retrains, each time the receiver leaves UP on a retrain trigger, also when the retrain then handles a restart
    * - 0x0016
      - LINK_ERRORS
      - R
@@ -115,6 +115,8 @@ Registers
      - 0
      - loader status bits, below
 
+Bits that are not listed read as zero.
+
 .. list-table:: STATUS
    :header-rows: 1
 
@@ -134,7 +136,7 @@ Registers
 Counters
 --------
 
-The seven counters are 32 bits wide, wrap at 2^32 and read zero after a mgmt reset. The core gives one pulse per completion in its own domain. Each pulse steps an 8-bit count in the core domain, which crosses to mgmt as a Gray count and is added to the 32-bit total there. RETRAINS and LINK_ERRORS are taken the same way from the link's own 16-bit counts in the receive domain. A mgmt reset takes the current source count as its new base, so no event is counted twice.
+The seven counters are 32 bits wide, wrap at 2^32 and read zero after a mgmt reset. The core gives one pulse per completion in its own domain. Each pulse steps an 8-bit count in the core domain, which crosses to mgmt as a Gray count and is added to the 32-bit total there. RETRAINS and LINK_ERRORS are taken the same way from the link's own 16-bit counts in the receive domain. A mgmt reset takes the current source count as its new base, so no event is counted twice. A transaction completed with opcode 0 and BAD_REQUEST counts in none of WRITES, READS and TRIMS. The info word of the RETRAIN event counts the same retrains as RETRAINS, but from the all reset.
 
 A read returns the totals as they stand when mgmt answers it. They lag the source domain by the crossing, about four mgmt cycles (80 ns). Each counter crosses on its own, so two counters read one after the other are not one snapshot of the core.
 
@@ -197,7 +199,7 @@ A page program wraps inside its 256-byte page, as the flash does. The loader doe
 
 The golden region is 0x800000 to 0xFFFFFF. A page program or sector erase whose address lies there is refused twice: by the register file, which never passes it on, and again by the SPI sequencer, which checks the address it latched. A refused command reaches the flash as no command at all. The loader has no chip erase and no status register write, so neither can be sent.
 
-The SPI sequencer runs in the ref domain, on the 25 MHz reference clock rather than a PLL output, with a 12.5 MHz SPI clock. Its only reset is power-on and the board reset. The register file hands each command over through ``cmx_handoff``, a toggle with the operation, address and word count held at the mgmt side, and the page data through two 64-word dual-clock buffers (one for program data, one for read data). The crossings and their bounds are in the specification, section Crossings. This is what keeps the flash safe when a PLL loses lock. Any unlock is an all reset, which resets mgmt, but a command the sequencer has taken is finished whole, and no command is taken while mgmt is in reset, so one written just before the reset is dropped. The flash therefore never sees a truncated command, and an unlock in the middle of a page program programs the whole page it was given. CS# is held high by the sequencer's own reset and between commands. After a mgmt reset the loader's registers read as reset.
+The SPI sequencer runs in the ref domain, on the 25 MHz reference clock rather than a PLL output, with a 12.5 MHz SPI clock in SPI mode 0. SCK rests low, MOSI changes at the reference edge that takes SCK low (the first bit of each byte while SCK is already low) and MISO is sampled at the edge that takes SCK high. After each byte SCK stays low for one more bit period. The sequencer's only reset is power-on and the board reset. The register file hands each command over through ``cmx_handoff``, a toggle with the operation, address and word count held at the mgmt side, and the page data through two 64-word dual-clock buffers (one for program data, one for read data). The crossings and their bounds are in the specification, section Crossings. This is what keeps the flash safe when a PLL loses lock. Any unlock is an all reset, which resets mgmt, but a command the sequencer has taken is finished whole, and no command is taken while mgmt is in reset, so one written just before the reset is dropped. The flash therefore never sees a truncated command, and an unlock in the middle of a page program programs the whole page it was given. CS# is held high by the sequencer's own reset and between commands. After a mgmt reset the loader's registers read as reset.
 
 Note that a command written less than about 120 ns (three reference cycles) before a mgmt reset may be dropped, because while mgmt is in reset the sequencer follows the handover toggle without taking the command.
 

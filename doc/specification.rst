@@ -603,7 +603,7 @@ For an incompressible write and read pair with every map access missing the cach
 
 That is 2,356 bytes a pair, 736 MB/s at 312,500 pairs a second, 69% of the 1,067 MB/s peak. The requirements give about 650 MB/s, because they count the written record at 1,036 bytes and fewer map accesses. We keep their 70% efficiency figure, which gives 747 MB/s and a margin of 1.4% on our count.
 
-Per channel a pair takes 426.7 mem cycles at the target. Data takes 294.5 of them. We allow 16 cycles for four read-write turnarounds and 4.5 for map accesses that meet an open row in their bank, and refresh takes 1.15% (tRP and tRFC, 12 cycles every 7.8 µs). The busy time is then 319 cycles, 75% of the time available, and the efficiency on the busy cycles is 92%. Activations do not count, because consecutive granules of a stack rotate over the four banks and each activation hides behind the previous 32-word burst. The controller's measured efficiency on this mix is a release figure and has not been run.
+Per channel a pair takes 426.7 mem cycles at the target. Data takes 294.5 of them. We allow 16 cycles for four read-write turnarounds and 4.5 for map accesses that meet an open row in their bank, and refresh takes 1.25% (tRP and tRFC, 12 cycles every 960 mem cycles, 7.2 µs). The busy time is then 320 cycles, 75% of the time available, and the efficiency on the busy cycles is 92%. Activations do not count, because consecutive granules of a stack rotate over the four banks and each activation hides behind the previous 32-word burst. The controller's measured efficiency on this mix is a release figure and has not been run.
 
 Near full, the allocation fallback can put all of a record on one channel, and that record then takes twice as long to move. The rate is not claimed in that state.
 
@@ -614,7 +614,7 @@ Every SDRAM output leaves from a register in its I/O cell on the mem clock: OREG
 
 The part presents word 0 of a READ at CAS latency 3. On both channels its rising-edge sample is taken four mem cycles after the edge that loads the READ into its pad register, and its falling-edge sample half a cycle later. Channel B's extra stage sits before that register. The IDDRX1F hands both samples on at the next rising edge, and the controller registers the one chosen by calibration as ``rdata``, so a read word leaves the controller six mem cycles after its READ entered the pad register, plus its place in the burst.
 
-The delay step and the sample are set by calibration, because the round trip from ``clk_shifted`` through the part and back to the IDDRX1F depends on the device's output delay, which varies by some nanoseconds from board to board. The calibration runs after the power-up sequence of every initialization and holds ``init_done`` low until it ends:
+The delay step and the sample are set by calibration, because the round trip from ``clk_shifted`` through the part and back to the IDDRX1F depends on the device's output delay, which varies by some nanoseconds from board to board. Calibration reads correctly for a clock path of 1.0 to 7.0 ns from ``clk_shifted`` to the part's clock pin, and fails at 8.5 ns (record SDRAM read-capture calibration). The calibration runs after the power-up sequence of every initialization and holds ``init_done`` low until it ends:
 
 #. It writes eight pattern words to bank 0, row 0, columns 0 to 7. Every bit changes between the first two words, and neighbouring words differ in at least 16 bits, so a capture one word early or late fails.
 #. It reads them back at each of the 128 delay steps, first taking the rising-edge sample and then the falling-edge one, and keeps the longest run of steps at which all 32 bits of all eight words are right.
@@ -690,9 +690,7 @@ The Link note, section Retrain budget, gives 196 µs from a dead lane to the end
 Initialization
 ~~~~~~~~~~~~~~
 
-The SDRAM power-up sequence (100 µs of stable clock, precharge, refreshes and the mode register, assumed part) takes about 0.1 ms. Writing the map is 32,768 granules of 32 words on each channel at once, 7.86 ms at one word a cycle, and refresh adds 1.15%. Initialization therefore takes 8.05 ms after the mem and core resets are released, plus the read-capture calibration. PLL lock time is not included.
-
-The calibration of both channels runs at once after the power-up sequence and adds up to 13,400 mem cycles (0.1 ms) in the unit testbench, so initialization takes 8.15 ms.
+Each controller waits 26,700 mem cycles (200 µs) of stable clock, the power-up of the assumed part, and then sends a precharge, 8 refreshes and the mode register, 26,785 cycles in all (0.20 ms). The read-capture calibration of both channels runs at once after that and adds up to 13,400 mem cycles (0.10 ms) in the unit testbench. Writing the map is 32,768 granules of 32 words on each channel at once, 1,048,576 mem cycles or 7.86 ms at one word a cycle, and refresh adds 1.25%, which gives 7.96 ms. Initialization therefore takes 0.20 + 0.10 + 7.96 = 8.26 ms after the mem and core resets are released. PLL lock time is not included.
 
 Memories
 ~~~~~~~~
@@ -826,9 +824,10 @@ oscillator               25 MHz
 SDRAM part               512 Mbit x32 SDR, 133 MHz, CL3, tRCD = tRP = 15 ns, tRAS 42 ns,
                          tRC 60 ns, tWR 2 clocks, tRFC 70 ns, 8,192 refreshes per 64 ms,
                          tMRD 2 clocks, tAC 5.4 ns, tOH 2.5 ns, tHZ 5.4 ns, input setup
-                         1.5 ns and hold 0.8 ns, 100 µs power-up
+                         1.5 ns and hold 0.8 ns, 200 µs power-up
 board, SDRAM             0.5 ns per SDRAM trace, 0.1 ns mismatch between the nets of a
                          channel, 0.3 ns clock-tree difference for bank 4
+SDRAM clock path         2.7 to 4.9 ns from ``clk_shifted`` to the part's clock pin
 FPGA I/O, SDRAM          ±0.4 ns skew between output pins beyond the cell figures,
                          ±0.1 ns between DQ inputs, ±0.2 ns between ``clk`` and
                          ``clk_shifted``, ±0.4 ns drift of the read round trip after
