@@ -690,7 +690,7 @@ The Link note, section Retrain budget, gives 196 µs from a dead lane to the end
 Initialization
 ~~~~~~~~~~~~~~
 
-Each controller waits 26,700 mem cycles (200 µs) of stable clock, the power-up of the assumed part, and then sends a precharge, 8 refreshes and the mode register, 26,785 cycles in all (0.20 ms). The read-capture calibration of both channels runs at once after that and adds up to 13,400 mem cycles (0.10 ms) in the unit testbench. Writing the map is 32,768 granules of 32 words on each channel at once, 1,048,576 mem cycles or 7.86 ms at one word a cycle, and refresh adds 1.25%, which gives 7.96 ms. Initialization therefore takes 0.20 + 0.10 + 7.96 = 8.26 ms after the mem and core resets are released. PLL lock time is not included.
+Each controller waits 26,700 mem cycles (200 µs) of stable clock, twice the assumed part's power-up time, and then sends a precharge, 8 refreshes and the mode register, 26,785 cycles in all (0.20 ms). The read-capture calibration of both channels runs at once after that and adds up to 13,400 mem cycles (0.10 ms) in the unit testbench. Writing the map is 32,768 granules of 32 words on each channel at once, 1,048,576 mem cycles or 7.86 ms at one word a cycle, and refresh adds 1.25%, which gives 7.96 ms. Initialization therefore takes 0.20 + 0.10 + 7.96 = 8.26 ms after the mem and core resets are released. PLL lock time is not included.
 
 Memories
 ~~~~~~~~
@@ -824,7 +824,7 @@ oscillator               25 MHz
 SDRAM part               512 Mbit x32 SDR, 133 MHz, CL3, tRCD = tRP = 15 ns, tRAS 42 ns,
                          tRC 60 ns, tWR 2 clocks, tRFC 70 ns, 8,192 refreshes per 64 ms,
                          tMRD 2 clocks, tAC 5.4 ns, tOH 2.5 ns, tHZ 5.4 ns, input setup
-                         1.5 ns and hold 0.8 ns, 200 µs power-up
+                         1.5 ns and hold 0.8 ns, 100 µs power-up
 board, SDRAM             0.5 ns per SDRAM trace, 0.1 ns mismatch between the nets of a
                          channel, 0.3 ns clock-tree difference for bank 4
 SDRAM clock path         2.7 to 4.9 ns from ``clk_shifted`` to the part's clock pin
