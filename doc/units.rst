@@ -129,7 +129,7 @@ Decompression engine
      - 1, 2
      - one-cycle pulse after the last word write and the CRC check: 0 OK, 1 CRC error, 2 format error
 
-A record with a CRC error still writes its output slot, which the scheduler then discards. A format error (bad version, a stream length of zero or over 64, a token past its stream) ends the record at once and still gives ``done``.
+A record with a CRC error still writes its output slot, which the scheduler then discards. A format error (a header that breaks the record layout, a stream that runs out of words, a match past its step or past byte 255) stops the decoding and writes no more of the output slot. ``done`` still comes, once the last word of the record has arrived.
 
 SDRAM controller
 ----------------
