@@ -70,8 +70,8 @@ First review
      - The matchers exceed the LUT estimate.
      - 2,048 byte comparators an engine share nothing, so each engine needs 14,000 to 16,000 LUTs, not 10,000.
      - moderate
-     - The estimate is recorded, closure is planned at 52,000 to 58,000 LUTs, and the engines and link are floorplanned from the first placement.
-     - ``runs/pnr-routed.md`` (estimate missed at 71,677 LUT cells, 85.7%, placed without regions; every clock met on all four seeds of 161c34d), ``make compress-ooc`` (run M of ``runs/compress-ooc.md``, 140.9 to 150.4 MHz, every placement at 120 MHz)
+     - The target stays the requirements' 42,000 LUTs, and it is missed. Our estimate is 55,600 to 59,800 LUTs and the built image 58,761 (specification, section Logic). The comparators and match vectors are built on the carry chains, and the miss is a known issue of the README.
+     - ``runs/pnr-routed.md`` (synthesis of 1975ffc, 58,761 LUTs, 40% over the target, engines 16,035 and 16,044), ``runs/compress-area.md`` (an engine from 21,109 to 16,049 LUTs on the carry chains)
    * - R10
      - The map cache could not grow by a tenth in its block shape.
      - 1,536 entries fit only as three ways of 512-deep blocks, so 10% more needed a new shape.

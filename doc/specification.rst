@@ -765,7 +765,56 @@ Each channel reads its granules from its own copy of the engine's buffer, so a r
 Logic
 ~~~~~
 
-The matchers dominate. Each engine compares four stream bytes with 512 history bytes every cycle.
+The requirements set the image at about 42,000 LUTs, by the unit table below, and the deduplication release at about 50,000 with 8,000 for its unit. These are the targets. Our estimate, derived below, and the built image miss both. The built figures are from the whole-image synthesis of 1975ffc (``runs/pnr-routed.md``), with a CCU2C counted as two LUTs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 16 18 16
+
+   * - Unit
+     - Count
+     - Target LUTs
+     - Our estimate
+     - Built
+   * - compression engine
+     - 2
+     - 20,000
+     - 33,600 to 37,800
+     - 32,079
+   * - decompression engine
+     - 2
+     - 6,000
+     - 6,000
+     - 6,802
+   * - host link
+     - 1
+     - 4,000
+     - 4,000
+     - 4,407
+   * - SDRAM controller
+     - 2
+     - 3,000
+     - 3,000
+     - 2,669
+   * - map cache, allocator, staging and scheduler
+     - 1
+     - 7,000
+     - 7,000
+     - 11,466
+   * - registers, flash loader, counters and resets
+     - 1
+     - 2,000
+     - 2,000
+     - 1,338
+   * - total
+     -
+     - 42,000
+     - 55,600 to 59,800
+     - 58,761
+
+The built total is 40% over its target, 70% of the device's 83,640 LUTs against 50%. The engines cause most of it. Two engines that each compare four stream bytes with 512 history bytes every cycle need 4,096 byte comparators, and on the carry chains the comparators alone take 10,240 LUTs an engine (``runs/compress-area.md``), more than the target's 10,000 an engine. The core holds the scheduler (5,911 LUTs), the storage unit with its fill list and the allocator (4,267), and the crossings, dispatch and record buffer ports around them (1,288), which the target's two rows do not separate. With the 8,000 LUTs of deduplication the second release comes to about 66,800 LUTs against its 50,000, 80% of the device. Each engine also holds about 15,000 flip-flops (history, equality and match vectors, replicated input bytes and the pipeline registers that timing closure added).
+
+Our estimate of one engine counts the matchers first.
 
 ========================================================  ================
 Part of one engine                                        LUT4s
@@ -781,21 +830,6 @@ one engine                                                16,800 to 18,900
 No separate OR tree over the equality vector is needed. A new run that starts with an empty vector ends at the next step with one pending byte, which is emitted as the same literal in the same order.
 
 The comparators and the match-vector bits are built on the carry chains. A comparator is four halves of a CCU2C, each testing two bits, and a restart half between two comparators passes on the result of one and brings in the valid step of the next through its carry, so the mask costs no LUT. Sixteen comparators with the feed-in and feed-out cells that nextpnr adds take 84 LUT cells, 5.25 a comparator. Each match-vector bit is one half whose carry ANDs the inverted new bits of its group of 32, which takes the place of the AND-OR trees. The mask must not be a flip-flop reset, because the eight flip-flops of a logic tile share one LSR net and 128 reset nets of 16 flip-flops kept the placer from legalising an engine in its region (``runs/engine-legalisation.md``). For the same reason the lowest-index encoder selects its group with an AND-OR into a 32-bit register and not by clearing the other groups. Synthesis of commit 145171c in the whole image gives 3,497 LUT4s, 6,276 carry cells and 15,031 flip-flops for engine 0, 16,049 LUTs with a carry cell counted as two, against 21,109 for commit 80c23aa (``runs/compress-area.md``).
-
-=====================================  ==========  ================
-Unit                                   Count       LUT4s
-=====================================  ==========  ================
-compression engine                     2           33,600 to 37,800
-decompression engine                   2           6,000
-host link                              1           4,000
-SDRAM controller                       2           3,000
-map cache and allocator                1           4,000
-staging and scheduler                  1           3,000
-registers, flash loader, counters      1           2,000
-total                                              55,600 to 59,800
-=====================================  ==========  ================
-
-That is 66% to 72% of the 83,640 LUTs. The top of the range is above the 58,000 of the plan, because our encoder count is larger. The first full place and route and the out-of-context engine run will give the real figures. Deduplication adds about 8,000. Each engine also holds about 8,500 flip-flops (history, equality and match vectors, replicated input bytes), before the pipeline registers that timing closure added.
 
 Break-even compression ratio
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

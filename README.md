@@ -95,7 +95,19 @@ The known issues below are every missed target, failing test and unbuilt part, e
 1. **Release 1.1 not closed.** Place and route of 1b414ad meets every clock on the committed seed 4 and on seeds 2, 5 and 6, but seed 1 reaches the core clock at 85.70 MHz only, on a path of 10.09 ns of routing from the storage unit into the scheduler, because the placer splits the core around the management unit, the link and the decompression engines. Seed 3 was still routing after 143 minutes with 20,687 overused wires (`runs/pnr-routed.md`, run of 1b414ad). `make full` has not been run on 1b414ad or later, so the crossing check, the bitstream, the netlist smoke test (stopped on a bench guard in the run of 8d34136, fixed in 6441fff) and the units alone have no figure from one commit. Release 1.1 is not declared, and its flash layout commit is not named.
 2. **Room for deduplication.** The image packs into 64,211 logic cells on 1b414ad, 7,466 fewer than 71,677 on 161c34d, short of the 8,000 asked by 534 (`runs/pnr-routed.md`). The engines lost about 5,060 LUTs each in synthesis (`runs/compress-area.md`), and the pick-order fixes added 207 cells to the 64,004 of 8d34136. Since 7ff470f each decompression engine packs into 3,463 logic cells alone against 3,729 (`runs/decompress-ooc.md`), and the whole image of 34c0598 packs into 63,911 cells (76%) in the CI run's packing, 7,766 fewer than 161c34d and still 234 short. No place and route of the whole image has been run on 34c0598.
 3. **Compression engine margin.** The engine alone meets 120 MHz on three static seeds of four (127.0, 124.2, 122.5, seed 4 at 117.2 MHz), against 141 to 149 MHz before the carry chains. HeAP left it unrouted after 55 minutes, so `make compress-ooc` uses the static placer only. The restart half of each comparator chain relies on the library model's rule that the carry generate depends on INIT[3:0], A and B alone, which no hardware has shown, and the four-state run relies on the CCU2C model resolving unknown inputs. The match vector's registers hold inverted values and read as all set at power-up until the first empty step.
-4. **Unit budgets.** Each decompression engine is 3,691 LUTs against 3,000 in the synthesis of 8d34136 and 3,463 logic cells alone on 7ff470f, and the link 4,399 LUTs against 4,000 in the synthesis of 8d34136. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
+4. **LUT figures of the requirements.** The requirements set the image at about 42,000 LUTs and the deduplication release at about 50,000. The whole-image synthesis of 1975ffc gives 58,761 LUTs, a CCU2C counted as two (`runs/pnr-routed.md`, run of 1975ffc), 40% over:
+
+   | Unit | Requirements | Built on 1975ffc |
+   |---|---|---|
+   | compression engines (2) | 20,000 | 32,079 (16,035 and 16,044) |
+   | decompression engines (2) | 6,000 | 6,802 |
+   | host link | 4,000 | 4,407 |
+   | SDRAM controllers (2) | 3,000 | 2,669 |
+   | map cache, allocator, staging and scheduler (the core without its engines) | 7,000 | 11,466 |
+   | registers, flash loader, counters and resets | 2,000 | 1,338 |
+   | total | 42,000 | 58,761 |
+
+   The engines miss because each compares four stream bytes with 512 history bytes every cycle, and the 2,048 comparators of an engine take 10,240 LUTs on the carry chains, more than the 10,000 an engine allowed. Moving the comparators and match vector onto the carry chains took an engine from 21,109 to 16,049 LUTs (`runs/compress-area.md`). The core misses because it holds the scheduler (5,911 LUTs), the storage unit with its four-slot fill list and the allocator (4,267) and the crossings, dispatch and record buffer ports (1,288). The decompression engines and the link are 13% and 10% over. With the requirements' 8,000 LUTs for its unit, the deduplication release comes to about 66,800 LUTs against its 50,000, 80% of the device's 83,640. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
 5. **Pick order and the READ bound.** The specification's bound on a ready READ is 31 rotation picks, 153 µs at the shared channel rate, and 86 µs when only the four fill owners wait. The core testbench asserts the count of picks and the rate bench reports the time without enforcing it. No model run shows the commit rotation, the alternation or allocation-first being needed, and no planted copy checks allocation-first. A refusal now waits behind READ and commit picks, which no case measures. A commit with a priority mark cannot happen in this release and is untested. The corpus case fell from 381.2 to 376.6 MB/s with the pick-order fixes, and the cause was not profiled. A CI run of 1b414ad passed every target but `make test-core-engines` and `make test-core-fault`, which ran past the 1,200 s test time-out. The real-engine testbench now runs on four threads (12.6 minutes for its 33 cases, against 23 on one) and the planted copies four at a time (14.9 minutes, all 22 caught), on f9ab390.
 6. **Model sizes.** The pipeline model has two fill slots and one cache line, one decoder and no output slots, three to five commands, and its two-sector and one-slot runs are split by the first command's sector, with their broken rules run on one half. The reset run has two commands. The list as the lock of another sector's entry, which deduplication needs, is not checked. The deadlock check looks one cycle ahead. The clean link model takes 246 to 293 s against the five-minute limit, and `BREAK_NO_PRIORITY` 242 s on one thread (`runs/models.md`).
 7. **Review findings.** Rows N1 to N6 of the design review are fixed in the specification and the model; the core cases that cover them ran on a47c634 only. The early intake of F3 is caught by the core testbench's planted copy in `adjacent_write_read` only because a READ of another sector passes through the table before each pair. A storage reset requested while the forwarded clock is stopped, or after an all reset that rx leaves late, starts only when the clock returns, which no test covers, and the reset sequencer's paths for a second request during the hold are not tested directly. The rule L15 of the restart and the replay clear copies have had no fresh review. The rule of F9 fails a planted copy only with the stand-in decoder, and the F10 case meets all three finish sources only in `make test-core-engines`.
