@@ -359,9 +359,31 @@ Info: Max frequency for clock  'clk_rx': 235.18 MHz (PASS at 200.00 MHz)
 
 In the image `cmd_valid` comes from the deframer, which forms it from `cmd_ready`, so the loop there is longer than out of context. No image was placed with this RTL.
 
+## Runs JJ and KK
+
+Run JJ is `make core-ooc` (seed 1) inside `make full` on 1975ffc, the first core-alone run since the storage unit's non-blocking misses and the pick-order fixes. The core clock missed at 107.99 MHz on a 9.26 ns path of eight LUTs, 7.43 ns of it routing, from the storage unit's state through `job_accept` into the clock enable of `miss_waiters[1]`. `job_accept` enabled the whole job register and every field of the miss slot that S_LK_JOB fills, and that fanout took 1.35, 1.08 and 1.17 ns hops across the core. The whole image's seed 1 of the same run had its worst core path on the same enable (10.58 ns).
+
+```
+Info:      logic  0.18  5.31 Source sched.store.job_accept_LUT4_Z.F
+Info:    routing  1.35  6.66 Net sched.store.job_accept (66,65) -> (65,49)
+Info:    routing  1.17  9.26 Net sched.store.miss_waiters[1]_TRELLIS_FF_Q_CE (68,39) -> (55,40)
+ERROR: Max frequency for clock     'clk': 107.99 MHz (FAIL at 120.00 MHz)
+```
+
+Run KK is `make core-ooc` on seeds 1 to 4 with the fix of fdcd9cb: the job register loads whenever it is empty and the miss slot's fields in every cycle of S_LK_JOB, whose slot is free throughout, so only `job_held` and `miss_valid` wait on `job_accept`. The netlist was that of the branch before the link change of the same commit, which the core alone does not contain.
+
+| Seed | core | mem | rx | tx |
+|---|---|---|---|---|
+| 1 | 121.01 | 205.25 | 297.80 | 236.46 |
+| 2 | 119.56 | 178.09 | 268.53 | 253.49 |
+| 3 | 114.09 | 179.89 | 279.88 | 231.54 |
+| 4 | 119.46 | 195.89 | 276.40 | 256.21 |
+
+Only seed 1 meets 120 MHz, and mem, rx and tx meet their asked clocks on every seed. The worst core path of seed 1 now runs from the commit table's data through `refuse_first_q`'s carry chain into `commit_first_q`, 8.26 ns with 6.09 ns of routing. On seeds 2 and 3 the storage unit's encoded state limits through other enables (`stk_count[7]` at 8.36 ns, the scheduler's `wr_ptr[1]` at 8.77 ns), and on seed 4 the commit table does (8.37 ns).
+
 ## Open
 
-The core domain reached 125.7 to 129.1 MHz out of context on four seeds in run EE and 115.7 to 130.8 MHz in run HH, so the aim of 120 MHz on three seeds of four is met. Run BB had reached 109.1 to 122.3 MHz and run O 92.2 to 96.9 MHz. Runs Q to EE each removed the worst paths of the run before by a register, a decode moved behind a register, an own counter or a copy, and each of those paths was two thirds to four fifths routing. The worst paths left are the map cache RAM into its first registers and the storage unit's encoded state into its next state and the stack registers. The first would need the RAM's output register, which adds a cycle to every lookup, and the second a one-hot or partly decoded state.
+The core domain reached 125.7 to 129.1 MHz out of context on four seeds in run EE and 115.7 to 130.8 MHz in run HH, which met the aim of 120 MHz on three seeds of four. With the non-blocking misses and the pick-order fixes it is missed: run KK gives 114.09 to 121.01 MHz, one seed of four at 120. Its worst paths start at the storage unit's encoded state (into the stack counts and the scheduler's write pointers) or at the commit table (into `commit_first_q`), each about three quarters routing. Run BB had reached 109.1 to 122.3 MHz and run O 92.2 to 96.9 MHz. Runs Q to EE each removed the worst paths of the run before by a register, a decode moved behind a register, an own counter or a copy, and each of those paths was two thirds to four fifths routing. The worst paths left are the map cache RAM into its first registers and the storage unit's encoded state into its next state and the stack registers. The first would need the RAM's output register, which adds a cycle to every lookup, and the second a one-hot or partly decoded state.
 
 The mem path that limited runs F to H was inside `cmx_async_fifo`: the synchronized read pointer went through the Gray-to-binary chain, a subtraction and a compare into the write enable of the distributed RAM, 8.15 ns in run F, 8.58 ns in run H seed 1 (116.6 MHz, below the 133.33 MHz mem clock), 7.67 ns in run I seed 1 (130.4 MHz) and 8.21 ns in run J seed 1 (121.8 MHz). Registered far pointers took the mem clock to 172 to 195 MHz in runs J2 to GG, and the Gray full test of run HH to 196 to 216 MHz.
 

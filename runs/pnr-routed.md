@@ -423,3 +423,57 @@ The committed seed and seed 2 meet every clock with no hold violation, which is 
 This is not a release run: `make full` was not run on 1b414ad, so the crossing check, the bitstream, the netlist smoke test, the rates and the units alone have no figure from this commit. Seed 3 did not finish.
 
 ![placement of the routed seed 4 of 1b414ad](pnr-routed-1b414ad.png)
+
+## Run of 1975ffc: synchronizers fed from registers
+
+`make full` ran from a clean worktree of commit 1975ffc (`FULL_JOBS` 8), beside a `make ci` of the same commit, and took 5,887.6 s, 98 minutes. Every target passed except `core-ooc`, the core alone. Synthesis took about 7 minutes, and seeds 3, 4, 1 and 2 finished place and route 40, 40, 48 and 90 minutes after it. The image packs into 63,707 of 83,640 logic cells (76.2%). After routing, in MHz:
+
+| Clock | seed 4 (committed) | seed 1 | seed 2 | seed 3 | asked |
+|---|---|---|---|---|---|
+| core | 93.68 | 94.52 | 99.88 | 93.38 | 90.00 |
+| mem | 146.56 | 140.29 | 137.25 | 147.21 | 133.33 |
+| mgmt | 108.51 | 122.71 | 115.97 | 118.12 | 50.00 |
+| ref | 116.99 | 130.80 | 125.41 | 115.82 | 25.00 |
+| rx | 191.72 | 193.65 | 205.80 | 187.83 | 150.01 |
+| tx | 163.96 | 148.68 | 157.85 | 140.61 | 150.01 |
+| hold violations | 0 | 0 | 0 | 0 | |
+
+```
+seed rule: seed-4 (committed): met
+seed rule: seed-1 (other): FAIL on $glbnet$clk_tx
+seed rule: seed-2 (other): met
+seed rule: seed-3 (other): FAIL on $glbnet$clk_tx
+seed rule: passed, the committed seed and 1 of 3 others meet every clock
+```
+
+Seeds 1 and 3 miss tx. `make timing-endpoints` on seed 3 lists 15 failing tx endpoints, all starting at `frames_replay`, whose wide net (1.93 ns) runs through the replay's write enable and `src_commit` into the completion queue's head load and the write enable of the output-slot release FIFO, 7.11 ns with 5.37 ns of routing. Seed 1 fails on the same path at 6.73 ns. The worst core path of seed 1 is the storage unit's `job_accept` into the enable of the miss slot's waiters, 10.58 ns, and the core alone missed on the same enable (run JJ of `runs/core-ooc.md`). Both are mended in fdcd9cb, whose run follows.
+
+`make cdc-check` on the routed seed 4 passed: 741 paths between domains, and the 20 clock pairs of nextpnr's report agree with the trace. The tightest bounded crossing is the completion queue at 3.93 ns against 6.67 ns. `ecppack --compress` packed seed 4 into a 1.5 MB bitstream (not committed). The units alone:
+
+| Target | Result |
+|---|---|
+| compression engine alone, static seeds 1 to 4 | 127.05, 124.24, 122.49, 117.23 MHz (120 asked) |
+| decompression engine alone | 132.17, 129.52, 134.34, 135.10 MHz (120) |
+| core alone, seed 1 | core 107.99 MHz, failed (120) |
+| SDRAM controller alone | 193.35, 193.35, 192.75, 195.50 MHz (180); with its pads 155.79 MHz (133.33) |
+| link alone | receive 245.64, 233.48, 235.29, 239.01 MHz, transmit 205.55, 222.27, 225.53, 213.90 MHz (200) |
+| management unit alone | 118.41 MHz (67) |
+| rates, seed 1 | random 354.5 / 354.8, corpus 376.6 / 377.0, spread 354.6 / 354.5 MB/s, a ready READ waiting at most 8.00 µs, no link error |
+| coverage | 95.3% (3,804 of 3,992 lines) |
+| four-state run | passed |
+| netlist smoke test | passed in 979 s: `basic`, 8,499.1 µs simulated, 59 commands, 19 records equal to the model, idle reads 5.607, 6.515 and 6.288 µs |
+
+The whole-image synthesis gives 58,761 LUTs (a CCU2C counted as two) and 47,177 flip-flops, 86 DP16KD:
+
+| Unit | LUTs | flip-flops |
+|---|---|---|
+| core without engines | 11,466 | 6,882 |
+| compression engine 0 / 1 | 16,035 / 16,044 | 15,031 / 15,032 |
+| decompression engine 0 / 1 | 3,407 / 3,395 | 1,716 |
+| link rx / tx | 2,619 / 1,788 | 2,106 / 1,476 |
+| mgmt and resets | 1,301 + 36 | 1,248 + 43 |
+| SDRAM A / B | 1,339 / 1,330 | 930 / 997 |
+
+Of the core's 11,466 LUTs, the cells named in the scheduler take 5,911, the storage unit 4,267 and the crossings, dispatch and record buffer ports the other 1,288.
+
+![placement of the routed seed 4 of 1975ffc](pnr-routed-1975ffc.png)
