@@ -435,19 +435,15 @@ module cmx_core_store
   assign job_push   = {job_accept && job_channel, job_accept && !job_channel};
   assign job_valid  = {job_held && job_held_channel, job_held && !job_held_channel};
 
-  // The job register loads whenever it is empty, so that the wide load does not wait on
-  // job_want; its content is read only while job_held is set.
   always_ff @(posedge clk) begin
     if (rst) begin
       job_held <= 1'b0;
     end else if (job_accept) begin
-      job_held <= 1'b1;
-    end else if (job_valid[job_held_channel] && job_ready[job_held_channel]) begin
-      job_held <= 1'b0;
-    end
-    if (!job_held) begin
+      job_held         <= 1'b1;
       job_held_channel <= job_channel;
       job              <= job_next;
+    end else if (job_valid[job_held_channel] && job_ready[job_held_channel]) begin
+      job_held <= 1'b0;
     end
   end
 
@@ -1039,9 +1035,7 @@ module cmx_core_store
       end
       if (miss_release) miss_valid[resume_slot] <= 1'b0;
     end
-    // op_slot is free throughout S_LK_JOB, so its fields load in every cycle of the state
-    // and only miss_valid waits for the job to be taken.
-    if (su == S_LK_JOB) begin
+    if (su == S_LK_JOB && job_accept) begin
       miss_sector[op_slot]  <= op_sector;
       miss_entry[op_slot]   <= op_idx;
       miss_hot[op_slot]     <= op_hot;

@@ -6,7 +6,6 @@ module cmx_link_replay
   input  logic        clk,
   input  logic        rst,            // all reset
   input  logic        link_rst,       // tx reset, held while training
-  input  logic        link_rst_next,  // link_rst of the next cycle
   input  logic        clear,          // peer restarted
 
   // FRAME SOURCE
@@ -79,7 +78,6 @@ module cmx_link_replay
   logic        writing;
   logic [31:0] write_word;
   logic        write_header, write_last;
-  logic        write_commit;          // wr_en and write_last, registered for the source pop
   logic        stepping;              // writing and not write_last
   logic [31:0] crc;                   // CRC of the frame words before write_word, XORed with write_word
   logic [11:0] wr_ptr;
@@ -141,7 +139,6 @@ module cmx_link_replay
       write_word   <= '0;
       write_header <= 1'b0;
       write_last   <= 1'b0;
-      write_commit <= 1'b0;
       stepping     <= 1'b0;
       crc          <= CRC_INIT;
     end else begin
@@ -184,7 +181,6 @@ module cmx_link_replay
       end else begin
         writing <= 1'b0;
       end
-      write_commit <= selecting && at_last && !link_rst_next;
 
       // The step is S(crc ^ word) for a fixed matrix S, so the word is folded in as it is selected and
       // the loop holds only the parity trees of S. A frame's first word meets CRC_INIT.
@@ -194,15 +190,7 @@ module cmx_link_replay
   end
 
   // Tail, sequence number and source pop move together on the CRC word and nowhere else.
-  // The pop is a register of its own, so that the source FIFOs' read side does not wait on the
-  // wide link reset net.
-  assign src_commit = write_commit;
-
-`ifndef SYNTHESIS
-  always @(posedge clk)
-    if (!rst && write_commit != (wr_en && write_last))
-      $error("cmx_link_replay: write_commit differs from wr_en and write_last");
-`endif
+  assign src_commit = wr_en && write_last;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin

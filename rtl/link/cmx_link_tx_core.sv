@@ -501,26 +501,21 @@ module cmx_link_tx_core
   // The replay scheduler is cleared from its own copies of the restart pulse and the frame mode, so
   // that its clear starts from registers placed beside it. The keep stops synthesis from merging
   // the two restart registers.
-  logic restart_replay, frames_replay, frames_replay_next;
+  logic restart_replay, frames_replay;
 
   (* keep *)
   always_ff @(posedge clk)
     if (rst) restart_replay <= 1'b0;
     else     restart_replay <= restart_sync;
 
-  always_comb begin
-    frames_replay_next = frames_replay;
-    if (frames && !go)                                        frames_replay_next = 1'b0;
-    else if (!frames && ts_index == 3'd7 && go && frames_due) frames_replay_next = 1'b1;
-  end
-
   (* keep *)
   always_ff @(posedge clk)
-    if (rst) frames_replay <= 1'b0;
-    else     frames_replay <= frames_replay_next;
+    if (rst)                                                  frames_replay <= 1'b0;
+    else if (frames && !go)                                   frames_replay <= 1'b0;
+    else if (!frames && ts_index == 3'd7 && go && frames_due) frames_replay <= 1'b1;
 
   cmx_link_replay replay (
-    .clk(clk), .rst(rst), .link_rst(!frames_replay), .link_rst_next(!frames_replay_next), .clear(restart_replay),
+    .clk(clk), .rst(rst), .link_rst(!frames_replay), .clear(restart_replay),
     .src_valid(src_valid), .src_length(src_length), .src_word0(src_word0), .src_word1(src_word1),
     .src_slotted(src_slotted), .src_oslot(src_oslot), .src_start(src_start), .src_commit(src_commit),
     .osl_raddr(osl_raddr), .osl_rdata(osl_rdata),
