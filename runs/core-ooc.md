@@ -370,7 +370,7 @@ Info:    routing  1.17  9.26 Net sched.store.miss_waiters[1]_TRELLIS_FF_Q_CE (68
 ERROR: Max frequency for clock     'clk': 107.99 MHz (FAIL at 120.00 MHz)
 ```
 
-Run KK is `make core-ooc` on seeds 1 to 4 with the fix of fdcd9cb: the job register loads whenever it is empty and the miss slot's fields in every cycle of S_LK_JOB, whose slot is free throughout, so only `job_held` and `miss_valid` wait on `job_accept`. The netlist was that of the branch before the link change of the same commit, which the core alone does not contain.
+Run KK is `make core-ooc` on seeds 1 to 4 with the change of fdcd9cb, since withdrawn because the whole image of 81289d7 lost core clock on every seed (`runs/pnr-routed.md`): the job register loads whenever it is empty and the miss slot's fields in every cycle of S_LK_JOB, whose slot is free throughout, so only `job_held` and `miss_valid` wait on `job_accept`. The netlist was that of the branch before the link change of the same commit, which the core alone does not contain.
 
 | Seed | core | mem | rx | tx |
 |---|---|---|---|---|

@@ -446,7 +446,7 @@ seed rule: seed-3 (other): FAIL on $glbnet$clk_tx
 seed rule: passed, the committed seed and 1 of 3 others meet every clock
 ```
 
-Seeds 1 and 3 miss tx. `make timing-endpoints` on seed 3 lists 15 failing tx endpoints, all starting at `frames_replay`, whose wide net (1.93 ns) runs through the replay's write enable and `src_commit` into the completion queue's head load and the write enable of the output-slot release FIFO, 7.11 ns with 5.37 ns of routing. Seed 1 fails on the same path at 6.73 ns. The worst core path of seed 1 is the storage unit's `job_accept` into the enable of the miss slot's waiters, 10.58 ns, and the core alone missed on the same enable (run JJ of `runs/core-ooc.md`). Both are mended in fdcd9cb, whose run follows.
+Seeds 1 and 3 miss tx. `make timing-endpoints` on seed 3 lists 15 failing tx endpoints, all starting at `frames_replay`, whose wide net (1.93 ns) runs through the replay's write enable and `src_commit` into the completion queue's head load and the write enable of the output-slot release FIFO, 7.11 ns with 5.37 ns of routing. Seed 1 fails on the same path at 6.73 ns. The worst core path of seed 1 is the storage unit's `job_accept` into the enable of the miss slot's waiters, 10.58 ns, and the core alone missed on the same enable (run JJ of `runs/core-ooc.md`). fdcd9cb changed both, and its run follows; it was withdrawn.
 
 `make cdc-check` on the routed seed 4 passed: 741 paths between domains, and the 20 clock pairs of nextpnr's report agree with the trace. The tightest bounded crossing is the completion queue at 3.93 ns against 6.67 ns. `ecppack --compress` packed seed 4 into a 1.5 MB bitstream (not committed). The units alone:
 
@@ -477,3 +477,34 @@ The whole-image synthesis gives 58,761 LUTs (a CCU2C counted as two) and 47,177 
 Of the core's 11,466 LUTs, the cells named in the scheduler take 5,911, the storage unit 4,267 and the crossings, dispatch and record buffer ports the other 1,288.
 
 ![placement of the routed seed 4 of 1975ffc](pnr-routed-1975ffc.png)
+
+## Run of 81289d7: replay pop and job loads from registers, withdrawn
+
+Commit 81289d7 adds fdcd9cb to 1975ffc: the replay's `src_commit` becomes a register loaded with the link reset of the next cycle, and the storage unit loads its job register whenever it is empty and the miss slot's fields in every cycle of S_LK_JOB. `make full` from a clean worktree took 3,004.7 s and failed `pnr-seeds`, so `full-cdc` did not run. Every other target passed, the core alone included (121.01 MHz on seed 1), with the rates, coverage (95.3% of 4,000 lines) and netlist smoke test (898 s) of 1975ffc. The image packs into 63,681 logic cells. After routing, in MHz:
+
+| Clock | seed 4 (committed) | seed 1 | seed 2 | seed 3 | asked |
+|---|---|---|---|---|---|
+| core | 87.54 | 74.52 | 94.20 | 91.43 | 90.00 |
+| mem | 143.58 | 150.74 | 132.82 | 145.60 | 133.33 |
+| mgmt | 111.56 | 108.20 | 112.47 | 109.17 | 50.00 |
+| ref | 122.17 | 120.61 | 137.42 | 122.50 | 25.00 |
+| rx | 167.36 | 190.80 | 216.45 | 183.22 | 150.01 |
+| tx | 164.26 | 148.28 | 173.64 | 156.79 | 150.01 |
+| hold violations | 0 | 0 | 0 | 0 | |
+
+```
+seed rule: seed-4 (committed): FAIL on $glbnet$clk_core
+seed rule: seed-1 (other): FAIL on $glbnet$clk_core, $glbnet$clk_tx
+seed rule: seed-2 (other): FAIL on $glbnet$clk_mem
+seed rule: seed-3 (other): met
+seed rule: FAIL, the committed seed misses
+```
+
+Three of four seeds meet tx against two, but the core clock fell on every seed. On seeds 4 and 1 it is limited by the path that limited seed 4 of 1975ffc, from the storage unit's `op_channel` through `commit_queued` to the reset of `hold_free_q`, whose hops now cross the die: 11.42 ns with 9.84 ns of routing on seed 4, and 13.42 ns with 11.84 ns on seed 1, where the core is placed in parts at rows 14 to 20 and 61 to 74. Seed 2 misses mem on a reset copy into channel B's address pads (7.53 ns). The change moved the placement without shortening the path that limits the image, so it was withdrawn, and the tree's RTL is that of 1975ffc again.
+
+```
+Info:    routing  2.45  2.85 Net core.sched.store.job_channel_LUT4_Z_D[0] (40,61) -> (40,14)
+Info:    routing  2.73  7.27 Net core.sched.commit_queued (34,17) -> (34,73)
+Info:    routing  2.32  9.77 Net core.sched.store.map_write_hot_TRELLIS_FF_Q_CE[1] (34,73) -> (30,38)
+Info: 1.58 ns logic, 9.84 ns routing
+```
