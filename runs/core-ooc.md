@@ -383,7 +383,7 @@ Only seed 1 meets 120 MHz, and mem, rx and tx meet their asked clocks on every s
 
 ## Open
 
-The core domain reached 125.7 to 129.1 MHz out of context on four seeds in run EE and 115.7 to 130.8 MHz in run HH, which met the aim of 120 MHz on three seeds of four. With the non-blocking misses and the pick-order fixes it is missed: run KK gives 114.09 to 121.01 MHz, one seed of four at 120. Its worst paths start at the storage unit's encoded state (into the stack counts and the scheduler's write pointers) or at the commit table (into `commit_first_q`), each about three quarters routing. Run BB had reached 109.1 to 122.3 MHz and run O 92.2 to 96.9 MHz. Runs Q to EE each removed the worst paths of the run before by a register, a decode moved behind a register, an own counter or a copy, and each of those paths was two thirds to four fifths routing. The worst paths left are the map cache RAM into its first registers and the storage unit's encoded state into its next state and the stack registers. The first would need the RAM's output register, which adds a cycle to every lookup, and the second a one-hot or partly decoded state.
+The core domain reached 125.7 to 129.1 MHz out of context on four seeds in run EE and 115.7 to 130.8 MHz in run HH, which met the aim of 120 MHz on three seeds of four. With the non-blocking misses and the pick-order fixes it is missed: the tree's RTL gives 107.99 MHz on seed 1 (run JJ), and the withdrawn change of run KK 114.09 to 121.01 MHz, one seed of four at 120. The worst paths of run KK start at the storage unit's encoded state (into the stack counts and the scheduler's write pointers) or at the commit table (into `commit_first_q`), each about three quarters routing. Run BB had reached 109.1 to 122.3 MHz and run O 92.2 to 96.9 MHz. Runs Q to EE each removed the worst paths of the run before by a register, a decode moved behind a register, an own counter or a copy, and each of those paths was two thirds to four fifths routing. The worst paths left are the map cache RAM into its first registers and the storage unit's encoded state into its next state and the stack registers. The first would need the RAM's output register, which adds a cycle to every lookup, and the second a one-hot or partly decoded state.
 
 The mem path that limited runs F to H was inside `cmx_async_fifo`: the synchronized read pointer went through the Gray-to-binary chain, a subtraction and a compare into the write enable of the distributed RAM, 8.15 ns in run F, 8.58 ns in run H seed 1 (116.6 MHz, below the 133.33 MHz mem clock), 7.67 ns in run I seed 1 (130.4 MHz) and 8.21 ns in run J seed 1 (121.8 MHz). Registered far pointers took the mem clock to 172 to 195 MHz in runs J2 to GG, and the Gray full test of run HH to 196 to 216 MHz.
 
