@@ -25,13 +25,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It lints the RTL, runs every unit testbench, the top-level testbench cases and the planted-fault runs, and synthesizes the whole design with Yosys and packs it for the device with nextpnr-ecp5, all in one tally. It needs Yosys with `read_slang`, nextpnr-ecp5, Verilator 5, Icarus Verilog, g++ and Python 3. Build products go to `build/`.
+It lints the RTL, checks that every synchronizer takes its input from a register of the source domain, runs every unit testbench, the top-level testbench cases and the planted-fault runs, and synthesizes the whole design with Yosys and packs it for the device with nextpnr-ecp5, all in one tally. It needs Yosys with `read_slang`, nextpnr-ecp5, Verilator 5, Icarus Verilog, g++ and Python 3. Build products go to `build/`.
 
 Other targets, run outside CI:
 
 | Target | Runs |
 |---|---|
-| `make full` | place and route on four seeds (`make pnr-seeds`: the committed seed, 4, and three others in one table, judged by the release rule of the committed seed and one other meeting every clock, and the committed seed's routing packed with ecppack), out-of-context timing of each unit, the full-length rates, line coverage, the netlist smoke test, the four-state run, the crossing check on the committed seed; all in one make of `FULL_JOBS` jobs (8 unless set), place and route and the netlist smoke test first, 116 minutes on 8d34136 |
+| `make full` | place and route on four seeds (`make pnr-seeds`: the committed seed, 4, and three others in one table, judged by the release rule of the committed seed and one other meeting every clock, and the committed seed's routing packed with ecppack), out-of-context timing of each unit, the full-length rates, line coverage, the netlist smoke test, the four-state run, the crossing check on the committed seed; all in one make of `FULL_JOBS` jobs (8 unless set), place and route and the netlist smoke test first, 98 minutes on 1975ffc; a seed that has not routed after `PNR_TIMEOUT` seconds (9,000 unless set) is stopped and counts as not routed |
 | `make rates` | full-length rate runs at the shipping sizes: random, corpus and spread cases, 10 ms each, about 13 minutes |
 | `make rates-profile` | the same cases over 2 ms, with the time spent in each storage-unit state |
 | `make model` | both Murphi models (needs the Debian package `rumur`) |
@@ -48,16 +48,17 @@ Other targets, run outside CI:
 
 ## Status
 
-Release 1.0 is the last closed image: `make full` on a clean worktree of 161c34d passed every target in 124 minutes (`runs/pnr-routed.md`, run of 161c34d), and the rows of the Met list below that name no later run come from it. The tree has changed since, toward release 1.1, which makes room and rate margin for the deduplication release:
+The figures below come from `make full` on a clean worktree of 1975ffc (`runs/pnr-routed.md`, run of 1975ffc), unless a row names another run. The RTL, flow and testbenches of the tree are those of 1975ffc, and later commits change documents and run records only. That run took 98 minutes and passed every target but the core alone. The committed seed 4 and seed 2 meet every clock with no hold violation, so the release rule holds, while seeds 1 and 3 miss tx. The crossing check passed, the bitstream packed, and the netlist smoke test, the rates, the coverage and the four-state run passed.
 
-- The compression engines build their comparators and match vector on carry chains, and the image packs into 64,004 logic cells (76.5%) against 71,677 (85.7%) (`runs/compress-area.md`, `runs/pnr-routed.md`).
+Release 1.0 on 161c34d is the last declared release. Release 1.1 is not declared, because the make full of 1975ffc failed the core alone and no flash layout commit has been named (known issue 1). Since release 1.0 the tree has changed as follows:
+
+- The compression engines build their comparators and match vector on carry chains, and the image packs into 63,707 logic cells (76.2%) against 71,677 (85.7%) (`runs/compress-area.md`, `runs/pnr-routed.md`).
 - The storage unit is a module of its own (`cmx_core_store`). A map lookup that misses the cache no longer holds it: a fill list of four slots keeps the misses, and the list is the entry lock. The READ and commit picks rotate, released waiters go first, and allocation comes ahead of the picks. The map cache RAM's output is registered.
 - The host handles a restart once, a storage reset closes the command queue toward rx before the core reset, the crossing FIFO shows no room during its reset, and the snapshot crossing is cleared by the all reset.
+- A register write outside the map is answered with BAD_REQUEST and zero data. Every synchronizer takes its input straight from a register of the source domain, `link_up` included, and `make sync-sources` checks it on the elaborated RTL.
 - `make full` runs its parts side by side itself, and the netlist smoke test starts first and has four hours.
 
-`make full` on a clean worktree of 8d34136, which has all of this but the pick-order fixes of the design review, took 116 minutes and failed (`runs/pnr-routed.md`, run of 8d34136). Its committed seed 4 missed the core clock (83.06 MHz against 90) and mem (112.37 against 133.33), and only seed 3 met every clock. Place and route of 1b414ad, which adds the pick-order fixes, on seeds 1 to 6 (`runs/pnr-routed.md`, run of 1b414ad, not a `make full`) met every clock with no hold violation on the committed seed 4 (core 93.37, mem 143.93 MHz) and on seeds 2, 5 and 6, so the release rule holds for that commit's timing. Seed 1 misses the core clock at 85.70 MHz and seed 3 did not finish routing. The crossing check, the bitstream, the netlist smoke test and the units alone were not run on 1b414ad, so release 1.1 is not declared, and the figures of the release 1.0 image still stand for crossings, the bitstream and the netlist smoke test.
-
-`make ci` through `.ci/run` with an empty HOME on a clean worktree of 34c0598 passed all 47 targets in 32.3 minutes, 13.6 of them building the shared testbenches, with `make test-core-engines` at 860 s and `make test-core-fault` at 835 s against the 1,200 s test time-out. That is over the twenty minutes that CI aims at. `make model` on ba5068d passed (`runs/models.md`).
+`make ci` through `.ci/run` with an empty HOME on a clean worktree of 1975ffc passed all 49 targets in 27.7 minutes, beside the make full (known issue 15). `make model` on ba5068d passed (`runs/models.md`).
 
 ### Met
 
@@ -65,37 +66,38 @@ Release 1.0 is the last closed image: `make full` on a clean worktree of 161c34d
 |---|---|---|
 | Records equal to the reference model byte for byte | every corpus kind and random sectors, in the unit test and in every write of the top-level cases | `make test-compress`, `make test-top` |
 | Every sector round-trips | 256 committed and 4,096 generated corpus sectors through the model; every read of the top-level cases | `make test-model`, `make test-top` |
-| Idle read on a map-cache hit within 8 µs | at most 6.841 µs over 72 reads in `idle_read_worst` (the slowest record at twelve phases of the refresh timer), `make test-top-units` in `make ci` on 1c3c895, on d0e93c8 with the fill list and the registered map cache, and on 1b414ad with the pick-order fixes (6.841 µs again) | `runs/core-test.md`, `runs/top-tb.md`, `runs/rates.md` |
-| 320 MB/s of 1 KB sector writes and reads together, aiming at 336 | every case over 10 ms at the shipping sizes, no link error, writes / reads on 48833f4's RTL (a47c634, run O): random 354.5 / 354.8 MB/s, corpus 376.6 / 377.0 MB/s, spread over the whole 256 MB 354.6 / 354.5 MB/s; worst reads 72.82, 75.11 and 72.48 µs, a ready READ waiting at most 8.00 µs against the specification's 153 µs; `make full` on 8d34136 gave run N's figures | `runs/rates.md`, runs N and O |
+| Idle read on a map-cache hit within 8 µs | at most 6.841 µs over 72 reads in `idle_read_worst` (the slowest record at twelve phases of the refresh timer), `make test-top-units` in `make ci` on 1975ffc | `runs/core-test.md`, `runs/top-tb.md`, `runs/rates.md` |
+| 320 MB/s of 1 KB sector writes and reads together, aiming at 336 | every case over 10 ms at the shipping sizes, no link error, writes / reads: random 354.5 / 354.8 MB/s, corpus 376.6 / 377.0 MB/s, spread over the whole 256 MB 354.6 / 354.5 MB/s; worst reads 72.82, 75.11 and 72.48 µs, a ready READ waiting at most 8.00 µs against the specification's 153 µs; the same figures as run O on a47c634 | `runs/pnr-routed.md` (run of 1975ffc), `runs/rates.md` |
 | Retrain within 1 ms without losing an acknowledged write | link up again 46.0 to 81.0 µs after a repair on 21c39e9, replay at most 254 µs later; lane 7 held low for 120 µs in the top-level case, with every write read back; the host handles one restart for each, counted exactly by both benches | `runs/link-test.md`, `runs/top-tb.md` |
 | Every reset alone in mid-traffic, with an access as it ends | rx and tx retrain, mgmt, storage, board reset, PLL A, B and C unlock, and the all reset with the forwarded clock stopped; from random initial register and memory values | `make test-top-reset-kept`, `make test-top-reset-all`, `runs/top-tb.md` |
 | Flash loader, refresh against an idle read and a corrupt record at the top level | update region erased, programmed and read back through register access, golden region refused; damaged records read as CRC_ERROR and repaired by a write | `make test-top-units`, `runs/top-tb.md` |
+| Register access outside the map | a read or write of an unlisted address is answered with BAD_REQUEST and zero data, and a write changes no register | `make test-mgmt` |
 | Map initialization at full size | 8.33 ms from the core reset to map ready, the map written 1.0% slower than the controller's burst rate | `runs/map-init.md` |
-| Every clock of the whole image, hold included, on the committed seed and one other | on 1b414ad, seed 4: core 93.37, mem 143.93, rx 176.30, tx 188.75, mgmt 123.44, ref 126.63 MHz; seed 2: core 91.03, mem 147.41, rx 202.06, tx 177.24 MHz; seeds 5 and 6 meet too, seed 1 misses core (85.70 MHz) and seed 3 did not finish (known issue 1); no hold violation on any routed seed. Release 1.0 on 161c34d met every clock on all four seeds | `runs/pnr-routed.md`, runs of 1b414ad and 161c34d |
-| Every clock crossing listed, synchronized and bounded in the routed delays (release 1.0 only) | `make cdc-check` passed on the routed seed 4: 739 paths, 20 clock pairs agree with nextpnr's report, tightest bounded crossing the completion queue at 3.58 ns against 6.67 ns | `runs/pnr-routed.md` |
-| Bitstream packs | `ecppack --compress` packed the routed seed 4 of 161c34d (1.6 MB) and of 8d34136 (1.5 MB), neither committed; the seed 4 of 8d34136 misses two clocks | `runs/pnr-routed.md` |
-| Compression engine alone at 120 MHz on three seeds of four | 127.0, 124.2 and 122.5 MHz with the static placer, seed 4 at 117.2 MHz, in `make full` on 8d34136 | `runs/compress-area.md`, `runs/pnr-routed.md` |
-| Decompression engine alone at 120 MHz | 132.17, 129.52, 134.34 and 135.10 MHz on four seeds at 3,463 logic cells, on 7ff470f with the four seeds run three at a time rather than through `make timing-decompress`; 128.06, 128.09, 134.23 and 136.26 MHz in `make full` on 8d34136 | `runs/decompress-ooc.md`, `runs/pnr-routed.md` |
-| Core alone, engines replaced by register stubs, a third over each clock | run II on d0e93c8: core 126.9, 123.1, 125.7 and 129.8 MHz (120 asked), every clock on seeds 1, 2 and 4; `make full` on 8d34136, seed 1: core 122.00, mem 183.62, rx 298.06, tx 235.63 MHz | `runs/core-ooc.md`, `runs/pnr-routed.md` |
-| SDRAM controller alone at 180 MHz | 193.4, 193.4, 192.8 and 195.5 MHz on four seeds with the calibrated read capture, and 155.8 MHz routed with its pads placed, against 133.33 MHz | `runs/pnr-routed.md` (units alone in `make full`), `runs/sdram-calibration.md` |
-| Link alone at 200 MHz | run R on 21c39e9: receive 255.5, 226.4, 239.6 and 244.8 MHz, transmit 205.6, 222.3, 225.5 and 213.9 MHz | `runs/link-ooc.md` |
-| Management unit alone | every clock met, mgmt 120.2 MHz against 67 MHz asked | `runs/pnr-routed.md` (units alone in `make full`) |
+| Every clock of the whole image, hold included, on the committed seed and one other | seed 4: core 93.68, mem 146.56, rx 191.72, tx 163.96, mgmt 108.51, ref 116.99 MHz; seed 2: core 99.88, mem 137.25, rx 205.80, tx 157.85 MHz; seeds 1 and 3 miss tx at 148.68 and 140.61 MHz (known issue 1); no hold violation on any seed | `runs/pnr-routed.md`, run of 1975ffc |
+| Every clock crossing listed, synchronized and bounded in the routed delays | `make cdc-check` passed on the routed seed 4: 741 paths, 20 clock pairs agree with nextpnr's report, tightest bounded crossing the completion queue at 3.93 ns against 6.67 ns; every synchronizer fed from a register of the source domain or a PLL's LOCK, 361 bits in 59 blocks (`make sync-sources`, in `make ci`) | `runs/pnr-routed.md`, run of 1975ffc |
+| Bitstream packs | `ecppack --compress` packed the routed seed 4 (1.5 MB, not committed) | `runs/pnr-routed.md`, run of 1975ffc |
+| Compression engine alone at 120 MHz on three seeds of four | 127.05, 124.24 and 122.49 MHz with the static placer, seed 4 at 117.23 MHz | `runs/pnr-routed.md`, run of 1975ffc, `runs/compress-area.md` |
+| Decompression engine alone at 120 MHz | 132.17, 129.52, 134.34 and 135.10 MHz on four seeds | `runs/pnr-routed.md`, run of 1975ffc, `runs/decompress-ooc.md` |
+| SDRAM controller alone at 180 MHz | 193.35, 193.35, 192.75 and 195.50 MHz on four seeds with the calibrated read capture, and 155.79 MHz routed with its pads placed, against 133.33 MHz | `runs/pnr-routed.md`, run of 1975ffc, `runs/sdram-calibration.md` |
+| Link alone at 200 MHz | receive 245.64, 233.48, 235.29 and 239.01 MHz, transmit 205.55, 222.27, 225.53 and 213.90 MHz | `runs/pnr-routed.md`, run of 1975ffc, `runs/link-ooc.md` |
+| Management unit alone | every clock met, mgmt 118.41 MHz against 67 MHz asked | `runs/pnr-routed.md`, run of 1975ffc |
 | Interface budgets | link receive and transmit, SDRAM A and B, flash, each with its assumed figures marked; SDRAM read margin 0.65 ns on each side after calibration, and a delay sweep that reads correctly over the assumed clock-path range | `runs/io-budgets.md`, `runs/sdram-calibration.md` |
 | Protocol models | `make model` on ba5068d: link 40,730,804 states with the restart handled once; pipeline with non-blocking misses, the fill list, rotating picks and priority marks, 1,448,699 and 1,345,880 states in two halves, 737,174 with one sector and three entries, 920,091 with five READs, 133,318 around a storage reset, 1,140,974 and 1,088,031 with one fill slot; no error, each of seventeen broken rules caught | `runs/models.md` |
 | Pins | every port has its pin, bank and I/O standard; the plan's banks checked against the Trellis database | `make pin-check` |
 | Crossing FIFO equal to its earlier version | the Gray compares of 81430fa and 36c46a4 give the outputs of the 5f187fb FIFO on every compared edge, four depths, nine clock pairs, 72 all resets; since ea2fd93 `wr_ready` is low through the write side's reset and two write cycles after it, where it is checked instead of compared; nine planted copies caught | `make test-fifo`, `make test-fifo-planted`, `runs/fifo-test.md` |
-| Line coverage of the RTL by the top-level testbench at least 90% | 95.3% of 3,962 lines in `make full` on 8d34136 | `runs/pnr-routed.md` |
-| No unknown control output after reset in a four-state run | passed in `make full` on 8d34136; 60 control pins over 300 µs, none X or Z after lock on 161c34d | `runs/coverage-fourstate.md`, `runs/pnr-routed.md` |
-| Smoke test on the synthesized netlist (release 1.0 only) | passes at the shipping size: the `basic` case, 8,498.7 µs simulated, 59 commands, 19 records equal to the model, idle reads 5.59, 6.54 and 6.28 µs; a netlist with one record-CRC flip-flop inverted fails it, at the test map size, on an earlier commit | `runs/netlist-smoke.md` |
+| Line coverage of the RTL by the top-level testbench at least 90% | 95.3% of 3,992 lines | `runs/pnr-routed.md`, run of 1975ffc |
+| No unknown control output after reset in a four-state run | passed; 60 control pins over 300 µs, none X or Z after lock | `runs/pnr-routed.md`, run of 1975ffc, `runs/coverage-fourstate.md` |
+| Smoke test on the synthesized netlist | passes at the shipping size in 979 s: the `basic` case, 8,499.1 µs simulated, 59 commands, 19 records equal to the model, idle reads 5.607, 6.515 and 6.288 µs; a netlist with one record-CRC flip-flop inverted fails it, at the test map size, on an earlier commit | `runs/pnr-routed.md`, run of 1975ffc, `runs/netlist-smoke.md` |
 
 ### Open
 
 The known issues below are every missed target, failing test and unbuilt part, each with its reason.
 
-1. **Release 1.1 not closed.** Place and route of 1b414ad meets every clock on the committed seed 4 and on seeds 2, 5 and 6, but seed 1 reaches the core clock at 85.70 MHz only, on a path of 10.09 ns of routing from the storage unit into the scheduler, because the placer splits the core around the management unit, the link and the decompression engines. Seed 3 was still routing after 143 minutes with 20,687 overused wires (`runs/pnr-routed.md`, run of 1b414ad). `make full` has not been run on 1b414ad or later, so the crossing check, the bitstream, the netlist smoke test (stopped on a bench guard in the run of 8d34136, fixed in 6441fff) and the units alone have no figure from one commit. Release 1.1 is not declared, and its flash layout commit is not named.
-2. **Room for deduplication.** The image packs into 64,211 logic cells on 1b414ad, 7,466 fewer than 71,677 on 161c34d, short of the 8,000 asked by 534 (`runs/pnr-routed.md`). The engines lost about 5,060 LUTs each in synthesis (`runs/compress-area.md`), and the pick-order fixes added 207 cells to the 64,004 of 8d34136. Since 7ff470f each decompression engine packs into 3,463 logic cells alone against 3,729 (`runs/decompress-ooc.md`), and the whole image of 34c0598 packs into 63,911 cells (76%) in the CI run's packing, 7,766 fewer than 161c34d and still 234 short. No place and route of the whole image has been run on 34c0598.
-3. **Compression engine margin.** The engine alone meets 120 MHz on three static seeds of four (127.0, 124.2, 122.5, seed 4 at 117.2 MHz), against 141 to 149 MHz before the carry chains. HeAP left it unrouted after 55 minutes, so `make compress-ooc` uses the static placer only. The restart half of each comparator chain relies on the library model's rule that the carry generate depends on INIT[3:0], A and B alone, which no hardware has shown, and the four-state run relies on the CCU2C model resolving unknown inputs. The match vector's registers hold inverted values and read as all set at power-up until the first empty step.
-4. **LUT figures of the requirements.** The requirements set the image at about 42,000 LUTs and the deduplication release at about 50,000. The whole-image synthesis of 1975ffc gives 58,761 LUTs, a CCU2C counted as two (`runs/pnr-routed.md`, run of 1975ffc), 40% over:
+1. **Release 1.1 not declared, and clock margins.** `make full` on 1975ffc passed every target but the core alone, and no flash layout commit is named. The core clock has 4% margin on the committed seed (93.68 MHz against 90) on a path from the storage unit's `op_channel` through `commit_queued` into the reset of the scheduler's `hold_free_q`, 10.68 ns with 9.31 ns of routing, because the placer splits the core around the management unit, the link and the decompression engines. Seeds 1 and 3 miss tx (148.68 and 140.61 MHz) on the replay's frame commit, whose reset net runs through `src_commit` into the completion queue's head load and the output-slot release FIFO (7.11 ns, 5.37 ns of routing). A change that made the commit and the storage unit's job loads registers (fdcd9cb) met tx on three seeds of four in `make full` on 81289d7, but the core clock fell on every seed (87.54 MHz on the committed seed) on the same `op_channel` path, so it was withdrawn (`runs/pnr-routed.md`, runs of 1975ffc and 81289d7).
+2. **Room for deduplication.** The image packs into 63,707 logic cells on 1975ffc, 7,970 fewer than 71,677 on 161c34d, short of the 8,000 asked by 30 (`runs/pnr-routed.md`). The engines lost about 5,060 LUTs each in synthesis (`runs/compress-area.md`), and each decompression engine packs into 3,463 logic cells alone against 3,729 (`runs/decompress-ooc.md`).
+3. **Compression engine margin.** The engine alone meets 120 MHz on three static seeds of four (127.05, 124.24, 122.49, seed 4 at 117.23 MHz on 1975ffc), against 141 to 149 MHz before the carry chains. HeAP left it unrouted after 55 minutes, so `make compress-ooc` uses the static placer only. The restart half of each comparator chain relies on the library model's rule that the carry generate depends on INIT[3:0], A and B alone, which no hardware has shown, and the four-state run relies on the CCU2C model resolving unknown inputs. The match vector's registers hold inverted values and read as all set at power-up until the first empty step.
+4. **Core alone.** With the engines replaced by register stubs, the core reaches 107.99 MHz on seed 1 against the 120 MHz asked (run JJ of `runs/core-ooc.md`, in `make full` on 1975ffc), on the storage unit's `job_accept` into the clock enables of the job register and the miss slot. The withdrawn change of fdcd9cb gave 114.09 to 121.01 MHz on four seeds (run KK).
+5. **LUT figures of the requirements.** The requirements set the image at about 42,000 LUTs and the deduplication release at about 50,000. The whole-image synthesis of 1975ffc gives 58,761 LUTs, a CCU2C counted as two (`runs/pnr-routed.md`, run of 1975ffc), 40% over:
 
    | Unit | Requirements | Built on 1975ffc |
    |---|---|---|
@@ -108,12 +110,13 @@ The known issues below are every missed target, failing test and unbuilt part, e
    | total | 42,000 | 58,761 |
 
    The engines miss because each compares four stream bytes with 512 history bytes every cycle, and the 2,048 comparators of an engine take 10,240 LUTs on the carry chains, more than the 10,000 an engine allowed. Moving the comparators and match vector onto the carry chains took an engine from 21,109 to 16,049 LUTs (`runs/compress-area.md`). The core misses because it holds the scheduler (5,911 LUTs), the storage unit with its four-slot fill list and the allocator (4,267) and the crossings, dispatch and record buffer ports (1,288). The decompression engines and the link are 13% and 10% over. With the requirements' 8,000 LUTs for its unit, the deduplication release comes to about 66,800 LUTs against its 50,000, 80% of the device's 83,640. Coded records take up to 4.1 µs in the decoder against the architecture's 3.45 µs share; the idle read still fits 8 µs at the top level.
-5. **Pick order and the READ bound.** The specification's bound on a ready READ is 31 rotation picks, 153 µs at the shared channel rate, and 86 µs when only the four fill owners wait. The core testbench asserts the count of picks and the rate bench reports the time without enforcing it. No model run shows the commit rotation, the alternation or allocation-first being needed, and no planted copy checks allocation-first. A refusal now waits behind READ and commit picks, which no case measures. A commit with a priority mark cannot happen in this release and is untested. The corpus case fell from 381.2 to 376.6 MB/s with the pick-order fixes, and the cause was not profiled. A CI run of 1b414ad passed every target but `make test-core-engines` and `make test-core-fault`, which ran past the 1,200 s test time-out. The real-engine testbench now runs on four threads (12.6 minutes for its 33 cases, against 23 on one) and the planted copies four at a time (14.9 minutes, all 22 caught), on f9ab390.
-6. **Model sizes.** The pipeline model has two fill slots and one cache line, one decoder and no output slots, three to five commands, and its two-sector and one-slot runs are split by the first command's sector, with their broken rules run on one half. The reset run has two commands. The list as the lock of another sector's entry, which deduplication needs, is not checked. The deadlock check looks one cycle ahead. The clean link model takes 246 to 293 s against the five-minute limit, and `BREAK_NO_PRIORITY` 242 s on one thread (`runs/models.md`).
-7. **Review findings.** Rows N1 to N6 of the design review are fixed in the specification and the model; the core cases that cover them ran on a47c634 only. The early intake of F3 is caught by the core testbench's planted copy in `adjacent_write_read` only because a READ of another sector passes through the table before each pair. A storage reset requested while the forwarded clock is stopped, or after an all reset that rx leaves late, starts only when the clock returns, which no test covers, and the reset sequencer's paths for a second request during the hold are not tested directly. The rule L15 of the restart and the replay clear copies have had no fresh review. The rule of F9 fails a planted copy only with the stand-in decoder, and the F10 case meets all three finish sources only in `make test-core-engines`.
-8. **Weaknesses found by reasoning.** The crossing FIFO refuses writes for two cycles after its all reset; the output-slot release FIFO's writer ignores `wr_ready`, so a release pushed in those cycles would be lost, which link training rules out but the FIFO alone does not. The free slot list tolerates a scheduler that leaves the all reset up to two cycles late, untested. The queue hold gate lengthens the deframer's `cmd_valid` loop on rx. No testbench drives two expander all resets before the link comes up, and a stale acknowledgement can then clear the started flag before the epoch is drawn, which the model allows. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part inside its new power-up wait, and both testbenches allow it. A setup violation on a core reset release could split the edge that all core units leave the reset on. A NO_SPACE completion's info word counts the granules free when the refused WRITE finishes in its turn. The top-level credit check now sits in the core domain and is left out of the netlist build.
-9. **Netlist smoke test coverage.** The passing netlist runs of b5aae74 and 161c34d have no delays, start from zero values and leave out the testbench's port checks (`runs/netlist-smoke.md`). The copy with a planted fault was last run at the test map size on an earlier commit.
-10. **Compression ratio of the corpus.** The mean is 5.43 granules a sector against the break-even of 3.625, so the store fills at about 67% of host space on this corpus. The corpus is synthetic, so the figure is indicative.
-11. **Assumed figures.** The interface budgets rest on board, part and device figures marked assumed in `runs/io-budgets.md`; no tool here times the pad paths.
-12. **Flash dual boot.** The layout follows the ECP5 dual-boot rules as read from public tool sources, not from the vendor's guide, and was not tried on hardware.
-13. **Later releases.** Deduplication and the growth of the map cache and fingerprint table are not started.
+6. **Pick order and the READ bound.** The specification's bound on a ready READ is 31 rotation picks, 153 µs at the shared channel rate, and 86 µs when only the four fill owners wait. The core testbench asserts the count of picks and the rate bench reports the time without enforcing it. No model run shows the commit rotation, the alternation or allocation-first being needed, and no planted copy checks allocation-first. A refusal now waits behind READ and commit picks, which no case measures. A commit with a priority mark cannot happen in this release and is untested. The corpus case fell from 381.2 to 376.6 MB/s with the pick-order fixes, and the cause was not profiled.
+7. **Model sizes.** The pipeline model has two fill slots and one cache line, one decoder and no output slots, three to five commands, and its two-sector and one-slot runs are split by the first command's sector, with their broken rules run on one half. The reset run has two commands. The list as the lock of another sector's entry, which deduplication needs, is not checked. The deadlock check looks one cycle ahead. The clean link model takes 246 to 293 s against the five-minute limit, and `BREAK_NO_PRIORITY` 242 s on one thread (`runs/models.md`).
+8. **Review findings.** Rows N1 to N6 of the design review are fixed in the specification and the model; the core cases that cover them ran on a47c634 only. The early intake of F3 is caught by the core testbench's planted copy in `adjacent_write_read` only because a READ of another sector passes through the table before each pair. A storage reset requested while the forwarded clock is stopped, or after an all reset that rx leaves late, starts only when the clock returns, which no test covers, and the reset sequencer's paths for a second request during the hold are not tested directly. The rule L15 of the restart and the replay clear copies have had no fresh review. The rule of F9 fails a planted copy only with the stand-in decoder, and the F10 case meets all three finish sources only in `make test-core-engines`.
+9. **Weaknesses found by reasoning.** The crossing FIFO refuses writes for two cycles after its all reset; the output-slot release FIFO's writer ignores `wr_ready`, so a release pushed in those cycles would be lost, which link training rules out but the FIFO alone does not. The free slot list tolerates a scheduler that leaves the all reset up to two cycles late, untested. The queue hold gate lengthens the deframer's `cmd_valid` loop on rx. No testbench drives two expander all resets before the link comes up, and a stale acknowledgement can then clear the started flag before the epoch is drawn, which the model allows. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part inside its new power-up wait, and both testbenches allow it. A setup violation on a core reset release could split the edge that all core units leave the reset on. A NO_SPACE completion's info word counts the granules free when the refused WRITE finishes in its turn. The top-level credit check now sits in the core domain and is left out of the netlist build. `make sync-sources` finds a synchronizer by its first register's name (`meta`), so a synchronizer written with another name would go unchecked, and it allows a PLL's LOCK output, which has no source register, into the STATUS synchronizer.
+10. **Netlist smoke test coverage.** The passing netlist runs of b5aae74, 161c34d and 1975ffc have no delays, start from zero values and leave out the testbench's port checks (`runs/netlist-smoke.md`). The copy with a planted fault was last run at the test map size on an earlier commit.
+11. **Compression ratio of the corpus.** The mean is 5.43 granules a sector against the break-even of 3.625, so the store fills at about 67% of host space on this corpus. The corpus is synthetic, so the figure is indicative.
+12. **Assumed figures.** The interface budgets rest on board, part and device figures marked assumed in `runs/io-budgets.md`; no tool here times the pad paths.
+13. **Flash dual boot.** The layout follows the ECP5 dual-boot rules as read from public tool sources, not from the vendor's guide, and was not tried on hardware.
+14. **Later releases.** Deduplication and the growth of the map cache and fingerprint table are not started.
+15. **CI time.** `.ci/run` on a clean worktree of 1975ffc took 27.7 minutes beside a `make full`, and 24.1 minutes on 81289d7 beside another, against the twenty minutes aimed at. Building the shared testbenches takes about 10 minutes, and `make test-core-engines` 904 to 1,014 s on four threads.
