@@ -113,7 +113,7 @@ The known issues below are every missed target, failing test and unbuilt part, e
 6. **Pick order and the READ bound.** The specification's bound on a ready READ is 31 rotation picks, 153 µs at the shared channel rate, and 86 µs when only the four fill owners wait. The core testbench asserts the count of picks and the rate bench reports the time without enforcing it. No model run shows the commit rotation, the alternation or allocation-first being needed, and no planted copy checks allocation-first. A refusal now waits behind READ and commit picks, which no case measures. A commit with a priority mark cannot happen in this release and is untested. The corpus case fell from 381.2 to 376.6 MB/s with the pick-order fixes, and the cause was not profiled.
 7. **Model sizes.** The pipeline model has two fill slots and one cache line, one decoder and no output slots, three to five commands, and its two-sector and one-slot runs are split by the first command's sector, with their broken rules run on one half. The reset run has two commands. The list as the lock of another sector's entry, which deduplication needs, is not checked. The deadlock check looks one cycle ahead. The clean link model takes 246 to 293 s against the five-minute limit, and `BREAK_NO_PRIORITY` 242 s on one thread (`runs/models.md`).
 8. **Review findings.** Rows N1 to N6 of the design review are fixed in the specification and the model; the core cases that cover them ran on a47c634 only. The early intake of F3 is caught by the core testbench's planted copy in `adjacent_write_read` only because a READ of another sector passes through the table before each pair. A storage reset requested while the forwarded clock is stopped, or after an all reset that rx leaves late, starts only when the clock returns, which no test covers, and the reset sequencer's paths for a second request during the hold are not tested directly. The rule L15 of the restart and the replay clear copies have had no fresh review. The rule of F9 fails a planted copy only with the stand-in decoder, and the F10 case meets all three finish sources only in `make test-core-engines`.
-9. **Weaknesses found by reasoning.** The crossing FIFO refuses writes for two cycles after its all reset; the output-slot release FIFO's writer ignores `wr_ready`, so a release pushed in those cycles would be lost, which link training rules out but the FIFO alone does not. The free slot list tolerates a scheduler that leaves the all reset up to two cycles late, untested. The queue hold gate lengthens the deframer's `cmd_valid` loop on rx. No testbench drives two expander all resets before the link comes up, and a stale acknowledgement can then clear the started flag before the epoch is drawn, which the model allows. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part inside its new power-up wait, and both testbenches allow it. A setup violation on a core reset release could split the edge that all core units leave the reset on. A NO_SPACE completion's info word counts the granules free when the refused WRITE finishes in its turn. The top-level credit check now sits in the core domain and is left out of the netlist build. `make sync-sources` finds a synchronizer by its first register's name (`meta`), so a synchronizer written with another name would go unchecked, and it allows a PLL's LOCK output, which has no source register, into the STATUS synchronizer.
+9. **Weaknesses found by reasoning.** The crossing FIFO refuses writes for two cycles after its all reset; the output-slot release FIFO's writer ignores `wr_ready`, so a release pushed in those cycles would be lost, which link training rules out but the FIFO alone does not. The free slot list tolerates a scheduler that leaves the all reset up to two cycles late, untested. The queue hold gate lengthens the deframer's `cmd_valid` loop on rx. No testbench drives two expander all resets before the link comes up, and a stale acknowledgement can then clear the started flag before the epoch is drawn, which the model allows. At an all reset, the command already in an SDRAM controller's pad pipeline still reaches the part inside its new power-up wait, and both testbenches allow it. A setup violation on a core reset release could split the edge that all core units leave the reset on. A NO_SPACE completion's info word counts the granules free when the refused WRITE finishes in its turn. The top-level credit check now sits in the core domain and is left out of the netlist build. `make sync-sources` finds a synchronizer by its first register's name (`meta`), so a synchronizer written with another name would go unchecked, and it allows a PLL's LOCK output, which has no source register, into the STATUS synchronizer. The reset synchronizers are outside it: their asynchronous input is an OR of the reset causes (the board reset, the three PLL locks and, for mgmt, its reset request), which can glitch only as a short release, and a release takes the synchronizer's clean edges to act.
 10. **Netlist smoke test coverage.** The passing netlist runs of b5aae74, 161c34d and 1975ffc have no delays, start from zero values and leave out the testbench's port checks (`runs/netlist-smoke.md`). The copy with a planted fault was last run at the test map size on an earlier commit.
 11. **Compression ratio of the corpus.** The mean is 5.43 granules a sector against the break-even of 3.625, so the store fills at about 67% of host space on this corpus. The corpus is synthetic, so the figure is indicative.
 12. **Assumed figures.** The interface budgets rest on board, part and device figures marked assumed in `runs/io-budgets.md`; no tool here times the pad paths.
