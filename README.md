@@ -58,7 +58,7 @@ Release 1.0 on 161c34d is the last declared release. Release 1.1 is not declared
 - A register write outside the map is answered with BAD_REQUEST and zero data. Every synchronizer takes its input straight from a register of the source domain, `link_up` included, and `make sync-sources` checks it on the elaborated RTL.
 - `make full` runs its parts side by side itself, and the netlist smoke test starts first and has four hours.
 
-`make ci` through `.ci/run` with an empty HOME on a clean worktree of 1975ffc passed all 49 targets in 27.7 minutes, beside the make full (known issue 15). `make model` on ba5068d passed (`runs/models.md`).
+`make ci` through `.ci/run` with an empty HOME on a clean worktree of eedbc5f, whose build inputs are those of 1975ffc, passed all 49 targets in 13.9 minutes on an otherwise idle machine, 6.1 of them building the shared testbenches. Beside a `make full` the same targets took 27.7 minutes on 1975ffc. `make model` on ba5068d passed (`runs/models.md`).
 
 ### Met
 
@@ -119,4 +119,3 @@ The known issues below are every missed target, failing test and unbuilt part, e
 12. **Assumed figures.** The interface budgets rest on board, part and device figures marked assumed in `runs/io-budgets.md`; no tool here times the pad paths.
 13. **Flash dual boot.** The layout follows the ECP5 dual-boot rules as read from public tool sources, not from the vendor's guide, and was not tried on hardware.
 14. **Later releases.** Deduplication and the growth of the map cache and fingerprint table are not started.
-15. **CI time.** `.ci/run` on a clean worktree of 1975ffc took 27.7 minutes beside a `make full`, and 24.1 minutes on 81289d7 beside another, against the twenty minutes aimed at. Building the shared testbenches takes about 10 minutes, and `make test-core-engines` 904 to 1,014 s on four threads.
