@@ -1,19 +1,5 @@
 #!/usr/bin/env python3
-"""Checks that every synchronizer of the image takes its input straight from a flip-flop.
-
-The input is the image's RTL elaborated and flattened by flow/sync_sources.tcl, before any
-FSM recoding or technology mapping, so that a decode that the RTL writes in front of a
-crossing is still a logic cell here. Every bit of every synchronizer's first register (a
-net named <block>.meta) must be driven by one of:
-
-  - the output of a flip-flop clocked in another domain (the crossing's source register),
-  - a constant,
-  - the LOCK output of a PLL, a hard block with no clock of its own (the crossing table's
-    reset causes, which the management unit also reads in STATUS).
-
-Anything else (a logic cell, a port, a flip-flop of the synchronizer's own domain, an
-undriven bit) is an error, and so is a design without synchronizers or an unknown clock.
-"""
+"""Checks that every synchronizer of the image takes its input straight from a flip-flop."""
 
 import argparse
 import collections
@@ -89,7 +75,10 @@ def main():
             for bit in port["bits"]:
                 driver[bit] = (f"port {port_name}", None)
 
-    # The synchronizers' first registers: the flip-flop bits whose output is a meta net.
+    # The synchronizers' first registers: the flip-flop bits whose output is a meta net. Each
+    # must take its input from a register of another domain, a constant or a PLL's LOCK, which
+    # has no clock of its own. A decode is caught here because the netlist is taken before FSM
+    # recoding, which could turn it into a single register.
     meta_bits = {}
     for name, net in top["netnames"].items():
         match = META.match(name)

@@ -48,7 +48,7 @@ Other targets, run outside CI:
 
 ## Status
 
-The figures below come from `make full` on a clean worktree of 1975ffc (`runs/pnr-routed.md`, run of 1975ffc), unless a row names another run. The RTL, flow and testbenches of the tree are those of 1975ffc, and later commits change documents and run records only. That run took 98 minutes and passed every target but the core alone. The committed seed 4 and seed 2 meet every clock with no hold violation, so the release rule holds, while seeds 1 and 3 miss tx. The crossing check passed, the bitstream packed, and the netlist smoke test, the rates, the coverage and the four-state run passed.
+The figures below come from `make full` on a clean worktree of 1975ffc (`runs/pnr-routed.md`, run of 1975ffc), unless a row names another run. The RTL, flow and testbenches of the tree are those of 1975ffc. Later commits change documents, run records and the comments of the synchronizer check's two scripts. That run took 98 minutes and passed every target but the core alone. The committed seed 4 and seed 2 meet every clock with no hold violation, so the release rule holds, while seeds 1 and 3 miss tx. The crossing check passed, the bitstream packed, and the netlist smoke test, the rates, the coverage and the four-state run passed.
 
 Release 1.0 on 161c34d is the last declared release. Release 1.1 is not declared, because the make full of 1975ffc failed the core alone and no flash layout commit has been named (known issue 1). Since release 1.0 the tree has changed as follows:
 
